@@ -1,0 +1,519 @@
+Lestes-WS specification
+=======================
+
+Lestes-WS is the warp scheduler of one shader core. It contains two issue
+schedulers, each with ``WARPS`` warps of 32 threads. Divergence is tracked
+with a split table and a reconvergence table instead of a stack. Every open
+path of a warp (a split) is eligible to issue, so one path hides the latency
+of another. The block is implemented flat in ASAP7 at 850 MHz with 24
+two-port macros. The ports and registers are given in :doc:`interface`,
+which you need next to this page to verify the design.
+
+``WARPS`` is a parameter of the top, 24 to 32. It is set once from the first
+synthesis (see `Sizes and margins`_). Every warp has eight splits and eight
+reconvergence slots, whatever ``WARPS`` is.
+
+Model of execution
+------------------
+
+Decode sends back one return for every issued instruction. A return names
+the warp and split that issued, echoes the issued mask, and gives the next
+PC. For a branch it also gives the taken mask, the target and the
+post-dominator PC (pdom). For the SIMT execution model behind this block see
+*NVIDIA Tesla: A Unified Graphics and Computing Architecture*, section
+"SIMT multithreaded instruction unit".
+
+.. list-table:: Return kinds
+   :header-rows: 1
+
+   * - ``kind``
+     - meaning
+   * - 0
+     - plain instruction: the threads continue at ``next_pc``
+   * - 1
+     - branch: threads in ``taken`` continue at ``target``, the others at
+       ``next_pc``, and both sides meet again at ``pdom``
+   * - 2
+     - exit: the issued threads end
+   * - 3
+     - reserved: the return is dropped and reported (cause 3)
+
+A branch is uniform when ``taken`` equals the issued mask or is empty. It
+then behaves as a plain return at ``target`` or ``next_pc``. ``taken`` bits
+outside the issued mask are ignored. Decode gives the reserved pdom value
+``0x3FFFFFFF`` (all ones) to a branch whose paths all end in an exit, so
+that nested regions that all end in exits share one pdom.
+
+Warps, splits and slots
+-----------------------
+
+A warp is free when its ``live`` mask is empty and none of its splits is
+valid or parked. A launch gives a free warp its ``live`` mask and one split.
+
+A split is one path of a warp: a PC and an active mask, kept in the split
+RAMs, and these flip-flops.
+
+.. list-table:: Split state
+   :header-rows: 1
+
+   * - bit
+     - meaning
+   * - ``valid``
+     - the split holds a path
+   * - ``busy``
+     - issued, its return not yet applied
+   * - ``stalled``
+     - set by a scoreboard stall, cleared by a release
+   * - ``held``
+     - waiting for a slot or split, see `Out of slots`_
+   * - ``link``, ``link_valid``
+     - the slot the split reconverges at
+   * - ``parked``
+     - the split ended while stalled; its number is not reused until the
+       scoreboard releases it
+   * - ``inherit``
+     - the split carries threads whose stall may still be open; see
+       `Scoreboard events`_
+
+A split is eligible when it is valid and not busy, stalled or held, and, if
+``inherit`` is set, no split of its warp is stalled or parked. A split is
+free when it is neither valid nor parked.
+
+A slot records one open divergence of a warp. Its tag row holds the
+post-dominator and its mask row holds the pending and reconvergence masks.
+The pending mask lists the threads that have not yet reached the pdom; the
+reconvergence mask lists all threads that will merge there.
+
+.. list-table:: Slot state
+   :header-rows: 1
+
+   * - bit
+     - meaning
+   * - ``valid``
+     - the slot is open
+   * - ``serial``
+     - the divergence runs one side at a time
+   * - ``same_pc``
+     - a serial slot whose pdom equals its parent's (tag row holds a mask)
+   * - ``phase``
+     - serial only: 0 while the first side runs, 1 while the second runs
+   * - ``drain``
+     - marked for re-evaluation after an inconsistent exit
+   * - ``parent``, ``parent_valid``
+     - the slot that the merged split links to when this one releases
+   * - ``pdom_slot``
+     - the slot whose tag row holds this slot's pdom: itself, or for a
+       ``same_pc`` slot its parent's ``pdom_slot``
+
+Each warp also has its ``live`` thread mask and a split round-robin pointer.
+
+Memories
+--------
+
+Each scheduler has twelve macros, 24 in all. Every macro has one read port
+and one write port on ``core_clk``, a read latency of one cycle and a bit
+write mask. A read of a row that is written in the same cycle returns X, so
+the design never does it.
+
+.. list-table:: Macros per scheduler
+   :header-rows: 1
+
+   * - macros
+     - instances
+     - row address
+     - contents
+   * - 2 x 128x64 split RAM
+     - ``u_split_ram0``, ``u_split_ram1``
+     - RAM ``split[2]``, row ``{warp, split[1:0]}``
+     - PC [29:0], mask [61:30], [63:62] zero
+   * - 2 x 128x64 mask RAM
+     - ``u_rmask_ram0``, ``u_rmask_ram1``
+     - RAM ``slot[2]``, row ``{warp, slot[1:0]}``
+     - concurrent slot: pending [31:0], reconvergence [63:32];
+       serial slot: full mask [31:0], other side's PC [61:32]
+   * - 8 x 32x46 tag RAM
+     - ``u_rtag_ram0`` to ``u_rtag_ram7``
+     - RAM ``slot``, row ``warp``
+     - pdom [29:0] zero-extended to 32 bits, or for a ``same_pc`` slot
+       the full mask [31:0]; [45:32] spare, written zero
+
+The spare tag bits [45:32] are wired through the write path, so that a later
+change can store parity there without a new macro or pin.
+
+Issue
+-----
+
+Each scheduler picks one eligible split a cycle. The pick chooses a warp with
+an eligible split by round-robin over the warps, starting after the warp
+picked last, then a split of that warp by the warp's own round-robin
+pointer, and sets that split ``busy`` in the same cycle. The next cycle can
+pick another split of the same warp.
+
+.. list-table:: Issue pipeline
+   :header-rows: 1
+
+   * - stage
+     - action
+   * - P0
+     - pick, split set busy
+   * - P1
+     - split RAM read address from the registered pick
+   * - P2
+     - PC and mask arrive and are written to the issue queue
+   * - P3
+     - on the issue port
+
+A pick is on the issue port three cycles later (the limit is four). The
+issue queue holds four entries. The pick runs only while the queue has room
+for every pick in flight, so ``iss*_ready`` only drains the queue. A split
+picked in the cycle that its stall event arrives is still issued.
+
+The pick of a scheduler holds while ``CTRL.EN`` of that scheduler is 0,
+while a drain is pending, and in the cycles that `Control`_ and `Deferred
+row write`_ name.
+
+Return processing
+-----------------
+
+Every return is accepted, one a cycle a scheduler, in the cycle its
+``valid`` is high at the port. It is applied if its warp is below ``WARPS``
+and its split is valid and busy. Otherwise it is dropped and reported
+(cause 1 or 2).
+
+.. list-table:: Return pipeline
+   :header-rows: 1
+
+   * - stage
+     - action
+   * - R1
+     - port register at the east edge
+   * - R2
+     - the split's link is looked up; row ``warp`` of all eight tag RAMs
+       and the needed mask row are addressed
+   * - R3
+     - tags and masks arrive, forwarding is applied, compare and decision
+   * - R4
+     - RAM writes and flip-flop updates
+   * - R5
+     - the split, or the merged split, can be picked
+
+A return accepted in cycle t makes its split (or the merged split) eligible
+in cycle t+5, within the limit of t+6. This holds for every correct input;
+the drain recovery of `Exits`_ and the new split of a `Deferred row write`_
+are outside it. The bench checks it by assertion.
+
+For each new PC (the next PC of a plain or uniform return, or each side of a
+branch) the scheduler compares the PC with the pdom of the split's linked
+slot, read through that slot's ``pdom_slot``. All eight tags of the warp are
+read at once, so the compare needs no second read.
+
+Plain return
+~~~~~~~~~~~~
+
+A plain or uniform return whose new PC is not the linked slot's pdom
+(or whose split has no link) writes the split's row with the new PC and the
+returned mask, and clears ``busy``.
+
+Arrival
+~~~~~~~
+
+When the new PC equals the linked slot's pdom, the split arrives. For a
+concurrent slot, the split's threads leave the pending mask and the split is
+freed (or parked, see `Scoreboard events`_). When pending AND ``live`` is
+then empty, the slot releases: the merged split (reconvergence mask AND
+``live``, at the pdom) is written into the row of the split that arrived
+last, linked to the slot's parent, and the slot closes. Serial slots arrive
+as described in `Serial fallback`_.
+
+Divergent branch
+~~~~~~~~~~~~~~~~
+
+The split keeps the taken side, and a new split takes the other side.
+
+- The new split is taken from the other split RAM, so that the two row
+  writes go to different macros in one cycle. If the other RAM has no free
+  split of the warp, a free split of the same RAM is used with a `Deferred
+  row write`_. If neither has one, the branch runs serially.
+- A new concurrent slot is allocated (tag = pdom, pending = reconvergence =
+  issued mask), its parent being the split's linked slot. Both sides link to
+  it.
+- A new split is the lowest-numbered free split of the RAM it is taken from,
+  and a new slot is the lowest-numbered free slot of the warp.
+- If the split's linked slot is concurrent and has the same pdom, no slot is
+  allocated: both sides join the linked slot.
+- A side whose PC already equals the pdom arrives at once and needs no
+  split. The other side then stays in the branching split, and the slot's
+  pending mask is written without that side's threads.
+- A branch whose linked slot is serial never joins it. It allocates a slot
+  of its own, see `Serial fallback`_.
+
+Serial fallback
+~~~~~~~~~~~~~~~
+
+When no free split is left for a divergent branch, or the split's linked
+slot is serial, the warp runs one side at a time. A serial slot is
+allocated, with ``phase`` 0. Its mask row holds the branch's full mask and
+the other side's PC, and its tag row holds the pdom. The split keeps the
+taken side and links to the slot.
+
+- First arrival (``phase`` 0): the split restarts at the other side's PC
+  with the mask full AND ``live`` AND NOT the arriving threads, and
+  ``phase`` becomes 1. If that mask is empty, the first arrival is treated
+  as the second.
+- Second arrival (``phase`` 1): the slot releases the merged split (full
+  mask AND ``live``, at the pdom) into the arriving split's row, linked to
+  the slot's parent.
+- In ``phase`` 1 a branch whose pdom equals the slot's and whose one side
+  is already at the pdom arrives that side at once and keeps the other side
+  in the split, with no new slot. The full mask already contains those
+  threads.
+- A branch with the slot's pdom in ``phase`` 0, or with both sides away
+  from the pdom, allocates a ``same_pc`` serial slot. Its tag row holds the
+  branch's full mask, and its ``pdom_slot`` is the parent's. If one side is
+  already at the pdom, the new slot starts in ``phase`` 1 with that side
+  arrived; otherwise it starts in ``phase`` 0 and its mask row holds the
+  other side's PC and the full mask.
+- When a ``same_pc`` slot releases, the merged split is at the parent's
+  pdom, so it arrives at the parent in the same pass. A chain of ``same_pc``
+  slots in ``phase`` 1 is followed through their flip-flops and tag rows, so
+  a pass still reads one mask row: that of the first slot of the chain that
+  is not a ``same_pc`` slot in ``phase`` 1.
+- A serial slot never takes a join.
+
+Out of slots
+~~~~~~~~~~~~
+
+A branch that needs a slot when all eight slots of its warp are open
+proceeds as follows.
+
+- If the split is linked to a concurrent slot and a free split exists, the
+  other side takes that split linked to the same slot. Both sides then
+  reconverge at the enclosing pdom, later than at the branch's own pdom
+  but correctly.
+- Otherwise the branch is held: the split stays at the branch PC with
+  ``held`` set and ``busy`` cleared. It issues the branch again when a slot
+  or a split of the warp is freed (``held`` clears on every slot release,
+  slot close or split free of the warp).
+- When every live split of the warp is held, the warp is in error (cause 5):
+  the warp stays held until the core reset.
+
+Note that a legal program can reach cause 5. An eight-way switch whose cases
+each hold two nested branches gives eight paths that each need a slot when
+none is left. The design does not yet reserve slots for one path at a time,
+and this case stays open (listed in the README).
+
+Exits
+~~~~~
+
+An exit removes the returned threads from ``live``, and is an arrival of an
+empty split at the linked slot, so the slot's pending mask loses the
+threads. A pass that leaves ``live`` empty frees every split of the warp,
+closes every slot and clears every drain mark in the same update. Parked
+splits stay parked.
+
+With consistent post-dominators an exit never empties a slot whose parent
+still waits. If it does, the input is in error (cause 6): the exiting split
+is kept, valid and held, and the parent is marked to drain. A drain is
+re-evaluated in a cycle without a return: the parent releases as if the
+split had arrived. The pick of that scheduler holds until the drain has been
+evaluated. The latency limit does not apply to this recovery.
+
+Forwarding
+~~~~~~~~~~
+
+Two returns one or two cycles apart can touch the same slot, tag row or mask
+row. R3 forwards the RAM writes of the two older passes in R4 and in the
+cycle after R4, so back-to-back returns see each other's pending-mask and
+tag writes around the macros. R3 also applies the older pass in R4 to the
+flip-flops: a split that it allocates is not free, and its ``live`` update
+is used in the merge test and the merged mask. No split is allocated twice;
+the RTL asserts this. Split RAM rows need no forwarding, because a split is
+picked no earlier than a cycle after its row is written.
+
+Deferred row write
+~~~~~~~~~~~~~~~~~~
+
+When a divergent branch takes its new split from its own RAM, the new split's
+row is written from a one-entry buffer in the first later cycle in which
+that RAM's write port is idle. The new split stays ``busy`` until then, and
+is eligible the cycle after the write. While the buffer is full, a branch
+that would need it runs serially. When the buffer has waited eight cycles,
+the pick holds until it is written, so that returns drain and free the port.
+
+Scoreboard events
+-----------------
+
+A stall event sets ``stalled`` of a valid split, and a release clears it. A
+release of a parked split clears ``parked``, which frees the split. Events
+for other splits, or for a warp at or above ``WARPS``, are dropped without a
+report. A stall and a release of one split in the same cycle leave the split
+stalled. An event accepted in cycle t is applied at the end of cycle t+1.
+A return accepted in cycle t is applied at the end of cycle t+3, after the
+events applied in the same cycle.
+
+Threads keep their stall when their split ends.
+
+- A split that arrives or exits while stalled becomes parked instead of
+  free.
+- The new split of a divergent branch gets ``inherit`` if the branching
+  split is stalled or has ``inherit``.
+- A merged split gets ``inherit`` if any split of its warp is parked after
+  the pass. It keeps the ``stalled`` bit of the row it is written into.
+- ``inherit`` clears in a cycle in which no split of the warp is stalled or
+  parked.
+
+The scoreboard must send the stall for an issued instruction no later than
+two cycles after decode sends that instruction's return, so that the stall
+is applied before the return.
+
+Launch
+------
+
+A launch names the scheduler, the warp, the start PC and the thread mask.
+The launch buffer is a two-entry queue in arrival order, and
+``launch_ready`` is high while the queue has room and the core domain is out
+of reset and past the hold-off (see `Resets`_). ``launch_ready`` is
+registered, so it never depends on the incoming launch. Each scheduler holds
+one pending launch. The head of the queue moves to its scheduler's pending
+launch when that is empty, so a launch waiting for its warp blocks the
+launches behind it.
+
+At the head, a launch to a warp at or above ``WARPS`` is dropped and
+reported (cause 4), and a launch with an empty mask is dropped without a
+report. A pending launch waits until its warp is free. It then writes split
+0 into split RAM 0 or split 4 into split RAM 1, whichever write port the
+return pass leaves idle in that cycle (RAM 0 first), sets ``live`` to the
+mask and makes the split valid with no link. The split is eligible two
+cycles after the write.
+
+Control
+-------
+
+``ws_control`` is an AHB-Lite slave on ``fabric_clk``. Its registers and
+tables are listed in :doc:`interface`. Register writes and every read of
+core state cross by a four-phase request and acknowledge through ``ws_sync``.
+The address, write data and read data are held stable while the request is
+high; the crossing's address and data flip-flops have no reset, so that a
+fabric reset in mid-crossing never changes them while the core still sees
+the request.
+
+A table read takes a macro read port in a cycle that the pipelines leave it
+idle and in which that row is not written. If it has waited 32 cycles, the
+pick of that scheduler holds until the read is done, which costs up to one
+issue cycle for each held cycle. Table reads see the tables as they are in
+the cycle of the read; a read and a write of the same row can meet in any
+order.
+
+Counters of issues, returns, divergent branches, merges (slot releases) and
+serial slots count each event of their scheduler, wrap at 2^32, and are
+cleared by the core reset.
+
+Error reporting
+---------------
+
+Each scheduler has a sticky ``STATUS.ERR`` bit, written one to clear, and an
+error capture register that holds the first error after ``ERR`` was clear.
+A later error while ``ERR`` is set is counted in no register. When a return
+and a launch report in the same cycle, the return's error is captured.
+
+.. list-table:: Error causes
+   :header-rows: 1
+
+   * - cause
+     - event
+   * - 1
+     - return for a split that is not valid and busy
+   * - 2
+     - return for a warp at or above ``WARPS``
+   * - 3
+     - return of the reserved kind 3
+   * - 4
+     - launch to a warp at or above ``WARPS``
+   * - 5
+     - every live split of the warp is held
+   * - 6
+     - an exit emptied a slot whose parent still waits
+   * - 7
+     - reserved for the tag parity check
+
+Resets
+------
+
+Each clock domain has its own reset, ``core_rst_n`` and ``fabric_rst_n``,
+active low. Each is synchronized in its own domain by ``ws_reset_sync``:
+the logic sees the assertion and the release after two edges of its clock,
+as a synchronous reset. The reset also opens every clock gate, so that gated
+state is reset too.
+
+Core reset
+~~~~~~~~~~
+
+- ``iss0_valid``, ``iss1_valid`` and ``launch_ready`` are cleared
+  asynchronously by ``core_rst_n``, so they fall with it.
+- While ``core_rst_n`` is asserted, returns, events and launches are
+  ignored, and every AHB access that needs the core domain completes with
+  an ERROR response.
+- The reset clears every split, slot, ``live`` mask, counter, error and the
+  issue queue and launch buffer, and sets ``CTRL`` to its reset value.
+- After the release, ``launch_ready`` stays low for 64 cycles, which covers
+  decode's longest issue-to-return time. A return from before the reset then
+  finds no busy split and is dropped and reported (cause 1).
+- The first launch can be accepted 64 cycles after the synchronized release
+  and issues 5 cycles later.
+
+Fabric reset
+~~~~~~~~~~~~
+
+- While ``fabric_rst_n`` is asserted, the core keeps scheduling and its
+  registers keep their values.
+- The AHB-Lite slave holds ``hreadyout`` high and samples no transfer.
+- A crossing in progress returns to idle on both sides. The core completes a
+  request that it has already seen, and the fabric side starts no new
+  request until the acknowledge of the old one has fallen.
+- An access in the first cycle after the synchronized release is served
+  normally.
+
+Clocks
+------
+
+``core_clk`` (850 MHz, 1.176 ns) clocks the schedulers, launch and the core
+half of the control. ``fabric_clk`` (400 MHz, 2.5 ns) clocks the AHB-Lite
+slave. The clocks are asynchronous. Every crossing goes through a two-flop
+``ws_sync`` or carries data that is held stable while a synchronized request
+is high. Clock gates (``ws_clock_gate``, an ICG cell with its test enable on
+``scan_en``) gate the return pipeline, the issue queue, the split and slot
+state per group of warps, the counters and each macro clock.
+
+Scan
+----
+
+All flip-flops but the two port flops with asynchronous clear and the
+reset synchronizers are scan flops, in 14 chains: 13 on ``core_clk`` and 1
+on ``fabric_clk``, balanced within a domain. No chain ends on a
+synchronizer's first stage. ``scan_en`` drives the test enable of every
+clock gate. Shift runs both clocks at 100 MHz.
+
+Sizes and margins
+-----------------
+
+.. list-table:: Size estimate at ``WARPS`` = 32
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - split state flip-flops
+     - 256 splits x 10 bits = 2,560 per scheduler
+   * - slot state flip-flops
+     - 256 slots x 12 bits = 3,072 per scheduler
+   * - ``live`` masks
+     - 32 x 32 = 1,024 per scheduler
+   * - cells
+     - about 49,000
+   * - macro area
+     - 8 x 281 + 16 x 102 = 3,880 um2
+   * - core at 56%
+     - about 21,200 um2, about 115 um wide by 184 um tall
+
+The outline comes from the first synthesis at 56% utilization (cells and
+macros over the core area) and is fixed at RTL freeze. :doc:`floorplan`
+derives the floorplan, pin and grid sizes.
