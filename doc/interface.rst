@@ -139,8 +139,9 @@ Clocks and resets are ``core_clk``, ``fabric_clk``, ``core_rst_n`` and
 Registers
 ---------
 
-Every access is a word (``hsize`` = 2). Any other size, an unmapped address
-or a write to a table gets a two-cycle ERROR response and has no effect.
+Every access is an aligned word (``hsize`` = 2, ``haddr[1:0]`` = 0). Any
+other size, an unaligned or unmapped address or a write to a table gets a
+two-cycle ERROR response and has no effect.
 Writes to read-only registers are ignored with an OKAY response. ``IDLE`` and
 ``BUSY`` transfers get a zero-wait OKAY response. Accesses that cross to the
 core insert wait states.
@@ -209,7 +210,15 @@ core insert wait states.
 While the core is in reset, a read of ``STATUS`` returns 0x80000000 with
 OKAY, and every other access except ``ID`` gets an ERROR response.
 ``CORE_RESET`` is the core reset as seen through a synchronizer on
-``fabric_clk``.
+``fabric_clk``. A request that was still high when the core reset ended gets
+an ERROR response and has no effect, so a core reset too short for the
+fabric side to see never leaves an access waiting.
+
+After a fabric reset ends, the fabric side waits seven ``fabric_clk`` cycles
+and then for the acknowledge of any older request to fall before it starts
+a crossing, so an access right after the release gets extra wait states.
+Only ``wdata[1:0]`` crosses, since ``CTRL`` and ``STATUS`` have no wider
+writable field. ``hrdata`` is undefined until the first read completes.
 
 Tables
 ~~~~~~
