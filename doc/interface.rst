@@ -322,5 +322,6 @@ Resets at the ports
      - unaffected
    * - ``ahb_*``
      - ``ID`` and ``STATUS`` reads OKAY, others ERROR
-     - normal from the first cycle after the synchronized release
+     - as during the reset until ``STATUS.CORE_RESET`` reads 0, within 12
+       ``fabric_clk`` cycles of the release; then normal
      - ``hreadyout`` high, no transfer sampled

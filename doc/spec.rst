@@ -238,7 +238,10 @@ The split keeps the taken side, and a new split takes the other side.
   issued mask), its parent being the split's linked slot. Both sides link to
   it.
 - A new split is the lowest-numbered free split of the RAM it is taken from,
-  and a new slot is the lowest-numbered free slot of the warp.
+  and a new slot is the lowest-numbered free slot of the warp. Free means
+  free in the flip-flops at R2 and not allocated by either older pass still
+  in R3 or R4, so a split or slot freed by one of those two passes is
+  reused only from the pass after them.
 - If the split's linked slot is concurrent and has the same pdom, no slot is
   allocated: both sides join the linked slot.
 - A side whose PC already equals the pdom arrives at once and needs no
@@ -250,8 +253,9 @@ The split keeps the taken side, and a new split takes the other side.
 Serial fallback
 ~~~~~~~~~~~~~~~
 
-When no free split is left for a divergent branch, or the split's linked
-slot is serial, the warp runs one side at a time. A serial slot is
+When no free split is left for a divergent branch, the warp runs one side
+at a time. A branch linked to a serial slot allocates a slot of its own, a
+concurrent one when a split is free and a serial one otherwise. A serial slot is
 allocated, with ``phase`` 0. Its mask row holds the branch's full mask and
 the other side's PC, and its tag row holds the pdom. The split keeps the
 taken side and links to the slot.
@@ -293,7 +297,9 @@ proceeds as follows.
 - Otherwise the branch is held: the split stays at the branch PC with
   ``held`` set and ``busy`` cleared. It issues the branch again when a slot
   or a split of the warp is freed (``held`` clears on every slot release,
-  slot close or split free of the warp).
+  slot close or split free of the warp). A branch that one of the two older
+  passes in flight frees a slot or split for is not held: it is eligible
+  again at once, as after a plain return.
 - When every live split of the warp is held, the warp is in error (cause 5):
   the warp stays held until the core reset.
 
@@ -406,7 +412,9 @@ order.
 
 Counters of issues, returns, divergent branches, merges (slot releases) and
 serial slots count each event of their scheduler, wrap at 2^32, and are
-cleared by the core reset.
+cleared by the core reset. The return counter counts every accepted return,
+dropped ones too. The divergence counter counts divergent branches that are
+applied, not those that are held or dropped.
 
 Error reporting
 ---------------
@@ -458,8 +466,12 @@ Core reset
 - After the release, ``launch_ready`` stays low for 64 cycles, which covers
   decode's longest issue-to-return time. A return from before the reset then
   finds no busy split and is dropped and reported (cause 1).
-- The first launch can be accepted 64 cycles after the synchronized release
-  and issues 5 cycles later.
+- The first launch can be accepted 64 cycles after the synchronized release.
+  A launch to a free warp with an empty issue queue reaches the issue port
+  within 8 cycles of being accepted.
+- An AHB access that needs the core domain gets an ERROR response until
+  ``STATUS.CORE_RESET`` reads 0, which is within 12 ``fabric_clk`` cycles
+  of the release of ``core_rst_n``.
 
 Fabric reset
 ~~~~~~~~~~~~

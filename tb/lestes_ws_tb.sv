@@ -1,0 +1,1777 @@
+// Lestes-WS testbench
+
+module lestes_ws_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ws_program_pkg::*;
+  import ws_model_pkg::*;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS = 16'h0004;
+  localparam logic [15:0] ADDR_CTRL = 16'h0008;
+  localparam logic [15:0] ADDR_CONFIG = 16'h000C;
+  localparam logic [15:0] ADDR_ERRCAP0 = 16'h0010;
+  localparam logic [31:0] ID_VALUE = 32'h4C57_5331;
+  localparam int HOLD_OFF = 64;
+  localparam int WORKLOAD_LENGTH = 330;
+
+  // run settings
+  string        test_name;
+  int           trace_warp;
+  int           trace_sched;
+  int unsigned  seed;
+  real          core_period;
+  real          fabric_period;
+  int           warps;
+  int           cycle_limit;
+
+  // clocks and resets
+  logic         core_clk;
+  logic         fabric_clk;
+  logic         core_rst_n;
+  logic         fabric_rst_n;
+
+  initial begin
+    core_period = 1.176;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.176;
+    fabric_period = 2.5;
+    core_clk = 1'b0;
+    #(0.3);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    #(0.77);
+    forever #(1.25) fabric_clk = ~fabric_clk;
+  end
+
+  // design under test
+  logic         iss0_valid;
+  logic         iss0_ready;
+  logic [4:0]   iss0_warp;
+  logic [2:0]   iss0_split;
+  logic [29:0]  iss0_pc;
+  logic [31:0]  iss0_mask;
+  logic         iss1_valid;
+  logic         iss1_ready;
+  logic [4:0]   iss1_warp;
+  logic [2:0]   iss1_split;
+  logic [29:0]  iss1_pc;
+  logic [31:0]  iss1_mask;
+  return_t      ret_drive[2];
+  logic         ret_valid[2];
+  logic         stall_valid[2];
+  logic [4:0]   stall_warp[2];
+  logic [2:0]   stall_split[2];
+  logic         release_valid[2];
+  logic [4:0]   release_warp[2];
+  logic [2:0]   release_split[2];
+  logic         launch_valid;
+  logic         launch_ready;
+  logic         launch_sched;
+  logic [4:0]   launch_warp;
+  logic [29:0]  launch_pc;
+  logic [31:0]  launch_mask;
+  logic         ahb_hsel;
+  logic [15:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic         scan_en;
+  logic [13:0]  scan_in;
+  logic [13:0]  scan_out;
+  logic         iss_ready[2];
+
+  assign iss0_ready = iss_ready[0];
+  assign iss1_ready = iss_ready[1];
+
+  // one slave on the bus, so it sees its own ready
+  assign ahb_hready = ahb_hreadyout;
+
+  lestes_ws dut (
+    .core_clk          (core_clk),
+    .fabric_clk        (fabric_clk),
+    .core_rst_n        (core_rst_n),
+    .fabric_rst_n      (fabric_rst_n),
+    .iss0_valid        (iss0_valid),
+    .iss0_ready        (iss0_ready),
+    .iss0_warp         (iss0_warp),
+    .iss0_split        (iss0_split),
+    .iss0_pc           (iss0_pc),
+    .iss0_mask         (iss0_mask),
+    .iss1_valid        (iss1_valid),
+    .iss1_ready        (iss1_ready),
+    .iss1_warp         (iss1_warp),
+    .iss1_split        (iss1_split),
+    .iss1_pc           (iss1_pc),
+    .iss1_mask         (iss1_mask),
+    .ret0_valid        (ret_valid[0]),
+    .ret0_warp         (ret_drive[0].warp),
+    .ret0_split        (ret_drive[0].split),
+    .ret0_kind         (ret_drive[0].kind),
+    .ret0_mask         (ret_drive[0].mask),
+    .ret0_next_pc      (ret_drive[0].next_pc),
+    .ret0_taken        (ret_drive[0].taken),
+    .ret0_target       (ret_drive[0].target),
+    .ret0_pdom         (ret_drive[0].pdom),
+    .ret1_valid        (ret_valid[1]),
+    .ret1_warp         (ret_drive[1].warp),
+    .ret1_split        (ret_drive[1].split),
+    .ret1_kind         (ret_drive[1].kind),
+    .ret1_mask         (ret_drive[1].mask),
+    .ret1_next_pc      (ret_drive[1].next_pc),
+    .ret1_taken        (ret_drive[1].taken),
+    .ret1_target       (ret_drive[1].target),
+    .ret1_pdom         (ret_drive[1].pdom),
+    .sb0_stall_valid   (stall_valid[0]),
+    .sb0_stall_warp    (stall_warp[0]),
+    .sb0_stall_split   (stall_split[0]),
+    .sb0_release_valid (release_valid[0]),
+    .sb0_release_warp  (release_warp[0]),
+    .sb0_release_split (release_split[0]),
+    .sb1_stall_valid   (stall_valid[1]),
+    .sb1_stall_warp    (stall_warp[1]),
+    .sb1_stall_split   (stall_split[1]),
+    .sb1_release_valid (release_valid[1]),
+    .sb1_release_warp  (release_warp[1]),
+    .sb1_release_split (release_split[1]),
+    .launch_valid      (launch_valid),
+    .launch_ready      (launch_ready),
+    .launch_sched      (launch_sched),
+    .launch_warp       (launch_warp),
+    .launch_pc         (launch_pc),
+    .launch_mask       (launch_mask),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hburst        (ahb_hburst),
+    .ahb_hprot         (ahb_hprot),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hresp         (ahb_hresp),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // models
+  program_store programs;
+  sched_model   model[2];
+  bench_random  rng;
+
+  // failures
+  int           error_count;
+  bit           stopping;
+
+  // The simulator ends the run only after the current time step, so
+  // nothing prints once a failure has been declared.
+  function automatic void error(string message);
+    if (stopping)
+      return;
+    error_count++;
+    $display("ERROR %0t: %s", $realtime, message);
+    if (error_count >= 5) begin
+      stopping = 1;
+      $display("BENCH FAIL: %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  task automatic fail_now(string message);
+    error(message);
+    if (stopping)
+      return;
+    stopping = 1;
+    $display("BENCH FAIL: %s", message);
+    $finish;
+  endtask
+
+  // decode and scoreboard behaviour
+  typedef struct {
+    return_t record;
+    int      issued;
+    int      due;
+    int      earliest;
+    bit      gang;
+    bit      prio;
+    bit      ignored;
+  } pending_t;
+
+  typedef struct {
+    int cycle;
+    int warp;
+    int split;
+  } event_t;
+
+  typedef struct {
+    int          sched;
+    int          warp;
+    int          prog;
+    logic [31:0] mask;
+    int          accepted;
+    int          started;
+  } launch_req_t;
+
+  int           cycle;
+  int           latency_low;
+  int           latency_high;
+  bit           work_conserving;
+  bit           gang_mode;
+  bit           garbage;
+  int           ready_percent[2];
+  int           stall_percent;
+  int           same_cycle_percent;
+  int           idle_stall_percent;
+  int           stray_event_percent;
+  bit           kind3_request[2];
+  pending_t     pending[2][$];
+  event_t       stalls[2][$];
+  event_t       releases[2][$];
+  bit           event_used[longint];
+  launch_req_t  launch_queue[$];
+  bit           launch_enable;
+  launch_req_t  launch_path[$];
+
+  // port history for the checks
+  bit           last_valid[2];
+  bit           last_ready[2];
+  logic [69:0]  last_payload[2];
+  int           last_activity;
+  bit           progress_check;
+  int           issue_count[2];
+  int           return_count[2];
+  int           issue_total[$];
+  int           return_total[$];
+  bit           in_reset;
+  bit           seen_reset;
+  int           reset_tail;
+  int           ready_low_cycles;
+  bit           measure_hold_off;
+  bit           errors_expected;
+
+  // table probe
+  bit           probe_active;
+  int           probe_sched;
+  int           probe_table;
+  int           probe_warp;
+  int           probe_entry;
+  int           probe_word;
+  logic [31:0]  probe_value[$];
+  logic [31:0]  probe_care[$];
+
+  initial begin
+    cycle = 0;
+    latency_low = 2;
+    latency_high = 20;
+    work_conserving = 0;
+    gang_mode = 0;
+    garbage = 1;
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    stall_percent = 0;
+    same_cycle_percent = 0;
+    idle_stall_percent = 0;
+    stray_event_percent = 0;
+    kind3_request[0] = 0;
+    kind3_request[1] = 0;
+    launch_enable = 1;
+    last_valid[0] = 0;
+    last_valid[1] = 0;
+    last_ready[0] = 1;
+    last_ready[1] = 1;
+    last_activity = 0;
+    progress_check = 1;
+    issue_count[0] = 0;
+    issue_count[1] = 0;
+    return_count[0] = 0;
+    return_count[1] = 0;
+    in_reset = 1;
+    seen_reset = 0;
+    reset_tail = 0;
+    ready_low_cycles = 0;
+    measure_hold_off = 0;
+    errors_expected = 0;
+    probe_active = 0;
+    error_count = 0;
+    stopping = 0;
+    for (int s = 0; s < 2; s++) begin
+      iss_ready[s] = 1'b0;
+      ret_valid[s] = 1'b0;
+      ret_drive[s] = '0;
+      stall_valid[s] = 1'b0;
+      stall_warp[s] = '0;
+      stall_split[s] = '0;
+      release_valid[s] = 1'b0;
+      release_warp[s] = '0;
+      release_split[s] = '0;
+    end
+    launch_valid = 1'b0;
+    launch_sched = 1'b0;
+    launch_warp = '0;
+    launch_pc = '0;
+    launch_mask = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  // core side, once a cycle after the outputs have settled
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      #(core_period * 0.25);
+      core_step();
+    end
+  end
+
+  task automatic core_step();
+    cycle++;
+    issue_total.push_back(issue_count[0] + issue_count[1]);
+    return_total.push_back(return_count[0] + return_count[1]);
+    if (model[0] == null)
+      return;
+    for (int s = 0; s < 2; s++) begin
+      model[s].advance(cycle);
+      while (model[s].failures.size() > 0)
+        error(model[s].failures.pop_front());
+    end
+    check_reset_ports();
+    for (int s = 0; s < 2; s++)
+      issue_port(s);
+    launch_port();
+    for (int s = 0; s < 2; s++) begin
+      return_port(s);
+      event_ports(s);
+      if (gang_mode)
+        release_bursts(s);
+    end
+    sample_probe();
+    if (progress_check && !in_reset && cycle - last_activity > 3000 && !(model[0].idle() && model[1].idle() && launch_queue.size() == 0))
+      fail_now("no issue or return for 3000 cycles with work left");
+    if (cycle > cycle_limit)
+      fail_now($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+  endtask
+
+  // reset behaviour seen at the ports
+  task automatic check_reset_ports();
+    if (!seen_reset) begin
+      if (core_rst_n !== 1'b0)
+        return;
+      seen_reset = 1;
+    end
+    if (!core_rst_n) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        model[0].reset();
+        model[1].reset();
+        launch_path.delete();
+        for (int s = 0; s < 2; s++) begin
+          stalls[s].delete();
+          releases[s].delete();
+          foreach (pending[s][i])
+            pending[s][i].gang = 0;
+        end
+      end
+      if (iss0_valid !== 1'b0 || iss1_valid !== 1'b0)
+        error("iss*_valid not low while core_rst_n is low");
+      if (launch_ready !== 1'b0)
+        error("launch_ready not low while core_rst_n is low");
+      return;
+    end
+    if (in_reset) begin
+      in_reset = 0;
+      reset_tail = cycle + 4;
+      ready_low_cycles = 0;
+      measure_hold_off = 1;
+    end
+    if (measure_hold_off) begin
+      if (launch_ready === 1'b1) begin
+        measure_hold_off = 0;
+        $display("launch_ready rose %0d cycles after core_rst_n", ready_low_cycles);
+        if (ready_low_cycles < HOLD_OFF + 1 || ready_low_cycles > HOLD_OFF + 4)
+          error($sformatf("launch_ready held low %0d cycles after the core reset, expected 64 after the synchronized release", ready_low_cycles));
+      end else begin
+        ready_low_cycles++;
+      end
+    end
+    if ($isunknown({iss0_valid, iss1_valid, launch_ready}))
+      error("control output unknown after the core reset");
+  endtask
+
+  // issue ports: ready, handshake, payload stability
+  task automatic issue_port(int s);
+    logic        valid;
+    logic [4:0]  warp;
+    logic [2:0]  split_number;
+    logic [29:0] pc;
+    logic [31:0] mask;
+    logic [69:0] payload;
+    bit          ready;
+    valid = s ? iss1_valid : iss0_valid;
+    warp = s ? iss1_warp : iss0_warp;
+    split_number = s ? iss1_split : iss0_split;
+    pc = s ? iss1_pc : iss0_pc;
+    mask = s ? iss1_mask : iss0_mask;
+    payload = {warp, split_number, pc, mask};
+    ready = rng.range(0, 99) < ready_percent[s];
+    iss_ready[s] = ready;
+    if (in_reset) begin
+      last_valid[s] = 0;
+      return;
+    end
+    if (valid && $isunknown(payload))
+      error($sformatf("iss%0d payload unknown while valid", s));
+    if (last_valid[s] && !last_ready[s] && (!valid || payload != last_payload[s]))
+      error($sformatf("iss%0d dropped or changed an issue that was not taken", s));
+    last_valid[s] = valid;
+    last_ready[s] = ready;
+    last_payload[s] = payload;
+    if (valid && ready)
+      take_issue(s, int'(warp), int'(split_number), pc, mask);
+  endtask
+
+  task automatic take_issue(int s, int warp, int split_number, logic [29:0] pc, logic [31:0] mask);
+    return_t  record;
+    pending_t entry;
+    int       stall_cycle;
+    int       release_cycle;
+    if (warp < warps && !model[s].running[warp] && model[s].launches[warp].size() > 0)
+      launch_starting(s, warp);
+    record = model[s].issue(cycle, warp, split_number, pc, mask);
+    issue_count[s]++;
+    last_activity = cycle;
+    if (garbage)
+      record = scramble(record, pc);
+    entry.record = record;
+    entry.issued = cycle;
+    entry.due = cycle + rng.range(latency_low, latency_high);
+    entry.earliest = cycle + latency_low;
+    entry.gang = gang_mode;
+    entry.prio = 0;
+    entry.ignored = 0;
+
+    // scoreboard stall for this instruction, no later than two cycles after its return
+    if (stall_percent > 0 && rng.range(0, 99) < stall_percent) begin
+      stall_cycle = reserve(0, s, cycle + 1 + rng.range(0, 6));
+      add_event(1, s, stall_cycle, warp, split_number);
+      if (rng.range(0, 99) < same_cycle_percent && !event_used.exists(key(1, s, stall_cycle))) begin
+        void'(reserve(1, s, stall_cycle));
+        add_event(0, s, stall_cycle, warp, split_number);
+      end
+      release_cycle = reserve(1, s, stall_cycle + rng.range(1, 60));
+      add_event(0, s, release_cycle, warp, split_number);
+      if (entry.earliest < stall_cycle - 2)
+        entry.earliest = stall_cycle - 2;
+      if (entry.due < entry.earliest)
+        entry.due = entry.earliest;
+    end
+    if (kind3_request[s]) begin
+      kind3_request[s] = 0;
+      entry.due = entry.earliest + 6;
+      pending[s].push_back(entry);
+      entry.record.kind = 2'd3;
+      entry.due = entry.earliest;
+      $display("decode sends kind 3 for warp %0d split %0d on scheduler %0d", warp, split_number, s);
+    end
+    pending[s].push_back(entry);
+  endtask
+
+  // Fill fields that the kind does not use, and encode some jumps as branches.
+  function automatic return_t scramble(return_t record, logic [29:0] pc);
+    logic [31:0] noise;
+    noise = rng.next();
+    case (record.kind)
+      2'd0: begin
+        if (record.next_pc != pc + 30'd1 && rng.chance(50)) begin
+          record.kind = 2'd1;
+          if (rng.chance(50)) begin
+            record.taken = record.mask | (noise & ~record.mask);
+            record.target = record.next_pc;
+            record.next_pc = 30'(rng.next());
+          end else begin
+            record.taken = noise & ~record.mask;
+            record.target = 30'(rng.next());
+          end
+          record.pdom = 30'(rng.next());
+        end else begin
+          record.taken = noise;
+          record.target = 30'(rng.next());
+          record.pdom = 30'(rng.next());
+        end
+      end
+      2'd1:
+        record.taken = record.taken | (noise & ~record.mask);
+      default: begin
+        record.next_pc = 30'(rng.next());
+        record.taken = noise;
+        record.target = 30'(rng.next());
+        record.pdom = 30'(rng.next());
+      end
+    endcase
+    return record;
+  endfunction
+
+  // one stall and one release a cycle on each scheduler port
+  function automatic longint key(int kind, int s, int at);
+    return longint'(at) * 8 + kind * 2 + s;
+  endfunction
+
+  function automatic int reserve(int kind, int s, int at);
+    while (event_used.exists(key(kind, s, at)))
+      at++;
+    event_used[key(kind, s, at)] = 1;
+    return at;
+  endfunction
+
+  function automatic void add_event(int kind, int s, int at, int warp, int split_number);
+    event_t entry;
+    entry.cycle = at;
+    entry.warp = warp;
+    entry.split = split_number;
+    if (kind == 1)
+      stalls[s].push_back(entry);
+    else
+      releases[s].push_back(entry);
+  endfunction
+
+  task automatic return_port(int s);
+    int best;
+    best = -1;
+    foreach (pending[s][i])
+      if (pending[s][i].prio && pending[s][i].due == cycle)
+        best = i;
+    if (best < 0)
+      foreach (pending[s][i])
+        if (!pending[s][i].gang && !pending[s][i].prio && pending[s][i].due <= cycle && pending[s][i].earliest <= cycle)
+          if (best < 0 || pending[s][i].due < pending[s][best].due)
+            best = i;
+    if (best < 0 && work_conserving)
+      foreach (pending[s][i])
+        if (!pending[s][i].gang && !pending[s][i].prio && pending[s][i].earliest <= cycle)
+          if (best < 0 || pending[s][i].due < pending[s][best].due)
+            best = i;
+    foreach (pending[s][i])
+      if (cycle - pending[s][i].issued > 63 && !in_reset)
+        fail_now($sformatf("bench decode held a return of scheduler %0d for more than 63 cycles", s));
+    if (best < 0) begin
+      ret_valid[s] = 1'b0;
+      ret_drive[s] = garbage ? return_t'({rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next()}) : '0;
+      return;
+    end
+    ret_valid[s] = 1'b1;
+    ret_drive[s] = pending[s][best].record;
+    return_count[s]++;
+    last_activity = cycle;
+    if (!in_reset && cycle > reset_tail && !pending[s][best].ignored)
+      model[s].return_sent(pending[s][best].record, cycle);
+    pending[s].delete(best);
+  endtask
+
+  task automatic event_ports(int s);
+    int index;
+    stall_valid[s] = 1'b0;
+    release_valid[s] = 1'b0;
+    stall_warp[s] = 5'(rng.next());
+    stall_split[s] = 3'(rng.next());
+    release_warp[s] = 5'(rng.next());
+    release_split[s] = 3'(rng.next());
+    stray_events(s);
+    index = -1;
+    foreach (stalls[s][i])
+      if (stalls[s][i].cycle == cycle)
+        index = i;
+    if (index >= 0) begin
+      stall_valid[s] = 1'b1;
+      stall_warp[s] = 5'(stalls[s][index].warp);
+      stall_split[s] = 3'(stalls[s][index].split);
+      if (!in_reset && cycle > reset_tail)
+        model[s].event_sent(1, stalls[s][index].warp, stalls[s][index].split, cycle);
+      stalls[s].delete(index);
+    end
+    index = -1;
+    foreach (releases[s][i])
+      if (releases[s][i].cycle == cycle)
+        index = i;
+    if (index >= 0) begin
+      release_valid[s] = 1'b1;
+      release_warp[s] = 5'(releases[s][index].warp);
+      release_split[s] = 3'(releases[s][index].split);
+      if (!in_reset && cycle > reset_tail)
+        model[s].event_sent(0, releases[s][index].warp, releases[s][index].split, cycle);
+      releases[s].delete(index);
+    end
+    for (int kind = 0; kind < 3; kind++)
+      if (event_used.exists(key(kind, s, cycle - 1)))
+        event_used.delete(key(kind, s, cycle - 1));
+  endtask
+
+  // Stalls of idle splits and events for splits that are not valid; every
+  // stall gets a release so that nothing stays stalled.
+  task automatic stray_events(int s);
+    int warp;
+    int split_number;
+    int at;
+    if (in_reset)
+      return;
+    if (idle_stall_percent > 0 && rng.range(0, 999) < idle_stall_percent) begin
+      warp = rng.range(0, warps - 1);
+      split_number = rng.range(0, 7);
+      if (model[s].split[warp][split_number].valid && !model[s].split[warp][split_number].busy) begin
+        at = reserve(0, s, cycle + 1);
+        add_event(1, s, at, warp, split_number);
+        add_event(0, s, reserve(1, s, at + rng.range(2, 40)), warp, split_number);
+      end
+    end
+    if (stray_event_percent > 0 && rng.range(0, 999) < stray_event_percent) begin
+      warp = rng.range(0, warps - 1);
+      split_number = rng.range(0, 7);
+      if (!model[s].split[warp][split_number].valid) begin
+        at = reserve(0, s, cycle + 1);
+        add_event(1, s, at, warp, split_number);
+        add_event(0, s, reserve(1, s, at + rng.range(1, 3)), warp, split_number);
+      end else begin
+        add_event(0, s, reserve(1, s, cycle + 1), warp, split_number);
+      end
+    end
+  endtask
+
+  // Decode holds the returns of a warp until all its splits are out, then
+  // sends them one or two cycles apart.
+  task automatic release_bursts(int s);
+    int held[32];
+    int oldest[32];
+    int splits;
+    int at;
+    int order[$];
+    int pick;
+    for (int w = 0; w < 32; w++) begin
+      held[w] = 0;
+      oldest[w] = cycle;
+    end
+    foreach (pending[s][i])
+      if (pending[s][i].gang) begin
+        held[pending[s][i].record.warp]++;
+        if (pending[s][i].issued < oldest[pending[s][i].record.warp])
+          oldest[pending[s][i].record.warp] = pending[s][i].issued;
+      end
+    for (int w = 0; w < warps; w++) begin
+      if (held[w] == 0)
+        continue;
+      splits = 0;
+      for (int x = 0; x < 8; x++)
+        splits += model[s].split[w][x].valid && !model[s].split[w][x].held;
+      if (held[w] < splits && cycle - oldest[w] < 20)
+        continue;
+      order.delete();
+      foreach (pending[s][i])
+        if (pending[s][i].gang && pending[s][i].record.warp == w)
+          order.push_back(i);
+      at = cycle + 1;
+      while (order.size() > 0) begin
+        pick = rng.range(0, order.size() - 1);
+        at = reserve(2, s, at);
+        pending[s][order[pick]].gang = 0;
+        pending[s][order[pick]].prio = 1;
+        pending[s][order[pick]].due = at;
+        if (pending[s][order[pick]].earliest > at)
+          pending[s][order[pick]].earliest = at;
+        at += rng.range(1, 2);
+        order.delete(pick);
+      end
+    end
+  endtask
+
+  // launch port
+  task automatic launch_port();
+    launch_req_t head;
+    bit          ready;
+    ready = launch_ready;
+    if (launch_queue.size() == 0 || !launch_enable) begin
+      launch_valid = 1'b0;
+      launch_sched = 1'(rng.next());
+      launch_warp = 5'(rng.next());
+      launch_pc = 30'(rng.next());
+      launch_mask = rng.next();
+      return;
+    end
+    head = launch_queue[0];
+    launch_valid = 1'b1;
+    launch_sched = 1'(head.sched);
+    launch_warp = 5'(head.warp);
+    launch_pc = programs.start_pc(head.prog);
+    launch_mask = head.mask;
+    if (ready === 1'b1 && !in_reset) begin
+      void'(launch_queue.pop_front());
+      model[head.sched].launch_accepted(head.warp, programs.start_pc(head.prog), head.mask, head.prog, cycle,
+                                        model[1 - head.sched].valid_splits() == 0 && model[1 - head.sched].pending_launches() == 0);
+      head.accepted = cycle;
+      head.started = NEVER;
+      if (head.warp < warps && head.mask != '0)
+        launch_path.push_back(head);
+    end
+  endtask
+
+  // The launch buffer is in arrival order and each scheduler holds one
+  // pending launch, so a launch waiting for its warp holds those behind it.
+  // A launch can reach its pending slot once the launch ahead of it in the
+  // buffer has left and the previous launch of its scheduler has started;
+  // both are taken from observed first issues, which makes the bound loose.
+  function automatic int launch_could_move(int index);
+    int moved;
+    int previous_start[2];
+    moved = 0;
+    previous_start[0] = 0;
+    previous_start[1] = 0;
+    for (int i = 0; i <= index; i++) begin
+      if (launch_path[i].accepted > moved)
+        moved = launch_path[i].accepted;
+      if (previous_start[launch_path[i].sched] > moved)
+        moved = previous_start[launch_path[i].sched];
+      previous_start[launch_path[i].sched] = launch_path[i].started;
+    end
+    return moved;
+  endfunction
+
+  task automatic launch_starting(int s, int warp);
+    int index;
+    index = -1;
+    foreach (launch_path[i])
+      if (index < 0 && launch_path[i].sched == s && launch_path[i].warp == warp && launch_path[i].started == NEVER)
+        index = i;
+    if (index < 0)
+      return;
+    for (int i = 0; i < index; i++)
+      if (launch_path[i].sched == s && launch_path[i].started == NEVER)
+        error($sformatf("scheduler %0d started warp %0d ahead of the launch to warp %0d accepted before it", s, warp, launch_path[i].warp));
+    if (model[s].launches[warp].size() > 0)
+      model[s].launches[warp][0].moved = launch_could_move(index);
+    launch_path[index].started = cycle;
+  endtask
+
+  task automatic launch(int s, int warp, int prog, logic [31:0] mask = '1);
+    launch_req_t entry;
+    entry.sched = s;
+    entry.warp = warp;
+    entry.prog = prog;
+    entry.mask = mask;
+    launch_queue.push_back(entry);
+  endtask
+
+  // table probe: every value the model held while a read was in flight
+  task automatic sample_probe();
+    logic [31:0] value;
+    logic [31:0] care;
+    bit          seen;
+    if (!probe_active)
+      return;
+    model[probe_sched].table_value(probe_table, probe_warp, probe_entry, probe_word, value, care);
+    seen = 0;
+    foreach (probe_value[i])
+      if (probe_value[i] == value && probe_care[i] == care)
+        seen = 1;
+    if (!seen) begin
+      probe_value.push_back(value);
+      probe_care.push_back(care);
+    end
+  endtask
+
+  // AHB-Lite master, one transfer at a time
+  bit           ahb_request;
+  bit           ahb_write_request;
+  logic [15:0]  ahb_address;
+  logic [31:0]  ahb_write_data;
+  logic [2:0]   ahb_size;
+  logic [1:0]   ahb_trans;
+  bit           ahb_complete;
+  logic [31:0]  ahb_read_data;
+  bit           ahb_error;
+  bit           ahb_lost;
+  bit           ahb_stray_write;
+  int           ahb_state;
+  int           fabric_cycle;
+  bit           error_seen;
+  int           ahb_wait_states;
+
+  initial begin
+    ahb_request = 0;
+    ahb_complete = 0;
+    ahb_stray_write = 0;
+    ahb_state = 0;
+    fabric_cycle = 0;
+    error_seen = 0;
+    ahb_idle();
+    forever begin
+      @(posedge fabric_clk);
+      #(0.5);
+      fabric_cycle++;
+      ahb_step();
+    end
+  end
+
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 16'(rng == null ? 0 : rng.next());
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = rng == null ? '0 : rng.next();
+  endtask
+
+  task automatic ahb_step();
+    // Keep the write data of an abandoned transfer on the bus, because the
+    // slave sees the reset only after its synchronizer.
+    if (!fabric_rst_n) begin
+      if (ahb_state != 0 || (ahb_request && !ahb_complete)) begin
+        ahb_lost = 1;
+        ahb_complete = 1;
+      end
+      ahb_state = 0;
+      ahb_idle();
+      ahb_hwdata = ahb_write_data;
+      if (ahb_stray_write) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = 1'b1;
+        ahb_haddr = ADDR_CTRL;
+        ahb_hwdata = '0;
+      end
+      return;
+    end
+    case (ahb_state)
+      0: begin
+        ahb_idle();
+        if (ahb_request && !ahb_complete) begin
+          ahb_hsel = 1'b1;
+          ahb_htrans = ahb_trans;
+          ahb_haddr = ahb_address;
+          ahb_hwrite = ahb_write_request;
+          ahb_hsize = ahb_size;
+          ahb_lost = 0;
+          error_seen = 0;
+          ahb_wait_states = 0;
+          if (ahb_hreadyout === 1'b1)
+            ahb_state = 1;
+        end
+      end
+      1: begin
+        ahb_idle();
+        ahb_hwdata = ahb_write_data;
+        ahb_data_phase();
+      end
+      default: begin
+        ahb_hwdata = ahb_write_data;
+        ahb_data_phase();
+      end
+    endcase
+  endtask
+
+  task automatic ahb_data_phase();
+    if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))
+      error("AHB hreadyout or hresp unknown");
+    if (error_seen && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
+      error("AHB ERROR response not two cycles");
+    if (ahb_hreadyout === 1'b1) begin
+      if (ahb_hresp === 1'b1 && !error_seen)
+        error("AHB ERROR response without its first cycle");
+      ahb_read_data = ahb_hrdata;
+      ahb_error = ahb_hresp;
+      ahb_complete = 1;
+      ahb_state = 0;
+    end else begin
+      error_seen = ahb_hresp === 1'b1;
+      ahb_wait_states++;
+      ahb_state = 2;
+    end
+  endtask
+
+  task automatic ahb_access(bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] read_data, output bit failed,
+                            output bit lost, input logic [2:0] size = 3'd2, input logic [1:0] trans = 2'b10);
+    ahb_write_request = write;
+    ahb_address = address;
+    ahb_write_data = data;
+    ahb_size = size;
+    ahb_trans = trans;
+    ahb_complete = 0;
+    ahb_request = 1;
+    wait (ahb_complete);
+    ahb_request = 0;
+    read_data = ahb_read_data;
+    failed = ahb_error;
+    lost = ahb_lost;
+    if (!lost && !write && !failed && $isunknown(read_data))
+      error($sformatf("AHB read of %h returned unknown bits %h", address, read_data));
+  endtask
+
+  task automatic ahb_read(logic [15:0] address, output logic [31:0] data);
+    bit failed;
+    bit lost;
+    ahb_access(0, address, '0, data, failed, lost);
+    if (failed || lost)
+      error($sformatf("AHB read of %h failed", address));
+  endtask
+
+  task automatic ahb_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit failed;
+    bit lost;
+    ahb_access(1, address, data, unused, failed, lost);
+    if (failed || lost)
+      error($sformatf("AHB write of %h failed", address));
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if (value !== expected)
+      error($sformatf("%s reads %h, expected %h", name, value, expected));
+  endtask
+
+  task automatic expect_response(bit write, logic [15:0] address, logic [2:0] size, logic [1:0] trans, bit expect_error, string name);
+    logic [31:0] value;
+    bit failed;
+    bit lost;
+    ahb_access(write, address, 32'hFFFF_FFFF, value, failed, lost, size, trans);
+    if (failed !== expect_error)
+      error($sformatf("%s: response %s, expected %s", name, failed ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+    if (trans != 2'b10 && ahb_wait_states != 0)
+      error($sformatf("%s: %0d wait states, expected none", name, ahb_wait_states));
+  endtask
+
+  // Reads one table word under traffic and checks it against every value
+  // that the model held while the read was in flight.
+  task automatic check_table(int s, int table_number, int warp, int entry, int word);
+    logic [31:0] value;
+    logic [15:0] address;
+    bit          matched;
+    bit          checked;
+    address = 16'((s ? 32'h8000 : 32'h4000) | (table_number << 11) | (warp << 6) | (entry << 3) | (word << 2));
+    probe_value.delete();
+    probe_care.delete();
+    probe_sched = s;
+    probe_table = table_number;
+    probe_warp = warp;
+    probe_entry = entry;
+    probe_word = word;
+    probe_active = 1;
+    ahb_read(address, value);
+    @(posedge core_clk);
+    #(core_period * 0.5);
+    probe_active = 0;
+    matched = 0;
+    checked = 1;
+    foreach (probe_value[i]) begin
+      if (probe_care[i] == '0)
+        checked = 0;
+      if ((value & probe_care[i]) == (probe_value[i] & probe_care[i]))
+        matched = 1;
+    end
+    if (checked && !matched) begin
+      error($sformatf("table %0d scheduler %0d warp %0d entry %0d word %0d reads %h", table_number, s, warp, entry, word, value));
+      foreach (probe_value[i])
+        $display("  model held %h care %h", probe_value[i], probe_care[i]);
+    end
+    tables_read++;
+    tables_checked += checked;
+  endtask
+
+  int tables_read;
+  int tables_checked;
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic bit all_done();
+    if (launch_queue.size() != 0 || pending[0].size() != 0 || pending[1].size() != 0)
+      return 0;
+    if (stalls[0].size() != 0 || stalls[1].size() != 0 || releases[0].size() != 0 || releases[1].size() != 0)
+      return 0;
+    return model[0].idle() && model[1].idle();
+  endfunction
+
+  task automatic wait_done(string phase);
+    while (!all_done()) begin
+      @(posedge core_clk);
+      for (int s = 0; s < 2; s++)
+        if (!errors_expected && model[s].error_count != 0)
+          fail_now($sformatf("scheduler %0d: the model reports error cause %0d for warp %0d split %0d", s, model[s].error_cause, model[s].error_warp, model[s].error_split));
+    end
+    wait_cycles(8);
+    $display("cycle %0d: %s done, %0d and %0d issues", cycle, phase, model[0].issues, model[1].issues);
+  endtask
+
+  // reset sequences
+  task automatic core_reset(int low_cycles);
+    @(posedge core_clk);
+    #(core_period * 0.1);
+    core_rst_n = 1'b0;
+    repeat (low_cycles) @(posedge core_clk);
+    #(core_period * 0.1);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Both resets fall after time zero, so that the asynchronous clears act
+  // whatever state the flip-flops start in.
+  task automatic start_up();
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    #(1.0);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    repeat (6) @(posedge fabric_clk);
+    #(0.4);
+    fabric_rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+    #(core_period * 0.1);
+    core_rst_n = 1'b1;
+    wait_cycles(4);
+    read_config();
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_CTRL, 32'h3, "CTRL");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS");
+    while (launch_ready !== 1'b1)
+      @(posedge core_clk);
+  endtask
+
+  task automatic read_config();
+    logic [31:0] value;
+    ahb_read(ADDR_CONFIG, value);
+    warps = int'(value[5:0]);
+    $display("CONFIG.WARPS = %0d", warps);
+    if (warps < 24 || warps > 32 || value[31:6] != '0)
+      fail_now($sformatf("CONFIG reads %h, WARPS must be 24 to 32", value));
+    model[0].warps = warps;
+    model[1].warps = warps;
+    model[0].launch_bound = 12 + warps;
+    model[1].launch_bound = 12 + warps;
+  endtask
+
+  // end of run: errors, counters
+  task automatic check_status(logic [31:0] expected);
+    expect_register(ADDR_STATUS, expected, "STATUS");
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    for (int s = 0; s < 2; s++) begin
+      logic [15:0] base;
+      base = s ? 16'h0040 : 16'h0020;
+      ahb_read(base, value);
+      if (value != model[s].issues)
+        error($sformatf("scheduler %0d issue counter %0d, model %0d", s, value, model[s].issues));
+      // the specification leaves open whether dropped returns and held branches count
+      ahb_read(base + 16'h4, value);
+      if (value != model[s].returns_sent && value != model[s].returns_applied)
+        error($sformatf("scheduler %0d return counter %0d, model %0d accepted and %0d applied", s, value, model[s].returns_sent, model[s].returns_applied));
+      else if (model[s].returns_sent != model[s].returns_applied)
+        $display("scheduler %0d return counter counts %s returns", s, value == model[s].returns_sent ? "dropped and applied" : "applied");
+      ahb_read(base + 16'h8, value);
+      if (value != model[s].divergences && value != model[s].divergences - model[s].divergences_held)
+        error($sformatf("scheduler %0d divergence counter %0d, model %0d (%0d of them held)", s, value, model[s].divergences, model[s].divergences_held));
+      else if (model[s].divergences_held != 0)
+        $display("scheduler %0d divergence counter %s held branches", s, value == model[s].divergences ? "counts" : "leaves out");
+      ahb_read(base + 16'hC, value);
+      if (value != model[s].merges)
+        error($sformatf("scheduler %0d merge counter %0d, model %0d", s, value, model[s].merges));
+      ahb_read(base + 16'h10, value);
+      if (value != model[s].serials)
+        error($sformatf("scheduler %0d serial counter %0d, model %0d", s, value, model[s].serials));
+      $display("scheduler %0d: %0d issues, %0d returns, %0d divergent, %0d merges, %0d serial, %0d held, %0d deferred rows, %0d joins",
+               s, model[s].issues, model[s].returns_applied, model[s].divergences, model[s].merges, model[s].serials, model[s].holds,
+               model[s].deferred_writes, model[s].joins);
+    end
+  endtask
+
+  task automatic check_error(int s, int cause, int warp, int split_number);
+    logic [31:0] value;
+    ahb_read(ADDR_STATUS, value);
+    if (value[s] !== 1'b1)
+      error($sformatf("STATUS %h: ERR%0d not set after cause %0d", value, s, cause));
+    ahb_read(ADDR_ERRCAP0 + 16'(4 * s), value);
+    if (value[3:0] != 4'(cause) || value[8:4] != 5'(warp) || value[11:9] != 3'(split_number))
+      error($sformatf("ERRCAP%0d reads %h, expected cause %0d warp %0d split %0d", s, value, cause, warp, split_number));
+    else
+      $display("ERRCAP%0d: cause %0d warp %0d split %0d", s, cause, warp, split_number);
+    ahb_write(ADDR_STATUS, 32'(1 << s));
+    model[s].clear_error();
+    ahb_read(ADDR_STATUS, value);
+    if (value[s] !== 1'b0)
+      error($sformatf("STATUS %h: ERR%0d did not clear", value, s));
+  endtask
+
+  task automatic check_no_errors();
+    for (int s = 0; s < 2; s++)
+      if (model[s].error_count != 0)
+        error($sformatf("model of scheduler %0d expects error cause %0d (warp %0d split %0d)", s, model[s].error_cause, model[s].error_warp, model[s].error_split));
+    check_status(32'h0);
+  endtask
+
+  // runs
+
+  task automatic wait_until_started(int limit);
+    int start;
+    start = cycle;
+    while (launch_queue.size() != 0 || model[0].pending_launches() != 0 || model[1].pending_launches() != 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit)
+        fail_now("launches did not start");
+    end
+  endtask
+
+  function automatic int issues_at(int at);
+    return at < 1 ? 0 : issue_total[at - 1];
+  endfunction
+
+  function automatic int returns_at(int at);
+    return at < 1 ? 0 : return_total[at - 1];
+  endfunction
+
+  // a mix of directed divergence for one warp
+  function automatic int directed_program(int kind);
+    case (kind % 10)
+      0:       return programs.nest_program(3);
+      1:       return programs.chain_program(4, 0);
+      2:       return programs.chain_program(5, 1);
+      3:       return programs.switch_program(2, 1);
+      4:       return programs.loop_program();
+      5:       return programs.deep_program(3, 0, 1);
+      6:       return programs.deep_program(4, 0, 0);
+      7:       return programs.exit_subtree_program();
+      8:       return programs.switch_program(2, 0);
+      default: return programs.random_program(4, 2, 1);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] launch_mask_for(int index);
+    if (index % 5 == 4)
+      return rng.next() | 32'h0000_0101;
+    return '1;
+  endfunction
+
+  // Sustained traffic on both schedulers. The window opens once every warp
+  // runs and closes before the first warp runs out of work.
+  task automatic test_workload();
+    int   prog;
+    int   window_start;
+    int   window_end;
+    int   issues;
+    int   returns;
+    real  issue_rate;
+    real  return_rate;
+    work_conserving = 1;
+    cycle_limit = 30000;
+    for (int w = 0; w < warps; w++)
+      for (int s = 0; s < 2; s++) begin
+        prog = programs.sized_program(programs.rng.range(5, 7), WORKLOAD_LENGTH, w % 4 == 3);
+        launch(s, w, prog);
+      end
+    wait_until_started(2000);
+    window_start = cycle + 100;
+    $display("cycle %0d: all %0d warps run", cycle, 2 * warps);
+    while (model[0].finished_warps == 0 && model[1].finished_warps == 0)
+      @(posedge core_clk);
+    window_end = cycle - 100;
+    $display("cycle %0d: first warp done", cycle);
+    wait_done("workload");
+    if (window_end - window_start < 1000)
+      error($sformatf("throughput window of %0d cycles is too short", window_end - window_start));
+    issues = issues_at(window_end) - issues_at(window_start);
+    returns = returns_at(window_end) - returns_at(window_start);
+    issue_rate = real'(issues) / real'(window_end - window_start);
+    return_rate = real'(returns) / real'(window_end - window_start);
+    $display("window cycles %0d to %0d: %0d issues, %0d returns", window_start, window_end, issues, returns);
+    $display("FIGURE issue_rate %0.4f", issue_rate);
+    $display("FIGURE return_rate %0.4f", return_rate);
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // Nested divergence, joins, loops and immediate arrivals, after the
+  // latency probe on an idle scheduler.
+  task automatic test_nest();
+    cycle_limit = 40000;
+    latency_low = 2;
+    latency_high = 2;
+    model[0].latency_checks = 1;
+    model[0].exact_pick = 1;
+    model[1].exact_pick = 1;
+    launch(0, 0, programs.chain_program(2, 0));
+    wait_done("latency probe");
+    $display("return to next issue %0d cycles, launch to first issue %0d cycles", model[0].worst_solo, model[0].worst_idle_launch);
+    if (model[0].worst_solo == 0 || model[0].worst_idle_launch == 0)
+      error("latency probe measured nothing");
+    model[0].latency_checks = 0;
+    latency_high = 20;
+    for (int round = 0; round < 2; round++)
+      for (int w = 0; w < 10; w++)
+        for (int s = 0; s < 2; s++)
+          launch(s, w, directed_program(w + round * 3 + s), launch_mask_for(w + round));
+    wait_done("nest");
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // else-if chains and a divergent loop on warps whose splits are all used
+  task automatic test_serial();
+    cycle_limit = 40000;
+    latency_low = 2;
+    latency_high = 10;
+    launch(0, 0, programs.serial_chain_program(4, -1, 0, 24));
+    launch(1, 0, programs.serial_chain_program(6, 6, 4, 24));
+    launch(0, 1, programs.serial_chain_program(6, -1, 0, 24));
+    launch(1, 1, programs.serial_chain_program(8, 6, 4, 24));
+    launch(0, 2, programs.serial_chain_program(8, -1, 0, 24));
+    launch(1, 2, programs.serial_chain_program(4, 6, 3, 24));
+    launch(0, 3, programs.serial_loop_program(30));
+    launch(1, 3, programs.serial_chain_program(8, 6, 8, 24));
+    wait_done("serial");
+    for (int s = 0; s < 2; s++)
+      if (model[s].serials == 0)
+        error($sformatf("scheduler %0d ran no serial slot", s));
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // slot overflow, held branches and splits through the deferred row write
+  task automatic test_overflow();
+    int start;
+    cycle_limit = 40000;
+    latency_low = 2;
+    latency_high = 10;
+    launch(0, 0, programs.nest_program(4));
+    launch(1, 0, programs.nest_program(4));
+    launch(0, 1, programs.deep_program(9, 0, 0));
+    launch(1, 1, programs.ram_full_program(9, 30));
+    launch(0, 2, programs.deep_program(9, 0, 1));
+    launch(1, 2, programs.deep_program(9, 0, 1));
+    launch(0, 3, programs.ram_full_program(9, 30));
+    launch(1, 3, programs.deep_program(9, 0, 0));
+
+    // splits 1 to 3 of the warp whose split RAM 1 is full
+    start = cycle;
+    while (!(model[0].split[3][1].valid && model[0].split[3][2].valid && model[0].split[3][3].valid && !model[0].split[3][3].deferred)) begin
+      @(posedge core_clk);
+      if (cycle - start > 3000)
+        fail_now("warp 3 never used splits 1 to 3");
+    end
+    for (int s = 1; s < 4; s++)
+      check_table(0, 3, 3, s, 0);
+    $display("warp 3 runs on splits 1 to 3 beside a full split RAM 1");
+    wait_done("overflow");
+    for (int s = 0; s < 2; s++)
+      $display("scheduler %0d: %0d held branches (%0d released at once after a free in flight), %0d serial slots", s, model[s].holds,
+               model[s].quick_holds, model[s].serials);
+    if (model[0].holds + model[1].holds == 0)
+      error("no branch was held");
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // exits inside divergence, and launches into warps that are still live
+  task automatic test_exits();
+    cycle_limit = 40000;
+    for (int round = 0; round < 3; round++)
+      for (int s = 0; s < 2; s++) begin
+        launch(s, 0, programs.exit_subtree_program());
+        launch(s, 1, programs.exit_switch_program(2));
+        launch(s, 2, programs.exit_loop_program());
+        launch(s, 3, programs.random_program(4, 2, 1));
+        launch(s, 4, programs.exit_switch_program(3));
+        launch(s, 5, programs.exit_subtree_program(), launch_mask_for(round + 4));
+      end
+    wait_done("exits");
+    check_counters();
+    check_no_errors();
+  endtask
+
+  task automatic inject_return(int s, int warp, int split_number, logic [1:0] kind);
+    pending_t entry;
+    entry.record = '0;
+    entry.record.warp = 5'(warp);
+    entry.record.split = 3'(split_number);
+    entry.record.kind = kind;
+    entry.record.mask = 32'h0000_00FF;
+    entry.record.next_pc = 30'h100;
+    entry.issued = cycle;
+    entry.due = cycle + 1;
+    entry.earliest = cycle + 1;
+    entry.gang = 0;
+    entry.prio = 0;
+    entry.ignored = 0;
+    pending[s].push_back(entry);
+    wait_cycles(6);
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] value;
+    cycle_limit = 40000;
+    errors_expected = 1;
+
+    // inconsistent post-dominators, then a clean run of the same warp
+    launch(0, 0, programs.inconsistent_program(20));
+    wait_done("inconsistent post-dominators");
+    if (model[0].cause_seen[6] != 1)
+      error($sformatf("model saw %0d cause 6 errors", model[0].cause_seen[6]));
+    check_error(0, 6, model[0].error_warp, model[0].error_split);
+    launch(0, 0, programs.nest_program(3));
+    wait_done("recovery");
+
+    // reserved kind, sent ahead of the real return
+    kind3_request[1] = 1;
+    launch(1, 1, programs.straight_program(12));
+    wait_done("reserved kind");
+    check_error(1, 3, model[1].error_warp, model[1].error_split);
+
+    // returns for splits that are not valid and busy, first one captured
+    inject_return(0, 5, 7, 2'd0);
+    inject_return(0, 6, 2, 2'd1);
+    check_error(0, 1, 5, 7);
+
+    // warps at or above WARPS
+    if (warps < 32) begin
+      inject_return(1, warps, 3, 2'd0);
+      check_error(1, 2, warps, 3);
+      add_event(1, 1, reserve(0, 1, cycle + 2), warps, 1);
+      add_event(0, 1, reserve(1, 1, cycle + 3), warps, 1);
+      launch(0, 31, programs.straight_program(8));
+      wait_done("launch above WARPS");
+      check_error(0, 4, 31, 0);
+    end else begin
+      $display("WARPS is 32: no warp number lies at or above it");
+    end
+
+    // drops without a report
+    launch(0, 3, programs.straight_program(8), '0);
+    stray_event_percent = 200;
+    launch(1, 4, programs.nest_program(3));
+    wait_done("dropped launch and stray events");
+    stray_event_percent = 0;
+    check_status(32'h0);
+
+    // launches to a live warp wait and hold the launches behind them
+    launch(1, 2, programs.straight_program(120));
+    launch(1, 2, programs.chain_program(4, 0));
+    launch(0, 6, programs.straight_program(8));
+    launch(1, 2, programs.nest_program(3));
+    wait_done("launches to a live warp");
+
+    // bus responses
+    expect_response(0, ADDR_ID, 3'd0, 2'b10, 1, "byte read of ID");
+    expect_response(0, 16'h0100, 3'd2, 2'b10, 1, "read of an unmapped address");
+    expect_response(0, ADDR_CTRL + 16'd2, 3'd2, 2'b10, 1, "unaligned read of CTRL");
+    expect_response(1, ADDR_CTRL + 16'd1, 3'd2, 2'b10, 1, "unaligned write of CTRL");
+    expect_response(1, 16'h4000, 3'd2, 2'b10, 1, "write to a table");
+    expect_response(0, 16'h4000 | (16'd6 << 11), 3'd2, 2'b10, 1, "read of table 6");
+    expect_response(0, 16'h8000 | (16'd7 << 11), 3'd2, 2'b10, 1, "read of table 7");
+    expect_response(1, ADDR_ID, 3'd2, 2'b10, 0, "write to ID");
+    expect_response(1, ADDR_CONFIG, 3'd2, 2'b10, 0, "write to CONFIG");
+    expect_response(0, ADDR_CTRL, 3'd2, 2'b00, 0, "IDLE transfer");
+    expect_response(0, ADDR_CTRL, 3'd2, 2'b01, 0, "BUSY transfer");
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+    ahb_read(ADDR_CONFIG, value);
+    if (int'(value) != warps)
+      error($sformatf("CONFIG changed to %h", value));
+    expect_register(ADDR_CTRL, 32'h3, "CTRL");
+    check_status(32'h0);
+  endtask
+
+  // stall and release traffic, first with ready high, then toggled
+  task automatic test_stalls();
+    cycle_limit = 50000;
+    stall_percent = 35;
+    same_cycle_percent = 15;
+    idle_stall_percent = 40;
+    stray_event_percent = 20;
+    model[0].exact_pick = 1;
+    model[1].exact_pick = 1;
+    for (int w = 0; w < 8; w++)
+      for (int s = 0; s < 2; s++)
+        launch(s, w, directed_program(w + s * 5), launch_mask_for(w));
+    wait_done("stalls with ready high");
+    model[0].exact_pick = 0;
+    model[1].exact_pick = 0;
+    idle_stall_percent = 0;
+    ready_percent[0] = 65;
+    ready_percent[1] = 80;
+    for (int w = 0; w < 8; w++)
+      for (int s = 0; s < 2; s++)
+        launch(s, w, directed_program(w + s * 3 + 1));
+    wait_done("stalls with ready toggling");
+    $display("stalled splits: %0d diverged, %0d ended and parked, %0d merges inherited a stall",
+             model[0].stalled_divergences + model[1].stalled_divergences, model[0].stalled_arrivals + model[1].stalled_arrivals,
+             model[0].inherited_merges + model[1].inherited_merges);
+    if (model[0].stalled_divergences + model[1].stalled_divergences == 0 || model[0].stalled_arrivals + model[1].stalled_arrivals == 0 ||
+        model[0].inherited_merges + model[1].inherited_merges == 0)
+      error("a stalled split never diverged, parked or merged");
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // launches under full-rate uniform returns
+  task automatic test_launch();
+    int start;
+    cycle_limit = 30000;
+    latency_low = 2;
+    latency_high = 6;
+    work_conserving = 1;
+
+    // hold the picks so that every warp lands in split 0
+    ahb_write(ADDR_CTRL, 32'h0);
+    progress_check = 0;
+    model[0].launch_bound = NEVER;
+    model[1].launch_bound = NEVER;
+    for (int w = 1; w < warps; w++)
+      for (int s = 0; s < 2; s++)
+        launch(s, w, programs.straight_program(150));
+    while (launch_queue.size() != 0)
+      @(posedge core_clk);
+    wait_cycles(20);
+    ahb_write(ADDR_CTRL, 32'h3);
+    progress_check = 1;
+    wait_until_started(2000);
+    model[0].launch_bound = 12 + warps;
+    model[1].launch_bound = 12 + warps;
+    model[0].worst_launch = 0;
+    model[1].worst_launch = 0;
+
+    // warp 0 relaunched while still live, under uniform returns every cycle
+    start = cycle;
+    for (int k = 0; k < 6; k++)
+      for (int s = 0; s < 2; s++)
+        launch(s, 0, programs.straight_program(8 + 4 * k));
+    while (launch_queue.size() != 0 || model[0].launches[0].size() != 0 || model[1].launches[0].size() != 0 || model[0].running[0] || model[1].running[0])
+      @(posedge core_clk);
+    $display("cycle %0d: six launches into warp 0 of each scheduler took %0d cycles, worst launch to issue %0d and %0d cycles",
+             cycle, cycle - start, model[0].worst_launch, model[1].worst_launch);
+    $display("return rate during the launches: %0d returns in %0d cycles", returns_at(cycle) - returns_at(start), cycle - start);
+    $display("%0d and %0d of the launches wrote split 4", model[0].launches_high, model[1].launches_high);
+    wait_done("launch");
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // table readback under traffic, and a scheduler enable switched off
+  task automatic test_readback();
+    int s;
+    int w;
+    int table_number;
+    int entry;
+    int earlier_issues;
+    cycle_limit = 40000;
+    tables_read = 0;
+    tables_checked = 0;
+    for (int k = 0; k < 12; k++)
+      for (int x = 0; x < 2; x++)
+        launch(x, k, k % 3 == 0 ? programs.random_program(4, 3, 1) : directed_program(k + x));
+    wait_until_started(2000);
+    while (!all_done() && tables_read < 400) begin
+      s = rng.range(0, 1);
+      w = rng.range(0, 11);
+      table_number = rng.range(0, 5);
+      entry = rng.range(0, 7);
+      // mostly entries that the model holds as valid
+      if (rng.chance(70))
+        for (int k = 0; k < 8; k++)
+          if ((table_number == 0 || table_number == 3) ? model[s].split[w][k].valid : model[s].slot[w][k].valid)
+            entry = k;
+      check_table(s, table_number, w, entry, rng.range(0, 1));
+      if (tables_read == 150) begin
+        ahb_write(ADDR_CTRL, 32'h2);
+        wait_cycles(20);
+        earlier_issues = issue_count[0];
+        wait_cycles(120);
+        if (issue_count[0] != earlier_issues)
+          error("scheduler 0 issued with CTRL.EN0 clear");
+        ahb_write(ADDR_CTRL, 32'h3);
+        $display("cycle %0d: CTRL.EN0 held scheduler 0 for 120 cycles", cycle);
+      end
+    end
+    $display("%0d table words read, %0d checked against the model", tables_read, tables_checked);
+    if (tables_checked < tables_read / 3)
+      error("too few table reads were determined by the model");
+    wait_done("readback");
+    for (int k = 0; k < 8; k++)
+      check_table(k % 2, 5, k, 0, 0);
+    if (warps < 32)
+      for (int k = 0; k < 6; k++)
+        check_table(k % 2, k, warps + k % (32 - warps), k, 0);
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // core reset in mid-traffic
+  task automatic test_core_reset();
+    logic [31:0] value;
+    bit failed;
+    bit lost;
+    int release_cycle;
+    cycle_limit = 40000;
+    errors_expected = 1;
+    for (int w = 0; w < 8; w++)
+      for (int s = 0; s < 2; s++)
+        launch(s, w, directed_program(w + s));
+    wait_until_started(1000);
+    wait_cycles(300);
+    ahb_write(ADDR_CTRL, 32'h1);
+
+    // a long reset with bus accesses during it and launches offered
+    launch(0, 9, programs.nest_program(3));
+    launch(1, 10, programs.chain_program(4, 0));
+    @(posedge core_clk);
+    #(core_period * 0.1);
+    core_rst_n = 1'b0;
+    $display("cycle %0d: core reset asserted", cycle);
+    repeat (4) @(posedge fabric_clk);
+    expect_register(ADDR_ID, ID_VALUE, "ID during the core reset");
+    expect_register(ADDR_STATUS, 32'h8000_0000, "STATUS during the core reset");
+    expect_response(0, ADDR_CTRL, 3'd2, 2'b10, 1, "CTRL read during the core reset");
+    expect_response(0, 16'h0020, 3'd2, 2'b10, 1, "counter read during the core reset");
+    wait_cycles(30);
+    #(core_period * 0.1);
+    launch_enable = 0;
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    repeat (2) @(posedge core_clk);
+    #(0.05);
+    ahb_access(0, ADDR_CTRL, '0, value, failed, lost);
+    if (failed || value != 32'h3) begin
+      error($sformatf("first CTRL read after the core reset: %s %h, expected OKAY 3", failed ? "ERROR" : "OKAY", value));
+      value = 32'h8000_0000;
+      while (value[31])
+        ahb_read(ADDR_STATUS, value);
+      $display("STATUS.CORE_RESET cleared %0d core cycles after the release", cycle - release_cycle);
+      ahb_access(0, ADDR_CTRL, '0, value, failed, lost);
+      if (failed || value != 32'h3)
+        error("CTRL read after STATUS.CORE_RESET cleared was not served");
+    end
+    check_status(32'h0);
+    for (int k = 0; k < 5; k++) begin
+      ahb_read(16'h0020 + 16'(4 * k), value);
+      if (value != 0)
+        error($sformatf("counter %h reads %0d after the core reset", 16'h0020 + 4 * k, value));
+    end
+    launch_enable = 1;
+    wait_done("first reset");
+
+    // short resets with returns in flight and a launch waiting at the port
+    for (int round = 0; round < 4; round++) begin
+      for (int w = 0; w < 8; w++)
+        for (int s = 0; s < 2; s++)
+          launch(s, w, directed_program(w + s + round));
+      wait_until_started(1000);
+      wait_cycles(rng.range(60, 160));
+      @(posedge core_clk);
+      #(core_period * 0.1);
+      core_rst_n = 1'b0;
+      launch(round % 2, 12 + round, programs.chain_program(2, 0));
+      release_cycle = cycle + 8;
+      for (int s = 0; s < 2; s++)
+        foreach (pending[s][i])
+          if (pending[s][i].issued + 60 >= release_cycle + 6)
+            pending[s][i].due = rng.range(release_cycle + 6, pending[s][i].issued + 60);
+      $display("cycle %0d: core reset asserted with %0d and %0d returns in flight", cycle, pending[0].size(), pending[1].size());
+      wait_cycles(8);
+      #(core_period * 0.1);
+      model[round % 2].latency_checks = 1;
+      core_rst_n = 1'b1;
+      wait_cycles(70);
+      while (launch_queue.size() != 0)
+        @(posedge core_clk);
+      wait_cycles(20);
+      model[round % 2].latency_checks = 0;
+      $display("launch to first issue after the reset: %0d cycles", model[round % 2].worst_idle_launch);
+      if (model[round % 2].worst_idle_launch == 0)
+        error("the launch after the reset was not measured");
+      for (int s = 0; s < 2; s++)
+        if (model[s].error)
+          check_error(s, 1, model[s].error_warp, model[s].error_split);
+      $display("%0d late returns dropped", model[0].cause_seen[1] + model[1].cause_seen[1]);
+      wait_done("short reset");
+    end
+    if (model[0].cause_seen[1] + model[1].cause_seen[1] == 0)
+      error("no late return was sent after a reset");
+
+    // every warp after the reset
+    for (int w = 0; w < warps; w++)
+      for (int s = 0; s < 2; s++)
+        launch(s, w, programs.random_program(2, 1, 0));
+    wait_done("launch to every warp");
+    check_counters();
+    check_status(32'h0);
+  endtask
+
+  // fabric reset in mid-traffic and in the middle of a CTRL write
+  task automatic test_fabric_reset();
+    logic [31:0] value;
+    bit failed;
+    bit lost;
+    int earlier_issues;
+    cycle_limit = 50000;
+    for (int w = 0; w < 8; w++)
+      for (int s = 0; s < 2; s++)
+        launch(s, w, programs.random_program(5, 6, 0));
+    wait_until_started(1000);
+    for (int trial = 0; trial < 6; trial++) begin
+      wait_cycles(60);
+      fork
+        begin
+          logic [31:0] unused;
+          bit f;
+          bit l;
+          ahb_access(1, ADDR_CTRL, 32'h2, unused, f, l);
+        end
+      join_none
+      repeat (trial + 2) @(posedge fabric_clk);
+      #(0.25);
+      fabric_rst_n = 1'b0;
+      earlier_issues = issue_count[1];
+      repeat (3) @(posedge fabric_clk);
+      #(0.6);
+      if (ahb_hreadyout !== 1'b1)
+        error("hreadyout not high during the fabric reset");
+      ahb_stray_write = 1;
+      repeat (2) @(posedge fabric_clk);
+      ahb_stray_write = 0;
+      repeat (trial + 2) @(posedge fabric_clk);
+      if (ahb_hreadyout !== 1'b1)
+        error("hreadyout not high during the fabric reset");
+      if (issue_count[1] == earlier_issues)
+        error("scheduler 1 stopped issuing during the fabric reset");
+      #(0.25);
+      fabric_rst_n = 1'b1;
+      @(posedge fabric_clk);
+      #(0.6);
+      ahb_access(0, ADDR_CTRL, '0, value, failed, lost);
+      if (failed || lost)
+        error("first CTRL read after the fabric reset failed");
+      else if (value != 32'h3 && value != 32'h2)
+        error($sformatf("CTRL reads %h after a fabric reset during its write", value));
+      $display("trial %0d: CTRL %h after the fabric reset", trial, value);
+      ahb_write(ADDR_CTRL, 32'h3);
+      expect_register(ADDR_CTRL, 32'h3, "CTRL");
+    end
+    wait_done("fabric reset");
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // returns of one warp one and two cycles apart
+  task automatic test_backtoback();
+    cycle_limit = 40000;
+    gang_mode = 1;
+    latency_low = 2;
+    latency_high = 4;
+    for (int round = 0; round < 2; round++)
+      for (int s = 0; s < 2; s++) begin
+        launch(s, 0, programs.exit_switch_program(2));
+        launch(s, 1, programs.chain_program(4, 0));
+        launch(s, 2, programs.switch_program(2, 0));
+        launch(s, 3, programs.nest_program(3));
+        launch(s, 4, programs.exit_subtree_program());
+        launch(s, 5, programs.exit_switch_program(3));
+        launch(s, 6, programs.chain_program(8, 1));
+      end
+    wait_done("back-to-back returns");
+    for (int gap = 0; gap < 2; gap++) begin
+      $display("returns %0d apart on one slot: %0d, of them %0d divergent pairs and %0d exit pairs", gap + 1,
+               model[0].close_arrivals[gap] + model[1].close_arrivals[gap], model[0].close_divergences[gap] + model[1].close_divergences[gap],
+               model[0].close_exits[gap] + model[1].close_exits[gap]);
+      if (model[0].close_divergences[gap] + model[1].close_divergences[gap] == 0 || model[0].close_exits[gap] + model[1].close_exits[gap] == 0)
+        error($sformatf("no divergent or no exit pair %0d cycles apart on one slot", gap + 1));
+    end
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // eight cases of two nested branches each, joined at one slot
+  task automatic test_switch8();
+    logic [31:0] value;
+    int          stuck_sched;
+    cycle_limit = 30000;
+    errors_expected = 1;
+    for (int w = 0; w < 4; w++)
+      for (int s = 0; s < 2; s++)
+        launch(s, w, programs.switch_program(3, 1));
+    while (!all_done() && model[0].error_count == 0 && model[1].error_count == 0)
+      @(posedge core_clk);
+    if (model[0].error_count == 0 && model[1].error_count == 0) begin
+      wait_done("switch8");
+      check_counters();
+      check_no_errors();
+      return;
+    end
+    stuck_sched = model[0].error_count != 0 ? 0 : 1;
+    wait_cycles(40);
+    ahb_read(ADDR_STATUS, value);
+    $display("STATUS %h", value);
+    ahb_read(ADDR_ERRCAP0 + 16'(4 * stuck_sched), value);
+    $display("ERRCAP%0d %h: cause %0d warp %0d split %0d; the model has cause %0d warp %0d split %0d", stuck_sched, value, value[3:0],
+             value[8:4], value[11:9], model[stuck_sched].error_cause, model[stuck_sched].error_warp, model[stuck_sched].error_split);
+    fail_now($sformatf("switch8: scheduler %0d warp %0d has every live split held (cause %0d), so its threads never finish",
+                       stuck_sched, model[stuck_sched].error_warp, model[stuck_sched].error_cause));
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    cycle_limit = 60000;
+    warps = 32;
+    rng = new(seed ^ 32'h5EED);
+    programs = new(seed);
+    model[0] = new(0, warps, programs);
+    model[1] = new(1, warps, programs);
+    $timeformat(-9, 1, " ns", 0);
+    if ($value$plusargs("trace_warp=%d", trace_warp)) begin
+      if (!$value$plusargs("trace_sched=%d", trace_sched))
+        trace_sched = 0;
+      model[trace_sched].trace_warp = trace_warp;
+    end
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    start_up();
+    case (test_name)
+      "workload":     test_workload();
+      "nest":         test_nest();
+      "serial":       test_serial();
+      "overflow":     test_overflow();
+      "exits":        test_exits();
+      "errors":       test_errors();
+      "stalls":       test_stalls();
+      "launch":       test_launch();
+      "readback":     test_readback();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "backtoback":   test_backtoback();
+      "switch8":      test_switch8();
+      default:        fail_now($sformatf("unknown test %s", test_name));
+    endcase
+    if (!stopping) begin
+      stopping = 1;
+      if (error_count != 0) begin
+        $display("BENCH FAIL: %0d errors", error_count);
+      end else begin
+        $display("FIGURE cycles %0d", cycle);
+        $display("BENCH PASS");
+      end
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,962 @@
+// Lestes-WS bench programs
+
+package ws_program_pkg;
+
+  localparam logic [29:0] PDOM_EXIT = 30'h3FFF_FFFF;
+  localparam int MAX_LENGTH = 511;
+
+  typedef enum int {
+    OP_PLAIN,
+    OP_JUMP,
+    OP_BRANCH,
+    OP_LOOP,
+    OP_EXIT
+  } op_t;
+
+  // Keep an own generator, because gate-level runs reseed $urandom and the
+  // programs of a seed must stay the same
+  class bench_random;
+    int unsigned state;
+
+    function new(int unsigned seed);
+      state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
+      if (state == 0)
+        state = 32'h1234_5678;
+      void'(next());
+      void'(next());
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
+
+    function int range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(next() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+  endclass
+
+  class program_store;
+    op_t         op[$];
+    int          target[$];
+    logic [31:0] taken[$];
+    bit          invert[$];
+    int          loop_slot[$];
+    int          trip_base[$];
+    logic [29:0] pdom[$];
+    int          trip[$];
+    int          first[$];
+    int          length[$];
+    int          loops[$];
+    string       title[$];
+
+    // builder state
+    int          open_first;
+    int          open_loops;
+    int          label_index[$];
+    int          fix_instr[$];
+    int          fix_label[$];
+    int          trips[32];
+    int          group[32];
+    bench_random rng;
+
+    function new(int unsigned seed);
+      rng = new(seed);
+    endfunction
+
+    // addresses
+    function logic [29:0] pc_of(int prog, int index);
+      return 30'((prog + 1) << 12) | 30'(index);
+    endfunction
+
+    function bit valid_pc(logic [29:0] pc);
+      int prog;
+      prog = int'(pc >> 12) - 1;
+      if (prog < 0 || prog >= first.size())
+        return 0;
+      return int'(pc[11:0]) < length[prog];
+    endfunction
+
+    function int instr_of(logic [29:0] pc);
+      int prog;
+      prog = int'(pc >> 12) - 1;
+      return first[prog] + int'(pc[11:0]);
+    endfunction
+
+    function logic [29:0] start_pc(int prog);
+      return pc_of(prog, 0);
+    endfunction
+
+    // predicate of one thread
+    function bit thread_taken(int g, int thread, int visit);
+      int count;
+      bit last;
+      if (op[g] == OP_BRANCH)
+        return taken[g][thread];
+      count = trip[trip_base[g] + thread];
+      last = (visit % count) == count - 1;
+      return invert[g] ? last : !last;
+    endfunction
+
+    // path of one thread run alone
+    function void walk(int prog, int thread, output int steps, output int unsigned hash);
+      int visits[];
+      int index;
+      int g;
+      bit go;
+      visits = new[loops[prog] + 1];
+      foreach (visits[i])
+        visits[i] = 0;
+      index = 0;
+      steps = 0;
+      hash = 32'h811C_9DC5;
+      while (steps < 1000000) begin
+        g = first[prog] + index;
+        steps++;
+        hash = path_hash(hash, pc_of(prog, index));
+        case (op[g])
+          OP_PLAIN:
+            index++;
+          OP_JUMP:
+            index = target[g];
+          OP_BRANCH: begin
+            go = thread_taken(g, thread, 0);
+            index = go ? target[g] : index + 1;
+          end
+          OP_LOOP: begin
+            go = thread_taken(g, thread, visits[loop_slot[g]]);
+            visits[loop_slot[g]]++;
+            index = go ? target[g] : index + 1;
+          end
+          default:
+            return;
+        endcase
+      end
+    endfunction
+
+    function int unsigned path_hash(int unsigned hash, logic [29:0] pc);
+      return (hash ^ 32'(pc)) * 32'h0100_0193;
+    endfunction
+
+    // assembler
+    function void begin_program(string name);
+      open_first = op.size();
+      open_loops = 0;
+      label_index.delete();
+      fix_instr.delete();
+      fix_label.delete();
+      title.push_back(name);
+    endfunction
+
+    function int new_label();
+      label_index.push_back(-1);
+      return label_index.size() - 1;
+    endfunction
+
+    function void place(int label);
+      label_index[label] = op.size() - open_first;
+    endfunction
+
+    function void add(op_t kind, int label, logic [31:0] mask, bit inv);
+      op.push_back(kind);
+      target.push_back(-1);
+      taken.push_back(mask);
+      invert.push_back(inv);
+      loop_slot.push_back(-1);
+      trip_base.push_back(-1);
+      pdom.push_back('0);
+      if (label >= 0) begin
+        fix_instr.push_back(op.size() - 1);
+        fix_label.push_back(label);
+      end
+      if (kind == OP_LOOP) begin
+        loop_slot[op.size() - 1] = open_loops;
+        open_loops++;
+        trip_base[op.size() - 1] = trip.size();
+        for (int t = 0; t < 32; t++)
+          trip.push_back(trips[t] < 1 ? 1 : trips[t]);
+      end
+    endfunction
+
+    function void plain(int n);
+      for (int i = 0; i < n; i++)
+        add(OP_PLAIN, -1, '0, 0);
+    endfunction
+
+    function void jump(int label);
+      add(OP_JUMP, label, '0, 0);
+    endfunction
+
+    function void branch(logic [31:0] mask, int label);
+      add(OP_BRANCH, label, mask, 0);
+    endfunction
+
+    // taken while the thread has iterations left
+    function void loop_back(int label);
+      add(OP_LOOP, label, '0, 0);
+    endfunction
+
+    // taken once the thread has run its iterations
+    function void loop_leave(int label);
+      add(OP_LOOP, label, '0, 1);
+    endfunction
+
+    function void stop();
+      add(OP_EXIT, -1, '0, 0);
+    endfunction
+
+    function int end_program();
+      int prog;
+      prog = first.size();
+      foreach (fix_instr[i])
+        target[fix_instr[i]] = label_index[fix_label[i]];
+      first.push_back(open_first);
+      length.push_back(op.size() - open_first);
+      loops.push_back(open_loops);
+      if (length[prog] > MAX_LENGTH)
+        $fatal(1, "program %s has %0d instructions", title[prog], length[prog]);
+      find_pdoms(prog);
+      return prog;
+    endfunction
+
+    // Post-dominators come from the control-flow graph, so that exits inside
+    // a region give the reserved value exactly where decode would.
+    function void find_pdoms(int prog);
+      bit [MAX_LENGTH:0] dominators[];
+      bit [MAX_LENGTH:0] meet;
+      bit [MAX_LENGTH:0] strict;
+      int n;
+      int g;
+      bit changed;
+      bit found;
+      n = length[prog];
+      dominators = new[n + 1];
+      for (int i = 0; i < n; i++)
+        dominators[i] = '1;
+      dominators[n] = '0;
+      dominators[n][n] = 1'b1;
+      do begin
+        changed = 0;
+        for (int i = n - 1; i >= 0; i--) begin
+          g = first[prog] + i;
+          case (op[g])
+            OP_PLAIN:
+              meet = dominators[i + 1];
+            OP_JUMP:
+              meet = dominators[target[g]];
+            OP_BRANCH, OP_LOOP:
+              meet = dominators[target[g]] & dominators[i + 1];
+            default:
+              meet = dominators[n];
+          endcase
+          meet[i] = 1'b1;
+          if (meet != dominators[i]) begin
+            dominators[i] = meet;
+            changed = 1;
+          end
+        end
+      end while (changed);
+      for (int i = 0; i < n; i++) begin
+        g = first[prog] + i;
+        if (op[g] == OP_BRANCH || op[g] == OP_LOOP) begin
+          strict = dominators[i];
+          strict[i] = 1'b0;
+          found = 0;
+          for (int d = 0; d <= n && !found; d++)
+            if (dominators[d] == strict) begin
+              pdom[g] = (d == n) ? PDOM_EXIT : pc_of(prog, d);
+              found = 1;
+            end
+          if (!found)
+            $fatal(1, "program %s: no post-dominator at %0d", title[prog], i);
+        end
+      end
+    endfunction
+
+    // thread groups
+    function void shuffle_groups(int groups);
+      int order[32];
+      int swap;
+      int pick;
+      for (int t = 0; t < 32; t++)
+        order[t] = t;
+      for (int t = 31; t > 0; t--) begin
+        pick = rng.range(0, t);
+        swap = order[t];
+        order[t] = order[pick];
+        order[pick] = swap;
+      end
+      for (int t = 0; t < 32; t++)
+        group[order[t]] = t % groups;
+    endfunction
+
+    function logic [31:0] groups_in(int low, int high);
+      logic [31:0] mask;
+      mask = '0;
+      for (int t = 0; t < 32; t++)
+        mask[t] = group[t] >= low && group[t] <= high;
+      return mask;
+    endfunction
+
+    function logic [31:0] random_mask();
+      logic [31:0] mask;
+      mask = rng.next();
+      if (mask == '0 || mask == '1)
+        mask = 32'h5A5A_A5A5 ^ {rng.next()} & 32'h0F0F_F0F0;
+      return mask;
+    endfunction
+
+    function logic [31:0] some_of(logic [31:0] mask, int count);
+      logic [31:0] result;
+      int members[$];
+      int pick;
+      result = '0;
+      for (int t = 0; t < 32; t++)
+        if (mask[t])
+          members.push_back(t);
+      while (count > 0 && members.size() > 0) begin
+        pick = rng.range(0, members.size() - 1);
+        result[members[pick]] = 1'b1;
+        members.delete(pick);
+        count--;
+      end
+      return result;
+    endfunction
+
+    function void set_uniform_trips(int count);
+      for (int t = 0; t < 32; t++)
+        trips[t] = count;
+    endfunction
+
+    // structured regions
+    function void if_else(logic [31:0] mask, int then_length, int else_length);
+      int then_label;
+      int join_label;
+      then_label = new_label();
+      join_label = new_label();
+      branch(mask, then_label);
+      plain(else_length);
+      jump(join_label);
+      place(then_label);
+      plain(then_length);
+      place(join_label);
+      plain(1);
+    endfunction
+
+    // the skipping threads take the branch straight to the join
+    function void if_then(logic [31:0] mask, int length);
+      int join_label;
+      join_label = new_label();
+      branch(~mask, join_label);
+      plain(length);
+      place(join_label);
+      plain(1);
+    endfunction
+
+    function void do_loop(int body, int low, int high);
+      int head;
+      int saved[32];
+      head = new_label();
+      for (int t = 0; t < 32; t++)
+        saved[t] = rng.range(low, high);
+      place(head);
+      plain(body);
+      trips = saved;
+      loop_back(head);
+    endfunction
+
+    function void while_loop(int body, int low, int high);
+      int head;
+      int done;
+      head = new_label();
+      done = new_label();
+      for (int t = 0; t < 32; t++)
+        trips[t] = rng.range(low, high) + 1;
+      place(head);
+      loop_leave(done);
+      plain(body);
+      jump(head);
+      place(done);
+      plain(1);
+    endfunction
+
+    // uniform loop around a long stretch of straight code
+    function void busy_loop(int body, int count);
+      int head;
+      head = new_label();
+      place(head);
+      plain(body);
+      set_uniform_trips(count);
+      loop_back(head);
+    endfunction
+
+    // else-if chain over groups low .. low+arms-1, all arms meeting at one join
+    function void chain(int low, int arms, int body, bit empty_arm);
+      int arm[8];
+      int join_label;
+      join_label = new_label();
+      for (int j = 0; j < arms - 1; j++) begin
+        arm[j] = (empty_arm && j == 1) ? join_label : new_label();
+        branch(groups_in(low + j, low + j), arm[j]);
+      end
+      plain(body);
+      jump(join_label);
+      for (int j = 0; j < arms - 1; j++)
+        if (!(empty_arm && j == 1)) begin
+          place(arm[j]);
+          plain(body + j % 2);
+          jump(join_label);
+        end
+      place(join_label);
+      plain(1);
+    endfunction
+
+    // full binary if/else nest over groups low .. high
+    function void nest(int low, int high, int body);
+      int middle;
+      int then_label;
+      int join_label;
+      if (low >= high) begin
+        plain(body);
+        return;
+      end
+      middle = (low + high + 1) / 2;
+      then_label = new_label();
+      join_label = new_label();
+      branch(groups_in(middle, high), then_label);
+      nest(low, middle - 1, body);
+      jump(join_label);
+      place(then_label);
+      nest(middle, high, body);
+      place(join_label);
+      plain(1);
+    endfunction
+
+    // One path goes deeper at every level; group g leaves at level g and
+    // group levels reaches the innermost body.
+    function void deep_nest(int level, int levels, int else_kind, bit if_only);
+      int then_label;
+      int join_label;
+      if (level == levels) begin
+        plain(2);
+        return;
+      end
+      then_label = new_label();
+      join_label = new_label();
+      if (if_only) begin
+        branch(groups_in(0, level), join_label);
+        plain(1);
+        deep_nest(level + 1, levels, else_kind, if_only);
+      end else begin
+        branch(groups_in(level + 1, levels), then_label);
+        if (else_kind == 0)
+          plain(1 + level % 2);
+        else
+          busy_loop(2, else_kind);
+        jump(join_label);
+        place(then_label);
+        deep_nest(level + 1, levels, else_kind, if_only);
+      end
+      place(join_label);
+      plain(1);
+    endfunction
+
+    // compare tree over groups low .. high, every leaf jumping to the end
+    function void switch_tree(int low, int high, int end_label, int case_kind);
+      int middle;
+      int then_label;
+      logic [31:0] inner;
+      int skip_outer;
+      int skip_inner;
+      if (low >= high) begin
+        if (case_kind == 1) begin
+          // if (p) { if (q) {..} u; } v;
+          inner = some_of(groups_in(low, low), 2);
+          skip_outer = new_label();
+          skip_inner = new_label();
+          branch(~inner, skip_outer);
+          branch(~some_of(inner, 1), skip_inner);
+          plain(2);
+          place(skip_inner);
+          plain(1);
+          place(skip_outer);
+          plain(1);
+        end else if (case_kind == 2) begin
+          plain(1 + low % 3);
+          stop();
+          return;
+        end else begin
+          plain(1 + low % 3);
+        end
+        jump(end_label);
+        return;
+      end
+      middle = (low + high + 1) / 2;
+      then_label = new_label();
+      branch(groups_in(middle, high), then_label);
+      switch_tree(low, middle - 1, end_label, case_kind);
+      place(then_label);
+      switch_tree(middle, high, end_label, case_kind);
+    endfunction
+
+    // random regions for sustained traffic
+    function void random_leaf();
+      case (rng.range(0, 5))
+        0, 1:
+          plain(rng.range(1, 3));
+        2:
+          if_else(random_mask(), rng.range(1, 3), rng.range(1, 3));
+        3:
+          if_then(random_mask(), rng.range(1, 3));
+        4:
+          do_loop(rng.range(1, 2), 1, 3);
+        default: begin
+          int skip;
+          skip = new_label();
+          branch(rng.chance(50) ? '1 : '0, skip);
+          plain(1);
+          place(skip);
+          plain(1);
+        end
+      endcase
+    endfunction
+
+    function void random_region(bit allow_exit, bit allow_chain);
+      int then_label;
+      int join_label;
+      logic [31:0] mask;
+      case (rng.range(0, 9))
+        0:
+          plain(rng.range(1, 4));
+        1, 2: begin
+          then_label = new_label();
+          join_label = new_label();
+          branch(random_mask(), then_label);
+          random_leaf();
+          jump(join_label);
+          place(then_label);
+          random_leaf();
+          place(join_label);
+          plain(1);
+        end
+        3: begin
+          join_label = new_label();
+          branch(random_mask(), join_label);
+          random_leaf();
+          place(join_label);
+          plain(1);
+        end
+        4, 5: begin
+          int head;
+          int saved[32];
+          head = new_label();
+          for (int t = 0; t < 32; t++)
+            saved[t] = rng.range(1, 4);
+          place(head);
+          random_leaf();
+          trips = saved;
+          loop_back(head);
+        end
+        6:
+          while_loop(rng.range(1, 2), 0, 3);
+        7:
+          if (allow_chain) begin
+            shuffle_groups(3);
+            chain(0, 3, rng.range(1, 2), 0);
+          end else begin
+            if_else(random_mask(), 2, 1);
+          end
+        8:
+          if (allow_exit) begin
+            // a few threads leave early
+            mask = '0;
+            for (int k = 0; k < 3; k++)
+              mask[rng.range(0, 31)] = 1'b1;
+            join_label = new_label();
+            branch(~mask, join_label);
+            plain(1);
+            stop();
+            place(join_label);
+            plain(1);
+          end else begin
+            if_then(random_mask(), 1);
+          end
+        default: begin
+          join_label = new_label();
+          branch(rng.chance(50) ? '1 : '0, join_label);
+          plain(2);
+          place(join_label);
+          plain(1);
+        end
+      endcase
+    endfunction
+
+    // programs
+    function int random_program(int regions, int rounds, bit allow_exit);
+      int head;
+      bit exit_used;
+      begin_program("random");
+      plain(rng.range(1, 3));
+      head = new_label();
+      place(head);
+      exit_used = !allow_exit;
+      for (int k = 0; k < regions; k++) begin
+        random_region(!exit_used && k == regions / 2, 1);
+        if (k == regions / 2)
+          exit_used = 1;
+      end
+      set_uniform_trips(rounds);
+      loop_back(head);
+      plain(1);
+      stop();
+      return end_program();
+    endfunction
+
+    // Scale the outer loop so that the longest thread runs about length
+    // instructions.
+    function int sized_program(int regions, int length, bit allow_exit);
+      int prog;
+      int outer;
+      int longest;
+      int steps;
+      int unsigned hash;
+      prog = random_program(regions, 1, allow_exit);
+      outer = -1;
+      for (int i = 0; i < this.length[prog]; i++)
+        if (op[first[prog] + i] == OP_LOOP)
+          outer = first[prog] + i;
+      longest = 1;
+      for (int t = 0; t < 32; t++) begin
+        walk(prog, t, steps, hash);
+        if (steps > longest)
+          longest = steps;
+      end
+      for (int t = 0; t < 32; t++)
+        trip[trip_base[outer] + t] = (length + longest - 1) / longest;
+      return prog;
+    endfunction
+
+    function int straight_program(int count);
+      begin_program("straight");
+      busy_loop(4, (count + 3) / 4);
+      stop();
+      return end_program();
+    endfunction
+
+    function int nest_program(int levels);
+      begin_program($sformatf("nest%0d", levels));
+      shuffle_groups(1 << levels);
+      plain(1);
+      nest(0, (1 << levels) - 1, 2);
+      plain(1);
+      stop();
+      return end_program();
+    endfunction
+
+    function int deep_program(int levels, int else_kind, bit if_only);
+      begin_program(if_only ? $sformatf("if%0d", levels) : $sformatf("deep%0d", levels));
+      shuffle_groups(levels + 1);
+      plain(1);
+      deep_nest(0, levels, else_kind, if_only);
+      plain(1);
+      stop();
+      return end_program();
+    endfunction
+
+    function int chain_program(int arms, bit empty_arm);
+      begin_program($sformatf("chain%0d", arms));
+      shuffle_groups(arms);
+      plain(1);
+      chain(0, arms, 2, empty_arm);
+      stop();
+      return end_program();
+    endfunction
+
+    function int switch_program(int levels, int case_kind);
+      int end_label;
+      begin_program($sformatf("switch%0d", 1 << levels));
+      shuffle_groups(1 << levels);
+      end_label = new_label();
+      plain(1);
+      switch_tree(0, (1 << levels) - 1, end_label, case_kind);
+      place(end_label);
+      plain(1);
+      stop();
+      return end_program();
+    endfunction
+
+    // divergent loops: do-while, nested, while, and a loop inside an if
+    function int loop_program();
+      int head;
+      int saved[32];
+      int then_label;
+      int join_label;
+      begin_program("loops");
+      plain(1);
+      do_loop(2, 1, 6);
+      head = new_label();
+      for (int t = 0; t < 32; t++)
+        saved[t] = rng.range(1, 3);
+      place(head);
+      do_loop(1, 1, 4);
+      trips = saved;
+      loop_back(head);
+      while_loop(1, 0, 4);
+      then_label = new_label();
+      join_label = new_label();
+      branch(random_mask(), then_label);
+      plain(1);
+      jump(join_label);
+      place(then_label);
+      do_loop(1, 1, 5);
+      place(join_label);
+      plain(1);
+      stop();
+      return end_program();
+    endfunction
+
+    // Seven side arms hold seven splits in long loops on one join, so that
+    // the eighth path runs its else-if chain serially.
+    function int serial_chain_program(int arms, int freed_arm, int freed_rounds, int side_rounds);
+      int side[7];
+      int join_label;
+      int chain_join;
+      int arm[8];
+      logic [31:0] chain_mask;
+      begin_program($sformatf("serial_chain%0d", arms));
+      shuffle_groups(32);
+      join_label = new_label();
+      for (int k = 0; k < 7; k++) begin
+        side[k] = new_label();
+        branch(groups_in(3 * k, 3 * k + 2), side[k]);
+      end
+      // chain path: groups 21 .. 31 split over the arms
+      chain_join = new_label();
+      for (int j = 0; j < arms - 1; j++) begin
+        arm[j] = new_label();
+        branch(chain_arm(j, arms), arm[j]);
+      end
+      plain(2);
+      jump(chain_join);
+      for (int j = 0; j < arms - 1; j++) begin
+        place(arm[j]);
+        // a nested if/else under the serial slot where slots remain
+        if (j == arms - 2 && arms <= 6)
+          if_else(some_of(chain_arm(j, arms), 1), 1, 2);
+        plain(2 + j % 2);
+        jump(chain_join);
+      end
+      place(chain_join);
+      plain(1);
+      jump(join_label);
+      for (int k = 0; k < 7; k++) begin
+        place(side[k]);
+        busy_loop(2, k == freed_arm ? freed_rounds : side_rounds);
+        jump(join_label);
+      end
+      place(join_label);
+      plain(1);
+      stop();
+      return end_program();
+    endfunction
+
+    function logic [31:0] chain_arm(int arm, int arms);
+      logic [31:0] mask;
+      mask = '0;
+      for (int t = 0; t < 32; t++)
+        mask[t] = group[t] >= 21 && (group[t] - 21) % arms == arm;
+      return mask;
+    endfunction
+
+    // Three side arms and four nest levels with long else sides fill the
+    // splits, so the fifth if/else runs serially with a divergent loop on
+    // its first side.
+    function int serial_loop_program(int side_rounds);
+      int side[3];
+      int join_label;
+      int then_label[5];
+      int level_join[5];
+      int loop_head;
+      begin_program("serial_loop");
+      shuffle_groups(32);
+      join_label = new_label();
+      for (int k = 0; k < 3; k++) begin
+        side[k] = new_label();
+        branch(groups_in(2 * k, 2 * k + 1), side[k]);
+      end
+      for (int level = 0; level < 5; level++) begin
+        then_label[level] = new_label();
+        level_join[level] = new_label();
+        branch(groups_in(6 + 2 * level + 2, 31), then_label[level]);
+        if (level < 4)
+          busy_loop(2, side_rounds);
+        else
+          plain(3);
+        jump(level_join[level]);
+        place(then_label[level]);
+      end
+      loop_head = new_label();
+      place(loop_head);
+      plain(2);
+      for (int t = 0; t < 32; t++)
+        trips[t] = 1 + t % 12;
+      loop_back(loop_head);
+      plain(1);
+      for (int level = 4; level >= 0; level--) begin
+        place(level_join[level]);
+        plain(1);
+      end
+      jump(join_label);
+      for (int k = 0; k < 3; k++) begin
+        place(side[k]);
+        busy_loop(2, side_rounds);
+        jump(join_label);
+      end
+      place(join_label);
+      plain(1);
+      stop();
+      return end_program();
+    endfunction
+
+    // The branching split keeps the taken side, so the arms fill split RAM 1
+    // first and later arms need splits of the branching split's own RAM.
+    function int ram_full_program(int arms, int side_rounds);
+      int next_test;
+      int join_label;
+      begin_program("ram_full");
+      shuffle_groups(32);
+      join_label = new_label();
+      for (int j = 0; j < arms; j++) begin
+        next_test = new_label();
+        branch(groups_in(3 * (j + 1), 31), next_test);
+        busy_loop(2, side_rounds - 2 * j);
+        jump(join_label);
+        place(next_test);
+      end
+      plain(2);
+      place(join_label);
+      plain(1);
+      stop();
+      return end_program();
+    endfunction
+
+    // One subtree exits whole while the other half reconverges.
+    function int exit_subtree_program();
+      int subtree;
+      int inner_then;
+      int inner_join;
+      int leaf;
+      begin_program("exit_subtree");
+      shuffle_groups(8);
+      subtree = new_label();
+      plain(1);
+      branch(groups_in(4, 7), subtree);
+      inner_then = new_label();
+      inner_join = new_label();
+      branch(groups_in(2, 3), inner_then);
+      plain(2);
+      jump(inner_join);
+      place(inner_then);
+      plain(3);
+      place(inner_join);
+      plain(1);
+      if_else(groups_in(1, 1) | groups_in(3, 3), 1, 2);
+      plain(1);
+      stop();
+      place(subtree);
+      leaf = new_label();
+      branch(groups_in(6, 7), leaf);
+      if_else(groups_in(5, 5), 2, 1);
+      stop();
+      place(leaf);
+      plain(1);
+      if_else(groups_in(7, 7), 1, 1);
+      stop();
+      return end_program();
+    endfunction
+
+    // every case exits, so the cases share the reserved post-dominator
+    function int exit_switch_program(int levels);
+      int end_label;
+      begin_program("exit_switch");
+      shuffle_groups(1 << levels);
+      end_label = new_label();
+      plain(1);
+      switch_tree(0, (1 << levels) - 1, end_label, 2);
+      place(end_label);
+      stop();
+      return end_program();
+    endfunction
+
+    // threads leave from inside a divergent loop
+    function int exit_loop_program();
+      int head;
+      int stay;
+      int saved[32];
+      begin_program("exit_loop");
+      shuffle_groups(8);
+      plain(1);
+      head = new_label();
+      for (int t = 0; t < 32; t++)
+        saved[t] = 2 + group[t] % 4;
+      place(head);
+      plain(1);
+      stay = new_label();
+      branch(~groups_in(0, 0), stay);
+      plain(1);
+      stop();
+      place(stay);
+      if_else(groups_in(4, 7), 1, 2);
+      trips = saved;
+      loop_back(head);
+      plain(1);
+      stop();
+      return end_program();
+    endfunction
+
+    // Both sides of the inner branch exit but its post-dominator names a
+    // real PC, while the outer else side runs long.
+    function int inconsistent_program(int else_rounds);
+      int outer_then;
+      int inner_then;
+      int outer_join;
+      int prog;
+      begin_program("inconsistent");
+      shuffle_groups(4);
+      outer_then = new_label();
+      inner_then = new_label();
+      outer_join = new_label();
+      plain(1);
+      branch(groups_in(2, 3), outer_then);
+      busy_loop(2, else_rounds);
+      jump(outer_join);
+      place(outer_then);
+      branch(groups_in(3, 3), inner_then);
+      plain(1);
+      stop();
+      place(inner_then);
+      plain(2);
+      stop();
+      place(outer_join);
+      plain(2);
+      stop();
+      prog = end_program();
+      set_pdom(prog, 1, pc_of(prog, label_index[outer_join]));
+      set_pdom(prog, label_index[outer_then], pc_of(prog, label_index[outer_join] + 1));
+      return prog;
+    endfunction
+
+    function void set_pdom(int prog, int index, logic [29:0] value);
+      pdom[first[prog] + index] = value;
+    endfunction
+  endclass
+
+endpackage
