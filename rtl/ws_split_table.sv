@@ -1,0 +1,915 @@
+// Split table and issue
+
+module ws_split_table #(
+  parameter int WARPS = 32
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              rst_async_n,
+  input  logic              scan_en,
+
+  // R2 lookup
+  input  logic              lk_pass,
+  input  logic [4:0]        lk_warp,
+  input  logic [2:0]        lk_split,
+  output logic              lk_valid,
+  output logic              lk_busy,
+  output logic              lk_held,
+  output logic              lk_link_valid,
+  output logic [2:0]        lk_link,
+  output logic [7:0]        lk_used,
+  output logic [31:0]       lk_live,
+
+  // R4 pass
+  input  logic              cmd_apply,
+  input  logic [4:0]        cmd_warp,
+  input  logic [2:0]        cmd_split,
+  input  logic              cmd_x_end,
+  input  logic              cmd_x_hold,
+  input  logic              cmd_hold_split_helps,
+  input  logic              cmd_slot_free_now,
+  input  logic              cmd_x_keep,
+  input  logic              cmd_x_kept,
+  input  logic              cmd_x_merged,
+  input  logic              cmd_x_row_we,
+  input  logic [29:0]       cmd_x_pc,
+  input  logic [31:0]       cmd_x_mask,
+  input  logic              cmd_x_link_valid,
+  input  logic [2:0]        cmd_x_link,
+  input  logic              cmd_n_alloc,
+  input  logic [2:0]        cmd_n_split,
+  input  logic              cmd_n_defer,
+  input  logic [29:0]       cmd_n_pc,
+  input  logic [31:0]       cmd_n_mask,
+  input  logic              cmd_n_link_valid,
+  input  logic [2:0]        cmd_n_link,
+  input  logic              cmd_live_we,
+  input  logic [31:0]       cmd_live,
+  input  logic              cmd_clear_warp,
+  input  logic              cmd_slot_free,
+  output logic              cause5,
+
+  // split kept for a drain
+  output logic              drain_valid,
+  output logic [4:0]        drain_warp,
+  output logic [2:0]        drain_split,
+
+  // scoreboard events, one cycle after the port
+  input  logic              stall_valid,
+  input  logic [4:0]        stall_warp,
+  input  logic [2:0]        stall_split,
+  input  logic              release_valid,
+  input  logic [4:0]        release_warp,
+  input  logic [2:0]        release_split,
+
+  // launch
+  input  logic              launch_push,
+  input  logic [4:0]        launch_warp,
+  input  logic [29:0]       launch_pc,
+  input  logic [31:0]       launch_mask,
+  output logic              launch_done,
+
+  // pick
+  input  logic              pick_enable,
+  output logic              defer_full,
+
+  // issue port
+  output logic              iss_valid,
+  input  logic              iss_ready,
+  output logic [4:0]        iss_warp,
+  output logic [2:0]        iss_split,
+  output logic [29:0]       iss_pc,
+  output logic [31:0]       iss_mask,
+  output logic              count_issue,
+
+  // table readback
+  input  logic              tbl_try,
+  input  logic [2:0]        tbl_table,
+  input  logic [4:0]        tbl_warp,
+  input  logic [2:0]        tbl_entry,
+  output logic              tbl_grant,
+  output logic [63:0]       tbl_flops,
+  output logic [63:0]       tbl_row
+);
+
+  localparam int GROUPS = (WARPS + 3) / 4;
+
+  // split state
+  logic [WARPS-1:0][7:0]       valid_q;
+  logic [WARPS-1:0][7:0]       busy_q;
+  logic [WARPS-1:0][7:0]       stalled_q;
+  logic [WARPS-1:0][7:0]       held_q;
+  logic [WARPS-1:0][7:0]       link_valid_q;
+  logic [WARPS-1:0][7:0][2:0]  link_q;
+  logic [WARPS-1:0][7:0]       parked_q;
+  logic [WARPS-1:0][7:0]       inherit_q;
+  logic [WARPS-1:0][7:0]       ready_q;
+
+  // warp state
+  logic [WARPS-1:0][31:0]      live_q;
+  logic [WARPS-1:0]            stuck_q;
+  logic                        released_1_q;
+  logic [4:0]                  released_1_warp_q;
+  logic [2:0]                  released_1_split_q;
+  logic                        released_2_q;
+  logic [4:0]                  released_2_warp_q;
+  logic [2:0]                  released_2_split_q;
+
+  // ------------------------------------------------------------------
+  // R2 lookup, shared with table reads in cycles without a pass
+  // ------------------------------------------------------------------
+
+  logic [4:0]  look_warp;
+  logic [2:0]  look_split;
+  logic [9:0]  look_flags;
+  logic [2:0]  look_pointer;
+  logic [WARPS*3-1:0] split_pointer;
+
+  assign look_warp  = lk_pass ? lk_warp : tbl_warp;
+  assign look_split = lk_pass ? lk_split : tbl_entry;
+
+  always_comb begin
+    look_flags   = 10'h0;
+    look_pointer = 3'd0;
+    lk_used      = 8'h00;
+    lk_live      = 32'h0;
+    for (int w = 0; w < WARPS; w++) begin
+      logic [7:0]       valid_row;
+      logic [7:0]       busy_row;
+      logic [7:0]       stalled_row;
+      logic [7:0]       held_row;
+      logic [7:0]       link_valid_row;
+      logic [7:0][2:0]  link_row;
+      logic [7:0]       parked_row;
+      logic [7:0]       inherit_row;
+      valid_row      = valid_q[w];
+      busy_row       = busy_q[w];
+      stalled_row    = stalled_q[w];
+      held_row       = held_q[w];
+      link_valid_row = link_valid_q[w];
+      link_row       = link_q[w];
+      parked_row     = parked_q[w];
+      inherit_row    = inherit_q[w];
+      if (look_warp == 5'(w)) begin
+        look_flags   = {inherit_row[look_split], parked_row[look_split], link_row[look_split],
+                        link_valid_row[look_split], held_row[look_split], stalled_row[look_split],
+                        busy_row[look_split], valid_row[look_split]};
+        look_pointer = split_pointer[w*3 +: 3];
+        lk_used      = valid_q[w] | parked_q[w];
+        lk_live      = live_q[w];
+      end
+    end
+  end
+
+  assign lk_valid      = look_flags[0];
+  assign lk_busy       = look_flags[1];
+  assign lk_held       = look_flags[3];
+  assign lk_link_valid = look_flags[4];
+  assign lk_link       = look_flags[7:5];
+
+  // ------------------------------------------------------------------
+  // Split RAM write ports: R4 pass, then deferred row, then launch
+  // ------------------------------------------------------------------
+
+  logic        x_we;
+  logic        n_we;
+  logic [1:0]  pass_port;
+
+  assign x_we = cmd_apply & cmd_x_row_we;
+  assign n_we = cmd_apply & cmd_n_alloc & ~cmd_n_defer;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      pass_port[r] = (x_we && cmd_split[2] == 1'(r)) || (n_we && cmd_n_split[2] == 1'(r));
+    end
+  end
+
+  // Deferred row of a new split in the branching split's own RAM
+  logic        defer_valid_q;
+  logic [4:0]  defer_warp_q;
+  logic [2:0]  defer_split_q;
+  logic [29:0] defer_pc_q;
+  logic [31:0] defer_mask_q;
+  logic [3:0]  defer_wait_q;
+  logic        defer_go;
+  logic        defer_hold;
+  logic        defer_set;
+  logic        defer_cancel;
+
+  assign defer_go     = defer_valid_q & ~pass_port[defer_split_q[2]];
+  assign defer_set    = cmd_apply & cmd_n_alloc & cmd_n_defer;
+  assign defer_cancel = cmd_apply & cmd_clear_warp & (cmd_warp == defer_warp_q);
+  assign defer_hold   = defer_valid_q & (defer_wait_q == 4'd8);
+  assign defer_full   = defer_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      defer_valid_q <= 1'b0;
+      defer_wait_q  <= 4'd0;
+      defer_warp_q  <= 5'd0;
+      defer_split_q <= 3'd0;
+      defer_pc_q    <= 30'd0;
+      defer_mask_q  <= 32'd0;
+    end else if (defer_set) begin
+      defer_valid_q <= 1'b1;
+      defer_wait_q  <= 4'd0;
+      defer_warp_q  <= cmd_warp;
+      defer_split_q <= cmd_n_split;
+      defer_pc_q    <= cmd_n_pc;
+      defer_mask_q  <= cmd_n_mask;
+    end else if (defer_go || defer_cancel) begin
+      defer_valid_q <= 1'b0;
+      defer_wait_q  <= 4'd0;
+    end else if (defer_valid_q && defer_wait_q != 4'd8) begin
+      defer_wait_q <= defer_wait_q + 4'd1;
+    end
+  end
+
+  // Pending launch
+  logic        launch_valid_q;
+  logic [4:0]  launch_warp_q;
+  logic [29:0] launch_pc_q;
+  logic [31:0] launch_mask_q;
+  logic        launch_free;
+  logic [1:0]  port_idle;
+  logic        launch_go;
+  logic        launch_ram;
+
+  logic [WARPS-1:0] warp_free;
+
+  always_comb begin
+    launch_free = 1'b0;
+    for (int w = 0; w < WARPS; w++) begin
+      warp_free[w] = (live_q[w] == 32'h0) && ((valid_q[w] | parked_q[w]) == 8'h00);
+      if (launch_warp_q == 5'(w)) begin
+        launch_free = warp_free[w];
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      port_idle[r] = !pass_port[r] && !(defer_go && defer_split_q[2] == 1'(r));
+    end
+    launch_go  = launch_valid_q & launch_free & (port_idle[0] | port_idle[1]);
+    launch_ram = ~port_idle[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launch_valid_q <= 1'b0;
+      launch_warp_q  <= 5'd0;
+      launch_pc_q    <= 30'd0;
+      launch_mask_q  <= 32'd0;
+      launch_done    <= 1'b0;
+    end else begin
+      launch_done <= launch_go;
+      if (launch_push) begin
+        launch_valid_q <= 1'b1;
+        launch_warp_q  <= launch_warp;
+        launch_pc_q    <= launch_pc;
+        launch_mask_q  <= launch_mask;
+      end else if (launch_go) begin
+        launch_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // Row data per RAM
+  logic [1:0]        ram_wr_en;
+  logic [1:0][6:0]   ram_wr_addr;
+  logic [1:0][63:0]  ram_wr_data;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      if (x_we && cmd_split[2] == 1'(r)) begin
+        ram_wr_en[r]   = 1'b1;
+        ram_wr_addr[r] = {cmd_warp, cmd_split[1:0]};
+        ram_wr_data[r] = {2'b00, cmd_x_mask, cmd_x_pc};
+      end else if (n_we && cmd_n_split[2] == 1'(r)) begin
+        ram_wr_en[r]   = 1'b1;
+        ram_wr_addr[r] = {cmd_warp, cmd_n_split[1:0]};
+        ram_wr_data[r] = {2'b00, cmd_n_mask, cmd_n_pc};
+      end else if (defer_go && defer_split_q[2] == 1'(r)) begin
+        ram_wr_en[r]   = 1'b1;
+        ram_wr_addr[r] = {defer_warp_q, defer_split_q[1:0]};
+        ram_wr_data[r] = {2'b00, defer_mask_q, defer_pc_q};
+      end else begin
+        ram_wr_en[r]   = launch_go && launch_ram == 1'(r);
+        ram_wr_addr[r] = {launch_warp_q, 2'b00};
+        ram_wr_data[r] = {2'b00, launch_mask_q, launch_pc_q};
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Split and warp state per group of four warps
+  // ------------------------------------------------------------------
+
+  logic [WARPS-1:0][7:0]       valid_d;
+  logic [WARPS-1:0][7:0]       stalled_d;
+  logic [WARPS-1:0][7:0]       held_d;
+  logic [WARPS-1:0][7:0]       link_valid_d;
+  logic [WARPS-1:0][7:0][2:0]  link_d;
+  logic [WARPS-1:0][7:0]       parked_d;
+  logic [WARPS-1:0][7:0]       inherit_d;
+  logic [WARPS-1:0][7:0]       ready_d;
+  logic [WARPS-1:0][31:0]      live_d;
+  logic [WARPS-1:0]            stuck_d;
+  logic [WARPS-1:0]            freed_now;
+  logic [WARPS-1:0]            cause5_warp;
+  logic [WARPS*8-1:0]          pick;
+
+  for (genvar w = 0; w < WARPS; w++) begin : g_warp
+    logic       hit;
+    logic       launch_hit;
+    logic [7:0] x_here;
+    logic [7:0] n_here;
+    logic [7:0] stall_hit;
+    logic [7:0] release_hit;
+    logic [7:0] stalled_e;
+    logic [7:0] parked_e;
+    logic [7:0] held_e;
+    logic       x_parks;
+    logic       x_stalled;
+    logic       x_inherit;
+    logic       hold_taken;
+    logic [7:0] free_seen;
+    logic [7:0] usable;
+    logic       parked_after;
+    logic       blocked;
+
+    assign hit        = cmd_apply && cmd_warp == 5'(w);
+    assign launch_hit = launch_go && launch_warp_q == 5'(w);
+
+    always_comb begin
+      for (int s = 0; s < 8; s++) begin
+        x_here[s]      = hit && cmd_split == 3'(s);
+        n_here[s]      = hit && cmd_n_alloc && cmd_n_split == 3'(s);
+        stall_hit[s]   = stall_valid && stall_warp == 5'(w) && stall_split == 3'(s) && valid_q[w][s];
+        release_hit[s] = release_valid && release_warp == 5'(w) && release_split == 3'(s);
+      end
+
+      // Events first: a stall and a release together leave the split stalled
+      stalled_e = stall_hit | (stalled_q[w] & ~release_hit);
+      parked_e  = parked_q[w] & ~release_hit;
+
+      x_stalled = (stalled_e & x_here) != 8'h00;
+      x_inherit = (inherit_q[w] & x_here) != 8'h00;
+      x_parks   = cmd_x_end & x_stalled;
+
+      // Held clears when a slot or split of the warp frees
+      freed_now[w] = (hit && (cmd_slot_free || cmd_clear_warp || (cmd_x_end && !x_parks))) ||
+                     ((parked_q[w] & release_hit) != 8'h00);
+
+      // A split kept for a drain is held and busy, and stays held until its drain pass
+      held_e = held_q[w];
+      if (freed_now[w] && !stuck_q[w]) begin
+        held_e = held_q[w] & busy_q[w];
+      end
+
+      // A branch is not held when a slot, or a split where one would do, is free by now. Splits that a
+      // release freed in the last two cycles do not count, because the pass could not have seen them.
+      free_seen = ~valid_q[w] & ~parked_q[w];
+      for (int s = 0; s < 8; s++) begin
+        if ((released_1_q && released_1_warp_q == 5'(w) && released_1_split_q == 3'(s)) ||
+            (released_2_q && released_2_warp_q == 5'(w) && released_2_split_q == 3'(s))) begin
+          free_seen[s] = 1'b0;
+        end
+      end
+      usable     = free_seen & (cmd_split[2] ? (defer_valid_q ? 8'h0F : 8'hFF) : (defer_valid_q ? 8'hF0 : 8'hFF));
+      hold_taken = cmd_x_hold && !cmd_slot_free_now && !(cmd_hold_split_helps && usable != 8'h00);
+
+      valid_d[w]      = valid_q[w];
+      stalled_d[w]    = stalled_e;
+      held_d[w]       = held_e;
+      link_valid_d[w] = link_valid_q[w];
+      link_d[w]       = link_q[w];
+      parked_d[w]     = parked_e;
+      inherit_d[w]    = inherit_q[w];
+
+      for (int s = 0; s < 8; s++) begin
+        // Pass on the returning split
+        if (x_here[s]) begin
+          if (cmd_x_end) begin
+            valid_d[w][s]      = 1'b0;
+            parked_d[w][s]     = stalled_e[s];
+            held_d[w][s]       = 1'b0;
+            link_valid_d[w][s] = 1'b0;
+            link_d[w][s]       = 3'd0;
+            inherit_d[w][s]    = 1'b0;
+          end
+          if (cmd_x_keep) begin
+            held_d[w][s]       = 1'b0;
+            link_valid_d[w][s] = cmd_x_link_valid;
+            link_d[w][s]       = cmd_x_link;
+          end
+          if (cmd_x_hold) begin
+            held_d[w][s] = hold_taken;
+          end
+          if (cmd_x_kept) begin
+            held_d[w][s]       = 1'b1;
+            link_valid_d[w][s] = cmd_x_link_valid;
+            link_d[w][s]       = cmd_x_link;
+          end
+        end
+
+        // New split of a divergent branch
+        if (n_here[s]) begin
+          valid_d[w][s]      = 1'b1;
+          stalled_d[w][s]    = 1'b0;
+          held_d[w][s]       = 1'b0;
+          link_valid_d[w][s] = cmd_n_link_valid;
+          link_d[w][s]       = cmd_n_link;
+          parked_d[w][s]     = 1'b0;
+          inherit_d[w][s]    = x_stalled | x_inherit;
+        end
+
+        // Live mask emptied: every split ends, and the exiting one parks if stalled
+        if (hit && cmd_clear_warp && valid_q[w][s]) begin
+          valid_d[w][s]      = 1'b0;
+          parked_d[w][s]     = x_here[s] & stalled_e[s];
+          held_d[w][s]       = 1'b0;
+          link_valid_d[w][s] = 1'b0;
+          link_d[w][s]       = 3'd0;
+          inherit_d[w][s]    = 1'b0;
+        end
+
+        // Launch into split 0 or 4
+        if (launch_hit && s == (launch_ram ? 4 : 0)) begin
+          valid_d[w][s]      = 1'b1;
+          stalled_d[w][s]    = 1'b0;
+          held_d[w][s]       = 1'b0;
+          link_valid_d[w][s] = 1'b0;
+          link_d[w][s]       = 3'd0;
+          parked_d[w][s]     = 1'b0;
+          inherit_d[w][s]    = 1'b0;
+        end
+
+        // Freed or parked splits drop their stall only when released
+        if (!valid_d[w][s] && !parked_d[w][s]) begin
+          stalled_d[w][s] = 1'b0;
+        end
+      end
+
+      // A merged split inherits open stalls of parked splits
+      parked_after = parked_d[w] != 8'h00;
+      if (cmd_x_merged && cmd_x_keep) begin
+        inherit_d[w] = (inherit_d[w] & ~x_here) | (x_here & {8{parked_after}});
+      end
+
+      // Inherit lasts only while a split of the warp is stalled or parked
+      blocked      = (stalled_d[w] | parked_d[w]) != 8'h00;
+      inherit_d[w] = blocked ? inherit_d[w] : 8'h00;
+      ready_d[w]   = valid_d[w] & ~stalled_d[w] & ~held_d[w] & ~inherit_d[w];
+
+      // Every live split held: the warp stays held until reset
+      cause5_warp[w] = hit && cmd_x_hold && hold_taken && !stuck_q[w] && ((valid_d[w] & ~held_d[w]) == 8'h00);
+      stuck_d[w] = stuck_q[w] | cause5_warp[w];
+
+      if (launch_hit) begin
+        live_d[w] = launch_mask_q;
+      end else if (hit && cmd_live_we) begin
+        live_d[w] = cmd_live;
+      end else begin
+        live_d[w] = live_q[w];
+      end
+    end
+  end
+
+  assign cause5 = cause5_warp != '0;
+
+  // Gate each group with its own updates
+  logic [GROUPS-1:0] group_clk;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic enable;
+
+    assign enable = !rst_n ||
+                    (cmd_apply && cmd_warp[4:2] == 3'(g)) ||
+                    (stall_valid && stall_warp[4:2] == 3'(g)) ||
+                    (release_valid && release_warp[4:2] == 3'(g)) ||
+                    (launch_go && launch_warp_q[4:2] == 3'(g));
+
+    ws_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk[g])
+    );
+  end
+
+  for (genvar w = 0; w < WARPS; w++) begin : g_state
+    logic [7:0]       valid_r;
+    logic [7:0]       stalled_r;
+    logic [7:0]       held_r;
+    logic [7:0]       link_valid_r;
+    logic [7:0][2:0]  link_r;
+    logic [7:0]       parked_r;
+    logic [7:0]       inherit_r;
+    logic [7:0]       ready_r;
+    logic [31:0]      live_r;
+    logic             stuck_r;
+
+    always_ff @(posedge group_clk[w / 4]) begin
+      if (!rst_n) begin
+        valid_r      <= '0;
+        stalled_r    <= '0;
+        held_r       <= '0;
+        link_valid_r <= '0;
+        link_r       <= '0;
+        parked_r     <= '0;
+        inherit_r    <= '0;
+        ready_r      <= '0;
+        live_r       <= '0;
+        stuck_r      <= 1'b0;
+      end else begin
+        valid_r      <= valid_d[w];
+        stalled_r    <= stalled_d[w];
+        held_r       <= held_d[w];
+        link_valid_r <= link_valid_d[w];
+        link_r       <= link_d[w];
+        parked_r     <= parked_d[w];
+        inherit_r    <= inherit_d[w];
+        ready_r      <= ready_d[w];
+        live_r       <= live_d[w];
+        stuck_r      <= stuck_d[w];
+      end
+    end
+
+    assign valid_q[w]      = valid_r;
+    assign stalled_q[w]    = stalled_r;
+    assign held_q[w]       = held_r;
+    assign link_valid_q[w] = link_valid_r;
+    assign link_q[w]       = link_r;
+    assign parked_q[w]     = parked_r;
+    assign inherit_q[w]    = inherit_r;
+    assign ready_q[w]      = ready_r;
+    assign live_q[w]       = live_r;
+    assign stuck_q[w]      = stuck_r;
+  end
+
+  // Note releases that free a parked split
+  logic parked_release;
+
+  always_comb begin
+    parked_release = 1'b0;
+    for (int w = 0; w < WARPS; w++) begin
+      logic [7:0] parked_row;
+      parked_row = parked_q[w];
+      if (release_warp == 5'(w)) begin
+        parked_release = parked_row[release_split];
+      end
+    end
+  end
+
+  // Busy and the release history run on the free clock, because the pick sets busy every cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released_1_q       <= 1'b0;
+      released_1_warp_q  <= '0;
+      released_1_split_q <= '0;
+      released_2_q       <= 1'b0;
+      released_2_warp_q  <= '0;
+      released_2_split_q <= '0;
+    end else begin
+      released_1_q       <= release_valid && parked_release;
+      released_1_warp_q  <= release_warp;
+      released_1_split_q <= release_split;
+      released_2_q       <= released_1_q;
+      released_2_warp_q  <= released_1_warp_q;
+      released_2_split_q <= released_1_split_q;
+    end
+  end
+
+  for (genvar w = 0; w < WARPS; w++) begin : g_busy
+    logic [7:0] busy_r;
+    logic       hit;
+
+    assign hit = cmd_apply && cmd_warp == 5'(w);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy_r <= '0;
+      end else begin
+        for (int s = 0; s < 8; s++) begin
+          if (pick[w*8+s]) begin
+            busy_r[s] <= 1'b1;
+          end else if (hit && cmd_n_alloc && cmd_n_split == 3'(s)) begin
+            busy_r[s] <= cmd_n_defer;
+          end else if (hit && cmd_split == 3'(s) && cmd_x_kept) begin
+            busy_r[s] <= 1'b1;
+          end else if (hit && (cmd_split == 3'(s) || cmd_clear_warp)) begin
+            busy_r[s] <= 1'b0;
+          end else if (defer_go && defer_warp_q == 5'(w) && defer_split_q == 3'(s)) begin
+            busy_r[s] <= 1'b0;
+          end else if (launch_go && launch_warp_q == 5'(w) && s == (launch_ram ? 4 : 0)) begin
+            busy_r[s] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    assign busy_q[w] = busy_r;
+  end
+
+  // Find a split kept for a drain with a registered search, which is enough for one pass at a time
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid <= 1'b0;
+      drain_warp  <= '0;
+      drain_split <= '0;
+    end else begin
+      drain_valid <= 1'b0;
+      for (int w = WARPS - 1; w >= 0; w--) begin
+        logic [7:0] kept;
+        kept = valid_q[w] & held_q[w] & busy_q[w];
+        for (int s = 7; s >= 0; s--) begin
+          if (kept[s]) begin
+            drain_valid <= 1'b1;
+            drain_warp  <= 5'(w);
+            drain_split <= 3'(s);
+          end
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Pick, P0
+  // ------------------------------------------------------------------
+
+  logic [2:0]          credit_q;
+  logic                pick_go;
+  logic                pick_valid;
+  logic [4:0]          pick_warp;
+  logic [2:0]          pick_split;
+
+  assign pick_go = pick_enable & (credit_q != 3'd0) & ~defer_hold;
+
+  ws_issue_pick #(
+    .WARPS (WARPS)
+  ) u_issue_pick (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ready         (ready_q),
+    .busy          (busy_q),
+    .go            (pick_go),
+    .pick          (pick),
+    .pick_valid    (pick_valid),
+    .pick_warp     (pick_warp),
+    .pick_split    (pick_split),
+    .split_pointer (split_pointer)
+  );
+
+  // ------------------------------------------------------------------
+  // P1 and P2: split RAM read
+  // ------------------------------------------------------------------
+
+  logic        p1_valid;
+  logic [4:0]  p1_warp;
+  logic [2:0]  p1_split;
+  logic        p2_valid;
+  logic [4:0]  p2_warp;
+  logic [2:0]  p2_split;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_valid <= 1'b0;
+      p1_warp  <= 5'd0;
+      p1_split <= 3'd0;
+      p2_valid <= 1'b0;
+      p2_warp  <= 5'd0;
+      p2_split <= 3'd0;
+    end else begin
+      p1_valid <= pick_valid;
+      p1_warp  <= pick_warp;
+      p1_split <= pick_split;
+      p2_valid <= p1_valid;
+      p2_warp  <= p1_warp;
+      p2_split <= p1_split;
+    end
+  end
+
+  logic [1:0]        ram_rd_en;
+  logic [1:0][6:0]   ram_rd_addr;
+  logic [1:0][63:0]  ram_rd_data;
+  logic              tbl_ram_go;
+  logic              tbl_written;
+
+  // Give a table read the port that P1 leaves idle, never on a row written now
+  always_comb begin
+    tbl_written = ram_wr_en[tbl_entry[2]] && ram_wr_addr[tbl_entry[2]] == {tbl_warp, tbl_entry[1:0]};
+    tbl_ram_go  = tbl_try && tbl_table == 3'd0 && !(p1_valid && p1_split[2] == tbl_entry[2]) && !tbl_written;
+    tbl_grant   = tbl_ram_go || (tbl_try && !lk_pass && (tbl_table == 3'd3 || tbl_table == 3'd5));
+    for (int r = 0; r < 2; r++) begin
+      if (p1_valid && p1_split[2] == 1'(r)) begin
+        ram_rd_en[r]   = 1'b1;
+        ram_rd_addr[r] = {p1_warp, p1_split[1:0]};
+      end else begin
+        ram_rd_en[r]   = tbl_ram_go && tbl_entry[2] == 1'(r);
+        ram_rd_addr[r] = {tbl_warp, tbl_entry[1:0]};
+      end
+    end
+  end
+
+  ws_ram_128x64 u_split_ram0 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .rd_en   (ram_rd_en[0]),
+    .rd_addr (ram_rd_addr[0]),
+    .rd_data (ram_rd_data[0]),
+    .wr_en   (ram_wr_en[0]),
+    .wr_addr (ram_wr_addr[0]),
+    .wr_data (ram_wr_data[0]),
+    .wr_mask ({64{1'b1}})
+  );
+
+  ws_ram_128x64 u_split_ram1 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .rd_en   (ram_rd_en[1]),
+    .rd_addr (ram_rd_addr[1]),
+    .rd_data (ram_rd_data[1]),
+    .wr_en   (ram_wr_en[1]),
+    .wr_addr (ram_wr_addr[1]),
+    .wr_data (ram_wr_data[1]),
+    .wr_mask ({64{1'b1}})
+  );
+
+  assign tbl_row = ram_rd_data[tbl_entry[2]];
+
+  // ------------------------------------------------------------------
+  // Issue queue, P3: four entries, the head drives the port
+  // ------------------------------------------------------------------
+
+  logic [3:0]        queue_valid_q;
+  logic [3:1]        queue_more_q;
+  logic              port_valid_q;
+  logic [3:0][69:0]  queue_data_q;
+  logic [3:0]        queue_valid_d;
+  logic [3:0][69:0]  queue_data_d;
+  logic [69:0]       queue_in;
+  logic              queue_pop;
+  logic              queue_clk;
+  logic [2:0]        queue_count;
+
+  assign queue_pop = queue_valid_q[0] & iss_ready;
+  logic [63:0]       issue_row;
+
+  assign issue_row = ram_rd_data[p2_split[2]];
+  assign queue_in  = {p2_warp, p2_split, issue_row[61:30], issue_row[29:0]};
+
+  // Shift out on a pop and append behind the last valid entry
+  always_comb begin
+    logic [3:0] shifted_valid;
+    shifted_valid = queue_pop ? {1'b0, queue_valid_q[3:1]} : queue_valid_q;
+    queue_count = 3'd0;
+    for (int i = 0; i < 4; i++) begin
+      queue_count = queue_count + 3'(shifted_valid[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      queue_data_d[i] = queue_data_q[i];
+      if (queue_pop && i < 3) begin
+        queue_data_d[i] = queue_data_q[(i + 1) % 4];
+      end
+      queue_valid_d[i] = shifted_valid[i];
+      if (p2_valid && queue_count == 3'(i)) begin
+        queue_data_d[i]  = queue_in;
+        queue_valid_d[i] = 1'b1;
+      end
+    end
+  end
+
+  ws_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (p2_valid | queue_pop | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    if (!rst_n) begin
+      queue_data_q <= '0;
+    end else begin
+      queue_data_q <= queue_data_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_more_q <= '0;
+    end else begin
+      queue_more_q <= queue_valid_d[3:1];
+    end
+  end
+
+  // The port valid falls with the raw reset
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      port_valid_q <= 1'b0;
+    end else if (!rst_n) begin
+      port_valid_q <= 1'b0;
+    end else begin
+      port_valid_q <= queue_valid_d[0];
+    end
+  end
+
+  assign queue_valid_q = {queue_more_q, port_valid_q};
+
+  assign iss_valid = queue_valid_q[0];
+  assign iss_warp  = queue_data_q[0][69:65];
+  assign iss_split = queue_data_q[0][64:62];
+  assign iss_mask  = queue_data_q[0][61:30];
+  assign iss_pc    = queue_data_q[0][29:0];
+
+  // Credits for the queue entries not yet claimed by a pick in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q    <= 3'd4;
+      count_issue <= 1'b0;
+    end else begin
+      credit_q    <= credit_q - 3'(pick_valid) + 3'(queue_pop);
+      count_issue <= queue_pop;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Table readback of flip-flops, through the R2 lookup
+  // ------------------------------------------------------------------
+
+  assign tbl_flops = (tbl_table == 3'd3) ? {54'h0, look_flags} : {29'h0, look_pointer, lk_live};
+
+  // ------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------
+
+  logic n_free;
+  logic n_continues;
+  logic x_continues;
+  logic launch_target_free;
+
+  always_comb begin
+    n_free             = 1'b1;
+    n_continues        = 1'b1;
+    x_continues        = 1'b1;
+    launch_target_free = 1'b1;
+    for (int w = 0; w < WARPS; w++) begin
+      logic [7:0] used_row;
+      logic [7:0] going_row;
+      used_row  = valid_q[w] | parked_q[w];
+      going_row = ready_d[w] | stalled_d[w] | inherit_q[w] | inherit_d[w];
+      if (cmd_warp == 5'(w)) begin
+        n_free      = !used_row[cmd_n_split];
+        n_continues = going_row[cmd_n_split];
+        x_continues = going_row[cmd_split];
+      end
+      if (launch_warp_q == 5'(w)) begin
+        launch_target_free = !used_row[launch_ram ? 4 : 0];
+      end
+    end
+  end
+
+  // Track ready through P1 and P2 for the pick latency check
+  logic p1_ready_seen;
+  logic p2_ready_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_ready_seen <= 1'b0;
+      p2_ready_seen <= 1'b0;
+    end else begin
+      p1_ready_seen <= iss_ready;
+      p2_ready_seen <= p1_ready_seen & iss_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      // No split is allocated twice
+      if (cmd_apply && cmd_n_alloc) begin
+        split_allocated_once: assert (n_free);
+      end
+      if (launch_go) begin
+        launch_split_free: assert (launch_target_free);
+      end
+
+      // The two row writes of a pass never meet on one RAM
+      if (x_we && n_we) begin
+        pass_rows_apart: assert (cmd_split[2] != cmd_n_split[2]);
+      end
+
+      // A split that goes on after its return, and a new split, are eligible in the next cycle (t+4),
+      // unless stalled or waiting for an inherited stall
+      if (cmd_apply && cmd_x_keep) begin
+        return_to_eligible: assert (x_continues);
+      end
+      if (cmd_apply && cmd_n_alloc && !cmd_n_defer) begin
+        new_split_to_eligible: assert (n_continues);
+      end
+
+      // With ready high since the pick, the pick lands at the head and is on the port at P3
+      if (p2_valid && p2_ready_seen && iss_ready) begin
+        pick_to_port: assert (queue_count == 3'd0);
+      end
+    end
+  end
+
+endmodule
