@@ -1,7 +1,7 @@
 // Lestes-WS top
 
 module lestes_ws #(
-  parameter int WARPS = 32,
+  parameter int WARPS = 24,
   parameter int SCAN_CHAINS = 14
 ) (
   // clocks and resets
