@@ -183,22 +183,30 @@ and its split is valid and busy. Otherwise it is dropped and reported
 .. list-table:: Return pipeline
    :header-rows: 1
 
-   * - stage
+   * - cycle
+     - stage
      - action
-   * - R1
-     - port register at the east edge
-   * - R2
+   * - t
+     - R1
+     - the return is at the port and is captured in the port register at
+       the east edge
+   * - t+1
+     - R2
      - the split's link is looked up; row ``warp`` of all eight tag RAMs
        and the needed mask row are addressed
-   * - R3
+   * - t+2
+     - R3
      - tags and masks arrive, forwarding is applied, compare and decision
-   * - R4
-     - RAM writes and flip-flop updates
-   * - R5
+   * - t+3
+     - R4
+     - RAM writes and flip-flop updates, at the end of the cycle
+   * - t+4
+     -
      - the split, or the merged split, can be picked
 
 A return accepted in cycle t makes its split (or the merged split) eligible
-in cycle t+5, within the limit of t+6. This holds for every correct input;
+in cycle t+4, within the limit of t+6, and the split can be on the issue
+port in cycle t+7. The two spare cycles are left for timing. This holds for every correct input;
 the drain recovery of `Exits`_ and the new split of a `Deferred row write`_
 are outside it. The bench checks it by assertion.
 
@@ -389,8 +397,8 @@ reported (cause 4), and a launch with an empty mask is dropped without a
 report. A pending launch waits until its warp is free. It then writes split
 0 into split RAM 0 or split 4 into split RAM 1, whichever write port the
 return pass leaves idle in that cycle (RAM 0 first), sets ``live`` to the
-mask and makes the split valid with no link. The split is eligible two
-cycles after the write.
+mask and makes the split valid with no link. The split is eligible in the
+cycle after the write.
 
 Control
 -------
