@@ -716,7 +716,8 @@ module lestes_ws_tb;
     if (ready === 1'b1 && !in_reset) begin
       void'(launch_queue.pop_front());
       model[head.sched].launch_accepted(head.warp, programs.start_pc(head.prog), head.mask, head.prog, cycle,
-                                        model[1 - head.sched].valid_splits() == 0 && model[1 - head.sched].pending_launches() == 0);
+                                        model[1 - head.sched].valid_splits() == 0 && model[1 - head.sched].pending_launches() == 0 &&
+                                        ready_percent[head.sched] == 100);
       head.accepted = cycle;
       head.started = NEVER;
       if (head.warp < warps && head.mask != '0)
@@ -802,8 +803,18 @@ module lestes_ws_tb;
   bit           ahb_stray_write;
   int           ahb_state;
   int           fabric_cycle;
+  int           fabric_edges;
+  int           ahb_sample_edge;
   bit           error_seen;
   int           ahb_wait_states;
+
+  initial begin
+    fabric_edges = 0;
+    forever begin
+      @(posedge fabric_clk);
+      fabric_edges++;
+    end
+  end
 
   initial begin
     ahb_request = 0;
@@ -864,6 +875,7 @@ module lestes_ws_tb;
           ahb_lost = 0;
           error_seen = 0;
           ahb_wait_states = 0;
+          ahb_sample_edge = fabric_edges + 1;
           if (ahb_hreadyout === 1'b1)
             ahb_state = 1;
         end
@@ -1016,6 +1028,74 @@ module lestes_ws_tb;
     $display("cycle %0d: %s done, %0d and %0d issues", cycle, phase, model[0].issues, model[1].issues);
   endtask
 
+  // Accesses that need the core get ERROR until STATUS.CORE_RESET reads 0,
+  // at most 12 fabric_clk cycles after the release. The release comes just
+  // after a fabric_clk edge, so the first CTRL read is sampled at the next
+  // edge, before the synchronizer of CORE_RESET can pass the release on, and
+  // must fail. CTRL and STATUS reads then alternate: a CTRL read before a
+  // STATUS read of 1 must fail, and the CTRL read after a STATUS read of 0
+  // must be served.
+  localparam int CORE_RESET_BOUND = 12;
+
+  task automatic release_core_reset(logic [31:0] ctrl_expected);
+    @(posedge fabric_clk);
+    #(0.25);
+    core_rst_n = 1'b1;
+    check_core_release(ctrl_expected);
+  endtask
+
+  task automatic check_core_release(logic [31:0] ctrl_expected);
+    logic [31:0] value;
+    logic [31:0] status;
+    bit failed;
+    bit lost;
+    bit first_failed;
+    bit ctrl_failed;
+    int released_at;
+    int first_edge;
+    int last_set;
+    released_at = fabric_edges;
+    last_set = 0;
+
+    // Read CTRL in the first cycle after the release
+    ahb_access(0, ADDR_CTRL, '0, value, first_failed, lost);
+    first_edge = ahb_sample_edge - released_at;
+    ctrl_failed = first_failed;
+    if (first_edge != 1)
+      error($sformatf("first access after the core reset sampled at fabric_clk edge %0d, not the first", first_edge));
+    else if (!first_failed)
+      error("CTRL read at the first fabric_clk edge after the core reset was served");
+
+    // Alternate STATUS and CTRL reads until CORE_RESET reads 0
+    status = 32'h8000_0000;
+    while (status[31]) begin
+      ahb_access(0, ADDR_STATUS, '0, status, failed, lost);
+      if (failed || lost) begin
+        error("STATUS read after the core reset failed");
+        return;
+      end
+      if (status[31]) begin
+        last_set = ahb_sample_edge - released_at;
+        if (status != 32'h8000_0000)
+          error($sformatf("STATUS reads %h while CORE_RESET is set, expected 80000000", status));
+        if (last_set > CORE_RESET_BOUND) begin
+          error($sformatf("STATUS.CORE_RESET still reads 1 %0d fabric_clk cycles after the release of core_rst_n", last_set));
+          return;
+        end
+        if (!ctrl_failed)
+          error("an access that needs the core was served while STATUS.CORE_RESET read 1");
+        ahb_access(0, ADDR_CTRL, '0, value, ctrl_failed, lost);
+      end
+    end
+    $display("core reset release: access at fabric_clk edge %0d got %s, STATUS.CORE_RESET read %s0 at edge %0d", first_edge,
+             first_failed ? "ERROR" : "OKAY", last_set > 0 ? $sformatf("1 at edge %0d, ", last_set) : "", ahb_sample_edge - released_at);
+
+    // Expect CTRL to be served from then on
+    ahb_access(0, ADDR_CTRL, '0, value, failed, lost);
+    if (failed || lost || value !== ctrl_expected)
+      error($sformatf("CTRL read after STATUS.CORE_RESET read 0: %s %h, expected OKAY %h", failed ? "ERROR" : "OKAY", value, ctrl_expected));
+  endtask
+
   // reset sequences
   task automatic core_reset(int low_cycles);
     @(posedge core_clk);
@@ -1038,9 +1118,7 @@ module lestes_ws_tb;
     #(0.4);
     fabric_rst_n = 1'b1;
     repeat (4) @(posedge core_clk);
-    #(core_period * 0.1);
-    core_rst_n = 1'b1;
-    wait_cycles(4);
+    release_core_reset(32'h3);
     read_config();
     expect_register(ADDR_ID, ID_VALUE, "ID");
     expect_register(ADDR_CTRL, 32'h3, "CTRL");
@@ -1075,17 +1153,17 @@ module lestes_ws_tb;
       ahb_read(base, value);
       if (value != model[s].issues)
         error($sformatf("scheduler %0d issue counter %0d, model %0d", s, value, model[s].issues));
-      // the specification leaves open whether dropped returns and held branches count
+      // Count every accepted return, dropped ones too
       ahb_read(base + 16'h4, value);
-      if (value != model[s].returns_sent && value != model[s].returns_applied)
-        error($sformatf("scheduler %0d return counter %0d, model %0d accepted and %0d applied", s, value, model[s].returns_sent, model[s].returns_applied));
-      else if (model[s].returns_sent != model[s].returns_applied)
-        $display("scheduler %0d return counter counts %s returns", s, value == model[s].returns_sent ? "dropped and applied" : "applied");
+      if (value != model[s].returns_sent)
+        error($sformatf("scheduler %0d return counter %0d, model %0d accepted (%0d applied)", s, value, model[s].returns_sent,
+                        model[s].returns_applied));
+
+      // Count divergent branches that were applied, not held ones
       ahb_read(base + 16'h8, value);
-      if (value != model[s].divergences && value != model[s].divergences - model[s].divergences_held)
-        error($sformatf("scheduler %0d divergence counter %0d, model %0d (%0d of them held)", s, value, model[s].divergences, model[s].divergences_held));
-      else if (model[s].divergences_held != 0)
-        $display("scheduler %0d divergence counter %s held branches", s, value == model[s].divergences ? "counts" : "leaves out");
+      if (value != model[s].divergences - model[s].divergences_held)
+        error($sformatf("scheduler %0d divergence counter %0d, model %0d applied (%0d more held, %0d of those issued again at once)", s,
+                        value, model[s].divergences - model[s].divergences_held, model[s].divergences_held, model[s].quick_holds));
       ahb_read(base + 16'hC, value);
       if (value != model[s].merges)
         error($sformatf("scheduler %0d merge counter %0d, model %0d", s, value, model[s].merges));
@@ -1095,6 +1173,10 @@ module lestes_ws_tb;
       $display("scheduler %0d: %0d issues, %0d returns, %0d divergent, %0d merges, %0d serial, %0d held, %0d deferred rows, %0d joins",
                s, model[s].issues, model[s].returns_applied, model[s].divergences, model[s].merges, model[s].serials, model[s].holds,
                model[s].deferred_writes, model[s].joins);
+      $display("scheduler %0d: %0d returns accepted, %0d applied; %0d and %0d free searches passed over an entry freed one and two cycles earlier",
+               s, model[s].returns_sent, model[s].returns_applied, model[s].passed_over[0], model[s].passed_over[1]);
+      if (model[s].worst_idle_launch != 0)
+        $display("scheduler %0d: launch to a free warp on the issue port after %0d cycles at worst", s, model[s].worst_idle_launch);
     end
   endtask
 
@@ -1241,9 +1323,14 @@ module lestes_ws_tb;
     launch(0, 3, programs.serial_loop_program(30));
     launch(1, 3, programs.serial_chain_program(8, 6, 8, 24));
     wait_done("serial");
-    for (int s = 0; s < 2; s++)
+    for (int s = 0; s < 2; s++) begin
+      $display("scheduler %0d: %0d serial slots; under a serial slot %0d branches took a concurrent slot, %0d with one side at the pdom a serial one",
+               s, model[s].serials, model[s].under_serial_concurrent, model[s].under_serial_immediate);
       if (model[s].serials == 0)
         error($sformatf("scheduler %0d ran no serial slot", s));
+    end
+    if (model[0].under_serial_concurrent + model[1].under_serial_concurrent == 0)
+      error("no branch under a serial slot took a concurrent slot");
     check_counters();
     check_no_errors();
   endtask
@@ -1389,6 +1476,7 @@ module lestes_ws_tb;
       error($sformatf("CONFIG changed to %h", value));
     expect_register(ADDR_CTRL, 32'h3, "CTRL");
     check_status(32'h0);
+    check_counters();
   endtask
 
   // stall and release traffic, first with ready high, then toggled
@@ -1433,6 +1521,8 @@ module lestes_ws_tb;
 
     // hold the picks so that every warp lands in split 0
     ahb_write(ADDR_CTRL, 32'h0);
+    model[0].launch_checks = 0;
+    model[1].launch_checks = 0;
     progress_check = 0;
     model[0].launch_bound = NEVER;
     model[1].launch_bound = NEVER;
@@ -1445,6 +1535,8 @@ module lestes_ws_tb;
     ahb_write(ADDR_CTRL, 32'h3);
     progress_check = 1;
     wait_until_started(2000);
+    model[0].launch_checks = 1;
+    model[1].launch_checks = 1;
     model[0].launch_bound = 12 + warps;
     model[1].launch_bound = 12 + warps;
     model[0].worst_launch = 0;
@@ -1518,9 +1610,8 @@ module lestes_ws_tb;
   // core reset in mid-traffic
   task automatic test_core_reset();
     logic [31:0] value;
-    bit failed;
-    bit lost;
     int release_cycle;
+    int released;
     cycle_limit = 40000;
     errors_expected = 1;
     for (int w = 0; w < 8; w++)
@@ -1543,23 +1634,8 @@ module lestes_ws_tb;
     expect_response(0, ADDR_CTRL, 3'd2, 2'b10, 1, "CTRL read during the core reset");
     expect_response(0, 16'h0020, 3'd2, 2'b10, 1, "counter read during the core reset");
     wait_cycles(30);
-    #(core_period * 0.1);
     launch_enable = 0;
-    core_rst_n = 1'b1;
-    release_cycle = cycle;
-    repeat (2) @(posedge core_clk);
-    #(0.05);
-    ahb_access(0, ADDR_CTRL, '0, value, failed, lost);
-    if (failed || value != 32'h3) begin
-      error($sformatf("first CTRL read after the core reset: %s %h, expected OKAY 3", failed ? "ERROR" : "OKAY", value));
-      value = 32'h8000_0000;
-      while (value[31])
-        ahb_read(ADDR_STATUS, value);
-      $display("STATUS.CORE_RESET cleared %0d core cycles after the release", cycle - release_cycle);
-      ahb_access(0, ADDR_CTRL, '0, value, failed, lost);
-      if (failed || value != 32'h3)
-        error("CTRL read after STATUS.CORE_RESET cleared was not served");
-    end
+    release_core_reset(32'h3);
     check_status(32'h0);
     for (int k = 0; k < 5; k++) begin
       ahb_read(16'h0020 + 16'(4 * k), value);
@@ -1580,17 +1656,19 @@ module lestes_ws_tb;
       #(core_period * 0.1);
       core_rst_n = 1'b0;
       launch(round % 2, 12 + round, programs.chain_program(2, 0));
+      // Send the late returns only after the model has seen the release,
+      // which comes up to three cycles after the eight reset cycles
       release_cycle = cycle + 8;
       for (int s = 0; s < 2; s++)
         foreach (pending[s][i])
-          if (pending[s][i].issued + 60 >= release_cycle + 6)
-            pending[s][i].due = rng.range(release_cycle + 6, pending[s][i].issued + 60);
+          if (pending[s][i].issued + 60 >= release_cycle + 9)
+            pending[s][i].due = rng.range(release_cycle + 9, pending[s][i].issued + 60);
       $display("cycle %0d: core reset asserted with %0d and %0d returns in flight", cycle, pending[0].size(), pending[1].size());
       wait_cycles(8);
-      #(core_period * 0.1);
       model[round % 2].latency_checks = 1;
-      core_rst_n = 1'b1;
-      wait_cycles(70);
+      released = cycle;
+      release_core_reset(32'h3);
+      wait_cycles(70 - (cycle - released));
       while (launch_queue.size() != 0)
         @(posedge core_clk);
       wait_cycles(20);

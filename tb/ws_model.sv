@@ -5,8 +5,13 @@ package ws_model_pkg;
 
   localparam int NEVER = 32'h7FFF_FFFF;
 
-  // returns this many cycles behind a pass do not yet see what it freed
-  localparam int HIDDEN_PASSES = 1;
+  // A pass applied in cycle n sees a split or slot as free only when it was
+  // freed by the end of cycle n-3, when the pass read the flip-flops in R2
+  localparam int FREE_SEEN_AFTER = 3;
+
+  // A return accepted in cycle t makes its split eligible in t+4, so it is
+  // on the issue port in t+7
+  localparam int RETURN_TO_PORT = 7;
   localparam int MAX_LOOPS = 40;
 
   typedef struct packed {
@@ -90,17 +95,13 @@ package ws_model_pkg;
     bit           ram_written[2];
     int           merged_split;
 
-    // A return one cycle behind another of its warp decides before the
-    // older pass writes its flip-flops, so it sees what the older pass
-    // allocated and its live update but not what it freed.
-    int           pass_cycle[2];
-    int           pass_warp[2];
-    logic [7:0]   pass_freed[2];
-    logic [7:0]   pass_closed[2];
-    logic [7:0]   freed_splits;
-    logic [7:0]   closed_slots;
-    logic [7:0]   hidden_splits;
-    logic [7:0]   hidden_slots;
+    // cycle of each free, and whether a return pass made it
+    int           split_freed_at[32][8];
+    bit           split_freed_by_pass[32][8];
+    int           slot_freed_at[32][8];
+    bit           slot_freed_by_pass[32][8];
+    bit           in_pass;
+    bit           reveal;
 
     // counters
     int unsigned  issues;
@@ -112,6 +113,9 @@ package ws_model_pkg;
     int unsigned  serials;
     int unsigned  holds;
     int unsigned  quick_holds;
+    int unsigned  under_serial_concurrent;
+    int unsigned  under_serial_immediate;
+    int unsigned  passed_over[2];
 
     // occurrences that the directed runs must reach
     int unsigned  close_divergences[2];
@@ -164,6 +168,8 @@ package ws_model_pkg;
 
     // latency checks
     bit           latency_checks;
+    bit           launch_checks;
+    int           launch_limit;
     int           solo_deadline;
     int           solo_accepted;
     int           solo_warp;
@@ -184,6 +190,8 @@ package ws_model_pkg;
       programs = store;
       exact_pick = 0;
       latency_checks = 0;
+      launch_checks = 1;
+      launch_limit = 8;
       trace_warp = -1;
       launch_bound = 12 + warp_count;
       reset();
@@ -196,6 +204,10 @@ package ws_model_pkg;
           split[w][s] = '0;
           slot[w][s] = '0;
           avail[w][s] = 0;
+          split_freed_at[w][s] = -NEVER;
+          split_freed_by_pass[w][s] = 0;
+          slot_freed_at[w][s] = -NEVER;
+          slot_freed_by_pass[w][s] = 0;
           blocked_from[w][s] = NEVER;
           blocked_to[w][s] = NEVER;
         end
@@ -214,16 +226,8 @@ package ws_model_pkg;
         end
       end
       defer_full = 0;
-      for (int k = 0; k < 2; k++) begin
-        pass_warp[k] = -1;
-        pass_cycle[k] = -10;
-        pass_freed[k] = '0;
-        pass_closed[k] = '0;
-      end
-      hidden_splits = '0;
-      hidden_slots = '0;
-      freed_splits = '0;
-      closed_slots = '0;
+      in_pass = 0;
+      reveal = 0;
       drain_warp.delete();
       drain_split.delete();
       drain_slot.delete();
@@ -237,6 +241,10 @@ package ws_model_pkg;
       serials = 0;
       holds = 0;
       quick_holds = 0;
+      under_serial_concurrent = 0;
+      under_serial_immediate = 0;
+      passed_over[0] = 0;
+      passed_over[1] = 0;
       for (int k = 0; k < 2; k++) begin
         close_divergences[k] = 0;
         close_exits[k] = 0;
@@ -306,8 +314,16 @@ package ws_model_pkg;
     endfunction
 
     // state queries
+    function bit seen_free(int freed_at, bit by_pass);
+      if (freed_at <= now - FREE_SEEN_AFTER || (reveal && by_pass))
+        return 1;
+      if (in_pass && !reveal && by_pass && now - freed_at >= 1)
+        passed_over[now - freed_at - 1]++;
+      return 0;
+    endfunction
+
     function bit split_free(int w, int s);
-      return !split[w][s].valid && !split[w][s].parked && !hidden_splits[s];
+      return !split[w][s].valid && !split[w][s].parked && seen_free(split_freed_at[w][s], split_freed_by_pass[w][s]);
     endfunction
 
     function bit warp_free(int w);
@@ -390,10 +406,11 @@ package ws_model_pkg;
       entry.prog = prog;
       entry.accepted = cycle;
       entry.moved = NEVER;
-      quiet = others_quiet && valid_splits() == 0 && pending_launches() == 0;
+      // a free warp, an empty issue queue and no launch ahead
+      quiet = others_quiet && warp_free(warp) && valid_splits() == 0 && pending_launches() == 0;
       launches[warp].push_back(entry);
-      if (latency_checks && quiet && launch_deadline < 0) begin
-        launch_deadline = cycle + 8;
+      if (launch_checks && quiet && launch_deadline < 0) begin
+        launch_deadline = cycle + launch_limit;
         launch_accepted_at = cycle;
         launch_warp = warp;
       end
@@ -473,7 +490,9 @@ package ws_model_pkg;
         w = drain_warp.pop_front();
         s = drain_split.pop_front();
         x = drain_slot.pop_front();
+        in_pass = 1;
         evaluate_drain(w, s, x);
+        in_pass = 0;
       end
       // inherit clears with no stall or parked split
       for (w = 0; w < warps; w++)
@@ -483,17 +502,17 @@ package ws_model_pkg;
     endfunction
 
     function void check_deadlines(int cycle);
-      if (!latency_checks) begin
+      if (!latency_checks)
         solo_deadline = -1;
+      if (!launch_checks)
         launch_deadline = -1;
-        return;
-      end
       if (solo_deadline >= 0 && cycle > solo_deadline) begin
         fail($sformatf("warp %0d: return accepted in cycle %0d left its split without an issue by cycle %0d", solo_warp, solo_accepted, solo_deadline));
         solo_deadline = -1;
       end
       if (launch_deadline >= 0 && cycle > launch_deadline) begin
-        fail($sformatf("warp %0d: launch accepted in cycle %0d did not issue by cycle %0d", launch_warp, launch_accepted_at, launch_deadline));
+        fail($sformatf("warp %0d: launch to a free warp accepted in cycle %0d was not on the issue port by cycle %0d", launch_warp,
+                       launch_accepted_at, launch_deadline));
         launch_deadline = -1;
       end
     endfunction
@@ -525,6 +544,8 @@ package ws_model_pkg;
       if (split[w][s].parked) begin
         split[w][s].parked = 0;
         split[w][s].stalled = 0;
+        split_freed_at[w][s] = now;
+        split_freed_by_pass[w][s] = 0;
         clear_held(w);
         note_free(w);
       end else if (split[w][s].valid && split[w][s].stalled) begin
@@ -562,21 +583,24 @@ package ws_model_pkg;
     endfunction
 
     function void free_split(int w, int s);
-      freed_splits[s] = 1'b1;
       stalled_arrivals += split[w][s].stalled;
       split[w][s].busy = 0;
       split[w][s].held = 0;
       split[w][s].link_valid = 0;
       split[w][s].inherit = 0;
       split[w][s].valid = 0;
-      if (split[w][s].stalled)
+      if (split[w][s].stalled) begin
         split[w][s].parked = 1;
-      else
+      end else begin
+        split_freed_at[w][s] = now;
+        split_freed_by_pass[w][s] = in_pass;
         clear_held(w);
+      end
     endfunction
 
     function void close_slot(int w, int x);
-      closed_slots[x] = 1'b1;
+      slot_freed_at[w][x] = now;
+      slot_freed_by_pass[w][x] = in_pass;
       slot[w][x].valid = 0;
       slot[w][x].drain = 0;
       clear_held(w);
@@ -584,7 +608,7 @@ package ws_model_pkg;
 
     function int free_slot(int w);
       for (int x = 0; x < 8; x++)
-        if (!slot[w][x].valid && !hidden_slots[x])
+        if (!slot[w][x].valid && seen_free(slot_freed_at[w][x], slot_freed_by_pass[w][x]))
           return x;
       return -1;
     endfunction
@@ -631,13 +655,25 @@ package ws_model_pkg;
       end
     endfunction
 
-    // A hold that missed a free of an older pass in flight does not stick,
-    // or the branch could wait for a free that has already happened.
-    function void hold(int w, int s);
+    // Check whether a slot, or a split where one would do, freed by one of
+    // the two older passes in flight would have let the branch proceed.
+    function bit freed_in_flight(int w, int s, bit split_helps);
+      bit deferred;
+      bit found;
+      reveal = 1;
+      found = free_slot(w) >= 0 || (split_helps && free_split_for(w, s, deferred) >= 0);
+      reveal = 0;
+      return found;
+    endfunction
+
+    // A branch that missed such a free is not held, or it could wait for a
+    // free that has already happened.
+    function void hold(int w, int s, bit split_helps);
       bit all_held;
       holds++;
+      divergences_held++;
       split[w][s].busy = 0;
-      if ((hidden_splits | hidden_slots) != '0) begin
+      if (freed_in_flight(w, s, split_helps)) begin
         quick_holds++;
         return;
       end
@@ -759,10 +795,13 @@ package ws_model_pkg;
       merged_split = s;
     endfunction
 
-    // Every thread of the slot has exited. With a waiting parent the input
-    // was inconsistent: the split is kept for the drain.
+    // Every thread of the slot has exited. Pending AND live is empty, so the
+    // slot releases and counts as a merge, with no merged split. With a
+    // waiting parent the input was inconsistent: the split is kept for the
+    // drain.
     function void empty_slot(int w, int s, int x, bit has_parent, int parent);
       close_slot(w, x);
+      merges++;
       if (has_parent && slot[w][parent].valid) begin
         report(6, w, s);
         split[w][s].valid = 1;
@@ -802,6 +841,14 @@ package ws_model_pkg;
         for (int i = 0; i < 8; i++) begin
           if (i == s && split[w][i].stalled)
             split[w][i].parked = 1;
+          if (split[w][i].valid && !split[w][i].parked) begin
+            split_freed_at[w][i] = now;
+            split_freed_by_pass[w][i] = in_pass;
+          end
+          if (slot[w][i].valid) begin
+            slot_freed_at[w][i] = now;
+            slot_freed_by_pass[w][i] = in_pass;
+          end
           split[w][i].valid = 0;
           split[w][i].busy = 0;
           split[w][i].held = 0;
@@ -837,6 +884,7 @@ package ws_model_pkg;
       bit immediate;
       bit deferred;
       bit linked;
+      bit same;
       int link;
       int x;
       int ns;
@@ -856,22 +904,37 @@ package ws_model_pkg;
       linked = split[w][s].link_valid;
       link = split[w][s].link;
 
-      // linked to a serial slot: always a slot of its own
+      // Linked to a serial slot: a slot of its own, never a join. With the
+      // serial slot's pdom it is the same-PC serial form even when a split
+      // is free; otherwise concurrent when a split is free.
       if (linked && slot[w][link].serial) begin
-        if (pdom_of(w, link) == pdom && slot[w][link].phase && immediate) begin
+        same = pdom_of(w, link) == pdom;
+        if (same && slot[w][link].phase && immediate) begin
           write_row(w, s, stay_pc, stay_mask);
           return 0;
         end
         x = free_slot(w);
         if (x < 0) begin
-          hold(w, s);
-          divergences_held++;
+          hold(w, s, 0);
           return 1;
         end
-        if (pdom_of(w, link) == pdom)
-          new_serial(w, x, 1, pdom, mask, next_pc, immediate, link);
-        else
-          new_serial(w, x, 0, pdom, mask, next_pc, immediate, link);
+        ns = same ? -1 : free_split_for(w, s, deferred);
+        if (ns >= 0) begin
+          under_serial_concurrent++;
+          if (immediate) begin
+            new_concurrent(w, x, pdom, mask & ~arrived, mask, link);
+            write_row(w, s, stay_pc, stay_mask);
+            set_link(w, s, x);
+            return 0;
+          end
+          new_concurrent(w, x, pdom, mask, mask, link);
+          write_row(w, s, target, taken);
+          set_link(w, s, x);
+          take_split(w, s, ns, deferred, next_pc, other, x);
+          return 0;
+        end
+        under_serial_immediate += !same && immediate;
+        new_serial(w, x, same, pdom, mask, next_pc, immediate, link);
         write_row(w, s, immediate ? stay_pc : target, immediate ? stay_mask : taken);
         set_link(w, s, x);
         return 0;
@@ -893,8 +956,7 @@ package ws_model_pkg;
         end
         x = free_slot(w);
         if (x < 0) begin
-          hold(w, s);
-          divergences_held++;
+          hold(w, s, 1);
           return 1;
         end
         new_serial(w, x, 1, pdom, mask, next_pc, 0, link);
@@ -918,8 +980,7 @@ package ws_model_pkg;
           take_split(w, s, ns, deferred, next_pc, other, link);
           return 0;
         end
-        hold(w, s);
-        divergences_held++;
+        hold(w, s, linked);
         return 1;
       end
       ns = free_split_for(w, s, deferred);
@@ -941,8 +1002,7 @@ package ws_model_pkg;
         take_split(w, s, ns, deferred, next_pc, other, link);
         return 0;
       end
-      hold(w, s);
-      divergences_held++;
+      hold(w, s, linked);
       return 1;
     endfunction
 
@@ -972,15 +1032,7 @@ package ws_model_pkg;
       end
       returns_applied++;
       merged_split = -1;
-      hidden_splits = '0;
-      hidden_slots = '0;
-      for (int k = 0; k < 2; k++)
-        if (pass_warp[k] == w && pass_cycle[k] >= now - HIDDEN_PASSES) begin
-          hidden_splits |= pass_freed[k];
-          hidden_slots |= pass_closed[k];
-        end
-      freed_splits = '0;
-      closed_slots = '0;
+      in_pass = 1;
       mask = record.mask;
       issued_pc = split[w][s].pc;
       if (mask != split[w][s].mask)
@@ -1010,22 +1062,7 @@ package ws_model_pkg;
         split[w][merged_split].inherit = parked;
         inherited_merges += parked;
       end
-      hidden_splits = '0;
-      hidden_slots = '0;
-      for (int i = 0; i < 8; i++) begin
-        if (split[w][i].valid)
-          freed_splits[i] = 1'b0;
-        if (slot[w][i].valid)
-          closed_slots[i] = 1'b0;
-      end
-      pass_cycle[1] = pass_cycle[0];
-      pass_warp[1] = pass_warp[0];
-      pass_freed[1] = pass_freed[0];
-      pass_closed[1] = pass_closed[0];
-      pass_cycle[0] = now;
-      pass_warp[0] = w;
-      pass_freed[0] = freed_splits;
-      pass_closed[0] = closed_slots;
+      in_pass = 0;
       if (!held)
         advance_threads(w, record, issued_pc);
       outstanding[w] = outstanding[w] & ~mask;
@@ -1079,8 +1116,8 @@ package ws_model_pkg;
       foreach (queue[i])
         if (queue[i].kind == 2)
           return;
-      solo_deadline = now + 5;
       solo_accepted = now - 3;
+      solo_deadline = solo_accepted + RETURN_TO_PORT;
       solo_warp = only / 8;
     endfunction
 
