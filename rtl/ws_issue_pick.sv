@@ -12,7 +12,7 @@ module ws_issue_pick #(
   output logic                 pick_valid,
   output logic [4:0]           pick_warp,
   output logic [2:0]           pick_split,
-  output logic [WARPS*3-1:0]   split_pointer
+  output logic [WARPS*8-1:0]   split_after
 );
 
   // Each pointer is kept as a mask of the entries after the one picked last, so the loop needs no decoder
@@ -132,18 +132,7 @@ module ws_issue_pick #(
     end
   end
 
-  // Report the last split picked of each warp
-  always_comb begin
-    for (int w = 0; w < WARPS; w++) begin
-      logic [7:0] after;
-      logic [3:0] after_count;
-      after       = split_after_q[w];
-      after_count = 4'd0;
-      for (int s = 0; s < 8; s++) begin
-        after_count = after_count + 4'(after[s]);
-      end
-      split_pointer[w*3 +: 3] = 3'(4'd7 - after_count);
-    end
-  end
+  // Report the pointers as masks, so that the reader counts only the warp it selects
+  assign split_after = split_after_q;
 
 endmodule

@@ -120,16 +120,14 @@ module ws_reconv #(
     lk_slot_phase        = '0;
     lk_slot_parent_valid = '0;
     lk_slot_parent       = '0;
-    for (int w = 0; w < WARPS; w++) begin
-      if (look_warp == 5'(w)) begin
-        lk_slot_valid        = valid_q[w];
-        lk_slot_drain        = drain_q[w];
-        lk_slot_serial       = serial_q[w];
-        lk_slot_same_pc      = same_pc_q[w];
-        lk_slot_phase        = phase_q[w];
-        lk_slot_parent_valid = parent_valid_q[w];
-        lk_slot_parent       = parent_q[w];
-      end
+    if (32'(look_warp) < WARPS) begin
+      lk_slot_valid        = valid_q[look_warp];
+      lk_slot_drain        = drain_q[look_warp];
+      lk_slot_serial       = serial_q[look_warp];
+      lk_slot_same_pc      = same_pc_q[look_warp];
+      lk_slot_phase        = phase_q[look_warp];
+      lk_slot_parent_valid = parent_valid_q[look_warp];
+      lk_slot_parent       = parent_q[look_warp];
     end
   end
 
@@ -239,32 +237,19 @@ module ws_reconv #(
     .gated_clk   (r2_gate_clk)
   );
 
+  // The lookup is used only by the pass it was made for, so it carries no reset
   always_ff @(posedge r2_gate_clk) begin
-    if (!rst_n) begin
-      r2_slot_valid        <= '0;
-      r2_slot_serial       <= '0;
-      r2_slot_same_pc      <= '0;
-      r2_slot_phase        <= '0;
-      r2_slot_parent_valid <= '0;
-      r2_slot_parent       <= '0;
-      r2_end               <= '0;
-      r2_path              <= '0;
-      r2_top               <= '0;
-      r2_link_pdom_slot    <= '0;
-      r2_end_pdom_slot     <= '0;
-    end else begin
-      r2_slot_valid        <= lk_slot_valid;
-      r2_slot_serial       <= lk_slot_serial;
-      r2_slot_same_pc      <= lk_slot_same_pc;
-      r2_slot_phase        <= lk_slot_phase;
-      r2_slot_parent_valid <= lk_slot_parent_valid;
-      r2_slot_parent       <= lk_slot_parent;
-      r2_end               <= lk_end;
-      r2_path              <= lk_path;
-      r2_top               <= lk_top;
-      r2_link_pdom_slot    <= lk_slot_pdom_slot[lk_link];
-      r2_end_pdom_slot     <= lk_slot_pdom_slot[lk_end];
-    end
+    r2_slot_valid        <= lk_slot_valid;
+    r2_slot_serial       <= lk_slot_serial;
+    r2_slot_same_pc      <= lk_slot_same_pc;
+    r2_slot_phase        <= lk_slot_phase;
+    r2_slot_parent_valid <= lk_slot_parent_valid;
+    r2_slot_parent       <= lk_slot_parent;
+    r2_end               <= lk_end;
+    r2_path              <= lk_path;
+    r2_top               <= lk_top;
+    r2_link_pdom_slot    <= lk_slot_pdom_slot[lk_link];
+    r2_end_pdom_slot     <= lk_slot_pdom_slot[lk_end];
   end
 
   // ------------------------------------------------------------------
@@ -398,19 +383,11 @@ module ws_reconv #(
   );
 
   always_ff @(posedge r4_gate_clk) begin
-    if (!rst_n) begin
-      r4_tag_slot   <= '0;
-      r4_tag_data   <= '0;
-      r4_mask_slot  <= '0;
-      r4_mask_data  <= '0;
-      r4_alloc_slot <= '0;
-    end else begin
-      r4_tag_slot   <= cmd_tag_slot;
-      r4_tag_data   <= cmd_tag_data[31:0];
-      r4_mask_slot  <= cmd_mask_slot;
-      r4_mask_data  <= cmd_mask_data;
-      r4_alloc_slot <= cmd_alloc_slot;
-    end
+    r4_tag_slot   <= cmd_tag_slot;
+    r4_tag_data   <= cmd_tag_data[31:0];
+    r4_mask_slot  <= cmd_mask_slot;
+    r4_mask_data  <= cmd_mask_data;
+    r4_alloc_slot <= cmd_alloc_slot;
   end
 
   // Forward both older writes: the R4 write lands after this read, and the R5 write landed in the read cycle,
@@ -453,10 +430,8 @@ module ws_reconv #(
   // Tell a hold in R4 whether a slot of its warp is free by now
   always_comb begin
     slot_free_now = 1'b0;
-    for (int w = 0; w < WARPS; w++) begin
-      if (cmd_warp == 5'(w)) begin
-        slot_free_now = valid_q[w] != 8'hFF;
-      end
+    if (32'(cmd_warp) < WARPS) begin
+      slot_free_now = valid_q[cmd_warp] != 8'hFF;
     end
   end
 

@@ -96,26 +96,16 @@ module ws_sched #(
     end
   end
 
+  // Payload flops carry no reset, because every use is qualified by its valid bit
   always_ff @(posedge r1_clk) begin
-    if (!rst_n) begin
-      r1_warp    <= '0;
-      r1_split   <= '0;
-      r1_kind    <= '0;
-      r1_mask    <= '0;
-      r1_next_pc <= '0;
-      r1_taken   <= '0;
-      r1_target  <= '0;
-      r1_pdom    <= '0;
-    end else begin
-      r1_warp    <= ret_warp;
-      r1_split   <= ret_split;
-      r1_kind    <= ret_kind;
-      r1_mask    <= ret_mask;
-      r1_next_pc <= ret_next_pc;
-      r1_taken   <= ret_taken;
-      r1_target  <= ret_target;
-      r1_pdom    <= ret_pdom;
-    end
+    r1_warp    <= ret_warp;
+    r1_split   <= ret_split;
+    r1_kind    <= ret_kind;
+    r1_mask    <= ret_mask;
+    r1_next_pc <= ret_next_pc;
+    r1_taken   <= ret_taken;
+    r1_target  <= ret_target;
+    r1_pdom    <= ret_pdom;
   end
 
   // Events are applied in the next cycle
@@ -130,21 +120,20 @@ module ws_sched #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_stall_valid   <= 1'b0;
-      event_stall_warp    <= '0;
-      event_stall_split   <= '0;
       event_release_valid <= 1'b0;
-      event_release_warp  <= '0;
-      event_release_split <= '0;
       enable_q            <= 1'b0;
     end else begin
       event_stall_valid   <= sb_stall_valid;
-      event_stall_warp    <= sb_stall_warp;
-      event_stall_split   <= sb_stall_split;
       event_release_valid <= sb_release_valid;
-      event_release_warp  <= sb_release_warp;
-      event_release_split <= sb_release_split;
       enable_q            <= enable;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    event_stall_warp    <= sb_stall_warp;
+    event_stall_split   <= sb_stall_split;
+    event_release_warp  <= sb_release_warp;
+    event_release_split <= sb_release_split;
   end
 
   assign count_return = r1_valid;
@@ -313,57 +302,30 @@ module ws_sched #(
   end
 
   always_ff @(posedge r2_clk) begin
-    if (!rst_n) begin
-      r2_drain        <= 1'b0;
-      r2_warp         <= '0;
-      r2_split        <= '0;
-      r2_kind         <= '0;
-      r2_mask         <= '0;
-      r2_next_pc      <= '0;
-      r2_taken        <= '0;
-      r2_target       <= '0;
-      r2_pdom         <= '0;
-      r2_warp_ok      <= 1'b0;
-      r2_plain_target <= 1'b0;
-      r2_divergent    <= 1'b0;
-      r2_target_at    <= 1'b0;
-      r2_next_at      <= 1'b0;
-      r2_x_valid      <= 1'b0;
-      r2_x_busy       <= 1'b0;
-      r2_link_valid   <= 1'b0;
-      r2_link         <= '0;
-      r2_used         <= '0;
-      r2_live         <= '0;
-      r2_fwd_r4       <= 1'b0;
-      r2_fwd_r5       <= 1'b0;
-      r2_dup_r4       <= 1'b0;
-      r2_dup_r5       <= 1'b0;
-    end else begin
-      r2_drain        <= ~r1_valid;
-      r2_warp         <= lk_warp;
-      r2_split        <= lk_split;
-      r2_kind         <= r1_valid ? r1_kind : KIND_EXIT;
-      r2_mask         <= r1_valid ? r1_mask : 32'h0;
-      r2_next_pc      <= r1_next_pc;
-      r2_taken        <= lk_taken;
-      r2_target       <= r1_target;
-      r2_pdom         <= r1_pdom;
-      r2_warp_ok      <= 32'(lk_warp) < WARPS;
-      r2_plain_target <= lk_branch & (lk_uniform_taken | (lk_target_at & lk_next_at & ~lk_uniform_fall));
-      r2_divergent    <= lk_branch & ~lk_uniform_taken & ~lk_uniform_fall & ~(lk_target_at & lk_next_at);
-      r2_target_at    <= lk_target_at;
-      r2_next_at      <= lk_next_at;
-      r2_x_valid      <= lk_valid & (r1_valid ? ~lk_held : (lk_held & lk_busy));
-      r2_x_busy       <= lk_busy;
-      r2_link_valid   <= lk_link_valid;
-      r2_link         <= lk_link;
-      r2_used         <= lk_used;
-      r2_live         <= lk_live;
-      r2_fwd_r4       <= r2_valid && r2_warp == lk_warp;
-      r2_fwd_r5       <= r3_valid && r3_warp == lk_warp;
-      r2_dup_r4       <= r2_valid && r2_warp == lk_warp && r2_split == lk_split;
-      r2_dup_r5       <= r3_valid && r3_warp == lk_warp && r3_split == lk_split;
-    end
+    r2_drain        <= ~r1_valid;
+    r2_warp         <= lk_warp;
+    r2_split        <= lk_split;
+    r2_kind         <= r1_valid ? r1_kind : KIND_EXIT;
+    r2_mask         <= r1_valid ? r1_mask : 32'h0;
+    r2_next_pc      <= r1_next_pc;
+    r2_taken        <= lk_taken;
+    r2_target       <= r1_target;
+    r2_pdom         <= r1_pdom;
+    r2_warp_ok      <= 32'(lk_warp) < WARPS;
+    r2_plain_target <= lk_branch & (lk_uniform_taken | (lk_target_at & lk_next_at & ~lk_uniform_fall));
+    r2_divergent    <= lk_branch & ~lk_uniform_taken & ~lk_uniform_fall & ~(lk_target_at & lk_next_at);
+    r2_target_at    <= lk_target_at;
+    r2_next_at      <= lk_next_at;
+    r2_x_valid      <= lk_valid & (r1_valid ? ~lk_held : (lk_held & lk_busy));
+    r2_x_busy       <= lk_busy;
+    r2_link_valid   <= lk_link_valid;
+    r2_link         <= lk_link;
+    r2_used         <= lk_used;
+    r2_live         <= lk_live;
+    r2_fwd_r4       <= r2_valid && r2_warp == lk_warp;
+    r2_fwd_r5       <= r3_valid && r3_warp == lk_warp;
+    r2_dup_r4       <= r2_valid && r2_warp == lk_warp && r2_split == lk_split;
+    r2_dup_r5       <= r3_valid && r3_warp == lk_warp && r3_split == lk_split;
   end
 
   // ------------------------------------------------------------------
@@ -709,101 +671,52 @@ module ws_sched #(
   end
 
   always_ff @(posedge r3_clk) begin
-    if (!rst_n) begin
-      r3_drain              <= 1'b0;
-      r3_drain_slot         <= '0;
-      r3_warp               <= '0;
-      r3_split              <= '0;
-      r3_cause              <= '0;
-      r3_x_end              <= 1'b0;
-      r3_x_hold             <= 1'b0;
-      r3_hold_split_helps   <= 1'b0;
-      r3_x_keep             <= 1'b0;
-      r3_x_merged           <= 1'b0;
-      r3_x_row_we           <= 1'b0;
-      r3_x_pc               <= '0;
-      r3_x_mask             <= '0;
-      r3_x_link_valid       <= 1'b0;
-      r3_x_link             <= '0;
-      r3_n_alloc            <= 1'b0;
-      r3_n_split            <= '0;
-      r3_n_defer            <= 1'b0;
-      r3_n_pc               <= '0;
-      r3_n_mask             <= '0;
-      r3_n_link_valid       <= 1'b0;
-      r3_n_link             <= '0;
-      r3_live_we            <= 1'b0;
-      r3_live               <= '0;
-      r3_clear_warp         <= 1'b0;
-      r3_close              <= '0;
-      r3_phase_set          <= 1'b0;
-      r3_phase_slot         <= '0;
-      r3_alloc              <= 1'b0;
-      r3_alloc_slot         <= '0;
-      r3_alloc_serial       <= 1'b0;
-      r3_alloc_same_pc      <= 1'b0;
-      r3_alloc_phase        <= 1'b0;
-      r3_alloc_parent_valid <= 1'b0;
-      r3_alloc_parent       <= '0;
-      r3_tag_we             <= 1'b0;
-      r3_tag_slot           <= '0;
-      r3_tag_data           <= '0;
-      r3_mask_we            <= 1'b0;
-      r3_mask_slot          <= '0;
-      r3_mask_data          <= '0;
-      r3_orphan             <= 1'b0;
-      r3_orphan_parent      <= '0;
-      r3_diverge            <= 1'b0;
-      r3_serial             <= 1'b0;
-      r3_releases           <= '0;
-    end else begin
-      r3_drain              <= r2_drain;
-      r3_drain_slot         <= r2_link;
-      r3_warp               <= r2_warp;
-      r3_split              <= r2_split;
-      r3_cause              <= dc_cause;
-      r3_x_end              <= dc_x_end;
-      r3_x_hold             <= dc_x_hold;
-      r3_hold_split_helps   <= div_hold_split_helps;
-      r3_x_keep             <= dc_x_keep;
-      r3_x_merged           <= dc_x_merged;
-      r3_x_row_we           <= dc_x_keep;
-      r3_x_pc               <= dc_x_pc;
-      r3_x_mask             <= dc_x_mask;
-      r3_x_link_valid       <= dc_x_link_valid;
-      r3_x_link             <= dc_x_link;
-      r3_n_alloc            <= dc_n_alloc;
-      r3_n_split            <= div_n_split;
-      r3_n_defer            <= div_n_defer;
-      r3_n_pc               <= div_n_pc;
-      r3_n_mask             <= div_n_mask;
-      r3_n_link_valid       <= div_n_link_valid;
-      r3_n_link             <= div_n_link;
-      r3_live_we            <= exit_pass;
-      r3_live               <= live_after;
-      r3_clear_warp         <= dc_clear_warp;
-      r3_close              <= dc_close;
-      r3_phase_set          <= dc_phase_set;
-      r3_phase_slot         <= arr_slot;
-      r3_alloc              <= dc_alloc;
-      r3_alloc_slot         <= div_alloc_slot;
-      r3_alloc_serial       <= div_alloc_serial;
-      r3_alloc_same_pc      <= div_alloc_same_pc;
-      r3_alloc_phase        <= div_alloc_phase;
-      r3_alloc_parent_valid <= div_alloc_parent_valid;
-      r3_alloc_parent       <= div_alloc_parent;
-      r3_tag_we             <= dc_tag_we;
-      r3_tag_slot           <= div_alloc_slot;
-      r3_tag_data           <= div_tag_data;
-      r3_mask_we            <= dc_mask_we;
-      r3_mask_slot          <= dc_mask_slot;
-      r3_mask_data          <= dc_mask_data;
-      r3_orphan             <= dc_orphan;
-      r3_orphan_parent      <= arr_link;
-      r3_diverge            <= dc_diverge;
-      r3_serial             <= div_alloc & div_alloc_serial & r2_divergent;
-      r3_releases           <= dc_releases;
-    end
+    r3_drain              <= r2_drain;
+    r3_drain_slot         <= r2_link;
+    r3_warp               <= r2_warp;
+    r3_split              <= r2_split;
+    r3_cause              <= dc_cause;
+    r3_x_end              <= dc_x_end;
+    r3_x_hold             <= dc_x_hold;
+    r3_hold_split_helps   <= div_hold_split_helps;
+    r3_x_keep             <= dc_x_keep;
+    r3_x_merged           <= dc_x_merged;
+    r3_x_row_we           <= dc_x_keep;
+    r3_x_pc               <= dc_x_pc;
+    r3_x_mask             <= dc_x_mask;
+    r3_x_link_valid       <= dc_x_link_valid;
+    r3_x_link             <= dc_x_link;
+    r3_n_alloc            <= dc_n_alloc;
+    r3_n_split            <= div_n_split;
+    r3_n_defer            <= div_n_defer;
+    r3_n_pc               <= div_n_pc;
+    r3_n_mask             <= div_n_mask;
+    r3_n_link_valid       <= div_n_link_valid;
+    r3_n_link             <= div_n_link;
+    r3_live_we            <= exit_pass;
+    r3_live               <= live_after;
+    r3_clear_warp         <= dc_clear_warp;
+    r3_close              <= dc_close;
+    r3_phase_set          <= dc_phase_set;
+    r3_phase_slot         <= arr_slot;
+    r3_alloc              <= dc_alloc;
+    r3_alloc_slot         <= div_alloc_slot;
+    r3_alloc_serial       <= div_alloc_serial;
+    r3_alloc_same_pc      <= div_alloc_same_pc;
+    r3_alloc_phase        <= div_alloc_phase;
+    r3_alloc_parent_valid <= div_alloc_parent_valid;
+    r3_alloc_parent       <= div_alloc_parent;
+    r3_tag_we             <= dc_tag_we;
+    r3_tag_slot           <= div_alloc_slot;
+    r3_tag_data           <= div_tag_data;
+    r3_mask_we            <= dc_mask_we;
+    r3_mask_slot          <= dc_mask_slot;
+    r3_mask_data          <= dc_mask_data;
+    r3_orphan             <= dc_orphan;
+    r3_orphan_parent      <= arr_link;
+    r3_diverge            <= dc_diverge;
+    r3_serial             <= div_alloc & div_alloc_serial & r2_divergent;
+    r3_releases           <= dc_releases;
   end
 
   // ------------------------------------------------------------------
@@ -820,40 +733,38 @@ module ws_sched #(
       r4_apply   <= 1'b0;
       r4_drain   <= 1'b0;
       r4_n_alloc <= 1'b0;
-      r4_n_split <= '0;
       r4_live_we <= 1'b0;
-      r4_live    <= '0;
     end else begin
       r4_apply   <= r3_apply;
       r4_drain   <= r3_valid & r3_drain;
       r4_n_alloc <= r3_apply & r3_n_alloc;
-      r4_n_split <= r3_n_split;
       r4_live_we <= r3_apply & r3_live_we;
-      r4_live    <= r3_live;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    r4_n_split <= r3_n_split;
+    r4_live    <= r3_live;
   end
 
   // Errors, one a cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
-      error_cause <= '0;
-      error_warp  <= '0;
-      error_split <= '0;
     end else begin
-      error_valid <= 1'b0;
-      error_warp  <= r3_warp;
-      error_split <= r3_split;
-      if (r3_valid && r3_cause != 4'd0) begin
-        error_valid <= 1'b1;
-        error_cause <= r3_cause;
-      end else if (cause5) begin
-        error_valid <= 1'b1;
-        error_cause <= 4'd5;
-      end else if (r3_apply && r3_orphan) begin
-        error_valid <= 1'b1;
-        error_cause <= 4'd6;
-      end
+      error_valid <= (r3_valid && r3_cause != 4'd0) || cause5 || (r3_apply && r3_orphan);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_warp  <= r3_warp;
+    error_split <= r3_split;
+    if (r3_valid && r3_cause != 4'd0) begin
+      error_cause <= r3_cause;
+    end else if (cause5) begin
+      error_cause <= 4'd5;
+    end else if (r3_apply && r3_orphan) begin
+      error_cause <= 4'd6;
     end
   end
 
@@ -1000,7 +911,6 @@ module ws_sched #(
       tbl_state_q <= TBL_IDLE;
       tbl_wait_q  <= '0;
       tbl_ack     <= 1'b0;
-      tbl_data    <= '0;
     end else begin
       case (tbl_state_q)
         TBL_IDLE: begin

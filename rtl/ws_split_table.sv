@@ -123,42 +123,56 @@ module ws_split_table #(
   logic [2:0]  look_split;
   logic [9:0]  look_flags;
   logic [2:0]  look_pointer;
-  logic [WARPS*3-1:0] split_pointer;
+  logic [WARPS*8-1:0] split_after;
 
   assign look_warp  = lk_pass ? lk_warp : tbl_warp;
   assign look_split = lk_pass ? lk_split : tbl_entry;
 
+  // Select the warp's rows once, then the split
   always_comb begin
-    look_flags   = 10'h0;
-    look_pointer = 3'd0;
-    lk_used      = 8'h00;
-    lk_live      = 32'h0;
-    for (int w = 0; w < WARPS; w++) begin
-      logic [7:0]       valid_row;
-      logic [7:0]       busy_row;
-      logic [7:0]       stalled_row;
-      logic [7:0]       held_row;
-      logic [7:0]       link_valid_row;
-      logic [7:0][2:0]  link_row;
-      logic [7:0]       parked_row;
-      logic [7:0]       inherit_row;
-      valid_row      = valid_q[w];
-      busy_row       = busy_q[w];
-      stalled_row    = stalled_q[w];
-      held_row       = held_q[w];
-      link_valid_row = link_valid_q[w];
-      link_row       = link_q[w];
-      parked_row     = parked_q[w];
-      inherit_row    = inherit_q[w];
-      if (look_warp == 5'(w)) begin
-        look_flags   = {inherit_row[look_split], parked_row[look_split], link_row[look_split],
-                        link_valid_row[look_split], held_row[look_split], stalled_row[look_split],
-                        busy_row[look_split], valid_row[look_split]};
-        look_pointer = split_pointer[w*3 +: 3];
-        lk_used      = valid_q[w] | parked_q[w];
-        lk_live      = live_q[w];
-      end
+    logic [7:0]       valid_row;
+    logic [7:0]       busy_row;
+    logic [7:0]       stalled_row;
+    logic [7:0]       held_row;
+    logic [7:0]       link_valid_row;
+    logic [7:0][2:0]  link_row;
+    logic [7:0]       parked_row;
+    logic [7:0]       inherit_row;
+    logic [7:0]       after_row;
+    logic [3:0]       after_count;
+    valid_row      = '0;
+    busy_row       = '0;
+    stalled_row    = '0;
+    held_row       = '0;
+    link_valid_row = '0;
+    link_row       = '0;
+    parked_row     = '0;
+    inherit_row    = '0;
+    after_row      = 8'h7F;
+    lk_live        = 32'h0;
+    if (32'(look_warp) < WARPS) begin
+      valid_row      = valid_q[look_warp];
+      busy_row       = busy_q[look_warp];
+      stalled_row    = stalled_q[look_warp];
+      held_row       = held_q[look_warp];
+      link_valid_row = link_valid_q[look_warp];
+      link_row       = link_q[look_warp];
+      parked_row     = parked_q[look_warp];
+      inherit_row    = inherit_q[look_warp];
+      after_row      = split_after[look_warp*8 +: 8];
+      lk_live        = live_q[look_warp];
     end
+    look_flags = {inherit_row[look_split], parked_row[look_split], link_row[look_split],
+                  link_valid_row[look_split], held_row[look_split], stalled_row[look_split],
+                  busy_row[look_split], valid_row[look_split]};
+    lk_used    = valid_row | parked_row;
+
+    // Count the splits after the last pick to give its number
+    after_count = 4'd0;
+    for (int s = 0; s < 8; s++) begin
+      after_count = after_count + 4'(after_row[s]);
+    end
+    look_pointer = 3'(4'd7 - after_count);
   end
 
   assign lk_valid      = look_flags[0];
@@ -203,20 +217,21 @@ module ws_split_table #(
   assign defer_full   = defer_valid_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      defer_valid_q <= 1'b0;
-      defer_wait_q  <= 4'd0;
-      defer_warp_q  <= 5'd0;
-      defer_split_q <= 3'd0;
-      defer_pc_q    <= 30'd0;
-      defer_mask_q  <= 32'd0;
-    end else if (defer_set) begin
-      defer_valid_q <= 1'b1;
-      defer_wait_q  <= 4'd0;
+    if (defer_set) begin
       defer_warp_q  <= cmd_warp;
       defer_split_q <= cmd_n_split;
       defer_pc_q    <= cmd_n_pc;
       defer_mask_q  <= cmd_n_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      defer_valid_q <= 1'b0;
+      defer_wait_q  <= 4'd0;
+    end else if (defer_set) begin
+      defer_valid_q <= 1'b1;
+      defer_wait_q  <= 4'd0;
     end else if (defer_go || defer_cancel) begin
       defer_valid_q <= 1'b0;
       defer_wait_q  <= 4'd0;
@@ -238,13 +253,10 @@ module ws_split_table #(
   logic [WARPS-1:0] warp_free;
 
   always_comb begin
-    launch_free = 1'b0;
     for (int w = 0; w < WARPS; w++) begin
       warp_free[w] = (live_q[w] == 32'h0) && ((valid_q[w] | parked_q[w]) == 8'h00);
-      if (launch_warp_q == 5'(w)) begin
-        launch_free = warp_free[w];
-      end
     end
+    launch_free = (32'(launch_warp_q) < WARPS) && warp_free[launch_warp_q];
     for (int r = 0; r < 2; r++) begin
       port_idle[r] = !pass_port[r] && !(defer_go && defer_split_q[2] == 1'(r));
     end
@@ -255,20 +267,22 @@ module ws_split_table #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       launch_valid_q <= 1'b0;
-      launch_warp_q  <= 5'd0;
-      launch_pc_q    <= 30'd0;
-      launch_mask_q  <= 32'd0;
       launch_done    <= 1'b0;
     end else begin
       launch_done <= launch_go;
       if (launch_push) begin
         launch_valid_q <= 1'b1;
-        launch_warp_q  <= launch_warp;
-        launch_pc_q    <= launch_pc;
-        launch_mask_q  <= launch_mask;
       end else if (launch_go) begin
         launch_valid_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch_push) begin
+      launch_warp_q <= launch_warp;
+      launch_pc_q   <= launch_pc;
+      launch_mask_q <= launch_mask;
     end
   end
 
@@ -313,12 +327,93 @@ module ws_split_table #(
   logic [WARPS-1:0][7:0]       ready_d;
   logic [WARPS-1:0][31:0]      live_d;
   logic [WARPS-1:0]            stuck_d;
-  logic [WARPS-1:0]            freed_now;
-  logic [WARPS-1:0]            cause5_warp;
   logic [WARPS*8-1:0]          pick;
 
-  for (genvar w = 0; w < WARPS; w++) begin : g_warp
+  // A branch is not held when a slot, or a split where one would do, is free by now. Splits that a
+  // release freed in the last two cycles do not count, because the pass could not have seen them.
+  // Only the warp of the pass can hold, so look at its row alone.
+  logic       hold_taken;
+  logic [7:0] free_seen;
+  logic [7:0] usable;
+
+  always_comb begin
+    free_seen = 8'h00;
+    if (32'(cmd_warp) < WARPS) begin
+      free_seen = ~valid_q[cmd_warp] & ~parked_q[cmd_warp];
+    end
+    if (released_1_q && released_1_warp_q == cmd_warp) begin
+      free_seen[released_1_split_q] = 1'b0;
+    end
+    if (released_2_q && released_2_warp_q == cmd_warp) begin
+      free_seen[released_2_split_q] = 1'b0;
+    end
+    usable     = free_seen & (cmd_split[2] ? (defer_valid_q ? 8'h0F : 8'hFF) : (defer_valid_q ? 8'hF0 : 8'hFF));
+    hold_taken = cmd_x_hold && !cmd_slot_free_now && !(cmd_hold_split_helps && usable != 8'h00);
+  end
+
+  // Next state of a warp's splits. Instance WARPS takes the row of the R4 pass warp, so that the pass
+  // logic is built once, and the other instances see only events and launches.
+  logic [WARPS:0][7:0]       in_valid;
+  logic [WARPS:0][7:0]       in_busy;
+  logic [WARPS:0][7:0]       in_stalled;
+  logic [WARPS:0][7:0]       in_held;
+  logic [WARPS:0][7:0]       in_link_valid;
+  logic [WARPS:0][7:0][2:0]  in_link;
+  logic [WARPS:0][7:0]       in_parked;
+  logic [WARPS:0][7:0]       in_inherit;
+  logic [WARPS:0]            in_stuck;
+  logic [WARPS:0][7:0]       next_valid;
+  logic [WARPS:0][7:0]       next_stalled;
+  logic [WARPS:0][7:0]       next_held;
+  logic [WARPS:0][7:0]       next_link_valid;
+  logic [WARPS:0][7:0][2:0]  next_link;
+  logic [WARPS:0][7:0]       next_parked;
+  logic [WARPS:0][7:0]       next_inherit;
+  logic [WARPS:0][7:0]       next_ready;
+  logic [WARPS:0]            next_stuck;
+  logic [WARPS:0]            next_cause5;
+  logic                      pass_warp_ok;
+
+  assign pass_warp_ok = 32'(cmd_warp) < WARPS;
+
+  // Select the rows of every warp, and those of the pass warp once more
+  always_comb begin
+    for (int w = 0; w < WARPS; w++) begin
+      in_valid[w]      = valid_q[w];
+      in_busy[w]       = busy_q[w];
+      in_stalled[w]    = stalled_q[w];
+      in_held[w]       = held_q[w];
+      in_link_valid[w] = link_valid_q[w];
+      in_link[w]       = link_q[w];
+      in_parked[w]     = parked_q[w];
+      in_inherit[w]    = inherit_q[w];
+      in_stuck[w]      = stuck_q[w];
+    end
+    in_valid[WARPS]      = '0;
+    in_busy[WARPS]       = '0;
+    in_stalled[WARPS]    = '0;
+    in_held[WARPS]       = '0;
+    in_link_valid[WARPS] = '0;
+    in_link[WARPS]       = '0;
+    in_parked[WARPS]     = '0;
+    in_inherit[WARPS]    = '0;
+    in_stuck[WARPS]      = 1'b0;
+    if (pass_warp_ok) begin
+      in_valid[WARPS]      = valid_q[cmd_warp];
+      in_busy[WARPS]       = busy_q[cmd_warp];
+      in_stalled[WARPS]    = stalled_q[cmd_warp];
+      in_held[WARPS]       = held_q[cmd_warp];
+      in_link_valid[WARPS] = link_valid_q[cmd_warp];
+      in_link[WARPS]       = link_q[cmd_warp];
+      in_parked[WARPS]     = parked_q[cmd_warp];
+      in_inherit[WARPS]    = inherit_q[cmd_warp];
+      in_stuck[WARPS]      = stuck_q[cmd_warp];
+    end
+  end
+
+  for (genvar i = 0; i <= WARPS; i++) begin : g_next
     logic       hit;
+    logic [4:0] row_warp;
     logic       launch_hit;
     logic [7:0] x_here;
     logic [7:0] n_here;
@@ -330,143 +425,154 @@ module ws_split_table #(
     logic       x_parks;
     logic       x_stalled;
     logic       x_inherit;
-    logic       hold_taken;
-    logic [7:0] free_seen;
-    logic [7:0] usable;
+    logic       freed;
     logic       parked_after;
     logic       blocked;
 
-    assign hit        = cmd_apply && cmd_warp == 5'(w);
-    assign launch_hit = launch_go && launch_warp_q == 5'(w);
+    if (i == WARPS) begin : g_pass
+      assign hit      = cmd_apply;
+      assign row_warp = cmd_warp;
+    end else begin : g_idle
+      assign hit      = 1'b0;
+      assign row_warp = 5'(i);
+    end
+
+    assign launch_hit = launch_go && launch_warp_q == row_warp;
 
     always_comb begin
       for (int s = 0; s < 8; s++) begin
         x_here[s]      = hit && cmd_split == 3'(s);
         n_here[s]      = hit && cmd_n_alloc && cmd_n_split == 3'(s);
-        stall_hit[s]   = stall_valid && stall_warp == 5'(w) && stall_split == 3'(s) && valid_q[w][s];
-        release_hit[s] = release_valid && release_warp == 5'(w) && release_split == 3'(s);
+        stall_hit[s]   = stall_valid && stall_warp == row_warp && stall_split == 3'(s) && in_valid[i][s];
+        release_hit[s] = release_valid && release_warp == row_warp && release_split == 3'(s);
       end
 
       // Events first: a stall and a release together leave the split stalled
-      stalled_e = stall_hit | (stalled_q[w] & ~release_hit);
-      parked_e  = parked_q[w] & ~release_hit;
+      stalled_e = stall_hit | (in_stalled[i] & ~release_hit);
+      parked_e  = in_parked[i] & ~release_hit;
 
       x_stalled = (stalled_e & x_here) != 8'h00;
-      x_inherit = (inherit_q[w] & x_here) != 8'h00;
+      x_inherit = (in_inherit[i] & x_here) != 8'h00;
       x_parks   = cmd_x_end & x_stalled;
 
       // Held clears when a slot or split of the warp frees
-      freed_now[w] = (hit && (cmd_slot_free || cmd_clear_warp || (cmd_x_end && !x_parks))) ||
-                     ((parked_q[w] & release_hit) != 8'h00);
+      freed = (hit && (cmd_slot_free || cmd_clear_warp || (cmd_x_end && !x_parks))) ||
+              ((in_parked[i] & release_hit) != 8'h00);
 
       // A split kept for a drain is held and busy, and stays held until its drain pass
-      held_e = held_q[w];
-      if (freed_now[w] && !stuck_q[w]) begin
-        held_e = held_q[w] & busy_q[w];
+      held_e = in_held[i];
+      if (freed && !in_stuck[i]) begin
+        held_e = in_held[i] & in_busy[i];
       end
 
-      // A branch is not held when a slot, or a split where one would do, is free by now. Splits that a
-      // release freed in the last two cycles do not count, because the pass could not have seen them.
-      free_seen = ~valid_q[w] & ~parked_q[w];
-      for (int s = 0; s < 8; s++) begin
-        if ((released_1_q && released_1_warp_q == 5'(w) && released_1_split_q == 3'(s)) ||
-            (released_2_q && released_2_warp_q == 5'(w) && released_2_split_q == 3'(s))) begin
-          free_seen[s] = 1'b0;
-        end
-      end
-      usable     = free_seen & (cmd_split[2] ? (defer_valid_q ? 8'h0F : 8'hFF) : (defer_valid_q ? 8'hF0 : 8'hFF));
-      hold_taken = cmd_x_hold && !cmd_slot_free_now && !(cmd_hold_split_helps && usable != 8'h00);
-
-      valid_d[w]      = valid_q[w];
-      stalled_d[w]    = stalled_e;
-      held_d[w]       = held_e;
-      link_valid_d[w] = link_valid_q[w];
-      link_d[w]       = link_q[w];
-      parked_d[w]     = parked_e;
-      inherit_d[w]    = inherit_q[w];
+      next_valid[i]      = in_valid[i];
+      next_stalled[i]    = stalled_e;
+      next_held[i]       = held_e;
+      next_link_valid[i] = in_link_valid[i];
+      next_link[i]       = in_link[i];
+      next_parked[i]     = parked_e;
+      next_inherit[i]    = in_inherit[i];
 
       for (int s = 0; s < 8; s++) begin
         // Pass on the returning split
         if (x_here[s]) begin
           if (cmd_x_end) begin
-            valid_d[w][s]      = 1'b0;
-            parked_d[w][s]     = stalled_e[s];
-            held_d[w][s]       = 1'b0;
-            link_valid_d[w][s] = 1'b0;
-            link_d[w][s]       = 3'd0;
-            inherit_d[w][s]    = 1'b0;
+            next_valid[i][s]      = 1'b0;
+            next_parked[i][s]     = stalled_e[s];
+            next_held[i][s]       = 1'b0;
+            next_link_valid[i][s] = 1'b0;
+            next_link[i][s]       = 3'd0;
+            next_inherit[i][s]    = 1'b0;
           end
           if (cmd_x_keep) begin
-            held_d[w][s]       = 1'b0;
-            link_valid_d[w][s] = cmd_x_link_valid;
-            link_d[w][s]       = cmd_x_link;
+            next_held[i][s]       = 1'b0;
+            next_link_valid[i][s] = cmd_x_link_valid;
+            next_link[i][s]       = cmd_x_link;
           end
           if (cmd_x_hold) begin
-            held_d[w][s] = hold_taken;
+            next_held[i][s] = hold_taken;
           end
           if (cmd_x_kept) begin
-            held_d[w][s]       = 1'b1;
-            link_valid_d[w][s] = cmd_x_link_valid;
-            link_d[w][s]       = cmd_x_link;
+            next_held[i][s]       = 1'b1;
+            next_link_valid[i][s] = cmd_x_link_valid;
+            next_link[i][s]       = cmd_x_link;
           end
         end
 
         // New split of a divergent branch
         if (n_here[s]) begin
-          valid_d[w][s]      = 1'b1;
-          stalled_d[w][s]    = 1'b0;
-          held_d[w][s]       = 1'b0;
-          link_valid_d[w][s] = cmd_n_link_valid;
-          link_d[w][s]       = cmd_n_link;
-          parked_d[w][s]     = 1'b0;
-          inherit_d[w][s]    = x_stalled | x_inherit;
+          next_valid[i][s]      = 1'b1;
+          next_stalled[i][s]    = 1'b0;
+          next_held[i][s]       = 1'b0;
+          next_link_valid[i][s] = cmd_n_link_valid;
+          next_link[i][s]       = cmd_n_link;
+          next_parked[i][s]     = 1'b0;
+          next_inherit[i][s]    = x_stalled | x_inherit;
         end
 
         // Live mask emptied: every split ends, and the exiting one parks if stalled
-        if (hit && cmd_clear_warp && valid_q[w][s]) begin
-          valid_d[w][s]      = 1'b0;
-          parked_d[w][s]     = x_here[s] & stalled_e[s];
-          held_d[w][s]       = 1'b0;
-          link_valid_d[w][s] = 1'b0;
-          link_d[w][s]       = 3'd0;
-          inherit_d[w][s]    = 1'b0;
+        if (hit && cmd_clear_warp && in_valid[i][s]) begin
+          next_valid[i][s]      = 1'b0;
+          next_parked[i][s]     = x_here[s] & stalled_e[s];
+          next_held[i][s]       = 1'b0;
+          next_link_valid[i][s] = 1'b0;
+          next_link[i][s]       = 3'd0;
+          next_inherit[i][s]    = 1'b0;
         end
 
         // Launch into split 0 or 4
         if (launch_hit && s == (launch_ram ? 4 : 0)) begin
-          valid_d[w][s]      = 1'b1;
-          stalled_d[w][s]    = 1'b0;
-          held_d[w][s]       = 1'b0;
-          link_valid_d[w][s] = 1'b0;
-          link_d[w][s]       = 3'd0;
-          parked_d[w][s]     = 1'b0;
-          inherit_d[w][s]    = 1'b0;
+          next_valid[i][s]      = 1'b1;
+          next_stalled[i][s]    = 1'b0;
+          next_held[i][s]       = 1'b0;
+          next_link_valid[i][s] = 1'b0;
+          next_link[i][s]       = 3'd0;
+          next_parked[i][s]     = 1'b0;
+          next_inherit[i][s]    = 1'b0;
         end
 
         // Freed or parked splits drop their stall only when released
-        if (!valid_d[w][s] && !parked_d[w][s]) begin
-          stalled_d[w][s] = 1'b0;
+        if (!next_valid[i][s] && !next_parked[i][s]) begin
+          next_stalled[i][s] = 1'b0;
         end
       end
 
       // A merged split inherits open stalls of parked splits
-      parked_after = parked_d[w] != 8'h00;
+      parked_after = next_parked[i] != 8'h00;
       if (cmd_x_merged && cmd_x_keep) begin
-        inherit_d[w] = (inherit_d[w] & ~x_here) | (x_here & {8{parked_after}});
+        next_inherit[i] = (next_inherit[i] & ~x_here) | (x_here & {8{parked_after}});
       end
 
       // Inherit lasts only while a split of the warp is stalled or parked
-      blocked      = (stalled_d[w] | parked_d[w]) != 8'h00;
-      inherit_d[w] = blocked ? inherit_d[w] : 8'h00;
-      ready_d[w]   = valid_d[w] & ~stalled_d[w] & ~held_d[w] & ~inherit_d[w];
+      blocked      = (next_stalled[i] | next_parked[i]) != 8'h00;
+      next_inherit[i] = blocked ? next_inherit[i] : 8'h00;
+      next_ready[i]   = next_valid[i] & ~next_stalled[i] & ~next_held[i] & ~next_inherit[i];
 
       // Every live split held: the warp stays held until reset
-      cause5_warp[w] = hit && cmd_x_hold && hold_taken && !stuck_q[w] && ((valid_d[w] & ~held_d[w]) == 8'h00);
-      stuck_d[w] = stuck_q[w] | cause5_warp[w];
+      next_cause5[i] = hit && cmd_x_hold && hold_taken && !in_stuck[i] && ((next_valid[i] & ~next_held[i]) == 8'h00);
+      next_stuck[i] = in_stuck[i] | next_cause5[i];
+    end
+  end
 
-      if (launch_hit) begin
+  // Take the pass row for the warp of the pass
+  always_comb begin
+    for (int w = 0; w < WARPS; w++) begin
+      logic pass_here;
+      logic launch_here;
+      pass_here       = cmd_apply && cmd_warp == 5'(w);
+      launch_here     = launch_go && launch_warp_q == 5'(w);
+      valid_d[w]      = pass_here ? next_valid[WARPS] : next_valid[w];
+      stalled_d[w]    = pass_here ? next_stalled[WARPS] : next_stalled[w];
+      held_d[w]       = pass_here ? next_held[WARPS] : next_held[w];
+      link_valid_d[w] = pass_here ? next_link_valid[WARPS] : next_link_valid[w];
+      link_d[w]       = pass_here ? next_link[WARPS] : next_link[w];
+      parked_d[w]     = pass_here ? next_parked[WARPS] : next_parked[w];
+      inherit_d[w]    = pass_here ? next_inherit[WARPS] : next_inherit[w];
+      ready_d[w]      = pass_here ? next_ready[WARPS] : next_ready[w];
+      stuck_d[w]      = pass_here ? next_stuck[WARPS] : next_stuck[w];
+      if (launch_here) begin
         live_d[w] = launch_mask_q;
-      end else if (hit && cmd_live_we) begin
+      end else if (pass_here && cmd_live_we) begin
         live_d[w] = cmd_live;
       end else begin
         live_d[w] = live_q[w];
@@ -474,7 +580,7 @@ module ws_split_table #(
     end
   end
 
-  assign cause5 = cause5_warp != '0;
+  assign cause5 = pass_warp_ok & next_cause5[WARPS];
 
   // Gate each group with its own updates
   logic [GROUPS-1:0] group_clk;
@@ -550,33 +656,27 @@ module ws_split_table #(
   logic parked_release;
 
   always_comb begin
-    parked_release = 1'b0;
-    for (int w = 0; w < WARPS; w++) begin
-      logic [7:0] parked_row;
-      parked_row = parked_q[w];
-      if (release_warp == 5'(w)) begin
-        parked_release = parked_row[release_split];
-      end
-    end
+    logic [7:0] parked_row;
+    parked_row     = (32'(release_warp) < WARPS) ? parked_q[release_warp] : 8'h00;
+    parked_release = parked_row[release_split];
   end
 
   // Busy and the release history run on the free clock, because the pick sets busy every cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      released_1_q       <= 1'b0;
-      released_1_warp_q  <= '0;
-      released_1_split_q <= '0;
-      released_2_q       <= 1'b0;
-      released_2_warp_q  <= '0;
-      released_2_split_q <= '0;
+      released_1_q <= 1'b0;
+      released_2_q <= 1'b0;
     end else begin
-      released_1_q       <= release_valid && parked_release;
-      released_1_warp_q  <= release_warp;
-      released_1_split_q <= release_split;
-      released_2_q       <= released_1_q;
-      released_2_warp_q  <= released_1_warp_q;
-      released_2_split_q <= released_1_split_q;
+      released_1_q <= release_valid && parked_release;
+      released_2_q <= released_1_q;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    released_1_warp_q  <= release_warp;
+    released_1_split_q <= release_split;
+    released_2_warp_q  <= released_1_warp_q;
+    released_2_split_q <= released_1_split_q;
   end
 
   for (genvar w = 0; w < WARPS; w++) begin : g_busy
@@ -610,26 +710,48 @@ module ws_split_table #(
     assign busy_q[w] = busy_r;
   end
 
-  // Find a split kept for a drain with a registered search, which is enough for one pass at a time
+  // Find a split kept for a drain with a registered search, which is enough for one pass at a time.
+  // Take the lowest warp with a kept split, then the lowest kept split of that warp.
+  logic [WARPS-1:0]       kept_any;
+  logic [WARPS-1:0]       kept_before;
+  logic [4:0]             kept_warp;
+  logic [7:0]             kept_row;
+  logic [2:0]             kept_split;
+
+  always_comb begin
+    for (int w = 0; w < WARPS; w++) begin
+      kept_any[w] = (valid_q[w] & held_q[w] & busy_q[w]) != 8'h00;
+    end
+    kept_before[0] = 1'b0;
+    for (int w = 1; w < WARPS; w++) begin
+      kept_before[w] = kept_before[w - 1] | kept_any[w - 1];
+    end
+    kept_warp = 5'd0;
+    for (int w = 0; w < WARPS; w++) begin
+      if (kept_any[w] && !kept_before[w]) begin
+        kept_warp = kept_warp | 5'(w);
+      end
+    end
+    kept_row   = valid_q[kept_warp] & held_q[kept_warp] & busy_q[kept_warp];
+    kept_split = 3'd0;
+    for (int k = 7; k >= 0; k--) begin
+      if (kept_row[k]) begin
+        kept_split = 3'(k);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_valid <= 1'b0;
-      drain_warp  <= '0;
-      drain_split <= '0;
     end else begin
-      drain_valid <= 1'b0;
-      for (int w = WARPS - 1; w >= 0; w--) begin
-        logic [7:0] kept;
-        kept = valid_q[w] & held_q[w] & busy_q[w];
-        for (int s = 7; s >= 0; s--) begin
-          if (kept[s]) begin
-            drain_valid <= 1'b1;
-            drain_warp  <= 5'(w);
-            drain_split <= 3'(s);
-          end
-        end
-      end
+      drain_valid <= kept_any != '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_warp  <= kept_warp;
+    drain_split <= kept_split;
   end
 
   // ------------------------------------------------------------------
@@ -656,7 +778,7 @@ module ws_split_table #(
     .pick_valid    (pick_valid),
     .pick_warp     (pick_warp),
     .pick_split    (pick_split),
-    .split_pointer (split_pointer)
+    .split_after   (split_after)
   );
 
   // ------------------------------------------------------------------
@@ -673,19 +795,18 @@ module ws_split_table #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p1_valid <= 1'b0;
-      p1_warp  <= 5'd0;
-      p1_split <= 3'd0;
       p2_valid <= 1'b0;
-      p2_warp  <= 5'd0;
-      p2_split <= 3'd0;
     end else begin
       p1_valid <= pick_valid;
-      p1_warp  <= pick_warp;
-      p1_split <= pick_split;
       p2_valid <= p1_valid;
-      p2_warp  <= p1_warp;
-      p2_split <= p1_split;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    p1_warp  <= pick_warp;
+    p1_split <= pick_split;
+    p2_warp  <= p1_warp;
+    p2_split <= p1_split;
   end
 
   logic [1:0]        ram_rd_en;
@@ -786,11 +907,7 @@ module ws_split_table #(
   );
 
   always_ff @(posedge queue_clk) begin
-    if (!rst_n) begin
-      queue_data_q <= '0;
-    end else begin
-      queue_data_q <= queue_data_d;
-    end
+    queue_data_q <= queue_data_d;
   end
 
   always_ff @(posedge clk) begin
