@@ -46,14 +46,15 @@ flow run that covers it. Bench runs are named by their ``+test`` value.
      - serious
      - A launch writes split 0 or split 4, whichever write port is idle.
      - ``launch``: launches under full-rate uniform returns, with the
-       launch-to-first-issue latency checked
+       launch-to-first-issue latency checked in every run
    * - 5
      - Slot overflow in a four-level nest dropped half the threads of a
        leaf.
      - serious
      - The other side links to the same concurrent slot, or the branch is
        held and issued again when a slot or split frees.
-     - ``overflow``: four- and nine-level nests and nine nested ifs
+     - ``overflow``: four- and nine-level nests and nine nested ifs, every
+       thread checked against the model
    * - 6
      - A drain released into a reused split row, and a launch could
        overtake the drain.
@@ -61,8 +62,8 @@ flow run that covers it. Bench runs are named by their ``+test`` value.
      - An inconsistent exit is an input error (cause 6) that keeps the
        exiting split for the drain. A pass that empties ``live`` closes
        every slot of the warp.
-     - ``exits``: exits in nested divergence, and an inconsistent-pdom run
-       that checks the error and the recovery
+     - ``exits``: exits in nested divergence; ``errors``: an
+       inconsistent-pdom run that checks cause 6 and the recovery
    * - 7
      - Launches in the first cycles of a core reset were accepted and lost,
        and a return from before the reset overwrote a new split.
@@ -108,7 +109,8 @@ flow run that covers it. Bench runs are named by their ``+test`` value.
        outcome.
      - minor
      - They are dropped, and launches and returns are reported.
-     - ``launch``
+     - ``errors``: causes 2 and 4 with warp numbers at or above
+       ``WARPS``, events to such warps dropped
    * - 14
      - The late parity check would flag forwarded and never-written rows.
      - minor
@@ -149,13 +151,15 @@ Second review
      - serious
      - Splits that end while stalled are parked until released, and merged
        or new splits inherit the stall.
-     - ``events``: a stalled split that merges and one that diverges
+     - ``stalls``: stalled splits that merge and that diverge, and a stall
+       and a release in one cycle
    * - 18
      - A warp ran serially while three splits of its own RAM were free.
      - serious
      - The new split may come from the own RAM through a one-entry deferred
        row write.
-     - ``diverge``: five nested branches with split RAM 1 full
+     - ``overflow``: a warp whose split RAM 1 is full uses splits 1 to 3,
+       checked by table readback
    * - 19
      - A fabric reset in mid-crossing could hand the core cleared or
        partial address and data.
