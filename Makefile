@@ -1,0 +1,136 @@
+# Lestes-WS build
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+include flow/config.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_RTL ?=
+B := $(abspath $(FLOW_BUILD))
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the
+# command line. DFFHQx4 has no scan twin, which leaves DFFHQN for the scan swap.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(B) FLOW_BUILD=$(B) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+	$(if $(FLOW_RTL),VERILOG_FILES="$(abspath $(FLOW_RTL))")
+
+SYNTH_ODB := $(B)/results/asap7/lestes_ws/base/1_synth.odb
+COMMON := flow/scripts/common.tcl
+
+.PHONY: FORCE synth floorplan macros taps pins pdn scan constraints \
+	global_place repair place check-floorplan early clean-flow
+
+# Record a stage's inputs: the hash of each file and the value of each
+# setting. The record is rewritten only when that content changes, so a
+# stage reruns when its inputs differ, not when they are merely newer.
+define record
+$(B)/stamps/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))'); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Run one of the flow's OpenROAD stages with the ORFS variables.
+run_stage = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+
+# synthesis
+SYNTH_FILES := $(if $(FLOW_RTL),$(FLOW_RTL),$(VERILOG_FILES))
+SYNTH_SETTINGS := ADDITIONAL_LIBS CORNER ASAP7_USE_VT SYNTH_HDL_FRONTEND SYNTH_ARGS \
+	ADDER_MAP_FILE ABC_CLOCK_PERIOD_IN_PS SYNTH_HIERARCHICAL DONT_USE
+$(eval $(call record,synth,$(SYNTH_FILES),$(SYNTH_SETTINGS)))
+$(SYNTH_ODB): $(B)/stamps/synth
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	@touch $@
+
+# floorplan, macros, taps, pins
+$(eval $(call record,floorplan,$(SYNTH_ODB) $(COMMON) flow/scripts/floorplan.tcl,\
+	CORE_OUTLINE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_WIDTH_STEP CORE_HEIGHT_STEP))
+$(B)/2_1_floorplan.odb: $(B)/stamps/floorplan
+	$(call run_stage,floorplan)
+
+$(eval $(call record,macros,$(B)/2_1_floorplan.odb $(COMMON) flow/scripts/macros.tcl,\
+	MACRO_MASTERS MACRO_CHANNEL))
+$(B)/2_2_macros.odb: $(B)/stamps/macros
+	$(call run_stage,macros)
+
+$(eval $(call record,taps,$(B)/2_2_macros.odb $(COMMON) flow/scripts/taps.tcl,\
+	TAP_DISTANCE MACRO_HALO))
+$(B)/2_3_taps.odb: $(B)/stamps/taps
+	$(call run_stage,taps)
+
+$(eval $(call record,pins,$(B)/2_3_taps.odb $(SYNTH_ODB) $(COMMON) flow/scripts/pins.tcl,\
+	PIN_LAYER_EAST PIN_LAYER_NORTH PIN_LENGTH MACRO_HALO))
+$(B)/2_4_pins.odb: $(B)/stamps/pins
+	$(call run_stage,pins)
+
+# power grid and scan flops
+$(eval $(call record,pdn,$(B)/2_4_pins.odb $(COMMON) flow/scripts/pdn.tcl,\
+	STRAP_PITCH_M5 STRAP_PITCH_M7 STRAP_PITCH_M9 MACRO_MASTERS MACRO_HALO))
+$(B)/2_5_pdn.odb: $(B)/stamps/pdn
+	$(call run_stage,pdn)
+
+$(eval $(call record,scan,$(B)/2_5_pdn.odb $(COMMON) flow/scripts/scan.tcl,\
+	SCAN_EXCLUDE SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC))
+$(B)/2_6_scan.odb: $(B)/stamps/scan
+	$(call run_stage,scan)
+
+# constraints of both modes on the scan netlist
+$(eval $(call record,constraints,$(B)/2_6_scan.odb $(COMMON) flow/scripts/constraints.tcl \
+	sdc/lestes_ws.sdc sdc/lestes_ws_shift.sdc,CORNERS))
+$(B)/stamps/constraints.ok: $(B)/stamps/constraints
+	$(call run_stage,constraints) MODE=func RUN_LOG_NAME_STEM=constraints_func
+	$(call run_stage,constraints) MODE=shift RUN_LOG_NAME_STEM=constraints_shift
+	@touch $@
+
+# global placement, repair and detailed placement
+$(eval $(call record,global_place,$(B)/2_6_scan.odb $(B)/stamps/constraints.ok $(COMMON) \
+	flow/scripts/place.tcl sdc/lestes_ws.sdc,CORNERS PLACE_DENSITY DONT_USE))
+$(B)/3_1_place.odb: $(B)/stamps/global_place
+	$(call run_stage,place)
+
+$(eval $(call record,repair,$(B)/3_1_place.odb $(COMMON) flow/scripts/repair.tcl sdc/lestes_ws.sdc,\
+	CORNERS DONT_USE))
+$(B)/3_2_repair.odb: $(B)/stamps/repair
+	$(call run_stage,repair)
+
+$(eval $(call record,detail,$(B)/3_2_repair.odb $(COMMON) flow/scripts/detail.tcl sdc/lestes_ws.sdc,\
+	CORNERS))
+$(B)/3_3_detail.odb: $(B)/stamps/detail
+	$(call run_stage,detail)
+
+$(B)/placed.odb: $(B)/3_3_detail.odb
+	cp $< $@
+
+synth: $(SYNTH_ODB)
+floorplan: $(B)/2_1_floorplan.odb
+macros: $(B)/2_2_macros.odb
+taps: $(B)/2_3_taps.odb
+pins: $(B)/2_4_pins.odb
+pdn: $(B)/2_5_pdn.odb
+scan: $(B)/2_6_scan.odb
+constraints: $(B)/stamps/constraints.ok
+global_place: $(B)/3_1_place.odb
+repair: $(B)/3_2_repair.odb
+place: $(B)/placed.odb
+
+# Clock tree synthesis (4_*), routing (5_*) and the final views (6_*) follow
+# here, each reading the previous stage's database in the same way.
+
+# checks on the placed database
+check-floorplan: $(B)/placed.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		$(if $(CHECK_ODB),CHECK_ODB=$(abspath $(CHECK_ODB)))
+
+early: $(B)/placed.odb
+	signoff run signoff/lestes_ws.toml --early $(FLOW_BUILD)/placed.odb
+
+clean-flow:
+	rm -rf $(B)

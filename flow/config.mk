@@ -1,0 +1,81 @@
+# Lestes-WS flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# design
+export DESIGN_NAME = lestes_ws
+export DESIGN_NICKNAME = lestes_ws
+export PLATFORM = asap7
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/sdc/lestes_ws.sdc
+export FUNC_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_DIR)/sdc/lestes_ws_shift.sdc
+
+# register-file macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+# The macros have a typical view only, so both corners read it and the SDC
+# derates it by 10%.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# LVT comes first, so flops, clock buffers and ties are LVT. Each stage
+# report gives the SLVT share, which must stay within 35% of the cells.
+# The stock adder map and Yosys's own early ABC pass give slow adders at this
+# size, so both are off and the final ABC pass maps for the clock.
+# DONT_USE_CELLS goes on make's command line, since the platform overwrites it.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# CORE_OUTLINE (width and height in um) fixes the core at RTL freeze. While
+# it is empty, the core is sized from each synthesis.
+export CORE_OUTLINE =
+export CORE_UTILIZATION = 56
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 1.08
+export CORE_WIDTH_STEP = 0.432
+export CORE_HEIGHT_STEP = 2.16
+
+# macros
+export MACRO_CHANNEL = 10.0
+export MACRO_HALO = 1.08
+export MACRO_MASTERS = fakeregfile_32x46 fakeregfile_128x64
+
+# taps
+export TAP_DISTANCE = 25
+
+# pins
+export PIN_LAYER_EAST = M4
+export PIN_LAYER_NORTH = M5
+export PIN_LENGTH = 0.2
+
+# power grid
+export STRAP_PITCH_M5 = 5.4
+export STRAP_PITCH_M7 = 10.8
+export STRAP_PITCH_M9 = 21.6
+
+# scan
+# The reset synchronizers stay out of the chains, so that a shift cannot reset the block.
+export SCAN_EXCLUDE = u_core_reset.* u_fabric_reset.*
+export SCAN_CHAINS_CORE = 13
+export SCAN_CHAINS_FABRIC = 1
+
+# placement
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,26 @@
+# Lestes-WS design repair
+
+source [file dirname [info script]]/common.tcl
+stage_begin repair $build/3_1_place.odb
+
+load_timing
+read_constraints $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# buffer ports
+buffer_ports
+
+# give each tied pin its own tie cell
+foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+    repair_tie_fanout -separation 2 [join $tie /]
+}
+
+# repair slew, capacitance and fanout
+repair_design
+
+connect_supplies
+check_supplies
+estimate_parasitics -placement
+report_stage repair
+
+stage_end 3_2_repair.odb

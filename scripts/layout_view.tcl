@@ -1,0 +1,20 @@
+# Layout view settings for the picture
+
+gui::fit
+
+# Show cells, macros and signal wires, not the supply grid
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Detailed view" visible true
+
+# Save about 400 pixels wide
+set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+save_image -resolution [expr {$width / 400.0}] $::env(PICTURE_PNG)
+puts "picture: wrote $::env(PICTURE_PNG)"
