@@ -132,5 +132,21 @@ check-floorplan: $(B)/placed.odb
 early: $(B)/placed.odb
 	signoff run signoff/lestes_ws.toml --early $(FLOW_BUILD)/placed.odb
 
+# function checks of the RTL and bench
+bench:
+	signoff run signoff/lestes_ws.toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run signoff/lestes_ws.toml --only mutants,coverage --out build/signoff/mutants
+
+# layout picture of the placed database
+picture: $(B)/placed.odb
+	PICTURE_ODB=$(B)/placed.odb PICTURE_PNG=$(CURDIR)/runs/layout_placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit -threads $(FLOW_THREADS) scripts/layout_picture.tcl
+
+# the test command of CI
+ci:
+	bash scripts/ci.sh
+
 clean-flow:
 	rm -rf $(B)

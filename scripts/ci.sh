@@ -41,12 +41,12 @@ verdict() {
 mkdir -p build/ci
 
 step function verdict build/ci/function.log \
-  signoff run signoff/lestes_ws.toml --only lock,design,bench,mutants
+  signoff run signoff/lestes_ws.toml --only lock,design,bench,mutants --out build/signoff/ci
 
 step placement make place
 
 step early verdict build/ci/early.log \
-  signoff run signoff/lestes_ws.toml --early build/flow/3_place.odb
+  signoff run signoff/lestes_ws.toml --early build/flow/placed.odb
 
 step floorplan make check-floorplan
 
