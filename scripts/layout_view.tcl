@@ -14,7 +14,7 @@ gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 
-# Save about 400 pixels wide
+# Save about 320 pixels wide
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-save_image -resolution [expr {$width / 400.0}] $::env(PICTURE_PNG)
+save_image -resolution [expr {$width / 320.0}] $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"

@@ -1,0 +1,41 @@
+Run records
+===========
+
+Each row is one run of the flow. Timing is at SS (0.63 V, 100 C) for setup
+and FF for hold, with 5% OCV, the specification's uncertainty and estimated
+placement parasitics. Routing figures are empty until a run reaches global
+route.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold (FF)
+     - overflow
+     - DRC
+     - cell area
+   * - :doc:`trial_w32`
+     - ``cd5d04c``, ``WARPS`` = 32
+     - detailed placement
+     - -294.2 ps
+     - -106.9 ns
+     - -7.3 ps
+     - --
+     - --
+     - 22,300 um2
+   * - :doc:`trial_w24`
+     - working tree between ``95cd507`` and ``c81d8c1``, ``WARPS`` = 24
+     - detailed placement
+     - -184.1 ps
+     - -72.0 ns
+     - -5.9 ps
+     - --
+     - --
+     - 15,992 um2
+
+Synthesis alone, ``WARPS`` = 24 at commit ``95cd507``: 120,446 cells, of
+which 14,050 are buffers, and 17,713 um2 (ORFS synthesis, its own report).
