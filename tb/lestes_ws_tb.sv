@@ -224,11 +224,14 @@ module lestes_ws_tb;
     logic [31:0] mask;
     int          accepted;
     int          started;
+    int          overtaken;
   } launch_req_t;
 
   int           cycle;
   int           latency_low;
   int           latency_high;
+  int           slow_low;
+  int           slow_high;
   bit           work_conserving;
   bit           gang_mode;
   bit           garbage;
@@ -242,6 +245,7 @@ module lestes_ws_tb;
   event_t       stalls[2][$];
   event_t       releases[2][$];
   bit           event_used[longint];
+  bit           releases_held;
   launch_req_t  launch_queue[$];
   bit           launch_enable;
   launch_req_t  launch_path[$];
@@ -254,6 +258,7 @@ module lestes_ws_tb;
   bit           progress_check;
   int           issue_count[2];
   int           return_count[2];
+  int           last_split[2][32];
   int           issue_total[$];
   int           return_total[$];
   bit           in_reset;
@@ -277,6 +282,8 @@ module lestes_ws_tb;
     cycle = 0;
     latency_low = 2;
     latency_high = 20;
+    slow_low = 20;
+    slow_high = 32;
     work_conserving = 0;
     gang_mode = 0;
     garbage = 1;
@@ -288,6 +295,7 @@ module lestes_ws_tb;
     stray_event_percent = 0;
     kind3_request[0] = 0;
     kind3_request[1] = 0;
+    releases_held = 0;
     launch_enable = 1;
     last_valid[0] = 0;
     last_valid[1] = 0;
@@ -297,6 +305,7 @@ module lestes_ws_tb;
     progress_check = 1;
     issue_count[0] = 0;
     issue_count[1] = 0;
+    forget_picks();
     return_count[0] = 0;
     return_count[1] = 0;
     in_reset = 1;
@@ -377,6 +386,7 @@ module lestes_ws_tb;
         in_reset = 1;
         model[0].reset();
         model[1].reset();
+        forget_picks();
         launch_path.delete();
         for (int s = 0; s < 2; s++) begin
           stalls[s].delete();
@@ -410,6 +420,14 @@ module lestes_ws_tb;
     if ($isunknown({iss0_valid, iss1_valid, launch_ready}))
       error("control output unknown after the core reset");
   endtask
+
+  // The issue queue is in pick order, so the last split issued by a warp is
+  // the one its round-robin pointer names once the queue is empty
+  function automatic void forget_picks();
+    for (int s = 0; s < 2; s++)
+      for (int w = 0; w < 32; w++)
+        last_split[s][w] = -1;
+  endfunction
 
   // issue ports: ready, handshake, payload stability
   task automatic issue_port(int s);
@@ -452,12 +470,15 @@ module lestes_ws_tb;
       launch_starting(s, warp);
     record = model[s].issue(cycle, warp, split_number, pc, mask);
     issue_count[s]++;
+    last_split[s][warp] = split_number;
     last_activity = cycle;
     if (garbage)
       record = scramble(record, pc);
     entry.record = record;
     entry.issued = cycle;
     entry.due = cycle + rng.range(latency_low, latency_high);
+    if (programs.slow_pc(pc))
+      entry.due = cycle + rng.range(slow_low, slow_high);
     entry.earliest = cycle + latency_low;
     entry.gang = gang_mode;
     entry.prio = 0;
@@ -553,6 +574,13 @@ module lestes_ws_tb;
     foreach (pending[s][i])
       if (pending[s][i].prio && pending[s][i].due == cycle)
         best = i;
+    // Send a return close to decode's longest latency first, so that a
+    // backlog of slow returns never holds one past it
+    if (best < 0)
+      foreach (pending[s][i])
+        if (!pending[s][i].gang && !pending[s][i].prio && pending[s][i].due <= cycle && pending[s][i].earliest <= cycle && cycle - pending[s][i].issued >= 40)
+          if (best < 0 || pending[s][i].issued < pending[s][best].issued)
+            best = i;
     if (best < 0)
       foreach (pending[s][i])
         if (!pending[s][i].gang && !pending[s][i].prio && pending[s][i].due <= cycle && pending[s][i].earliest <= cycle)
@@ -601,10 +629,12 @@ module lestes_ws_tb;
         model[s].event_sent(1, stalls[s][index].warp, stalls[s][index].split, cycle);
       stalls[s].delete(index);
     end
+    // Releases held back by the scoreboard go out later, oldest first
     index = -1;
-    foreach (releases[s][i])
-      if (releases[s][i].cycle == cycle)
-        index = i;
+    if (!releases_held)
+      foreach (releases[s][i])
+        if (releases[s][i].cycle <= cycle && (index < 0 || releases[s][i].cycle < releases[s][index].cycle))
+          index = i;
     if (index >= 0) begin
       release_valid[s] = 1'b1;
       release_warp[s] = 5'(releases[s][index].warp);
@@ -720,6 +750,7 @@ module lestes_ws_tb;
                                         ready_percent[head.sched] == 100);
       head.accepted = cycle;
       head.started = NEVER;
+      head.overtaken = NEVER;
       if (head.warp < warps && head.mask != '0)
         launch_path.push_back(head);
     end
@@ -754,13 +785,25 @@ module lestes_ws_tb;
         index = i;
     if (index < 0)
       return;
+    // Launches are written in order, but the warp round-robin may pick a
+    // later one first; the earlier one must then follow within the pick bound
     for (int i = 0; i < index; i++)
-      if (launch_path[i].sched == s && launch_path[i].started == NEVER)
-        error($sformatf("scheduler %0d started warp %0d ahead of the launch to warp %0d accepted before it", s, warp, launch_path[i].warp));
+      if (launch_path[i].sched == s && launch_path[i].started == NEVER && launch_path[i].overtaken == NEVER)
+        launch_path[i].overtaken = cycle;
+    if (launch_path[index].overtaken != NEVER && cycle - launch_path[index].overtaken > model[s].pick_bound)
+      error($sformatf("scheduler %0d started warp %0d %0d cycles after a launch accepted behind it", s, warp,
+                      cycle - launch_path[index].overtaken));
     if (model[s].launches[warp].size() > 0)
       model[s].launches[warp][0].moved = launch_could_move(index);
     launch_path[index].started = cycle;
   endtask
+
+  function automatic bit launch_waiting(int s, int warp);
+    foreach (launch_queue[i])
+      if (launch_queue[i].sched == s && launch_queue[i].warp == warp)
+        return 1;
+    return 0;
+  endfunction
 
   task automatic launch(int s, int warp, int prog, logic [31:0] mask = '1);
     launch_req_t entry;
@@ -964,6 +1007,10 @@ module lestes_ws_tb;
       error($sformatf("%s: %0d wait states, expected none", name, ahb_wait_states));
   endtask
 
+  function automatic logic [15:0] table_address(int s, int table_number, int warp, int entry, int word);
+    return 16'((s ? 32'h8000 : 32'h4000) | (table_number << 11) | (warp << 6) | (entry << 3) | (word << 2));
+  endfunction
+
   // Reads one table word under traffic and checks it against every value
   // that the model held while the read was in flight.
   task automatic check_table(int s, int table_number, int warp, int entry, int word);
@@ -971,7 +1018,10 @@ module lestes_ws_tb;
     logic [15:0] address;
     bit          matched;
     bit          checked;
-    address = 16'((s ? 32'h8000 : 32'h4000) | (table_number << 11) | (warp << 6) | (entry << 3) | (word << 2));
+    address = table_address(s, table_number, warp, entry, word);
+
+    // A read that waits long holds the pick until it is served
+    watch_picks(model[0].pick_checks);
     probe_value.delete();
     probe_care.delete();
     probe_sched = s;
@@ -984,6 +1034,7 @@ module lestes_ws_tb;
     @(posedge core_clk);
     #(core_period * 0.5);
     probe_active = 0;
+    watch_picks(model[0].pick_checks);
     matched = 0;
     checked = 1;
     foreach (probe_value[i]) begin
@@ -1136,9 +1187,22 @@ module lestes_ws_tb;
       fail_now($sformatf("CONFIG reads %h, WARPS must be 24 to 32", value));
     model[0].warps = warps;
     model[1].warps = warps;
-    model[0].launch_bound = 12 + warps;
-    model[1].launch_bound = 12 + warps;
+    model[0].launch_bound = LAUNCH_SLACK + warps;
+    model[1].launch_bound = LAUNCH_SLACK + warps;
+    model[0].pick_bound = 8 * warps + 16;
+    model[1].pick_bound = 8 * warps + 16;
   endtask
+
+  // Check that eligible splits issue in time and no earlier, only while the
+  // picks run and the issue ports are always ready, so that every pick is
+  // on the port three cycles later
+  function automatic void watch_picks(bit on);
+    for (int s = 0; s < 2; s++) begin
+      model[s].pick_checks = on;
+      model[s].exact_pick = on;
+      model[s].pause_picks(cycle);
+    end
+  endfunction
 
   // end of run: errors, counters
   task automatic check_status(logic [31:0] expected);
@@ -1204,6 +1268,61 @@ module lestes_ws_tb;
     check_status(32'h0);
   endtask
 
+  task automatic check_pointer(int s, int warp);
+    logic [31:0] value;
+    ahb_read(table_address(s, 5, warp, 0, 1), value);
+    if (value[31:3] != '0 || (last_split[s][warp] >= 0 && int'(value[2:0]) != last_split[s][warp]))
+      error($sformatf("scheduler %0d warp %0d: round-robin pointer word reads %h, the last split issued was %0d", s, warp, value,
+                      last_split[s][warp]));
+  endtask
+
+  // Hold both picks and the scoreboard releases, let the returns in flight
+  // land, then read the split and slot flip-flops, live mask and pointer of
+  // every warp: every entry, or those that the model holds as valid or
+  // parked.
+  task automatic sweep_tables(string when, bit every_entry);
+    int start;
+    int first_read;
+    int parked;
+    bit watching;
+    start = cycle;
+    first_read = tables_read;
+    progress_check = 0;
+    watching = model[0].pick_checks;
+    watch_picks(0);
+    releases_held = 1;
+    ahb_write(ADDR_CTRL, 32'h0);
+    while (pending[0].size() != 0 || pending[1].size() != 0 || iss0_valid || iss1_valid) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000)
+        fail_now("returns still in flight 2000 cycles after the picks were held");
+    end
+    wait_cycles(8);
+    parked = 0;
+    for (int s = 0; s < 2; s++)
+      for (int w = 0; w < warps; w++)
+        for (int entry = 0; entry < 8; entry++)
+          parked += model[s].split[w][entry].parked;
+    for (int s = 0; s < 2; s++)
+      for (int w = 0; w < warps; w++) begin
+        for (int entry = 0; entry < 8; entry++) begin
+          if (every_entry || model[s].split[w][entry].valid || model[s].split[w][entry].parked)
+            check_table(s, 3, w, entry, 0);
+          if (every_entry || model[s].slot[w][entry].valid)
+            check_table(s, 4, w, entry, 0);
+        end
+        check_table(s, 5, w, 0, 0);
+        check_pointer(s, w);
+      end
+    ahb_write(ADDR_CTRL, 32'h3);
+    releases_held = 0;
+    watch_picks(watching);
+    last_activity = cycle;
+    progress_check = 1;
+    $display("cycle %0d: flip-flops of every warp read %s, %0d words in %0d cycles, %0d splits parked", cycle, when, tables_read - first_read,
+             cycle - start, parked);
+  endtask
+
   // runs
 
   task automatic wait_until_started(int limit);
@@ -1258,6 +1377,7 @@ module lestes_ws_tb;
     real  return_rate;
     work_conserving = 1;
     cycle_limit = 30000;
+    watch_picks(1);
     for (int w = 0; w < warps; w++)
       for (int s = 0; s < 2; s++) begin
         prog = programs.sized_program(programs.rng.range(5, 7), WORKLOAD_LENGTH, w % 4 == 3);
@@ -1300,8 +1420,9 @@ module lestes_ws_tb;
       error("latency probe measured nothing");
     model[0].latency_checks = 0;
     latency_high = 20;
-    for (int round = 0; round < 2; round++)
-      for (int w = 0; w < 10; w++)
+    watch_picks(1);
+    for (int round = 0; round < 3; round++)
+      for (int w = 0; w < warps; w++)
         for (int s = 0; s < 2; s++)
           launch(s, w, directed_program(w + round * 3 + s), launch_mask_for(w + round));
     wait_done("nest");
@@ -1309,19 +1430,30 @@ module lestes_ws_tb;
     check_no_errors();
   endtask
 
+  // serial programs, one of eight kinds on every warp
+  function automatic int serial_variant(int kind);
+    case (kind % 8)
+      0:       return programs.serial_chain_program(4, -1, 0, 5);
+      1:       return programs.serial_chain_program(6, 6, 1, 5);
+      2:       return programs.serial_chain_program(6, -1, 0, 5);
+      3:       return programs.serial_chain_program(8, 6, 1, 5);
+      4:       return programs.serial_chain_program(8, -1, 0, 5);
+      5:       return programs.serial_chain_program(4, 6, 1, 5);
+      6:       return programs.serial_loop_program(5);
+      default: return programs.serial_chain_program(8, 6, 2, 5);
+    endcase
+  endfunction
+
   // else-if chains and a divergent loop on warps whose splits are all used
   task automatic test_serial();
     cycle_limit = 40000;
     latency_low = 2;
     latency_high = 10;
-    launch(0, 0, programs.serial_chain_program(4, -1, 0, 24));
-    launch(1, 0, programs.serial_chain_program(6, 6, 4, 24));
-    launch(0, 1, programs.serial_chain_program(6, -1, 0, 24));
-    launch(1, 1, programs.serial_chain_program(8, 6, 4, 24));
-    launch(0, 2, programs.serial_chain_program(8, -1, 0, 24));
-    launch(1, 2, programs.serial_chain_program(4, 6, 3, 24));
-    launch(0, 3, programs.serial_loop_program(30));
-    launch(1, 3, programs.serial_chain_program(8, 6, 8, 24));
+    watch_picks(1);
+    for (int round = 0; round < 2; round++)
+      for (int w = 0; w < warps; w++)
+        for (int s = 0; s < 2; s++)
+          launch(s, w, serial_variant(w + 3 * s + 5 * round));
     wait_done("serial");
     for (int s = 0; s < 2; s++) begin
       $display("scheduler %0d: %0d serial slots; under a serial slot %0d branches took a concurrent slot, %0d with one side at the pdom a serial one",
@@ -1335,22 +1467,31 @@ module lestes_ws_tb;
     check_no_errors();
   endtask
 
+  // Kind 3 is the one that fills split RAM 1, so that warp 3 of scheduler 0
+  // runs it.
+  function automatic int overflow_variant(int kind);
+    case (kind % 4)
+      0:       return programs.nest_program(4);
+      1:       return programs.deep_program(9, 0, 0);
+      2:       return programs.deep_program(9, 0, 1);
+      default: return programs.ram_full_program(9, 12);
+    endcase
+  endfunction
+
   // slot overflow, held branches and splits through the deferred row write
   task automatic test_overflow();
     int start;
     cycle_limit = 40000;
     latency_low = 2;
     latency_high = 10;
-    launch(0, 0, programs.nest_program(4));
-    launch(1, 0, programs.nest_program(4));
-    launch(0, 1, programs.deep_program(9, 0, 0));
-    launch(1, 1, programs.ram_full_program(9, 30));
-    launch(0, 2, programs.deep_program(9, 0, 1));
-    launch(1, 2, programs.deep_program(9, 0, 1));
-    launch(0, 3, programs.ram_full_program(9, 30));
-    launch(1, 3, programs.deep_program(9, 0, 0));
+    watch_picks(1);
+    // every kind on every warp, one round after the other
+    for (int round = 0; round < 4; round++)
+      for (int w = 0; w < warps; w++)
+        for (int s = 0; s < 2; s++)
+          launch(s, w, overflow_variant(w + s + round));
 
-    // splits 1 to 3 of the warp whose split RAM 1 is full
+    // splits 1 to 3 of a warp whose split RAM 1 is full
     start = cycle;
     while (!(model[0].split[3][1].valid && model[0].split[3][2].valid && model[0].split[3][3].valid && !model[0].split[3][3].deferred)) begin
       @(posedge core_clk);
@@ -1370,18 +1511,25 @@ module lestes_ws_tb;
     check_no_errors();
   endtask
 
+  function automatic int exit_variant(int kind);
+    case (kind % 6)
+      0:       return programs.exit_subtree_program();
+      1:       return programs.exit_switch_program(2);
+      2:       return programs.exit_loop_program();
+      3:       return programs.random_program(4, 2, 1);
+      4:       return programs.exit_switch_program(3);
+      default: return programs.exit_subtree_program();
+    endcase
+  endfunction
+
   // exits inside divergence, and launches into warps that are still live
   task automatic test_exits();
     cycle_limit = 40000;
+    watch_picks(1);
     for (int round = 0; round < 3; round++)
-      for (int s = 0; s < 2; s++) begin
-        launch(s, 0, programs.exit_subtree_program());
-        launch(s, 1, programs.exit_switch_program(2));
-        launch(s, 2, programs.exit_loop_program());
-        launch(s, 3, programs.random_program(4, 2, 1));
-        launch(s, 4, programs.exit_switch_program(3));
-        launch(s, 5, programs.exit_subtree_program(), launch_mask_for(round + 4));
-      end
+      for (int w = 0; w < warps; w++)
+        for (int s = 0; s < 2; s++)
+          launch(s, w, exit_variant(w + s + 2 * round), launch_mask_for(w + round));
     wait_done("exits");
     check_counters();
     check_no_errors();
@@ -1405,18 +1553,151 @@ module lestes_ws_tb;
     wait_cycles(6);
   endtask
 
+  // The drain frees the kept split in kind 0 and releases into it in the
+  // others, whose side arms move it to other split numbers (5, 2, 6, 3, 7
+  // after a launch into split 0)
+  function automatic int inconsistent_variant(int kind);
+    if (kind % 6 == 0)
+      return programs.inconsistent_program(5, 0, 0);
+    return programs.inconsistent_program(0, 3, kind % 6 - 1);
+  endfunction
+
+  // Decode sends a return for an idle split in every cycle while STATUS is
+  // written, so the clear meets an error report. The capture must then hold
+  // an error of the stream, not the one before the clear.
+  task automatic clear_during_errors();
+    pending_t entry;
+    int       stream_end;
+    for (int s = 0; s < 2; s++)
+      inject_return(s, 3, 5, 2'd0);
+    entry.record = '0;
+    entry.record.warp = 5'd9;
+    entry.record.split = 3'd6;
+    entry.record.mask = 32'h0000_0F00;
+    entry.record.next_pc = 30'h200;
+    entry.gang = 0;
+    entry.prio = 0;
+    entry.ignored = 0;
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < 160; i++) begin
+        entry.issued = cycle + 2 + i;
+        entry.due = entry.issued;
+        entry.earliest = entry.issued;
+        pending[s].push_back(entry);
+      end
+    stream_end = cycle + 161;
+    wait_cycles(20);
+    ahb_write(ADDR_STATUS, 32'h3);
+    model[0].clear_error();
+    model[1].clear_error();
+    if (cycle > stream_end - 10)
+      error("the STATUS write outlasted the stream of errors");
+    while (pending[0].size() != 0 || pending[1].size() != 0)
+      @(posedge core_clk);
+    wait_cycles(8);
+    for (int s = 0; s < 2; s++)
+      check_error(s, 1, 9, 6);
+  endtask
+
+  // Every live split of the warp held: each warp in turn reports cause 5 and
+  // stays held until a core reset frees them all.
+  task automatic hold_every_warp();
+    logic [31:0] value;
+    int          start;
+    int          seen[2];
+    int          tries[2];
+    int          stuck;
+    int          retries;
+    latency_low = 2;
+    latency_high = 6;
+    stuck = 0;
+    retries = 0;
+    for (int w = 0; w < warps; w++) begin
+      for (int s = 0; s < 2; s++) begin
+        seen[s] = model[s].cause_seen[5];
+        tries[s] = 1;
+        launch(s, w, programs.switch_program(3, 1));
+      end
+
+      // A warp whose paths happen to finish before they all wait runs again
+      start = cycle;
+      while (model[0].cause_seen[5] == seen[0] || model[1].cause_seen[5] == seen[1]) begin
+        @(posedge core_clk);
+        for (int s = 0; s < 2; s++)
+          if (model[s].cause_seen[5] == seen[s] && !model[s].running[w] && model[s].launches[w].size() == 0 && !launch_waiting(s, w)) begin
+            if (tries[s] == 4)
+              fail_now($sformatf("scheduler %0d warp %0d: four switch programs ended without cause 5", s, w));
+            tries[s]++;
+            retries++;
+            launch(s, w, programs.switch_program(3, 1));
+          end
+        if (cycle - start > 3000)
+          fail_now($sformatf("warp %0d: no cause 5 within 3000 cycles (model %0d and %0d)", w, model[0].cause_seen[5] - seen[0],
+                             model[1].cause_seen[5] - seen[1]));
+      end
+      wait_cycles(4);
+
+      // Expect both ERR bits and both captures, then clear both
+      ahb_read(ADDR_STATUS, value);
+      if (value[1:0] != 2'b11)
+        error($sformatf("warp %0d: STATUS %h after cause 5 on both schedulers", w, value));
+      for (int s = 0; s < 2; s++) begin
+        ahb_read(ADDR_ERRCAP0 + 16'(4 * s), value);
+        if (value[11:0] != {3'(model[s].error_split), 5'(w), 4'd5})
+          error($sformatf("ERRCAP%0d reads %h, expected cause 5 warp %0d split %0d", s, value, w, model[s].error_split));
+        else
+          stuck++;
+        model[s].clear_error();
+      end
+      ahb_write(ADDR_STATUS, 32'h3);
+    end
+    $display("cycle %0d: %0d warps reported every live split held, %0d programs run again", cycle, stuck, retries);
+
+    // only the core reset frees them
+    @(posedge core_clk);
+    #(core_period * 0.1);
+    core_rst_n = 1'b0;
+    wait_cycles(10);
+    release_core_reset(32'h3);
+    while (launch_ready !== 1'b1)
+      @(posedge core_clk);
+    check_status(32'h0);
+    latency_low = 2;
+    latency_high = 20;
+  endtask
+
   task automatic test_errors();
     logic [31:0] value;
     cycle_limit = 40000;
     errors_expected = 1;
+    watch_picks(1);
 
-    // inconsistent post-dominators, then a clean run of the same warp
-    launch(0, 0, programs.inconsistent_program(20));
+    hold_every_warp();
+
+    // Inconsistent post-dominators on every warp, then clean runs of some.
+    // Pending drains hold the picks, so launches get no bound here.
+    model[0].launch_bound = NEVER;
+    model[1].launch_bound = NEVER;
+    for (int round = 0; round < 6; round++)
+      for (int w = 0; w < warps; w++)
+        for (int s = 0; s < 2; s++)
+          launch(s, w, inconsistent_variant(w + s + round));
+    wait_cycles(300);
+    sweep_tables("after the first drains", 0);
     wait_done("inconsistent post-dominators");
-    if (model[0].cause_seen[6] != 1)
-      error($sformatf("model saw %0d cause 6 errors", model[0].cause_seen[6]));
-    check_error(0, 6, model[0].error_warp, model[0].error_split);
-    launch(0, 0, programs.nest_program(3));
+    $display("drains released into the kept split: %0d and %0d", model[0].drain_releases, model[1].drain_releases);
+    if (model[0].drain_releases == 0 || model[1].drain_releases == 0)
+      error("a drain never released into its kept split");
+    model[0].launch_bound = LAUNCH_SLACK + warps;
+    model[1].launch_bound = LAUNCH_SLACK + warps;
+    for (int s = 0; s < 2; s++) begin
+      if (model[s].cause_seen[6] != 6 * warps)
+        error($sformatf("model of scheduler %0d saw %0d cause 6 errors on %0d warps", s, model[s].cause_seen[6], warps));
+      check_error(s, 6, model[s].error_warp, model[s].error_split);
+    end
+    for (int w = 0; w < warps; w += 5)
+      for (int s = 0; s < 2; s++)
+        launch(s, w, programs.nest_program(3));
     wait_done("recovery");
 
     // reserved kind, sent ahead of the real return
@@ -1429,6 +1710,7 @@ module lestes_ws_tb;
     inject_return(0, 5, 7, 2'd0);
     inject_return(0, 6, 2, 2'd1);
     check_error(0, 1, 5, 7);
+    clear_during_errors();
 
     // warps at or above WARPS
     if (warps < 32) begin
@@ -1486,18 +1768,23 @@ module lestes_ws_tb;
     same_cycle_percent = 15;
     idle_stall_percent = 40;
     stray_event_percent = 20;
-    model[0].exact_pick = 1;
-    model[1].exact_pick = 1;
-    for (int w = 0; w < 8; w++)
+    watch_picks(1);
+    for (int w = 0; w < warps; w++)
       for (int s = 0; s < 2; s++)
         launch(s, w, directed_program(w + s * 5), launch_mask_for(w));
+    wait_until_started(2000);
+
+    // Hold the releases a while first, so that many splits end stalled and park
+    wait_cycles(100);
+    releases_held = 1;
+    wait_cycles(300);
+    sweep_tables("among stalls", 0);
     wait_done("stalls with ready high");
-    model[0].exact_pick = 0;
-    model[1].exact_pick = 0;
+    watch_picks(0);
     idle_stall_percent = 0;
     ready_percent[0] = 65;
     ready_percent[1] = 80;
-    for (int w = 0; w < 8; w++)
+    for (int w = 0; w < warps; w++)
       for (int s = 0; s < 2; s++)
         launch(s, w, directed_program(w + s * 3 + 1));
     wait_done("stalls with ready toggling");
@@ -1534,11 +1821,12 @@ module lestes_ws_tb;
     wait_cycles(20);
     ahb_write(ADDR_CTRL, 32'h3);
     progress_check = 1;
+    watch_picks(1);
     wait_until_started(2000);
     model[0].launch_checks = 1;
     model[1].launch_checks = 1;
-    model[0].launch_bound = 12 + warps;
-    model[1].launch_bound = 12 + warps;
+    model[0].launch_bound = LAUNCH_SLACK + warps;
+    model[1].launch_bound = LAUNCH_SLACK + warps;
     model[0].worst_launch = 0;
     model[1].worst_launch = 0;
 
@@ -1568,13 +1856,15 @@ module lestes_ws_tb;
     cycle_limit = 40000;
     tables_read = 0;
     tables_checked = 0;
-    for (int k = 0; k < 12; k++)
+    for (int k = 0; k < warps; k++)
       for (int x = 0; x < 2; x++)
         launch(x, k, k % 3 == 0 ? programs.random_program(4, 3, 1) : directed_program(k + x));
     wait_until_started(2000);
-    while (!all_done() && tables_read < 400) begin
+    wait_cycles(100);
+    sweep_tables("in mid-run", 1);
+    while (!all_done() && tables_read < 1100) begin
       s = rng.range(0, 1);
-      w = rng.range(0, 11);
+      w = rng.range(0, warps - 1);
       table_number = rng.range(0, 5);
       entry = rng.range(0, 7);
       // mostly entries that the model holds as valid
@@ -1583,7 +1873,7 @@ module lestes_ws_tb;
           if ((table_number == 0 || table_number == 3) ? model[s].split[w][k].valid : model[s].slot[w][k].valid)
             entry = k;
       check_table(s, table_number, w, entry, rng.range(0, 1));
-      if (tables_read == 150) begin
+      if (tables_read == 950) begin
         ahb_write(ADDR_CTRL, 32'h2);
         wait_cycles(20);
         earlier_issues = issue_count[0];
@@ -1749,23 +2039,36 @@ module lestes_ws_tb;
     check_no_errors();
   endtask
 
+  // The deep nests run out of slots, so that returns close together free a
+  // slot just before another branch needs one
+  function automatic int gang_variant(int kind);
+    case (kind % 9)
+      0:       return programs.exit_switch_program(2);
+      1:       return programs.chain_program(4, 0);
+      2:       return programs.switch_program(2, 0);
+      3:       return programs.nest_program(3);
+      4:       return programs.exit_subtree_program();
+      5:       return programs.exit_switch_program(3);
+      6:       return programs.nest_program(4);
+      7:       return programs.deep_program(9, 0, 1);
+      default: return programs.chain_program(8, 1);
+    endcase
+  endfunction
+
   // returns of one warp one and two cycles apart
   task automatic test_backtoback();
     cycle_limit = 40000;
     gang_mode = 1;
+    watch_picks(1);
     latency_low = 2;
     latency_high = 4;
-    for (int round = 0; round < 2; round++)
-      for (int s = 0; s < 2; s++) begin
-        launch(s, 0, programs.exit_switch_program(2));
-        launch(s, 1, programs.chain_program(4, 0));
-        launch(s, 2, programs.switch_program(2, 0));
-        launch(s, 3, programs.nest_program(3));
-        launch(s, 4, programs.exit_subtree_program());
-        launch(s, 5, programs.exit_switch_program(3));
-        launch(s, 6, programs.chain_program(8, 1));
-      end
+    for (int round = 0; round < 3; round++)
+      for (int w = 0; w < warps; w++)
+        for (int s = 0; s < 2; s++)
+          launch(s, w, gang_variant(w + s + 3 * round));
     wait_done("back-to-back returns");
+    $display("held branches: %0d and %0d, of them %0d and %0d issued again at once after a free in flight", model[0].holds, model[1].holds,
+             model[0].quick_holds, model[1].quick_holds);
     for (int gap = 0; gap < 2; gap++) begin
       $display("returns %0d apart on one slot: %0d, of them %0d divergent pairs and %0d exit pairs", gap + 1,
                model[0].close_arrivals[gap] + model[1].close_arrivals[gap], model[0].close_divergences[gap] + model[1].close_divergences[gap],

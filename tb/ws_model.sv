@@ -14,6 +14,11 @@ package ws_model_pkg;
   localparam int RETURN_TO_PORT = 7;
   localparam int MAX_LOOPS = 40;
 
+  // Under load a launch waits for a split RAM write port that the returns
+  // leave idle and then for the warp round-robin, so it issues within this
+  // many cycles plus WARPS of being able to start
+  localparam int LAUNCH_SLACK = 20;
+
   typedef struct packed {
     logic        valid;
     logic        busy;
@@ -85,6 +90,7 @@ package ws_model_pkg;
     logic [31:0]  live[32];
     bit           stuck[32];
     bit           defer_full;
+    int           defer_freed_at;
     bit           defer_ram;
     int           defer_warp;
     int           defer_split;
@@ -130,6 +136,7 @@ package ws_model_pkg;
     int           recent_class[2];
     int unsigned  deferred_writes;
     int unsigned  joins;
+    int unsigned  drain_releases;
 
     // errors
     bit           error;
@@ -158,7 +165,8 @@ package ws_model_pkg;
     int           trace_warp;
     int           launches_high;
 
-    // stall bookkeeping
+    // stall bookkeeping; avail is the cycle from which a pass or row write
+    // made the split eligible, apart from its stalls
     int           avail[32][8];
     int           blocked_from[32][8];
     int           blocked_to[32][8];
@@ -167,6 +175,10 @@ package ws_model_pkg;
     bit           exact_pick;
 
     // latency checks
+    bit           pick_checks;
+    int           pick_bound;
+    int           pick_from;
+    int           ready_since[32][8];
     bit           latency_checks;
     bit           launch_checks;
     int           launch_limit;
@@ -189,11 +201,13 @@ package ws_model_pkg;
       warps = warp_count;
       programs = store;
       exact_pick = 0;
+      pick_checks = 0;
+      pick_bound = 8 * warp_count + 16;
       latency_checks = 0;
       launch_checks = 1;
       launch_limit = 8;
       trace_warp = -1;
-      launch_bound = 12 + warp_count;
+      launch_bound = LAUNCH_SLACK + warp_count;
       reset();
     endfunction
 
@@ -210,6 +224,7 @@ package ws_model_pkg;
           slot_freed_by_pass[w][s] = 0;
           blocked_from[w][s] = NEVER;
           blocked_to[w][s] = NEVER;
+          ready_since[w][s] = NEVER;
         end
         live[w] = '0;
         stuck[w] = 0;
@@ -226,6 +241,8 @@ package ws_model_pkg;
         end
       end
       defer_full = 0;
+      defer_freed_at = -NEVER;
+      pick_from = now;
       in_pass = 0;
       reveal = 0;
       drain_warp.delete();
@@ -259,6 +276,7 @@ package ws_model_pkg;
       inherited_merges = 0;
       deferred_writes = 0;
       joins = 0;
+      drain_releases = 0;
       error = 0;
       error_cause = 0;
       error_warp = 0;
@@ -478,6 +496,7 @@ package ws_model_pkg;
       // deferred row write takes an idle port
       if (defer_full && defer_since < cycle && !ram_written[defer_ram]) begin
         defer_full = 0;
+        defer_freed_at = cycle;
         deferred_writes++;
         if (split[defer_warp][defer_split].valid && split[defer_warp][defer_split].deferred) begin
           split[defer_warp][defer_split].deferred = 0;
@@ -499,6 +518,39 @@ package ws_model_pkg;
         if (!any_parked_or_stalled(w))
           for (s = 0; s < 8; s++)
             split[w][s].inherit = 0;
+      check_picks(cycle);
+    endfunction
+
+    // Both round-robin pointers pass an eligible split at most once, so while
+    // the picks run every cycle it is picked within eight picks of each warp.
+    // Drains and a deferred row that has waited hold the picks, so the bound
+    // starts again after them.
+    function void check_picks(int cycle);
+      bit eligible;
+      int since;
+      if (drain_warp.size() != 0 || (defer_full && cycle - defer_since > 8))
+        pick_from = cycle + 1;
+      for (int w = 0; w < warps; w++)
+        for (int s = 0; s < 8; s++) begin
+          eligible = split[w][s].valid && !split[w][s].busy && !split[w][s].held && !split[w][s].stalled && !split[w][s].deferred &&
+                     !split[w][s].inherit;
+          if (!eligible) begin
+            ready_since[w][s] = NEVER;
+          end else if (ready_since[w][s] == NEVER) begin
+            ready_since[w][s] = cycle + 1;
+          end else begin
+            since = ready_since[w][s] > pick_from ? ready_since[w][s] : pick_from;
+            if (pick_checks && cycle - since > pick_bound) begin
+              fail($sformatf("warp %0d split %0d eligible since cycle %0d and not issued", w, s, since));
+              ready_since[w][s] = NEVER;
+            end
+          end
+        end
+    endfunction
+
+    // the picks are held or the issue port is not always ready
+    function void pause_picks(int cycle);
+      pick_from = cycle + 1;
     endfunction
 
     function void check_deadlines(int cycle);
@@ -551,7 +603,6 @@ package ws_model_pkg;
       end else if (split[w][s].valid && split[w][s].stalled) begin
         split[w][s].stalled = 0;
         blocked_to[w][s] = now;
-        avail[w][s] = now + 1;
       end
       for (int t = 0; t < 32; t++)
         if (token_split[w][t] == s && token_end[w][t] == NEVER)
@@ -614,6 +665,9 @@ package ws_model_pkg;
     endfunction
 
     // The other RAM first, then the own RAM through the deferred buffer.
+    // The branch decides in R3, so a buffer emptied at the end of the cycle
+    // before the pass still counts as full; the hold check in R4 sees the
+    // buffer as it is.
     function int free_split_for(int w, int s, output bit deferred);
       int other;
       int own;
@@ -623,7 +677,7 @@ package ws_model_pkg;
       for (int i = 0; i < 4; i++)
         if (split_free(w, other + i))
           return other + i;
-      if (!defer_full)
+      if (!defer_full && (reveal || defer_freed_at < now - 1))
         for (int i = 0; i < 4; i++)
           if (split_free(w, own + i)) begin
             deferred = 1;
@@ -826,6 +880,7 @@ package ws_model_pkg;
       slot[w][x].drain = 0;
       split[w][s].held = 0;
       arrive(w, s, '0, x);
+      drain_releases += split[w][s].valid;
     endfunction
 
     function void new_pc(int w, int s, logic [31:0] mask, logic [29:0] pc);
@@ -856,8 +911,10 @@ package ws_model_pkg;
           slot[w][i].valid = 0;
           slot[w][i].drain = 0;
         end
-        if (defer_full && defer_warp == w)
+        if (defer_full && defer_warp == w) begin
           defer_full = 0;
+          defer_freed_at = now;
+        end
         for (int i = 0; i < drain_warp.size(); i++)
           if (drain_warp[i] == w) begin
             drain_warp.delete(i);
@@ -1251,6 +1308,8 @@ package ws_model_pkg;
           fail($sformatf("warp %0d split %0d issued pc %h mask %h, model has pc %h mask %h", w, s, pc, mask, split[w][s].pc, split[w][s].mask));
         pick_high = cycle - 3;
         pick_low = exact_pick ? pick_high : avail[w][s];
+        if (exact_pick && pick_high < avail[w][s])
+          fail($sformatf("warp %0d split %0d picked in cycle %0d, before it was eligible in cycle %0d", w, s, pick_high, avail[w][s]));
         if (blocked_from[w][s] <= pick_low && blocked_to[w][s] >= pick_high)
           fail($sformatf("warp %0d split %0d issued while stalled (stall applied before cycle %0d)", w, s, blocked_from[w][s]));
         if (split[w][s].deferred) begin
@@ -1358,7 +1417,9 @@ package ws_model_pkg;
               if (!sp.link_valid)
                 care[7:5] = 3'b000;
             end else begin
-              care = 32'h101;
+              // A free split holds no state; a parked one keeps its stall
+              value = {22'd0, 1'b0, sp.parked, 3'd0, 1'b0, 1'b0, sp.parked, 1'b0, 1'b0};
+              care = 32'h31F;
             end
           end
         4:
@@ -1373,7 +1434,7 @@ package ws_model_pkg;
               if (!sl.serial)
                 care[3] = 1'b0;
             end else begin
-              care = 32'h1;
+              care = 32'h11;
             end
           end
         default:

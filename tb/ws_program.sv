@@ -50,6 +50,7 @@ package ws_program_pkg;
     logic [31:0] taken[$];
     bit          invert[$];
     int          loop_slot[$];
+    bit          slow[$];
     int          trip_base[$];
     logic [29:0] pdom[$];
     int          trip[$];
@@ -66,6 +67,7 @@ package ws_program_pkg;
     int          fix_label[$];
     int          trips[32];
     int          group[32];
+    bit          slow_code;
     bench_random rng;
 
     function new(int unsigned seed);
@@ -83,6 +85,11 @@ package ws_program_pkg;
       if (prog < 0 || prog >= first.size())
         return 0;
       return int'(pc[11:0]) < length[prog];
+    endfunction
+
+    // long-latency work, such as a memory access, that decode returns late
+    function bit slow_pc(logic [29:0] pc);
+      return valid_pc(pc) && slow[instr_of(pc)];
     endfunction
 
     function int instr_of(logic [29:0] pc);
@@ -150,6 +157,7 @@ package ws_program_pkg;
     function void begin_program(string name);
       open_first = op.size();
       open_loops = 0;
+      slow_code = 0;
       label_index.delete();
       fix_instr.delete();
       fix_label.delete();
@@ -171,6 +179,7 @@ package ws_program_pkg;
       taken.push_back(mask);
       invert.push_back(inv);
       loop_slot.push_back(-1);
+      slow.push_back(slow_code);
       trip_base.push_back(-1);
       pdom.push_back('0);
       if (label >= 0) begin
@@ -396,6 +405,14 @@ package ws_program_pkg;
       plain(body);
       set_uniform_trips(count);
       loop_back(head);
+    endfunction
+
+    // the same with long-latency instructions, which hold a split for long
+    // at few issues
+    function void slow_loop(int body, int count);
+      slow_code = 1;
+      busy_loop(body, count);
+      slow_code = 0;
     endfunction
 
     // else-if chain over groups low .. low+arms-1, all arms meeting at one join
@@ -759,7 +776,7 @@ package ws_program_pkg;
       jump(join_label);
       for (int k = 0; k < 7; k++) begin
         place(side[k]);
-        busy_loop(2, k == freed_arm ? freed_rounds : side_rounds);
+        slow_loop(2, k == freed_arm ? freed_rounds : side_rounds);
         jump(join_label);
       end
       place(join_label);
@@ -797,7 +814,7 @@ package ws_program_pkg;
         level_join[level] = new_label();
         branch(groups_in(6 + 2 * level + 2, 31), then_label[level]);
         if (level < 4)
-          busy_loop(2, side_rounds);
+          slow_loop(2, side_rounds);
         else
           plain(3);
         jump(level_join[level]);
@@ -817,7 +834,7 @@ package ws_program_pkg;
       jump(join_label);
       for (int k = 0; k < 3; k++) begin
         place(side[k]);
-        busy_loop(2, side_rounds);
+        slow_loop(2, side_rounds);
         jump(join_label);
       end
       place(join_label);
@@ -837,7 +854,7 @@ package ws_program_pkg;
       for (int j = 0; j < arms; j++) begin
         next_test = new_label();
         branch(groups_in(3 * (j + 1), 31), next_test);
-        busy_loop(2, side_rounds - 2 * j);
+        slow_loop(2, side_rounds - j);
         jump(join_label);
         place(next_test);
       end
@@ -923,34 +940,59 @@ package ws_program_pkg;
     endfunction
 
     // Both sides of the inner branch exit but its post-dominator names a
-    // real PC, while the outer else side runs long.
-    function int inconsistent_program(int else_rounds);
+    // real PC. With a long else side the parent still waits at the drain, so
+    // the kept split is freed; with a long then side the else side has
+    // arrived by then, so the parent releases into the kept split. The
+    // fall-through side exits last, so its new split is the one kept, and
+    // side arms in long loops that hold splits first move it to other split
+    // numbers.
+    function int inconsistent_program(int else_rounds, int then_rounds, int sides);
+      int side[8];
+      int outer_branch;
       int outer_then;
+      int inner_branch;
       int inner_then;
       int outer_join;
       int prog;
       begin_program("inconsistent");
-      shuffle_groups(4);
+      shuffle_groups(4 + sides);
+      outer_branch = new_label();
       outer_then = new_label();
+      inner_branch = new_label();
       inner_then = new_label();
       outer_join = new_label();
       plain(1);
+      for (int k = 0; k < sides; k++) begin
+        side[k] = new_label();
+        branch(groups_in(4 + k, 4 + k), side[k]);
+      end
+      place(outer_branch);
       branch(groups_in(2, 3), outer_then);
-      busy_loop(2, else_rounds);
+      slow_loop(2, else_rounds);
       jump(outer_join);
       place(outer_then);
+      if (then_rounds > 0)
+        slow_loop(2, then_rounds);
+      place(inner_branch);
       branch(groups_in(3, 3), inner_then);
-      plain(1);
+      slow_code = 1;
+      plain(2);
+      slow_code = 0;
       stop();
       place(inner_then);
-      plain(2);
+      plain(1);
       stop();
       place(outer_join);
       plain(2);
       stop();
+      for (int k = 0; k < sides; k++) begin
+        place(side[k]);
+        slow_loop(2, 6);
+        stop();
+      end
       prog = end_program();
-      set_pdom(prog, 1, pc_of(prog, label_index[outer_join]));
-      set_pdom(prog, label_index[outer_then], pc_of(prog, label_index[outer_join] + 1));
+      set_pdom(prog, label_index[outer_branch], pc_of(prog, label_index[outer_join]));
+      set_pdom(prog, label_index[inner_branch], pc_of(prog, label_index[outer_join] + 1));
       return prog;
     endfunction
 
