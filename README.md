@@ -53,7 +53,7 @@ estimate of about 49,000, which the design still misses by a factor of 2.5
   RAM address. The planned fix is an extra R2 stage
   ([runs/trial_w24.rst](runs/trial_w24.rst)).
 - Cell count 2.5 times the estimate.
-- Mutants: the bench catches 25 of 30 over all modules (bar 26) and 17 of 20 in control logic (bar 14);
+- Mutants: the bench catches 25 of 30 over all modules (bar 26) and 18 of 20 in control logic (bar 14);
   listed in `signoff/pending`.
 - An eight-way switch whose cases each hold two nested branches stops a
   legal warp with cause 5 (bench `+test=switch8`, run on its own, fails as
