@@ -14,8 +14,7 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 The design is **not signed off**. It has been taken through detailed
 placement only; clock tree, routing, GDS and the whole sign-off run are the
 next work. Figures below come from the runs named, recorded in
-[runs/index.rst](runs/index.rst); the RTL and bench figures are from commit
-`b99b7ae` and the bench as landed.
+[runs/index.rst](runs/index.rst); the bench figures are from commit `98d7f1e`.
 
 | target | specification | measured | source |
 |---|---|---|---|
