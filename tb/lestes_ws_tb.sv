@@ -1278,9 +1278,9 @@ module lestes_ws_tb;
 
   // Hold both picks and the scoreboard releases, let the returns in flight
   // land, then read the split and slot flip-flops, live mask and pointer of
-  // every warp: every entry, or those that the model holds as valid or
-  // parked.
-  task automatic sweep_tables(string when, bit every_entry);
+  // every warp. Either table is read whole, or only where the model holds a
+  // valid or parked entry.
+  task automatic sweep_tables(string when, bit every_split, bit every_slot);
     int start;
     int first_read;
     int parked;
@@ -1306,9 +1306,9 @@ module lestes_ws_tb;
     for (int s = 0; s < 2; s++)
       for (int w = 0; w < warps; w++) begin
         for (int entry = 0; entry < 8; entry++) begin
-          if (every_entry || model[s].split[w][entry].valid || model[s].split[w][entry].parked)
+          if (every_split || model[s].split[w][entry].valid || model[s].split[w][entry].parked)
             check_table(s, 3, w, entry, 0);
-          if (every_entry || model[s].slot[w][entry].valid)
+          if (every_slot || model[s].slot[w][entry].valid)
             check_table(s, 4, w, entry, 0);
         end
         check_table(s, 5, w, 0, 0);
@@ -1449,6 +1449,12 @@ module lestes_ws_tb;
     cycle_limit = 40000;
     latency_low = 2;
     latency_high = 10;
+
+    // Scoreboard traffic reaches every split, since these warps use them all
+    stall_percent = 10;
+    same_cycle_percent = 15;
+    idle_stall_percent = 300;
+    stray_event_percent = 100;
     watch_picks(1);
     for (int round = 0; round < 2; round++)
       for (int w = 0; w < warps; w++)
@@ -1675,16 +1681,19 @@ module lestes_ws_tb;
     hold_every_warp();
 
     // Inconsistent post-dominators on every warp, then clean runs of some.
-    // Pending drains hold the picks, so launches get no bound here.
+    // Pending drains hold the picks, so launches get no bound here. Idle
+    // splits are stalled now and then, so that some wait beside the drains.
     model[0].launch_bound = NEVER;
     model[1].launch_bound = NEVER;
+    idle_stall_percent = 300;
     for (int round = 0; round < 6; round++)
       for (int w = 0; w < warps; w++)
         for (int s = 0; s < 2; s++)
           launch(s, w, inconsistent_variant(w + s + round));
     wait_cycles(300);
-    sweep_tables("after the first drains", 0);
+    sweep_tables("after the first drains", 0, 0);
     wait_done("inconsistent post-dominators");
+    idle_stall_percent = 0;
     $display("drains released into the kept split: %0d and %0d", model[0].drain_releases, model[1].drain_releases);
     if (model[0].drain_releases == 0 || model[1].drain_releases == 0)
       error("a drain never released into its kept split");
@@ -1778,7 +1787,7 @@ module lestes_ws_tb;
     wait_cycles(100);
     releases_held = 1;
     wait_cycles(300);
-    sweep_tables("among stalls", 0);
+    sweep_tables("among stalls", 0, 0);
     wait_done("stalls with ready high");
     watch_picks(0);
     idle_stall_percent = 0;
@@ -1861,7 +1870,7 @@ module lestes_ws_tb;
         launch(x, k, k % 3 == 0 ? programs.random_program(4, 3, 1) : directed_program(k + x));
     wait_until_started(2000);
     wait_cycles(100);
-    sweep_tables("in mid-run", 1);
+    sweep_tables("in mid-run", 1, 1);
     while (!all_done() && tables_read < 1100) begin
       s = rng.range(0, 1);
       w = rng.range(0, warps - 1);
@@ -2040,9 +2049,10 @@ module lestes_ws_tb;
   endtask
 
   // The deep nests run out of slots, so that returns close together free a
-  // slot just before another branch needs one
+  // slot just before another branch needs one; the full split RAM sends new
+  // splits through the deferred row write
   function automatic int gang_variant(int kind);
-    case (kind % 9)
+    case (kind % 10)
       0:       return programs.exit_switch_program(2);
       1:       return programs.chain_program(4, 0);
       2:       return programs.switch_program(2, 0);
@@ -2051,6 +2061,7 @@ module lestes_ws_tb;
       5:       return programs.exit_switch_program(3);
       6:       return programs.nest_program(4);
       7:       return programs.deep_program(9, 0, 1);
+      8:       return programs.ram_full_program(9, 4);
       default: return programs.chain_program(8, 1);
     endcase
   endfunction
