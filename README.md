@@ -41,7 +41,9 @@ estimate of about 49,000, which the design still misses by a factor of 2.5
   ([doc/](doc/)).
 - Full-size RTL, reference model and self-checking bench: all twelve runs
   pass (`signoff run --only lock,design,bench`), with the workload at 2.0
-  issues and 2.0 returns per clock. Coverage of lines and branches passes.
+  issues and 2.0 returns per clock. Coverage of lines and branches passes,
+  and mutants pass with 26 of 30 caught over all modules and 18 of 20 in
+  control logic.
 - Constraints for `func` and `shift`; the flow from ORFS synthesis through
   the project's own stages to detailed placement; `signoff run --early`
   passes on the placed database.
@@ -52,8 +54,6 @@ estimate of about 49,000, which the design still misses by a factor of 2.5
   RAM address. The planned fix is an extra R2 stage
   ([runs/trial_w24.rst](runs/trial_w24.rst)).
 - Cell count 2.5 times the estimate.
-- Mutants: the bench catches 26 of 30 over all modules (bar 26) and 18 of 20 in control logic (bar 14), so the check passes;
-  listed in `signoff/pending`.
 - An eight-way switch whose cases each hold two nested branches stops a
   legal warp with cause 5 (bench `+test=switch8`, run on its own, fails as
   the specification states). Slot reservation is not built.
