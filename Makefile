@@ -25,7 +25,7 @@ SYNTH_ODB := $(B)/results/asap7/lestes_ws/base/1_synth.odb
 COMMON := flow/scripts/common.tcl
 
 .PHONY: FORCE synth floorplan macros taps pins pdn scan constraints \
-	global_place repair place check-floorplan early clean-flow
+	global_place repair detail stitch place check-floorplan early clean-flow
 
 # Record a stage's inputs: the hash of each file and the value of each
 # setting. The record is rewritten only when that content changes, so a
@@ -77,7 +77,7 @@ $(eval $(call record,pdn,$(B)/2_4_pins.odb $(COMMON) flow/scripts/pdn.tcl,\
 $(B)/2_5_pdn.odb: $(B)/stamps/pdn
 	$(call run_stage,pdn)
 
-$(eval $(call record,scan,$(B)/2_5_pdn.odb $(COMMON) flow/scripts/scan.tcl,\
+$(eval $(call record,scan,$(B)/2_5_pdn.odb $(COMMON) flow/scripts/backend.tcl flow/scripts/scan.tcl,\
 	SCAN_EXCLUDE SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC))
 $(B)/2_6_scan.odb: $(B)/stamps/scan
 	$(call run_stage,scan)
@@ -97,7 +97,7 @@ $(B)/3_1_place.odb: $(B)/stamps/global_place
 	$(call run_stage,place)
 
 $(eval $(call record,repair,$(B)/3_1_place.odb $(COMMON) flow/scripts/repair.tcl sdc/lestes_ws.sdc,\
-	CORNERS DONT_USE))
+	CORNERS DONT_USE PLACE_REPAIR_TNS))
 $(B)/3_2_repair.odb: $(B)/stamps/repair
 	$(call run_stage,repair)
 
@@ -106,7 +106,13 @@ $(eval $(call record,detail,$(B)/3_2_repair.odb $(COMMON) flow/scripts/detail.tc
 $(B)/3_3_detail.odb: $(B)/stamps/detail
 	$(call run_stage,detail)
 
-$(B)/placed.odb: $(B)/3_3_detail.odb
+# scan chains stitched by placement
+$(eval $(call record,stitch,$(B)/3_3_detail.odb $(COMMON) flow/scripts/backend.tcl flow/scripts/stitch.tcl,\
+	SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC SCAN_BAND))
+$(B)/3_4_stitch.odb: $(B)/stamps/stitch
+	$(call run_stage,stitch)
+
+$(B)/placed.odb: $(B)/3_4_stitch.odb
 	cp $< $@
 
 synth: $(SYNTH_ODB)
@@ -119,6 +125,8 @@ scan: $(B)/2_6_scan.odb
 constraints: $(B)/stamps/constraints.ok
 global_place: $(B)/3_1_place.odb
 repair: $(B)/3_2_repair.odb
+detail: $(B)/3_3_detail.odb
+stitch: $(B)/3_4_stitch.odb
 place: $(B)/placed.odb
 
 # Clock tree synthesis (4_*), routing (5_*) and the final views (6_*) follow

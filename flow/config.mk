@@ -69,13 +69,19 @@ export STRAP_PITCH_M7 = 10.8
 export STRAP_PITCH_M9 = 21.6
 
 # scan
-# The reset synchronizers stay out of the chains, so that a shift cannot reset the block.
-export SCAN_EXCLUDE = u_core_reset.* u_fabric_reset.*
+# The reset synchronizers stay out of the chains, so that a shift cannot reset
+# the block, and so do the first stages of the crossing synchronizers, so that
+# no chain path ends on one.
+export SCAN_EXCLUDE = u_core_reset.* u_fabric_reset.* u_control.u_*_sync.capture*
 export SCAN_CHAINS_CORE = 13
 export SCAN_CHAINS_FABRIC = 1
+# Stitching orders each domain's flops along bands of this many rows.
+export SCAN_BAND = 8
 
 # placement
 export PLACE_DENSITY = 0.62
+# Setup repair at placement works down to this share of the negative slack.
+export PLACE_REPAIR_TNS = 50
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

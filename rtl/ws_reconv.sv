@@ -12,6 +12,7 @@ module ws_reconv #(
   input  logic [4:0]        lk_warp,
   input  logic              lk_link_valid,
   input  logic [2:0]        lk_link,
+  input  logic [4:0]        pre_warp,
 
   // R3 pass
   input  logic              cmp_fwd_r4,
@@ -95,6 +96,11 @@ module ws_reconv #(
   logic [WARPS-1:0][7:0]       parent_valid_q;
   logic [WARPS-1:0][7:0][2:0]  parent_q;
 
+  // slot state as it will be after this cycle's R4 update
+  logic [WARPS-1:0][7:0]       skip_n;
+  logic [WARPS-1:0][7:0]       own_n;
+  logic [WARPS-1:0][7:0][2:0]  parent_n;
+
   // ------------------------------------------------------------------
   // R2: slot state of the warp and the chain of same_pc slots
   // ------------------------------------------------------------------
@@ -131,75 +137,97 @@ module ws_reconv #(
     end
   end
 
+  // Chain walk, used twice: on the slot state registered a cycle ahead for a
+  // pass, and on the warp's slot flip-flops for a table read.
   // A same_pc slot in phase 1 releases on any arrival and passes it to its parent.
   // Follow such slots by pointer doubling, so that seven steps cost three mux levels.
-  logic [7:0]       skip;
-  logic [7:0][2:0]  up_1;
-  logic [7:0][2:0]  up_2;
-  logic [7:0][2:0]  up_4;
-  logic [7:0][2:0]  up_8;
-  logic [7:0][7:0]  path_1;
-  logic [7:0][7:0]  path_2;
-  logic [7:0][7:0]  path_4;
-  logic [7:0][7:0]  path_8;
+  // The pdom of a same_pc slot sits in the tag row of its nearest ancestor that is not same_pc.
+  function automatic logic [7:0][2:0] chain_up(input logic [7:0] skip, input logic [7:0][2:0] parent);
+    logic [7:0][2:0] up_1, up_2, up_4, up_8;
+    for (int k = 0; k < 8; k++) up_1[k] = skip[k] ? parent[k] : 3'(k);
+    for (int k = 0; k < 8; k++) up_2[k] = up_1[up_1[k]];
+    for (int k = 0; k < 8; k++) up_4[k] = up_2[up_2[k]];
+    for (int k = 0; k < 8; k++) up_8[k] = up_4[up_4[k]];
+    return up_8;
+  endfunction
 
-  always_comb begin
-    skip = lk_slot_valid & lk_slot_same_pc & lk_slot_phase & lk_slot_parent_valid;
+  function automatic logic [7:0][7:0] chain_path(input logic [7:0] skip, input logic [7:0][2:0] parent);
+    logic [7:0][2:0] up_1, up_2, up_4;
+    logic [7:0][7:0] path_1, path_2, path_4, path_8;
     for (int k = 0; k < 8; k++) begin
-      up_1[k]   = skip[k] ? lk_slot_parent[k] : 3'(k);
+      up_1[k]   = skip[k] ? parent[k] : 3'(k);
       path_1[k] = skip[k] ? 8'(1 << k) : 8'h00;
     end
-  end
-
-  always_comb begin
     for (int k = 0; k < 8; k++) begin
       up_2[k]   = up_1[up_1[k]];
       path_2[k] = path_1[k] | path_1[up_1[k]];
     end
-  end
-
-  always_comb begin
     for (int k = 0; k < 8; k++) begin
       up_4[k]   = up_2[up_2[k]];
       path_4[k] = path_2[k] | path_2[up_2[k]];
     end
-  end
+    for (int k = 0; k < 8; k++) path_8[k] = path_4[k] | path_4[up_4[k]];
+    return path_8;
+  endfunction
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      up_8[k]   = up_4[up_4[k]];
-      path_8[k] = path_4[k] | path_4[up_4[k]];
+  function automatic logic [7:0][2:0] chain_own(input logic [7:0] own, input logic [7:0][2:0] parent);
+    logic [7:0][2:0] own_1, own_2, own_4, own_8;
+    for (int k = 0; k < 8; k++) own_1[k] = own[k] ? parent[k] : 3'(k);
+    for (int k = 0; k < 8; k++) own_2[k] = own_1[own_1[k]];
+    for (int k = 0; k < 8; k++) own_4[k] = own_2[own_2[k]];
+    for (int k = 0; k < 8; k++) own_8[k] = own_4[own_4[k]];
+    return own_8;
+  endfunction
+
+  // Table read: the chain of the warp's slot flip-flops
+  logic [7:0]       tb_skip;
+  logic [7:0]       tb_own;
+
+  assign tb_skip           = lk_slot_valid & lk_slot_same_pc & lk_slot_phase & lk_slot_parent_valid;
+  assign tb_own            = lk_slot_same_pc & lk_slot_parent_valid;
+  assign lk_slot_pdom_slot = chain_own(tb_own, lk_slot_parent);
+
+  // Pass: the chain of the slot state that the pass will see, registered in the
+  // cycle before from the next-state values, so that the warp selection is off
+  // the path into the mask RAM address. pre_warp is the warp of the next cycle's
+  // pass: the returning warp, or else the warp of the next drain.
+  logic [7:0]       pre_skip;
+  logic [7:0]       pre_own;
+  logic [7:0][2:0]  pre_parent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pre_skip   <= '0;
+      pre_own    <= '0;
+      pre_parent <= '0;
+    end else if (32'(pre_warp) < WARPS) begin
+      pre_skip   <= skip_n[pre_warp];
+      pre_own    <= own_n[pre_warp];
+      pre_parent <= parent_n[pre_warp];
+    end else begin
+      pre_skip   <= '0;
+      pre_own    <= '0;
+      pre_parent <= '0;
     end
   end
 
-  // The pdom of a same_pc slot sits in the tag row of its nearest ancestor that is not same_pc
-  logic [7:0][2:0]  own_1;
-  logic [7:0][2:0]  own_2;
-  logic [7:0][2:0]  own_4;
+  logic [7:0][2:0]  up_8;
+  logic [7:0][7:0]  path_8;
+  logic [7:0][2:0]  pre_pdom_slot;
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      own_1[k] = (lk_slot_same_pc[k] && lk_slot_parent_valid[k]) ? lk_slot_parent[k] : 3'(k);
+  assign up_8          = chain_up(pre_skip, pre_parent);
+  assign path_8        = chain_path(pre_skip, pre_parent);
+  assign pre_pdom_slot = chain_own(pre_own, pre_parent);
+
+`ifndef SYNTHESIS
+  // The registered state must be the warp's state in every cycle with a pass
+  always_ff @(posedge clk) begin
+    if (rst_n && lk_valid && 32'(lk_warp) < WARPS) begin
+      assert (pre_skip == tb_skip && pre_own == tb_own && pre_parent == lk_slot_parent)
+        else $error("ws_reconv: slot state registered ahead differs from warp %0d's", lk_warp);
     end
   end
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      own_2[k] = own_1[own_1[k]];
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      own_4[k] = own_2[own_2[k]];
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      lk_slot_pdom_slot[k] = own_4[own_4[k]];
-    end
-  end
+`endif
 
   logic [2:0] lk_end;
   logic [7:0] lk_path;
@@ -210,7 +238,7 @@ module ws_reconv #(
     lk_path = lk_link_valid ? path_8[lk_link] : 8'h00;
     lk_top  = 3'd0;
     for (int k = 0; k < 8; k++) begin
-      if (lk_path[k] && lk_slot_parent[k] == lk_end) begin
+      if (lk_path[k] && pre_parent[k] == lk_end) begin
         lk_top = 3'(k);
       end
     end
@@ -248,8 +276,8 @@ module ws_reconv #(
     r2_end               <= lk_end;
     r2_path              <= lk_path;
     r2_top               <= lk_top;
-    r2_link_pdom_slot    <= lk_slot_pdom_slot[lk_link];
-    r2_end_pdom_slot     <= lk_slot_pdom_slot[lk_end];
+    r2_link_pdom_slot    <= pre_pdom_slot[lk_link];
+    r2_end_pdom_slot     <= pre_pdom_slot[lk_end];
   end
 
   // ------------------------------------------------------------------
@@ -621,6 +649,10 @@ module ws_reconv #(
         parent_r       <= parent_d;
       end
     end
+
+    assign skip_n[w]         = valid_d & same_pc_d & phase_d & parent_valid_d;
+    assign own_n[w]          = same_pc_d & parent_valid_d;
+    assign parent_n[w]       = parent_d;
 
     assign valid_q[w]        = valid_r;
     assign serial_q[w]       = serial_r;

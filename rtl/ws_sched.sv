@@ -239,6 +239,7 @@ module ws_sched #(
   logic         drain_valid_q;
   logic [4:0]   drain_warp_q;
   logic [2:0]   drain_split_q;
+  logic [4:0]   drain_warp_next;
   logic         drain_inflight;
   logic         drain_go;
   logic         keep_for_drain;
@@ -403,6 +404,7 @@ module ws_sched #(
     .lk_warp                (lk_warp),
     .lk_link_valid          (lk_link_valid),
     .lk_link                (lk_link),
+    .pre_warp               (ret_valid ? ret_warp : drain_warp_next),
     .cmp_fwd_r4             (r2_fwd_r4),
     .cmp_fwd_r5             (r2_fwd_r5),
     .cmp_link_valid         (r2_link_valid),
@@ -847,6 +849,7 @@ module ws_sched #(
     .drain_valid      (drain_valid_q),
     .drain_warp       (drain_warp_q),
     .drain_split      (drain_split_q),
+    .drain_warp_next  (drain_warp_next),
     .stall_valid      (event_stall_valid),
     .stall_warp       (event_stall_warp),
     .stall_split      (event_stall_split),

@@ -53,6 +53,7 @@ module ws_split_table #(
   output logic              drain_valid,
   output logic [4:0]        drain_warp,
   output logic [2:0]        drain_split,
+  output logic [4:0]        drain_warp_next,
 
   // scoreboard events, one cycle after the port
   input  logic              stall_valid,
@@ -748,6 +749,8 @@ module ws_split_table #(
       drain_valid <= kept_any != '0;
     end
   end
+
+  assign drain_warp_next = kept_warp;
 
   always_ff @(posedge clk) begin
     drain_warp  <= kept_warp;

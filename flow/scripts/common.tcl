@@ -118,7 +118,12 @@ proc behind_clock_gate {endpoint} {
             return 0
         }
     } else {
-        set inst [$::block findInst [file dirname $endpoint]]
+        set name [file dirname $endpoint]
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} {
+            # the database keeps bus brackets in instance names escaped
+            set inst [$::block findInst [regsub -all {([][])} $name {\\\1}]]
+        }
         if {$inst eq "NULL"} {
             return 0
         }
@@ -134,12 +139,33 @@ proc behind_clock_gate {endpoint} {
     return 0
 }
 
+# Is every startpoint of the endpoint's fan-in a register or macro behind a
+# clock gate? Such an endpoint has no arrival while OpenSTA passes no edge
+# through the gates.
+proc fed_from_clock_gates {endpoint} {
+    set pins [get_pins -quiet $endpoint]
+    if {![llength $pins]} {
+        return 0
+    }
+    set starts [get_fanin -to $pins -startpoints_only -flat]
+    if {![llength $starts]} {
+        return 0
+    }
+    foreach start $starts {
+        if {![behind_clock_gate [get_full_name $start]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Stop on an unconstrained endpoint, an unclocked register, a port without
 # a delay, a loop or a generated clock without its master.
 # In shift mode scan_en holds the SE pin of every clock gate at 1, and
 # OpenSTA then passes no clock edge through the gate, so the registers
-# behind it read as unclocked although sign-off times them. Their endpoints
-# are counted apart and do not stop the flow.
+# behind it read as unclocked although sign-off times them. Their endpoints,
+# and those whose every startpoint is such a register, are counted apart and
+# do not stop the flow.
 proc check_constraints {mode} {
     set count 0
     foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
@@ -148,6 +174,9 @@ proc check_constraints {mode} {
             set gated [lmap item $items {expr {[behind_clock_gate $item] ? $item : [continue]}}]
             set items [lmap item $items {expr {[behind_clock_gate $item] ? [continue] : $item}}]
             puts "check_setup $mode: [llength $gated] endpoints behind clock gates, timed by sign-off"
+            set fed [lmap item $items {expr {[fed_from_clock_gates $item] ? $item : [continue]}}]
+            set items [lmap item $items {expr {[fed_from_clock_gates $item] ? [continue] : $item}}]
+            puts "check_setup $mode: [llength $fed] endpoints fed only by registers behind clock gates, timed by sign-off"
             if {![llength $items]} continue
             puts "check_setup $mode: [llength $items] other unconstrained endpoints"
         } else {

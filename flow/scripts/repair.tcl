@@ -18,6 +18,10 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 # repair slew, capacitance and fanout
 repair_design
 
+# repair setup at the slow corner, by sizing, threshold swaps and buffering
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -verbose
+
 connect_supplies
 check_supplies
 estimate_parasitics -placement

@@ -1,46 +1,13 @@
 # Lestes-WS scan flop replacement
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/backend.tcl
 stage_begin scan $build/2_5_pdn.odb
 
 # find the scan enable
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
     fail "scan_en drives no net"
-}
-
-# follow a clock pin back through clock gates and buffers to its port
-proc clock_source {iterm} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return none
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            return none
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set iterm [$inst findITerm CLK]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set iterm [$inst findITerm A]
-        } else {
-            return "[$inst getName] ($master)"
-        }
-    }
-    return none
 }
 
 # swap plain flops for scan flops
