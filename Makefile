@@ -25,7 +25,7 @@ SYNTH_ODB := $(B)/results/asap7/lestes_ws/base/1_synth.odb
 COMMON := flow/scripts/common.tcl
 
 .PHONY: FORCE synth floorplan macros taps pins pdn scan constraints \
-	global_place repair detail stitch place check-floorplan early clean-flow
+	global_place repair detail stitch place cts route final gds check-floorplan early clean-flow
 
 # Record a stage's inputs: the hash of each file and the value of each
 # setting. The record is rewritten only when that content changes, so a
@@ -129,8 +129,36 @@ detail: $(B)/3_3_detail.odb
 stitch: $(B)/3_4_stitch.odb
 place: $(B)/placed.odb
 
-# Clock tree synthesis (4_*), routing (5_*) and the final views (6_*) follow
-# here, each reading the previous stage's database in the same way.
+# clock trees and repair
+$(eval $(call record,cts,$(B)/3_4_stitch.odb $(COMMON) flow/scripts/cts.tcl sdc/lestes_ws.sdc,\
+	CORNERS DONT_USE CTS_BUFFERS CTS_SETUP_MARGIN CTS_HOLD_MARGIN))
+$(B)/4_1_cts.odb: $(B)/stamps/cts
+	$(call run_stage,cts)
+
+# routing
+$(eval $(call record,route,$(B)/4_1_cts.odb $(COMMON) flow/scripts/route.tcl sdc/lestes_ws.sdc,\
+	CORNERS DONT_USE CTS_HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_SEED))
+$(B)/5_1_route.odb: $(B)/stamps/route
+	$(call run_stage,route)
+
+# fill and final views
+RESULTS := $(B)/results/asap7/lestes_ws/base
+$(eval $(call record,final,$(B)/5_1_route.odb $(COMMON) flow/scripts/final.tcl,FILL_CELLS))
+$(B)/6_final.odb: $(B)/stamps/final
+	$(call run_stage,final)
+
+# GDS from the final DEF, by the flow's KLayout merge
+$(B)/final.gds: $(B)/6_final.odb
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.gds $@
+
+$(B)/final.odb: $(B)/6_final.odb
+	cp $< $@
+
+cts: $(B)/4_1_cts.odb
+route: $(B)/5_1_route.odb
+final: $(B)/final.odb
+gds: $(B)/final.gds $(B)/final.odb
 
 # checks on the placed database
 check-floorplan: $(B)/placed.odb

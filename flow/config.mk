@@ -85,3 +85,15 @@ export PLACE_REPAIR_TNS = 50
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# clock trees
+# LVT buffers, which the synthesis's first threshold also gives the flops.
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_SETUP_MARGIN = 0
+# Hold is repaired to this margin (ps) at both corners, for the difference
+# between the flow's parasitics and sign-off's extraction.
+export CTS_HOLD_MARGIN = 15
+
+# routing
+export ROUTE_ADJUSTMENT = 0.25
+export ROUTE_SEED = 42

@@ -41,7 +41,7 @@ verdict() {
 mkdir -p build/ci
 
 step function verdict build/ci/function.log \
-  signoff run signoff/lestes_ws.toml --only lock,design,bench,mutants --out build/signoff/ci
+  signoff run signoff/lestes_ws.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 step placement make place
 

@@ -86,3 +86,55 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# ports that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "the slave answers every transfer as a single access, so it needs neither the burst kind nor the protection"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "only htrans[1] tells a transfer (NONSEQ or SEQ) from IDLE or BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the writable register bits are CTRL[1:0] and the STATUS error bits [1:0]; the other write data bits are ignored"
+
+# clock-domain crossings, all in the control unit
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.request", "u_control.acknowledge"]
+reason = "four-phase request from the fabric side and acknowledge from the core side, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.request_address", "u_control.request_write", "u_control.request_wdata"]
+reason = "loaded when a request starts and held while it is high; the core reads them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.response_data", "u_control.response_error"]
+reason = "loaded before the acknowledge rises and held while it is high; the fabric side reads them only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_core_reset.capture_n", "u_fabric_reset.capture_n"]
+reason = "each reset is asserted and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.rst_n"]
+reason = "the synchronized core reset reaches the fabric side only through a two-flop synchronizer, for STATUS.CORE_RESET"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_launch.launch_ready", "u_sched0.u_split_table.iss_valid", "u_sched1.u_split_table.iss_valid"]
+reason = "the raw core reset clears issue valid and launch ready at once, so that no port offers or takes a transfer in reset; their inputs stay 0 until the synchronized reset ends two cycles after the raw one, so the release cannot upset them"

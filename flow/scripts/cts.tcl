@@ -1,0 +1,45 @@
+# Lestes-WS clock trees and repair after them
+#
+# Both clocks get a tree. The 48 register-file clock pins hang on their
+# wrappers' clock gates, whose clock pins are sinks of the core_clk tree
+# like the flops. Clock wires are estimated on M5, where the tree is routed.
+# After the tree the SDC is read again with clock_tree_built set, so that
+# the port budgets count from the tree's mean arrival, and scan_en is left
+# free, so that shift paths (each flop's QN to the next SI) get hold repair
+# beside the functional ones.
+
+source [file dirname [info script]]/common.tcl
+stage_begin cts $build/3_4_stitch.odb
+
+load_timing
+read_constraints $::env(FUNC_SDC)
+set_wire_rc -clock -layer M5
+
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUFFERS)
+
+# legalize the tree's buffers
+detailed_placement
+
+# time the built tree
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_stage cts_tree
+
+# repair setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+connect_supplies
+check_supplies
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew > [report_file cts_skew.txt]
+report_clock_latency > [report_file cts_latency.txt]
+
+stage_end 4_1_cts.odb

@@ -1,0 +1,72 @@
+# Lestes-WS routing on M2 to M7
+#
+# Global routing, repair on its parasitics, antenna repair and detailed
+# routing. The stage stops on overflow, on an unrouted net and on any
+# violation that the router leaves.
+
+source [file dirname [info script]]/common.tcl
+stage_begin route $build/4_1_cts.odb
+
+load_timing
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# Count the violations in the router's report; a missing report counts as a failure.
+proc route_violations {} {
+    set file [report_file route_drc.rpt]
+    if {![file exists $file]} {
+        fail "the router wrote no report $file"
+    }
+    set handle [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+# global route
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file [report_file congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_stage route_global
+
+# repair on global-route parasitics, then route what moved
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file congestion_repair.rpt]
+estimate_parasitics -global_routing
+report_stage route_repair
+
+# antennas on the global routes
+repair_antennas -ratio_margin 30
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc [report_file route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(ROUTE_SEED) -verbose 1 \
+    -drc_report_iter_step 5
+set violations [route_violations]
+puts "route: $violations violations after detailed routing"
+
+# antennas left by the detailed routes
+if {[check_antennas -report_file [report_file antennas.rpt]]} {
+    repair_antennas
+    detailed_route -output_drc [report_file route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(ROUTE_SEED) -verbose 1
+    set violations [route_violations]
+    check_antennas -report_file [report_file antennas.rpt]
+}
+
+connect_supplies
+check_supplies
+report_stage route
+stage_end 5_1_route.odb
+if {$violations} {
+    fail "$violations routing violations left, see [report_file route_drc.rpt]"
+}
