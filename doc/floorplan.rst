@@ -243,8 +243,16 @@ Scan
 Synthesis maps flops to DFFHQN, and the flow swaps each for the SDFH flop of
 the same drive and threshold, keeping its name, with ``SE`` on ``scan_en``.
 Until the chains are stitched after placement, ``SI`` shares the ``D`` net. The
-flops with an asynchronous clear (DFFASRHQN) and the reset synchronizers stay
-out of the chains.
+flops with an asynchronous clear (DFFASRHQN), the reset synchronizers and the
+first stages of the crossing synchronizers stay out of the chains.
+
+The stitch stage orders each domain's scan flops along bands of eight rows,
+west to east in one band and east to west in the next, and cuts the order
+into the domain's chains. Each ``SI`` takes the ``QN`` of the flop before it,
+so the data inverts at every flop, the first ``SI`` takes ``scan_in[i]`` and
+``scan_out[i]`` takes the last ``QN``. ``build/flow/reports/scan_chains.txt``
+gives each chain's length, end flops and wire length by distance, and
+``scan_order.txt`` the full order, which the shift simulation reads.
 
 .. list-table:: Chain plan
    :header-rows: 1
@@ -263,7 +271,7 @@ Running the flow
 ----------------
 
 ``make place`` runs synthesis and the flow's own stages through detailed
-placement. Each stage reads the previous stage's database and writes its own
+placement and scan stitching, and ``make gds`` continues to the GDS. Each stage reads the previous stage's database and writes its own
 under ``build/flow``. A stage reruns only when the content of its inputs
 changes (scripts, constraints, the previous database and the settings it
 uses), which ``build/flow/stamps`` records, so you can edit a script or a
@@ -305,9 +313,31 @@ setting and rerun ``make place`` from the first stage it affects.
    * - ``repair``
      - ``flow/scripts/repair.tcl``
      - ``3_2_repair.odb``
-   * - ``place``
+   * - ``detail``
      - ``flow/scripts/detail.tcl``
-     - ``3_3_detail.odb``, ``placed.odb``
+     - ``3_3_detail.odb``
+   * - ``place``
+     - ``flow/scripts/stitch.tcl``
+     - ``3_4_stitch.odb``, ``placed.odb``
+   * - ``cts``
+     - ``flow/scripts/cts.tcl``
+     - ``4_1_cts.odb``
+   * - ``route``
+     - ``flow/scripts/route.tcl``
+     - ``5_1_route.odb``
+   * - ``final``
+     - ``flow/scripts/final.tcl``
+     - ``6_final.odb``, ``final.odb``, and DEF and netlists under ``results``
+   * - ``gds``
+     - the flow's KLayout merge of the final DEF
+     - ``final.gds``
+
+After the tree, the stages read the functional SDC again with
+``clock_tree_built`` set, so that port budgets count from the tree's mean
+arrival, and leave ``scan_en`` free, so that the shift paths from each
+``QN`` to the next ``SI`` get hold repair with the functional paths. Hold is
+repaired to 15 ps at both corners. The route stage stops when global routing
+overflows or when detailed routing leaves a violation.
 
 The flow stops with an error through global placement when a constraint
 names nothing, when ``check_setup`` finds an unconstrained endpoint, a port
@@ -316,8 +346,9 @@ the two clocks has no ``set_max_delay``, when a macro is not
 fixed inside the core, off the grid, overlapping or not facing east, and when
 any supply pin has no net. In shift mode, ``scan_en`` holds the SE pin of
 every clock gate at 1, and OpenSTA then passes no clock edge through the gate.
-The endpoints of the registers and macros behind a gate are therefore counted
-apart in that mode and do not stop the flow. The sign-off command times them.
+The endpoints of the registers and macros behind a gate, and those whose
+every startpoint is such a register, are therefore counted apart in that
+mode and do not stop the flow. The sign-off command times them.
 ``make check-floorplan`` holds the placed database
 to this page: utilization, aspect, macro orientation and columns, keep-outs,
 pin sides and bit order, routing layers and the scan swap. It prints one line

@@ -210,6 +210,12 @@ port in cycle t+7. The two spare cycles are left for timing. This holds for ever
 the drain recovery of `Exits`_ and the new split of a `Deferred row write`_
 are outside it. The bench checks it by assertion.
 
+The slot state that the R2 chain walk reads is registered in R1, from the
+values the slot flip-flops will hold after that cycle's update, for the
+returning warp or, without a return, for the warp of the next drain. The
+warp selection is then off the path into the mask RAM address. An assertion
+checks in every pass that the registered copy equals the flip-flops.
+
 For each new PC (the next PC of a plain or uniform return, or each side of a
 branch) the scheduler compares the PC with the pdom of the split's linked
 slot, read through that slot's ``pdom_slot``. All eight tags of the warp are
@@ -507,10 +513,11 @@ state per group of warps, the counters and each macro clock.
 Scan
 ----
 
-All flip-flops but the two port flops with asynchronous clear and the
-reset synchronizers are scan flops, in 14 chains: 13 on ``core_clk`` and 1
-on ``fabric_clk``, balanced within a domain. No chain ends on a
-synchronizer's first stage. ``scan_en`` drives the test enable of every
+All flip-flops but the port flops with asynchronous clear, the reset
+synchronizers and the first stages of the crossing synchronizers are scan
+flops, in 14 chains: 13 on ``core_clk`` and 1 on ``fabric_clk``, balanced
+within a domain to one flop. The chains follow the placement, and each flop
+inverts the data it passes on. ``scan_en`` drives the test enable of every
 clock gate. Shift runs both clocks at 100 MHz.
 
 Sizes and margins
