@@ -25,7 +25,7 @@ SYNTH_ODB := $(B)/results/asap7/lestes_ws/base/1_synth.odb
 COMMON := flow/scripts/common.tcl
 
 .PHONY: FORCE synth floorplan macros taps pins pdn scan constraints \
-	global_place repair detail stitch place cts route final gds check-floorplan early clean-flow
+	global_place repair detail stitch place cts route final gds check-flow-checks check-floorplan early clean-flow
 
 # Record a stage's inputs: the hash of each file and the value of each
 # setting. The record is rewritten only when that content changes, so a
@@ -164,6 +164,10 @@ gds: $(B)/final.gds $(B)/final.odb
 check-floorplan: $(B)/placed.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		$(if $(CHECK_ODB),CHECK_ODB=$(abspath $(CHECK_ODB)))
+
+# every flow check must stop on a damaged input
+check-flow-checks: $(B)/2_6_scan.odb
+	FLOW_BUILD=$(FLOW_BUILD) tests/flow_checks/run.sh
 
 early: $(B)/placed.odb
 	signoff run signoff/lestes_ws.toml --early $(FLOW_BUILD)/placed.odb

@@ -50,6 +50,8 @@ step early verdict build/ci/early.log \
 
 step floorplan make check-floorplan
 
+step flow-checks make check-flow-checks
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
