@@ -43,8 +43,6 @@ global_route -end_incremental -congestion_report_file [report_file congestion_re
 estimate_parasitics -global_routing
 report_stage route_repair
 
-# antennas on the global routes
-repair_antennas -ratio_margin 30
 check_placement -verbose
 
 # detailed route
@@ -54,13 +52,10 @@ detailed_route -output_drc [report_file route_drc.rpt] -bottom_routing_layer $::
 set violations [route_violations]
 puts "route: $violations violations after detailed routing"
 
-# antennas left by the detailed routes
+# The kit's LEF has no antenna rules and no diode cell, so there is nothing
+# to repair. Check anyway, so that a rule added later is seen.
 if {[check_antennas -report_file [report_file antennas.rpt]]} {
-    repair_antennas
-    detailed_route -output_drc [report_file route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(ROUTE_SEED) -verbose 1
-    set violations [route_violations]
-    check_antennas -report_file [report_file antennas.rpt]
+    fail "antenna violations, see [report_file antennas.rpt]"
 }
 
 connect_supplies
