@@ -137,7 +137,7 @@ $(B)/4_1_cts.odb: $(B)/stamps/cts
 
 # routing
 $(eval $(call record,route,$(B)/4_1_cts.odb $(COMMON) flow/scripts/route.tcl sdc/lestes_ws.sdc,\
-	CORNERS DONT_USE CTS_HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_SEED))
+	CORNERS DONT_USE CTS_HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_SEED ROUTE_THREADS))
 $(B)/5_1_route.odb: $(B)/stamps/route
 	$(call run_stage,route)
 

@@ -97,3 +97,6 @@ export CTS_HOLD_MARGIN = 15
 # routing
 export ROUTE_ADJUSTMENT = 0.25
 export ROUTE_SEED = 42
+# Detailed routing takes most of the run, so it gets more threads than the
+# other stages. The count is fixed, so that a run repeats exactly.
+export ROUTE_THREADS = 12

@@ -45,7 +45,8 @@ report_stage route_repair
 
 check_placement -verbose
 
-# detailed route
+# detailed route, on its own fixed thread count
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc [report_file route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(ROUTE_SEED) -verbose 1 \
     -drc_report_iter_step 5
