@@ -25,7 +25,7 @@ SYNTH_ODB := $(B)/results/asap7/lestes_ws/base/1_synth.odb
 COMMON := flow/scripts/common.tcl
 
 .PHONY: FORCE synth floorplan macros taps pins pdn scan constraints \
-	global_place repair detail stitch place cts route final gds check-flow-checks check-floorplan early clean-flow
+	global_place repair detail stitch place cts route final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early clean-flow
 
 # Record a stage's inputs: the hash of each file and the value of each
 # setting. The record is rewritten only when that content changes, so a
@@ -154,6 +154,22 @@ $(B)/final.gds: $(B)/6_final.odb
 
 $(B)/final.odb: $(B)/6_final.odb
 	cp $< $@
+
+# the project's own checks
+scan-shift: $(B)/final.odb
+	OUT=$(B)/scan_shift scripts/scan_shift/run.sh $(RESULTS)/6_final.v $(B)/reports/scan_order.txt
+
+xcheck:
+	OUT=build/xcheck scripts/xcheck/run.sh
+
+layout-figures: $(or $(FIGURES_ODB),$(B)/final.odb)
+	timeout 3600 $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_figures.tcl RUN_LOG_NAME_STEM=layout_figures \
+		ODB=$(abspath $(or $(FIGURES_ODB),$(B)/final.odb))
+
+# the whole sign-off: the GDS, the project's own checks, then every check of
+# the sign-off command in both modes at every corner
+signoff: $(B)/final.gds $(B)/final.odb
+	bash scripts/signoff.sh
 
 cts: $(B)/4_1_cts.odb
 route: $(B)/5_1_route.odb
