@@ -43,6 +43,8 @@ mkdir -p build/ci
 step function verdict build/ci/function.log \
   signoff run signoff/lestes_ws.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+step xcheck make xcheck
+
 step placement make place
 
 step early verdict build/ci/early.log \
