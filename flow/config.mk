@@ -10,6 +10,8 @@ export PLATFORM = asap7
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/sdc/lestes_ws.sdc
 export FUNC_SDC = $(SDC_FILE)
+# The scan ports' functional budgets, read after FUNC_SDC from the clock tree on.
+export FUNC_SCAN_SDC = $(PROJECT_DIR)/sdc/lestes_ws_scan.sdc
 export SHIFT_SDC = $(PROJECT_DIR)/sdc/lestes_ws_shift.sdc
 
 # register-file macros

@@ -10,7 +10,7 @@ gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["sdc/lestes_ws.sdc"]
+sdc = ["sdc/lestes_ws.sdc", "sdc/lestes_ws_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -82,8 +82,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.294]
+output_ns = [0.0, 0.294]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -16,7 +16,9 @@ read_constraints $::env(FUNC_SDC)
 set_wire_rc -clock -layer M5
 
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUFFERS)
+# The tree builder finds no layout for its dummy load cells here (CTS-0118),
+# so it balances without them.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUFFERS) -dont_use_dummy_load
 
 # legalize the tree's buffers
 detailed_placement
@@ -24,6 +26,7 @@ detailed_placement
 # time the built tree
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+read_constraints $::env(FUNC_SCAN_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_stage cts_tree

@@ -10,6 +10,7 @@ stage_begin route $build/4_1_cts.odb
 load_timing
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+read_constraints $::env(FUNC_SCAN_SDC)
 unset_case_analysis [get_ports scan_en]
 
 # Count the violations in the router's report; a missing report counts as a failure.
