@@ -249,6 +249,53 @@ set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm ge
 result scan [expr {$plain == 0 && $scan > 0 && $loose == 0 && $chains == $ports}] \
     "$scan scan flops, $plain plain DFFHQN left outside the exclusions, $loose not on scan_en, $chains chains planned for $ports scan_in ports"
 
+# stitched chains: from each scan_in through SI and QN to its scan_out
+# Every scan flop must lie on exactly one chain, and the chains of one clock
+# must differ in length by one flop at most.
+set visited 0
+set broken 0
+set lengths {}
+for {set chain 0} {$chain < $ports} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set ends_ok 0
+    while {$net ne "NULL" && $length <= $scan} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                if {$next ne "NULL"} {
+                    incr broken
+                }
+                set next [[[$iterm getInst] findITerm QN] getNet]
+                incr length
+            }
+        }
+        if {$next eq "NULL"} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                    set ends_ok 1
+                }
+            }
+        }
+        set net $next
+    }
+    if {!$ends_ok} {
+        incr broken
+    }
+    incr visited $length
+    lappend lengths $length
+}
+set core_lengths [lrange $lengths 0 [expr {$::env(SCAN_CHAINS_CORE) - 1}]]
+set fabric_lengths [lrange $lengths $::env(SCAN_CHAINS_CORE) end]
+set spread 0
+foreach group [list $core_lengths $fabric_lengths] {
+    if {[llength $group]} {
+        set spread [expr {max($spread, [tcl::mathfunc::max {*}$group] - [tcl::mathfunc::min {*}$group])}]
+    }
+}
+result chains [expr {$broken == 0 && $visited == $scan && $spread <= 1}] \
+    "$visited of $scan scan flops on [llength $lengths] chains, $broken broken or forked, lengths $lengths"
+
 if {$failures} {
     puts "FLOORPLAN CHECK FAILED: $failures checks"
     exit 1
