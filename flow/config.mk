@@ -99,6 +99,9 @@ export CTS_HOLD_MARGIN = 15
 # routing
 export ROUTE_ADJUSTMENT = 0.25
 export ROUTE_SEED = 42
+# Setup repair on global-route parasitics works down to this share of the
+# negative slack, since the tree stage has repaired it once.
+export ROUTE_REPAIR_TNS = 20
 # Detailed routing takes most of the run, so it gets more threads than the
 # other stages. The count is fixed, so that a run repeats exactly.
 export ROUTE_THREADS = 12
