@@ -4,29 +4,33 @@ set -u -o pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
-missed=()
+cores=${SIGNOFF_CORES:-12}
 
-# run one of the project's own checks
-own() {
-  local name=$1
-  shift
-  echo "signoff: own check $name"
-  if "$@" > "build/signoff/$name.log" 2>&1; then
+# start the project's own checks beside the sign-off command
+own=(scan-shift xcheck layout-figures)
+pids=()
+for name in "${own[@]}"; do
+  echo "signoff: own check $name started"
+  make --no-print-directory "$name" > "build/signoff/$name.log" 2>&1 &
+  pids+=($!)
+done
+
+echo "signoff: signoff run signoff/lestes_ws.toml -j $cores"
+signoff run signoff/lestes_ws.toml -j "$cores" --out build/signoff/lestes_ws
+status=$?
+
+# collect the own checks
+missed=()
+for index in "${!own[@]}"; do
+  name=${own[$index]}
+  if wait "${pids[$index]}"; then
     echo "signoff: own check $name passed"
   else
     echo "signoff: own check $name FAILED, see build/signoff/$name.log"
     missed+=("$name")
   fi
-  tail -n 3 "build/signoff/$name.log"
-}
-
-own scan_shift make --no-print-directory scan-shift
-own xcheck make --no-print-directory xcheck
-own layout_figures make --no-print-directory layout-figures
-
-echo "signoff: signoff run signoff/lestes_ws.toml"
-signoff run signoff/lestes_ws.toml --out build/signoff/lestes_ws
-status=$?
+  tail -n 2 "build/signoff/$name.log"
+done
 
 echo "signoff: own checks failed: ${missed[*]:-none}"
 [ "$status" -eq 0 ] && [ ${#missed[@]} -eq 0 ]
