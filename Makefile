@@ -155,14 +155,14 @@ $(B)/final.gds: $(B)/6_final.odb
 $(B)/final.odb: $(B)/6_final.odb
 	cp $< $@
 
-# the project's own checks
-scan-shift: $(B)/final.odb
+# the project's own checks, on what the flow has built
+scan-shift:
 	OUT=$(B)/scan_shift scripts/scan_shift/run.sh $(RESULTS)/6_final.v $(B)/reports/scan_order.txt
 
 xcheck:
 	OUT=build/xcheck scripts/xcheck/run.sh
 
-layout-figures: $(or $(FIGURES_ODB),$(B)/final.odb)
+layout-figures:
 	timeout 3600 $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_figures.tcl RUN_LOG_NAME_STEM=layout_figures \
 		ODB=$(abspath $(or $(FIGURES_ODB),$(B)/final.odb))
 
