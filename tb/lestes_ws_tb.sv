@@ -246,6 +246,7 @@ module lestes_ws_tb;
   event_t       releases[2][$];
   bit           event_used[longint];
   bit           releases_held;
+  bit           park_exits;
   launch_req_t  launch_queue[$];
   bit           launch_enable;
   launch_req_t  launch_path[$];
@@ -296,6 +297,7 @@ module lestes_ws_tb;
     kind3_request[0] = 0;
     kind3_request[1] = 0;
     releases_held = 0;
+    park_exits = 0;
     launch_enable = 1;
     last_valid[0] = 0;
     last_valid[1] = 0;
@@ -494,6 +496,17 @@ module lestes_ws_tb;
       end
       release_cycle = reserve(1, s, stall_cycle + rng.range(1, 60));
       add_event(0, s, release_cycle, warp, split_number);
+      if (entry.earliest < stall_cycle - 2)
+        entry.earliest = stall_cycle - 2;
+      if (entry.due < entry.earliest)
+        entry.due = entry.earliest;
+    end
+
+    // Stall every exit, so that its split parks while the releases are held
+    if (park_exits && programs.valid_pc(pc) && programs.op[programs.instr_of(pc)] == OP_EXIT) begin
+      stall_cycle = reserve(0, s, cycle + 1);
+      add_event(1, s, stall_cycle, warp, split_number);
+      add_event(0, s, reserve(1, s, stall_cycle + 1), warp, split_number);
       if (entry.earliest < stall_cycle - 2)
         entry.earliest = stall_cycle - 2;
       if (entry.due < entry.earliest)
@@ -1276,11 +1289,13 @@ module lestes_ws_tb;
                       last_split[s][warp]));
   endtask
 
+  int swept_parked;
+
   // Hold both picks and the scoreboard releases, let the returns in flight
   // land, then read the split and slot flip-flops, live mask and pointer of
   // every warp. Either table is read whole, or only where the model holds a
-  // valid or parked entry.
-  task automatic sweep_tables(string when, bit every_split, bit every_slot);
+  // valid or parked entry. The live mask and pointer can be left out.
+  task automatic sweep_tables(string when, bit every_split, bit every_slot, bit warp_words = 1);
     int start;
     int first_read;
     int parked;
@@ -1303,6 +1318,7 @@ module lestes_ws_tb;
       for (int w = 0; w < warps; w++)
         for (int entry = 0; entry < 8; entry++)
           parked += model[s].split[w][entry].parked;
+    swept_parked = parked;
     for (int s = 0; s < 2; s++)
       for (int w = 0; w < warps; w++) begin
         for (int entry = 0; entry < 8; entry++) begin
@@ -1311,8 +1327,10 @@ module lestes_ws_tb;
           if (every_slot || model[s].slot[w][entry].valid)
             check_table(s, 4, w, entry, 0);
         end
-        check_table(s, 5, w, 0, 0);
-        check_pointer(s, w);
+        if (warp_words) begin
+          check_table(s, 5, w, 0, 0);
+          check_pointer(s, w);
+        end
       end
     ahb_write(ADDR_CTRL, 32'h3);
     releases_held = 0;
@@ -1405,7 +1423,8 @@ module lestes_ws_tb;
   endtask
 
   // Nested divergence, joins, loops and immediate arrivals, after the
-  // latency probe on an idle scheduler.
+  // latency probe on an idle scheduler and before the chains through the
+  // deferred row write.
   task automatic test_nest();
     cycle_limit = 40000;
     latency_low = 2;
@@ -1426,8 +1445,53 @@ module lestes_ws_tb;
         for (int s = 0; s < 2; s++)
           launch(s, w, directed_program(w + round * 3 + s), launch_mask_for(w + round));
     wait_done("nest");
+    defer_every_split();
     check_counters();
     check_no_errors();
+  endtask
+
+  // Take every split of every warp through the deferred row write. Each warp
+  // runs alone with fixed decode latencies, so that the new split comes next
+  // in round-robin order after the branching split, and would be picked in
+  // the cycle of its row write if it were eligible that early. Launched into
+  // split 0, the four chains take splits 1 to 3, 5 to 7, 0 and 4 through it.
+  task automatic defer_every_split();
+    string chains[4];
+    int    start;
+    int    missing;
+    int    saved[4];
+    chains = '{"TTTTTTT", "LTTTTTT", "SLTTTTTT", "LSLTTTTT"};
+    saved = '{latency_low, latency_high, slow_low, slow_high};
+    latency_low = 2;
+    latency_high = 2;
+    slow_low = 60;
+    slow_high = 60;
+    for (int w = 0; w < warps; w++)
+      foreach (chains[k]) begin
+        for (int s = 0; s < 2; s++)
+          launch(s, w, programs.chain_of_arms(chains[k]));
+        start = cycle;
+        while (!all_done()) begin
+          @(posedge core_clk);
+          if (cycle - start > 2000)
+            fail_now($sformatf("warp %0d: chain %s did not finish", w, chains[k]));
+        end
+      end
+    latency_low = saved[0];
+    latency_high = saved[1];
+    slow_low = saved[2];
+    slow_high = saved[3];
+    missing = 0;
+    for (int s = 0; s < 2; s++)
+      for (int w = 0; w < warps; w++)
+        for (int x = 0; x < 8; x++)
+          if (model[s].deferred_splits[w][x] == 0) begin
+            missing++;
+            if (missing <= 4)
+              error($sformatf("scheduler %0d warp %0d split %0d was never taken through the deferred row write", s, w, x));
+          end
+    $display("cycle %0d: every warp ran its four chains alone, %0d of %0d splits taken through the deferred row write", cycle,
+             16 * warps - missing, 16 * warps);
   endtask
 
   // serial programs, one of eight kinds on every warp
@@ -1803,8 +1867,44 @@ module lestes_ws_tb;
     if (model[0].stalled_divergences + model[1].stalled_divergences == 0 || model[0].stalled_arrivals + model[1].stalled_arrivals == 0 ||
         model[0].inherited_merges + model[1].inherited_merges == 0)
       error("a stalled split never diverged, parked or merged");
+    park_every_split();
     check_counters();
     check_no_errors();
+  endtask
+
+  // Every path of every warp exits stalled while the releases are held, so
+  // that all eight splits of each warp are parked when they are read
+  task automatic park_every_split();
+    int start;
+    stall_percent = 0;
+    idle_stall_percent = 0;
+    stray_event_percent = 0;
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    releases_held = 1;
+    park_exits = 1;
+    for (int w = 0; w < warps; w++)
+      for (int s = 0; s < 2; s++)
+        launch(s, w, programs.exit_switch_program(3));
+    start = cycle;
+    while (launch_queue.size() != 0 || pending[0].size() != 0 || pending[1].size() != 0 || !model[0].idle() || !model[1].idle()) begin
+      @(posedge core_clk);
+      if (cycle - start > 5000)
+        fail_now("the exit programs did not end while their releases were held");
+    end
+    park_exits = 0;
+
+    // Stall every parked split again, which the design must drop
+    for (int w = 0; w < warps; w++)
+      for (int s = 0; s < 2; s++)
+        for (int entry = 0; entry < 8; entry++)
+          add_event(1, s, reserve(0, s, cycle + 2), w, entry);
+    while (stalls[0].size() != 0 || stalls[1].size() != 0)
+      @(posedge core_clk);
+    sweep_tables("with every split parked", 0, 0, 0);
+    if (swept_parked != 16 * warps)
+      error($sformatf("%0d splits were parked when read, expected all %0d", swept_parked, 16 * warps));
+    wait_done("parked splits released");
   endtask
 
   // launches under full-rate uniform returns

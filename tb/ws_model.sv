@@ -135,6 +135,7 @@ package ws_model_pkg;
     int           recent_link[2];
     int           recent_class[2];
     int unsigned  deferred_writes;
+    int unsigned  deferred_splits[32][8];
     int unsigned  joins;
     int unsigned  drain_releases;
 
@@ -275,6 +276,8 @@ package ws_model_pkg;
       stalled_arrivals = 0;
       inherited_merges = 0;
       deferred_writes = 0;
+      foreach (deferred_splits[w, s])
+        deferred_splits[w][s] = 0;
       joins = 0;
       drain_releases = 0;
       error = 0;
@@ -697,6 +700,7 @@ package ws_model_pkg;
       blocked_to[w][ns] = NEVER;
       avail[w][ns] = now + 1;
       if (deferred) begin
+        deferred_splits[w][ns]++;
         split[w][ns].busy = 1;
         split[w][ns].deferred = 1;
         defer_full = 1;

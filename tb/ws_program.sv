@@ -865,6 +865,48 @@ package ws_program_pkg;
       return end_program();
     endfunction
 
+    // A chain of branches, one thread leaving at each, all meeting at one
+    // join. At T the chain keeps the branching split and the leaving thread
+    // takes the new split; at L or S the leaving thread keeps the branching
+    // split and the chain goes on in the new one. Each arm is a single jump
+    // to the join, slow at T and L, so that it issues once and holds its
+    // split for decode's long latency.
+    function int chain_of_arms(string steps);
+      int join_label;
+      int next_step;
+      int arm[$];
+      bit arm_slow[$];
+      begin_program($sformatf("arms_%s", steps));
+      shuffle_groups(32);
+      join_label = new_label();
+      plain(1);
+      for (int k = 0; k < steps.len(); k++) begin
+        if (steps.substr(k, k) == "T") begin
+          next_step = new_label();
+          branch(groups_in(k + 1, 31), next_step);
+          slow_code = 1;
+          jump(join_label);
+          slow_code = 0;
+          place(next_step);
+        end else begin
+          arm.push_back(new_label());
+          arm_slow.push_back(steps.substr(k, k) == "L");
+          branch(groups_in(k, k), arm[$]);
+        end
+      end
+      plain(1);
+      place(join_label);
+      plain(1);
+      stop();
+      foreach (arm[i]) begin
+        place(arm[i]);
+        slow_code = arm_slow[i];
+        jump(join_label);
+        slow_code = 0;
+      end
+      return end_program();
+    endfunction
+
     // One subtree exits whole while the other half reconverges.
     function int exit_subtree_program();
       int subtree;
