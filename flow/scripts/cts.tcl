@@ -33,7 +33,10 @@ report_stage cts_tree
 
 # repair setup, then hold at both corners
 repair_design
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -verbose
+# Bound setup repair, which otherwise spends most of an hour on the last
+# 25 ps of a few hundred endpoints.
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
+    -max_passes $::env(CTS_REPAIR_PASSES) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
