@@ -36,6 +36,17 @@ route.
      - --
      - --
      - 15,992 um2
+   * - :doc:`first_pass`
+     - ``1b1635a``, ``WARPS`` = 24
+     - detailed placement and scan stitching
+     - -7.5 ps
+     - -18.3 ps
+     - -11.3 ps
+     - --
+     - --
+     - 15,965 um2
 
 Synthesis alone, ``WARPS`` = 24 at commit ``95cd507``: 120,446 cells, of
 which 14,050 are buffers, and 17,713 um2 (ORFS synthesis, its own report).
+At ``1b1635a``: 127,210 cells, of which 16,743 are buffers and 13,490 flops,
+and 18,241 um2.
