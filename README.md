@@ -11,55 +11,74 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-The design is **not signed off**. It has been taken through detailed
-placement only; clock tree, routing, GDS and the whole sign-off run are the
-next work. Figures below come from the runs named, recorded in
-[runs/index.rst](runs/index.rst); the bench figures are from the commit that landed the final bench (see `git log -- tb`).
+The design is **not signed off**. The first pass (run `first_pass`, RTL of
+`1b1635a`) has been taken through placement and scan stitching; its clock
+tree, routing and GDS are being built and the whole sign-off run has not
+been made. Figures below come from the runs named, recorded in
+[runs/index.rst](runs/index.rst). Bench, coverage and mutant figures are
+from `signoff run --only lock,design,bench,coverage,mutants` on the bench of
+the commit that last changed `tb/` (see `git log -- tb`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | WNS -184.1 ps, TNS -72.0 ns after placement | run `trial_w24` |
-| fabric clock | 2.5 ns | met after placement (worst fabric path +436.8 ps) | run `trial_w24` |
-| issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload` in `signoff --only bench` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | WNS -7.5 ps, TNS -18.3 ps after placement, ideal clocks | run `first_pass` |
+| fabric clock | 2.5 ns | met after placement | run `first_pass` |
+| issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload` |
 | return to eligible | at most 6 cycles | 4 cycles, asserted in the RTL | bench, all runs |
 | pick to issue port | at most 4 cycles | 3 cycles, asserted in the RTL | bench, all runs |
-| SLVT share | at most 35% | 7.7% | run `trial_w24` |
-| utilization, aspect | 56%, 1.6:1 long side east | 56.12%, 1.598 | run `trial_w24` |
-| cells | about 49,000 | 120,446 at `WARPS` = 24 (169,993 at 32) | ORFS synthesis |
-| pins | east and north only, dispatch's order | 9 of 9 floorplan checks pass | `make check-floorplan`, run `trial_w24` |
+| SLVT share | at most 35% | 9.9% after placement | run `first_pass` |
+| utilization, aspect | 56%, 1.6:1 long side east | 56.04%, 1.594 | run `first_pass` |
+| outline | from the first synthesis at 56% | core 144.288 x 230.040 um, die 146.448 x 232.200 um (34,005 um2) | run `first_pass` |
+| cells | about 49,000 | 127,210 synthesized at `WARPS` = 24 (169,993 at 32) | ORFS synthesis |
+| pins | east and north only, dispatch's order | every floorplan and chain check passes | `make check-floorplan`, run `first_pass` |
+| coverage | 90% of lines and branches | 98.7% and 98.5% | `signoff --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants` |
 | static IR drop | 2% per rail | not run | |
-| hold at FF | >= 0 | -5.9 ps before the clock tree | run `trial_w24` |
+| hold at FF | >= 0 | -11.3 ps before the clock tree | run `first_pass` |
 
 `WARPS` is 24. The first synthesis at 32 gave 169,993 cells and one at 24
 gave 120,446; 24 is the value in the allowed range (24 to 32) nearest the
 estimate of about 49,000, which the design still misses by a factor of 2.5
-(see [runs/trial_w32.rst](runs/trial_w32.rst)).
+(see [runs/trial_w32.rst](runs/trial_w32.rst)). The synthesized netlist is
+within the specification's bound on size (1.5 times its 98,000 planned cells,
+buffers and ties aside).
 
 ### Closed
 
 - Specification, interface, integration notes and the review table
   ([doc/](doc/)).
 - Full-size RTL, reference model and self-checking bench: all twelve runs
-  pass (`signoff run --only lock,design,bench`), with the workload at 2.0
-  issues and 2.0 returns per clock. Coverage of lines and branches passes,
-  and mutants pass with 26 of 30 caught over all modules and 18 of 20 in
-  control logic.
+  pass, with the workload at 2.0 issues and 2.0 returns per clock.
+  Coverage and mutants pass and run in CI.
+- Placed timing: the R2 chain walk now starts from slot state registered a
+  cycle ahead, and setup repair at placement leaves -7.5 ps at SS
+  ([runs/first_pass.rst](runs/first_pass.rst)).
 - Constraints for `func` and `shift`; the flow from ORFS synthesis through
-  the project's own stages to detailed placement; `signoff run --early`
-  passes on the placed database.
+  the project's own stages to placement and stitched scan chains;
+  `signoff run --early` passes on the placed database; every flow check is
+  shown to stop on a damaged input (`make check-flow-checks`).
+- Clock-domain crossings: every crossing has a listed scheme, and the
+  crossings check passes on a placed database.
+- The project's own checks: scan shift simulation, four-state simulation
+  (in CI) and layout figures, each seen to fail on the bad input kept in
+  `tests/cases/owncheck/`.
 
 ### Open
 
-- Core clock at placement: -184.1 ps on the R2 link lookup into the mask
-  RAM address. The planned fix is an extra R2 stage
-  ([runs/trial_w24.rst](runs/trial_w24.rst)).
+- Clock tree, routing, GDS and the whole sign-off run of the first pass.
+  The RTL is not frozen.
 - Cell count 2.5 times the estimate.
 - An eight-way switch whose cases each hold two nested branches stops a
   legal warp with cause 5 (bench `+test=switch8`, run on its own, fails as
   the specification states). Slot reservation is not built.
-- Scan chains are swapped but not stitched; clock tree, routing, GDS,
-  power, IR drop, DRC, LVS, crossings and the whole sign-off run have not
-  been run. Hand-off views are not built. RTL is not frozen.
+- Three mutants survive in the last draw. Two (a slot 0 given a parent, a
+  slot 0 made serial) change nothing that a legal input can reach, since slot
+  0 is always the outermost slot of a warp. The third changes only a field of
+  a closed slot, whose readback value the specification does not state.
+- In shift mode the issue valid flops, which have an asynchronous clear and
+  are not in a chain, can hold an unknown value; nothing in the chains
+  depends on them.
+- Hand-off views (LEF, Liberty, SPEF) are not built.
 
 ## Tools
 
@@ -72,10 +91,14 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, flow through global placement, early sign-off, floorplan check |
+| `make ci` | the test command: bench, coverage, mutants, four-state simulation, flow to placement, early sign-off, floorplan check, flow checks on damaged inputs |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth`, `make place` | ORFS synthesis, then the project's own stages to placement (outputs in `build/flow/`) |
+| `make synth`, `make place` | ORFS synthesis, then the project's own stages to placement and scan stitching (outputs in `build/flow/`) |
+| `make gds` | clock tree, routing, fill and the GDS |
+| `make signoff` | the GDS, then the whole sign-off run and the project's own checks |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make scan-shift`, `make xcheck`, `make layout-figures` | the project's own checks |
 
 `build/` may be a link to a folder of your choice; every result is rebuilt
-from the committed files.
+from the committed files. CI runs the flow to placement, which takes about
+100 minutes on 8 threads.
