@@ -262,7 +262,10 @@ read as zero. Tables 6 and 7 are unmapped.
      - ``live`` mask
      - [2:0] split round-robin pointer
 
-A RAM row that was never written reads as whatever the macro holds.
+A RAM row that was never written reads as whatever the macro holds. When a
+slot closes, only its ``valid`` and ``drain`` bits clear. Its other fields in
+table 4 keep their values until the slot is opened again, and a read returns
+them.
 
 Meeting requests
 ----------------
