@@ -263,9 +263,11 @@ read as zero. Tables 6 and 7 are unmapped.
      - [2:0] split round-robin pointer
 
 A RAM row that was never written reads as whatever the macro holds. When a
-slot closes, only its ``valid`` and ``drain`` bits clear. Its other fields in
-table 4 keep their values until the slot is opened again, and a read returns
-them.
+slot closes, only its ``valid`` and ``drain`` bits clear. Its ``serial``,
+``same_pc``, ``phase``, ``parent_valid`` and ``parent`` fields keep their
+values until the slot is opened again, and a read returns them.
+``pdom_slot`` is worked out on each read from the parent chain as it stands
+then.
 
 Meeting requests
 ----------------

@@ -1294,7 +1294,8 @@ module lestes_ws_tb;
   // Hold both picks and the scoreboard releases, let the returns in flight
   // land, then read the split and slot flip-flops, live mask and pointer of
   // every warp. Either table is read whole, or only where the model holds a
-  // valid or parked entry. The live mask and pointer can be left out.
+  // valid or parked entry. Read whole, the slot table checks the fields that
+  // closed slots keep. The live mask and pointer can be left out.
   task automatic sweep_tables(string when, bit every_split, bit every_slot, bit warp_words = 1);
     int start;
     int first_read;
@@ -1525,6 +1526,10 @@ module lestes_ws_tb;
         for (int s = 0; s < 2; s++)
           launch(s, w, serial_variant(w + 3 * s + 5 * round));
     wait_done("serial");
+
+    // Read back every closed slot of the chains
+    sweep_tables("after the chains", 0, 1, 0);
+
     for (int s = 0; s < 2; s++) begin
       $display("scheduler %0d: %0d serial slots; under a serial slot %0d branches took a concurrent slot, %0d with one side at the pdom a serial one",
                s, model[s].serials, model[s].under_serial_concurrent, model[s].under_serial_immediate);

@@ -218,6 +218,7 @@ package ws_model_pkg;
         for (int s = 0; s < 8; s++) begin
           split[w][s] = '0;
           slot[w][s] = '0;
+          slot[w][s].pdom_slot = 3'(s);
           avail[w][s] = 0;
           split_freed_at[w][s] = -NEVER;
           split_freed_by_pass[w][s] = 0;
@@ -1430,16 +1431,18 @@ package ws_model_pkg;
           if (word) begin
             care = '1;
           end else begin
+            // A closed slot reads with its last fields, valid and drain clear
             value = {20'd0, sl.pdom_slot, sl.parent, sl.parent_valid, sl.drain, sl.phase, sl.same_pc, sl.serial, sl.valid};
-            if (sl.valid) begin
-              care = 32'hFFF;
-              if (!sl.parent_valid)
-                care[8:6] = 3'b000;
-              if (!sl.serial)
-                care[3] = 1'b0;
-            end else begin
-              care = 32'h11;
-            end
+            care = 32'hFFF;
+            if (!sl.parent_valid)
+              care[8:6] = 3'b000;
+            if (!sl.serial)
+              care[3] = 1'b0;
+
+            // Skip pdom_slot of a closed same_pc slot. The RTL derives it from
+            // the parent chain as it stands, and those slots can be reopened.
+            if (!sl.valid && sl.same_pc && sl.parent_valid)
+              care[11:9] = 3'b000;
           end
         default:
           if (word) begin
