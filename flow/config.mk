@@ -93,7 +93,8 @@ export MAX_ROUTING_LAYER = M7
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_SETUP_MARGIN = 0
 export CTS_REPAIR_TNS = 20
-export CTS_REPAIR_PASSES = 300
+# Each setup repair after the tree stops after this many iterations.
+export REPAIR_ITERATIONS = 200
 # Hold is repaired to this margin (ps) at both corners, for the difference
 # between the flow's parasitics and sign-off's extraction.
 export CTS_HOLD_MARGIN = 15

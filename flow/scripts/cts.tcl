@@ -34,9 +34,9 @@ report_stage cts_tree
 # repair setup, then hold at both corners
 repair_design
 # Bound setup repair, which otherwise spends most of an hour on the last
-# 25 ps of a few hundred endpoints.
+# 25 to 40 ps of a few hundred endpoints.
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
-    -max_passes $::env(CTS_REPAIR_PASSES) -verbose
+    -max_iterations $::env(REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
