@@ -30,10 +30,12 @@ COMMON := flow/scripts/common.tcl
 # Record a stage's inputs: the hash of each file and the value of each
 # setting. The record is rewritten only when that content changes, so a
 # stage reruns when its inputs differ, not when they are merely newer.
+# Paths inside the build folder are recorded relative to it, so that a copy
+# of the folder elsewhere keeps its records.
 define record
 $(B)/stamps/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))'); } > $$@.new
+	@{ sha256sum $(2) | sed 's|$(B)/||'; printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))'); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -131,7 +133,7 @@ place: $(B)/placed.odb
 
 # clock trees and repair
 $(eval $(call record,cts,$(B)/3_4_stitch.odb $(COMMON) flow/scripts/cts.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE CTS_BUFFERS CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_REPAIR_TNS REPAIR_ITERATIONS))
+	CORNERS DONT_USE CTS_BUFFERS CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_REPAIR_TNS REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS))
 $(B)/4_1_cts.odb: $(B)/stamps/cts
 	$(call run_stage,cts)
 

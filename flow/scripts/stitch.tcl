@@ -1,9 +1,10 @@
 # Lestes-WS scan stitching
 #
-# Chains follow the placement. The scan flops of each clock domain are
+# Chains follow the placement. The scan flops behind each clock gate are
 # ordered along horizontal bands of SCAN_BAND rows, west to east in one
-# band and east to west in the next, and the order is cut into the
-# domain's chains with lengths that differ by one at most. Each flop's SI
+# band and east to west in the next, the gates' groups are joined, and the
+# order is cut into the domain's chains with lengths that differ by one at
+# most. Each flop's SI
 # takes the QN of the one before it, so the chain inverts at every flop;
 # the first SI takes scan_in[i] and scan_out[i] takes the last QN.
 # Chains 0 to SCAN_CHAINS_CORE-1 shift on core_clk, the rest on
@@ -16,17 +17,40 @@ stage_begin stitch $build/3_3_detail.odb
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band [expr {$::env(SCAN_BAND) * $row_height}]
 
-# collect the scan flops by clock domain
+# collect the scan flops by clock domain and by the gate that clocks them
 array set domain {}
+array set branch {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set source [clock_source [$inst findITerm CLK]]
+    set gate root
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [[$iterm getInst] getName]
+        }
+    }
     set box [$inst getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set row [expr {$y / $band}]
     set key [expr {$row * 100000000 + ($row % 2 ? 50000000 - $x : $x)}]
-    lappend domain($source) [list $key $inst]
+    lappend branch($source,$gate) [list $key $inst]
+}
+
+# Keep the flops of one clock gate together, so that few chain hops cross
+# between branches of the tree. Those hops see the skew between branches and
+# need hold buffers; within a branch the skew is small. The branches follow
+# each other by the place of their first flop.
+foreach name [array names branch] {
+    lassign [split $name ,] source gate
+    set members [lsort -integer -index 0 $branch($name)]
+    lappend groups($source) [list [lindex $members 0 0] $members]
+}
+foreach source [array names groups] {
+    set domain($source) {}
+    foreach group [lsort -integer -index 0 $groups($source)] {
+        lappend domain($source) {*}[lindex $group 1]
+    }
 }
 set plan [list core_clk $::env(SCAN_CHAINS_CORE) fabric_clk $::env(SCAN_CHAINS_FABRIC)]
 foreach source [array names domain] {
@@ -57,7 +81,7 @@ set report [open [report_file scan_chains.txt] w]
 set chain 0
 set total_wire 0.0
 dict for {source count} $plan {
-    set entries [lsort -integer -index 0 $domain($source)]
+    set entries $domain($source)
     set flops [llength $entries]
     set first 0
     for {set index 0} {$index < $count} {incr index} {
