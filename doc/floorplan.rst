@@ -246,9 +246,12 @@ Until the chains are stitched after placement, ``SI`` shares the ``D`` net. The
 flops with an asynchronous clear (DFFASRHQN), the reset synchronizers and the
 first stages of the crossing synchronizers stay out of the chains.
 
-The stitch stage orders each domain's scan flops along bands of eight rows,
-west to east in one band and east to west in the next, and cuts the order
-into the domain's chains. Each ``SI`` takes the ``QN`` of the flop before it,
+The stitch stage keeps the flops behind each clock gate together and orders
+them along bands of eight rows, west to east in one band and east to west in
+the next. The gates' groups follow each other by the place of their first
+flop, and the order is cut into the domain's chains. A hop between two
+branches of the clock tree sees their skew and needs hold buffers, so few
+hops cross between branches. Each ``SI`` takes the ``QN`` of the flop before it,
 so the data inverts at every flop, the first ``SI`` takes ``scan_in[i]`` and
 ``scan_out[i]`` takes the last ``QN``. ``build/flow/reports/scan_chains.txt``
 gives each chain's length, end flops and wire length by distance, and
