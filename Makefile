@@ -139,7 +139,7 @@ $(B)/4_1_cts.odb: $(B)/stamps/cts
 
 # routing
 $(eval $(call record,route,$(B)/4_1_cts.odb $(COMMON) flow/scripts/route.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE CTS_HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_SEED ROUTE_THREADS ROUTE_REPAIR_TNS REPAIR_ITERATIONS))
+	CORNERS DONT_USE CTS_HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_SEED ROUTE_THREADS ROUTE_REPAIR_TNS REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS))
 $(B)/5_1_route.odb: $(B)/stamps/route
 	$(call run_stage,route)
 

@@ -62,3 +62,36 @@ Scan chains
 Stitching by placement gave 13 chains of 1,031 or 1,032 flops on
 ``core_clk`` and one of 76 on ``fabric_clk``, 13,480 flops in all, with 25.0 mm
 of chain wire by distance.
+
+Clock tree
+----------
+
+The first tree run stopped in the tree builder on its dummy load cell::
+
+    [ERROR CTS-0118] No phyiscal master cell found for dummy cell INVx3_ASAP7_75t_L.
+
+The tree is now built without dummy loads. The tree builder put the clock
+pins of the 94 wrapper clock gates that drive register files on a tree of
+their own (``Clock net "core_clk" for macros has 94 sinks``) beside the
+register tree (1,870 sinks, most of them clock gates of up to 452 flops).
+After the tree, with the SDC read again and ``scan_en`` left free::
+
+    slow   setup WNS   -214.9 ps  TNS   -82928.3 ps   hold WNS   -114.7 ps  TNS   -53036.3 ps
+    fast   setup WNS    168.5 ps  TNS        0.0 ps   hold WNS    -81.5 ps  TNS   -55474.6 ps
+
+Setup repair took the worst slack to -26 ps within twenty minutes and then
+worked for forty more on the last picoseconds of 644 endpoints, so it was
+stopped and bounded to 200 iterations. Bounded, it ended at -34.6 ps and
+-1.13 ns over 101 endpoints, the worst being the registers of the slot state
+registered ahead (``u_sched1.u_reconv.pre_parent``) and the enables of the
+mask RAM read clock gates. Hold repair then found 5,502 violating endpoints.
+After 3,400 iterations and 4,579 buffers its total had gone from -53 ns to
+-19 ns, but the worst stayed at -81.5 ps, on a chain hop from a free-running
+flop to the SI of the gated return register ``u_sched1.r1_warp[1]``, and the
+total no longer moved, so the run was stopped without writing its database.
+
+The chain order is the cause of most of the hold work: hops between a flop
+on one branch of the tree and a flop on another see the skew between the
+branches. The chains now keep each gate's flops together, and hold repair is
+bounded to 1,500 iterations. The second pass (:doc:`second_pass`) runs the
+stages from stitching on with these changes.
