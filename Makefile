@@ -133,13 +133,13 @@ place: $(B)/placed.odb
 
 # clock trees and repair
 $(eval $(call record,cts,$(B)/3_4_stitch.odb $(COMMON) flow/scripts/cts.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE CTS_BUFFERS CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_REPAIR_TNS REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS))
+	CORNERS DONT_USE CTS_BUFFERS CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_REPAIR_TNS REPAIR_ITERATIONS HOLD_BUFFER_PERCENT))
 $(B)/4_1_cts.odb: $(B)/stamps/cts
 	$(call run_stage,cts)
 
 # routing
 $(eval $(call record,route,$(B)/4_1_cts.odb $(COMMON) flow/scripts/route.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE CTS_HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_SEED ROUTE_THREADS ROUTE_REPAIR_TNS REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS))
+	CORNERS DONT_USE CTS_HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_SEED ROUTE_THREADS ROUTE_REPAIR_TNS REPAIR_ITERATIONS HOLD_BUFFER_PERCENT))
 $(B)/5_1_route.odb: $(B)/stamps/route
 	$(call run_stage,route)
 

@@ -95,7 +95,9 @@ export CTS_SETUP_MARGIN = 0
 export CTS_REPAIR_TNS = 20
 # Each setup repair after the tree stops after this many iterations.
 export REPAIR_ITERATIONS = 200
-export HOLD_REPAIR_ITERATIONS = 1500
+# Hold repair may add buffers up to this share of the cells. It stops
+# improving on the last misses, whose fix would break setup.
+export HOLD_BUFFER_PERCENT = 3
 # Hold is repaired to this margin (ps) at both corners, for the difference
 # between the flow's parasitics and sign-off's extraction.
 export CTS_HOLD_MARGIN = 15
