@@ -45,6 +45,24 @@ route.
      - --
      - --
      - 15,965 um2
+   * - :doc:`first_pass`
+     - ``1b1635a``, ``WARPS`` = 24
+     - clock tree, stopped in hold repair
+     - -34.6 ps
+     - -1.13 ns
+     - -81.5 ps (5,502 endpoints before repair)
+     - --
+     - --
+     - --
+   * - :doc:`second_pass`
+     - ``1b1635a``, ``WARPS`` = 24
+     - clock tree (chains by clock gate)
+     - -34.6 ps
+     - -1.52 ns
+     - -74.8 ps before repair (2,725 endpoints)
+     - --
+     - --
+     - --
 
 Synthesis alone, ``WARPS`` = 24 at commit ``95cd507``: 120,446 cells, of
 which 14,050 are buffers, and 17,713 um2 (ORFS synthesis, its own report).
