@@ -11,17 +11,17 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-The design is **not signed off**. The first pass (run `first_pass`, RTL of
-`1b1635a`) has been taken through placement and scan stitching; its clock
-tree, routing and GDS are being built and the whole sign-off run has not
-been made. Figures below come from the runs named, recorded in
+The design is **not signed off**. The first pass (runs `first_pass` and
+`second_pass`, RTL of `1b1635a`) has been taken through placement, scan
+stitching and the clock tree; routing, the GDS and the whole sign-off run
+have not been reached. Figures below come from the runs named, recorded in
 [runs/index.rst](runs/index.rst). Bench, coverage and mutant figures are
 from `signoff run --only lock,design,bench,coverage,mutants` on the bench of
 the commit that last changed `tb/` (see `git log -- tb`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | WNS -7.5 ps, TNS -18.3 ps after placement, ideal clocks | run `first_pass` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | WNS -7.5 ps, TNS -18.3 ps after placement (ideal clocks); -34.6 ps, TNS -1.5 ns after the tree and bounded repair | runs `first_pass`, `second_pass` |
 | fabric clock | 2.5 ns | met after placement | run `first_pass` |
 | issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload` |
 | return to eligible | at most 6 cycles | 4 cycles, asserted in the RTL | bench, all runs |
@@ -32,9 +32,9 @@ the commit that last changed `tb/` (see `git log -- tb`).
 | cells | about 49,000 | 127,210 synthesized at `WARPS` = 24 (169,993 at 32) | ORFS synthesis |
 | pins | east and north only, dispatch's order | every floorplan and chain check passes | `make check-floorplan`, run `first_pass` |
 | coverage | 90% of lines and branches | 98.7% and 98.5% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
 | static IR drop | 2% per rail | not run | |
-| hold at FF | >= 0 | -11.3 ps before the clock tree | run `first_pass` |
+| hold at FF | >= 0 | -74.8 ps after the tree, before repair; repair stalls on port registers behind clock gates | run `second_pass` |
 
 `WARPS` is 24. The first synthesis at 32 gave 169,993 cells and one at 24
 gave 120,446; 24 is the value in the allowed range (24 to 32) nearest the
@@ -53,6 +53,8 @@ buffers and ties aside).
 - Placed timing: the R2 chain walk now starts from slot state registered a
   cycle ahead, and setup repair at placement leaves -7.5 ps at SS
   ([runs/first_pass.rst](runs/first_pass.rst)).
+- Scan chains stitched by placement, 13 on `core_clk` and one on
+  `fabric_clk`, balanced to one flop, checked by `make check-floorplan`.
 - Constraints for `func` and `shift`; the flow from ORFS synthesis through
   the project's own stages to placement and stitched scan chains;
   `signoff run --early` passes on the placed database; every flow check is
@@ -65,16 +67,21 @@ buffers and ties aside).
 
 ### Open
 
-- Clock tree, routing, GDS and the whole sign-off run of the first pass.
-  The RTL is not frozen.
-- Cell count 2.5 times the estimate.
+- Clock tree: hold repair stalls on registers behind clock gates whose clock
+  arrives later than the mean that the port budgets count from (worst
+  `u_sched1.r1_taken[16]`, -62.7 ps), and setup after the tree is -34.6 ps on
+  the registers of the slot state registered ahead. Both need a better
+  balanced tree or ungated port registers ([runs/second_pass.rst](runs/second_pass.rst)).
+- Routing, GDS, the whole sign-off run in both modes, the review table's
+  rows 8 and 9 (macro power and drop, macro clock pins) and RTL freeze. A
+  global route of the placed design (no tree) finished without overflow.
+- Cell count 2.6 times the estimate.
 - An eight-way switch whose cases each hold two nested branches stops a
   legal warp with cause 5 (bench `+test=switch8`, run on its own, fails as
   the specification states). Slot reservation is not built.
-- Three mutants survive in the last draw. Two (a slot 0 given a parent, a
-  slot 0 made serial) change nothing that a legal input can reach, since slot
-  0 is always the outermost slot of a warp. The third changes only a field of
-  a closed slot, whose readback value the specification does not state.
+- Two mutants survive in the last draw (a slot 0 given a parent, a slot 0
+  made serial). Neither changes anything that a legal input can reach, since
+  slot 0 is always the outermost slot of a warp.
 - In shift mode the issue valid flops, which have an asynchronous clear and
   are not in a chain, can hold an unknown value; nothing in the chains
   depends on them.
