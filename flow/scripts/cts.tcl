@@ -37,7 +37,12 @@ repair_design
 # 25 to 40 ps of a few hundred endpoints.
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
     -max_iterations $::env(REPAIR_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+# Hold repair stops with RSZ-0060 when it reaches its buffer bound, which
+# leaves the misses for the report below rather than ending the stage.
+if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+        -verbose} message]} {
+    puts "hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 

@@ -37,7 +37,12 @@ report_stage route_global
 # repair on global-route parasitics, then route what moved
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns $::env(ROUTE_REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+# Hold repair stops with RSZ-0060 when it reaches its buffer bound, which
+# leaves the misses for the report below rather than ending the stage.
+if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+        -verbose} message]} {
+    puts "hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_repair.rpt]
