@@ -44,3 +44,24 @@ Such a register's clock arrives later than the mean that the port budget
 counts from, so the input's zero hold budget is short by that much.
 ``-max_iterations`` does not bound hold repair, so the run was stopped and
 hold repair is now bounded to buffers of 3% of the cells.
+
+Bounded to 3% of the cells, hold repair inserted 4,037 buffers and then
+stopped the stage with an error instead of returning::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 4037 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The stages now go on past that error, with the misses left for the report.
+The total had stayed at -8.9 ns and the worst at -62.7 ps from about 2,500
+buffers on, so these misses are not a matter of repair effort. The planned
+fix is in the tree: balance the gated branches that hold port registers
+against the mean arrival, or clock the port registers from the free-running
+tree with an enable, and then route.
+
+Not run
+-------
+
+Routing, the GDS, the sign-off run and the layout figures of the tree (clock
+slew and arrival at the 48 register-file clock pins for the review table)
+were not reached in this pass.
