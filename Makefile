@@ -132,7 +132,7 @@ stitch: $(B)/3_4_stitch.odb
 place: $(B)/placed.odb
 
 # clock trees and repair
-$(eval $(call record,cts,$(B)/3_4_stitch.odb $(COMMON) flow/scripts/cts.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
+$(eval $(call record,cts,$(B)/3_4_stitch.odb $(COMMON) flow/scripts/cts.tcl flow/scripts/branches.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
 	CORNERS DONT_USE CTS_BUFFERS CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_REPAIR_TNS REPAIR_ITERATIONS HOLD_BUFFER_PERCENT))
 $(B)/4_1_cts.odb: $(B)/stamps/cts
 	$(call run_stage,cts)

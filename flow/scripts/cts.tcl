@@ -1,35 +1,37 @@
 # Lestes-WS clock trees and repair after them
-#
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/branches.tcl
+stage_begin cts $build/3_4_stitch.odb
+
 # Both clocks get a tree. The 48 register-file clock pins hang on their
 # wrappers' clock gates, whose clock pins are sinks of the core_clk tree
 # like the flops. Clock wires are estimated on M5, where the tree is routed.
-# After the tree the SDC is read again with clock_tree_built set, so that
-# the port budgets count from the tree's mean arrival, and scan_en is left
-# free, so that shift paths (each flop's QN to the next SI) get hold repair
-# beside the functional ones.
-
-source [file dirname [info script]]/common.tcl
-stage_begin cts $build/3_4_stitch.odb
-
 load_timing
 read_constraints $::env(FUNC_SDC)
 set_wire_rc -clock -layer M5
 
 repair_clock_inverters
 # The tree builder finds no layout for its dummy load cells here (CTS-0118),
-# so it balances without them.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUFFERS) -dont_use_dummy_load
+# so it balances without them. Sink clustering left the free registers'
+# tree with leaves 100 ps late at FF; without it, hold misses after the
+# tree fell from -84 to -35 ns in total at FF.
+clock_tree_synthesis -repair_clock_nets -buf_list $::env(CTS_BUFFERS) -dont_use_dummy_load
 
 # legalize the tree's buffers
 detailed_placement
 
-# time the built tree
+# Time the built tree. The SDC is read again with clock_tree_built set, so
+# that the port budgets count from the tree's mean arrival, and scan_en is
+# left free, so that shift paths (each flop's QN to the next SI) get hold
+# repair beside the functional ones.
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 read_constraints $::env(FUNC_SCAN_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_stage cts_tree
+report_branches "after the tree" core_clk_regs
 
 # repair setup, then hold at both corners
 repair_design

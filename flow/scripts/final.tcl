@@ -1,11 +1,10 @@
 # Lestes-WS final views
-#
-# Fill the rows, check the routed design and write the database, DEF and
-# netlist that the GDS and sign-off read.
 
 source [file dirname [info script]]/common.tcl
 stage_begin final $build/5_1_route.odb
 
+# Fill the rows, check the routed design and write the database, DEF and
+# netlist that the GDS and sign-off read.
 filler_placement $::env(FILL_CELLS)
 connect_supplies
 check_supplies

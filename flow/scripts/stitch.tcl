@@ -1,18 +1,17 @@
 # Lestes-WS scan stitching
-#
-# Chains follow the placement. The scan flops behind each clock gate are
-# ordered along horizontal bands of SCAN_BAND rows, west to east in one
-# band and east to west in the next, the gates' groups are joined, and the
-# order is cut into the domain's chains with lengths that differ by one at
-# most. Each flop's SI
-# takes the QN of the one before it, so the chain inverts at every flop;
-# the first SI takes scan_in[i] and scan_out[i] takes the last QN.
-# Chains 0 to SCAN_CHAINS_CORE-1 shift on core_clk, the rest on
-# fabric_clk, in the order of the scan_in bits.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/backend.tcl
 stage_begin stitch $build/3_3_detail.odb
+
+# Chains follow the placement. The scan flops behind each clock gate are
+# ordered along horizontal bands of SCAN_BAND rows, west to east in one
+# band and east to west in the next, the gates' groups are joined, and the
+# order is cut into the domain's chains with lengths that differ by one at
+# most. Each flop's SI takes the QN of the one before it, so the chain
+# inverts at every flop; the first SI takes scan_in[i] and scan_out[i]
+# takes the last QN. Chains 0 to SCAN_CHAINS_CORE-1 shift on core_clk, the
+# rest on fabric_clk, in the order of the scan_in bits.
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band [expr {$::env(SCAN_BAND) * $row_height}]
