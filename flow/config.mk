@@ -43,9 +43,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-# CORE_OUTLINE (width and height in um) fixes the core at RTL freeze. While
-# it is empty, the core is sized from each synthesis.
-export CORE_OUTLINE =
+# CORE_OUTLINE (width and height in um) fixes the core. It was set at RTL
+# freeze to the core that run first_pass sized from its synthesis; while it
+# is empty, the core is sized from each synthesis.
+export CORE_OUTLINE = 144.288 230.040
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 1.08
@@ -108,6 +109,12 @@ export ROUTE_SEED = 42
 # Setup repair on global-route parasitics works down to this share of the
 # negative slack, since the tree stage has repaired it once.
 export ROUTE_REPAIR_TNS = 20
+# Hold on paths from input ports is repaired by chains of this buffer, as
+# long as this much setup slack (ps) stays; the rest by repair_timing,
+# bounded to this share of the cells.
+export PORT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export PORT_HOLD_SETUP_KEEP = 50
+export ROUTE_HOLD_BUFFER_PERCENT = 1
 # Detailed routing takes most of the run, so it gets more threads than the
 # other stages. The count is fixed, so that a run repeats exactly.
 export ROUTE_THREADS = 12

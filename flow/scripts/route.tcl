@@ -1,6 +1,7 @@
 # Lestes-WS routing on M2 to M7
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/port_hold.tcl
 stage_begin route $build/4_1_cts.odb
 
 load_timing
@@ -31,11 +32,14 @@ estimate_parasitics -global_routing
 report_stage route_global
 
 # repair on global-route parasitics, then route what moved
+# Hold on paths from input ports first, since the buffers it adds cost
+# some setup elsewhere, which setup repair then sees.
 repair_design
+repair_port_hold $::env(CTS_HOLD_MARGIN) $::env(PORT_HOLD_BUFFER) $::env(PORT_HOLD_SETUP_KEEP)
 repair_timing -setup -setup_margin 0 -repair_tns $::env(ROUTE_REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS) -verbose
 # Hold repair stops with RSZ-0060 when it reaches its buffer bound, which
 # leaves the misses for the report below rather than ending the stage.
-if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
         -verbose} message]} {
     puts "hold repair stopped: $message"
 }
@@ -44,6 +48,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_repair.rpt]
 estimate_parasitics -global_routing
 report_stage route_repair
+report_checks -path_delay max -corner slow -group_path_count 3 -format end
 
 check_placement -verbose
 

@@ -1,0 +1,84 @@
+# Lestes-WS hold repair on paths from input ports
+
+# The SDC times each input from a register clock pin near the mean arrival
+# (-reference_pin). repair_timing -hold leaves the misses on those paths
+# unrepaired while it keeps inserting buffers: after the tree it stayed at
+# -29.6 ps on u_sched0.r1_mask[11] from its 800th iteration to its bound.
+# Here each such endpoint gets a chain of buffers just ahead of its pin,
+# sized from the measured delay of one buffer at FF, as long as the setup
+# slack at SS keeps the margin.
+
+# Endpoints at the fast corner with hold slack below the margin whose path
+# starts at an input port: {pin seconds}.
+proc port_hold_misses {margin_ps} {
+    set misses {}
+    set ends [find_timing_paths -path_delay min -corner fast -slack_max [expr {$margin_ps * 1e-12}] \
+        -group_path_count 100000 -endpoint_path_count 1]
+    foreach end $ends {
+        set pins [[$end path] pins]
+        set start [lindex $pins end]
+        if {![llength [get_ports -quiet [get_full_name $start]]]} continue
+        dict set misses [get_full_name [$end pin]] [$end slack]
+    }
+    return $misses
+}
+
+proc setup_slack_ps {pin} {
+    set ends [find_timing_paths -path_delay max -corner slow -to [get_pins $pin] -endpoint_path_count 1]
+    if {![llength $ends]} {
+        return 1e6
+    }
+    return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+proc repair_port_hold {margin_ps cell setup_keep_ps} {
+    set step ""
+    set added 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set misses [port_hold_misses $margin_ps]
+        puts "port hold round $round: [dict size $misses] endpoints below $margin_ps ps"
+        if {![dict size $misses]} {
+            break
+        }
+        set count 0
+        set skipped 0
+        dict for {name slack} $misses {
+            set short [expr {$margin_ps - $slack * 1e12}]
+            set pin [get_pins $name]
+            if {$step eq ""} {
+                # one buffer measures the step at FF and SS
+                set before_hold [expr {$slack * 1e12}]
+                set before_setup [setup_slack_ps $name]
+                insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name port_hold_buf -net_name port_hold_net
+                estimate_parasitics -placement
+                set after [find_timing_paths -path_delay min -corner fast -to $pin -endpoint_path_count 1]
+                set step [expr {[[lindex $after 0] slack] * 1e12 - $before_hold}]
+                set step_slow [expr {$before_setup - [setup_slack_ps $name]}]
+                puts [format "port hold: one %s adds %.1f ps at FF and %.1f ps at SS" $cell $step $step_slow]
+                if {$step < 1} {
+                    fail "a hold buffer adds no delay at FF"
+                }
+                set step_slow [expr {max($step_slow, $step)}]
+                incr count
+                set short [expr {$short - $step}]
+            }
+            set more [expr {int(ceil($short / $step))}]
+            set room [expr {int(([setup_slack_ps $name] - $setup_keep_ps) / $step_slow)}]
+            if {$more > $room} {
+                incr skipped
+                set more [expr {max($room, 0)}]
+            }
+            for {set i 0} {$i < $more} {incr i} {
+                insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name port_hold_buf -net_name port_hold_net
+            }
+            incr count $more
+        }
+        incr added $count
+        estimate_parasitics -placement
+        puts "port hold round $round: $count buffers, $skipped endpoints short of setup room"
+        if {!$count} {
+            break
+        }
+    }
+    puts "port hold: $added buffers"
+}
