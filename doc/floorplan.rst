@@ -19,9 +19,10 @@ The core is sized from the synthesized netlist, at 56% utilization (cells and
 macros over the core area), 1.6 times as tall as it is wide, so that the long
 side faces east. The flow computes it from every synthesis and writes it to
 ``build/flow/reports/floorplan.txt``, so the outline follows the netlist until
-RTL freeze. You then fix it by setting ``CORE_OUTLINE`` (width and height in
-um) in ``flow/config.mk``. The figures on this page are those of the plan's
-estimate.
+RTL freeze. At RTL freeze (commit ``1b1635a``) it was fixed by setting
+``CORE_OUTLINE`` to 144.288 by 230.040 um in ``flow/config.mk``, the core of
+run ``first_pass``; the floorplan it gives is the same database as before.
+The figures on this page are those of the plan's estimate.
 
 .. list-table:: Outline from the plan's estimate
    :header-rows: 1

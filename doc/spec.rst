@@ -544,3 +544,33 @@ Sizes and margins
 The outline comes from the first synthesis at 56% utilization (cells and
 macros over the core area) and is fixed at RTL freeze. :doc:`floorplan`
 derives the floorplan, pin and grid sizes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1b1635a``, the last commit that changed
+``rtl/``, with ``WARPS`` = 24. From here on an RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit.
+
+The outline is frozen with it, from the floorplan of run ``first_pass`` at
+56.04% utilization:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - item
+     - width
+     - height
+     - area
+   * - core
+     - 144.288 um
+     - 230.040 um
+     - 33,192 um2
+   * - die (1.08 um margin)
+     - 146.448 um
+     - 232.200 um
+     - 34,005 um2
+
+``CORE_OUTLINE`` in ``flow/config.mk`` holds the core's width and height,
+and the sign-off configuration takes the die area as a goal (at most
+34,005.3 um2).
