@@ -138,8 +138,8 @@ $(B)/4_1_cts.odb: $(B)/stamps/cts
 	$(call run_stage,cts)
 
 # routing
-$(eval $(call record,route,$(B)/4_1_cts.odb $(COMMON) flow/scripts/route.tcl flow/scripts/port_hold.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE CTS_HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_SEED ROUTE_THREADS ROUTE_REPAIR_TNS REPAIR_ITERATIONS PORT_HOLD_BUFFER PORT_HOLD_SETUP_KEEP ROUTE_HOLD_BUFFER_PERCENT))
+$(eval $(call record,route,$(B)/4_1_cts.odb $(COMMON) flow/scripts/route.tcl flow/scripts/port_hold.tcl flow/scripts/macro_clock.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
+	CORNERS DONT_USE CTS_HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_SEED ROUTE_THREADS ROUTE_REPAIR_TNS REPAIR_ITERATIONS MACRO_CLOCK_BUFFER PORT_HOLD_BUFFER PORT_HOLD_SETUP_KEEP ROUTE_HOLD_BUFFER_PERCENT))
 $(B)/5_1_route.odb: $(B)/stamps/route
 	$(call run_stage,route)
 

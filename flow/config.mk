@@ -109,6 +109,9 @@ export ROUTE_SEED = 42
 # Setup repair on global-route parasitics works down to this share of the
 # negative slack, since the tree stage has repaired it once.
 export ROUTE_REPAIR_TNS = 20
+# Each register-file clock pin is driven by one of these, placed outside
+# the macro's edge, in place of its clock gate.
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 # Hold on paths from input ports is repaired by chains of this buffer, as
 # long as this much setup slack (ps) stays; the rest by repair_timing,
 # bounded to this share of the cells.

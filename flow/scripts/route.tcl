@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/port_hold.tcl
+source [file dirname [info script]]/macro_clock.tcl
 stage_begin route $build/4_1_cts.odb
 
 load_timing
@@ -21,6 +22,10 @@ proc route_violations {} {
     close $handle
     return $count
 }
+
+# register-file clock pins get their own buffers before routing
+buffer_macro_clock_pins $::env(MACRO_CLOCK_BUFFER)
+detailed_placement
 
 # global route
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)

@@ -1,6 +1,7 @@
 # Flow check on a damaged input
 
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
+source $::env(PROJECT_DIR)/flow/scripts/macro_clock.tcl
 set case $::env(CASE)
 set work $::env(CHECK_WORK)
 stage_begin "damage $case" $build/2_6_scan.odb
@@ -70,6 +71,17 @@ switch $case {
             }
         }
         check_supplies
+    }
+    macro_clock_open {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                [$inst findITerm rclk] disconnect
+                break
+            }
+        }
+        load_timing
+        read_constraints $::env(FUNC_SDC)
+        buffer_macro_clock_pins $::env(MACRO_CLOCK_BUFFER)
     }
     default {
         puts "damage: unknown case $case"
