@@ -5,6 +5,11 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
 cores=${SIGNOFF_CORES:-12}
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 
 # start the project's own checks beside the sign-off command
 own=(scan-shift xcheck layout-figures)
@@ -15,8 +20,8 @@ for name in "${own[@]}"; do
   pids+=($!)
 done
 
-echo "signoff: signoff run signoff/lestes_ws.toml -j $cores"
-signoff run signoff/lestes_ws.toml -j "$cores" --out build/signoff/lestes_ws
+echo "signoff: signoff run signoff/lestes_ws.toml -j $cores ${record[*]}"
+signoff run signoff/lestes_ws.toml -j "$cores" --out build/signoff/lestes_ws "${record[@]}"
 status=$?
 
 # collect the own checks
