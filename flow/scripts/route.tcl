@@ -23,8 +23,13 @@ proc route_violations {} {
     return $count
 }
 
-# register-file clock pins get their own buffers before routing
+# Before routing, the register-file clock pins get their own buffers, and
+# hold on paths from input ports is repaired on placement parasitics. The
+# buffers that this adds cost some setup elsewhere, which setup repair on
+# global-route parasitics then sees.
 buffer_macro_clock_pins $::env(MACRO_CLOCK_BUFFER)
+estimate_parasitics -placement
+repair_port_hold $::env(CTS_HOLD_MARGIN) $::env(PORT_HOLD_BUFFER) $::env(PORT_HOLD_SETUP_KEEP)
 detailed_placement
 
 # global route
@@ -36,11 +41,11 @@ global_route -congestion_iterations 50 -congestion_report_file [report_file cong
 estimate_parasitics -global_routing
 report_stage route_global
 
-# repair on global-route parasitics, then route what moved
-# Hold on paths from input ports first, since the buffers it adds cost
-# some setup elsewhere, which setup repair then sees.
+# Repair on global-route parasitics, then route what moved. Incremental
+# global routing follows every change from here; started after the
+# repairs, it crashed in detailed placement on the nets that they had added.
+global_route -start_incremental
 repair_design
-repair_port_hold $::env(CTS_HOLD_MARGIN) $::env(PORT_HOLD_BUFFER) $::env(PORT_HOLD_SETUP_KEEP)
 repair_timing -setup -setup_margin 0 -repair_tns $::env(ROUTE_REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS) -verbose
 # Hold repair stops with RSZ-0060 when it reaches its buffer bound, which
 # leaves the misses for the report below rather than ending the stage.
@@ -48,7 +53,6 @@ if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer
         -verbose} message]} {
     puts "hold repair stopped: $message"
 }
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_repair.rpt]
 estimate_parasitics -global_routing
