@@ -25,7 +25,7 @@ SYNTH_ODB := $(B)/results/asap7/lestes_ws/base/1_synth.odb
 COMMON := flow/scripts/common.tcl
 
 .PHONY: FORCE synth floorplan macros taps pins pdn scan constraints \
-	global_place repair detail stitch place cts route final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early clean-flow
+	global_place repair detail stitch place cts groute route final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early clean-flow
 
 # Record a stage's inputs: the hash of each file and the value of each
 # setting. The record is rewritten only when that content changes, so a
@@ -138,8 +138,13 @@ $(B)/4_1_cts.odb: $(B)/stamps/cts
 	$(call run_stage,cts)
 
 # routing
-$(eval $(call record,route,$(B)/4_1_cts.odb $(COMMON) flow/scripts/route.tcl flow/scripts/port_hold.tcl flow/scripts/macro_clock.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE CTS_HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_SEED ROUTE_THREADS ROUTE_REPAIR_TNS REPAIR_ITERATIONS MACRO_CLOCK_BUFFER PORT_HOLD_BUFFER PORT_HOLD_SETUP_KEEP ROUTE_HOLD_BUFFER_PERCENT))
+$(eval $(call record,groute,$(B)/4_1_cts.odb $(COMMON) flow/scripts/groute.tcl flow/scripts/port_hold.tcl flow/scripts/macro_clock.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
+	CORNERS DONT_USE CTS_HOLD_MARGIN ROUTE_ADJUSTMENT REPAIR_ITERATIONS ROUTE_REPAIR_TNS MACRO_CLOCK_BUFFER PORT_HOLD_BUFFER PORT_HOLD_SETUP_KEEP ROUTE_HOLD_BUFFER_PERCENT))
+$(B)/5_0_groute.odb: $(B)/stamps/groute
+	$(call run_stage,groute)
+
+$(eval $(call record,route,$(B)/5_0_groute.odb $(COMMON) flow/scripts/route.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
+	CORNERS DONT_USE ROUTE_SEED ROUTE_THREADS))
 $(B)/5_1_route.odb: $(B)/stamps/route
 	$(call run_stage,route)
 
@@ -174,6 +179,7 @@ signoff: $(B)/final.gds $(B)/final.odb
 	bash scripts/signoff.sh
 
 cts: $(B)/4_1_cts.odb
+groute: $(B)/5_0_groute.odb
 route: $(B)/5_1_route.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds $(B)/final.odb

@@ -326,12 +326,16 @@ setting and rerun ``make place`` from the first stage it affects.
    * - ``cts``
      - ``flow/scripts/cts.tcl``
      - ``4_1_cts.odb``
+   * - ``groute``
+     - ``flow/scripts/groute.tcl``
+     - ``5_0_groute.odb``
    * - ``route``
      - ``flow/scripts/route.tcl``
      - ``5_1_route.odb``
    * - ``final``
      - ``flow/scripts/final.tcl``
-     - ``6_final.odb``, ``final.odb``, and DEF and netlists under ``results``
+     - ``6_final.odb``, ``final.odb``, and DEF, netlists and SPEF under
+       ``results``
    * - ``gds``
      - the flow's KLayout merge of the final DEF
      - ``final.gds``
@@ -340,8 +344,16 @@ After the tree, the stages read the functional SDC again with
 ``clock_tree_built`` set, so that port budgets count from the tree's mean
 arrival, and leave ``scan_en`` free, so that the shift paths from each
 ``QN`` to the next ``SI`` get hold repair with the functional paths. Hold is
-repaired to 15 ps at both corners. The route stage stops when global routing
-overflows or when detailed routing leaves a violation.
+repaired to 15 ps at both corners. The tree stage builds the tree without
+sink clustering and reports the mean arrival of each clock gate's branch.
+The ``groute`` stage first puts a BUFx8 at each register-file clock pin and
+repairs hold on paths from input ports by chains of buffers, which
+repair_timing leaves unrepaired, then routes globally and repairs setup and
+hold on global-route parasitics, with incremental global routing. It stops
+when global routing overflows. The ``route`` stage routes in detail on a
+fixed thread count and counts the violations that the router leaves; they
+are left to the sign-off run. The ``final`` stage fills the rows, writes the
+views, and reports timing on parasitics extracted by the flow's rules.
 
 The flow stops with an error through global placement when a constraint
 names nothing, when ``check_setup`` finds an unconstrained endpoint, a port

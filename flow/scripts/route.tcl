@@ -1,9 +1,7 @@
-# Lestes-WS routing on M2 to M7
+# Lestes-WS detailed routing
 
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/port_hold.tcl
-source [file dirname [info script]]/macro_clock.tcl
-stage_begin route $build/4_1_cts.odb
+stage_begin route $build/5_0_groute.odb
 
 load_timing
 set ::clock_tree_built 1
@@ -23,48 +21,12 @@ proc route_violations {} {
     return $count
 }
 
-# Before routing, the register-file clock pins get their own buffers, and
-# hold on paths from input ports is repaired on placement parasitics. The
-# buffers that this adds cost some setup elsewhere, which setup repair on
-# global-route parasitics then sees.
-buffer_macro_clock_pins $::env(MACRO_CLOCK_BUFFER)
-estimate_parasitics -placement
-repair_port_hold $::env(CTS_HOLD_MARGIN) $::env(PORT_HOLD_BUFFER) $::env(PORT_HOLD_SETUP_KEEP)
-detailed_placement
-
-# global route
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+# detailed route on M2 to M7, which set_routing_layers gives it, on its own
+# fixed thread count
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file [report_file congestion.rpt] -verbose
-estimate_parasitics -global_routing
-report_stage route_global
-
-# Repair on global-route parasitics, then route what moved. Incremental
-# global routing follows every change from here; started after the
-# repairs, it crashed in detailed placement on the nets that they had added.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns $::env(ROUTE_REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS) -verbose
-# Hold repair stops with RSZ-0060 when it reaches its buffer bound, which
-# leaves the misses for the report below rather than ending the stage.
-if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
-        -verbose} message]} {
-    puts "hold repair stopped: $message"
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file [report_file congestion_repair.rpt]
-estimate_parasitics -global_routing
-report_stage route_repair
-report_checks -path_delay max -corner slow -group_path_count 3 -format end
-
-check_placement -verbose
-
-# detailed route, on its own fixed thread count
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc [report_file route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(ROUTE_SEED) -verbose 1 \
+detailed_route -output_drc [report_file route_drc.rpt] -or_seed $::env(ROUTE_SEED) -verbose 1 \
     -drc_report_iter_step 5
 # Violations that the router leaves are counted here and left to the
 # sign-off run, which reports each of them; the stage goes on.
@@ -77,7 +39,8 @@ if {[check_antennas -report_file [report_file antennas.rpt]]} {
     fail "antenna violations, see [report_file antennas.rpt]"
 }
 
+# timing after routing is reported by the final stage, on extracted
+# parasitics
 connect_supplies
 check_supplies
-report_stage route
 stage_end 5_1_route.odb
