@@ -25,7 +25,7 @@ SYNTH_ODB := $(B)/results/asap7/lestes_ws/base/1_synth.odb
 COMMON := flow/scripts/common.tcl
 
 .PHONY: FORCE synth floorplan macros taps pins pdn scan constraints \
-	global_place repair detail stitch place cts groute route final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early clean-flow
+	global_place repair detail stitch place cts groute route final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early picture-final clean-flow
 
 # Record a stage's inputs: the hash of each file and the value of each
 # setting. The record is rewritten only when that content changes, so a
@@ -206,6 +206,11 @@ mutants:
 # layout picture of the placed database
 picture: $(B)/placed.odb
 	PICTURE_ODB=$(B)/placed.odb PICTURE_PNG=$(CURDIR)/runs/layout_placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit -threads $(FLOW_THREADS) scripts/layout_picture.tcl
+
+# layout picture of the final database
+picture-final: $(B)/final.odb
+	PICTURE_ODB=$(B)/final.odb PICTURE_PNG=$(CURDIR)/runs/layout_final.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit -threads $(FLOW_THREADS) scripts/layout_picture.tcl
 
 # the test command of CI

@@ -63,6 +63,24 @@ route.
      - --
      - --
      - --
+   * - :doc:`third_pass`
+     - ``1b1635a``, ``WARPS`` = 24
+     - clock tree (no sink clustering)
+     - -36.6 ps
+     - -1.79 ns
+     - -24.2 ps (-54.0 ps before repair, 2,929 endpoints)
+     - --
+     - --
+     - 17,304 um2
+   * - :doc:`third_pass`
+     - ``1b1635a``, ``WARPS`` = 24
+     - global routing and repair
+     - -73.1 ps
+     - -9.5 ns
+     - +1.9 ps
+     - none
+     - --
+     - 17,451 um2
 
 Synthesis alone, ``WARPS`` = 24 at commit ``95cd507``: 120,446 cells, of
 which 14,050 are buffers, and 17,713 um2 (ORFS synthesis, its own report).
