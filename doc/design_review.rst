@@ -78,15 +78,26 @@ flow run that covers it. Bench runs are named by their ``+test`` value.
      - serious
      - The wrappers gate each macro clock with its enable, and the grid over
        the macro columns is sized for about 90 mW.
-     - sign-off ``power`` and ``ir`` on the routed design (first routed run)
+     - sign-off ``power`` and ``ir`` on the routed design, run
+       ``third_pass``: 107.3 mW on the workload at TT, of which 74.0 mW in
+       the macros; static drop 3.996% on VDD (28 mV, at
+       ``u_sched1.u_reconv.u_rtag_ram1``, west edge) and 1.777% on VSS,
+       with the grid fed over its 7 supply pin shapes on M9. VDD misses the
+       2% limit and stands in ``signoff/pending``.
    * - 9
      - Macros hung on a leaf buffer broke the 227 ps clock slew limit and
        missed hold at FF.
      - serious
      - The wrappers' clock gates drive the macro clock pins and are sinks of
        the register tree, and hold buffers are budgeted on macro inputs.
-     - clock tree run record: slew at the 48 macro clock pins, arrival and
-       hold at FF (first CTS run)
+     - run ``third_pass``. After the tree the clock gates drove the 48
+       macro clock pins with up to 101.8 ps of slew at SS (62.1 ps at FF);
+       a BUFx8 at each pin, added before routing, gives 38.5 ps at SS and
+       21.7 ps at FF on the routed design (``make layout-figures``), with
+       the pins' arrival within 44.3 ps (SS) and 29.0 ps (FF) of the flops'
+       mean. Hold at FF: the misses on macro write data, with the other
+       paths from input ports, were repaired by buffer chains; hold at FF
+       is +6.3 ps in sign-off on the routed design.
    * - 10
      - A table read took the idle read port of a row written in that cycle
        and read X.

@@ -81,6 +81,20 @@ route.
      - none
      - --
      - 17,451 um2
+   * - :doc:`third_pass`
+     - ``1b1635a``, ``WARPS`` = 24
+     - detailed routing, GDS and the whole sign-off run (FAIL: slack,
+       electrical, ir, clocks)
+     - -105.6 ps
+     - -47.1 ns
+     - +6.3 ps
+     - none
+     - 0 after routing; sign-off drc passes
+     - 17,265 um2
+
+``runs/signoff.csv`` holds the figures of the sign-off run of
+:doc:`third_pass`, written by ``make signoff SIGNOFF_RECORD=1`` (``signoff
+run --record``).
 
 Synthesis alone, ``WARPS`` = 24 at commit ``95cd507``: 120,446 cells, of
 which 14,050 are buffers, and 17,713 um2 (ORFS synthesis, its own report).

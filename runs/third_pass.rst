@@ -155,3 +155,107 @@ planned fixes are an earlier read-gate enable in the mask RAM wrapper (an
 RTL change, with these paths as its reason) and delaying the ``r3`` branch
 by buffers ahead of its gate, checked path by path rather than by branch
 means.
+
+Detailed routing, fill and GDS
+------------------------------
+
+Detailed routing took 68 minutes on 12 threads (peak 41.9 GB) and left no
+violation: 35,916 after the first iteration, 19,986 after the second, 8,048
+after the third, none after the seventh stubborn-tiles pass. 1.10 m of wire
+and 1.67 million vias. The final stage filled the rows and, on parasitics
+extracted with the platform's rules and read for each corner, timed the
+routed design:
+
+.. list-table:: After routing (log ``final.log``, flow extraction)
+   :header-rows: 1
+
+   * - corner
+     - setup WNS, TNS
+     - hold WNS, TNS
+   * - SS
+     - -105.6 ps, -47.4 ns
+     - +25.1 ps, 0
+   * - FF
+     - +119.9 ps, 0
+     - +6.5 ps, 0
+
+The worst endpoints are again the mask RAM read-gate enable of scheduler 0
+(-105.6 ps), ``u_sched0.u_reconv.r2_top`` (-104.0 ps) and split-table
+state registers of scheduler 0 (-88.8 ps). Setup lost 32 ps from the
+global-route estimate to extraction. No ECO stage has been run on the
+routed database. The layout picture is ``layout_final.png``.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_CORES=14 SIGNOFF_RECORD=1`` on the final database and
+GDS of this pass (flow of ``6b40441``): ``signoff run`` in ``func`` and
+``shift`` at every corner, and the project's own checks beside it. It took
+21 minutes. The verdict::
+
+    SIGNOFF FAIL lestes_ws (not signed off): 24 passed; failed: ir, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Each failing class, in the tool's own lines, with its diagnosis and the
+planned fix. Each stands in ``signoff/pending``.
+
+``slack``::
+
+    fail setup/func/SS: -0.10564 ns (at least 0), u_sched0.r2_drain$_DFF_P_/QN to
+    u_sched0.u_reconv.u_rmask_ram0.u_read_gate.u_icg/ENA; 1616 of 28400 endpoints
+    miss, by 47.11 ns in all
+
+The flow's own extraction read -105.6 ps on the same endpoint. The worst
+paths run from registers on the free registers' tree to clock-gate enables
+and to registers behind gates whose branches are clocked up to 90 ps
+earlier (see the global routing stage above). Hold passes at every corner
+(+6.3 ps at FF). Planned: an earlier read-gate enable in the mask RAM
+wrapper, delaying the early branches that capture these paths, and an ECO
+stage on the routed database.
+
+``electrical``::
+
+    fail slew/func/SS: 92 pins over; worst _143863_/A 0.3849 ns (at most 0.32)
+    fail slew/func/TT: 19 pins over; worst _169153_/C 0.3342 ns (at most 0.32)
+    fail slew/func/FF: 26 pins over; worst _144151_/A1 0.3383 ns (at most 0.32)
+    fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_in[12],
+    scan_in[6], scan_out[12], scan_out[13]
+
+(the same slews in ``shift``). repair_design last ran on global-route
+parasitics; the ECO stage will run it on extracted ones. Stitching wires
+each scan port straight to its chain's end, and repair gave only some of
+them a buffer; the stitching stage will put one at every scan port.
+
+``ir``::
+
+    fail drop/VDD: 3.996 % (at most 2), 28 mV at u_sched1.u_reconv.u_rtag_ram1.u_macro
+    (4.12, 26.136)
+
+VSS drops 1.777%. The tool feeds the grid over its 7 supply pin shapes on
+M9 only, and the worst point is a register file at the west edge, far from
+them. Planned: supply pins along every M9 strap (or the bumps as
+``power.sources``) and a denser grid over the west macro column.
+
+``clocks``::
+
+    fail slew/func/TT: 84.923 ps (at most 60), u_sched1.r2_pdom[24]$_DFF_P_/CLK;
+    36 of 13490 pins over
+
+(the same in ``shift``). Port registers pass at every corner: at most
+47.1 ps from the mean at SS (limit 58.8 ps), 0 of 1,184 over. The leaf nets
+of the 36 pins have not yet been read for the cause; planned: a slew target
+for the tree and repair of clock nets after routing.
+
+Passed: lock, placement, size, structure, design, grid, bench, crossings,
+equiv, coverage, macros, lvs (metal and vias traced to the cells' pins; the
+kit has no LVS deck), parasitics, corners, gatesim, mutants, drc, power
+(107.3 mW at TT on the workload, 74.0 mW of it in the macros, as their
+Liberty and ``power.macro_mw`` state), rtl, constrained, exceptions, sdc,
+routing and goals (die area 34,005 um2). The sign-off figures are in
+``runs/signoff.csv``, written by this run's ``--record``.
+
+The project's own checks passed: the scan shift simulation through all 14
+chains of the final netlist (109 s), the four-state simulation, and the
+layout figures (SLVT 12.2% of cells counted by the script, utilization
+64.3% with macros, flop skew 91.3 ps at SS and 55.1 ps at FF, insertion
+347.5 ps at SS and 213.3 ps at FF, register-file clock slew 38.5 ps at SS).

@@ -7,38 +7,42 @@ of a warp can issue. It is implemented flat in ASAP7 at 850 MHz with 24
 two-port register-file macros. The specification is [doc/spec.rst](doc/spec.rst)
 and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![placed layout](runs/layout_placed.png)
-
 ## Status
 
 The design is **not signed off**. The RTL is frozen at `1b1635a`
 (`WARPS` = 24) and the outline with it (core 144.288 x 230.040 um, die
 146.448 x 232.200 um, 34,005 um2; see the specification's RTL freeze
 section). The third pass (run `third_pass`, RTL of `1b1635a`, flow of
-`6b40441`) has been taken through the clock tree and global routing, and
-detailed routing was running when these figures were written. Figures below
-come from the runs named, recorded in [runs/index.rst](runs/index.rst).
-Bench, coverage and mutant figures are from `signoff run --only
-lock,design,bench,coverage,mutants` on the bench of the commit that last
-changed `tb/` (see `git log -- tb`).
+`6b40441`) has been taken to the GDS, and the whole sign-off run (`make
+signoff`, both modes, every corner) ends in **SIGNOFF FAIL**: 24 checks
+pass, and slack, electrical, ir and clocks fail, each with a row in
+`signoff/pending`; the project's own checks all pass. Figures below come
+from the runs named, recorded in [runs/index.rst](runs/index.rst) and
+[runs/third_pass.rst](runs/third_pass.rst); sign-off figures are in
+`runs/signoff.csv`. Bench, coverage and mutant figures are from the same
+sign-off run.
+
+![routed layout](runs/layout_final.png)
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | -7.5 ps after placement (ideal clocks); -36.6 ps, TNS -1.79 ns after the tree and repair; -73.1 ps, TNS -9.5 ns on global-route parasitics after repair | runs `first_pass`, `third_pass` |
-| fabric clock | 2.5 ns | met (+599 ps on global-route parasitics) | run `third_pass` |
-| hold at FF | >= 0 | +1.9 ps on global-route parasitics after repair | run `third_pass` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-105.6 ps**, 1,616 endpoints, TNS -47.1 ns in sign-off (worst: mask RAM read-gate enable) | sign-off, run `third_pass` |
+| fabric clock | 2.5 ns | met | sign-off, run `third_pass` |
+| hold at FF | >= 0 | +6.3 ps | sign-off, run `third_pass` |
 | issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload` |
 | return to eligible | at most 6 cycles | 4 cycles, asserted in the RTL | bench, all runs |
 | pick to issue port | at most 4 cycles | 3 cycles, asserted in the RTL | bench, all runs |
-| SLVT share | at most 35% | 11.7% after global routing | run `third_pass` |
-| utilization, aspect | 56%, 1.6:1 long side east | 56.04% at the floorplan (52.6% of cell area alone after global routing), 1.594 | runs `first_pass`, `third_pass` |
+| SLVT share | at most 35% | 12.2% | layout figures, run `third_pass` |
+| utilization, aspect | 56%, 1.6:1 long side east | 56.04% at the floorplan; 64.3% (cells and macros) after routing; 1.594 | runs `first_pass`, `third_pass` |
 | outline | from the first synthesis at 56% | core 144.288 x 230.040 um, die 146.448 x 232.200 um (34,005 um2), frozen | run `first_pass` |
-| cells | about 49,000 | 127,210 synthesized at `WARPS` = 24 (169,993 at 32); 141,411 after global routing | ORFS synthesis, run `third_pass` |
-| register-file clock pins | slew at most 60 ps | 101.8 ps (SS) from the clock gates after the tree; 38.4 ps with a BUFx8 at each pin, on the tree's database | run `third_pass` |
+| cells | about 49,000 | 127,210 synthesized at `WARPS` = 24 (169,993 at 32); 110,440 buffers and ties aside, within the size check's 147,000 | ORFS synthesis; sign-off `size`, run `third_pass` |
+| register-file clock pins | slew at most 60 ps | 38.5 ps at SS, 21.7 ps at FF, arrival within 44.3 ps of the flops' mean | layout figures, run `third_pass` |
 | pins | east and north only, dispatch's order | every floorplan and chain check passes | `make check-floorplan`, run `first_pass` |
-| coverage | 90% of lines and branches | 98.7% and 98.5% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| static IR drop | 2% per rail | not run | |
+| coverage | 90% of lines and branches | 98.7% and 98.5% | sign-off, run `third_pass` |
+| clock pin slew | at most 60 ps at TT | **84.9 ps**, 36 of 13,490 pins over | sign-off, run `third_pass` |
+| DRC, LVS, routing | clean | pass (0 router violations) | sign-off, run `third_pass` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught (96.7%, 95%), one of each proved equivalent | sign-off, run `third_pass` |
+| static IR drop | 2% per rail | **VDD 3.996%**, VSS 1.777% (107.3 mW at TT, 74.0 mW in the macros) | sign-off, run `third_pass` |
 
 `WARPS` is 24. The first synthesis at 32 gave 169,993 cells and one at 24
 gave 120,446; 24 is the value in the allowed range (24 to 32) nearest the
@@ -59,15 +63,19 @@ buffers and ties aside).
 - Placed timing: -7.5 ps at SS ([runs/first_pass.rst](runs/first_pass.rst)).
 - Scan chains stitched by placement, 13 on `core_clk` and one on
   `fabric_clk`, balanced to one flop, checked by `make check-floorplan`.
-- Clock tree without sink clustering, hold repaired at FF on global-route
-  parasitics, including the paths from input ports that repair_timing
-  leaves (own repair), and a buffer at each register-file clock pin
-  ([runs/third_pass.rst](runs/third_pass.rst)). Global routing without
-  overflow.
-- The size, structure, equivalence, crossings, gate-level simulation and
-  RTL-match checks of the sign-off command pass on the netlist of the
-  tree's database (`signoff run --only size,structure,crossings,equiv,rtl,gatesim`
-  with that database as the final one).
+- Clock tree without sink clustering, a buffer at each register-file clock
+  pin, hold repaired at FF including the paths from input ports that
+  repair_timing leaves (own repair), global routing without overflow,
+  detailed routing with no violation, fill and the GDS
+  ([runs/third_pass.rst](runs/third_pass.rst), picture above).
+- The whole sign-off run in both modes at every corner: lock, placement,
+  size, structure, design, grid, bench, crossings, equiv, coverage, macros,
+  lvs (metal and vias traced; the kit has no LVS deck), parasitics,
+  corners, gatesim, mutants, drc, power, rtl, constrained, exceptions, sdc,
+  routing and goals pass. Hold passes at every corner, and the port
+  registers lie within the port-skew limit at every corner.
+- Review table rows 8 and 9 have their runs (macro power and drop;
+  register-file clock pins' slew and arrival, hold at FF).
 - Constraints for `func` and `shift`; `signoff run --early` passes on the
   placed database; every flow check is shown to stop on a damaged input
   (`make check-flow-checks`).
@@ -77,22 +85,24 @@ buffers and ties aside).
 
 ### Open
 
-- Setup at SS: -73.1 ps (TNS -9.5 ns, 374 endpoints before the last repair
-  round) on global-route parasitics. The worst paths end on the mask RAM
-  read-gate enables (`u_reconv.u_rmask_ram*.u_read_gate`) and on the
-  `r3_x_pc` registers, whose gated branch is clocked about 90 ps before the
-  free registers that launch them. No ECO stage on the routed database has
-  been run yet.
-- Detailed routing, the GDS and the whole sign-off run in both modes, and
-  with them the review table's row 8 (macro power and drop) and the routed
-  figures of row 9.
+- Sign-off fails on four classes, each with its row in `signoff/pending`
+  and its record in [runs/third_pass.rst](runs/third_pass.rst):
+  setup at SS (-105.6 ps, 1,616 endpoints; skew between the free
+  registers' tree and gated branches, and the mask RAM read-gate enable),
+  data slew (92 pins over 320 ps at SS; no repair on extracted parasitics
+  yet), four scan ports without a buffer, static drop on VDD (3.996%, fed
+  from the 7 M9 pin shapes only), and clock-pin slew at TT (84.9 ps on 36
+  pins). No ECO stage on the routed database has been run yet.
+- The RTL change that the setup paths call for (an earlier read-gate enable
+  in the mask RAM wrapper) is not made; the RTL stays at its freeze.
 - Cell count 2.6 times the estimate.
 - An eight-way switch whose cases each hold two nested branches stops a
   legal warp with cause 5 (bench `+test=switch8`, run on its own, fails as
   the specification states). Slot reservation is not built.
-- Two mutants survive in the last draw (a slot 0 given a parent, a slot 0
-  made serial). Neither changes anything that a legal input can reach, since
-  slot 0 is always the outermost slot of a warp.
+- Two mutants survive in the last draw (30: a term of slot 0's skip
+  condition stuck at 1; 108: a slot 0 made serial). Neither changes
+  anything that a legal input can reach, since slot 0 is always the
+  outermost slot of a warp.
 - In shift mode the issue valid flops, which have an asynchronous clear and
   are not in a chain, can hold an unknown value; nothing in the chains
   depends on them.
