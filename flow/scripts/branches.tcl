@@ -98,9 +98,10 @@ proc branch_means {branches corner} {
                 lappend values $value
             }
         }
-        if {[llength $values]} {
-            dict set means $branch [mean $values]
+        if {![llength $values]} {
+            fail "no propagated clock arrival at the sinks of $branch at $corner"
         }
+        dict set means $branch [mean $values]
     }
     return $means
 }

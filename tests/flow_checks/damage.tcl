@@ -2,6 +2,7 @@
 
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
 source $::env(PROJECT_DIR)/flow/scripts/macro_clock.tcl
+source $::env(PROJECT_DIR)/flow/scripts/branches.tcl
 set case $::env(CASE)
 set work $::env(CHECK_WORK)
 stage_begin "damage $case" $build/2_6_scan.odb
@@ -82,6 +83,11 @@ switch $case {
         load_timing
         read_constraints $::env(FUNC_SDC)
         buffer_macro_clock_pins $::env(MACRO_CLOCK_BUFFER)
+    }
+    branches_without_tree {
+        load_timing
+        read_constraints $::env(FUNC_SDC)
+        report_branches "without a tree" core_clk_regs
     }
     default {
         puts "damage: unknown case $case"

@@ -106,9 +106,6 @@ buffers and ties aside).
 - In shift mode the issue valid flops, which have an asynchronous clear and
   are not in a chain, can hold an unknown value; nothing in the chains
   depends on them.
-- The branch report of the tree stage stops with a Tcl error (divide by
-  zero), not with its own FAIL line, when the clock is ideal; it has no
-  damaged-input case in the flow checks.
 - Hand-off views (LEF, Liberty, SPEF) are not built.
 
 ## Tools
