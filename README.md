@@ -16,7 +16,9 @@ section). The third pass (run `third_pass`, RTL of `1b1635a`, flow of
 `6b40441`) has been taken to the GDS, and the whole sign-off run (`make
 signoff`, both modes, every corner) ends in **SIGNOFF FAIL**: 24 checks
 pass, and slack, electrical, ir and clocks fail, each with a row in
-`signoff/pending`; the project's own checks all pass. Figures below come
+`signoff/pending` (a later `signoff run --only slack,electrical,ir,clocks`
+reads each of them OPEN against its row); the project's own checks all
+pass. Figures below come
 from the runs named, recorded in [runs/index.rst](runs/index.rst) and
 [runs/third_pass.rst](runs/third_pass.rst); sign-off figures are in
 `runs/signoff.csv`. Bench, coverage and mutant figures are from the same
