@@ -203,6 +203,22 @@ rules. The platform gives M8 and M9 no resistance, so the flow's timing setup
 sets the extraction rules' values (8.4e-3 and 8.9e-3) for them. Signals route
 on M2 to M7 only, and M8 and M9 carry nothing but the grid.
 
+With one strap a net every 21.6 um on M8 and M9, the routed design of run
+``third_pass`` dropped 3.996% on VDD in sign-off, at the west column of the
+reconvergence tag RAMs, whose nearest VDD strap on M9 was 6 um east of their
+edge. The ECO stage (``flow/scripts/pg_straps.tcl``) therefore adds two
+straps of the same width into each gap between the grid's M8 and M9 straps,
+evenly spaced and alternating the nets, so that each net has a strap every
+7.2 um on both layers. It joins each new M8 strap to the M7 straps of its
+net and each crossing of one net's M8 and M9 straps with the grid's own
+vias, and makes the new straps pins of their net, as the grid's are. Since
+neither layer carries a signal, this needs no routing change. On the routed
+database of run ``third_pass``, the flow's own static drop analysis (fed,
+like sign-off's, over the M9 pins only) gave 4.00% on VDD before and 1.86%
+after (1.40% on VSS); the remaining drop is between M7 and the tag RAMs' M4
+rails. The 21.6 um pitch of the grid's own M8 and M9 straps, which the
+shader core's grid meets, is unchanged.
+
 Clocks and constraints
 ----------------------
 
@@ -332,6 +348,9 @@ setting and rerun ``make place`` from the first stage it affects.
    * - ``route``
      - ``flow/scripts/route.tcl``
      - ``5_1_route.odb``
+   * - ``eco``
+     - ``flow/scripts/eco.tcl``, ``flow/scripts/pg_straps.tcl``
+     - ``5_2_eco.odb``
    * - ``final``
      - ``flow/scripts/final.tcl``
      - ``6_final.odb``, ``final.odb``, and DEF, netlists and SPEF under
@@ -352,8 +371,19 @@ repair_timing leaves unrepaired, then routes globally and repairs setup and
 hold on global-route parasitics, with incremental global routing. It stops
 when global routing overflows. The ``route`` stage routes in detail on a
 fixed thread count and counts the violations that the router leaves; they
-are left to the sign-off run. The ``final`` stage fills the rows, writes the
-views, and reports timing on parasitics extracted by the flow's rules.
+are left to the sign-off run. The ``eco`` stage works on the routed
+database: it adds the supply straps above, extracts the design by the flow's
+rules and reads the parasitics for each corner (a net that the stage changes
+is estimated by placement from then on), then puts a buffer at each port
+that meets cells without one, splits the clock nets whose clock pins are over
+55 ps of slew at SS in two halves with a clock buffer each (or upsizes their
+driver), moves the clock of each clock gate whose enable misses setup later
+by buffers ahead of its clock pin as far as the paths that the gated clock
+launches allow, and repairs slew, setup and hold. Only new and resized cells
+move in legalization; each net whose pins changed or moved loses its wires,
+and incremental global and detailed routing route them again. The ``final``
+stage fills the rows, writes the views, and reports timing on parasitics
+extracted by the flow's rules.
 
 The flow stops with an error through global placement when a constraint
 names nothing, when ``check_setup`` finds an unconstrained endpoint, a port

@@ -121,3 +121,29 @@ export ROUTE_HOLD_BUFFER_PERCENT = 1
 # Detailed routing takes most of the run, so it gets more threads than the
 # other stages. The count is fixed, so that a run repeats exactly.
 export ROUTE_THREADS = 12
+
+# ECO on the routed database (eco.tcl): supply straps added into each gap
+# between the grid's M8 and M9 straps; the buffer put at a port that meets
+# a cell other than a buffer, where it meets none; the clock-pin slew
+# target (ps) at the slow corner, kept under the specification's 60 ps at
+# the typical one, since a clock pin at the end of a long wire has nearly
+# the same slew at both (third_pass: 87.1 ps at the slow corner in the
+# flow, 84.9 ps at the typical one in sign-off, same pin); margins for
+# slew and capacitance (%), setup and hold (ps) on the flow's extraction;
+# and the bounds of setup repair.
+export PG_STRAPS_PER_GAP = 2
+export PG_VIA_M7_M8 = via7_8_544_1600_21_7_78_78
+export PG_VIA_M8_M9 = via8_9_1600_1600_14_14_114_114
+export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_CLOCK_SLEW = 55
+export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
+export ECO_REPAIR_TNS = 100
+export ECO_REPAIR_ITERATIONS = 1000
+# clock buffer for each half of a clock net split for slew
+export ECO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# useful skew at clock gates: the buffer put ahead of a gate's clock pin,
+# and at most this many a gate
+export ECO_SKEW_BUFFER = BUFx2_ASAP7_75t_L
+export ECO_SKEW_MAX_BUFFERS = 8
