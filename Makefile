@@ -25,7 +25,7 @@ SYNTH_ODB := $(B)/results/asap7/lestes_ws/base/1_synth.odb
 COMMON := flow/scripts/common.tcl
 
 .PHONY: FORCE synth floorplan macros taps pins pdn scan constraints \
-	global_place repair detail stitch place cts groute route eco final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early picture-final clean-flow
+	global_place repair detail stitch place cts groute route eco eco_route final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early picture-final clean-flow
 
 # Record a stage's inputs: the hash of each file and the value of each
 # setting. The record is rewritten only when that content changes, so a
@@ -151,14 +151,18 @@ $(B)/5_1_route.odb: $(B)/stamps/route
 # ECO on the routed database: supply straps on M8 and M9, repairs on
 # extracted parasitics, incremental routing
 $(eval $(call record,eco,$(B)/5_1_route.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/pg_straps.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE CTS_BUFFERS ROUTE_HOLD_BUFFER_PERCENT ROUTE_SEED ROUTE_THREADS PG_STRAPS_PER_GAP PG_VIA_M7_M8 PG_VIA_M8_M9 \
+	CORNERS DONT_USE CTS_BUFFERS ROUTE_HOLD_BUFFER_PERCENT PG_STRAPS_PER_GAP PG_VIA_M7_M8 PG_VIA_M8_M9 \
 	ECO_PORT_BUFFER ECO_CLOCK_BUFFER ECO_CLOCK_SLEW ECO_SKEW_BUFFER ECO_SKEW_MAX_BUFFERS ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_TNS ECO_REPAIR_ITERATIONS))
 $(B)/5_2_eco.odb: $(B)/stamps/eco
 	$(call run_stage,eco)
 
+$(eval $(call record,eco_route,$(B)/5_2_eco.odb $(COMMON) flow/scripts/eco_route.tcl,ROUTE_SEED ECO_ROUTE_THREADS))
+$(B)/5_3_eco_route.odb: $(B)/stamps/eco_route
+	$(call run_stage,eco_route)
+
 # fill and final views
 RESULTS := $(B)/results/asap7/lestes_ws/base
-$(eval $(call record,final,$(B)/5_2_eco.odb $(COMMON) flow/scripts/final.tcl,FILL_CELLS))
+$(eval $(call record,final,$(B)/5_3_eco_route.odb $(COMMON) flow/scripts/final.tcl,FILL_CELLS))
 $(B)/6_final.odb: $(B)/stamps/final
 	$(call run_stage,final)
 
@@ -190,6 +194,7 @@ cts: $(B)/4_1_cts.odb
 groute: $(B)/5_0_groute.odb
 route: $(B)/5_1_route.odb
 eco: $(B)/5_2_eco.odb
+eco_route: $(B)/5_3_eco_route.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds $(B)/final.odb
 

@@ -351,6 +351,9 @@ setting and rerun ``make place`` from the first stage it affects.
    * - ``eco``
      - ``flow/scripts/eco.tcl``, ``flow/scripts/pg_straps.tcl``
      - ``5_2_eco.odb``
+   * - ``eco_route``
+     - ``flow/scripts/eco_route.tcl``
+     - ``5_3_eco_route.odb``
    * - ``final``
      - ``flow/scripts/final.tcl``
      - ``6_final.odb``, ``final.odb``, and DEF, netlists and SPEF under
@@ -379,9 +382,13 @@ that meets cells without one, splits the clock nets whose clock pins are over
 55 ps of slew at SS in two halves with a clock buffer each (or upsizes their
 driver), moves the clock of each clock gate whose enable misses setup later
 by buffers ahead of its clock pin as far as the paths that the gated clock
-launches allow, and repairs slew, setup and hold. Only new and resized cells
-move in legalization; each net whose pins changed or moved loses its wires,
-and incremental global and detailed routing route them again. The ``final``
+launches allow, and repairs slew, setup and hold; after setup repair it
+skews the gates once more and repairs setup again. Only new and resized cells
+move in legalization; each net whose pins changed or moved loses its wires
+and is routed again by incremental global routing. The ``eco_route`` stage
+routes those nets in detail in a session of its own, on 10 threads, since
+the ECO's session, with the timer and the parasitics loaded, ran out of
+memory in detailed routing. The ``final``
 stage fills the rows, writes the views, and reports timing on parasitics
 extracted by the flow's rules.
 

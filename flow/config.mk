@@ -147,3 +147,6 @@ export ECO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # and at most this many a gate
 export ECO_SKEW_BUFFER = BUFx2_ASAP7_75t_L
 export ECO_SKEW_MAX_BUFFERS = 8
+# Detailed routing after the ECO, in a session of its own, on fewer threads
+# than the first routing: in the ECO's own session it ran out of memory.
+export ECO_ROUTE_THREADS = 10

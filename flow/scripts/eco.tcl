@@ -6,8 +6,8 @@
 # that meets a register directly, clock pins over their slew target, data
 # slew and capacitance, setup, then hold. Only the changed cells move: the
 # rest are locked around legalization. Each net whose pins changed or moved
-# loses its wires and is routed again, incrementally, by the global and
-# detailed routers. Supply straps on M8 and M9, which carry no signal, are
+# loses its wires and is routed again by incremental global routing here and
+# by detailed routing in the next stage (eco_route.tcl). Supply straps on M8 and M9, which carry no signal, are
 # added first (pg_straps.tcl).
 
 source [file dirname [info script]]/common.tcl
@@ -240,57 +240,60 @@ proc gate_budget {sinks ena} {
     }
     return [list $setup [get_property $ena slack_min]]
 }
-set skewed 0
-set skew_buffers 0
-foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
-    set ena ""
-    set clk ""
-    set gclk ""
-    foreach pin [get_pins -of_objects $cell] {
-        switch [get_property $pin lib_pin_name] {
-            ENA { set ena $pin }
-            CLK { set clk $pin }
-            GCLK { set gclk $pin }
+set ::skew_buffers 0
+proc skew_clock_gates {} {
+    set skewed 0
+    foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+        set ena ""
+        set clk ""
+        set gclk ""
+        foreach pin [get_pins -of_objects $cell] {
+            switch [get_property $pin lib_pin_name] {
+                ENA { set ena $pin }
+                CLK { set clk $pin }
+                GCLK { set gclk $pin }
+            }
+        }
+        if {$ena eq "" || $clk eq "" || $gclk eq ""} {
+            fail "clock gate [get_full_name $cell] lacks ENA, CLK or GCLK"
+        }
+        set slack [get_property $ena slack_max]
+        if {$slack eq "" || $slack >= $::env(ECO_SETUP_MARGIN)} continue
+        set sinks [gated_sinks $gclk]
+        set name [get_full_name $cell]
+        set start $slack
+        set step 0
+        set k 0
+        while {$slack < $::env(ECO_SETUP_MARGIN) && $k < $::env(ECO_SKEW_MAX_BUFFERS)} {
+            lassign [gate_budget $sinks $ena] setup hold
+            # the next buffer adds about what the last one did (a first guess
+            # of 20 ps at the slow corner)
+            set guess [expr {$step > 0 ? $step : 20.0}]
+            if {$setup - $guess < $::env(ECO_SETUP_MARGIN) || $hold - 0.6 * $guess < $::env(ECO_HOLD_MARGIN)} break
+            set bname eco_skew_[incr ::skew_buffers]
+            insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins [list $clk] \
+                -buffer_name $bname -net_name ${bname}_net
+            incr k
+            set before $slack
+            set slack [get_property $ena slack_max]
+            set step [expr {$slack - $before}]
+        }
+        if {$k} {
+            incr skewed
+            puts [format "eco: clock gate %s: enable slack %.1f -> %.1f ps with %d buffers, %d sinks" \
+                $name $start $slack $k [llength $sinks]]
+        } else {
+            puts [format "eco: clock gate %s: enable slack %.1f ps, no room for skew (launch setup %.1f, enable hold %.1f ps)" \
+                $name $start {*}[gate_budget $sinks $ena]]
         }
     }
-    if {$ena eq "" || $clk eq "" || $gclk eq ""} {
-        fail "clock gate [get_full_name $cell] lacks ENA, CLK or GCLK"
-    }
-    set slack [get_property $ena slack_max]
-    if {$slack eq "" || $slack >= $::env(ECO_SETUP_MARGIN)} continue
-    set sinks [gated_sinks $gclk]
-    set name [get_full_name $cell]
-    set start $slack
-    set step 0
-    set k 0
-    while {$slack < $::env(ECO_SETUP_MARGIN) && $k < $::env(ECO_SKEW_MAX_BUFFERS)} {
-        lassign [gate_budget $sinks $ena] setup hold
-        # the next buffer adds about what the last one did (a first guess
-        # of 20 ps at the slow corner)
-        set guess [expr {$step > 0 ? $step : 20.0}]
-        if {$setup - $guess < $::env(ECO_SETUP_MARGIN) || $hold - 0.6 * $guess < $::env(ECO_HOLD_MARGIN)} break
-        set bname eco_skew_[incr skew_buffers]
-        insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins [list $clk] \
-            -buffer_name $bname -net_name ${bname}_net
-        incr k
-        set before $slack
-        set slack [get_property $ena slack_max]
-        set step [expr {$slack - $before}]
-    }
-    if {$k} {
-        incr skewed
-        puts [format "eco: clock gate %s: enable slack %.1f -> %.1f ps with %d buffers, %d sinks" \
-            $name $start $slack $k [llength $sinks]]
-    } else {
-        puts [format "eco: clock gate %s: enable slack %.1f ps, no room for skew (launch setup %.1f, enable hold %.1f ps)" \
-            $name $start {*}[gate_budget $sinks $ena]]
-    }
+    puts "eco: $skewed clock gates skewed, $::skew_buffers skew buffers in all"
+    # Buffers put into the clock network leave stale slacks in the timer's
+    # cache (a worst slack of -1.3 ns that no path had, in a trial); a full
+    # update clears them.
+    sta::delays_invalid
 }
-puts "eco: $skewed clock gates skewed, $skew_buffers buffers"
-# Buffers put into the clock network leave stale slacks in the timer's
-# cache (a worst slack of -1.3 ns that no path had, in a trial); a full
-# update clears them.
-sta::delays_invalid
+skew_clock_gates
 
 # 4. slew and capacitance, 5. setup, 6. hold. Buffer removal is left out, so
 # that the port hold buffers stay.
@@ -299,6 +302,12 @@ report_stage eco_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
     -max_iterations $::env(ECO_REPAIR_ITERATIONS) -skip_buffer_removal -verbose
 report_stage eco_setup
+# Setup repair can make room at a clock gate that had none: skew once more,
+# and repair the paths that this moves.
+skew_clock_gates
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
+    -max_iterations $::env(ECO_REPAIR_ITERATIONS) -skip_buffer_removal -verbose
+report_stage eco_setup2
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
         -verbose} message]} {
     puts "eco: hold repair stopped: $message"
@@ -337,18 +346,9 @@ foreach net [$::block getNets] {
 puts "eco: $unrouted routed nets unrouted for rerouting"
 global_route -end_incremental -congestion_report_file [report_file congestion_eco.rpt]
 
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc [report_file eco_drc.rpt] -or_seed $::env(ROUTE_SEED) -verbose 1 \
-    -drc_report_iter_step 5
-set file [report_file eco_drc.rpt]
-if {![file exists $file]} {
-    fail "the router wrote no report $file"
-}
-set handle [open $file]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "eco: $violations violations after detailed routing"
-
+# Detailed routing runs in a session of its own (eco_route.tcl): in this
+# one, with the timer and the extracted parasitics loaded, it ran out of the
+# machine's memory.
 connect_supplies
 check_supplies
 stage_end 5_2_eco.odb
