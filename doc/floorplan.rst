@@ -386,9 +386,11 @@ launches allow, and repairs slew, setup and hold; after setup repair it
 skews the gates once more and repairs setup again. Only new and resized cells
 move in legalization; each net whose pins changed or moved loses its wires
 and is routed again by incremental global routing. The ``eco_route`` stage
-routes those nets in detail in a session of its own, on 10 threads, since
-the ECO's session, with the timer and the parasitics loaded, ran out of
-memory in detailed routing. The ``final``
+then routes the whole design in detail again from the global routes, in a
+session of its own on 10 threads: detailed routing of only the changed nets
+among the routed ones ran out of the machine's memory twice (49 GB in the
+ECO's own session, 38 GB at a fifth of the first pass in a fresh one), since
+the router took up every net's global route again. The ``final``
 stage fills the rows, writes the views, and reports timing on parasitics
 extracted by the flow's rules.
 
