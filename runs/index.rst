@@ -100,3 +100,12 @@ Synthesis alone, ``WARPS`` = 24 at commit ``95cd507``: 120,446 cells, of
 which 14,050 are buffers, and 17,713 um2 (ORFS synthesis, its own report).
 At ``1b1635a``: 127,210 cells, of which 16,743 are buffers and 13,490 flops,
 and 18,241 um2.
+   * - :doc:`eco_pass`
+     - ``1b1635a``, ``WARPS`` = 24
+     - ECO on the routed database, routed again, GDS, sign-off (no verdict)
+     - -58.0 ps
+     - -14.14 ns
+     - +5.1 ps
+     - none
+     - 0 router violations, drc passes
+     - 17,494 um2

@@ -12,39 +12,40 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 The design is **not signed off**. The RTL is frozen at `1b1635a`
 (`WARPS` = 24) and the outline with it (core 144.288 x 230.040 um, die
 146.448 x 232.200 um, 34,005 um2; see the specification's RTL freeze
-section). The third pass (run `third_pass`, RTL of `1b1635a`, flow of
-`6b40441`) has been taken to the GDS, and the whole sign-off run (`make
-signoff`, both modes, every corner) ends in **SIGNOFF FAIL**: 24 checks
-pass, and slack, electrical, ir and clocks fail, each with a row in
-`signoff/pending` (a later `signoff run --only slack,electrical,ir,clocks`
-reads each of them OPEN against its row); the project's own checks all
-pass. Figures below come
-from the runs named, recorded in [runs/index.rst](runs/index.rst) and
-[runs/third_pass.rst](runs/third_pass.rst); sign-off figures are in
-`runs/signoff.csv`. Bench, coverage and mutant figures are from the same
-sign-off run.
+section). Run `eco_pass` took the routed database of run `third_pass`
+through a new ECO stage (supply straps on M8 and M9, port buffers,
+clock-slew splits, useful skew at clock gates, repairs on extracted
+parasitics), routed the whole design again (0 violations), and ran the whole
+sign-off (`make signoff`) on it: static drop and the scan port buffers now
+pass, setup at SS and data slew at SS still fail (both improved), and the
+`clocks` check had not finished when the session ended, so that run has no
+verdict; see [runs/eco_pass.rst](runs/eco_pass.rst). `runs/signoff.csv`
+still holds the figures of `third_pass`. Figures below name their run;
+records are in [runs/index.rst](runs/index.rst). Bench, coverage and mutant
+figures are from the sign-off run of `eco_pass`. The figures come from the
+flow of commits `2b359c9` onward (this commit's stage scripts).
 
 ![routed layout](runs/layout_final.png)
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-105.6 ps**, 1,616 endpoints, TNS -47.1 ns in sign-off (worst: mask RAM read-gate enable) | sign-off, run `third_pass` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-58.0 ps**, 721 endpoints, TNS -14.14 ns in sign-off (-105.6 ps, 1,616 in `third_pass`) | sign-off, run `eco_pass` |
 | fabric clock | 2.5 ns | met | sign-off, run `third_pass` |
-| hold at FF | >= 0 | +6.3 ps | sign-off, run `third_pass` |
+| hold at FF | >= 0 | passes at every corner in sign-off; +5.1 ps in the flow's final report | sign-off and final stage, run `eco_pass` |
 | issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload` |
 | return to eligible | at most 6 cycles | 4 cycles, asserted in the RTL | bench, all runs |
 | pick to issue port | at most 4 cycles | 3 cycles, asserted in the RTL | bench, all runs |
-| SLVT share | at most 35% | 12.2% | layout figures, run `third_pass` |
+| SLVT share | at most 35% | 12.7% | layout figures, run `eco_pass` |
 | utilization, aspect | 56%, 1.6:1 long side east | 56.04% at the floorplan; 64.3% (cells and macros) after routing; 1.594 | runs `first_pass`, `third_pass` |
 | outline | from the first synthesis at 56% | core 144.288 x 230.040 um, die 146.448 x 232.200 um (34,005 um2), frozen | run `first_pass` |
 | cells | about 49,000 | 127,210 synthesized at `WARPS` = 24 (169,993 at 32); 110,440 buffers and ties aside, within the size check's 147,000 | ORFS synthesis; sign-off `size`, run `third_pass` |
 | register-file clock pins | slew at most 60 ps | 38.5 ps at SS, 21.7 ps at FF, arrival within 44.3 ps of the flops' mean | layout figures, run `third_pass` |
 | pins | east and north only, dispatch's order | every floorplan and chain check passes | `make check-floorplan`, run `first_pass` |
 | coverage | 90% of lines and branches | 98.7% and 98.5% | sign-off, run `third_pass` |
-| clock pin slew | at most 60 ps at TT | **84.9 ps**, 36 of 13,490 pins over | sign-off, run `third_pass` |
-| DRC, LVS, routing | clean | pass (0 router violations) | sign-off, run `third_pass` |
+| clock pin slew | at most 60 ps at TT | **84.9 ps**, 36 of 13,490 pins over (run `eco_pass`: check not finished) | sign-off, run `third_pass` |
+| DRC, LVS, routing | clean | drc and lvs pass; 0 router violations | sign-off and `eco_route`, run `eco_pass` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught (96.7%, 95%), one of each proved equivalent | sign-off, run `third_pass` |
-| static IR drop | 2% per rail | **VDD 3.996%**, VSS 1.777% (107.3 mW at TT, 74.0 mW in the macros) | sign-off, run `third_pass` |
+| static IR drop | 2% per rail | VDD 1.86%, VSS 1.40% (3.996% and 1.777% in `third_pass`) | sign-off, run `eco_pass` |
 
 `WARPS` is 24. The first synthesis at 32 gave 169,993 cells and one at 24
 gave 120,446; 24 is the value in the allowed range (24 to 32) nearest the
@@ -76,6 +77,10 @@ buffers and ties aside).
   corners, gatesim, mutants, drc, power, rtl, constrained, exceptions, sdc,
   routing and goals pass. Hold passes at every corner, and the port
   registers lie within the port-skew limit at every corner.
+- ECO stage on the routed database (`flow/scripts/eco.tcl`,
+  `pg_straps.tcl`, `eco_route.tcl`): static drop within 2% on both rails
+  and a buffer at every scan port, in sign-off of run `eco_pass`; flow check
+  for the strap step on a damaged grid.
 - Review table rows 8 and 9 have their runs (macro power and drop;
   register-file clock pins' slew and arrival, hold at FF).
 - Constraints for `func` and `shift`; `signoff run --early` passes on the
@@ -87,16 +92,20 @@ buffers and ties aside).
 
 ### Open
 
-- Sign-off fails on four classes, each with its row in `signoff/pending`
-  and its record in [runs/third_pass.rst](runs/third_pass.rst):
-  setup at SS (-105.6 ps, 1,616 endpoints; skew between the free
-  registers' tree and gated branches, and the mask RAM read-gate enable),
-  data slew (92 pins over 320 ps at SS; no repair on extracted parasitics
-  yet), four scan ports without a buffer, static drop on VDD (3.996%, fed
-  from the 7 M9 pin shapes only), and clock-pin slew at TT (84.9 ps on 36
-  pins). No ECO stage on the routed database has been run yet.
-- The RTL change that the setup paths call for (an earlier read-gate enable
-  in the mask RAM wrapper) is not made; the RTL stays at its freeze.
+- Sign-off of run `eco_pass` has no verdict: its `clocks` check had not
+  finished when the session ended. Setup at SS (-58.0 ps, 721 endpoints;
+  routing the whole design again after the ECO lost 33 ps of the ECO's
+  -24.8 ps) and data slew at SS (7 pins, worst 334.5 ps) fail, each with its
+  row in `signoff/pending`; clock-pin slew at TT stands at its `third_pass`
+  figure (84.9 ps) until the check is run on this design. Planned: route
+  only the changed nets (the router ran out of memory doing so twice), a
+  setup and slew pass after the last routing, and the RTL change below.
+- `make signoff` from a clean checkout has not been run; the stages up to
+  routing were reused from the build folder by their content records (the
+  tree stage, run again, wrote a byte-identical database).
+- The RTL changes that the setup paths call for (an earlier read-gate
+  enable in the mask RAM wrapper; the return's broadcast into `pre_parent`)
+  are not made; the RTL stays at its freeze.
 - Cell count 2.6 times the estimate.
 - An eight-way switch whose cases each hold two nested branches stops a
   legal warp with cause 5 (bench `+test=switch8`, run on its own, fails as
@@ -124,7 +133,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | `make ci` | the test command: bench, coverage, mutants, four-state simulation, flow to placement, early sign-off, floorplan check, flow checks on damaged inputs |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `make place` | ORFS synthesis, then the project's own stages to placement and scan stitching (outputs in `build/flow/`) |
-| `make gds` | clock tree, global and detailed routing, fill and the GDS |
+| `make gds` | clock tree, global and detailed routing, the ECO stages on the routed database, fill and the GDS |
+| `make eco` | the ECO stage alone on the routed database (`5_2_eco.odb`; `make eco_route` routes it) |
 | `make picture-final` | the layout picture of the final database (`runs/layout_final.png`) |
 | `make signoff` | the GDS, then the whole sign-off run and the project's own checks (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
