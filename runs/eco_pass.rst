@@ -6,7 +6,7 @@ Run ``eco_pass``: RTL ``1b1635a`` (frozen), the routed database of run
 was run again after a change in its report script and wrote a database
 byte-identical to the earlier one, so nothing after it reran), then the new
 ``eco`` and ``eco_route`` stages, ``final``, the GDS and the whole sign-off
-run, with the flow of commits ``2b359c9`` to the one that added ``eco_route``'s full reroute. Timing is at SS (0.63 V, 100 C)
+run, with the flow of commits ``2b359c9`` to ``7581a23``. Timing is at SS (0.63 V, 100 C)
 for setup and FF for hold, with the SDC's 5% OCV and the specification's
 uncertainty.
 
