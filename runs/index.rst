@@ -102,7 +102,7 @@ At ``1b1635a``: 127,210 cells, of which 16,743 are buffers and 13,490 flops,
 and 18,241 um2.
    * - :doc:`eco_pass`
      - ``1b1635a``, ``WARPS`` = 24
-     - ECO on the routed database, routed again, GDS, sign-off (no verdict)
+     - ECO on the routed database, routed again, GDS, whole sign-off
      - -58.0 ps
      - -14.14 ns
      - +5.1 ps

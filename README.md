@@ -17,9 +17,8 @@ through a new ECO stage (supply straps on M8 and M9, port buffers,
 clock-slew splits, useful skew at clock gates, repairs on extracted
 parasitics), routed the whole design again (0 violations), and ran the whole
 sign-off (`make signoff`) on it: static drop and the scan port buffers now
-pass, setup at SS and data slew at SS still fail (both improved), and the
-`clocks` check had not finished when the session ended, so that run has no
-verdict; see [runs/eco_pass.rst](runs/eco_pass.rst). `runs/signoff.csv`
+and clock-pin slew now pass, and setup at SS and data slew at SS still
+fail (both improved), each with its row in `signoff/pending`; see [runs/eco_pass.rst](runs/eco_pass.rst). `runs/signoff.csv`
 still holds the figures of `third_pass`. Figures below name their run;
 records are in [runs/index.rst](runs/index.rst). Bench, coverage and mutant
 figures are from the sign-off run of `eco_pass`. The figures come from the
@@ -42,7 +41,7 @@ flow of commits `2b359c9` onward (this commit's stage scripts).
 | register-file clock pins | slew at most 60 ps | 38.5 ps at SS, 21.7 ps at FF, arrival within 44.3 ps of the flops' mean | layout figures, run `third_pass` |
 | pins | east and north only, dispatch's order | every floorplan and chain check passes | `make check-floorplan`, run `first_pass` |
 | coverage | 90% of lines and branches | 98.7% and 98.5% | sign-off, run `third_pass` |
-| clock pin slew | at most 60 ps at TT | **84.9 ps**, 36 of 13,490 pins over (run `eco_pass`: check not finished) | sign-off, run `third_pass` |
+| clock pin slew | at most 60 ps at TT | passes (84.9 ps on 36 pins in `third_pass`) | sign-off, run `eco_pass` |
 | DRC, LVS, routing | clean | drc and lvs pass; 0 router violations | sign-off and `eco_route`, run `eco_pass` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught (96.7%, 95%), one of each proved equivalent | sign-off, run `third_pass` |
 | static IR drop | 2% per rail | VDD 1.86%, VSS 1.40% (3.996% and 1.777% in `third_pass`) | sign-off, run `eco_pass` |
@@ -92,12 +91,12 @@ buffers and ties aside).
 
 ### Open
 
-- Sign-off of run `eco_pass` has no verdict: its `clocks` check had not
-  finished when the session ended. Setup at SS (-58.0 ps, 721 endpoints;
+- Sign-off of run `eco_pass` ended in SIGNOFF FAIL only because three
+  pending rows had nothing left under them (drop on VDD, scan port buffers,
+  clock-pin slew; removed since). Setup at SS (-58.0 ps, 721 endpoints;
   routing the whole design again after the ECO lost 33 ps of the ECO's
   -24.8 ps) and data slew at SS (7 pins, worst 334.5 ps) fail, each with its
-  row in `signoff/pending`; clock-pin slew at TT stands at its `third_pass`
-  figure (84.9 ps) until the check is run on this design. Planned: route
+  row in `signoff/pending`. Planned: route
   only the changed nets (the router ran out of memory doing so twice), a
   setup and slew pass after the last routing, and the RTL change below.
 - `make signoff` from a clean checkout has not been run; the stages up to
