@@ -25,7 +25,7 @@ SYNTH_ODB := $(B)/results/asap7/lestes_ws/base/1_synth.odb
 COMMON := flow/scripts/common.tcl
 
 .PHONY: FORCE synth floorplan macros taps pins pdn scan constraints \
-	global_place repair detail stitch place cts groute route eco eco_route final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early picture-final clean-flow
+	global_place repair detail stitch place cts groute route eco eco_route vt_swap final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early picture-final clean-flow
 
 # Record a stage's inputs: the hash of each file and the value of each
 # setting. The record is rewritten only when that content changes, so a
@@ -160,6 +160,13 @@ $(eval $(call record,eco_route,$(B)/5_2_eco.odb $(COMMON) flow/scripts/eco_route
 $(B)/5_3_eco_route.odb: $(B)/stamps/eco_route
 	$(call run_stage,eco_route)
 
+# threshold swaps on the routed database, which keep placement and wiring;
+# in trial, so the final stage does not read its result yet
+$(eval $(call record,vt_swap,$(B)/5_3_eco_route.odb $(COMMON) flow/scripts/vt_swap.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
+	CORNERS DONT_USE ECO_CLOCK_SLEW VT_SETUP_MARGIN VT_HOLD_MARGIN VT_ROUNDS VT_SLEW_LIMIT VT_SLEW_MARGIN VT_CLOCK_LEVELS))
+$(B)/5_4_vt_swap.odb: $(B)/stamps/vt_swap
+	$(call run_stage,vt_swap)
+
 # fill and final views
 RESULTS := $(B)/results/asap7/lestes_ws/base
 $(eval $(call record,final,$(B)/5_3_eco_route.odb $(COMMON) flow/scripts/final.tcl,FILL_CELLS))
@@ -195,6 +202,7 @@ groute: $(B)/5_0_groute.odb
 route: $(B)/5_1_route.odb
 eco: $(B)/5_2_eco.odb
 eco_route: $(B)/5_3_eco_route.odb
+vt_swap: $(B)/5_4_vt_swap.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds $(B)/final.odb
 

@@ -150,3 +150,20 @@ export ECO_SKEW_MAX_BUFFERS = 8
 # Detailed routing after the ECO, in a session of its own, on fewer threads
 # than the first routing: in the ECO's own session it ran out of memory.
 export ECO_ROUTE_THREADS = 10
+
+# Threshold swaps on the routed database (vt_swap.tcl): data cells on paths
+# with less setup slack than VT_SETUP_MARGIN (ps, slow corner) become SLVT,
+# in at most VT_ROUNDS rounds; drivers of pins within VT_SLEW_MARGIN percent
+# of the library's slew limit VT_SLEW_LIMIT (ps) become SLVT; clock buffers
+# up to VT_CLOCK_LEVELS above a register that still misses setup take a
+# slower flavour while every register under them keeps the setup margin and
+# VT_HOLD_MARGIN (ps) of hold slack; swaps that take a hold path under
+# VT_HOLD_MARGIN are put back.
+export VT_SETUP_MARGIN = 10
+export VT_HOLD_MARGIN = 5
+export VT_ROUNDS = 6
+export VT_SLEW_LIMIT = 320
+export VT_SLEW_MARGIN = 3
+# The clock step stopped OpenSTA with an assertion in its edge table after
+# two buffers had changed flavour (first trial), so it is off.
+export VT_CLOCK_LEVELS = 0

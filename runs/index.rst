@@ -91,15 +91,6 @@ route.
      - none
      - 0 after routing; sign-off drc passes
      - 17,265 um2
-
-``runs/signoff.csv`` holds the figures of the sign-off run of
-:doc:`third_pass`, written by ``make signoff SIGNOFF_RECORD=1`` (``signoff
-run --record``).
-
-Synthesis alone, ``WARPS`` = 24 at commit ``95cd507``: 120,446 cells, of
-which 14,050 are buffers, and 17,713 um2 (ORFS synthesis, its own report).
-At ``1b1635a``: 127,210 cells, of which 16,743 are buffers and 13,490 flops,
-and 18,241 um2.
    * - :doc:`eco_pass`
      - ``1b1635a``, ``WARPS`` = 24
      - ECO on the routed database, routed again, GDS, whole sign-off
@@ -109,3 +100,22 @@ and 18,241 um2.
      - none
      - 0 router violations, drc passes
      - 17,494 um2
+   * - :doc:`vt_trial`
+     - ``1b1635a``, ``WARPS`` = 24
+     - threshold swaps on the routed database of :doc:`eco_pass` (stopped by
+       an OpenSTA assertion before writing)
+     - -28.4 ps (flow)
+     - -0.48 ns (flow)
+     - +5.1 ps
+     - unchanged
+     - unchanged
+     - 17,494 um2
+
+``runs/signoff.csv`` holds the figures of the sign-off run of
+:doc:`third_pass`, written by ``make signoff SIGNOFF_RECORD=1`` (``signoff
+run --record``).
+
+Synthesis alone, ``WARPS`` = 24 at commit ``95cd507``: 120,446 cells, of
+which 14,050 are buffers, and 17,713 um2 (ORFS synthesis, its own report).
+At ``1b1635a``: 127,210 cells, of which 16,743 are buffers and 13,490 flops,
+and 18,241 um2.

@@ -91,20 +91,29 @@ buffers and ties aside).
 
 ### Open
 
-- Sign-off of run `eco_pass` ended in SIGNOFF FAIL only because three
-  pending rows had nothing left under them (drop on VDD, scan port buffers,
-  clock-pin slew; removed since). Setup at SS (-58.0 ps, 721 endpoints;
-  routing the whole design again after the ECO lost 33 ps of the ECO's
-  -24.8 ps) and data slew at SS (7 pins, worst 334.5 ps) fail, each with its
-  row in `signoff/pending`. Planned: route
-  only the changed nets (the router ran out of memory doing so twice), a
-  setup and slew pass after the last routing, and the RTL change below.
+- Setup at SS (-58.0 ps, 721 endpoints, sign-off of run `eco_pass`) and
+  data slew at SS (7 pins, worst 334.5 ps) fail, each with its row in
+  `signoff/pending`. A threshold-swap stage on the routed database
+  (`flow/scripts/vt_swap.tcl`, `make vt_swap`), which keeps placement and
+  wiring, took the flow's setup figure to -28.4 ps (TNS -0.48 ns) and left
+  no pin within 3% of the slew limit, but OpenSTA stopped on an assertion
+  in both runs before the stage wrote its database, so the stage is not in
+  the chain to the GDS and sign-off has not seen it
+  ([runs/vt_trial.rst](runs/vt_trial.rst)). What stays after the swaps is
+  46 paths from `ret0_valid`/`ret1_valid` into `pre_parent`/`pre_skip`,
+  SLVT from the port on: three attempts (`third_pass`, `eco_pass`,
+  `vt_trial`) have not closed them, and the fix is the RTL change below.
 - `make signoff` from a clean checkout has not been run; the stages up to
   routing were reused from the build folder by their content records (the
-  tree stage, run again, wrote a byte-identical database).
-- The RTL changes that the setup paths call for (an earlier read-gate
-  enable in the mask RAM wrapper; the return's broadcast into `pre_parent`)
-  are not made; the RTL stays at its freeze.
+  tree stage, run again, wrote a byte-identical database). By the stage
+  times of runs `third_pass` and `eco_pass` (placement about 90 minutes,
+  each detailed routing 68 to 87 minutes, the ECO stage about 45, the
+  sign-off run about 65), a rebuild from nothing takes about eight hours on
+  this machine.
+- The RTL changes that the setup paths call for (the return's broadcast
+  into `pre_parent`, the reason being the 46 port paths of run `vt_trial`;
+  an earlier read-gate enable in the mask RAM wrapper) are not made; the
+  RTL stays at its freeze, since each needs a rebuild from synthesis.
 - Cell count 2.6 times the estimate.
 - An eight-way switch whose cases each hold two nested branches stops a
   legal warp with cause 5 (bench `+test=switch8`, run on its own, fails as
@@ -134,6 +143,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | `make synth`, `make place` | ORFS synthesis, then the project's own stages to placement and scan stitching (outputs in `build/flow/`) |
 | `make gds` | clock tree, global and detailed routing, the ECO stages on the routed database, fill and the GDS |
 | `make eco` | the ECO stage alone on the routed database (`5_2_eco.odb`; `make eco_route` routes it) |
+| `make vt_swap` | threshold swaps on the routed database (`5_4_vt_swap.odb`), in trial and not read by the final stage |
 | `make picture-final` | the layout picture of the final database (`runs/layout_final.png`) |
 | `make signoff` | the GDS, then the whole sign-off run and the project's own checks (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
