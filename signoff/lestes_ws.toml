@@ -138,8 +138,3 @@ modes = ["func"]
 from = ["core_rst_n"]
 to = ["u_launch.launch_ready", "u_sched0.u_split_table.iss_valid", "u_sched1.u_split_table.iss_valid"]
 reason = "the raw core reset clears issue valid and launch ready at once, so that no port offers or takes a transfer in reset; their inputs stay 0 until the synchronized reset ends two cycles after the raw one, so the release cannot upset them"
-
-# the outline frozen at RTL freeze: die 146.448 x 232.200 um
-[[goal]]
-figure = "die_area_um2"
-max = 34005.3
