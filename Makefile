@@ -25,7 +25,7 @@ SYNTH_ODB := $(B)/results/asap7/lestes_ws/base/1_synth.odb
 COMMON := flow/scripts/common.tcl
 
 .PHONY: FORCE synth floorplan macros taps pins pdn scan constraints \
-	global_place repair detail stitch place cts groute route eco eco_route vt_swap final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early picture-final clean-flow
+	global_place repair detail stitch place cts groute route eco final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early picture-final clean-flow
 
 # Record a stage's inputs: the hash of each file and the value of each
 # setting. The record is rewritten only when that content changes, so a
@@ -40,7 +40,9 @@ $(B)/stamps/$(1): $(2) FORCE
 endef
 
 # Run one of the flow's OpenROAD stages with the ORFS variables.
-run_stage = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+# Each run's wall time and peak memory go to reports/times/, for the run record.
+run_stage = @mkdir -p $(B)/reports/times; /usr/bin/time -f '$(1) %e s %M kB' -o $(B)/reports/times/$(1).txt \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
 # synthesis
 SYNTH_FILES := $(if $(FLOW_RTL),$(FLOW_RTL),$(VERILOG_FILES))
@@ -49,7 +51,8 @@ SYNTH_SETTINGS := ADDITIONAL_LIBS CORNER ASAP7_USE_VT SYNTH_HDL_FRONTEND SYNTH_A
 $(eval $(call record,synth,$(SYNTH_FILES),$(SYNTH_SETTINGS)))
 $(SYNTH_ODB): $(B)/stamps/synth
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	@mkdir -p $(B)/reports/times
+	/usr/bin/time -f 'synth %e s %M kB' -o $(B)/reports/times/synth.txt $(ORFS) synth
 	@touch $@
 
 # floorplan, macros, taps, pins
@@ -94,12 +97,12 @@ $(B)/stamps/constraints.ok: $(B)/stamps/constraints
 
 # global placement, repair and detailed placement
 $(eval $(call record,global_place,$(B)/2_6_scan.odb $(B)/stamps/constraints.ok $(COMMON) \
-	flow/scripts/place.tcl sdc/lestes_ws.sdc,CORNERS PLACE_DENSITY DONT_USE))
+	flow/scripts/place.tcl sdc/lestes_ws.sdc,CORNERS PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_KEEP_RESIZE PLACE_REWEIGHT_OVERFLOW PLACE_ROUTABILITY_DRIVEN DONT_USE))
 $(B)/3_1_place.odb: $(B)/stamps/global_place
 	$(call run_stage,place)
 
-$(eval $(call record,repair,$(B)/3_1_place.odb $(COMMON) flow/scripts/repair.tcl sdc/lestes_ws.sdc,\
-	CORNERS DONT_USE PLACE_REPAIR_TNS))
+$(eval $(call record,repair,$(B)/3_1_place.odb $(COMMON) flow/scripts/repair.tcl flow/scripts/port_buffers.tcl sdc/lestes_ws.sdc,\
+	CORNERS DONT_USE PLACE_REPAIR_TNS PLACE_REPAIR_SETUP PORT_BUFFER))
 $(B)/3_2_repair.odb: $(B)/stamps/repair
 	$(call run_stage,repair)
 
@@ -132,14 +135,16 @@ stitch: $(B)/3_4_stitch.odb
 place: $(B)/placed.odb
 
 # clock trees and repair
-$(eval $(call record,cts,$(B)/3_4_stitch.odb $(COMMON) flow/scripts/cts.tcl flow/scripts/branches.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE CTS_BUFFERS CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_REPAIR_TNS REPAIR_ITERATIONS HOLD_BUFFER_PERCENT))
+$(eval $(call record,cts,$(B)/3_4_stitch.odb $(COMMON) flow/scripts/cts.tcl flow/scripts/branches.tcl flow/scripts/macro_clock.tcl flow/scripts/clock_fixes.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
+	CORNERS DONT_USE CTS_BUFFERS CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_REPAIR_TNS REPAIR_ITERATIONS HOLD_BUFFER_PERCENT \
+	MACRO_CLOCK_BUFFER CLOCK_SLEW_TARGET CLOCK_SPLIT_BUFFER SKEW_BUFFER SKEW_MAX_BUFFERS SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN))
 $(B)/4_1_cts.odb: $(B)/stamps/cts
 	$(call run_stage,cts)
 
 # routing
-$(eval $(call record,groute,$(B)/4_1_cts.odb $(COMMON) flow/scripts/groute.tcl flow/scripts/port_hold.tcl flow/scripts/macro_clock.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE CTS_HOLD_MARGIN ROUTE_ADJUSTMENT REPAIR_ITERATIONS ROUTE_REPAIR_TNS MACRO_CLOCK_BUFFER PORT_HOLD_BUFFER PORT_HOLD_SETUP_KEEP ROUTE_HOLD_BUFFER_PERCENT))
+$(eval $(call record,groute,$(B)/4_1_cts.odb $(COMMON) flow/scripts/groute.tcl flow/scripts/port_hold.tcl flow/scripts/port_buffers.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
+	CORNERS DONT_USE CTS_HOLD_MARGIN ROUTE_ADJUSTMENT REPAIR_ITERATIONS ROUTE_REPAIR_TNS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN \
+	PORT_BUFFER PORT_HOLD_BUFFER PORT_HOLD_SETUP_KEEP ROUTE_HOLD_BUFFER_PERCENT))
 $(B)/5_0_groute.odb: $(B)/stamps/groute
 	$(call run_stage,groute)
 
@@ -148,34 +153,23 @@ $(eval $(call record,route,$(B)/5_0_groute.odb $(COMMON) flow/scripts/route.tcl 
 $(B)/5_1_route.odb: $(B)/stamps/route
 	$(call run_stage,route)
 
-# ECO on the routed database: supply straps on M8 and M9, repairs on
-# extracted parasitics, incremental routing
-$(eval $(call record,eco,$(B)/5_1_route.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/pg_straps.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE CTS_BUFFERS ROUTE_HOLD_BUFFER_PERCENT PG_STRAPS_PER_GAP PG_VIA_M7_M8 PG_VIA_M8_M9 \
-	ECO_PORT_BUFFER ECO_CLOCK_BUFFER ECO_CLOCK_SLEW ECO_SKEW_BUFFER ECO_SKEW_MAX_BUFFERS ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_TNS ECO_REPAIR_ITERATIONS))
+# ECO on the routed database: threshold swaps on extracted parasitics,
+# which keep every wire
+$(eval $(call record,eco,$(B)/5_1_route.odb $(COMMON) flow/scripts/eco.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
+	CORNERS DONT_USE ECO_SETUP_MARGIN ECO_REPAIR_TNS ECO_REPAIR_ITERATIONS))
 $(B)/5_2_eco.odb: $(B)/stamps/eco
 	$(call run_stage,eco)
 
-$(eval $(call record,eco_route,$(B)/5_2_eco.odb $(COMMON) flow/scripts/eco_route.tcl,ROUTE_SEED ECO_ROUTE_THREADS))
-$(B)/5_3_eco_route.odb: $(B)/stamps/eco_route
-	$(call run_stage,eco_route)
-
-# threshold swaps on the routed database, which keep placement and wiring;
-# in trial, so the final stage does not read its result yet
-$(eval $(call record,vt_swap,$(B)/5_3_eco_route.odb $(COMMON) flow/scripts/vt_swap.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE ECO_CLOCK_SLEW VT_SETUP_MARGIN VT_HOLD_MARGIN VT_ROUNDS VT_SLEW_LIMIT VT_SLEW_MARGIN VT_CLOCK_LEVELS))
-$(B)/5_4_vt_swap.odb: $(B)/stamps/vt_swap
-	$(call run_stage,vt_swap)
-
 # fill and final views
 RESULTS := $(B)/results/asap7/lestes_ws/base
-$(eval $(call record,final,$(B)/5_3_eco_route.odb $(COMMON) flow/scripts/final.tcl,FILL_CELLS))
+$(eval $(call record,final,$(B)/5_2_eco.odb $(COMMON) flow/scripts/final.tcl,FILL_CELLS))
 $(B)/6_final.odb: $(B)/stamps/final
 	$(call run_stage,final)
 
 # GDS from the final DEF, by the flow's KLayout merge
 $(B)/final.gds: $(B)/6_final.odb
-	$(ORFS) do-gds
+	@mkdir -p $(B)/reports/times
+	/usr/bin/time -f 'gds %e s %M kB' -o $(B)/reports/times/gds.txt $(ORFS) do-gds
 	cp $(RESULTS)/6_final.gds $@
 
 $(B)/final.odb: $(B)/6_final.odb
@@ -201,8 +195,6 @@ cts: $(B)/4_1_cts.odb
 groute: $(B)/5_0_groute.odb
 route: $(B)/5_1_route.odb
 eco: $(B)/5_2_eco.odb
-eco_route: $(B)/5_3_eco_route.odb
-vt_swap: $(B)/5_4_vt_swap.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds $(B)/final.odb
 

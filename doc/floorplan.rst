@@ -188,36 +188,29 @@ Power grid
    * - M8, M9
      - horizontal, vertical
      - 1.6
-     - 21.6
+     - 7.2
      - straps and the block's supply pins
 
 The M7, M8 and M9 straps alternate VDD and VSS at half their pitch. The
-pitches double from layer to layer (5.4, 10.8 and 21.6 um), so every strap
-crosses the ones below it at the same places in each period, and the 21.6 um
-grid of M8 and M9 is the one that the shader core's grid must meet at
-integration. The macro grid adds M5 straps at 2.16 um over every macro, three
-to four a net across each macro, and joins the macros' M4 supply rails to
-them. The vias between M6 and M7 use a cut pitch of 0.078 um and those
-between M8 and M9 0.114 um, since the default arrays break the cut spacing
-rules. The platform gives M8 and M9 no resistance, so the flow's timing setup
-sets the extraction rules' values (8.4e-3 and 8.9e-3) for them. Signals route
-on M2 to M7 only, and M8 and M9 carry nothing but the grid.
+M5 to M7 pitches double from layer to layer (5.4 and 10.8 um), so every
+strap crosses the ones below it at the same places in each period. The
+macro grid adds M5 straps at 2.16 um over every macro, three to four a net
+across each macro, and joins the macros' M4 supply rails to them. The vias
+between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9
+0.114 um, since the default arrays break the cut spacing rules. The
+platform gives M8 and M9 no resistance, so the flow's timing setup sets the
+extraction rules' values (8.4e-3 and 8.9e-3) for them. Signals route on M2
+to M7 only, and M8 and M9 carry nothing but the grid.
 
-With one strap a net every 21.6 um on M8 and M9, the routed design of run
-``third_pass`` dropped 3.996% on VDD in sign-off, at the west column of the
-reconvergence tag RAMs, whose nearest VDD strap on M9 was 6 um east of their
-edge. The ECO stage (``flow/scripts/pg_straps.tcl``) therefore adds two
-straps of the same width into each gap between the grid's M8 and M9 straps,
-evenly spaced and alternating the nets, so that each net has a strap every
-7.2 um on both layers. It joins each new M8 strap to the M7 straps of its
-net and each crossing of one net's M8 and M9 straps with the grid's own
-vias, and makes the new straps pins of their net, as the grid's are. Since
-neither layer carries a signal, this needs no routing change. On the routed
-database of run ``third_pass``, the flow's own static drop analysis (fed,
-like sign-off's, over the M9 pins only) gave 4.00% on VDD before and 1.86%
-after (1.40% on VSS); the remaining drop is between M7 and the tag RAMs' M4
-rails. The 21.6 um pitch of the grid's own M8 and M9 straps, which the
-shader core's grid meets, is unchanged.
+The M8 and M9 pitch is set by the static drop. With one strap a net every
+21.6 um on both layers, the routed design of run ``third_pass`` dropped
+3.996% on VDD in sign-off, at the west column of the reconvergence tag RAMs,
+whose nearest VDD strap on M9 was 6 um east of their edge. With a strap a
+net every 7.2 um, added after routing in run ``eco_pass``, the drop was
+1.86% on VDD and 1.40% on VSS in sign-off. The grid stage now draws that
+pitch itself. Its straps include every strap of the 21.6 um grid that the
+shader core's grid meets at integration (offset 2.0 um), so that grid is
+kept as a subset.
 
 Clocks and constraints
 ----------------------
@@ -349,11 +342,8 @@ setting and rerun ``make place`` from the first stage it affects.
      - ``flow/scripts/route.tcl``
      - ``5_1_route.odb``
    * - ``eco``
-     - ``flow/scripts/eco.tcl``, ``flow/scripts/pg_straps.tcl``
+     - ``flow/scripts/eco.tcl``
      - ``5_2_eco.odb``
-   * - ``eco_route``
-     - ``flow/scripts/eco_route.tcl``
-     - ``5_3_eco_route.odb``
    * - ``final``
      - ``flow/scripts/final.tcl``
      - ``6_final.odb``, ``final.odb``, and DEF, netlists and SPEF under
@@ -366,33 +356,43 @@ After the tree, the stages read the functional SDC again with
 ``clock_tree_built`` set, so that port budgets count from the tree's mean
 arrival, and leave ``scan_en`` free, so that the shift paths from each
 ``QN`` to the next ``SI`` get hold repair with the functional paths. Hold is
-repaired to 15 ps at both corners. The tree stage builds the tree without
-sink clustering and reports the mean arrival of each clock gate's branch.
-The ``groute`` stage first puts a BUFx8 at each register-file clock pin and
-repairs hold on paths from input ports by chains of buffers, which
-repair_timing leaves unrepaired, then routes globally and repairs setup and
-hold on global-route parasitics, with incremental global routing. It stops
-when global routing overflows. The ``route`` stage routes in detail on a
-fixed thread count and counts the violations that the router leaves; they
-are left to the sign-off run. The ``eco`` stage works on the routed
-database: it adds the supply straps above, extracts the design by the flow's
-rules and reads the parasitics for each corner (a net that the stage changes
-is estimated by placement from then on), then puts a buffer at each port
-that meets cells without one, splits the clock nets whose clock pins are over
-55 ps of slew at SS in two halves with a clock buffer each (or upsizes their
-driver), moves the clock of each clock gate whose enable misses setup later
-by buffers ahead of its clock pin as far as the paths that the gated clock
-launches allow, and repairs slew, setup and hold; after setup repair it
-skews the gates once more and repairs setup again. Only new and resized cells
-move in legalization; each net whose pins changed or moved loses its wires
-and is routed again by incremental global routing. The ``eco_route`` stage
-then routes the whole design in detail again from the global routes, in a
-session of its own on 10 threads: detailed routing of only the changed nets
-among the routed ones ran out of the machine's memory twice (49 GB in the
-ECO's own session, 38 GB at a fifth of the first pass in a fresh one), since
-the router took up every net's global route again. The ``final``
-stage fills the rows, writes the views, and reports timing on parasitics
-extracted by the flow's rules.
+repaired to 15 ps at both corners. The placement repair puts a buffer at every port but the clocks that meets
+a cell other than a buffer, and later repairs keep port buffers (buffer
+removal is off).
+
+The tree stage builds the tree without sink clustering and reports the mean
+arrival of each clock gate's branch. It then puts a BUFx8 at each
+register-file clock pin, splits each clock net whose pins have more than
+55 ps of slew at SS on placement parasitics (or upsizes its driver), and
+repairs slew and setup. It moves the clock of each clock gate whose enable
+misses setup later, by buffers ahead of its clock pin, as far as the paths
+that the gated clock launches allow, repairs setup again, and repairs hold.
+Paths from input ports are set aside during that hold repair, since the
+routing stage repairs them against the port budgets.
+
+The ``groute`` stage repairs hold on paths from input ports by chains of
+buffers, which repair_timing leaves unrepaired, then routes globally and
+repairs slew and capacitance (10% margin), setup (30 ps margin) and hold on
+global-route parasitics, with incremental global routing. The setup margin
+is the loss from global-route parasitics to the extracted routed design
+that runs ``third_pass`` and ``eco_pass`` measured. It stops when global
+routing overflows. The ``route`` stage routes the whole design in detail
+once, on a fixed thread count, and counts the violations that the router
+leaves; they are left to the sign-off run.
+
+The ``eco`` stage extracts the routed design by the flow's rules, reads the
+parasitics for each corner and repairs setup by threshold swaps alone. The
+SLVT, LVT and RVT twins of a cell have the same size, pins and metal, so no
+wire changes and nothing is routed again. The stage fails if any cell moved
+or changed size or any net's pins changed. The detailed router has no mode
+for a few nets: given a routed database, it runs every worker of its first
+pass over the whole die again, with the old wires loaded as well (on the
+platform's gcd design, ten nets taken off and routed again took as long as
+the first routing of all of them). That is why the ECO route of run
+``eco_pass`` ran out of the machine's memory, and why every repair that
+adds a cell is made before routing. The ``final`` stage fills the rows,
+writes the views, and reports timing on parasitics extracted by the flow's
+rules.
 
 The flow stops with an error through global placement when a constraint
 names nothing, when ``check_setup`` finds an unconstrained endpoint, a port

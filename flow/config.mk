@@ -69,7 +69,10 @@ export PIN_LENGTH = 0.2
 # power grid
 export STRAP_PITCH_M5 = 5.4
 export STRAP_PITCH_M7 = 10.8
-export STRAP_PITCH_M9 = 21.6
+# Each net has an M8 and an M9 strap every 7.2 um, a third of the 21.6 um
+# grid that the shader core meets, which is kept as a subset. At 21.6 um the
+# tag RAMs' column dropped 4.0% on VDD (run third_pass).
+export STRAP_PITCH_M9 = 7.2
 
 # scan
 # The reset synchronizers stay out of the chains, so that a shift cannot reset
@@ -83,8 +86,15 @@ export SCAN_BAND = 8
 
 # placement
 export PLACE_DENSITY = 0.62
+export PLACE_TIMING_DRIVEN ?= 1
+export PLACE_KEEP_RESIZE ?= 1
+export PLACE_REWEIGHT_OVERFLOW ?= 64 20
+export PLACE_ROUTABILITY_DRIVEN ?= 1
 # Setup repair at placement works down to this share of the negative slack.
 export PLACE_REPAIR_TNS = 50
+export PLACE_REPAIR_SETUP ?= 1
+# buffer put at a port that meets a cell other than a buffer
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
@@ -102,6 +112,24 @@ export HOLD_BUFFER_PERCENT = 3
 # Hold is repaired to this margin (ps) at both corners, for the difference
 # between the flow's parasitics and sign-off's extraction.
 export CTS_HOLD_MARGIN = 15
+# Each register-file clock pin is driven by one of these, placed outside
+# the macro's edge, in place of its clock gate.
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+# Clock-pin slew target (ps) at the slow corner, kept under the
+# specification's 60 ps at the typical one, since a clock pin at the end of
+# a long wire has nearly the same slew at both (third_pass: 87.1 ps at the
+# slow corner in the flow, 84.9 ps at the typical one in sign-off, same
+# pin). A net over it is split, each half behind one of these buffers.
+export CLOCK_SLEW_TARGET = 55
+export CLOCK_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
+# Useful skew at clock gates: this buffer goes ahead of a gate's clock pin,
+# at most SKEW_MAX_BUFFERS a gate, while the gated registers keep
+# SKEW_SETUP_MARGIN (ps) of setup slack and the enable SKEW_HOLD_MARGIN of
+# hold slack.
+export SKEW_BUFFER = BUFx2_ASAP7_75t_L
+export SKEW_MAX_BUFFERS = 8
+export SKEW_SETUP_MARGIN = 5
+export SKEW_HOLD_MARGIN = 10
 
 # routing
 export ROUTE_ADJUSTMENT = 0.25
@@ -109,9 +137,12 @@ export ROUTE_SEED = 42
 # Setup repair on global-route parasitics works down to this share of the
 # negative slack, since the tree stage has repaired it once.
 export ROUTE_REPAIR_TNS = 20
-# Each register-file clock pin is driven by one of these, placed outside
-# the macro's edge, in place of its clock gate.
-export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+# Setup is repaired on global-route parasitics to this margin (ps), the
+# loss from there to the extracted routed design: the worst path went from
+# -73.1 to -105.6 ps in third_pass, and a reroute from the same global
+# routes lost 33 ps in eco_pass. Slew and capacitance keep this margin (%).
+export ROUTE_SETUP_MARGIN = 30
+export ROUTE_SLEW_MARGIN = 10
 # Hold on paths from input ports is repaired by chains of this buffer, as
 # long as this much setup slack (ps) stays; the rest by repair_timing,
 # bounded to this share of the cells.
@@ -122,48 +153,8 @@ export ROUTE_HOLD_BUFFER_PERCENT = 1
 # other stages. The count is fixed, so that a run repeats exactly.
 export ROUTE_THREADS = 12
 
-# ECO on the routed database (eco.tcl): supply straps added into each gap
-# between the grid's M8 and M9 straps; the buffer put at a port that meets
-# a cell other than a buffer, where it meets none; the clock-pin slew
-# target (ps) at the slow corner, kept under the specification's 60 ps at
-# the typical one, since a clock pin at the end of a long wire has nearly
-# the same slew at both (third_pass: 87.1 ps at the slow corner in the
-# flow, 84.9 ps at the typical one in sign-off, same pin); margins for
-# slew and capacitance (%), setup and hold (ps) on the flow's extraction;
-# and the bounds of setup repair.
-export PG_STRAPS_PER_GAP = 2
-export PG_VIA_M7_M8 = via7_8_544_1600_21_7_78_78
-export PG_VIA_M8_M9 = via8_9_1600_1600_14_14_114_114
-export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
-export ECO_CLOCK_SLEW = 55
-export ECO_SLEW_MARGIN = 10
+# ECO on the routed database: setup margin (ps) on the flow's extraction,
+# and the bounds of setup repair
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 10
 export ECO_REPAIR_TNS = 100
 export ECO_REPAIR_ITERATIONS = 1000
-# clock buffer for each half of a clock net split for slew
-export ECO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-# useful skew at clock gates: the buffer put ahead of a gate's clock pin,
-# and at most this many a gate
-export ECO_SKEW_BUFFER = BUFx2_ASAP7_75t_L
-export ECO_SKEW_MAX_BUFFERS = 8
-# Detailed routing after the ECO, in a session of its own, on fewer threads
-# than the first routing: in the ECO's own session it ran out of memory.
-export ECO_ROUTE_THREADS = 10
-
-# Threshold swaps on the routed database (vt_swap.tcl): data cells on paths
-# with less setup slack than VT_SETUP_MARGIN (ps, slow corner) become SLVT,
-# in at most VT_ROUNDS rounds; drivers of pins within VT_SLEW_MARGIN percent
-# of the library's slew limit VT_SLEW_LIMIT (ps) become SLVT; clock buffers
-# up to VT_CLOCK_LEVELS above a register that still misses setup take a
-# slower flavour while every register under them keeps the setup margin and
-# VT_HOLD_MARGIN (ps) of hold slack; swaps that take a hold path under
-# VT_HOLD_MARGIN are put back.
-export VT_SETUP_MARGIN = 10
-export VT_HOLD_MARGIN = 5
-export VT_ROUNDS = 6
-export VT_SLEW_LIMIT = 320
-export VT_SLEW_MARGIN = 3
-# The clock step stopped OpenSTA with an assertion in its edge table after
-# two buffers had changed flavour (first trial), so it is off.
-export VT_CLOCK_LEVELS = 0

@@ -45,7 +45,9 @@ step function verdict build/ci/function.log \
 
 step xcheck make xcheck
 
-step placement make place
+# Place without timing- and routability-driven modes and without setup
+# repair, which take most of an hour here; make signoff runs them.
+step placement make place PLACE_TIMING_DRIVEN=0 PLACE_ROUTABILITY_DRIVEN=0 PLACE_REPAIR_SETUP=0
 
 step early verdict build/ci/early.log \
   signoff run signoff/lestes_ws.toml --early build/flow/placed.odb

@@ -2,6 +2,8 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/branches.tcl
+source [file dirname [info script]]/macro_clock.tcl
+source [file dirname [info script]]/clock_fixes.tcl
 stage_begin cts $build/3_4_stitch.odb
 
 # Both clocks get a tree. The 48 register-file clock pins hang on their
@@ -18,6 +20,9 @@ repair_clock_inverters
 # tree fell from -84 to -35 ns in total at FF.
 clock_tree_synthesis -repair_clock_nets -buf_list $::env(CTS_BUFFERS) -dont_use_dummy_load
 
+# Give each register-file clock pin its own buffer outside the macro edge.
+buffer_macro_clock_pins $::env(MACRO_CLOCK_BUFFER)
+
 # legalize the tree's buffers
 detailed_placement
 
@@ -33,18 +38,34 @@ estimate_parasitics -placement
 report_stage cts_tree
 report_branches "after the tree" core_clk_regs
 
-# repair setup, then hold at both corners
+# Split clock nets whose pins miss the slew target at the slow corner.
+split_slow_clock_nets $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_SPLIT_BUFFER) cts
+estimate_parasitics -placement
+
+# repair slew, setup, then hold at both corners
 repair_design
 # Bound setup repair, which otherwise spends most of an hour on the last
 # 25 to 40 ps of a few hundred endpoints.
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
-    -max_iterations $::env(REPAIR_ITERATIONS) -verbose
-# Hold repair stops with RSZ-0060 when it reaches its buffer bound, which
-# leaves the misses for the report below rather than ending the stage.
+    -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal -verbose
+
+# Move the register-file read gates' clocks later where their enables miss
+# setup, then repair the paths that this moves.
+skew_clock_gates cts
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
+    -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal -verbose
+# Hold on paths from input ports is left to the routing stage's own port
+# repair, which reads the port registers' clock arrival against the
+# budgets. Here one such path (r1_warp, -41 ps) held repair for 20 minutes
+# without gain, so those paths are set aside while it runs. Hold repair
+# stops with RSZ-0060 when it reaches its buffer bound, which leaves the
+# misses for the report below rather than ending the stage.
+set_false_path -hold -from [all_inputs]
 if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
         -verbose} message]} {
     puts "hold repair stopped: $message"
 }
+unset_path_exceptions -hold -from [all_inputs]
 detailed_placement
 check_placement -verbose
 

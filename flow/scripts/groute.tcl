@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/port_hold.tcl
-source [file dirname [info script]]/macro_clock.tcl
+source [file dirname [info script]]/port_buffers.tcl
 stage_begin groute $build/4_1_cts.odb
 
 load_timing
@@ -11,11 +11,9 @@ read_constraints $::env(FUNC_SDC)
 read_constraints $::env(FUNC_SCAN_SDC)
 unset_case_analysis [get_ports scan_en]
 
-# Before routing, the register-file clock pins get their own buffers, and
-# hold on paths from input ports is repaired on placement parasitics. The
-# buffers that this adds cost some setup elsewhere, which setup repair on
-# global-route parasitics then sees.
-buffer_macro_clock_pins $::env(MACRO_CLOCK_BUFFER)
+# Before routing, hold on paths from input ports is repaired on placement
+# parasitics. The buffers that this adds cost some setup elsewhere, which
+# setup repair on global-route parasitics then sees.
 estimate_parasitics -placement
 repair_port_hold $::env(CTS_HOLD_MARGIN) $::env(PORT_HOLD_BUFFER) $::env(PORT_HOLD_SETUP_KEEP)
 detailed_placement
@@ -32,15 +30,19 @@ report_stage route_global
 # Repair on global-route parasitics, then route what moved. Incremental
 # global routing follows every change from here; started after the
 # repairs, it crashed in detailed placement on the nets that they had added.
+# Setup is repaired to a margin for the drift from global-route parasitics
+# to the extracted ones, and slew and capacitance to a margin of their own.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns $::env(ROUTE_REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS) -verbose
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) \
+    -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal -verbose
 # Hold repair stops with RSZ-0060 when it reaches its buffer bound, which
 # leaves the misses for the report below rather than ending the stage.
 if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
         -verbose} message]} {
     puts "hold repair stopped: $message"
 }
+buffer_bare_ports $::env(PORT_BUFFER) groute
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_repair.rpt]
 estimate_parasitics -global_routing

@@ -11,8 +11,17 @@ check_crossings func
 check_macros
 check_supplies
 
-# place, driven by timing at both corners
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# place, driven by timing at both corners and by routability
+# Continuous integration turns both off to keep within its time.
+set place_modes {}
+if {$::env(PLACE_TIMING_DRIVEN)} {
+    lappend place_modes -timing_driven -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE) \
+        -timing_driven_net_reweight_overflow $::env(PLACE_REWEIGHT_OVERFLOW)
+}
+if {$::env(PLACE_ROUTABILITY_DRIVEN)} {
+    lappend place_modes -routability_driven
+}
+global_placement {*}$place_modes -density $::env(PLACE_DENSITY)
 
 # connect the buffers that timing-driven placement kept
 connect_supplies

@@ -1,6 +1,7 @@
 # Lestes-WS design repair
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/port_buffers.tcl
 stage_begin repair $build/3_1_place.odb
 
 load_timing
@@ -19,8 +20,14 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 repair_design
 
 # repair setup at the slow corner, by sizing, threshold swaps and buffering
-estimate_parasitics -placement
-repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -verbose
+# Continuous integration leaves it out to keep within its time.
+if {$::env(PLACE_REPAIR_SETUP)} {
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -skip_buffer_removal -verbose
+}
+
+# buffer any port that setup repair left bare
+buffer_bare_ports $::env(PORT_BUFFER) repair
 
 connect_supplies
 check_supplies

@@ -3,7 +3,6 @@
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
 source $::env(PROJECT_DIR)/flow/scripts/macro_clock.tcl
 source $::env(PROJECT_DIR)/flow/scripts/branches.tcl
-source $::env(PROJECT_DIR)/flow/scripts/pg_straps.tcl
 set case $::env(CASE)
 set work $::env(CHECK_WORK)
 stage_begin "damage $case" $build/2_6_scan.odb
@@ -64,17 +63,6 @@ switch $case {
         $macro setPlacementStatus FIRM
         write_db $work/macro_turned.odb
         check_macros
-    }
-    strap_net_missing {
-        # the VSS straps on M9 are gone, so two VDD straps stand side by side
-        foreach wire [[$block findNet VSS] getSWires] {
-            foreach box [$wire getWires] {
-                if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-                    odb::dbSBox_destroy $box
-                }
-            }
-        }
-        pg_add_straps 2
     }
     open_supply {
         foreach inst [$block getInsts] {

@@ -3,8 +3,7 @@
 #
 # Each case damages one input of a flow check (a constraint, the scan
 # database, a register-file clock pin; a database without a clock tree for
-# the branch report; a grid without its VSS straps on M9 for the supply
-# straps that the ECO stage adds) and runs the check, which must stop with its FAIL
+# the branch report) and runs the check, which must stop with its FAIL
 # line. The floorplan check then reads the database with a turned macro.
 set -u -o pipefail
 
@@ -25,7 +24,7 @@ orfs() {
 
 missed=0
 for case in unknown_name unconstrained_func unconstrained_shift unbounded_crossing macro_outside macro_turned open_supply \
-    macro_clock_open branches_without_tree strap_net_missing; do
+    macro_clock_open branches_without_tree; do
   echo "flow checks: $case"
   log="$work/$case.log"
   CASE=$case CHECK_WORK=$work PROJECT_DIR=$PWD orfs run RUN_SCRIPT="$PWD/tests/flow_checks/damage.tcl" \

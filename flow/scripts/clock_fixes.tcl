@@ -1,0 +1,199 @@
+# Lestes-WS clock-network fixes
+
+# Clock pins over the slew target at the slow corner. An offending net's
+# driver becomes the largest clock buffer; where it already is one, the
+# loads are split in two along the net's longer side, and each half gets a
+# clock buffer at its centre.
+proc split_slow_clock_nets {target buffer prefix} {
+    set biggest [lindex $::env(CTS_BUFFERS) end]
+    set clock_nets [dict create]
+    set clock_net_objects [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $target} {
+            set net [get_nets -of_objects $pin]
+            set name [get_full_name $net]
+            dict lappend clock_nets $name [list [get_full_name $pin] $slew]
+            dict set clock_net_objects $name $net
+        }
+    }
+    # The SDC's port budgets count from a reference register at the mean clock
+    # arrival, chosen when the SDC was read. A net on that register's clock path
+    # is left as it is, since a buffer there would move every budget with it in
+    # this session, while sign-off chooses its reference on the final tree.
+    set reference_nets {}
+    foreach key [array names ::clock_arrival::chosen] {
+        set pin $::clock_arrival::chosen($key)
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} break
+            lappend reference_nets [get_full_name $net]
+            set driver ""
+            foreach candidate [get_pins -quiet -of_objects $net] {
+                if {[get_property $candidate direction] eq "output"} { set driver $candidate }
+            }
+            if {$driver eq ""} break
+            set next ""
+            foreach input [get_pins -of_objects [get_cells -of_objects $driver]] {
+                if {[get_property $input lib_pin_name] in {A CLK}} { set next $input }
+            }
+            if {$next eq ""} break
+            set pin $next
+        }
+        puts "clock slew: port budget reference $key, [llength $reference_nets] clock nets on its path so far"
+    }
+    set split 0
+    foreach name [dict keys $clock_nets] {
+        set stanet [dict get $clock_net_objects $name]
+        if {$name in $reference_nets} {
+            puts "clock slew: clock net $name left: it is on the port budgets' reference clock path"
+            continue
+        }
+        set net [sta::sta_to_db_net $stanet]
+        set driver ""
+        set loads {}
+        foreach pin [get_pins -of_objects $stanet] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                set box [$iterm getBBox]
+                lappend loads [list $pin [$iterm getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        set pins [dict get $clock_nets $name]
+        set worst [lindex [lsort -real -decreasing -index 1 $pins] 0]
+        if {$driver eq ""} {
+            fail "clock net $name has no driving cell"
+        }
+        set master [[$driver getMaster] getName]
+        puts "clock slew: clock net $name, driver [$driver getName] ($master), [llength $loads] loads, [llength $pins] over, worst $worst"
+        if {[regexp {^BUF} $master] && $master ne $biggest} {
+            replace_cell [$driver getName] $biggest
+            puts "clock slew:   $master -> $biggest"
+            continue
+        }
+        set xs [lmap l $loads {lindex $l 2}]
+        set ys [lmap l $loads {lindex $l 3}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 2 : 3}]
+        set loads [lsort -integer -index $axis $loads]
+        set half [expr {[llength $loads] / 2}]
+        set k 0
+        foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+            set sx 0
+            set sy 0
+            foreach l $group {
+                incr sx [lindex $l 2]
+                incr sy [lindex $l 3]
+            }
+            set gx [um [expr {$sx / [llength $group]}]]
+            set gy [um [expr {$sy / [llength $group]}]]
+            set bname ${prefix}_clock_split_[incr split]
+            insert_buffer -buffer_cell $buffer -net $stanet -load_pins [lmap l $group {lindex $l 0}] \
+                -location [list $gx $gy] -buffer_name $bname -net_name ${bname}_net
+            puts "clock slew:   $bname ($buffer) at $gx $gy for [llength $group] loads"
+        }
+    }
+    puts "clock slew: $split buffers added"
+    return $split
+}
+
+# Useful skew at clock gates whose enable misses setup. A gate's clock
+# pin arrives well before the registers that launch its enable, since its
+# branch has the gate's own delay below it. Buffers ahead of the gate's
+# clock pin move its clock later, one at a time, while the enable needs it,
+# the paths that the gated clock launches keep SKEW_SETUP_MARGIN of setup
+# slack, and the enable keeps SKEW_HOLD_MARGIN of hold slack (a buffer is
+# taken to add 0.6 times at the fast corner what it adds at the slow one).
+# Hold on the paths that the gated clock captures is left to hold repair.
+# Each step is read back from the timer. Buffer names begin with the
+# stage's prefix.
+proc gated_sinks {gclk} {
+    set sinks {}
+    set frontier [list $gclk]
+    while {[llength $frontier]} {
+        set next {}
+        foreach driver $frontier {
+            foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
+                if {[get_property $pin direction] ne "input"} continue
+                set cell [get_cells -of_objects $pin]
+                if {[regexp {^BUF} [get_property $cell ref_name]]} {
+                    foreach out [get_pins -of_objects $cell] {
+                        if {[get_property $out direction] eq "output"} { lappend next $out }
+                    }
+                } else {
+                    lappend sinks $cell
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $sinks
+}
+proc gate_budget {sinks ena} {
+    set setup 1e9
+    foreach cell $sinks {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin direction] eq "output"} {
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack < $setup} { set setup $slack }
+            }
+        }
+    }
+    return [list $setup [get_property $ena slack_min]]
+}
+set ::skew_buffers 0
+proc skew_clock_gates {prefix} {
+    set skewed 0
+    foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+        set ena ""
+        set clk ""
+        set gclk ""
+        foreach pin [get_pins -of_objects $cell] {
+            switch [get_property $pin lib_pin_name] {
+                ENA { set ena $pin }
+                CLK { set clk $pin }
+                GCLK { set gclk $pin }
+            }
+        }
+        if {$ena eq "" || $clk eq "" || $gclk eq ""} {
+            fail "clock gate [get_full_name $cell] lacks ENA, CLK or GCLK"
+        }
+        set slack [get_property $ena slack_max]
+        if {$slack eq "" || $slack >= $::env(SKEW_SETUP_MARGIN)} continue
+        set sinks [gated_sinks $gclk]
+        set name [get_full_name $cell]
+        set start $slack
+        set step 0
+        set k 0
+        while {$slack < $::env(SKEW_SETUP_MARGIN) && $k < $::env(SKEW_MAX_BUFFERS)} {
+            lassign [gate_budget $sinks $ena] setup hold
+            # the next buffer adds about what the last one did (a first guess
+            # of 20 ps at the slow corner)
+            set guess [expr {$step > 0 ? $step : 20.0}]
+            if {$setup - $guess < $::env(SKEW_SETUP_MARGIN) || $hold - 0.6 * $guess < $::env(SKEW_HOLD_MARGIN)} break
+            set bname ${prefix}_clock_skew_[incr ::skew_buffers]
+            insert_buffer -buffer_cell $::env(SKEW_BUFFER) -load_pins [list $clk] \
+                -buffer_name $bname -net_name ${bname}_net
+            incr k
+            set before $slack
+            set slack [get_property $ena slack_max]
+            set step [expr {$slack - $before}]
+        }
+        if {$k} {
+            incr skewed
+            puts [format "skew: clock gate %s: enable slack %.1f -> %.1f ps with %d buffers, %d sinks" \
+                $name $start $slack $k [llength $sinks]]
+        } else {
+            puts [format "skew: clock gate %s: enable slack %.1f ps, no room for skew (launch setup %.1f, enable hold %.1f ps)" \
+                $name $start {*}[gate_budget $sinks $ena]]
+        }
+    }
+    puts "skew: $skewed clock gates skewed, $::skew_buffers skew buffers in all"
+    # Buffers put into the clock network leave stale slacks in the timer's
+    # cache (a worst slack of -1.3 ns that no path had, in a trial); a full
+    # update clears them.
+    sta::delays_invalid
+}
