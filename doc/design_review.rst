@@ -145,8 +145,10 @@ Second review
        inner branch when none is left, so every split is held and a legal
        warp stops (cause 5).
      - serious
-     - None yet. Reserving slots for one path at a time is the planned fix.
-       The case is listed as open.
+     - Only the holder of the warp's slot token opens slots, and the token
+       passes to a split under the slot where its holder ends. The holder
+       is never held while the nesting depth is at most eight, so every
+       such warp completes (:doc:`spec`, section Out of slots).
      - ``switch8``, run on its own and listed as a known failure
    * - 16
      - A divergent loop under a serial slot took a new slot on every

@@ -105,7 +105,19 @@ reconvergence mask lists all threads that will merge there.
      - the slot whose tag row holds this slot's pdom: itself, or for a
        ``same_pc`` slot its parent's ``pdom_slot``
 
-Each warp also has its ``live`` thread mask and a split round-robin pointer.
+Each warp also has this state.
+
+.. list-table:: Warp state
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - ``live``
+     - the threads that have not exited
+   * - split pointer
+     - the split round-robin pointer of `Issue`_
+   * - ``token_valid``, ``token``
+     - the split that may open slots, see `Out of slots`_
 
 Memories
 --------
@@ -267,12 +279,13 @@ The split keeps the taken side, and a new split takes the other side.
 Serial fallback
 ~~~~~~~~~~~~~~~
 
-When no free split is left for a divergent branch, the warp runs one side
-at a time. A branch linked to a serial slot allocates a slot of its own, a
-concurrent one when a split is free and a serial one otherwise. A serial slot is
-allocated, with ``phase`` 0. Its mask row holds the branch's full mask and
-the other side's PC, and its tag row holds the pdom. The split keeps the
-taken side and links to the slot.
+When no free split is left for a divergent branch of the token holder (see
+`Out of slots`_), the warp runs one side at a time. A branch linked to a
+serial slot allocates a slot of its own, a concurrent one when a split is
+free and a serial one otherwise. A serial slot is allocated, with
+``phase`` 0. Its mask row holds the branch's full mask and the other side's
+PC, and its tag row holds the pdom. The split keeps the taken side and links
+to the slot.
 
 - First arrival (``phase`` 0): the split restarts at the other side's PC
   with the mask full AND ``live`` AND NOT the arriving threads, and
@@ -298,29 +311,174 @@ taken side and links to the slot.
   is not a ``same_pc`` slot in ``phase`` 1.
 - A serial slot never takes a join.
 
+A serial divergence takes no split: its sides run one after the other in
+the branching split, and its merged split goes back into that row. A split
+that diverges only serially therefore needs its own split alone, and one
+slot for each open divergence on its path.
+
 Out of slots
 ~~~~~~~~~~~~
 
-A branch that needs a slot when all eight slots of its warp are open
-proceeds as follows.
+Each warp has one slot token, and the split that holds it (the holder) is
+the only split of the warp that opens slots. For a branch of any other split
+every slot counts as taken, so that branch joins its slot, arrives at once,
+takes a free split as described below, or is held. The holder diverges
+concurrently while a split is free and serially otherwise. A serial
+divergence takes no split, so the holder never needs one and never waits for
+one.
+
+The token moves with these rules.
+
+- A launch gives the token to the launched split.
+- When the holder arrives last at a slot, the merged split is written into
+  its own row, so it keeps the token. The same applies to the restart of a
+  serial slot.
+- When the holder ends and ``live`` is not empty (it arrives at a slot that
+  does not release, or exits, and is freed or parked), the same R4 update
+  gives the token to the lowest-numbered split that is valid after the
+  update and linked to the slot the holder arrived at, and clears that
+  split's ``held`` bit. Such a split always exists, and the RTL must
+  assert it.
+- A pass that empties ``live``, and the core reset, clear ``token_valid``.
+
+The token is read with the link in R2. A branch whose split received the
+token in one of the two older passes still in flight is decided in R3 as a
+branch of a non-holder. If that decision holds it, R4 finds the split
+holding the token and makes it eligible again at once instead, as after a
+plain return. No stage is added, and the latency limit of `Return
+processing`_ still holds.
+
+A branch that needs a slot when none is free to its split proceeds as
+follows.
 
 - If the split is linked to a concurrent slot and a free split exists, the
   other side takes that split linked to the same slot. Both sides then
   reconverge at the enclosing pdom, later than at the branch's own pdom
-  but correctly.
+  but correctly. The holder does this too when all eight slots are open.
 - Otherwise the branch is held: the split stays at the branch PC with
   ``held`` set and ``busy`` cleared. It issues the branch again when a slot
   or a split of the warp is freed (``held`` clears on every slot release,
   slot close or split free of the warp). A branch that one of the two older
   passes in flight frees a slot or split for is not held: it is eligible
   again at once, as after a plain return.
-- When every live split of the warp is held, the warp is in error (cause 5):
-  the warp stays held until the core reset.
+- When every valid split of the warp is held, the warp is in error (cause
+  5) and stays held until the core reset.
 
-Note that a legal program can reach cause 5. An eight-way switch whose cases
-each hold two nested branches gives eight paths that each need a slot when
-none is left. The design does not yet reserve slots for one path at a time,
-and this case stays open (listed in the README).
+Nesting depth
+^^^^^^^^^^^^^
+
+The nesting depth of a program, for given thread data, is the largest
+number of slots open at once when its warp runs alone with every divergent
+branch run serially, taken side first, by the rules of `Serial fallback`_.
+A branch with one side empty opens nothing. A branch whose pdom equals that
+of the slot it is linked to is counted, unless it is reached in ``phase`` 1
+of a serial slot with one side already at that pdom. The common forms count
+as follows, and nested forms add up along a path.
+
+.. list-table:: Nesting depth of common forms
+   :header-rows: 1
+
+   * - form, with its branches divergent
+     - depth
+   * - if/else, or if-then whose other side goes to the join
+     - 1
+   * - loop whose threads leave at different iterations
+     - 1, whatever the number of iterations
+   * - else-if cascade of k arms meeting at one join, each condition
+       falling through to the next
+     - k - 1
+   * - switch as a compare tree, every case jumping to one end
+     - the compares on the path: 5 for 32 balanced cases, 3 for 8
+
+A 32-case switch with two nested if-thens in every case has depth 7, with a
+divergent loop in every case 6, and with three nested if-thens in one case 8.
+
+Forward progress
+^^^^^^^^^^^^^^^^
+
+Every warp whose program has consistent post-dominators and a nesting depth
+of at most eight (D = 8, the number of slots) completes, however many of
+its paths run at once. The guarantee assumes that each thread's own path,
+run alone, reaches an exit, that decode returns every issued instruction
+correctly, that the scoreboard releases every stall it sends, that
+``CTRL.EN`` of the scheduler stays 1, and that the issue port is drained.
+
+The argument rests on four invariants, which hold after every R4 update of
+a warp whose ``live`` mask is not empty.
+
+1. Exactly one valid split holds the token.
+2. Every open slot lies on the holder's chain, which is the holder's link
+   and the parents above it.
+3. Every split other than the holder is linked to a concurrent slot.
+4. The holder's chain holds no more slots than the nesting depth at the
+   holder's PC, because the design opens a slot only for a branch that the
+   serial run opens one for at the same point, and opens none for a join,
+   an arrival at once or a late reconvergence.
+
+They are kept, and the warp completes, for these reasons.
+
+1. Only the holder opens slots, and it links to each slot it opens, so a
+   new slot extends its chain. A new split of a concurrent divergence links
+   to the new concurrent slot. A serial slot holds only the holder.
+2. A slot releases only when its last pending thread arrives. The holder's
+   threads are pending in every slot of its chain, so only the holder's pass
+   releases a slot, and the merged split is written into the holder's row.
+   The RTL must assert this.
+3. When the holder ends at slot L without a release, the ``same_pc``
+   slots below L were its own and released in the same pass, so no open
+   slot lies below L and L's pending threads sit in valid splits linked to
+   L. The
+   lowest-numbered of them takes the token. Its PC lies inside every region
+   of the chain, so invariants 2 to 4 hold for it.
+4. When the holder needs a slot, the open slots are its chain, which by
+   invariant 4 is smaller than the depth after the branch, at most eight.
+   A slot is therefore free. Only the holder allocates slots and it has one
+   pass in flight, so the R3 free test sees that slot. The holder is never
+   held, apart from the single re-issue after it receives the token.
+5. The holder is eligible again after a bounded wait: its return (assumed),
+   a scoreboard release of its own stall or of a stall it inherits
+   (assumed), and its deferred row write. The pick is round-robin over the
+   warps and over the splits of a warp, and each of its holds is bounded,
+   so an eligible holder is picked within 8 x ``WARPS`` picks.
+6. Let M be the sum, over the threads in ``live``, of the instructions each
+   thread still executes on its own path. M is finite by assumption. Every
+   applied return that is not held lowers M by the number of threads it
+   issued, since every thread keeps to its own path however the warp splits
+   and merges. A held branch and a token move leave M unchanged, and
+   nothing raises it. By steps 4 and 5, M falls within every bounded
+   interval while ``live`` is not empty, so it reaches 0 and the warp is
+   free.
+
+The rule meets the rest of the design as follows.
+
+- A holder that arrives or exits while stalled is parked, and the token
+  passes in the same update, because a parked split is not valid. Parked
+  splits and ``inherit`` only delay eligibility until the releases arrive.
+- A non-holder that exits or arrives frees its split and never releases a
+  slot. An exit that empties ``live`` ends the warp and clears the token.
+- A drain follows only an inconsistent exit (cause 6), which is outside the
+  guarantee. The kept split keeps the token if it had it, and the drain's
+  release writes the merged split into its row.
+- The two schedulers share no split, slot or token, so traffic on the other
+  scheduler cannot stop a warp.
+- The core reset clears the token with the rest of the warp state, and a
+  return from before the reset is dropped (cause 1).
+- A dropped holder return (causes 1 to 3) leaves the holder busy, so the
+  warp stops. Such a return is an input error and outside the guarantee.
+  Within the guarantee cause 5 never occurs.
+
+Past the nesting limit
+^^^^^^^^^^^^^^^^^^^^^^
+
+The limit is a bound, not an exact edge. Joins and late reconvergence open
+fewer slots than the serial run does, so many deeper programs complete, as
+nine nested ifs do. A warp stops only when its holder needs a ninth slot
+while no split is free, or while its own slot is serial. The holder's branch
+is then held, and each other split is held at its next branch that needs a
+slot or a split, or ends at its slot. Once no valid split of the warp is
+unheld, cause 5 is captured with the warp and with the split whose hold
+completed that state, and the warp stays held until the core reset. Other
+warps and the other scheduler are not affected.
 
 Exits
 ~~~~~
@@ -452,7 +610,8 @@ and a launch report in the same cycle, the return's error is captured.
    * - 4
      - launch to a warp at or above ``WARPS``
    * - 5
-     - every live split of the warp is held
+     - every valid split of the warp is held, which needs a nesting depth
+       past the limit of `Out of slots`_
    * - 6
      - an exit emptied a slot whose parent still waits
    * - 7
