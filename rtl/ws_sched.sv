@@ -160,6 +160,7 @@ module ws_sched #(
   logic         r2_next_at;
   logic         r2_x_valid;
   logic         r2_x_busy;
+  logic         r2_holder;
   logic         r2_link_valid;
   logic [2:0]   r2_link;
   logic [7:0]   r2_used;
@@ -179,6 +180,7 @@ module ws_sched #(
   logic [3:0]   r3_cause;
   logic         r3_x_end;
   logic         r3_x_hold;
+  logic         r3_holder;
   logic         r3_hold_split_helps;
   logic         r3_x_keep;
   logic         r3_x_merged;
@@ -259,6 +261,7 @@ module ws_sched #(
   logic         lk_valid;
   logic         lk_busy;
   logic         lk_held;
+  logic         lk_holder;
   logic         lk_link_valid;
   logic [2:0]   lk_link;
   logic [7:0]   lk_used;
@@ -319,6 +322,7 @@ module ws_sched #(
     r2_next_at      <= lk_next_at;
     r2_x_valid      <= lk_valid & (r1_valid ? ~lk_held : (lk_held & lk_busy));
     r2_x_busy       <= lk_busy;
+    r2_holder       <= lk_holder;
     r2_link_valid   <= lk_link_valid;
     r2_link         <= lk_link;
     r2_used         <= lk_used;
@@ -512,7 +516,7 @@ module ws_sched #(
     .link_pending       (row_pending),
     .link_recon         (row_recon),
     .split_used         (split_used),
-    .slot_used          (slot_used),
+    .slot_used          (r2_holder ? slot_used : 8'hFF),
     .defer_busy         (defer_full | (r3_apply & r3_n_alloc & r3_n_defer)),
     .hold               (div_hold),
     .hold_split_helps   (div_hold_split_helps),
@@ -680,6 +684,7 @@ module ws_sched #(
     r3_cause              <= dc_cause;
     r3_x_end              <= dc_x_end;
     r3_x_hold             <= dc_x_hold;
+    r3_holder             <= r2_holder;
     r3_hold_split_helps   <= div_hold_split_helps;
     r3_x_keep             <= dc_x_keep;
     r3_x_merged           <= dc_x_merged;
@@ -726,6 +731,7 @@ module ws_sched #(
   // ------------------------------------------------------------------
 
   logic cause5;
+  logic pass_holder;
 
   // Keep the orphaned split, held and busy, until a drain pass re-evaluates its new link
   assign keep_for_drain = r3_apply & r3_orphan;
@@ -815,6 +821,7 @@ module ws_sched #(
     .lk_valid         (lk_valid),
     .lk_busy          (lk_busy),
     .lk_held          (lk_held),
+    .lk_holder        (lk_holder),
     .lk_link_valid    (lk_link_valid),
     .lk_link          (lk_link),
     .lk_used          (lk_used),
@@ -824,6 +831,8 @@ module ws_sched #(
     .cmd_split        (r3_split),
     .cmd_x_end        (r3_x_end & ~keep_for_drain),
     .cmd_x_hold       (r3_x_hold),
+    .cmd_holder       (r3_holder),
+    .pass_holder      (pass_holder),
     .cmd_hold_split_helps (r3_hold_split_helps),
     .cmd_slot_free_now    (slot_free_now),
     .cmd_x_keep       (r3_x_keep),
@@ -834,6 +843,7 @@ module ws_sched #(
     .cmd_x_mask       (r3_x_mask),
     .cmd_x_link_valid (keep_for_drain | r3_x_link_valid),
     .cmd_x_link       (keep_for_drain ? r3_orphan_parent : r3_x_link),
+    .cmd_end_slot     (r3_phase_slot),
     .cmd_n_alloc      (r3_n_alloc),
     .cmd_n_split      (r3_n_split),
     .cmd_n_defer      (r3_n_defer),
@@ -968,6 +978,14 @@ module ws_sched #(
       // A held branch allocates nothing and writes no row
       if (r3_apply && r3_x_hold) begin
         hold_without_alloc: assert (!r3_n_alloc && !r3_alloc && !r3_x_row_we);
+      end
+
+      // Only the token holder opens or releases a slot; a drain is outside the rule
+      if (r3_apply && r3_alloc) begin
+        slot_opened_by_holder: assert (pass_holder);
+      end
+      if (r3_apply && !r3_drain && r3_close != 8'h00) begin
+        slot_released_by_holder: assert (pass_holder);
       end
     end
   end

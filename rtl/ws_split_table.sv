@@ -15,6 +15,7 @@ module ws_split_table #(
   output logic              lk_valid,
   output logic              lk_busy,
   output logic              lk_held,
+  output logic              lk_holder,
   output logic              lk_link_valid,
   output logic [2:0]        lk_link,
   output logic [7:0]        lk_used,
@@ -26,6 +27,8 @@ module ws_split_table #(
   input  logic [2:0]        cmd_split,
   input  logic              cmd_x_end,
   input  logic              cmd_x_hold,
+  input  logic              cmd_holder,
+  output logic              pass_holder,
   input  logic              cmd_hold_split_helps,
   input  logic              cmd_slot_free_now,
   input  logic              cmd_x_keep,
@@ -36,6 +39,7 @@ module ws_split_table #(
   input  logic [31:0]       cmd_x_mask,
   input  logic              cmd_x_link_valid,
   input  logic [2:0]        cmd_x_link,
+  input  logic [2:0]        cmd_end_slot,
   input  logic              cmd_n_alloc,
   input  logic [2:0]        cmd_n_split,
   input  logic              cmd_n_defer,
@@ -109,6 +113,8 @@ module ws_split_table #(
   // warp state
   logic [WARPS-1:0][31:0]      live_q;
   logic [WARPS-1:0]            stuck_q;
+  logic [WARPS-1:0]            token_valid_q;
+  logic [WARPS-1:0][2:0]       token_q;
   logic                        released_1_q;
   logic [4:0]                  released_1_warp_q;
   logic [2:0]                  released_1_split_q;
@@ -162,6 +168,10 @@ module ws_split_table #(
       inherit_row    = inherit_q[look_warp];
       after_row      = split_after[look_warp*8 +: 8];
       lk_live        = live_q[look_warp];
+    end
+    lk_holder  = 1'b0;
+    if (32'(look_warp) < WARPS) begin
+      lk_holder = token_valid_q[look_warp] && token_q[look_warp] == look_split;
     end
     look_flags = {inherit_row[look_split], parked_row[look_split], link_row[look_split],
                   link_valid_row[look_split], held_row[look_split], stalled_row[look_split],
@@ -328,19 +338,26 @@ module ws_split_table #(
   logic [WARPS-1:0][7:0]       ready_d;
   logic [WARPS-1:0][31:0]      live_d;
   logic [WARPS-1:0]            stuck_d;
+  logic [WARPS-1:0]            token_valid_d;
+  logic [WARPS-1:0][2:0]       token_d;
   logic [WARPS*8-1:0]          pick;
 
   // A branch is not held when a slot, or a split where one would do, is free by now. Splits that a
   // release freed in the last two cycles do not count, because the pass could not have seen them.
   // Only the warp of the pass can hold, so look at its row alone.
+  // A free slot counts only for the token holder. A split that an older pass gave the token to
+  // after its lookup was decided as a non-holder, so it is not held either.
   logic       hold_taken;
   logic [7:0] free_seen;
   logic [7:0] usable;
+  logic       slot_helps;
 
   always_comb begin
-    free_seen = 8'h00;
+    free_seen   = 8'h00;
+    pass_holder = 1'b0;
     if (32'(cmd_warp) < WARPS) begin
-      free_seen = ~valid_q[cmd_warp] & ~parked_q[cmd_warp];
+      free_seen   = ~valid_q[cmd_warp] & ~parked_q[cmd_warp];
+      pass_holder = token_valid_q[cmd_warp] && token_q[cmd_warp] == cmd_split;
     end
     if (released_1_q && released_1_warp_q == cmd_warp) begin
       free_seen[released_1_split_q] = 1'b0;
@@ -349,7 +366,8 @@ module ws_split_table #(
       free_seen[released_2_split_q] = 1'b0;
     end
     usable     = free_seen & (cmd_split[2] ? (defer_valid_q ? 8'h0F : 8'hFF) : (defer_valid_q ? 8'hF0 : 8'hFF));
-    hold_taken = cmd_x_hold && !cmd_slot_free_now && !(cmd_hold_split_helps && usable != 8'h00);
+    slot_helps = pass_holder && (!cmd_holder || cmd_slot_free_now);
+    hold_taken = cmd_x_hold && !slot_helps && !(cmd_hold_split_helps && usable != 8'h00);
   end
 
   // Next state of a warp's splits. Instance WARPS takes the row of the R4 pass warp, so that the pass
@@ -363,6 +381,8 @@ module ws_split_table #(
   logic [WARPS:0][7:0]       in_parked;
   logic [WARPS:0][7:0]       in_inherit;
   logic [WARPS:0]            in_stuck;
+  logic [WARPS:0]            in_token_valid;
+  logic [WARPS:0][2:0]       in_token;
   logic [WARPS:0][7:0]       next_valid;
   logic [WARPS:0][7:0]       next_stalled;
   logic [WARPS:0][7:0]       next_held;
@@ -373,6 +393,9 @@ module ws_split_table #(
   logic [WARPS:0][7:0]       next_ready;
   logic [WARPS:0]            next_stuck;
   logic [WARPS:0]            next_cause5;
+  logic [WARPS:0]            next_token_valid;
+  logic [WARPS:0][2:0]       next_token;
+  logic [WARPS:0]            token_lost;
   logic                      pass_warp_ok;
 
   assign pass_warp_ok = 32'(cmd_warp) < WARPS;
@@ -389,6 +412,8 @@ module ws_split_table #(
       in_parked[w]     = parked_q[w];
       in_inherit[w]    = inherit_q[w];
       in_stuck[w]      = stuck_q[w];
+      in_token_valid[w] = token_valid_q[w];
+      in_token[w]       = token_q[w];
     end
     in_valid[WARPS]      = '0;
     in_busy[WARPS]       = '0;
@@ -399,6 +424,8 @@ module ws_split_table #(
     in_parked[WARPS]     = '0;
     in_inherit[WARPS]    = '0;
     in_stuck[WARPS]      = 1'b0;
+    in_token_valid[WARPS] = 1'b0;
+    in_token[WARPS]       = '0;
     if (pass_warp_ok) begin
       in_valid[WARPS]      = valid_q[cmd_warp];
       in_busy[WARPS]       = busy_q[cmd_warp];
@@ -409,6 +436,8 @@ module ws_split_table #(
       in_parked[WARPS]     = parked_q[cmd_warp];
       in_inherit[WARPS]    = inherit_q[cmd_warp];
       in_stuck[WARPS]      = stuck_q[cmd_warp];
+      in_token_valid[WARPS] = token_valid_q[cmd_warp];
+      in_token[WARPS]       = token_q[cmd_warp];
     end
   end
 
@@ -429,6 +458,10 @@ module ws_split_table #(
     logic       freed;
     logic       parked_after;
     logic       blocked;
+    logic       holder_ends;
+    logic       holder_linked;
+    logic [7:0] heirs;
+    logic [7:0] heir;
 
     if (i == WARPS) begin : g_pass
       assign hit      = cmd_apply;
@@ -538,6 +571,38 @@ module ws_split_table #(
         end
       end
 
+      // Pass the token from a holder that ends to the lowest valid split linked to its end slot
+      holder_ends   = in_token_valid[i] && x_here[in_token[i]] && cmd_x_end && !cmd_clear_warp;
+      holder_linked = (in_link_valid[i] & x_here) != 8'h00;
+      for (int s = 0; s < 8; s++) begin
+        heirs[s] = holder_linked && next_valid[i][s] && next_link_valid[i][s] && next_link[i][s] == cmd_end_slot;
+      end
+      heir = heirs & ~(heirs - 8'd1);
+
+      next_token_valid[i] = in_token_valid[i];
+      next_token[i]       = in_token[i];
+      token_lost[i]       = 1'b0;
+      if (holder_ends) begin
+        next_token_valid[i] = heirs != 8'h00;
+        next_token[i]       = 3'd0;
+        for (int s = 0; s < 8; s++) begin
+          if (heir[s]) begin
+            next_token[i] = 3'(s);
+          end
+        end
+        token_lost[i] = heirs == 8'h00;
+
+        // A split kept for a drain stays held until its drain pass
+        next_held[i] = next_held[i] & ~(heir & ~in_busy[i]);
+      end
+      if (hit && cmd_clear_warp) begin
+        next_token_valid[i] = 1'b0;
+      end
+      if (launch_hit) begin
+        next_token_valid[i] = 1'b1;
+        next_token[i]       = launch_ram ? 3'd4 : 3'd0;
+      end
+
       // A merged split inherits open stalls of parked splits
       parked_after = next_parked[i] != 8'h00;
       if (cmd_x_merged && cmd_x_keep) begin
@@ -571,6 +636,8 @@ module ws_split_table #(
       inherit_d[w]    = pass_here ? next_inherit[WARPS] : next_inherit[w];
       ready_d[w]      = pass_here ? next_ready[WARPS] : next_ready[w];
       stuck_d[w]      = pass_here ? next_stuck[WARPS] : next_stuck[w];
+      token_valid_d[w] = pass_here ? next_token_valid[WARPS] : next_token_valid[w];
+      token_d[w]       = pass_here ? next_token[WARPS] : next_token[w];
       if (launch_here) begin
         live_d[w] = launch_mask_q;
       end else if (pass_here && cmd_live_we) begin
@@ -614,6 +681,8 @@ module ws_split_table #(
     logic [7:0]       ready_r;
     logic [31:0]      live_r;
     logic             stuck_r;
+    logic             token_valid_r;
+    logic [2:0]       token_r;
 
     always_ff @(posedge group_clk[w / 4]) begin
       if (!rst_n) begin
@@ -627,6 +696,8 @@ module ws_split_table #(
         ready_r      <= '0;
         live_r       <= '0;
         stuck_r      <= 1'b0;
+        token_valid_r <= 1'b0;
+        token_r      <= '0;
       end else begin
         valid_r      <= valid_d[w];
         stalled_r    <= stalled_d[w];
@@ -638,6 +709,8 @@ module ws_split_table #(
         ready_r      <= ready_d[w];
         live_r       <= live_d[w];
         stuck_r      <= stuck_d[w];
+        token_valid_r <= token_valid_d[w];
+        token_r      <= token_d[w];
       end
     end
 
@@ -651,6 +724,8 @@ module ws_split_table #(
     assign ready_q[w]      = ready_r;
     assign live_q[w]       = live_r;
     assign stuck_q[w]      = stuck_r;
+    assign token_valid_q[w] = token_valid_r;
+    assign token_q[w]      = token_r;
   end
 
   // Note releases that free a parked split
@@ -987,6 +1062,20 @@ module ws_split_table #(
     end
   end
 
+  // Check the token of every warp with live threads
+  logic token_held;
+
+  always_comb begin
+    token_held = 1'b1;
+    for (int w = 0; w < WARPS; w++) begin
+      logic [7:0] valid_row;
+      valid_row = valid_q[w];
+      if (live_q[w] != 32'h0 && !(token_valid_q[w] && valid_row[token_q[w]])) begin
+        token_held = 1'b0;
+      end
+    end
+  end
+
   // Track ready through P1 and P2 for the pick latency check
   logic p1_ready_seen;
   logic p2_ready_seen;
@@ -1023,6 +1112,12 @@ module ws_split_table #(
       end
       if (cmd_apply && cmd_n_alloc && !cmd_n_defer) begin
         new_split_to_eligible: assert (n_continues);
+      end
+
+      // Exactly one valid split of a live warp holds the token, and a holder that ends finds an heir
+      token_one_valid_holder: assert (token_held);
+      if (cmd_apply) begin
+        token_passed: assert (!token_lost[WARPS]);
       end
 
       // With ready high since the pick, the pick lands at the head and is on the port at P3
