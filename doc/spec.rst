@@ -733,3 +733,11 @@ The outline is frozen with it, from the floorplan of run ``first_pass`` at
 ``CORE_OUTLINE`` in ``flow/config.mk`` holds the core's width and height,
 and the sign-off configuration takes the die area as a goal (at most
 34,005.3 um2).
+
+The slot token of `Out of slots`_ was added to the RTL after the freeze,
+because a legal program stopped with cause 5 (the eight-way switch of
+review row 15 in :doc:`design_review`, bench case ``switch8``). The change
+adds ``token_valid`` and ``token`` to every warp in ``ws_split_table`` and
+a holder bit to the R2 and R3 pass registers, 196 flip-flops in all at
+``WARPS`` = 24. It adds no stage, so the latency limits of `Return
+processing`_ still hold, and the outline is not changed.
