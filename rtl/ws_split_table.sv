@@ -571,11 +571,13 @@ module ws_split_table #(
         end
       end
 
-      // Pass the token from a holder that ends to the lowest valid split linked to its end slot
+      // Pass the token from a holder that ends to the lowest valid split linked to its end slot.
+      // A pass that ends its split changes no other split's valid bit or link, so the heirs are
+      // taken from the state before the update, off the path through the pass row.
       holder_ends   = in_token_valid[i] && x_here[in_token[i]] && cmd_x_end && !cmd_clear_warp;
       holder_linked = (in_link_valid[i] & x_here) != 8'h00;
       for (int s = 0; s < 8; s++) begin
-        heirs[s] = holder_linked && next_valid[i][s] && next_link_valid[i][s] && next_link[i][s] == cmd_end_slot;
+        heirs[s] = holder_linked && !x_here[s] && in_valid[i][s] && in_link_valid[i][s] && in_link[i][s] == cmd_end_slot;
       end
       heir = heirs & ~(heirs - 8'd1);
 
