@@ -278,7 +278,7 @@ Meeting requests
    * - case
      - outcome
    * - a return and a stall or release of the same split
-     - events accepted up to two cycles after the return are applied
+     - events accepted up to three cycles after the return are applied
        first; the return then uses the new ``stalled`` bit
    * - a stall and a release of one split in one cycle
      - the split is stalled

@@ -187,34 +187,42 @@ and its split is valid and busy. Otherwise it is dropped and reported
      - stage
      - action
    * - t
-     - R1
+     - R0
      - the return is at the port and is captured in the port register at
        the east edge
    * - t+1
+     - R1
+     - the slot state for the chain walk is registered for the returning
+       warp, selected by the port register
+   * - t+2
      - R2
      - the split's link is looked up; row ``warp`` of all eight tag RAMs
        and the needed mask row are addressed
-   * - t+2
+   * - t+3
      - R3
      - tags and masks arrive, forwarding is applied, compare and decision
-   * - t+3
+   * - t+4
      - R4
      - RAM writes and flip-flop updates, at the end of the cycle
-   * - t+4
+   * - t+5
      -
      - the split, or the merged split, can be picked
 
 A return accepted in cycle t makes its split (or the merged split) eligible
-in cycle t+4, within the limit of t+6, and the split can be on the issue
-port in cycle t+7. The two spare cycles are left for timing. This holds for every correct input;
-the drain recovery of `Exits`_ and the new split of a `Deferred row write`_
-are outside it. The bench checks it by assertion.
+in cycle t+5, within the limit of t+6, and the split can be on the issue
+port in cycle t+8. The spare cycle is left for timing. This holds for every
+correct input; the drain recovery of `Exits`_ and the new split of a
+`Deferred row write`_ are outside it. The RTL asserts it, and the bench
+checks it.
 
-The slot state that the R2 chain walk reads is registered in R1, from the
-values the slot flip-flops will hold after that cycle's update, for the
-returning warp or, without a return, for the warp of the next drain. The
-warp selection is then off the path into the mask RAM address. An assertion
-checks in every pass that the registered copy equals the flip-flops.
+Nothing is derived from the return before the port register, because the
+return fans out to the slot logic of every warp. The slot state that the R2
+chain walk reads is registered in R1, from the values the slot flip-flops
+will hold after that cycle's update, for the warp in the port register or,
+without a return there, for the warp of the next drain. The warp selection
+is then off the path into the mask RAM address, and the input ports drive
+only the port register. An assertion checks in every pass that the
+registered copy equals the flip-flops.
 
 For each new PC (the next PC of a plain or uniform return, or each side of a
 branch) the scheduler compares the PC with the pdom of the split's linked
@@ -350,6 +358,12 @@ is used in the merge test and the merged mask. No split is allocated twice;
 the RTL asserts this. Split RAM rows need no forwarding, because a split is
 picked no earlier than a cycle after its row is written.
 
+The port register (R0) is ahead of every read of the tables, so it adds no
+pass to forward, and the two older passes are the same as without it. The
+slot state registered in R1 is taken from the next-state values, which
+already hold the update of the pass in R4 in that cycle, so at R2 it equals
+the flip-flops.
+
 Deferred row write
 ~~~~~~~~~~~~~~~~~~
 
@@ -368,7 +382,7 @@ release of a parked split clears ``parked``, which frees the split. Events
 for other splits, or for a warp at or above ``WARPS``, are dropped without a
 report. A stall and a release of one split in the same cycle leave the split
 stalled. An event accepted in cycle t is applied at the end of cycle t+1.
-A return accepted in cycle t is applied at the end of cycle t+3, after the
+A return accepted in cycle t is applied at the end of cycle t+4, after the
 events applied in the same cycle.
 
 Threads keep their stall when their split ends.
@@ -548,8 +562,7 @@ derives the floorplan, pin and grid sizes.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``1b1635a``, the last commit that changed
-``rtl/``, with ``WARPS`` = 24. From here on an RTL change needs a reason
+The RTL was frozen at commit ``1b1635a`` with ``WARPS`` = 24. From here on an RTL change needs a reason
 from a report, a review finding or a failing test, named in its commit.
 
 The outline is frozen with it, from the floorplan of run ``first_pass`` at
@@ -574,3 +587,18 @@ The outline is frozen with it, from the floorplan of run ``first_pass`` at
 ``CORE_OUTLINE`` in ``flow/config.mk`` holds the core's width and height,
 and the sign-off configuration takes the die area as a goal (at most
 34,005.3 um2).
+
+After the freeze the RTL was changed for the following reasons.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The return is registered at its port (R0) before anything is
+       derived from it, and the slot state of the R2 chain walk is selected
+       by the port register in R1. Return to eligible rises from 4 to 5
+       cycles.
+     - Run ``vt_trial``: 46 paths from ``ret0_valid`` and ``ret1_valid``
+       into ``pre_parent`` and ``pre_skip``, SLVT from the port on, miss
+       the 590 ps input budget at SS (worst -28.4 ps).

@@ -67,7 +67,49 @@ module ws_sched #(
   localparam logic [1:0] KIND_EXIT   = 2'd2;
 
   // ------------------------------------------------------------------
-  // R1: port registers
+  // R0: port registers
+  // ------------------------------------------------------------------
+
+  logic         r0_valid;
+  logic [4:0]   r0_warp;
+  logic [2:0]   r0_split;
+  logic [1:0]   r0_kind;
+  logic [31:0]  r0_mask;
+  logic [29:0]  r0_next_pc;
+  logic [31:0]  r0_taken;
+  logic [29:0]  r0_target;
+  logic [29:0]  r0_pdom;
+  logic         r0_clk;
+
+  ws_clock_gate u_r0_gate (
+    .clk         (clk),
+    .enable      (ret_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (r0_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r0_valid <= 1'b0;
+    end else begin
+      r0_valid <= ret_valid;
+    end
+  end
+
+  // Payload flops carry no reset, because every use is qualified by its valid bit
+  always_ff @(posedge r0_clk) begin
+    r0_warp    <= ret_warp;
+    r0_split   <= ret_split;
+    r0_kind    <= ret_kind;
+    r0_mask    <= ret_mask;
+    r0_next_pc <= ret_next_pc;
+    r0_taken   <= ret_taken;
+    r0_target  <= ret_target;
+    r0_pdom    <= ret_pdom;
+  end
+
+  // ------------------------------------------------------------------
+  // R1: slot state registered ahead, return copied on
   // ------------------------------------------------------------------
 
   logic         r1_valid;
@@ -83,7 +125,7 @@ module ws_sched #(
 
   ws_clock_gate u_r1_gate (
     .clk         (clk),
-    .enable      (ret_valid | ~rst_n),
+    .enable      (r0_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (r1_clk)
   );
@@ -92,20 +134,19 @@ module ws_sched #(
     if (!rst_n) begin
       r1_valid <= 1'b0;
     end else begin
-      r1_valid <= ret_valid;
+      r1_valid <= r0_valid;
     end
   end
 
-  // Payload flops carry no reset, because every use is qualified by its valid bit
   always_ff @(posedge r1_clk) begin
-    r1_warp    <= ret_warp;
-    r1_split   <= ret_split;
-    r1_kind    <= ret_kind;
-    r1_mask    <= ret_mask;
-    r1_next_pc <= ret_next_pc;
-    r1_taken   <= ret_taken;
-    r1_target  <= ret_target;
-    r1_pdom    <= ret_pdom;
+    r1_warp    <= r0_warp;
+    r1_split   <= r0_split;
+    r1_kind    <= r0_kind;
+    r1_mask    <= r0_mask;
+    r1_next_pc <= r0_next_pc;
+    r1_taken   <= r0_taken;
+    r1_target  <= r0_target;
+    r1_pdom    <= r0_pdom;
   end
 
   // Events are applied in the next cycle
@@ -404,7 +445,7 @@ module ws_sched #(
     .lk_warp                (lk_warp),
     .lk_link_valid          (lk_link_valid),
     .lk_link                (lk_link),
-    .pre_warp               (ret_valid ? ret_warp : drain_warp_next),
+    .pre_warp               (r0_valid ? r0_warp : drain_warp_next),
     .cmp_fwd_r4             (r2_fwd_r4),
     .cmp_fwd_r5             (r2_fwd_r5),
     .cmp_link_valid         (r2_link_valid),
@@ -971,5 +1012,40 @@ module ws_sched #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // Return to eligible: R4 in t+4, so the split kept by R4 is eligible in t+5 (limit t+6)
+  localparam int RETURN_TO_ELIGIBLE = 5;
+  localparam int RETURN_LIMIT       = 6;
+
+  logic [RETURN_TO_ELIGIBLE-2:0]       accepted_q;
+  logic [RETURN_TO_ELIGIBLE-2:0][7:0]  accepted_id_q;
+
+  // Follow every accepted return from the port to R4
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_q <= '0;
+    end else begin
+      accepted_q <= {accepted_q[RETURN_TO_ELIGIBLE-3:0], ret_valid};
+    end
+    accepted_id_q <= {accepted_id_q[RETURN_TO_ELIGIBLE-3:0], {ret_warp, ret_split}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      return_latency_limit: assert (RETURN_TO_ELIGIBLE <= RETURN_LIMIT);
+
+      // Every return accepted in t is the pass in R4 in t+4
+      if (accepted_q[RETURN_TO_ELIGIBLE-2]) begin
+        return_reaches_r4: assert (r3_valid && !r3_drain && {r3_warp, r3_split} == accepted_id_q[RETURN_TO_ELIGIBLE-2]);
+      end
+
+      // A return pass in R4 was accepted in t, four cycles ago
+      if (r3_valid && !r3_drain) begin
+        return_from_port: assert (accepted_q[RETURN_TO_ELIGIBLE-2]);
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -1016,7 +1016,7 @@ module ws_split_table #(
         pass_rows_apart: assert (cmd_split[2] != cmd_n_split[2]);
       end
 
-      // A split that goes on after its return, and a new split, are eligible in the next cycle (t+4),
+      // A split that goes on after its return, and a new split, are eligible in the next cycle (t+5),
       // unless stalled or waiting for an inherited stall
       if (cmd_apply && cmd_x_keep) begin
         return_to_eligible: assert (x_continues);
