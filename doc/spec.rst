@@ -602,3 +602,10 @@ After the freeze the RTL was changed for the following reasons.
      - Run ``vt_trial``: 46 paths from ``ret0_valid`` and ``ret1_valid``
        into ``pre_parent`` and ``pre_skip``, SLVT from the port on, miss
        the 590 ps input budget at SS (worst -28.4 ps).
+   * - The read clock gate of each mask RAM is enabled by a pass in R1 or
+       a drain waiting, or a mask table read, all from flip-flops. The
+       exact read enable, at the end of the chain walk, drives only the
+       macro's read enable pin.
+     - Run ``third_pass``: the read-gate enable of ``u_rmask_ram0`` in
+       scheduler 0 was the worst setup endpoint (-105.6 ps at SS), 22
+       levels from ``count_return``.

@@ -4,6 +4,7 @@ module ws_ram_128x64 (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        rd_en,
+  input  logic        rd_clock_en,
   input  logic [6:0]  rd_addr,
   output logic [63:0] rd_data,
   input  logic        wr_en,
@@ -15,10 +16,11 @@ module ws_ram_128x64 (
   logic read_clk;
   logic write_clk;
 
-  // Gate each port clock with its enable
+  // Gate the read clock with an early superset of the read enable, which
+  // keeps the late read enable off the clock gate's setup
   ws_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (rd_en),
+    .enable      (rd_clock_en),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );

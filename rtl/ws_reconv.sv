@@ -9,6 +9,7 @@ module ws_reconv #(
 
   // R2 lookup
   input  logic              lk_valid,
+  input  logic              lk_early,
   input  logic [4:0]        lk_warp,
   input  logic              lk_link_valid,
   input  logic [2:0]        lk_link,
@@ -288,6 +289,7 @@ module ws_reconv #(
   logic [7:0][45:0]  tag_rd_data;
   logic [7:0]        tag_wr_en;
   logic [1:0]        mask_rd_en;
+  logic              mask_rd_clock_en;
   logic [1:0][6:0]   mask_rd_addr;
   logic [1:0][63:0]  mask_rd_data;
   logic [1:0]        mask_wr_en;
@@ -313,6 +315,19 @@ module ws_reconv #(
       mask_wr_en[r] = cmd_mask_we && cmd_mask_slot[2] == 1'(r);
     end
   end
+
+  // Open both mask RAM read clocks for any pass or mask table read, from flops
+  // only, because the read enable comes at the end of the chain walk
+  assign mask_rd_clock_en = lk_early | (tbl_try && tbl_table == 3'd1);
+
+`ifndef SYNTHESIS
+  // Every mask RAM read finds its read clock open
+  always_ff @(posedge clk) begin
+    if (rst_n && mask_rd_en != 2'b00) begin
+      mask_read_clock_open: assert (mask_rd_clock_en);
+    end
+  end
+`endif
 
   ws_ram_32x46 u_rtag_ram0 (
     .clk (clk), .scan_en (scan_en),
@@ -364,14 +379,16 @@ module ws_reconv #(
 
   ws_ram_128x64 u_rmask_ram0 (
     .clk (clk), .scan_en (scan_en),
-    .rd_en (mask_rd_en[0]), .rd_addr (mask_rd_addr[0]), .rd_data (mask_rd_data[0]),
+    .rd_en (mask_rd_en[0]), .rd_clock_en (mask_rd_clock_en),
+    .rd_addr (mask_rd_addr[0]), .rd_data (mask_rd_data[0]),
     .wr_en (mask_wr_en[0]), .wr_addr ({cmd_warp, cmd_mask_slot[1:0]}), .wr_data (cmd_mask_data),
     .wr_mask ({64{1'b1}})
   );
 
   ws_ram_128x64 u_rmask_ram1 (
     .clk (clk), .scan_en (scan_en),
-    .rd_en (mask_rd_en[1]), .rd_addr (mask_rd_addr[1]), .rd_data (mask_rd_data[1]),
+    .rd_en (mask_rd_en[1]), .rd_clock_en (mask_rd_clock_en),
+    .rd_addr (mask_rd_addr[1]), .rd_data (mask_rd_data[1]),
     .wr_en (mask_wr_en[1]), .wr_addr ({cmd_warp, cmd_mask_slot[1:0]}), .wr_data (cmd_mask_data),
     .wr_mask ({64{1'b1}})
   );

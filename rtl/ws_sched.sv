@@ -442,6 +442,7 @@ module ws_sched #(
     .rst_n                  (rst_n),
     .scan_en                (scan_en),
     .lk_valid               (lk_pass),
+    .lk_early               (r1_valid | drain_valid_q),
     .lk_warp                (lk_warp),
     .lk_link_valid          (lk_link_valid),
     .lk_link                (lk_link),
