@@ -217,12 +217,12 @@ checks it.
 
 Nothing is derived from the return before the port register, because the
 return fans out to the slot logic of every warp. The slot state that the R2
-chain walk reads is registered in R1, from the values the slot flip-flops
-will hold after that cycle's update, for the warp in the port register or,
-without a return there, for the warp of the next drain. The warp selection
-is then off the path into the mask RAM address, and the input ports drive
-only the port register. An assertion checks in every pass that the
-registered copy equals the flip-flops.
+chain walk reads, and the split's link, are registered in R1 from the values
+the flip-flops will hold after that cycle's update, for the warp and split
+in the port register or, without a return there, for the next drain. The
+warp and split selection is then off the path into the mask RAM address,
+and the input ports drive only the port register. Assertions check in every
+pass that the registered copies equal the flip-flops.
 
 For each new PC (the next PC of a plain or uniform return, or each side of a
 branch) the scheduler compares the PC with the pdom of the split's linked
@@ -609,3 +609,10 @@ After the freeze the RTL was changed for the following reasons.
      - Run ``third_pass``: the read-gate enable of ``u_rmask_ram0`` in
        scheduler 0 was the worst setup endpoint (-105.6 ps at SS), 22
        levels from ``count_return``.
+   * - The split's link is registered in R1 with the slot state, from the
+       next-state link of the split in the port register or of the next
+       drain, so the chain walk starts from flip-flops.
+     - Run ``third_pass``: ``u_sched0.u_reconv.r2_top`` at -104.0 ps at SS,
+       through the warp selection, the link lookup and the chain walk; the
+       same walk addresses the mask RAM (``trial_w24``: about thirty cells
+       to ``ren_in``).

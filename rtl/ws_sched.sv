@@ -304,6 +304,8 @@ module ws_sched #(
   logic [2:0]   lk_link;
   logic [7:0]   lk_used;
   logic [31:0]  lk_live;
+  logic         pre_link_valid;
+  logic [2:0]   pre_link;
 
   assign lk_pass  = r1_valid | drain_go;
   assign lk_warp  = r1_valid ? r1_warp : drain_warp_q;
@@ -360,8 +362,8 @@ module ws_sched #(
     r2_next_at      <= lk_next_at;
     r2_x_valid      <= lk_valid & (r1_valid ? ~lk_held : (lk_held & lk_busy));
     r2_x_busy       <= lk_busy;
-    r2_link_valid   <= lk_link_valid;
-    r2_link         <= lk_link;
+    r2_link_valid   <= pre_link_valid;
+    r2_link         <= pre_link;
     r2_used         <= lk_used;
     r2_live         <= lk_live;
     r2_fwd_r4       <= r2_valid && r2_warp == lk_warp;
@@ -444,8 +446,8 @@ module ws_sched #(
     .lk_valid               (lk_pass),
     .lk_early               (r1_valid | drain_valid_q),
     .lk_warp                (lk_warp),
-    .lk_link_valid          (lk_link_valid),
-    .lk_link                (lk_link),
+    .lk_link_valid          (pre_link_valid),
+    .lk_link                (pre_link),
     .pre_warp               (r0_valid ? r0_warp : drain_warp_next),
     .cmp_fwd_r4             (r2_fwd_r4),
     .cmp_fwd_r5             (r2_fwd_r5),
@@ -861,6 +863,11 @@ module ws_sched #(
     .lk_link          (lk_link),
     .lk_used          (lk_used),
     .lk_live          (lk_live),
+    .pre_valid        (r0_valid),
+    .pre_warp         (r0_warp),
+    .pre_split        (r0_split),
+    .pre_link_valid   (pre_link_valid),
+    .pre_link         (pre_link),
     .cmd_apply        (r3_apply),
     .cmd_warp         (r3_warp),
     .cmd_split        (r3_split),

@@ -19,6 +19,11 @@ module ws_split_table #(
   output logic [2:0]        lk_link,
   output logic [7:0]        lk_used,
   output logic [31:0]       lk_live,
+  input  logic              pre_valid,
+  input  logic [4:0]        pre_warp,
+  input  logic [2:0]        pre_split,
+  output logic              pre_link_valid,
+  output logic [2:0]        pre_link,
 
   // R4 pass
   input  logic              cmd_apply,
@@ -757,6 +762,28 @@ module ws_split_table #(
     drain_split <= kept_split;
   end
 
+  // Register the link of the next cycle's pass from the next-state values, the
+  // returning split in R1 or else the next drain, so that the R2 chain walk
+  // and the mask RAM address start from flip-flops
+  logic [4:0] ahead_warp;
+  logic [2:0] ahead_split;
+
+  assign ahead_warp  = pre_valid ? pre_warp : kept_warp;
+  assign ahead_split = pre_valid ? pre_split : kept_split;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pre_link_valid <= 1'b0;
+      pre_link       <= 3'd0;
+    end else if (32'(ahead_warp) < WARPS) begin
+      pre_link_valid <= link_valid_d[ahead_warp][ahead_split];
+      pre_link       <= link_d[ahead_warp][ahead_split];
+    end else begin
+      pre_link_valid <= 1'b0;
+      pre_link       <= 3'd0;
+    end
+  end
+
   // ------------------------------------------------------------------
   // Pick, P0
   // ------------------------------------------------------------------
@@ -1011,6 +1038,11 @@ module ws_split_table #(
       end
       if (launch_go) begin
         launch_split_free: assert (launch_target_free);
+      end
+
+      // The link registered ahead is the split's link in every pass
+      if (lk_pass) begin
+        link_ahead_matches: assert (pre_link_valid == lk_link_valid && pre_link == lk_link);
       end
 
       // The two row writes of a pass never meet on one RAM
