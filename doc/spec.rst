@@ -358,6 +358,11 @@ is used in the merge test and the merged mask. No split is allocated twice;
 the RTL asserts this. Split RAM rows need no forwarding, because a split is
 picked no earlier than a cycle after its row is written.
 
+The ``live`` updates of the two older passes are taken in at the end of R2,
+from the pass then in R3 and the pass then in R4, so the R3 decision starts
+from a register. Tag rows are forwarded after the slot is selected and after
+the compare, so the forward selects stay off the compare inputs.
+
 The port register (R0) is ahead of every read of the tables, so it adds no
 pass to forward, and the two older passes are the same as without it. The
 slot state registered in R1 is taken from the next-state values, which
@@ -616,3 +621,9 @@ After the freeze the RTL was changed for the following reasons.
        through the warp selection, the link lookup and the chain walk; the
        same walk addresses the mask RAM (``trial_w24``: about thirty cells
        to ``ren_in``).
+   * - The ``live`` forward of the two older passes moves from R3 to the
+       end of R2. Tag forwarding is applied after the slot selection, and
+       the forwarded tags are compared in parallel with the macro words.
+     - Run ``eco_pass``: worst setup path at SS ``u_sched0.r2_fwd_r4`` to
+       ``r3_x_pc[27]`` (-58.0 ps), through the tag and ``live`` forward
+       multiplexers, the compares and the decision.

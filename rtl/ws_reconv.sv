@@ -436,21 +436,16 @@ module ws_reconv #(
   end
 
   // Forward both older writes: the R4 write lands after this read, and the R5 write landed in the read cycle,
-  // which reads X
-  logic [7:0][31:0] tag;
+  // which reads X. Tags are selected first and forwarded last, so that the forward selects stay off the
+  // compares and the slot multiplexers.
+  logic [7:0]       tag_fwd_r4;
+  logic [7:0]       tag_fwd_r5;
   logic [63:0]      row;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      logic [45:0] word;
-      word = tag_rd_data[k];
-      if (cmp_fwd_r4 && cmd_tag_we && cmd_tag_slot == 3'(k)) begin
-        tag[k] = cmd_tag_data[31:0];
-      end else if (cmp_fwd_r5 && r4_tag_we && r4_tag_slot == 3'(k)) begin
-        tag[k] = r4_tag_data;
-      end else begin
-        tag[k] = word[31:0];
-      end
+      tag_fwd_r4[k] = cmp_fwd_r4 && cmd_tag_we && cmd_tag_slot == 3'(k);
+      tag_fwd_r5[k] = cmp_fwd_r5 && r4_tag_we && r4_tag_slot == 3'(k);
     end
     if (cmp_fwd_r4 && cmd_mask_we && cmd_mask_slot == r2_end) begin
       row = cmd_mask_data;
@@ -480,6 +475,19 @@ module ws_reconv #(
     end
   end
 
+  // Read one slot's tag row with the older writes forwarded
+  function automatic logic [31:0] tag_at(input logic [2:0] slot);
+    logic [45:0] word;
+    word = tag_rd_data[slot];
+    if (tag_fwd_r4[slot]) begin
+      return cmd_tag_data[31:0];
+    end else if (tag_fwd_r5[slot]) begin
+      return r4_tag_data;
+    end else begin
+      return word[31:0];
+    end
+  endfunction
+
   // ------------------------------------------------------------------
   // R3: compares, one per tag and new PC, in parallel
   // ------------------------------------------------------------------
@@ -487,22 +495,39 @@ module ws_reconv #(
   logic [7:0] eq_target;
   logic [7:0] eq_next;
   logic [7:0] eq_pdom;
+  logic [2:0] r4_eq;
+  logic [2:0] r5_eq;
 
+  // Compare the macro words and both forwarded words, then select
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      logic [31:0] word;
-      word         = tag[k];
+      logic [45:0] word;
+      word         = tag_rd_data[k];
       eq_target[k] = word[29:0] == cmp_target;
       eq_next[k]   = word[29:0] == cmp_next_pc;
       eq_pdom[k]   = word[29:0] == cmp_pdom;
+    end
+    r4_eq = {cmd_tag_data[29:0] == cmp_pdom, cmd_tag_data[29:0] == cmp_next_pc, cmd_tag_data[29:0] == cmp_target};
+    r5_eq = {r4_tag_data[29:0] == cmp_pdom, r4_tag_data[29:0] == cmp_next_pc, r4_tag_data[29:0] == cmp_target};
+  end
+
+  logic [2:0] link_eq;
+
+  always_comb begin
+    if (tag_fwd_r4[r2_link_pdom_slot]) begin
+      link_eq = r4_eq;
+    end else if (tag_fwd_r5[r2_link_pdom_slot]) begin
+      link_eq = r5_eq;
+    end else begin
+      link_eq = {eq_pdom[r2_link_pdom_slot], eq_next[r2_link_pdom_slot], eq_target[r2_link_pdom_slot]};
     end
   end
 
   assign link_serial    = r2_slot_serial[cmp_link];
   assign link_phase     = r2_slot_phase[cmp_link];
-  assign link_eq_target = cmp_link_valid & eq_target[r2_link_pdom_slot];
-  assign link_eq_next   = cmp_link_valid & eq_next[r2_link_pdom_slot];
-  assign link_eq_pdom   = cmp_link_valid & eq_pdom[r2_link_pdom_slot];
+  assign link_eq_target = cmp_link_valid & link_eq[0];
+  assign link_eq_next   = cmp_link_valid & link_eq[1];
+  assign link_eq_pdom   = cmp_link_valid & link_eq[2];
   assign row_pending    = row[31:0];
   assign row_recon      = row[63:32];
 
@@ -524,17 +549,17 @@ module ws_reconv #(
     end_serial  = r2_slot_serial[r2_end];
     end_same_pc = r2_slot_same_pc[r2_end];
     end_phase   = r2_slot_phase[r2_end];
-    end_pdom    = tag[r2_end_pdom_slot];
+    end_pdom    = tag_at(r2_end_pdom_slot);
 
     // Threads that reach the end slot: the split's own, or the live part of the top chain slot's full mask
-    arriving = (r2_path != 8'h00) ? (tag[r2_top] & cmp_live) : cmp_mask;
+    arriving = (r2_path != 8'h00) ? (tag_at(r2_top) & cmp_live) : cmp_mask;
 
     // Concurrent slot
     pending_left       = row[31:0] & ~arriving;
     concurrent_release = (pending_left & cmp_live) == 32'h0;
 
     // Serial slot: full mask in the mask row, or in the tag row for the same_pc form
-    full = end_same_pc ? tag[r2_end] : row[31:0];
+    full = end_same_pc ? tag_at(r2_end) : row[31:0];
     rest = full & cmp_live & ~arriving;
 
     arr_slot        = r2_end;

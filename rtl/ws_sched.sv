@@ -270,8 +270,6 @@ module ws_sched #(
   logic         r4_apply;
   logic         r4_n_alloc;
   logic [2:0]   r4_n_split;
-  logic         r4_live_we;
-  logic [31:0]  r4_live;
 
   // ------------------------------------------------------------------
   // Drain
@@ -304,6 +302,7 @@ module ws_sched #(
   logic [2:0]   lk_link;
   logic [7:0]   lk_used;
   logic [31:0]  lk_live;
+  logic [31:0]  lk_live_ahead;
   logic         pre_link_valid;
   logic [2:0]   pre_link;
 
@@ -365,7 +364,7 @@ module ws_sched #(
     r2_link_valid   <= pre_link_valid;
     r2_link         <= pre_link;
     r2_used         <= lk_used;
-    r2_live         <= lk_live;
+    r2_live         <= lk_live_ahead;
     r2_fwd_r4       <= r2_valid && r2_warp == lk_warp;
     r2_fwd_r5       <= r3_valid && r3_warp == lk_warp;
     r2_dup_r4       <= r2_valid && r2_warp == lk_warp && r2_split == lk_split;
@@ -400,7 +399,6 @@ module ws_sched #(
 
   // Older passes of the warp: R4 now, and R4 one cycle ago
   logic         busy_now;
-  logic [31:0]  live_now;
   logic [31:0]  live_after;
   logic [7:0]   split_used;
   logic         exit_pass;
@@ -408,14 +406,6 @@ module ws_sched #(
 
   always_comb begin
     busy_now = r2_x_busy & ~(r2_dup_r4 & r3_apply) & ~(r2_dup_r5 & r4_apply);
-
-    if (r2_fwd_r4 && r3_apply && r3_live_we) begin
-      live_now = r3_live;
-    end else if (r2_fwd_r5 && r4_live_we) begin
-      live_now = r4_live;
-    end else begin
-      live_now = r2_live;
-    end
 
     // Free means free at R2 and not taken by either older pass
     split_used = r2_used;
@@ -427,13 +417,25 @@ module ws_sched #(
     end
 
     exit_pass  = r2_drain | (r2_kind == KIND_EXIT);
-    live_after = exit_pass ? (live_now & ~r2_mask) : live_now;
+    live_after = exit_pass ? (r2_live & ~r2_mask) : r2_live;
 
     // Apply a drain to its kept split, and a return to a valid, busy split of a known kind
     if (r2_drain) begin
       apply = r2_valid & r2_x_valid;
     end else begin
       apply = r2_valid & r2_warp_ok & r2_x_valid & busy_now & (r2_kind != 2'd3);
+    end
+  end
+
+  // Forward the live updates of the passes in R3 and R4 while the younger
+  // pass is still in R2, so that its R3 decision starts from a flip-flop
+  always_comb begin
+    if (r2_valid && r2_warp == lk_warp && apply && exit_pass) begin
+      lk_live_ahead = live_after;
+    end else if (r3_valid && r3_warp == lk_warp && r3_apply && r3_live_we) begin
+      lk_live_ahead = r3_live;
+    end else begin
+      lk_live_ahead = lk_live;
     end
   end
 
@@ -779,18 +781,15 @@ module ws_sched #(
       r4_apply   <= 1'b0;
       r4_drain   <= 1'b0;
       r4_n_alloc <= 1'b0;
-      r4_live_we <= 1'b0;
     end else begin
       r4_apply   <= r3_apply;
       r4_drain   <= r3_valid & r3_drain;
       r4_n_alloc <= r3_apply & r3_n_alloc;
-      r4_live_we <= r3_apply & r3_live_we;
     end
   end
 
   always_ff @(posedge clk) begin
     r4_n_split <= r3_n_split;
-    r4_live    <= r3_live;
   end
 
   // Errors, one a cycle
