@@ -192,8 +192,8 @@ and its split is valid and busy. Otherwise it is dropped and reported
        the east edge
    * - t+1
      - R1
-     - the slot state for the chain walk is registered for the returning
-       warp, selected by the port register
+     - the slot state and the split's link for the chain walk are
+       registered, selected by the port register
    * - t+2
      - R2
      - the split's link is looked up; row ``warp`` of all eight tag RAMs
@@ -567,8 +567,9 @@ derives the floorplan, pin and grid sizes.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``1b1635a`` with ``WARPS`` = 24. From here on an RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit ``1b1635a`` with ``WARPS`` = 24. From there on
+an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.
 
 The outline is frozen with it, from the floorplan of run ``first_pass`` at
 56.04% utilization:
@@ -607,10 +608,10 @@ After the freeze the RTL was changed for the following reasons.
      - Run ``vt_trial``: 46 paths from ``ret0_valid`` and ``ret1_valid``
        into ``pre_parent`` and ``pre_skip``, SLVT from the port on, miss
        the 590 ps input budget at SS (worst -28.4 ps).
-   * - The read clock gate of each mask RAM is enabled by a pass in R1 or
-       a drain waiting, or a mask table read, all from flip-flops. The
-       exact read enable, at the end of the chain walk, drives only the
-       macro's read enable pin.
+   * - The read clock gate of each mask RAM is enabled by a return in R2,
+       a waiting drain or a mask table read, all from flip-flops. The exact
+       read enable, at the end of the chain walk, drives only the macro's
+       read enable pin.
      - Run ``third_pass``: the read-gate enable of ``u_rmask_ram0`` in
        scheduler 0 was the worst setup endpoint (-105.6 ps at SS), 22
        levels from ``count_return``.
