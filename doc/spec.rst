@@ -199,34 +199,42 @@ and its split is valid and busy. Otherwise it is dropped and reported
      - stage
      - action
    * - t
-     - R1
+     - R0
      - the return is at the port and is captured in the port register at
        the east edge
    * - t+1
+     - R1
+     - the slot state and the split's link for the chain walk are
+       registered, selected by the port register
+   * - t+2
      - R2
      - the split's link is looked up; row ``warp`` of all eight tag RAMs
        and the needed mask row are addressed
-   * - t+2
+   * - t+3
      - R3
      - tags and masks arrive, forwarding is applied, compare and decision
-   * - t+3
+   * - t+4
      - R4
      - RAM writes and flip-flop updates, at the end of the cycle
-   * - t+4
+   * - t+5
      -
      - the split, or the merged split, can be picked
 
 A return accepted in cycle t makes its split (or the merged split) eligible
-in cycle t+4, within the limit of t+6, and the split can be on the issue
-port in cycle t+7. The two spare cycles are left for timing. This holds for every correct input;
-the drain recovery of `Exits`_ and the new split of a `Deferred row write`_
-are outside it. The bench checks it by assertion.
+in cycle t+5, within the limit of t+6, and the split can be on the issue
+port in cycle t+8. The spare cycle is left for timing. This holds for every
+correct input; the drain recovery of `Exits`_ and the new split of a
+`Deferred row write`_ are outside it. The RTL asserts it, and the bench
+checks it.
 
-The slot state that the R2 chain walk reads is registered in R1, from the
-values the slot flip-flops will hold after that cycle's update, for the
-returning warp or, without a return, for the warp of the next drain. The
-warp selection is then off the path into the mask RAM address. An assertion
-checks in every pass that the registered copy equals the flip-flops.
+Nothing is derived from the return before the port register, because the
+return fans out to the slot logic of every warp. The slot state that the R2
+chain walk reads, and the split's link, are registered in R1 from the values
+the flip-flops will hold after that cycle's update, for the warp and split
+in the port register or, without a return there, for the next drain. The
+warp and split selection is then off the path into the mask RAM address,
+and the input ports drive only the port register. Assertions check in every
+pass that the registered copies equal the flip-flops.
 
 For each new PC (the next PC of a plain or uniform return, or each side of a
 branch) the scheduler compares the PC with the pdom of the split's linked
@@ -508,6 +516,17 @@ is used in the merge test and the merged mask. No split is allocated twice;
 the RTL asserts this. Split RAM rows need no forwarding, because a split is
 picked no earlier than a cycle after its row is written.
 
+The ``live`` updates of the two older passes are taken in at the end of R2,
+from the pass then in R3 and the pass then in R4, so the R3 decision starts
+from a register. Tag rows are forwarded after the slot is selected and after
+the compare, so the forward selects stay off the compare inputs.
+
+The port register (R0) is ahead of every read of the tables, so it adds no
+pass to forward, and the two older passes are the same as without it. The
+slot state registered in R1 is taken from the next-state values, which
+already hold the update of the pass in R4 in that cycle, so at R2 it equals
+the flip-flops.
+
 Deferred row write
 ~~~~~~~~~~~~~~~~~~
 
@@ -526,7 +545,7 @@ release of a parked split clears ``parked``, which frees the split. Events
 for other splits, or for a warp at or above ``WARPS``, are dropped without a
 report. A stall and a release of one split in the same cycle leave the split
 stalled. An event accepted in cycle t is applied at the end of cycle t+1.
-A return accepted in cycle t is applied at the end of cycle t+3, after the
+A return accepted in cycle t is applied at the end of cycle t+4, after the
 events applied in the same cycle.
 
 Threads keep their stall when their split ends.
@@ -707,9 +726,9 @@ derives the floorplan, pin and grid sizes.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``1b1635a``, the last commit that changed
-``rtl/``, with ``WARPS`` = 24. From here on an RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit ``1b1635a`` with ``WARPS`` = 24. From there on
+an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.
 
 The outline is frozen with it, from the floorplan of run ``first_pass`` at
 56.04% utilization:
@@ -734,10 +753,45 @@ The outline is frozen with it, from the floorplan of run ``first_pass`` at
 and the sign-off configuration takes the die area as a goal (at most
 34,005.3 um2).
 
-The slot token of `Out of slots`_ was added to the RTL after the freeze,
-because a legal program stopped with cause 5 (the eight-way switch of
-review row 15 in :doc:`design_review`, bench case ``switch8``). The change
-adds ``token_valid`` and ``token`` to every warp in ``ws_split_table`` and
-a holder bit to the R2 and R3 pass registers, 196 flip-flops in all at
-``WARPS`` = 24. It adds no stage, so the latency limits of `Return
-processing`_ still hold, and the outline is not changed.
+After the freeze the RTL was changed for the following reasons.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The return is registered at its port (R0) before anything is
+       derived from it, and the slot state of the R2 chain walk is selected
+       by the port register in R1. Return to eligible rises from 4 to 5
+       cycles.
+     - Run ``vt_trial``: 46 paths from ``ret0_valid`` and ``ret1_valid``
+       into ``pre_parent`` and ``pre_skip``, SLVT from the port on, miss
+       the 590 ps input budget at SS (worst -28.4 ps).
+   * - The read clock gate of each mask RAM is enabled by a return in R2,
+       a waiting drain or a mask table read, all from flip-flops. The exact
+       read enable, at the end of the chain walk, drives only the macro's
+       read enable pin.
+     - Run ``third_pass``: the read-gate enable of ``u_rmask_ram0`` in
+       scheduler 0 was the worst setup endpoint (-105.6 ps at SS), 22
+       levels from ``count_return``.
+   * - The split's link is registered in R1 with the slot state, from the
+       next-state link of the split in the port register or of the next
+       drain, so the chain walk starts from flip-flops.
+     - Run ``third_pass``: ``u_sched0.u_reconv.r2_top`` at -104.0 ps at SS,
+       through the warp selection, the link lookup and the chain walk; the
+       same walk addresses the mask RAM (``trial_w24``: about thirty cells
+       to ``ren_in``).
+   * - The ``live`` forward of the two older passes moves from R3 to the
+       end of R2. Tag forwarding is applied after the slot selection, and
+       the forwarded tags are compared in parallel with the macro words.
+     - Run ``eco_pass``: worst setup path at SS ``u_sched0.r2_fwd_r4`` to
+       ``r3_x_pc[27]`` (-58.0 ps), through the tag and ``live`` forward
+       multiplexers, the compares and the decision.
+   * - The slot token of `Out of slots`_: ``token_valid`` and ``token`` in
+       every warp, and a holder bit in the R2 and R3 pass registers (196
+       flip-flops at ``WARPS`` = 24). Only the holder opens slots.
+     - Review row 15 in :doc:`design_review`: a legal program (bench case
+       ``switch8``, an eight-way switch with two nested branches in every
+       case) stopped with cause 5.
+
+The token adds no stage. The outline is not changed by any of these.

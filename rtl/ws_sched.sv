@@ -67,7 +67,49 @@ module ws_sched #(
   localparam logic [1:0] KIND_EXIT   = 2'd2;
 
   // ------------------------------------------------------------------
-  // R1: port registers
+  // R0: port registers
+  // ------------------------------------------------------------------
+
+  logic         r0_valid;
+  logic [4:0]   r0_warp;
+  logic [2:0]   r0_split;
+  logic [1:0]   r0_kind;
+  logic [31:0]  r0_mask;
+  logic [29:0]  r0_next_pc;
+  logic [31:0]  r0_taken;
+  logic [29:0]  r0_target;
+  logic [29:0]  r0_pdom;
+  logic         r0_clk;
+
+  ws_clock_gate u_r0_gate (
+    .clk         (clk),
+    .enable      (ret_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (r0_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r0_valid <= 1'b0;
+    end else begin
+      r0_valid <= ret_valid;
+    end
+  end
+
+  // Payload flops carry no reset, because every use is qualified by its valid bit
+  always_ff @(posedge r0_clk) begin
+    r0_warp    <= ret_warp;
+    r0_split   <= ret_split;
+    r0_kind    <= ret_kind;
+    r0_mask    <= ret_mask;
+    r0_next_pc <= ret_next_pc;
+    r0_taken   <= ret_taken;
+    r0_target  <= ret_target;
+    r0_pdom    <= ret_pdom;
+  end
+
+  // ------------------------------------------------------------------
+  // R1: slot state registered ahead, return copied on
   // ------------------------------------------------------------------
 
   logic         r1_valid;
@@ -83,7 +125,7 @@ module ws_sched #(
 
   ws_clock_gate u_r1_gate (
     .clk         (clk),
-    .enable      (ret_valid | ~rst_n),
+    .enable      (r0_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (r1_clk)
   );
@@ -92,20 +134,19 @@ module ws_sched #(
     if (!rst_n) begin
       r1_valid <= 1'b0;
     end else begin
-      r1_valid <= ret_valid;
+      r1_valid <= r0_valid;
     end
   end
 
-  // Payload flops carry no reset, because every use is qualified by its valid bit
   always_ff @(posedge r1_clk) begin
-    r1_warp    <= ret_warp;
-    r1_split   <= ret_split;
-    r1_kind    <= ret_kind;
-    r1_mask    <= ret_mask;
-    r1_next_pc <= ret_next_pc;
-    r1_taken   <= ret_taken;
-    r1_target  <= ret_target;
-    r1_pdom    <= ret_pdom;
+    r1_warp    <= r0_warp;
+    r1_split   <= r0_split;
+    r1_kind    <= r0_kind;
+    r1_mask    <= r0_mask;
+    r1_next_pc <= r0_next_pc;
+    r1_taken   <= r0_taken;
+    r1_target  <= r0_target;
+    r1_pdom    <= r0_pdom;
   end
 
   // Events are applied in the next cycle
@@ -231,8 +272,6 @@ module ws_sched #(
   logic         r4_apply;
   logic         r4_n_alloc;
   logic [2:0]   r4_n_split;
-  logic         r4_live_we;
-  logic [31:0]  r4_live;
 
   // ------------------------------------------------------------------
   // Drain
@@ -266,6 +305,9 @@ module ws_sched #(
   logic [2:0]   lk_link;
   logic [7:0]   lk_used;
   logic [31:0]  lk_live;
+  logic [31:0]  lk_live_ahead;
+  logic         pre_link_valid;
+  logic [2:0]   pre_link;
 
   assign lk_pass  = r1_valid | drain_go;
   assign lk_warp  = r1_valid ? r1_warp : drain_warp_q;
@@ -323,10 +365,10 @@ module ws_sched #(
     r2_x_valid      <= lk_valid & (r1_valid ? ~lk_held : (lk_held & lk_busy));
     r2_x_busy       <= lk_busy;
     r2_holder       <= lk_holder;
-    r2_link_valid   <= lk_link_valid;
-    r2_link         <= lk_link;
+    r2_link_valid   <= pre_link_valid;
+    r2_link         <= pre_link;
     r2_used         <= lk_used;
-    r2_live         <= lk_live;
+    r2_live         <= lk_live_ahead;
     r2_fwd_r4       <= r2_valid && r2_warp == lk_warp;
     r2_fwd_r5       <= r3_valid && r3_warp == lk_warp;
     r2_dup_r4       <= r2_valid && r2_warp == lk_warp && r2_split == lk_split;
@@ -361,7 +403,6 @@ module ws_sched #(
 
   // Older passes of the warp: R4 now, and R4 one cycle ago
   logic         busy_now;
-  logic [31:0]  live_now;
   logic [31:0]  live_after;
   logic [7:0]   split_used;
   logic         exit_pass;
@@ -369,14 +410,6 @@ module ws_sched #(
 
   always_comb begin
     busy_now = r2_x_busy & ~(r2_dup_r4 & r3_apply) & ~(r2_dup_r5 & r4_apply);
-
-    if (r2_fwd_r4 && r3_apply && r3_live_we) begin
-      live_now = r3_live;
-    end else if (r2_fwd_r5 && r4_live_we) begin
-      live_now = r4_live;
-    end else begin
-      live_now = r2_live;
-    end
 
     // Free means free at R2 and not taken by either older pass
     split_used = r2_used;
@@ -388,13 +421,25 @@ module ws_sched #(
     end
 
     exit_pass  = r2_drain | (r2_kind == KIND_EXIT);
-    live_after = exit_pass ? (live_now & ~r2_mask) : live_now;
+    live_after = exit_pass ? (r2_live & ~r2_mask) : r2_live;
 
     // Apply a drain to its kept split, and a return to a valid, busy split of a known kind
     if (r2_drain) begin
       apply = r2_valid & r2_x_valid;
     end else begin
       apply = r2_valid & r2_warp_ok & r2_x_valid & busy_now & (r2_kind != 2'd3);
+    end
+  end
+
+  // Forward the live updates of the passes in R3 and R4 while the younger
+  // pass is still in R2, so that its R3 decision starts from a flip-flop
+  always_comb begin
+    if (r2_valid && r2_warp == lk_warp && apply && exit_pass) begin
+      lk_live_ahead = live_after;
+    end else if (r3_valid && r3_warp == lk_warp && r3_apply && r3_live_we) begin
+      lk_live_ahead = r3_live;
+    end else begin
+      lk_live_ahead = lk_live;
     end
   end
 
@@ -405,10 +450,11 @@ module ws_sched #(
     .rst_n                  (rst_n),
     .scan_en                (scan_en),
     .lk_valid               (lk_pass),
+    .lk_early               (r1_valid | drain_valid_q),
     .lk_warp                (lk_warp),
-    .lk_link_valid          (lk_link_valid),
-    .lk_link                (lk_link),
-    .pre_warp               (ret_valid ? ret_warp : drain_warp_next),
+    .lk_link_valid          (pre_link_valid),
+    .lk_link                (pre_link),
+    .pre_warp               (r0_valid ? r0_warp : drain_warp_next),
     .cmp_fwd_r4             (r2_fwd_r4),
     .cmp_fwd_r5             (r2_fwd_r5),
     .cmp_link_valid         (r2_link_valid),
@@ -741,18 +787,15 @@ module ws_sched #(
       r4_apply   <= 1'b0;
       r4_drain   <= 1'b0;
       r4_n_alloc <= 1'b0;
-      r4_live_we <= 1'b0;
     end else begin
       r4_apply   <= r3_apply;
       r4_drain   <= r3_valid & r3_drain;
       r4_n_alloc <= r3_apply & r3_n_alloc;
-      r4_live_we <= r3_apply & r3_live_we;
     end
   end
 
   always_ff @(posedge clk) begin
     r4_n_split <= r3_n_split;
-    r4_live    <= r3_live;
   end
 
   // Errors, one a cycle
@@ -826,6 +869,11 @@ module ws_sched #(
     .lk_link          (lk_link),
     .lk_used          (lk_used),
     .lk_live          (lk_live),
+    .pre_valid        (r0_valid),
+    .pre_warp         (r0_warp),
+    .pre_split        (r0_split),
+    .pre_link_valid   (pre_link_valid),
+    .pre_link         (pre_link),
     .cmd_apply        (r3_apply),
     .cmd_warp         (r3_warp),
     .cmd_split        (r3_split),
@@ -989,5 +1037,40 @@ module ws_sched #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // Return to eligible: R4 in t+4, so the split kept by R4 is eligible in t+5 (limit t+6)
+  localparam int RETURN_TO_ELIGIBLE = 5;
+  localparam int RETURN_LIMIT       = 6;
+
+  logic [RETURN_TO_ELIGIBLE-2:0]       accepted_q;
+  logic [RETURN_TO_ELIGIBLE-2:0][7:0]  accepted_id_q;
+
+  // Follow every accepted return from the port to R4
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_q <= '0;
+    end else begin
+      accepted_q <= {accepted_q[RETURN_TO_ELIGIBLE-3:0], ret_valid};
+    end
+    accepted_id_q <= {accepted_id_q[RETURN_TO_ELIGIBLE-3:0], {ret_warp, ret_split}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      return_latency_limit: assert (RETURN_TO_ELIGIBLE <= RETURN_LIMIT);
+
+      // Every return accepted in t is the pass in R4 in t+4
+      if (accepted_q[RETURN_TO_ELIGIBLE-2]) begin
+        return_reaches_r4: assert (r3_valid && !r3_drain && {r3_warp, r3_split} == accepted_id_q[RETURN_TO_ELIGIBLE-2]);
+      end
+
+      // A return pass in R4 was accepted in t, four cycles ago
+      if (r3_valid && !r3_drain) begin
+        return_from_port: assert (accepted_q[RETURN_TO_ELIGIBLE-2]);
+      end
+    end
+  end
+`endif
 
 endmodule
