@@ -149,7 +149,12 @@ Second review
        passes to a split under the slot where its holder ends. The holder
        is never held while the nesting depth is at most eight, so every
        such warp completes (:doc:`spec`, section Out of slots).
-     - ``switch8``, run on its own and listed as a known failure
+     - ``switch8``, which must pass. ``switch32_nested`` (a 32-way
+       per-thread switch with two nested branches in every case, depth 7),
+       ``switch32_depth`` (nesting to depth 8 on one path inside that
+       switch) and ``switch32_loop`` (a divergent loop in every case,
+       depth 6), each under scoreboard stalls with the other scheduler busy,
+       every thread checked against the model and no cause 5
    * - 16
      - A divergent loop under a serial slot took a new slot on every
        iteration and ran out of slots.
@@ -180,3 +185,82 @@ Second review
      - Reset assertion is synchronized too, and the crossing's address and
        data flip-flops have no reset.
      - ``fabric_reset``: reset in the middle of a ``CTRL`` write
+
+Review of the slot token
+------------------------
+
+The slot token rule of row 15 was reviewed against the requirements and the
+specification alone. Every finding below is fixed in :doc:`spec`, sections
+Out of slots, Serial fallback, Divergent branch and Deferred row write.
+
+.. list-table:: Findings on the slot token
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - The holder split 0 arrived at its slot one cycle before split 1, which
+       took the token and then arrived too. Split 1 had read the token in
+       R2 before the move, so it was freed with the token, and the last
+       split of the warp was held at depth 1 (cause 5).
+     - serious
+     - R3 brings the token up to date with the older passes in flight, as
+       for the slot state. A split that arrives without a release or exits
+       one or two cycles after receiving the token passes it on.
+     - ``token_handoff``: split 1 returns one and two cycles after split 0,
+       by arrival and by exit; the warp completes with no error
+   * - 21
+     - Divergent branch and Deferred row write let any branch run serially,
+       which a non-holder must never do. A non-holder whose only free split
+       needed a full buffer had no defined outcome.
+     - moderate
+     - Only the holder runs serially. A non-holder without a usable split is
+       held, and a deferred row write clears ``held``.
+     - ``nonholder_buffer``: the other RAM and the buffer full when a
+       non-holder branches
+   * - 22
+     - Only the holder's path reconverges at nested pdoms. In an if/else on
+       ``tid < 16`` with a loop of ``if (tid & 1) A else B; C`` on each
+       side, ``C`` issues 3 times per iteration instead of 2, and 5 instead
+       of 2 with ``tid & 3``. Non-holders are held while slots are free.
+     - moderate
+     - The cost and its relation to the requirements' one-side-at-a-time
+       fallback are stated in Cost of the token. The rule is kept, because
+       a reserve of slots for non-holders needs the guarantee proved again.
+     - ``token_cost``: issues of ``C`` and issued thread-instructions
+       against the ideal, and the same for ``switch8``
+   * - 23
+     - Cause 5 could be raised while a split was parked, whose release would
+       have let the holder finish, and the capture's split was not defined.
+     - moderate
+     - Cause 5 needs every valid split held and none busy or parked, and the
+       capture names the token holder. A nine-level program that must
+       report it is given.
+     - ``past_depth``: that program with and without a stall on the last
+       single thread, after which ``ERRCAP0`` reads 0x035
+   * - 24
+     - Row 15 listed ``switch8`` as a known failure, though its depth is 5.
+     - minor
+     - ``switch8`` is a passing test.
+     - ``switch8``
+   * - 25
+     - Only ``same_pc`` slots started in phase 1 with a side at the pdom, so
+       a divergent loop could be read as depth 2. The depth at a PC used by
+       the proof was not defined.
+     - minor
+     - Every new serial slot with a side at the pdom starts in phase 1. The
+       depth at an instruction of a thread is defined on the serial run.
+     - ``loop_exits``: threads leaving at three different iterations, alone
+       and under a serial slot, with the open slots checked
+   * - 26
+     - A same-pdom branch under a serial slot in phase 1 with a split free
+       could be read as opening a concurrent slot, whose merged split would
+       run on past its join.
+     - minor
+     - Such a branch always opens a ``same_pc`` serial slot.
+     - ``cascade_free``: a four-arm cascade that starts serially and frees a
+       split before its second condition

@@ -65,7 +65,8 @@ RAMs, and these flip-flops.
    * - ``stalled``
      - set by a scoreboard stall, cleared by a release
    * - ``held``
-     - waiting for a slot or split, see `Out of slots`_
+     - waiting for a slot, a split or the deferred row buffer, see `Out of
+       slots`_
    * - ``link``, ``link_valid``
      - the slot the split reconverges at
    * - ``parked``
@@ -259,7 +260,8 @@ The split keeps the taken side, and a new split takes the other side.
 - The new split is taken from the other split RAM, so that the two row
   writes go to different macros in one cycle. If the other RAM has no free
   split of the warp, a free split of the same RAM is used with a `Deferred
-  row write`_. If neither has one, the branch runs serially.
+  row write`_. If neither has one, a branch of the token holder runs
+  serially and a branch of any other split is held (see `Out of slots`_).
 - A new concurrent slot is allocated (tag = pdom, pending = reconvergence =
   issued mask), its parent being the split's linked slot. Both sides link to
   it.
@@ -272,20 +274,28 @@ The split keeps the taken side, and a new split takes the other side.
   allocated: both sides join the linked slot.
 - A side whose PC already equals the pdom arrives at once and needs no
   split. The other side then stays in the branching split, and the slot's
-  pending mask is written without that side's threads.
+  pending mask is written without that side's threads. Outside a serial
+  slot such a branch of the holder therefore opens a concurrent slot
+  whether or not a split is free.
 - A branch whose linked slot is serial never joins it. It allocates a slot
   of its own, see `Serial fallback`_.
 
 Serial fallback
 ~~~~~~~~~~~~~~~
 
-When no free split is left for a divergent branch of the token holder (see
-`Out of slots`_), the warp runs one side at a time. A branch linked to a
-serial slot allocates a slot of its own, a concurrent one when a split is
-free and a serial one otherwise. A serial slot is allocated, with
-``phase`` 0. Its mask row holds the branch's full mask and the other side's
-PC, and its tag row holds the pdom. The split keeps the taken side and links
-to the slot.
+When a divergent branch of the token holder has both sides away from the
+pdom and no free split is left (see `Out of slots`_), the warp runs one side
+at a time. A serial slot is allocated with ``phase`` 0. Its mask row holds
+the branch's full mask and the other side's PC, and its tag row holds the
+pdom. The split keeps the taken side and links to the slot. A serial slot
+whose pdom equals that of the slot the split is linked to is a ``same_pc``
+slot: its tag row holds the branch's full mask instead, and its
+``pdom_slot`` is the parent's.
+
+Every new serial slot whose branch has one side already at the pdom starts
+in ``phase`` 1 instead. That side arrives at once, the other side stays in
+the split, and the other side's PC is not used. A divergent loop therefore
+opens one slot, serial or concurrent, whatever the number of iterations.
 
 - First arrival (``phase`` 0): the split restarts at the other side's PC
   with the mask full AND ``live`` AND NOT the arriving threads, and
@@ -294,16 +304,19 @@ to the slot.
 - Second arrival (``phase`` 1): the slot releases the merged split (full
   mask AND ``live``, at the pdom) into the arriving split's row, linked to
   the slot's parent.
-- In ``phase`` 1 a branch whose pdom equals the slot's and whose one side
-  is already at the pdom arrives that side at once and keeps the other side
-  in the split, with no new slot. The full mask already contains those
-  threads.
-- A branch with the slot's pdom in ``phase`` 0, or with both sides away
-  from the pdom, allocates a ``same_pc`` serial slot. Its tag row holds the
-  branch's full mask, and its ``pdom_slot`` is the parent's. If one side is
-  already at the pdom, the new slot starts in ``phase`` 1 with that side
-  arrived; otherwise it starts in ``phase`` 0 and its mask row holds the
-  other side's PC and the full mask.
+
+A branch linked to a serial slot never joins it. It proceeds as follows.
+
+- If its pdom differs from the serial slot's, it allocates a concurrent
+  slot when a split is free and a serial one otherwise.
+- If its pdom equals the serial slot's, the slot is in ``phase`` 1 and one
+  side is already at the pdom, that side arrives at once and the other side
+  stays in the split, with no new slot. The full mask already contains
+  those threads.
+- Any other branch with the serial slot's pdom allocates a ``same_pc``
+  serial slot, even when a split is free. A concurrent slot would release
+  its merged split at the parent's pdom, and only a ``same_pc`` slot passes
+  such a split on to its parent.
 - When a ``same_pc`` slot releases, the merged split is at the parent's
   pdom, so it arrives at the parent in the same pass. A chain of ``same_pc``
   slots in ``phase`` 1 is followed through their flip-flops and tag rows, so
@@ -341,12 +354,27 @@ The token moves with these rules.
   assert it.
 - A pass that empties ``live``, and the core reset, clear ``token_valid``.
 
-The token is read with the link in R2. A branch whose split received the
-token in one of the two older passes still in flight is decided in R3 as a
-branch of a non-holder. If that decision holds it, R4 finds the split
-holding the token and makes it eligible again at once instead, as after a
-plain return. No stage is added, and the latency limit of `Return
-processing`_ still holds.
+The token is read with the link in R2, and R3 brings it up to date with
+the same forwarding as the slot state: the token flip-flops as they stand
+in R3, which hold every pass up to two cycles older, with the token move of
+the pass in R4 applied. A pass therefore sees a token that one of the two
+older passes in flight has just moved to its split, at a distance of one
+cycle as well as two.
+
+- An arrival without a release, or an exit, of a split that holds the token
+  by this test passes the token on in its own R4 update, by the rule above.
+  A split that ends one or two cycles after it receives the token therefore
+  never keeps it.
+- An arrival that releases writes the merged split into the arriving
+  split's row, so a split that received the token in flight keeps it.
+- A branch is decided in R3 from the token as read in R2. If that was a
+  non-holder decision that holds the branch and the up-to-date token names
+  the split, R4 makes the split eligible again at once instead, as after a
+  plain return.
+
+No stage is added, and the latency limit of `Return processing`_ still
+holds. The RTL must assert after every update that the token names a valid
+split while ``live`` is not empty.
 
 A branch that needs a slot when none is free to its split proceeds as
 follows.
@@ -356,13 +384,47 @@ follows.
   reconverge at the enclosing pdom, later than at the branch's own pdom
   but correctly. The holder does this too when all eight slots are open.
 - Otherwise the branch is held: the split stays at the branch PC with
-  ``held`` set and ``busy`` cleared. It issues the branch again when a slot
-  or a split of the warp is freed (``held`` clears on every slot release,
-  slot close or split free of the warp). A branch that one of the two older
-  passes in flight frees a slot or split for is not held: it is eligible
-  again at once, as after a plain return.
-- When every valid split of the warp is held, the warp is in error (cause
-  5) and stays held until the core reset.
+  ``held`` set and ``busy`` cleared. A branch of a non-holder that needs a
+  split is held in the same way when no split is free, or when the only free
+  split is in its own RAM and the deferred row buffer is full. A non-holder
+  never runs serially.
+- ``held`` clears on every slot release, slot close and split free of the
+  warp (a parked split freed by its scoreboard release included), and on
+  every deferred row write of the scheduler. The split then issues the
+  branch again. A branch that one of the two older passes in flight frees a
+  slot or split for is not held: it is eligible again at once, as after a
+  plain return.
+- When every valid split of the warp is held and no split of the warp is
+  busy or parked, the warp is in error (cause 5), see `Past the nesting
+  limit`_.
+
+Cost of the token
+^^^^^^^^^^^^^^^^^
+
+The token limits reconvergence and concurrency on every path but the
+holder's. A non-holder path never opens a slot, even while slots are free.
+Below a divergent branch it takes a free split and reconverges only at the
+enclosing join, so the code between the branch's own pdom and that join is
+issued once for each side, with fewer threads each time. Take an if/else on
+``tid < 16`` whose two sides each run a uniform loop of n iterations around
+``if (tid & 1) A else B; C``. The holder's side reconverges at ``C`` in
+every iteration. The other side splits at its first inner branch and runs
+``C`` and the rest of the loop twice per iteration until the outer join.
+``C`` is issued 3n times instead of 2n. With a two-level inner branch
+(``tid & 3``) the other side runs four paths, and ``C`` is issued 5n times
+instead of 2n. A divergent loop on a non-holder path takes one split for
+each iteration at which threads leave, and the code after the loop runs
+once for each of them. When every split is in use, a non-holder's branch
+is held even while slots are free, and the warp then issues from fewer
+paths, down to the holder alone, until a split frees.
+
+The requirements say that a warp that runs out of entries runs one side at
+a time, as a stack would. The holder does exactly that. A non-holder does
+not: it reconverges late while a split is free, and waits when none is,
+whether or not slots are left. This is a stricter limit than that sentence
+describes, taken because it is what lets the holder always find a slot. A
+scheme that lets non-holders use slots above a reserve would give back
+part of this cost, but it needs the guarantee below to be proved again.
 
 Nesting depth
 ^^^^^^^^^^^^^
@@ -372,8 +434,17 @@ number of slots open at once when its warp runs alone with every divergent
 branch run serially, taken side first, by the rules of `Serial fallback`_.
 A branch with one side empty opens nothing. A branch whose pdom equals that
 of the slot it is linked to is counted, unless it is reached in ``phase`` 1
-of a serial slot with one side already at that pdom. The common forms count
-as follows, and nested forms add up along a path.
+of a serial slot with one side already at that pdom. A branch with one side
+already at its own pdom counts one, in the first iteration of a loop as
+anywhere else, and opens its slot in ``phase`` 1.
+
+In that serial run every thread issues each instruction of its own path
+exactly once. The depth at an instruction of a thread is the number of
+slots open when the serial run issues that instruction for the thread.
+The nesting depth of the program is the largest number of slots open at
+once, which is the largest depth at any instruction, plus one where that
+instruction is a branch that opens a slot. The common forms count as
+follows, and nested forms add up along a path.
 
 .. list-table:: Nesting depth of common forms
    :header-rows: 1
@@ -410,16 +481,21 @@ a warp whose ``live`` mask is not empty.
 2. Every open slot lies on the holder's chain, which is the holder's link
    and the parents above it.
 3. Every split other than the holder is linked to a concurrent slot.
-4. The holder's chain holds no more slots than the nesting depth at the
-   holder's PC, because the design opens a slot only for a branch that the
-   serial run opens one for at the same point, and opens none for a join,
-   an arrival at once or a late reconvergence.
+4. The holder's chain holds no more slots than the depth, for each of its
+   threads, at the instruction that the holder issues next. A split's mask
+   is always contained in the mask that the serial run has at the same
+   point, because the design never merges earlier than the serial run. A
+   branch that diverges for the holder therefore diverges in the serial
+   run, and the design opens a slot only for a branch that the serial run
+   opens one for, and none for a join, an arrival at once or a late
+   reconvergence.
 
 They are kept, and the warp completes, for these reasons.
 
 1. Only the holder opens slots, and it links to each slot it opens, so a
    new slot extends its chain. A new split of a concurrent divergence links
-   to the new concurrent slot. A serial slot holds only the holder.
+   to the new concurrent slot. A serial slot holds only the holder. A
+   non-holder that has no usable split is held and opens nothing.
 2. A slot releases only when its last pending thread arrives. The holder's
    threads are pending in every slot of its chain, so only the holder's pass
    releases a slot, and the merged split is written into the holder's row.
@@ -427,14 +503,20 @@ They are kept, and the warp completes, for these reasons.
 3. When the holder ends at slot L without a release, the ``same_pc``
    slots below L were its own and released in the same pass, so no open
    slot lies below L and L's pending threads sit in valid splits linked to
-   L. The
-   lowest-numbered of them takes the token. Its PC lies inside every region
-   of the chain, so invariants 2 to 4 hold for it.
+   L. The lowest-numbered of them takes the token. Its PC lies inside every
+   region of the chain, so invariants 2 to 4 hold for it. Whether a pass
+   ends the holder is decided on the token brought up to date in R3, so a
+   split that receives the token one or two cycles before its own arrival
+   or exit is treated as the holder and passes the token on. Invariant 1
+   therefore holds after every update, and the token never stays on a
+   freed split.
 4. When the holder needs a slot, the open slots are its chain, which by
    invariant 4 is smaller than the depth after the branch, at most eight.
    A slot is therefore free. Only the holder allocates slots and it has one
-   pass in flight, so the R3 free test sees that slot. The holder is never
-   held, apart from the single re-issue after it receives the token.
+   pass in flight, so the R3 free test sees that slot. The holder needs no
+   split, since it runs serially when none is free, so it is never held. A
+   branch decided just before the split received the token is made
+   eligible again at once.
 5. The holder is eligible again after a bounded wait: its return (assumed),
    a scoreboard release of its own stall or of a stall it inherits
    (assumed), and its deferred row write. The pick is round-robin over the
@@ -465,7 +547,7 @@ The rule meets the rest of the design as follows.
   return from before the reset is dropped (cause 1).
 - A dropped holder return (causes 1 to 3) leaves the holder busy, so the
   warp stops. Such a return is an input error and outside the guarantee.
-  Within the guarantee cause 5 never occurs.
+  Within the guarantee the holder is never held, so cause 5 never occurs.
 
 Past the nesting limit
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -473,12 +555,43 @@ Past the nesting limit
 The limit is a bound, not an exact edge. Joins and late reconvergence open
 fewer slots than the serial run does, so many deeper programs complete, as
 nine nested ifs do. A warp stops only when its holder needs a ninth slot
-while no split is free, or while its own slot is serial. The holder's branch
-is then held, and each other split is held at its next branch that needs a
-slot or a split, or ends at its slot. Once no valid split of the warp is
-unheld, cause 5 is captured with the warp and with the split whose hold
-completed that state, and the warp stays held until the core reset. Other
-warps and the other scheduler are not affected.
+while it is linked to a serial slot, or while no split is free and none can
+free. The holder's branch is then held, and each other split is held at its
+next branch that needs a slot or a split, or ends at its slot.
+
+Cause 5 is raised in the R4 update after which every valid split of the
+warp is held and no split of the warp is busy or parked. A busy split still
+has a return to apply and a parked split will be freed by its release, and
+either can clear ``held``, so the error waits for both. No later event of
+the warp can then clear ``held``, and a warp in that state never recovers,
+whatever the scoreboard does. Whether a program past the limit reaches the
+state can still depend on timing, because a split freed before the holder
+needs its ninth slot lets it reconverge late. The capture names the warp and the split that holds the
+token, which is the split that needs the ninth slot. A deferred row write
+of another warp still clears ``held``, and the warp's branches are then
+issued again and held again, so the warp makes no progress until the core
+reset. Other warps and the other scheduler are not affected.
+
+The following program is one level past the limit and must report cause 5.
+Its loops keep the single threads of levels 1 to 7 running until the holder
+reaches level 8, unless a stall holds the holder back for longer than the
+loops take, so its outcome does not depend on the return and stall timing
+of a normal run.
+It is launched alone on scheduler 0 as warp 3 with all 32 threads. Level k
+(1 to 9) is a branch taken by threads below 32 - k, to level k + 1, with
+its own pdom ``join_k``. Its fall-through side is thread 32 - k alone,
+which runs a uniform loop of 64 iterations (96 for k = 7) and then jumps
+to ``join_k``. Each ``join_k`` jumps to ``join_(k-1)``, and ``join_1``
+exits. The holder (split 0) keeps the taken sides. Levels 1 to 7
+open concurrent slots 0 to 6 and give their single threads splits 4 to 7
+and 1 to 3, and level 8 finds no free split and opens serial slot 7. At
+level 9 the holder is linked to a serial slot with all eight slots open,
+so it is held. Each single thread then arrives at its join and is freed,
+which clears ``held``, and the holder's branch is issued and held again.
+After the last of them, split 0 is the only valid split. ``ERRCAP0`` reads
+0x035 (cause 5, warp 3, split 0) and ``STATUS.ERR`` of scheduler 0 is set.
+If the last single thread is stalled when it arrives, it is parked, and
+cause 5 is raised only after its scoreboard release, with the same capture.
 
 Exits
 ~~~~~
@@ -515,8 +628,10 @@ When a divergent branch takes its new split from its own RAM, the new split's
 row is written from a one-entry buffer in the first later cycle in which
 that RAM's write port is idle. The new split stays ``busy`` until then, and
 is eligible the cycle after the write. While the buffer is full, a branch
-that would need it runs serially. When the buffer has waited eight cycles,
-the pick holds until it is written, so that returns drain and free the port.
+of the token holder that would need it runs serially, and a branch of any
+other split that would need it is held until the write (see `Out of
+slots`_). When the buffer has waited eight cycles, the pick holds until it
+is written, so that returns drain and free the port.
 
 Scoreboard events
 -----------------
@@ -610,8 +725,9 @@ and a launch report in the same cycle, the return's error is captured.
    * - 4
      - launch to a warp at or above ``WARPS``
    * - 5
-     - every valid split of the warp is held, which needs a nesting depth
-       past the limit of `Out of slots`_
+     - every valid split of the warp is held and none is busy or parked,
+       which needs a nesting depth past the limit of `Out of slots`_ (the
+       split field names the token holder)
    * - 6
      - an exit emptied a slot whose parent still waits
    * - 7
