@@ -776,8 +776,9 @@ module ws_sched #(
   // R4: writes and flip-flop updates
   // ------------------------------------------------------------------
 
-  logic cause5;
-  logic pass_holder;
+  logic       cause5;
+  logic [2:0] cause5_split;
+  logic       pass_holder;
 
   // Keep the orphaned split, held and busy, until a drain pass re-evaluates its new link
   assign keep_for_drain = r3_apply & r3_orphan;
@@ -809,7 +810,7 @@ module ws_sched #(
 
   always_ff @(posedge clk) begin
     error_warp  <= r3_warp;
-    error_split <= r3_split;
+    error_split <= cause5 ? cause5_split : r3_split;
     if (r3_valid && r3_cause != 4'd0) begin
       error_cause <= r3_cause;
     end else if (cause5) begin
@@ -904,6 +905,7 @@ module ws_sched #(
     .cmd_clear_warp   (r3_clear_warp),
     .cmd_slot_free    (r3_close != 8'h00),
     .cause5           (cause5),
+    .cause5_split     (cause5_split),
     .drain_valid      (drain_valid_q),
     .drain_warp       (drain_warp_q),
     .drain_split      (drain_split_q),
@@ -1034,6 +1036,11 @@ module ws_sched #(
       end
       if (r3_apply && !r3_drain && r3_close != 8'h00) begin
         slot_released_by_holder: assert (pass_holder);
+      end
+
+      // A branch decided for a non-holder never runs serially
+      if (r3_apply && r3_alloc && r3_alloc_serial) begin
+        serial_only_for_holder: assert (r3_holder);
       end
     end
   end

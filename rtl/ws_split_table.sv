@@ -57,6 +57,7 @@ module ws_split_table #(
   input  logic              cmd_clear_warp,
   input  logic              cmd_slot_free,
   output logic              cause5,
+  output logic [2:0]        cause5_split,
 
   // split kept for a drain
   output logic              drain_valid,
@@ -353,9 +354,13 @@ module ws_split_table #(
   // A free slot counts only for the token holder. A split that an older pass gave the token to
   // after its lookup was decided as a non-holder, so it is not held either.
   logic       hold_taken;
+  logic       defer_stays;
   logic [7:0] free_seen;
   logic [7:0] usable;
   logic       slot_helps;
+
+  // The own RAM counts once the deferred row goes out in this cycle
+  assign defer_stays = defer_valid_q & ~defer_go;
 
   always_comb begin
     free_seen   = 8'h00;
@@ -370,7 +375,7 @@ module ws_split_table #(
     if (released_2_q && released_2_warp_q == cmd_warp) begin
       free_seen[released_2_split_q] = 1'b0;
     end
-    usable     = free_seen & (cmd_split[2] ? (defer_valid_q ? 8'h0F : 8'hFF) : (defer_valid_q ? 8'hF0 : 8'hFF));
+    usable     = free_seen & (cmd_split[2] ? (defer_stays ? 8'h0F : 8'hFF) : (defer_stays ? 8'hF0 : 8'hFF));
     slot_helps = pass_holder && (!cmd_holder || cmd_slot_free_now);
     hold_taken = cmd_x_hold && !slot_helps && !(cmd_hold_split_helps && usable != 8'h00);
   end
@@ -494,9 +499,9 @@ module ws_split_table #(
       x_inherit = (in_inherit[i] & x_here) != 8'h00;
       x_parks   = cmd_x_end & x_stalled;
 
-      // Held clears when a slot or split of the warp frees
+      // Held clears when a slot or split of the warp frees, and on every deferred row write
       freed = (hit && (cmd_slot_free || cmd_clear_warp || (cmd_x_end && !x_parks))) ||
-              ((in_parked[i] & release_hit) != 8'h00);
+              ((in_parked[i] & release_hit) != 8'h00) || defer_go;
 
       // A split kept for a drain is held and busy, and stays held until its drain pass
       held_e = in_held[i];
@@ -577,6 +582,8 @@ module ws_split_table #(
       end
 
       // Pass the token from a holder that ends to the lowest valid split linked to its end slot.
+      // The holder test reads the token flip-flops in R4, which hold the moves of both older passes,
+      // so a split given the token after its R2 lookup still passes it on.
       // A pass that ends its split changes no other split's valid bit or link, so the heirs are
       // taken from the state before the update, off the path through the pass row.
       holder_ends   = in_token_valid[i] && x_here[in_token[i]] && cmd_x_end && !cmd_clear_warp;
@@ -621,8 +628,10 @@ module ws_split_table #(
       next_inherit[i] = blocked ? next_inherit[i] : 8'h00;
       next_ready[i]   = next_valid[i] & ~next_stalled[i] & ~next_held[i] & ~next_inherit[i];
 
-      // Every live split held: the warp stays held until reset
-      next_cause5[i] = hit && cmd_x_hold && hold_taken && !in_stuck[i] && ((next_valid[i] & ~next_held[i]) == 8'h00);
+      // Every valid split held and none busy or parked: the warp stays held until reset. Only a
+      // held branch can lead there, and its pass clears its own busy bit.
+      next_cause5[i] = hit && cmd_x_hold && hold_taken && !in_stuck[i] && ((next_valid[i] & ~next_held[i]) == 8'h00) &&
+                       ((in_busy[i] & ~x_here) == 8'h00) && (next_parked[i] == 8'h00);
       next_stuck[i] = in_stuck[i] | next_cause5[i];
     end
   end
@@ -655,7 +664,8 @@ module ws_split_table #(
     end
   end
 
-  assign cause5 = pass_warp_ok & next_cause5[WARPS];
+  assign cause5       = pass_warp_ok & next_cause5[WARPS];
+  assign cause5_split = in_token[WARPS];
 
   // Gate each group with its own updates
   logic [GROUPS-1:0] group_clk;
@@ -663,7 +673,7 @@ module ws_split_table #(
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic enable;
 
-    assign enable = !rst_n ||
+    assign enable = !rst_n || defer_go ||
                     (cmd_apply && cmd_warp[4:2] == 3'(g)) ||
                     (stall_valid && stall_warp[4:2] == 3'(g)) ||
                     (release_valid && release_warp[4:2] == 3'(g)) ||
@@ -1107,6 +1117,23 @@ module ws_split_table #(
     end
   end
 
+  // Check every warp against the rules for held splits
+  logic held_after_write;
+  logic stuck_at_rest;
+
+  always_comb begin
+    held_after_write = 1'b1;
+    stuck_at_rest    = 1'b1;
+    for (int w = 0; w < WARPS; w++) begin
+      if (!stuck_q[w] && (held_d[w] & ~busy_q[w]) != 8'h00) begin
+        held_after_write = 1'b0;
+      end
+      if (stuck_q[w] && ((valid_q[w] & ~held_q[w]) != 8'h00 || busy_q[w] != 8'h00 || parked_q[w] != 8'h00)) begin
+        stuck_at_rest = 1'b0;
+      end
+    end
+  end
+
   // Track ready through P1 and P2 for the pick latency check
   logic p1_ready_seen;
   logic p2_ready_seen;
@@ -1155,6 +1182,23 @@ module ws_split_table #(
       if (cmd_apply) begin
         token_passed: assert (!token_lost[WARPS]);
       end
+
+      // A split that ends, freed or parked, never keeps the token, even one just given to it
+      if (cmd_apply && pass_warp_ok && cmd_x_end && !cmd_clear_warp) begin
+        ended_split_keeps_no_token: assert (!(token_valid_d[cmd_warp] && token_d[cmd_warp] == cmd_split));
+      end
+
+      // A deferred row write leaves no split held but one kept for a drain or held by this pass
+      if (defer_go) begin
+        defer_write_clears_held: assert (held_after_write);
+      end
+
+      // Cause 5 finds the holder held, and its warp stays with every split held, none busy or parked
+      if (cause5) begin
+        cause5_holder_held: assert (in_token_valid[WARPS] && next_valid[WARPS][in_token[WARPS]] &&
+                                    next_held[WARPS][in_token[WARPS]]);
+      end
+      stuck_warp_at_rest: assert (stuck_at_rest);
 
       // With ready high since the pick, the pick lands at the head and is on the port at P3
       if (p2_valid && p2_ready_seen && iss_ready) begin
