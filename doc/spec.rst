@@ -362,12 +362,13 @@ The token moves with these rules.
   assert it.
 - A pass that empties ``live``, and the core reset, clear ``token_valid``.
 
-The token is read with the link in R2, and R3 brings it up to date with
-the same forwarding as the slot state: the token flip-flops as they stand
-in R3, which hold every pass up to two cycles older, with the token move of
-the pass in R4 applied. A pass therefore sees a token that one of the two
-older passes in flight has just moved to its split, at a distance of one
-cycle as well as two.
+The token is read with the link in R2 for the branch decision of R3. The
+holder test of the R4 update reads the token flip-flops, which by then hold
+the token moves of both older passes in flight. This is the R2 token brought
+up to date with the same forwarding as the slot state, so no forward of its
+own is needed. A pass therefore sees a token that one of the two older
+passes in flight has just moved to its split, at a distance of one cycle as
+well as two.
 
 - An arrival without a release, or an exit, of a split that holds the token
   by this test passes the token on in its own R4 update, by the rule above.
@@ -513,7 +514,7 @@ They are kept, and the warp completes, for these reasons.
    slot lies below L and L's pending threads sit in valid splits linked to
    L. The lowest-numbered of them takes the token. Its PC lies inside every
    region of the chain, so invariants 2 to 4 hold for it. Whether a pass
-   ends the holder is decided on the token brought up to date in R3, so a
+   ends the holder is decided on the token as the older passes leave it, so a
    split that receives the token one or two cycles before its own arrival
    or exit is treated as the holder and passes the token on. Invariant 1
    therefore holds after every update, and the token never stays on a
@@ -574,11 +575,11 @@ either can clear ``held``, so the error waits for both. No later event of
 the warp can then clear ``held``, and a warp in that state never recovers,
 whatever the scoreboard does. Whether a program past the limit reaches the
 state can still depend on timing, because a split freed before the holder
-needs its ninth slot lets it reconverge late. The capture names the warp and the split that holds the
-token, which is the split that needs the ninth slot. A deferred row write
-of another warp still clears ``held``, and the warp's branches are then
-issued again and held again, so the warp makes no progress until the core
-reset. Other warps and the other scheduler are not affected.
+needs its ninth slot lets it reconverge late. The capture names the warp and
+the split that holds the token, which is the split that needs the ninth
+slot. From then on the warp keeps its ``held`` bits until the core reset,
+even across a deferred row write, so its branches are not issued again.
+Other warps and the other scheduler are not affected.
 
 The following program is one level past the limit and must report cause 5.
 Its loops keep the single threads of levels 1 to 7 running until the holder
@@ -905,9 +906,15 @@ After the freeze the RTL was changed for the following reasons.
        multiplexers, the compares and the decision.
    * - The slot token of `Out of slots`_: ``token_valid`` and ``token`` in
        every warp, and a holder bit in the R2 and R3 pass registers (196
-       flip-flops at ``WARPS`` = 24). Only the holder opens slots.
+       flip-flops at ``WARPS`` = 24). Only the holder opens slots. A
+       non-holder without a usable split is held, every deferred row write
+       clears ``held``, and cause 5 waits until no split of the warp is busy
+       or parked and names the holder. These rules add no flip-flop.
      - Review row 15 in :doc:`design_review`: a legal program (bench case
        ``switch8``, an eight-way switch with two nested branches in every
-       case) stopped with cause 5.
+       case) stopped with cause 5. Review rows 21 and 23: the token
+       rule left a non-holder's branch without an outcome when the deferred
+       row buffer was full, and cause 5 could be raised while a parked
+       split would still have cleared ``held``.
 
 The token adds no stage. The outline is not changed by any of these.
