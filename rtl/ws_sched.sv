@@ -1042,6 +1042,17 @@ module ws_sched #(
       if (r3_apply && r3_alloc && r3_alloc_serial) begin
         serial_only_for_holder: assert (r3_holder);
       end
+
+      // A new serial slot starts in phase 1 exactly when one side is at the pdom
+      if (apply && r2_divergent && div_alloc && div_alloc_serial) begin
+        serial_phase_from_pdom: assert (div_alloc_phase == (r2_target_at ^ r2_next_at));
+      end
+
+      // A same-pdom branch under a serial slot opens a same_pc serial slot, unless it stays in phase 1
+      if (apply && r2_divergent && !div_hold && r2_link_valid && link_serial && link_eq_pdom &&
+          !(link_phase && (r2_target_at ^ r2_next_at))) begin
+        same_pdom_under_serial: assert (div_alloc && div_alloc_serial && div_alloc_same_pc);
+      end
     end
   end
 

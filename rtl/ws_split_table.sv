@@ -667,13 +667,21 @@ module ws_split_table #(
   assign cause5       = pass_warp_ok & next_cause5[WARPS];
   assign cause5_split = in_token[WARPS];
 
-  // Gate each group with its own updates
+  // Gate each group with its own updates, and with a deferred row write while it has a held split
   logic [GROUPS-1:0] group_clk;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic enable;
+    logic held_here;
 
-    assign enable = !rst_n || defer_go ||
+    always_comb begin
+      held_here = 1'b0;
+      for (int w = 4 * g; w < 4 * g + 4 && w < WARPS; w++) begin
+        held_here = held_here | (held_q[w] != 8'h00);
+      end
+    end
+
+    assign enable = !rst_n || (defer_go && held_here) ||
                     (cmd_apply && cmd_warp[4:2] == 3'(g)) ||
                     (stall_valid && stall_warp[4:2] == 3'(g)) ||
                     (release_valid && release_warp[4:2] == 3'(g)) ||
