@@ -89,6 +89,10 @@ package ws_model_pkg;
     slot_t        slot[32][8];
     logic [31:0]  live[32];
     bit           stuck[32];
+    bit           token_valid[32];
+    int           token[32];
+    int           token_moved_at[32];
+    int           end_slot;
     bit           defer_full;
     int           defer_freed_at;
     bit           defer_ram;
@@ -119,6 +123,8 @@ package ws_model_pkg;
     int unsigned  serials;
     int unsigned  holds;
     int unsigned  quick_holds;
+    int unsigned  token_holds;
+    int unsigned  token_moves;
     int unsigned  under_serial_concurrent;
     int unsigned  under_serial_immediate;
     int unsigned  passed_over[2];
@@ -171,8 +177,8 @@ package ws_model_pkg;
     int           avail[32][8];
     int           blocked_from[32][8];
     int           blocked_to[32][8];
-    int           token_split[32][32];
-    int           token_end[32][32];
+    int           stall_split[32][32];
+    int           stall_end[32][32];
     bit           exact_pick;
 
     // latency checks
@@ -230,6 +236,9 @@ package ws_model_pkg;
         end
         live[w] = '0;
         stuck[w] = 0;
+        token_valid[w] = 0;
+        token[w] = 0;
+        token_moved_at[w] = -NEVER;
         warp_program[w] = -1;
         running[w] = 0;
         launched[w] = '0;
@@ -238,8 +247,8 @@ package ws_model_pkg;
         launches[w].delete();
         free_since[w] = 0;
         for (int t = 0; t < 32; t++) begin
-          token_split[w][t] = -1;
-          token_end[w][t] = 0;
+          stall_split[w][t] = -1;
+          stall_end[w][t] = 0;
         end
       end
       defer_full = 0;
@@ -260,6 +269,8 @@ package ws_model_pkg;
       serials = 0;
       holds = 0;
       quick_holds = 0;
+      token_holds = 0;
+      token_moves = 0;
       under_serial_concurrent = 0;
       under_serial_immediate = 0;
       passed_over[0] = 0;
@@ -300,7 +311,8 @@ package ws_model_pkg;
     // decisions of one warp, for diagnosis
     function void dump_warp(int w, string what);
       string text;
-      text = $sformatf("trace %0d/%0d cycle %0d: %s; live %h\n", index, w, now, what, live[w]);
+      text = $sformatf("trace %0d/%0d cycle %0d: %s; live %h token %s\n", index, w, now, what, live[w],
+                       token_valid[w] ? $sformatf("%0d", token[w]) : "-");
       for (int s = 0; s < 8; s++)
         if (split[w][s].valid || split[w][s].parked)
           text = {text, $sformatf("    split %0d pc %h mask %h%s%s%s%s%s link %s\n", s, split[w][s].pc, split[w][s].mask,
@@ -587,8 +599,8 @@ package ws_model_pkg;
       if (split[w][s].busy && !split[w][s].deferred)
         for (int t = 0; t < 32; t++)
           if (split[w][s].mask[t]) begin
-            token_split[w][t] = s;
-            token_end[w][t] = NEVER;
+            stall_split[w][t] = s;
+            stall_end[w][t] = NEVER;
           end
     endfunction
 
@@ -609,8 +621,8 @@ package ws_model_pkg;
         blocked_to[w][s] = now;
       end
       for (int t = 0; t < 32; t++)
-        if (token_split[w][t] == s && token_end[w][t] == NEVER)
-          token_end[w][t] = now;
+        if (stall_split[w][t] == s && stall_end[w][t] == NEVER)
+          stall_end[w][t] = now;
     endfunction
 
     // steps of a return pass
@@ -714,15 +726,51 @@ package ws_model_pkg;
       end
     endfunction
 
+    // The branch decides in R3 with the token as R2 read it, so a token
+    // given by one of the two older passes in flight is not seen yet. With
+    // reveal set, the token after those passes counts, as R4 sees it.
+    function bit holder(int w, int s);
+      return token_valid[w] && token[w] == s && (reveal || token_moved_at[w] <= now - FREE_SEEN_AFTER);
+    endfunction
+
+    // Only the holder opens slots. For every other split all slots count as taken.
+    function int slot_for(int w, int s);
+      return holder(w, s) ? free_slot(w) : -1;
+    endfunction
+
     // Check whether a slot, or a split where one would do, freed by one of
     // the two older passes in flight would have let the branch proceed.
     function bit freed_in_flight(int w, int s, bit split_helps);
       bit deferred;
       bit found;
       reveal = 1;
-      found = free_slot(w) >= 0 || (split_helps && free_split_for(w, s, deferred) >= 0);
+      found = slot_for(w, s) >= 0 || (split_helps && free_split_for(w, s, deferred) >= 0);
       reveal = 0;
       return found;
+    endfunction
+
+    // Pass the token when its holder ended in this pass without a release
+    function void settle_token(int w);
+      int next;
+      if (!token_valid[w] || split[w][token[w]].valid)
+        return;
+      next = -1;
+      for (int i = 7; i >= 0; i--)
+        if (end_slot >= 0 && split[w][i].valid && split[w][i].link_valid && int'(split[w][i].link) == end_slot)
+          next = i;
+      if (next < 0) begin
+        fail($sformatf("warp %0d: holder split %0d ended at slot %0d with live %h, and no valid split there takes the token", w, token[w],
+                       end_slot, live[w]));
+        token_valid[w] = 0;
+        return;
+      end
+      token[w] = next;
+      token_moved_at[w] = now;
+      token_moves++;
+      if (split[w][next].held && !stuck[w]) begin
+        split[w][next].held = 0;
+        avail[w][next] = now + 1;
+      end
     endfunction
 
     // A branch that missed such a free is not held, or it could wait for a
@@ -732,6 +780,13 @@ package ws_model_pkg;
       holds++;
       divergences_held++;
       split[w][s].busy = 0;
+
+      // R4 lets a split that received the token in flight issue the branch again
+      if (token_valid[w] && token[w] == s && token_moved_at[w] > now - FREE_SEEN_AFTER) begin
+        token_holds++;
+        quick_holds++;
+        return;
+      end
       if (freed_in_flight(w, s, split_helps)) begin
         quick_holds++;
         return;
@@ -788,6 +843,7 @@ package ws_model_pkg;
       x = first_slot;
       threads = arriving;
       while (1) begin
+        end_slot = x;
         if (!slot[w][x].valid) begin
           fail($sformatf("warp %0d split %0d arrives at closed slot %0d", w, s, x));
           free_split(w, s);
@@ -878,13 +934,18 @@ package ws_model_pkg;
 
     function void evaluate_drain(int w, int s, int x);
       if (!split[w][s].valid || !slot[w][x].valid) begin
-        if (split[w][s].valid)
+        if (split[w][s].valid) begin
+          end_slot = x;
           free_split(w, s);
+          settle_token(w);
+        end
         return;
       end
       slot[w][x].drain = 0;
       split[w][s].held = 0;
+      end_slot = -1;
       arrive(w, s, '0, x);
+      settle_token(w);
       drain_releases += split[w][s].valid;
     endfunction
 
@@ -898,6 +959,7 @@ package ws_model_pkg;
     function void leave(int w, int s, logic [31:0] mask);
       live[w] = live[w] & ~mask;
       if (live[w] == '0) begin
+        token_valid[w] = 0;
         for (int i = 0; i < 8; i++) begin
           if (i == s && split[w][i].stalled)
             split[w][i].parked = 1;
@@ -975,7 +1037,7 @@ package ws_model_pkg;
           write_row(w, s, stay_pc, stay_mask);
           return 0;
         end
-        x = free_slot(w);
+        x = slot_for(w, s);
         if (x < 0) begin
           hold(w, s, 0);
           return 1;
@@ -1016,7 +1078,7 @@ package ws_model_pkg;
           take_split(w, s, ns, deferred, next_pc, other, link);
           return 0;
         end
-        x = free_slot(w);
+        x = slot_for(w, s);
         if (x < 0) begin
           hold(w, s, 1);
           return 1;
@@ -1028,7 +1090,7 @@ package ws_model_pkg;
       end
 
       // a new slot
-      x = free_slot(w);
+      x = slot_for(w, s);
       if (immediate) begin
         if (x >= 0) begin
           new_concurrent(w, x, pdom, mask & ~arrived, mask, linked ? link : -1);
@@ -1094,6 +1156,7 @@ package ws_model_pkg;
       end
       returns_applied++;
       merged_split = -1;
+      end_slot = -1;
       in_pass = 1;
       mask = record.mask;
       issued_pc = split[w][s].pc;
@@ -1117,6 +1180,7 @@ package ws_model_pkg;
         default:
           leave(w, s, mask);
       endcase
+      settle_token(w);
       if (merged_split >= 0) begin
         parked = 0;
         for (int i = 0; i < 8; i++)
@@ -1242,7 +1306,7 @@ package ws_model_pkg;
         thread_pc[w][t] = entry.pc;
         steps[w][t] = 0;
         hash[w][t] = 32'h811C_9DC5;
-        token_split[w][t] = -1;
+        stall_split[w][t] = -1;
         for (int l = 0; l < MAX_LOOPS; l++)
           visits[w][t][l] = 0;
         if (entry.mask[t])
@@ -1255,6 +1319,9 @@ package ws_model_pkg;
       split[w][s].pc = entry.pc;
       split[w][s].mask = entry.mask;
       blocked_from[w][s] = NEVER;
+      token_valid[w] = 1;
+      token[w] = s;
+      token_moved_at[w] = cycle;
       // from the cycle it reached its scheduler's pending launch and its warp was free
       start = entry.moved > free_since[w] ? entry.moved : free_since[w];
       latency = cycle - start;
@@ -1342,8 +1409,8 @@ package ws_model_pkg;
             fail($sformatf("warp %0d thread %0d issued at %h but is at %h", w, t, pc, thread_pc[w][t]));
           if (outstanding[w][t])
             fail($sformatf("warp %0d thread %0d issued with an issue outstanding", w, t));
-          if (token_split[w][t] >= 0 && token_end[w][t] >= pick_high)
-            fail($sformatf("warp %0d thread %0d issued before the release of its stalled split %0d", w, t, token_split[w][t]));
+          if (stall_split[w][t] >= 0 && stall_end[w][t] >= pick_high)
+            fail($sformatf("warp %0d thread %0d issued before the release of its stalled split %0d", w, t, stall_split[w][t]));
         end
       outstanding[w] = outstanding[w] | mask;
 
