@@ -2241,7 +2241,8 @@ module lestes_ws_tb;
         trace_sched = 0;
       model[trace_sched].trace_warp = trace_warp;
     end
-    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    $display("test %s, seed %0d, core period %0.3f ns, return to eligible %0d cycles", test_name, seed, core_period,
+             model[0].return_to_eligible);
     start_up();
     case (test_name)
       "workload":     test_workload();

@@ -9,9 +9,12 @@ package ws_model_pkg;
   // freed by the end of cycle n-3, when the pass read the flip-flops in R2
   localparam int FREE_SEEN_AFTER = 3;
 
-  // A return accepted in cycle t makes its split eligible in t+4, so it is
-  // on the issue port in t+7
-  localparam int RETURN_TO_PORT = 7;
+  // A return accepted in cycle t makes its split eligible in cycle
+  // t + RETURN_TO_ELIGIBLE, and a pick is on the issue port PICK_TO_PORT
+  // cycles later. Both figures follow the RTL, not the limits: the plusarg
+  // +return_to_eligible=N replaces the first for a run.
+  localparam int RETURN_TO_ELIGIBLE = 4;
+  localparam int PICK_TO_PORT = 3;
   localparam int MAX_LOOPS = 40;
 
   // Under load a launch waits for a split RAM write port that the returns
@@ -176,6 +179,7 @@ package ws_model_pkg;
     bit           exact_pick;
 
     // latency checks
+    int           return_to_eligible;
     bit           pick_checks;
     int           pick_bound;
     int           pick_from;
@@ -201,6 +205,8 @@ package ws_model_pkg;
       index = number;
       warps = warp_count;
       programs = store;
+      if (!$value$plusargs("return_to_eligible=%d", return_to_eligible))
+        return_to_eligible = RETURN_TO_ELIGIBLE;
       exact_pick = 0;
       pick_checks = 0;
       pick_bound = 8 * warp_count + 16;
@@ -396,7 +402,7 @@ package ws_model_pkg;
     function void return_sent(return_t record, int cycle);
       queued_t item;
       returns_sent++;
-      item.apply = cycle + 3;
+      item.apply = cycle + return_to_eligible - 1;
       item.kind = 2;
       item.warp = record.warp;
       item.split = record.split;
@@ -475,7 +481,7 @@ package ws_model_pkg;
               end
             end
         end_of_cycle(step, had_return);
-        if (solo_deadline >= 0 && step > solo_accepted + 3)
+        if (solo_deadline >= 0 && step > solo_accepted + return_to_eligible - 1)
           solo_deadline = -1;
       end
       for (int c = last_end + 1; c < cycle; c++)
@@ -1178,8 +1184,8 @@ package ws_model_pkg;
       foreach (queue[i])
         if (queue[i].kind == 2)
           return;
-      solo_accepted = now - 3;
-      solo_deadline = solo_accepted + RETURN_TO_PORT;
+      solo_accepted = now - (return_to_eligible - 1);
+      solo_deadline = solo_accepted + return_to_eligible + PICK_TO_PORT;
       solo_warp = only / 8;
     endfunction
 
@@ -1311,7 +1317,7 @@ package ws_model_pkg;
           fail($sformatf("issue of warp %0d split %0d, which is held", w, s));
         else if (split[w][s].pc != pc || split[w][s].mask != mask)
           fail($sformatf("warp %0d split %0d issued pc %h mask %h, model has pc %h mask %h", w, s, pc, mask, split[w][s].pc, split[w][s].mask));
-        pick_high = cycle - 3;
+        pick_high = cycle - PICK_TO_PORT;
         pick_low = exact_pick ? pick_high : avail[w][s];
         if (exact_pick && pick_high < avail[w][s])
           fail($sformatf("warp %0d split %0d picked in cycle %0d, before it was eligible in cycle %0d", w, s, pick_high, avail[w][s]));
