@@ -41,7 +41,7 @@
       "+test=readback",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=backtoback"
+      "+test=backtoback,return_distance"
     ]
   },
   "spec": "doc/spec.rst",

@@ -234,6 +234,8 @@ module lestes_ws_tb;
   int           slow_high;
   bit           work_conserving;
   bit           gang_mode;
+  int           burst_gap_low;
+  int           burst_gap_high;
   bit           garbage;
   int           ready_percent[2];
   int           stall_percent;
@@ -287,6 +289,8 @@ module lestes_ws_tb;
     slow_high = 32;
     work_conserving = 0;
     gang_mode = 0;
+    burst_gap_low = 1;
+    burst_gap_high = 2;
     garbage = 1;
     ready_percent[0] = 100;
     ready_percent[1] = 100;
@@ -692,7 +696,7 @@ module lestes_ws_tb;
   endtask
 
   // Decode holds the returns of a warp until all its splits are out, then
-  // sends them one or two cycles apart.
+  // sends them burst_gap_low to burst_gap_high cycles apart.
   task automatic release_bursts(int s);
     int held[32];
     int oldest[32];
@@ -731,7 +735,7 @@ module lestes_ws_tb;
         pending[s][order[pick]].due = at;
         if (pending[s][order[pick]].earliest > at)
           pending[s][order[pick]].earliest = at;
-        at += rng.range(1, 2);
+        at += rng.range(burst_gap_low, burst_gap_high);
         order.delete(pick);
       end
     end
@@ -2196,6 +2200,63 @@ module lestes_ws_tb;
     check_no_errors();
   endtask
 
+  // Arms, nests and divergent loops whose splits meet on one slot, released
+  // as bursts so that arrivals, merges, joins and new slots follow each
+  // other closely
+  function automatic int distance_variant(int kind);
+    case (kind % 8)
+      0:       return programs.chain_program(6, 0);
+      1:       return programs.nest_program(2);
+      2:       return programs.switch_program(2, 1);
+      3:       return programs.chain_program(4, 1);
+      4:       return programs.loop_program();
+      5:       return programs.nest_program(3);
+      6:       return programs.exit_switch_program(2);
+      default: return programs.deep_program(3, 0, 0);
+    endcase
+  endfunction
+
+  // Returns of one warp 1, 2 and 3 cycles apart on one slot, tag row and
+  // mask row: the two forwarding windows of R3 and the first pass that
+  // reads the RAMs after the write
+  task automatic test_return_distance();
+    string kinds[3];
+    kinds = '{"slot", "tag row", "mask row"};
+    cycle_limit = cycle + 30000;
+    gang_mode = 1;
+    watch_picks(1);
+    latency_low = 2;
+    latency_high = 4;
+    model[0].clear_distances();
+    model[1].clear_distances();
+
+    // Send each round's bursts at one fixed gap, then at mixed gaps
+    for (int round = 0; round < 4; round++) begin
+      burst_gap_low = round < 3 ? round + 1 : 1;
+      burst_gap_high = round < 3 ? round + 1 : ws_model_pkg::MAX_DISTANCE;
+      for (int w = 0; w < 12; w++)
+        for (int s = 0; s < 2; s++)
+          launch(s, w, distance_variant(w + 3 * s + round));
+      wait_done($sformatf("bursts %0d to %0d cycles apart", burst_gap_low, burst_gap_high));
+    end
+    gang_mode = 0;
+
+    // Check that every distance met every kind on both schedulers
+    for (int s = 0; s < 2; s++)
+      for (int d = 0; d < ws_model_pkg::MAX_DISTANCE; d++) begin
+        $display("scheduler %0d, passes %0d apart: slot %0d, tag row %0d, mask row %0d; with a divergence %0d, an arrival %0d, a merge %0d",
+                 s, d + 1, model[s].distance_hits[0][d], model[s].distance_hits[1][d], model[s].distance_hits[2][d],
+                 model[s].distance_divergent[d], model[s].distance_arrival[d], model[s].distance_merge[d]);
+        for (int k = 0; k < 3; k++)
+          if (model[s].distance_hits[k][d] == 0)
+            error($sformatf("scheduler %0d: no two passes %0d cycles apart on one %s", s, d + 1, kinds[k]));
+        if (model[s].distance_divergent[d] == 0 || model[s].distance_arrival[d] == 0 || model[s].distance_merge[d] == 0)
+          error($sformatf("scheduler %0d: passes %0d cycles apart lack a divergence, an arrival or a merge", s, d + 1));
+      end
+    check_counters();
+    check_no_errors();
+  endtask
+
   // eight cases of two nested branches each, joined at one slot
   task automatic test_switch8();
     logic [31:0] value;
@@ -2224,7 +2285,29 @@ module lestes_ws_tb;
                        stuck_sched, model[stuck_sched].error_warp, model[stuck_sched].error_cause));
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "workload":        test_workload();
+      "nest":            test_nest();
+      "serial":          test_serial();
+      "overflow":        test_overflow();
+      "exits":           test_exits();
+      "errors":          test_errors();
+      "stalls":          test_stalls();
+      "launch":          test_launch();
+      "readback":        test_readback();
+      "core_reset":      test_core_reset();
+      "fabric_reset":    test_fabric_reset();
+      "backtoback":      test_backtoback();
+      "return_distance": test_return_distance();
+      "switch8":         test_switch8();
+      default:           fail_now($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    string tests[$];
+    string part;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -2244,22 +2327,23 @@ module lestes_ws_tb;
     $display("test %s, seed %0d, core period %0.3f ns, return to eligible %0d cycles", test_name, seed, core_period,
              model[0].return_to_eligible);
     start_up();
-    case (test_name)
-      "workload":     test_workload();
-      "nest":         test_nest();
-      "serial":       test_serial();
-      "overflow":     test_overflow();
-      "exits":        test_exits();
-      "errors":       test_errors();
-      "stalls":       test_stalls();
-      "launch":       test_launch();
-      "readback":     test_readback();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "backtoback":   test_backtoback();
-      "switch8":      test_switch8();
-      default:        fail_now($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Run the tests of a comma-separated list one after another
+    part = "";
+    for (int i = 0; i < test_name.len(); i++)
+      if (test_name[i] == ",") begin
+        tests.push_back(part);
+        part = "";
+      end else begin
+        part = {part, string'(test_name[i])};
+      end
+    tests.push_back(part);
+    foreach (tests[i])
+      if (!stopping) begin
+        $display("cycle %0d: test %s starts", cycle, tests[i]);
+        run_test(tests[i]);
+      end
+
     if (!stopping) begin
       stopping = 1;
       if (error_count != 0) begin

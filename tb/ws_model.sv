@@ -80,6 +80,27 @@ package ws_model_pkg;
     int          moved;
   } launch_t;
 
+  // What one return pass or drain read and wrote of its warp's slots
+  typedef struct {
+    int          at;
+    int          warp;
+    logic [7:0]  slot_read;
+    logic [7:0]  slot_write;
+    logic [7:0]  tag_write;
+    logic [7:0]  mask_read;
+    logic [7:0]  mask_write;
+    bit          tag_compare;
+    bit          divergent;
+    bit          arrival;
+    bit          merge;
+  } pass_touch_t;
+
+  // Kinds of pass pairs that meet on one resource
+  localparam int TOUCH_SLOT = 0;
+  localparam int TOUCH_TAG = 1;
+  localparam int TOUCH_MASK = 2;
+  localparam int MAX_DISTANCE = 3;
+
   class sched_model;
     int           index;
     int           warps;
@@ -141,6 +162,15 @@ package ws_model_pkg;
     int unsigned  deferred_splits[32][8];
     int unsigned  joins;
     int unsigned  drain_releases;
+
+    // pairs of passes of one warp 1 to MAX_DISTANCE cycles apart, by the
+    // resource they meet on and by what the pair holds
+    pass_touch_t  touch;
+    pass_touch_t  recent_touch[$];
+    int unsigned  distance_hits[3][MAX_DISTANCE];
+    int unsigned  distance_divergent[MAX_DISTANCE];
+    int unsigned  distance_arrival[MAX_DISTANCE];
+    int unsigned  distance_merge[MAX_DISTANCE];
 
     // errors
     bit           error;
@@ -287,6 +317,8 @@ package ws_model_pkg;
         deferred_splits[w][s] = 0;
       joins = 0;
       drain_releases = 0;
+      recent_touch.delete();
+      clear_distances();
       error = 0;
       error_cause = 0;
       error_warp = 0;
@@ -520,7 +552,9 @@ package ws_model_pkg;
         s = drain_split.pop_front();
         x = drain_slot.pop_front();
         in_pass = 1;
+        start_touch(w);
         evaluate_drain(w, s, x);
+        count_touch();
         in_pass = 0;
       end
       // inherit clears with no stall or parked split
@@ -660,6 +694,7 @@ package ws_model_pkg;
     endfunction
 
     function void close_slot(int w, int x);
+      touch.slot_write[x] = 1;
       slot_freed_at[w][x] = now;
       slot_freed_by_pass[w][x] = in_pass;
       slot[w][x].valid = 0;
@@ -754,6 +789,9 @@ package ws_model_pkg;
     endfunction
 
     function void new_concurrent(int w, int x, logic [29:0] pdom, logic [31:0] pending, logic [31:0] reconv, int parent);
+      touch.slot_write[x] = 1;
+      touch.tag_write[x] = 1;
+      touch.mask_write[x] = 1;
       slot[w][x] = '0;
       slot[w][x].valid = 1;
       slot[w][x].pdom_slot = 3'(x);
@@ -766,6 +804,9 @@ package ws_model_pkg;
     endfunction
 
     function void new_serial(int w, int x, bit same, logic [29:0] pdom, logic [31:0] full, logic [29:0] other, bit started_late, int parent);
+      touch.slot_write[x] = 1;
+      touch.tag_write[x] = 1;
+      touch.mask_write[x] = !started_late;
       slot[w][x] = '0;
       slot[w][x].valid = 1;
       slot[w][x].serial = 1;
@@ -793,13 +834,19 @@ package ws_model_pkg;
       bit has_parent;
       x = first_slot;
       threads = arriving;
+      touch.arrival = 1;
       while (1) begin
+        touch.slot_read[x] = 1;
+        if (touch.mask_read == '0 && !(slot[w][x].serial && slot[w][x].same_pc && slot[w][x].phase))
+          touch.mask_read[x] = 1;
         if (!slot[w][x].valid) begin
           fail($sformatf("warp %0d split %0d arrives at closed slot %0d", w, s, x));
           free_split(w, s);
           return;
         end
         if (!slot[w][x].serial) begin
+          touch.slot_write[x] = 1;
+          touch.mask_write[x] = 1;
           slot[w][x].pending = slot[w][x].pending & ~threads;
           if ((slot[w][x].pending & live[w]) != '0) begin
             free_split(w, s);
@@ -821,6 +868,7 @@ package ws_model_pkg;
         if (!slot[w][x].phase) begin
           restart = slot[w][x].full & live[w] & ~threads;
           if (restart != '0) begin
+            touch.slot_write[x] = 1;
             slot[w][x].phase = 1;
             write_row(w, s, slot[w][x].other_pc, restart);
             set_link(w, s, x);
@@ -852,6 +900,7 @@ package ws_model_pkg;
     endfunction
 
     function void release_into(int w, int s, logic [29:0] pc, logic [31:0] mask, int parent);
+      touch.merge = 1;
       split[w][s].valid = 1;
       split[w][s].busy = 0;
       split[w][s].parked = 0;
@@ -873,6 +922,7 @@ package ws_model_pkg;
         split[w][s].busy = 0;
         split[w][s].held = 1;
         set_link(w, s, parent);
+        touch.slot_write[parent] = 1;
         slot[w][parent].drain = 1;
         drain_warp.push_back(w);
         drain_split.push_back(s);
@@ -895,6 +945,10 @@ package ws_model_pkg;
     endfunction
 
     function void new_pc(int w, int s, logic [31:0] mask, logic [29:0] pc);
+      if (split[w][s].link_valid) begin
+        touch.slot_read[split[w][s].link] = 1;
+        touch.tag_compare = 1;
+      end
       if (split[w][s].link_valid && pc == pdom_of(w, split[w][s].link))
         arrive(w, s, mask, split[w][s].link);
       else
@@ -912,6 +966,7 @@ package ws_model_pkg;
             split_freed_by_pass[w][i] = in_pass;
           end
           if (slot[w][i].valid) begin
+            touch.slot_write[i] = 1;
             slot_freed_at[w][i] = now;
             slot_freed_by_pass[w][i] = in_pass;
           end
@@ -971,6 +1026,10 @@ package ws_model_pkg;
       arrived = taken_there ? taken : other;
       linked = split[w][s].link_valid;
       link = split[w][s].link;
+      touch.divergent = 1;
+      touch.tag_compare = 1;
+      if (linked)
+        touch.slot_read[link] = 1;
 
       // Linked to a serial slot: a slot of its own, never a join. With the
       // serial slot's pdom it is the same-PC serial form even when a split
@@ -1012,6 +1071,9 @@ package ws_model_pkg;
       if (linked && pdom_of(w, link) == pdom) begin
         joins++;
         if (immediate) begin
+          touch.slot_write[link] = 1;
+          touch.mask_read[link] = 1;
+          touch.mask_write[link] = 1;
           slot[w][link].pending = slot[w][link].pending & ~arrived;
           write_row(w, s, stay_pc, stay_mask);
           return 0;
@@ -1101,6 +1163,7 @@ package ws_model_pkg;
       returns_applied++;
       merged_split = -1;
       in_pass = 1;
+      start_touch(w);
       mask = record.mask;
       issued_pc = split[w][s].pc;
       if (mask != split[w][s].mask)
@@ -1131,6 +1194,7 @@ package ws_model_pkg;
         inherited_merges += parked;
       end
       in_pass = 0;
+      count_touch();
       if (!held)
         advance_threads(w, record, issued_pc);
       outstanding[w] = outstanding[w] & ~mask;
@@ -1163,6 +1227,46 @@ package ws_model_pkg;
       recent_warp[0] = w;
       recent_link[0] = link;
       recent_class[0] = class_number;
+    endfunction
+
+    function void clear_distances();
+      for (int d = 0; d < MAX_DISTANCE; d++) begin
+        for (int k = 0; k < 3; k++)
+          distance_hits[k][d] = 0;
+        distance_divergent[d] = 0;
+        distance_arrival[d] = 0;
+        distance_merge[d] = 0;
+      end
+    endfunction
+
+    function void start_touch(int w);
+      touch = '{at: now, warp: w, default: '0};
+    endfunction
+
+    // Pair this pass with the older passes of its warp still in the
+    // forwarding reach. Every pass reads its warp's row of all eight tag
+    // RAMs, so an older tag write meets any younger pass that compares.
+    function void count_touch();
+      bit hit[3];
+      int d;
+      while (recent_touch.size() > 0 && now - recent_touch[0].at > MAX_DISTANCE)
+        void'(recent_touch.pop_front());
+      foreach (recent_touch[i]) begin
+        d = now - recent_touch[i].at;
+        if (recent_touch[i].warp != touch.warp || d < 1)
+          continue;
+        hit[TOUCH_SLOT] = (recent_touch[i].slot_write & (touch.slot_read | touch.slot_write)) != '0;
+        hit[TOUCH_TAG] = recent_touch[i].tag_write != '0 && touch.tag_compare;
+        hit[TOUCH_MASK] = (recent_touch[i].mask_write & touch.mask_read) != '0;
+        for (int k = 0; k < 3; k++)
+          distance_hits[k][d - 1] += hit[k];
+        if (hit[TOUCH_SLOT] || hit[TOUCH_TAG] || hit[TOUCH_MASK]) begin
+          distance_divergent[d - 1] += recent_touch[i].divergent || touch.divergent;
+          distance_arrival[d - 1] += recent_touch[i].arrival || touch.arrival;
+          distance_merge[d - 1] += recent_touch[i].merge || touch.merge;
+        end
+      end
+      recent_touch.push_back(touch);
     endfunction
 
     // Arm the return-to-issue check when one split is left in the scheduler.
