@@ -1,26 +1,41 @@
 #!/usr/bin/env bash
-# Known open bench case
+# Known open bench cases
 set -u -o pipefail
 
-test_name=${1:-switch8}
-out=build/open_case
+# Take test names and plusargs (such as +depth=5) in any order
+tests=()
+plusargs=()
+for arg in "$@"; do
+  case "$arg" in
+    +*) plusargs+=("$arg") ;;
+    *) tests+=("$arg") ;;
+  esac
+done
+if [ ${#tests[@]} -eq 0 ]; then
+  tests=(switch8 progress_switch progress_deep progress_loop progress_past)
+fi
+out=${OPEN_CASE_OUT:-build/open_case}
 mkdir -p "$out"
 
 # Build the bench outside signoff, with a behavioural clock gate
-echo "open case: building the bench for +test=$test_name"
+echo "open case: building the bench"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module lestes_ws_tb \
   -O2 -j 4 --build-jobs 4 -Mdir "$out/obj" \
   tb/ws_program.sv tb/ws_model.sv models/*.sv tests/sim/ICGx4_ASAP7_75t_R.sv rtl/*.sv tb/lestes_ws_tb.sv \
   > "$out/build.log" 2>&1 || { echo "open case: build failed, see $out/build.log"; exit 2; }
 
-# Run it and report the bench's verdict
-echo "open case: running +test=$test_name"
-"$out/obj/Vlestes_ws_tb" "+test=$test_name" +period_ns=1.176 > "$out/$test_name.log" 2>&1
-last=$(tail -n 1 "$out/$test_name.log")
-grep -E "ERROR|BENCH" "$out/$test_name.log" | head -3
-if [ "$last" = "BENCH PASS" ]; then
-  echo "open case: $test_name passes"
-  exit 0
-fi
-echo "open case: $test_name fails"
-exit 1
+# Run each case and report the bench's verdict
+failed=0
+for test_name in "${tests[@]}"; do
+  echo "open case: running +test=$test_name ${plusargs[*]}"
+  "$out/obj/Vlestes_ws_tb" "+test=$test_name" "${plusargs[@]}" +period_ns=1.176 > "$out/$test_name.log" 2>&1
+  grep -E "ERROR|ERRCAP|BENCH" "$out/$test_name.log" | head -3
+  if [ "$(grep -E '^BENCH ' "$out/$test_name.log" | tail -n 1)" = "BENCH PASS" ]; then
+    echo "open case: $test_name passes"
+  else
+    echo "open case: $test_name fails"
+    failed=$((failed + 1))
+  fi
+done
+echo "open case: ${#tests[@]} run, $failed failed"
+[ "$failed" -eq 0 ]

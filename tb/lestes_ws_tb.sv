@@ -16,6 +16,12 @@ module lestes_ws_tb;
   localparam int HOLD_OFF = 64;
   localparam int WORKLOAD_LENGTH = 330;
 
+  // Nesting depth on one path that forward progress must allow, and the
+  // switch around it; +depth=N and +cases=N replace the defaults
+  localparam int PROGRESS_DEPTH = 4;
+  localparam int PROGRESS_WAYS = 32;
+  localparam int PROGRESS_CASES = 16;
+
   // run settings
   string        test_name;
   int           trace_warp;
@@ -2257,6 +2263,63 @@ module lestes_ws_tb;
     check_no_errors();
   endtask
 
+  // A 32-way switch on four warps of one scheduler under scoreboard stalls,
+  // with sustained work on the other scheduler. Every warp must finish,
+  // unless expect_stuck, when the first stuck warp must report cause 5.
+  task automatic run_progress(string name, int case_kind, int depth, bit expect_stuck);
+    logic [31:0] value;
+    int          cases;
+    int          other;
+    if (!$value$plusargs("cases=%d", cases))
+      cases = PROGRESS_CASES;
+    cycle_limit = cycle + 40000;
+    errors_expected = 1;
+    stall_percent = 30;
+    same_cycle_percent = 10;
+    for (int s = 0; s < 2; s++) begin
+      other = 1 - s;
+      $display("cycle %0d: %s on scheduler %0d: %0d-way switch, threads in %0d cases, path depth %0d", cycle, name, s, PROGRESS_WAYS,
+               cases, depth);
+      for (int w = 0; w < 4; w++)
+        launch(s, w, programs.progress_program(PROGRESS_WAYS, cases, case_kind, depth));
+      for (int w = 0; w < 16; w++)
+        launch(other, w, programs.sized_program(5, 200, 0));
+      while (!all_done() && model[0].error_count == 0 && model[1].error_count == 0)
+        @(posedge core_clk);
+
+      // Check a stuck warp against the model and the error capture
+      if (model[s].error_count != 0 || model[other].error_count != 0) begin
+        if (model[other].error_count != 0)
+          fail_now($sformatf("%s: busy scheduler %0d reports cause %0d for warp %0d", name, other, model[other].error_cause,
+                             model[other].error_warp));
+        wait_cycles(40);
+        ahb_read(ADDR_ERRCAP0 + 16'(4 * s), value);
+        $display("ERRCAP%0d %h: cause %0d warp %0d split %0d; the model has cause %0d warp %0d split %0d", s, value, value[3:0],
+                 value[8:4], value[11:9], model[s].error_cause, model[s].error_warp, model[s].error_split);
+        if (!expect_stuck || model[s].error_cause != 5)
+          fail_now($sformatf("%s: scheduler %0d warp %0d stops with cause %0d, so its threads never finish", name, s, model[s].error_warp,
+                             model[s].error_cause));
+        check_error(s, 5, model[s].error_warp, model[s].error_split);
+        $display("%s: warp %0d reports cause 5 past depth %0d", name, model[s].error_warp, depth - 1);
+        return;
+      end
+      if (expect_stuck)
+        fail_now($sformatf("%s: every warp finished, expected cause 5 past depth %0d", name, depth - 1));
+      wait_done(name);
+    end
+    stall_percent = 0;
+    same_cycle_percent = 0;
+    check_counters();
+    check_no_errors();
+  endtask
+
+  function automatic int progress_depth();
+    int depth;
+    if (!$value$plusargs("depth=%d", depth))
+      depth = PROGRESS_DEPTH;
+    return depth;
+  endfunction
+
   // eight cases of two nested branches each, joined at one slot
   task automatic test_switch8();
     logic [31:0] value;
@@ -2301,6 +2364,10 @@ module lestes_ws_tb;
       "backtoback":      test_backtoback();
       "return_distance": test_return_distance();
       "switch8":         test_switch8();
+      "progress_switch": run_progress(name, 1, 0, 0);
+      "progress_deep":   run_progress(name, 1, progress_depth(), 0);
+      "progress_loop":   run_progress(name, 3, 0, 0);
+      "progress_past":   run_progress(name, 1, progress_depth() + 1, 1);
       default:           fail_now($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -68,10 +68,13 @@ package ws_program_pkg;
     int          trips[32];
     int          group[32];
     bit          slow_code;
+    int          deep_case;
+    int          deep_levels;
     bench_random rng;
 
     function new(int unsigned seed);
       rng = new(seed);
+      deep_case = -1;
     endfunction
 
     // addresses
@@ -494,7 +497,11 @@ package ws_program_pkg;
       int skip_outer;
       int skip_inner;
       if (low >= high) begin
-        if (case_kind == 1) begin
+        if (low == deep_case) begin
+          path_nest(groups_in(low, low), deep_levels);
+        end else if (case_kind == 3) begin
+          do_loop(1, 1, 4);
+        end else if (case_kind == 1) begin
           // if (p) { if (q) {..} u; } v;
           inner = some_of(groups_in(low, low), 2);
           skip_outer = new_label();
@@ -522,6 +529,28 @@ package ws_program_pkg;
       switch_tree(low, middle - 1, end_label, case_kind);
       place(then_label);
       switch_tree(middle, high, end_label, case_kind);
+    endfunction
+
+    // One thread leaves the path at every level, so that each level
+    // diverges while the path holds two threads or more
+    function void path_nest(logic [31:0] threads, int levels);
+      logic [31:0] deeper;
+      int then_label;
+      int join_label;
+      if (levels == 0 || $countones(threads) < 2) begin
+        plain(2);
+        return;
+      end
+      deeper = some_of(threads, $countones(threads) - 1);
+      then_label = new_label();
+      join_label = new_label();
+      branch(deeper, then_label);
+      plain(1 + levels % 2);
+      jump(join_label);
+      place(then_label);
+      path_nest(deeper, levels - 1);
+      place(join_label);
+      plain(1);
     endfunction
 
     // random regions for sustained traffic
@@ -707,6 +736,50 @@ package ws_program_pkg;
       place(end_label);
       plain(1);
       stop();
+      return end_program();
+    endfunction
+
+    // A switch over ways cases that every thread picks for itself, with the
+    // threads dealt at random to used of the cases. Every case holds
+    // case_kind (1: two nested branches, 3: a divergent loop). With depth
+    // above zero, one used case gets depth + 1 threads and its path nests
+    // depth branches deep instead.
+    function int progress_program(int ways, int used, int case_kind, int depth);
+      int order[$];
+      int cases[$];
+      int pick;
+      int members[$];
+      int end_label;
+      int prog;
+      begin_program($sformatf("switch%0d_%s%0d", ways, case_kind == 3 ? "loop" : "nest", depth));
+      for (int c = 0; c < ways; c++)
+        order.push_back(c);
+      while (cases.size() < used) begin
+        pick = rng.range(0, order.size() - 1);
+        cases.push_back(order[pick]);
+        order.delete(pick);
+      end
+      for (int t = 0; t < 32; t++)
+        members.push_back(t);
+      deep_case = -1;
+      if (depth > 0) begin
+        deep_case = cases.pop_front();
+        deep_levels = depth;
+        for (int k = 0; k <= depth; k++) begin
+          pick = rng.range(0, members.size() - 1);
+          group[members[pick]] = deep_case;
+          members.delete(pick);
+        end
+      end
+      for (int k = 0; k < members.size(); k++)
+        group[members[k]] = cases[k % cases.size()];
+      end_label = new_label();
+      plain(1);
+      switch_tree(0, ways - 1, end_label, case_kind);
+      place(end_label);
+      plain(1);
+      stop();
+      deep_case = -1;
       return end_program();
     endfunction
 
