@@ -9,9 +9,12 @@ package ws_model_pkg;
   // freed by the end of cycle n-3, when the pass read the flip-flops in R2
   localparam int FREE_SEEN_AFTER = 3;
 
-  // A return accepted in cycle t makes its split eligible in t+4, so it is
-  // on the issue port in t+7
-  localparam int RETURN_TO_PORT = 7;
+  // A return accepted in cycle t makes its split eligible in cycle
+  // t + RETURN_TO_ELIGIBLE, and a pick is on the issue port PICK_TO_PORT
+  // cycles later. Both figures follow the RTL, not the limits: the plusarg
+  // +return_to_eligible=N replaces the first for a run.
+  localparam int RETURN_TO_ELIGIBLE = 4;
+  localparam int PICK_TO_PORT = 3;
   localparam int MAX_LOOPS = 40;
 
   // Under load a launch waits for a split RAM write port that the returns
@@ -76,6 +79,27 @@ package ws_model_pkg;
     int          accepted;
     int          moved;
   } launch_t;
+
+  // What one return pass or drain read and wrote of its warp's slots
+  typedef struct {
+    int          at;
+    int          warp;
+    logic [7:0]  slot_read;
+    logic [7:0]  slot_write;
+    logic [7:0]  tag_write;
+    logic [7:0]  mask_read;
+    logic [7:0]  mask_write;
+    bit          tag_compare;
+    bit          divergent;
+    bit          arrival;
+    bit          merge;
+  } pass_touch_t;
+
+  // Kinds of pass pairs that meet on one resource
+  localparam int TOUCH_SLOT = 0;
+  localparam int TOUCH_TAG = 1;
+  localparam int TOUCH_MASK = 2;
+  localparam int MAX_DISTANCE = 3;
 
   class sched_model;
     int           index;
@@ -145,6 +169,15 @@ package ws_model_pkg;
     int unsigned  joins;
     int unsigned  drain_releases;
 
+    // pairs of passes of one warp 1 to MAX_DISTANCE cycles apart, by the
+    // resource they meet on and by what the pair holds
+    pass_touch_t  touch;
+    pass_touch_t  recent_touch[$];
+    int unsigned  distance_hits[3][MAX_DISTANCE];
+    int unsigned  distance_divergent[MAX_DISTANCE];
+    int unsigned  distance_arrival[MAX_DISTANCE];
+    int unsigned  distance_merge[MAX_DISTANCE];
+
     // errors
     bit           error;
     int           error_cause;
@@ -182,6 +215,7 @@ package ws_model_pkg;
     bit           exact_pick;
 
     // latency checks
+    int           return_to_eligible;
     bit           pick_checks;
     int           pick_bound;
     int           pick_from;
@@ -207,6 +241,8 @@ package ws_model_pkg;
       index = number;
       warps = warp_count;
       programs = store;
+      if (!$value$plusargs("return_to_eligible=%d", return_to_eligible))
+        return_to_eligible = RETURN_TO_ELIGIBLE;
       exact_pick = 0;
       pick_checks = 0;
       pick_bound = 8 * warp_count + 16;
@@ -292,6 +328,8 @@ package ws_model_pkg;
         deferred_splits[w][s] = 0;
       joins = 0;
       drain_releases = 0;
+      recent_touch.delete();
+      clear_distances();
       error = 0;
       error_cause = 0;
       error_warp = 0;
@@ -408,7 +446,7 @@ package ws_model_pkg;
     function void return_sent(return_t record, int cycle);
       queued_t item;
       returns_sent++;
-      item.apply = cycle + 3;
+      item.apply = cycle + return_to_eligible - 1;
       item.kind = 2;
       item.warp = record.warp;
       item.split = record.split;
@@ -487,7 +525,7 @@ package ws_model_pkg;
               end
             end
         end_of_cycle(step, had_return);
-        if (solo_deadline >= 0 && step > solo_accepted + 3)
+        if (solo_deadline >= 0 && step > solo_accepted + return_to_eligible - 1)
           solo_deadline = -1;
       end
       for (int c = last_end + 1; c < cycle; c++)
@@ -526,7 +564,9 @@ package ws_model_pkg;
         s = drain_split.pop_front();
         x = drain_slot.pop_front();
         in_pass = 1;
+        start_touch(w);
         evaluate_drain(w, s, x);
+        count_touch();
         in_pass = 0;
       end
       // inherit clears with no stall or parked split
@@ -666,6 +706,7 @@ package ws_model_pkg;
     endfunction
 
     function void close_slot(int w, int x);
+      touch.slot_write[x] = 1;
       slot_freed_at[w][x] = now;
       slot_freed_by_pass[w][x] = in_pass;
       slot[w][x].valid = 0;
@@ -803,6 +844,9 @@ package ws_model_pkg;
     endfunction
 
     function void new_concurrent(int w, int x, logic [29:0] pdom, logic [31:0] pending, logic [31:0] reconv, int parent);
+      touch.slot_write[x] = 1;
+      touch.tag_write[x] = 1;
+      touch.mask_write[x] = 1;
       slot[w][x] = '0;
       slot[w][x].valid = 1;
       slot[w][x].pdom_slot = 3'(x);
@@ -815,6 +859,9 @@ package ws_model_pkg;
     endfunction
 
     function void new_serial(int w, int x, bit same, logic [29:0] pdom, logic [31:0] full, logic [29:0] other, bit started_late, int parent);
+      touch.slot_write[x] = 1;
+      touch.tag_write[x] = 1;
+      touch.mask_write[x] = !started_late;
       slot[w][x] = '0;
       slot[w][x].valid = 1;
       slot[w][x].serial = 1;
@@ -842,14 +889,20 @@ package ws_model_pkg;
       bit has_parent;
       x = first_slot;
       threads = arriving;
+      touch.arrival = 1;
       while (1) begin
         end_slot = x;
+        touch.slot_read[x] = 1;
+        if (touch.mask_read == '0 && !(slot[w][x].serial && slot[w][x].same_pc && slot[w][x].phase))
+          touch.mask_read[x] = 1;
         if (!slot[w][x].valid) begin
           fail($sformatf("warp %0d split %0d arrives at closed slot %0d", w, s, x));
           free_split(w, s);
           return;
         end
         if (!slot[w][x].serial) begin
+          touch.slot_write[x] = 1;
+          touch.mask_write[x] = 1;
           slot[w][x].pending = slot[w][x].pending & ~threads;
           if ((slot[w][x].pending & live[w]) != '0) begin
             free_split(w, s);
@@ -871,6 +924,7 @@ package ws_model_pkg;
         if (!slot[w][x].phase) begin
           restart = slot[w][x].full & live[w] & ~threads;
           if (restart != '0) begin
+            touch.slot_write[x] = 1;
             slot[w][x].phase = 1;
             write_row(w, s, slot[w][x].other_pc, restart);
             set_link(w, s, x);
@@ -902,6 +956,7 @@ package ws_model_pkg;
     endfunction
 
     function void release_into(int w, int s, logic [29:0] pc, logic [31:0] mask, int parent);
+      touch.merge = 1;
       split[w][s].valid = 1;
       split[w][s].busy = 0;
       split[w][s].parked = 0;
@@ -923,6 +978,7 @@ package ws_model_pkg;
         split[w][s].busy = 0;
         split[w][s].held = 1;
         set_link(w, s, parent);
+        touch.slot_write[parent] = 1;
         slot[w][parent].drain = 1;
         drain_warp.push_back(w);
         drain_split.push_back(s);
@@ -950,6 +1006,10 @@ package ws_model_pkg;
     endfunction
 
     function void new_pc(int w, int s, logic [31:0] mask, logic [29:0] pc);
+      if (split[w][s].link_valid) begin
+        touch.slot_read[split[w][s].link] = 1;
+        touch.tag_compare = 1;
+      end
       if (split[w][s].link_valid && pc == pdom_of(w, split[w][s].link))
         arrive(w, s, mask, split[w][s].link);
       else
@@ -968,6 +1028,7 @@ package ws_model_pkg;
             split_freed_by_pass[w][i] = in_pass;
           end
           if (slot[w][i].valid) begin
+            touch.slot_write[i] = 1;
             slot_freed_at[w][i] = now;
             slot_freed_by_pass[w][i] = in_pass;
           end
@@ -1027,6 +1088,10 @@ package ws_model_pkg;
       arrived = taken_there ? taken : other;
       linked = split[w][s].link_valid;
       link = split[w][s].link;
+      touch.divergent = 1;
+      touch.tag_compare = 1;
+      if (linked)
+        touch.slot_read[link] = 1;
 
       // Linked to a serial slot: a slot of its own, never a join. With the
       // serial slot's pdom it is the same-PC serial form even when a split
@@ -1068,6 +1133,9 @@ package ws_model_pkg;
       if (linked && pdom_of(w, link) == pdom) begin
         joins++;
         if (immediate) begin
+          touch.slot_write[link] = 1;
+          touch.mask_read[link] = 1;
+          touch.mask_write[link] = 1;
           slot[w][link].pending = slot[w][link].pending & ~arrived;
           write_row(w, s, stay_pc, stay_mask);
           return 0;
@@ -1158,6 +1226,7 @@ package ws_model_pkg;
       merged_split = -1;
       end_slot = -1;
       in_pass = 1;
+      start_touch(w);
       mask = record.mask;
       issued_pc = split[w][s].pc;
       if (mask != split[w][s].mask)
@@ -1189,6 +1258,7 @@ package ws_model_pkg;
         inherited_merges += parked;
       end
       in_pass = 0;
+      count_touch();
       if (!held)
         advance_threads(w, record, issued_pc);
       outstanding[w] = outstanding[w] & ~mask;
@@ -1223,6 +1293,46 @@ package ws_model_pkg;
       recent_class[0] = class_number;
     endfunction
 
+    function void clear_distances();
+      for (int d = 0; d < MAX_DISTANCE; d++) begin
+        for (int k = 0; k < 3; k++)
+          distance_hits[k][d] = 0;
+        distance_divergent[d] = 0;
+        distance_arrival[d] = 0;
+        distance_merge[d] = 0;
+      end
+    endfunction
+
+    function void start_touch(int w);
+      touch = '{at: now, warp: w, default: '0};
+    endfunction
+
+    // Pair this pass with the older passes of its warp still in the
+    // forwarding reach. Every pass reads its warp's row of all eight tag
+    // RAMs, so an older tag write meets any younger pass that compares.
+    function void count_touch();
+      bit hit[3];
+      int d;
+      while (recent_touch.size() > 0 && now - recent_touch[0].at > MAX_DISTANCE)
+        void'(recent_touch.pop_front());
+      foreach (recent_touch[i]) begin
+        d = now - recent_touch[i].at;
+        if (recent_touch[i].warp != touch.warp || d < 1)
+          continue;
+        hit[TOUCH_SLOT] = (recent_touch[i].slot_write & (touch.slot_read | touch.slot_write)) != '0;
+        hit[TOUCH_TAG] = recent_touch[i].tag_write != '0 && touch.tag_compare;
+        hit[TOUCH_MASK] = (recent_touch[i].mask_write & touch.mask_read) != '0;
+        for (int k = 0; k < 3; k++)
+          distance_hits[k][d - 1] += hit[k];
+        if (hit[TOUCH_SLOT] || hit[TOUCH_TAG] || hit[TOUCH_MASK]) begin
+          distance_divergent[d - 1] += recent_touch[i].divergent || touch.divergent;
+          distance_arrival[d - 1] += recent_touch[i].arrival || touch.arrival;
+          distance_merge[d - 1] += recent_touch[i].merge || touch.merge;
+        end
+      end
+      recent_touch.push_back(touch);
+    endfunction
+
     // Arm the return-to-issue check when one split is left in the scheduler.
     function void arm_solo(int w);
       int count;
@@ -1242,8 +1352,8 @@ package ws_model_pkg;
       foreach (queue[i])
         if (queue[i].kind == 2)
           return;
-      solo_accepted = now - 3;
-      solo_deadline = solo_accepted + RETURN_TO_PORT;
+      solo_accepted = now - (return_to_eligible - 1);
+      solo_deadline = solo_accepted + return_to_eligible + PICK_TO_PORT;
       solo_warp = only / 8;
     endfunction
 
@@ -1378,7 +1488,7 @@ package ws_model_pkg;
           fail($sformatf("issue of warp %0d split %0d, which is held", w, s));
         else if (split[w][s].pc != pc || split[w][s].mask != mask)
           fail($sformatf("warp %0d split %0d issued pc %h mask %h, model has pc %h mask %h", w, s, pc, mask, split[w][s].pc, split[w][s].mask));
-        pick_high = cycle - 3;
+        pick_high = cycle - PICK_TO_PORT;
         pick_low = exact_pick ? pick_high : avail[w][s];
         if (exact_pick && pick_high < avail[w][s])
           fail($sformatf("warp %0d split %0d picked in cycle %0d, before it was eligible in cycle %0d", w, s, pick_high, avail[w][s]));
