@@ -117,6 +117,7 @@ package ws_model_pkg;
     int           token[32];
     int           token_moved_at[32];
     int           end_slot;
+    bit           pass_exit;
     bit           defer_full;
     int           defer_freed_at;
     bit           defer_ram;
@@ -149,6 +150,14 @@ package ws_model_pkg;
     int unsigned  quick_holds;
     int unsigned  token_holds;
     int unsigned  token_moves;
+    int unsigned  handoffs[2][2];
+    int unsigned  buffer_holds;
+    longint       held_threads;
+    int           buffer_hold_warp;
+    int unsigned  buffer_wakes;
+    int unsigned  same_pc_free;
+    int unsigned  late_serials;
+    int           open_slots_high[32];
     int unsigned  under_serial_concurrent;
     int unsigned  under_serial_immediate;
     int unsigned  passed_over[2];
@@ -184,6 +193,7 @@ package ws_model_pkg;
     int           error_warp;
     int           error_split;
     int           error_count;
+    int           error_at;
     int           cause_seen[8];
     string        failures[$];
 
@@ -272,6 +282,7 @@ package ws_model_pkg;
         end
         live[w] = '0;
         stuck[w] = 0;
+        open_slots_high[w] = 0;
         token_valid[w] = 0;
         token[w] = 0;
         token_moved_at[w] = -NEVER;
@@ -307,6 +318,13 @@ package ws_model_pkg;
       quick_holds = 0;
       token_holds = 0;
       token_moves = 0;
+      foreach (handoffs[k, d])
+        handoffs[k][d] = 0;
+      buffer_holds = 0;
+      held_threads = 0;
+      buffer_wakes = 0;
+      same_pc_free = 0;
+      late_serials = 0;
       under_serial_concurrent = 0;
       under_serial_immediate = 0;
       passed_over[0] = 0;
@@ -378,6 +396,7 @@ package ws_model_pkg;
         error_cause = cause;
         error_warp = warp;
         error_split = split_number;
+        error_at = now;
       end
     endfunction
 
@@ -557,6 +576,15 @@ package ws_model_pkg;
           split[defer_warp][defer_split].busy = 0;
           avail[defer_warp][defer_split] = cycle + 1;
         end
+
+        // The write clears held in every warp, a stopped warp included
+        for (w = 0; w < warps; w++)
+          for (s = 0; s < 8; s++)
+            if (split[w][s].held && split[w][s].valid) begin
+              split[w][s].held = 0;
+              avail[w][s] = cycle + 1;
+              buffer_wakes++;
+            end
       end
       // drain in a cycle without a return
       if (!had_return && drain_warp.size() > 0) begin
@@ -790,11 +818,17 @@ package ws_model_pkg;
       return found;
     endfunction
 
-    // Pass the token when its holder ended in this pass without a release
+    // Pass the token when its holder ended in this pass without a release.
+    // The test uses the token as R3 brings it up to date, so a split that
+    // received it one or two cycles ago passes it on too.
     function void settle_token(int w);
       int next;
+      int distance;
       if (!token_valid[w] || split[w][token[w]].valid)
         return;
+      distance = now - token_moved_at[w];
+      if (distance >= 1 && distance <= 2)
+        handoffs[pass_exit][distance - 1]++;
       next = -1;
       for (int i = 7; i >= 0; i--)
         if (end_slot >= 0 && split[w][i].valid && split[w][i].link_valid && int'(split[w][i].link) == end_slot)
@@ -819,6 +853,7 @@ package ws_model_pkg;
     function void hold(int w, int s, bit split_helps);
       bit all_held;
       holds++;
+      held_threads += $countones(split[w][s].mask);
       divergences_held++;
       split[w][s].busy = 0;
 
@@ -833,14 +868,50 @@ package ws_model_pkg;
         return;
       end
       split[w][s].held = 1;
+      if (split_helps && !holder(w, s) && buffer_blocked(w, s)) begin
+        buffer_holds++;
+        buffer_hold_warp = w;
+      end
+
+      // A busy split has a return to apply and a parked one a release to come
       all_held = 1;
       for (int i = 0; i < 8; i++)
-        if (split[w][i].valid && !split[w][i].held)
+        if ((split[w][i].valid && (!split[w][i].held || split[w][i].busy)) || split[w][i].parked)
           all_held = 0;
       if (all_held) begin
-        report(5, w, s);
+        report(5, w, token_valid[w] ? token[w] : s);
         stuck[w] = 1;
       end
+    endfunction
+
+    // No free split in the other RAM, one in the own RAM, and the buffer
+    // full as R3 saw it
+    function bit buffer_blocked(int w, int s);
+      int other;
+      int own;
+      bit own_free;
+      other = s < 4 ? 4 : 0;
+      own = s < 4 ? 0 : 4;
+      own_free = 0;
+      for (int i = 0; i < 4; i++) begin
+        if (split_free(w, other + i))
+          return 0;
+        own_free |= split_free(w, own + i);
+      end
+      return own_free && (defer_full || defer_freed_at >= now - 1);
+    endfunction
+
+    // After every update the token names a valid split while live is not empty
+    function void check_token(int w);
+      int open;
+      if (live[w] != '0 && !(token_valid[w] && split[w][token[w]].valid))
+        fail($sformatf("warp %0d: token %s names no valid split with live %h", w, token_valid[w] ? $sformatf("%0d", token[w]) : "-",
+                       live[w]));
+      open = 0;
+      for (int x = 0; x < 8; x++)
+        open += slot[w][x].valid;
+      if (open > open_slots_high[w])
+        open_slots_high[w] = open;
     endfunction
 
     function void new_concurrent(int w, int x, logic [29:0] pdom, logic [31:0] pending, logic [31:0] reconv, int parent);
@@ -992,16 +1063,20 @@ package ws_model_pkg;
       if (!split[w][s].valid || !slot[w][x].valid) begin
         if (split[w][s].valid) begin
           end_slot = x;
+          pass_exit = 1;
           free_split(w, s);
           settle_token(w);
+          check_token(w);
         end
         return;
       end
       slot[w][x].drain = 0;
       split[w][s].held = 0;
       end_slot = -1;
+      pass_exit = 1;
       arrive(w, s, '0, x);
       settle_token(w);
+      check_token(w);
       drain_releases += split[w][s].valid;
     endfunction
 
@@ -1107,7 +1182,11 @@ package ws_model_pkg;
           hold(w, s, 0);
           return 1;
         end
-        ns = same ? -1 : free_split_for(w, s, deferred);
+        ns = free_split_for(w, s, deferred);
+        if (same && ns >= 0) begin
+          same_pc_free++;
+          ns = -1;
+        end
         if (ns >= 0) begin
           under_serial_concurrent++;
           if (immediate) begin
@@ -1123,6 +1202,7 @@ package ws_model_pkg;
           return 0;
         end
         under_serial_immediate += !same && immediate;
+        late_serials += immediate;
         new_serial(w, x, same, pdom, mask, next_pc, immediate, link);
         write_row(w, s, immediate ? stay_pc : target, immediate ? stay_mask : taken);
         set_link(w, s, x);
@@ -1236,6 +1316,7 @@ package ws_model_pkg;
       held = 0;
       taken = record.taken & mask;
       note_close_pass(w, s, record.kind == 2'd2 ? 2 : (record.kind == 2'd1 && taken != '0 && taken != mask) ? 1 : 0);
+      pass_exit = record.kind == 2'd2;
       case (record.kind)
         2'd0:
           new_pc(w, s, mask, record.next_pc);
@@ -1250,6 +1331,7 @@ package ws_model_pkg;
           leave(w, s, mask);
       endcase
       settle_token(w);
+      check_token(w);
       if (merged_split >= 0) begin
         parked = 0;
         for (int i = 0; i < 8; i++)
