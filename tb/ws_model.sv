@@ -154,6 +154,7 @@ package ws_model_pkg;
     int unsigned  buffer_holds;
     longint       held_threads;
     int           buffer_hold_warp;
+    int           buffer_hold_split;
     int unsigned  buffer_wakes;
     int unsigned  same_pc_free;
     int unsigned  late_serials;
@@ -871,6 +872,7 @@ package ws_model_pkg;
       if (split_helps && !holder(w, s) && buffer_blocked(w, s)) begin
         buffer_holds++;
         buffer_hold_warp = w;
+        buffer_hold_split = s;
       end
 
       // A busy split has a return to apply and a parked one a release to come
@@ -884,8 +886,8 @@ package ws_model_pkg;
       end
     endfunction
 
-    // No free split in the other RAM, one in the own RAM, and the buffer
-    // full as R3 saw it
+    // Every split of the other RAM valid, a free one in the own RAM, and the
+    // buffer full as R3 saw it
     function bit buffer_blocked(int w, int s);
       int other;
       int own;
@@ -894,7 +896,7 @@ package ws_model_pkg;
       own = s < 4 ? 0 : 4;
       own_free = 0;
       for (int i = 0; i < 4; i++) begin
-        if (split_free(w, other + i))
+        if (!split[w][other + i].valid)
           return 0;
         own_free |= split_free(w, own + i);
       end
