@@ -33,15 +33,15 @@
       "+test=workload",
       "+test=nest",
       "+test=serial",
-      "+test=overflow",
-      "+test=exits",
+      "+test=overflow,switch32_nested",
+      "+test=exits,past_depth",
       "+test=errors",
       "+test=stalls",
-      "+test=launch",
+      "+test=launch,switch8,token_handoff,nonholder_buffer,token_cost",
       "+test=readback",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=backtoback,return_distance"
+      "+test=core_reset,loop_exits,cascade_free",
+      "+test=fabric_reset,switch32_depth",
+      "+test=backtoback,return_distance,switch32_loop"
     ]
   },
   "spec": "doc/spec.rst",

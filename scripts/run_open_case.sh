@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Known open bench cases
+# Slot-token bench cases, run outside signoff
 set -u -o pipefail
 
-# Take test names and plusargs (such as +depth=5) in any order
+# Take test names and plusargs (such as +cases=10 or +model_only) in any order
 tests=()
 plusargs=()
 for arg in "$@"; do
@@ -12,7 +12,7 @@ for arg in "$@"; do
   esac
 done
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(switch8 progress_switch progress_deep progress_loop progress_past)
+  tests=(switch8 token_handoff nonholder_buffer token_cost past_depth loop_exits cascade_free switch32_nested switch32_depth switch32_loop)
 fi
 out=${OPEN_CASE_OUT:-build/open_case}
 mkdir -p "$out"

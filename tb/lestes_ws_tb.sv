@@ -16,11 +16,13 @@ module lestes_ws_tb;
   localparam int HOLD_OFF = 64;
   localparam int WORKLOAD_LENGTH = 330;
 
-  // Nesting depth on one path that forward progress must allow, and the
-  // switch around it; +depth=N and +cases=N replace the defaults
-  localparam int PROGRESS_DEPTH = 4;
+  // A 32-way switch is five compares deep, so three nested branches in one
+  // case bring that path to the nesting limit D = 8. Eight used cases give
+  // every case four threads, so that nested branches diverge.
+  localparam int NESTING_LIMIT = 8;
   localparam int PROGRESS_WAYS = 32;
-  localparam int PROGRESS_CASES = 16;
+  localparam int PROGRESS_CASES = 8;
+  localparam int PAST_DEPTH_TRIPS = 64;
 
   // run settings
   string        test_name;
@@ -31,6 +33,10 @@ module lestes_ws_tb;
   real          fabric_period;
   int           warps;
   int           cycle_limit;
+
+  // With +model_only the model's own pick drives the issue side and answers
+  // every read of core state, and the design's ports are left idle
+  bit           model_only;
 
   // clocks and resets
   logic         core_clk;
@@ -242,6 +248,12 @@ module lestes_ws_tb;
   bit           gang_mode;
   int           burst_gap_low;
   int           burst_gap_high;
+  bit           burst_sorted;
+  longint       thread_issues[2];
+  int           pc_issues[logic [29:0]];
+  int           park_warp;
+  int           park_split;
+  int           park_release_at;
   bit           garbage;
   int           ready_percent[2];
   int           stall_percent;
@@ -258,6 +270,20 @@ module lestes_ws_tb;
   launch_req_t  launch_queue[$];
   bit           launch_enable;
   launch_req_t  launch_path[$];
+
+  // model pick, for runs without the design
+  typedef struct {
+    int          warp;
+    int          split;
+    logic [29:0] pc;
+    logic [31:0] mask;
+    int          port;
+  } pick_t;
+
+  pick_t        picked[2][$];
+  int           pick_warp[2];
+  int           pick_pointer[2][32];
+  bit           pick_enable[2];
 
   // port history for the checks
   bit           last_valid[2];
@@ -297,6 +323,12 @@ module lestes_ws_tb;
     gang_mode = 0;
     burst_gap_low = 1;
     burst_gap_high = 2;
+    burst_sorted = 0;
+    thread_issues[0] = 0;
+    thread_issues[1] = 0;
+    park_warp = -1;
+    park_split = -1;
+    park_release_at = -1;
     garbage = 1;
     ready_percent[0] = 100;
     ready_percent[1] = 100;
@@ -370,6 +402,9 @@ module lestes_ws_tb;
         error(model[s].failures.pop_front());
     end
     check_reset_ports();
+    if (model_only)
+      for (int s = 0; s < 2; s++)
+        model_pick(s);
     for (int s = 0; s < 2; s++)
       issue_port(s);
     launch_port();
@@ -399,6 +434,10 @@ module lestes_ws_tb;
         model[0].reset();
         model[1].reset();
         forget_picks();
+        for (int s = 0; s < 2; s++) begin
+          picked[s].delete();
+          pick_enable[s] = 1;
+        end
         launch_path.delete();
         for (int s = 0; s < 2; s++) begin
           stalls[s].delete();
@@ -455,6 +494,13 @@ module lestes_ws_tb;
     split_number = s ? iss1_split : iss0_split;
     pc = s ? iss1_pc : iss0_pc;
     mask = s ? iss1_mask : iss0_mask;
+    if (model_only) begin
+      valid = picked[s].size() != 0 && picked[s][0].port <= cycle;
+      warp = valid ? 5'(picked[s][0].warp) : '0;
+      split_number = valid ? 3'(picked[s][0].split) : '0;
+      pc = valid ? picked[s][0].pc : '0;
+      mask = valid ? picked[s][0].mask : '0;
+    end
     payload = {warp, split_number, pc, mask};
     ready = rng.range(0, 99) < ready_percent[s];
     iss_ready[s] = ready;
@@ -469,9 +515,74 @@ module lestes_ws_tb;
     last_valid[s] = valid;
     last_ready[s] = ready;
     last_payload[s] = payload;
-    if (valid && ready)
+    if (valid && ready) begin
+      if (model_only)
+        void'(picked[s].pop_front());
       take_issue(s, int'(warp), int'(split_number), pc, mask);
+    end
   endtask
+
+  function automatic bit in_flight(int s, int warp, int split_number);
+    foreach (picked[s][i])
+      if (picked[s][i].warp == warp && (split_number < 0 || picked[s][i].split == split_number))
+        return 1;
+    return 0;
+  endfunction
+
+  // Pick one eligible split a cycle as the specification's Issue section
+  // does: warps round-robin after the last picked, then the warp's own
+  // split pointer. A pending launch to a free warp counts as its split 0.
+  task automatic model_pick(int s);
+    int          w;
+    int          x;
+    int          oldest;
+    int          launch_warp_number;
+    pick_t       entry;
+    sched_model  m;
+    bit          found;
+    m = model[s];
+    if (in_reset || !pick_enable[s] || picked[s].size() >= 4 || m.drain_warp.size() != 0 || (m.defer_full && cycle - m.defer_since > 8))
+      return;
+
+    // the launch at the head of this scheduler
+    launch_warp_number = -1;
+    oldest = NEVER;
+    for (int i = 0; i < warps; i++)
+      if (m.launches[i].size() != 0 && m.launches[i][0].accepted < oldest) begin
+        oldest = m.launches[i][0].accepted;
+        launch_warp_number = i;
+      end
+    if (launch_warp_number >= 0 && (!m.warp_free(launch_warp_number) || in_flight(s, launch_warp_number, -1) ||
+                                    oldest >= cycle - 1))
+      launch_warp_number = -1;
+    found = 0;
+    for (int k = 1; k <= warps && !found; k++) begin
+      w = (pick_warp[s] + k) % warps;
+      if (w == launch_warp_number) begin
+        entry = '{warp: w, split: 0, pc: m.launches[w][0].pc, mask: m.launches[w][0].mask, port: cycle + PICK_TO_PORT};
+        found = 1;
+      end
+      for (int j = 1; j <= 8 && !found; j++) begin
+        x = (pick_pointer[s][w] + j) % 8;
+        if (m.split[w][x].valid && !m.split[w][x].busy && !m.split[w][x].held && !m.split[w][x].stalled && !m.split[w][x].deferred &&
+            (!m.split[w][x].inherit || !m.any_parked_or_stalled(w)) && m.avail[w][x] <= cycle && !in_flight(s, w, x)) begin
+          entry = '{warp: w, split: x, pc: m.split[w][x].pc, mask: m.split[w][x].mask, port: cycle + PICK_TO_PORT};
+          found = 1;
+        end
+      end
+      if (found) begin
+        pick_warp[s] = w;
+        pick_pointer[s][w] = entry.split;
+        picked[s].push_back(entry);
+      end
+    end
+  endtask
+
+  function automatic bit issue_valid(int s);
+    if (model_only)
+      return picked[s].size() != 0;
+    return s ? iss1_valid : iss0_valid;
+  endfunction
 
   task automatic take_issue(int s, int warp, int split_number, logic [29:0] pc, logic [31:0] mask);
     return_t  record;
@@ -482,6 +593,11 @@ module lestes_ws_tb;
       launch_starting(s, warp);
     record = model[s].issue(cycle, warp, split_number, pc, mask);
     issue_count[s]++;
+    thread_issues[s] += $countones(mask);
+    if (pc_issues.exists(pc))
+      pc_issues[pc]++;
+    else
+      pc_issues[pc] = 1;
     last_split[s][warp] = split_number;
     last_activity = cycle;
     if (garbage)
@@ -521,6 +637,19 @@ module lestes_ws_tb;
         entry.earliest = stall_cycle - 2;
       if (entry.due < entry.earliest)
         entry.due = entry.earliest;
+    end
+    // Stall the final jump of one split of scheduler 0, so that it parks on arrival
+    if (s == 0 && warp == park_warp && split_number == park_split && programs.valid_pc(pc) && programs.op[programs.instr_of(pc)] == OP_JUMP) begin
+      stall_cycle = reserve(0, s, cycle + 1);
+      add_event(1, s, stall_cycle, warp, split_number);
+      park_release_at = reserve(1, s, stall_cycle + 400);
+      add_event(0, s, park_release_at, warp, split_number);
+      park_warp = -1;
+      if (entry.earliest < stall_cycle - 2)
+        entry.earliest = stall_cycle - 2;
+      if (entry.due < entry.earliest)
+        entry.due = entry.earliest;
+      $display("cycle %0d: stall for warp %0d split %0d at its final jump, release in cycle %0d", cycle, warp, split_number, park_release_at);
     end
     if (kind3_request[s]) begin
       kind3_request[s] = 0;
@@ -622,7 +751,7 @@ module lestes_ws_tb;
       ret_drive[s] = garbage ? return_t'({rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next()}) : '0;
       return;
     end
-    ret_valid[s] = 1'b1;
+    ret_valid[s] = !model_only;
     ret_drive[s] = pending[s][best].record;
     return_count[s]++;
     last_activity = cycle;
@@ -645,7 +774,7 @@ module lestes_ws_tb;
       if (stalls[s][i].cycle == cycle)
         index = i;
     if (index >= 0) begin
-      stall_valid[s] = 1'b1;
+      stall_valid[s] = !model_only;
       stall_warp[s] = 5'(stalls[s][index].warp);
       stall_split[s] = 3'(stalls[s][index].split);
       if (!in_reset && cycle > reset_tail)
@@ -659,7 +788,7 @@ module lestes_ws_tb;
         if (releases[s][i].cycle <= cycle && (index < 0 || releases[s][i].cycle < releases[s][index].cycle))
           index = i;
     if (index >= 0) begin
-      release_valid[s] = 1'b1;
+      release_valid[s] = !model_only;
       release_warp[s] = 5'(releases[s][index].warp);
       release_split[s] = 3'(releases[s][index].split);
       if (!in_reset && cycle > reset_tail)
@@ -735,6 +864,10 @@ module lestes_ws_tb;
       at = cycle + 1;
       while (order.size() > 0) begin
         pick = rng.range(0, order.size() - 1);
+        if (burst_sorted)
+          foreach (order[i])
+            if (pending[s][order[i]].record.split < pending[s][order[pick]].record.split)
+              pick = i;
         at = reserve(2, s, at);
         pending[s][order[pick]].gang = 0;
         pending[s][order[pick]].prio = 1;
@@ -761,7 +894,7 @@ module lestes_ws_tb;
       return;
     end
     head = launch_queue[0];
-    launch_valid = 1'b1;
+    launch_valid = !model_only;
     launch_sched = 1'(head.sched);
     launch_warp = 5'(head.warp);
     launch_pc = programs.start_pc(head.prog);
@@ -1001,7 +1134,43 @@ module lestes_ws_tb;
     ahb_access(0, address, '0, data, failed, lost);
     if (failed || lost)
       error($sformatf("AHB read of %h failed", address));
+    if (model_only)
+      data = model_register(address, data);
   endtask
+
+  // core state as the model holds it, for runs without the design
+  function automatic logic [31:0] model_register(logic [15:0] address, logic [31:0] design_value);
+    int s;
+    int word;
+    logic [31:0] value;
+    logic [31:0] care;
+    if (address == ADDR_STATUS)
+      return (design_value & 32'h8000_0000) | {30'd0, model[1].error, model[0].error};
+    if (address == ADDR_ERRCAP0 || address == ADDR_ERRCAP0 + 16'h4) begin
+      s = address == ADDR_ERRCAP0 ? 0 : 1;
+      return {20'd0, 3'(model[s].error_split), 5'(model[s].error_warp), 4'(model[s].error_cause)};
+    end
+    if (address >= 16'h0020 && address < 16'h0054) begin
+      s = address >= 16'h0040 ? 1 : 0;
+      word = int'(address - (s ? 16'h0040 : 16'h0020)) / 4;
+      case (word)
+        0:       return model[s].issues;
+        1:       return model[s].returns_sent;
+        2:       return model[s].divergences - model[s].divergences_held;
+        3:       return model[s].merges;
+        4:       return model[s].serials;
+        default: return design_value;
+      endcase
+    end
+    if (address[15:14] != 2'b00) begin
+      s = address[15] ? 1 : 0;
+      if (address[13:11] == 3'd5 && address[2])
+        return last_split[s][address[10:6]] < 0 ? 32'd0 : 32'(last_split[s][address[10:6]]);
+      model[s].table_value(int'(address[13:11]), int'(address[10:6]), int'(address[5:3]), int'(address[2]), value, care);
+      return value;
+    end
+    return design_value;
+  endfunction
 
   task automatic ahb_write(logic [15:0] address, logic [31:0] data);
     logic [31:0] unused;
@@ -1010,6 +1179,10 @@ module lestes_ws_tb;
     ahb_access(1, address, data, unused, failed, lost);
     if (failed || lost)
       error($sformatf("AHB write of %h failed", address));
+    if (address == ADDR_CTRL) begin
+      pick_enable[0] = data[0];
+      pick_enable[1] = data[1];
+    end
   endtask
 
   task automatic expect_register(logic [15:0] address, logic [31:0] expected, string name);
@@ -1318,7 +1491,7 @@ module lestes_ws_tb;
     watch_picks(0);
     releases_held = 1;
     ahb_write(ADDR_CTRL, 32'h0);
-    while (pending[0].size() != 0 || pending[1].size() != 0 || iss0_valid || iss1_valid) begin
+    while (pending[0].size() != 0 || pending[1].size() != 0 || issue_valid(0) || issue_valid(1)) begin
       @(posedge core_clk);
       if (cycle - start > 2000)
         fail_now("returns still in flight 2000 cycles after the picks were held");
@@ -1505,17 +1678,18 @@ module lestes_ws_tb;
              16 * warps - missing, 16 * warps);
   endtask
 
-  // serial programs, one of eight kinds on every warp
+  // serial programs, one of eight kinds on every warp, each within the
+  // nesting limit: a side tree of depth 3 and at most five chain slots
   function automatic int serial_variant(int kind);
     case (kind % 8)
       0:       return programs.serial_chain_program(4, -1, 0, 5);
       1:       return programs.serial_chain_program(6, 6, 1, 5);
       2:       return programs.serial_chain_program(6, -1, 0, 5);
-      3:       return programs.serial_chain_program(8, 6, 1, 5);
-      4:       return programs.serial_chain_program(8, -1, 0, 5);
+      3:       return programs.serial_chain_program(5, 6, 1, 5);
+      4:       return programs.serial_chain_program(5, -1, 0, 5);
       5:       return programs.serial_chain_program(4, 6, 1, 5);
       6:       return programs.serial_loop_program(5);
-      default: return programs.serial_chain_program(8, 6, 2, 5);
+      default: return programs.serial_chain_program(6, 6, 2, 5);
     endcase
   endfunction
 
@@ -1557,7 +1731,7 @@ module lestes_ws_tb;
   function automatic int overflow_variant(int kind);
     case (kind % 4)
       0:       return programs.nest_program(4);
-      1:       return programs.deep_program(9, 0, 0);
+      1:       return programs.deep_program(8, 0, 0);
       2:       return programs.deep_program(9, 0, 1);
       default: return programs.ram_full_program(9, 12);
     endcase
@@ -1684,61 +1858,8 @@ module lestes_ws_tb;
       check_error(s, 1, 9, 6);
   endtask
 
-  // Every live split of the warp held: each warp in turn reports cause 5 and
-  // stays held until a core reset frees them all.
-  task automatic hold_every_warp();
-    logic [31:0] value;
-    int          start;
-    int          seen[2];
-    int          tries[2];
-    int          stuck;
-    int          retries;
-    latency_low = 2;
-    latency_high = 6;
-    stuck = 0;
-    retries = 0;
-    for (int w = 0; w < warps; w++) begin
-      for (int s = 0; s < 2; s++) begin
-        seen[s] = model[s].cause_seen[5];
-        tries[s] = 1;
-        launch(s, w, programs.switch_program(3, 1));
-      end
-
-      // A warp whose paths happen to finish before they all wait runs again
-      start = cycle;
-      while (model[0].cause_seen[5] == seen[0] || model[1].cause_seen[5] == seen[1]) begin
-        @(posedge core_clk);
-        for (int s = 0; s < 2; s++)
-          if (model[s].cause_seen[5] == seen[s] && !model[s].running[w] && model[s].launches[w].size() == 0 && !launch_waiting(s, w)) begin
-            if (tries[s] == 4)
-              fail_now($sformatf("scheduler %0d warp %0d: four switch programs ended without cause 5", s, w));
-            tries[s]++;
-            retries++;
-            launch(s, w, programs.switch_program(3, 1));
-          end
-        if (cycle - start > 3000)
-          fail_now($sformatf("warp %0d: no cause 5 within 3000 cycles (model %0d and %0d)", w, model[0].cause_seen[5] - seen[0],
-                             model[1].cause_seen[5] - seen[1]));
-      end
-      wait_cycles(4);
-
-      // Expect both ERR bits and both captures, then clear both
-      ahb_read(ADDR_STATUS, value);
-      if (value[1:0] != 2'b11)
-        error($sformatf("warp %0d: STATUS %h after cause 5 on both schedulers", w, value));
-      for (int s = 0; s < 2; s++) begin
-        ahb_read(ADDR_ERRCAP0 + 16'(4 * s), value);
-        if (value[11:0] != {3'(model[s].error_split), 5'(w), 4'd5})
-          error($sformatf("ERRCAP%0d reads %h, expected cause 5 warp %0d split %0d", s, value, w, model[s].error_split));
-        else
-          stuck++;
-        model[s].clear_error();
-      end
-      ahb_write(ADDR_STATUS, 32'h3);
-    end
-    $display("cycle %0d: %0d warps reported every live split held, %0d programs run again", cycle, stuck, retries);
-
-    // only the core reset frees them
+  // Core reset in the middle of the run, to free warps that stay held
+  task automatic reset_core();
     @(posedge core_clk);
     #(core_period * 0.1);
     core_rst_n = 1'b0;
@@ -1746,6 +1867,54 @@ module lestes_ws_tb;
     release_core_reset(32'h3);
     while (launch_ready !== 1'b1)
       @(posedge core_clk);
+  endtask
+
+  // Each warp in turn runs the program one level past the nesting limit on
+  // both schedulers, with short loops, and reports cause 5. Warps run one at
+  // a time, because the deferred row buffer is shared and another warp's
+  // use of it can let a level run serially, after which the program
+  // completes. The warps stay held until a core reset frees them all. A deferred row write of a later
+  // warp issues the held branches of the earlier ones again, so the capture
+  // can name any of them.
+  task automatic hold_every_warp();
+    logic [31:0] value;
+    int          start;
+    int          checked;
+    bit          waiting;
+    latency_low = 2;
+    latency_high = 6;
+    checked = 0;
+    for (int first = 0; first < warps; first++) begin
+      for (int s = 0; s < 2; s++)
+        launch(s, first, programs.past_depth_program(8));
+      start = cycle;
+      do begin
+        @(posedge core_clk);
+        waiting = 0;
+        waiting = !model[0].stuck[first] || !model[1].stuck[first];
+        if (cycle - start > 3000)
+          fail_now($sformatf("warp %0d: no cause 5 on both schedulers within 3000 cycles", first));
+      end while (waiting);
+      wait_cycles(4);
+
+      // Expect both ERR bits and both captures, then clear both
+      ahb_read(ADDR_STATUS, value);
+      if (value[1:0] != 2'b11)
+        error($sformatf("warp %0d: STATUS %h after cause 5 on both schedulers", first, value));
+      for (int s = 0; s < 2; s++) begin
+        ahb_read(ADDR_ERRCAP0 + 16'(4 * s), value);
+        if (value[11:0] != {3'(model[s].error_split), 5'(model[s].error_warp), 4'd5})
+          error($sformatf("ERRCAP%0d reads %h, expected cause 5 warp %0d split %0d", s, value, model[s].error_warp, model[s].error_split));
+        else
+          checked++;
+        model[s].clear_error();
+      end
+      ahb_write(ADDR_STATUS, 32'h3);
+    end
+    $display("cycle %0d: %0d warps reported every valid split held, %0d captures checked", cycle, 2 * warps, checked);
+
+    // only the core reset frees them
+    reset_core();
     check_status(32'h0);
     latency_low = 2;
     latency_high = 20;
@@ -2264,16 +2433,14 @@ module lestes_ws_tb;
   endtask
 
   // A 32-way switch on four warps of one scheduler under scoreboard stalls,
-  // with sustained work on the other scheduler. Every warp must finish,
-  // unless expect_stuck, when the first stuck warp must report cause 5.
-  task automatic run_progress(string name, int case_kind, int depth, bit expect_stuck);
-    logic [31:0] value;
-    int          cases;
-    int          other;
+  // with sustained work on the other scheduler; every warp must finish
+  task automatic run_switch32(string name, int case_kind, int depth);
+    int cases;
+    int other;
     if (!$value$plusargs("cases=%d", cases))
       cases = PROGRESS_CASES;
+    bench_defaults();
     cycle_limit = cycle + 40000;
-    errors_expected = 1;
     stall_percent = 30;
     same_cycle_percent = 10;
     for (int s = 0; s < 2; s++) begin
@@ -2282,29 +2449,8 @@ module lestes_ws_tb;
                cases, depth);
       for (int w = 0; w < 4; w++)
         launch(s, w, programs.progress_program(PROGRESS_WAYS, cases, case_kind, depth));
-      for (int w = 0; w < 16; w++)
-        launch(other, w, programs.sized_program(5, 200, 0));
-      while (!all_done() && model[0].error_count == 0 && model[1].error_count == 0)
-        @(posedge core_clk);
-
-      // Check a stuck warp against the model and the error capture
-      if (model[s].error_count != 0 || model[other].error_count != 0) begin
-        if (model[other].error_count != 0)
-          fail_now($sformatf("%s: busy scheduler %0d reports cause %0d for warp %0d", name, other, model[other].error_cause,
-                             model[other].error_warp));
-        wait_cycles(40);
-        ahb_read(ADDR_ERRCAP0 + 16'(4 * s), value);
-        $display("ERRCAP%0d %h: cause %0d warp %0d split %0d; the model has cause %0d warp %0d split %0d", s, value, value[3:0],
-                 value[8:4], value[11:9], model[s].error_cause, model[s].error_warp, model[s].error_split);
-        if (!expect_stuck || model[s].error_cause != 5)
-          fail_now($sformatf("%s: scheduler %0d warp %0d stops with cause %0d, so its threads never finish", name, s, model[s].error_warp,
-                             model[s].error_cause));
-        check_error(s, 5, model[s].error_warp, model[s].error_split);
-        $display("%s: warp %0d reports cause 5 past depth %0d", name, model[s].error_warp, depth - 1);
-        return;
-      end
-      if (expect_stuck)
-        fail_now($sformatf("%s: every warp finished, expected cause 5 past depth %0d", name, depth - 1));
+      for (int w = 0; w < 8; w++)
+        launch(other, w, programs.sized_program(5, 120, 0));
       wait_done(name);
     end
     stall_percent = 0;
@@ -2313,39 +2459,357 @@ module lestes_ws_tb;
     check_no_errors();
   endtask
 
-  function automatic int progress_depth();
-    int depth;
-    if (!$value$plusargs("depth=%d", depth))
-      depth = PROGRESS_DEPTH;
-    return depth;
-  endfunction
+  // Knobs that earlier tests of a run may have changed
+  task automatic bench_defaults();
+    latency_low = 2;
+    latency_high = 20;
+    slow_low = 20;
+    slow_high = 32;
+    work_conserving = 0;
+    gang_mode = 0;
+    burst_sorted = 0;
+    burst_gap_low = 1;
+    burst_gap_high = 2;
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    stall_percent = 0;
+    same_cycle_percent = 0;
+    idle_stall_percent = 0;
+    stray_event_percent = 0;
+    releases_held = 0;
+    park_exits = 0;
+    errors_expected = 0;
+    for (int s = 0; s < 2; s++) begin
+      model[s].error_count = 0;
+      model[s].launch_bound = LAUNCH_SLACK + warps;
+      model[s].latency_checks = 0;
+    end
+    watch_picks(1);
+  endtask
 
   // eight cases of two nested branches each, joined at one slot
   task automatic test_switch8();
-    logic [31:0] value;
-    int          stuck_sched;
-    cycle_limit = 30000;
-    errors_expected = 1;
+    bench_defaults();
+    cycle_limit = cycle + 30000;
     for (int w = 0; w < 4; w++)
       for (int s = 0; s < 2; s++)
         launch(s, w, programs.switch_program(3, 1));
-    while (!all_done() && model[0].error_count == 0 && model[1].error_count == 0)
-      @(posedge core_clk);
-    if (model[0].error_count == 0 && model[1].error_count == 0) begin
-      wait_done("switch8");
-      check_counters();
-      check_no_errors();
-      return;
+    wait_done("switch8");
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // The holder ends at its slot and the split that takes the token ends one
+  // or two cycles later, by arrival and by exit. The bursts return the
+  // splits in split order, holder first.
+  task automatic test_token_handoff();
+    string kinds[2];
+    kinds = '{"arrival", "exit"};
+    bench_defaults();
+    cycle_limit = cycle + 30000;
+    gang_mode = 1;
+    burst_sorted = 1;
+    watch_picks(1);
+    latency_low = 2;
+    latency_high = 4;
+    for (int s = 0; s < 2; s++)
+      foreach (model[s].handoffs[k, d])
+        model[s].handoffs[k][d] = 0;
+    for (int exits = 0; exits < 2; exits++)
+      for (int gap = 1; gap <= 2; gap++) begin
+        burst_gap_low = gap;
+        burst_gap_high = gap;
+        for (int w = 0; w < 4; w++)
+          for (int s = 0; s < 2; s++)
+            launch(s, w, programs.handoff_program(exits));
+        wait_done($sformatf("token handoff by %s, returns %0d cycles apart", kinds[exits], gap));
+      end
+    gang_mode = 0;
+    burst_sorted = 0;
+    burst_gap_low = 1;
+    burst_gap_high = 2;
+    for (int k = 0; k < 2; k++)
+      for (int d = 0; d < 2; d++) begin
+        $display("token passed on by an %s %0d cycles after it arrived: %0d and %0d", kinds[k], d + 1, model[0].handoffs[k][d],
+                 model[1].handoffs[k][d]);
+        if (model[0].handoffs[k][d] == 0 || model[1].handoffs[k][d] == 0)
+          error($sformatf("no split ended by %s %0d cycles after it received the token", kinds[k], d + 1));
+      end
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // A non-holder branches while split RAM 1 is full and the deferred row
+  // buffer holds the holder's new split: it is held, and issues the branch
+  // again after the buffer's row write
+  task automatic test_nonholder_buffer();
+    logic [31:0] value;
+    int          w;
+    int          s;
+    int          other;
+    bench_defaults();
+    cycle_limit = cycle + 30000;
+    gang_mode = 1;
+    burst_sorted = 1;
+    burst_gap_low = 1;
+    burst_gap_high = 1;
+    latency_low = 2;
+    latency_high = 4;
+    for (int k = 0; k < 2; k++) begin
+      model[k].buffer_holds = 0;
+      model[k].buffer_wakes = 0;
     end
-    stuck_sched = model[0].error_count != 0 ? 0 : 1;
-    wait_cycles(40);
-    ahb_read(ADDR_STATUS, value);
-    $display("STATUS %h", value);
-    ahb_read(ADDR_ERRCAP0 + 16'(4 * stuck_sched), value);
-    $display("ERRCAP%0d %h: cause %0d warp %0d split %0d; the model has cause %0d warp %0d split %0d", stuck_sched, value, value[3:0],
-             value[8:4], value[11:9], model[stuck_sched].error_cause, model[stuck_sched].error_warp, model[stuck_sched].error_split);
-    fail_now($sformatf("switch8: scheduler %0d warp %0d has every live split held (cause %0d), so its threads never finish",
-                       stuck_sched, model[stuck_sched].error_warp, model[stuck_sched].error_cause));
+    for (int warp = 0; warp < 4; warp++)
+      for (int k = 0; k < 2; k++)
+        launch(k, warp, programs.buffer_program(16));
+    while (model[0].buffer_holds + model[1].buffer_holds == 0 && !all_done())
+      @(posedge core_clk);
+    if (model[0].buffer_holds + model[1].buffer_holds == 0)
+      fail_now("nonholder_buffer: no non-holder branch found split RAM 1 full and the buffer full");
+
+    // Read back the other split RAM, which the branch found full
+    s = model[0].buffer_holds != 0 ? 0 : 1;
+    w = model[s].buffer_hold_warp;
+    other = model[s].buffer_hold_split < 4 ? 4 : 0;
+    for (int x = other; x < other + 4; x++) begin
+      ahb_read(table_address(s, 3, w, x, 0), value);
+      if (!value[0])
+        error($sformatf("nonholder_buffer: scheduler %0d warp %0d split %0d reads %h, not valid beside the held branch", s, w, x, value));
+    end
+    wait_done("nonholder_buffer");
+    gang_mode = 0;
+    burst_sorted = 0;
+    burst_gap_high = 2;
+    for (int k = 0; k < 2; k++) begin
+      $display("scheduler %0d: %0d non-holder branches held for the buffer, %0d held splits made eligible by a deferred row write", k,
+               model[k].buffer_holds, model[k].buffer_wakes);
+      if (model[k].buffer_holds == 0 || model[k].buffer_wakes == 0)
+        error($sformatf("scheduler %0d: no non-holder branch held for the buffer and woken by its write", k));
+    end
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // Issues of C and issued thread-instructions against a machine that
+  // reconverges every branch, for the token_cost programs and switch8
+  task automatic cost_run(string name, int prog, logic [29:0] marks[$], int expect_marks);
+    int     ideal_issues;
+    longint ideal_threads;
+    int     ideal_marks;
+    int     issues;
+    longint threads;
+    int     marked;
+    int     part_issues;
+    longint part_threads;
+    int     part_marks;
+    longint held_threads;
+    ideal_issues = 0;
+    ideal_threads = 0;
+    ideal_marks = 0;
+    foreach (marks[i]) begin
+      programs.ideal_run(prog, '1, marks[i], part_issues, part_threads, part_marks);
+      ideal_marks += part_marks;
+    end
+    programs.ideal_run(prog, '1, '1, ideal_issues, ideal_threads, part_marks);
+    issues = model[0].issues;
+    threads = thread_issues[0];
+    held_threads = model[0].held_threads;
+    foreach (marks[i])
+      pc_issues[marks[i]] = 0;
+    launch(0, 0, prog);
+    wait_done(name);
+    issues = model[0].issues - issues;
+    threads = thread_issues[0] - threads;
+    marked = 0;
+    foreach (marks[i])
+      marked += pc_issues[marks[i]];
+    $display("%s: %0d issues, %0d thread-instructions (%0.1f%% of lanes); ideal %0d issues, %0d thread-instructions (%0.1f%%)", name,
+             issues, threads, 100.0 * real'(threads) / real'(32 * issues), ideal_issues, ideal_threads,
+             100.0 * real'(ideal_threads) / real'(32 * ideal_issues));
+    held_threads = model[0].held_threads - held_threads;
+    $display("%s: %0d thread-instructions were held branches issued again", name, held_threads);
+    if (threads - held_threads != ideal_threads)
+      error($sformatf("%s: %0d thread-instructions issued, %0d of them held, and every thread's path holds %0d", name, threads,
+                      held_threads, ideal_threads));
+    if (marks.size() != 0) begin
+      $display("%s: C issued %0d times, ideal %0d, expected %0d", name, marked, ideal_marks, expect_marks);
+      if (marked != expect_marks)
+        error($sformatf("%s: C issued %0d times, the specification gives %0d", name, marked, expect_marks));
+    end
+  endtask
+
+  task automatic test_token_cost();
+    int          prog;
+    logic [29:0] marks[$];
+    int          rounds;
+    bench_defaults();
+    cycle_limit = cycle + 30000;
+    latency_low = 2;
+    latency_high = 10;
+    rounds = 8;
+    for (int bits = 1; bits <= 2; bits++) begin
+      prog = programs.cost_program(bits, rounds);
+      marks = programs.marks;
+      cost_run($sformatf("token_cost, inner branch on tid & %0d", (1 << bits) - 1), prog, marks, (1 + (1 << bits)) * rounds);
+    end
+    marks.delete();
+    cost_run("token_cost, switch8", programs.switch_program(3, 1), marks, 0);
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // Program one level past the nesting limit on warp 3 of scheduler 0 alone,
+  // without and with a stall on its last single thread
+  task automatic test_past_depth();
+    logic [31:0] value;
+    int          start;
+    int          prog;
+    bench_defaults();
+    cycle_limit = cycle + 60000;
+    errors_expected = 1;
+    prog = programs.past_depth_program(PAST_DEPTH_TRIPS);
+    for (int stalled = 0; stalled < 2; stalled++) begin
+      if (stalled) begin
+        park_warp = 3;
+        park_split = 3;
+      end
+      launch(0, 3, prog);
+
+      // Read back the state the specification's walk-through reaches
+      start = cycle;
+      while (!model[0].split[3][0].held) begin
+        @(posedge core_clk);
+        if (cycle - start > 5000 || model[0].stuck[3])
+          fail_now("past_depth: the holder was never held at level 9");
+      end
+      for (int x = 1; x < 8; x++) begin
+        ahb_read(table_address(0, 3, 3, x, 0), value);
+        if (!value[0])
+          error($sformatf("past_depth: split %0d reads %h at the first hold, not valid", x, value));
+      end
+      ahb_read(table_address(0, 4, 3, 7, 0), value);
+      if (value[1:0] != 2'b11)
+        error($sformatf("past_depth: slot 7 reads %h at the first hold, not a valid serial slot", value));
+
+      if (stalled) begin
+        while (!model[0].split[3][3].parked) begin
+          @(posedge core_clk);
+          if (cycle - start > 20000)
+            fail_now("past_depth: the last single thread did not park");
+        end
+        if (model[0].stuck[3])
+          fail_now("past_depth: cause 5 while the last single thread is parked");
+        ahb_read(table_address(0, 3, 3, 3, 0), value);
+        if (!value[8])
+          error($sformatf("past_depth: split 3 reads %h while its stall is open, not parked", value));
+        ahb_read(ADDR_STATUS, value);
+        if (value[0])
+          error("past_depth: STATUS.ERR0 set while the last single thread is parked");
+      end
+      while (!model[0].stuck[3]) begin
+        @(posedge core_clk);
+        if (cycle - start > 20000)
+          fail_now("past_depth: no cause 5");
+      end
+      wait_cycles(20);
+      if (stalled && (park_release_at < 0 || model[0].error_at <= park_release_at))
+        error($sformatf("past_depth: cause 5 in cycle %0d, before the release of the parked split in cycle %0d", model[0].error_at,
+                        park_release_at));
+      ahb_read(ADDR_STATUS, value);
+      if (!value[0])
+        error($sformatf("past_depth: STATUS reads %h after cause 5", value));
+      ahb_read(ADDR_ERRCAP0, value);
+      $display("past_depth%s: ERRCAP0 reads %h in cycle %0d, cause 5 in cycle %0d", stalled ? " with a stall" : "", value, cycle,
+               model[0].error_at);
+      if (value != 32'h0000_0035)
+        error($sformatf("past_depth: ERRCAP0 reads %h, expected 00000035", value));
+      ahb_write(ADDR_STATUS, 32'h1);
+      model[0].clear_error();
+      reset_core();
+    end
+    errors_expected = 0;
+    check_status(32'h0);
+  endtask
+
+  // Threads leave a divergent loop after one, two and three iterations,
+  // alone and on the first side of a serial if/else, and the loop opens
+  // one slot
+  task automatic test_loop_exits();
+    int start;
+    bench_defaults();
+    cycle_limit = cycle + 30000;
+    latency_low = 2;
+    latency_high = 10;
+    for (int s = 0; s < 2; s++)
+      model[s].open_slots_high[0] = 0;
+    for (int s = 0; s < 2; s++)
+      launch(s, 0, programs.loop_exit_program(0, 0));
+    wait_done("loop_exits alone");
+    for (int s = 0; s < 2; s++) begin
+      $display("scheduler %0d: loop alone, %0d slots open at most", s, model[s].open_slots_high[0]);
+      if (model[s].open_slots_high[0] != 1)
+        error($sformatf("scheduler %0d: the loop alone had %0d slots open, expected 1", s, model[s].open_slots_high[0]));
+      model[s].open_slots_high[1] = 0;
+      model[s].late_serials = 0;
+      launch(s, 1, programs.loop_exit_program(1, 10));
+    end
+
+    // Read the slots back while the loop's serial slot is open
+    start = cycle;
+    while (model[0].late_serials == 0 || model[1].late_serials == 0) begin
+      @(posedge core_clk);
+      if (all_done() || cycle - start > 5000)
+        fail_now("loop_exits: the loop under the serial slot did not open a serial slot in phase 1");
+    end
+    for (int s = 0; s < 2; s++)
+      for (int x = 0; x < 3; x++)
+        check_table(s, 4, 1, x, 0);
+    wait_done("loop_exits under a serial slot");
+    for (int s = 0; s < 2; s++) begin
+      $display("scheduler %0d: loop under a serial slot, %0d slots open at most", s, model[s].open_slots_high[1]);
+      if (model[s].open_slots_high[1] != 3)
+        error($sformatf("scheduler %0d: the loop under a serial slot had %0d slots open, expected 3", s, model[s].open_slots_high[1]));
+    end
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // A four-arm cascade starts serially and a split frees before its second
+  // condition, which must still open a same_pc serial slot. The cascade's
+  // threads then meet at its join and issue it once.
+  task automatic test_cascade_free();
+    int          start;
+    int          prog;
+    logic [29:0] join_pc;
+    bench_defaults();
+    cycle_limit = cycle + 30000;
+    latency_low = 2;
+    latency_high = 10;
+    prog = programs.cascade_program(12, 3, 6);
+    join_pc = programs.marks[0];
+    pc_issues[join_pc] = 0;
+    for (int s = 0; s < 2; s++) begin
+      model[s].same_pc_free = 0;
+      launch(s, 0, prog);
+    end
+    start = cycle;
+    while (model[0].same_pc_free == 0 || model[1].same_pc_free == 0) begin
+      @(posedge core_clk);
+      if (all_done() || cycle - start > 5000)
+        fail_now("cascade_free: no split was free when the second condition branched");
+    end
+    for (int s = 0; s < 2; s++)
+      for (int x = 0; x < 4; x++)
+        check_table(s, 4, 0, x, 0);
+    wait_done("cascade_free");
+    for (int s = 0; s < 2; s++)
+      $display("scheduler %0d: %0d serial slots, %0d same_pc slots opened beside a free split", s, model[s].serials,
+               model[s].same_pc_free);
+    $display("cascade join issued %0d times on two warps", pc_issues[join_pc]);
+    if (pc_issues[join_pc] != 2)
+      error($sformatf("cascade_free: the cascade's join issued %0d times on two warps, expected once on each", pc_issues[join_pc]));
+    check_counters();
+    check_no_errors();
   endtask
 
   task automatic run_test(string name);
@@ -2364,10 +2828,15 @@ module lestes_ws_tb;
       "backtoback":      test_backtoback();
       "return_distance": test_return_distance();
       "switch8":         test_switch8();
-      "progress_switch": run_progress(name, 1, 0, 0);
-      "progress_deep":   run_progress(name, 1, progress_depth(), 0);
-      "progress_loop":   run_progress(name, 3, 0, 0);
-      "progress_past":   run_progress(name, 1, progress_depth() + 1, 1);
+      "token_handoff":   test_token_handoff();
+      "nonholder_buffer": test_nonholder_buffer();
+      "token_cost":      test_token_cost();
+      "past_depth":      test_past_depth();
+      "loop_exits":      test_loop_exits();
+      "cascade_free":    test_cascade_free();
+      "switch32_nested": run_switch32(name, 1, 0);
+      "switch32_depth":  run_switch32(name, 1, NESTING_LIMIT - 5);
+      "switch32_loop":   run_switch32(name, 3, 0);
       default:           fail_now($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2379,6 +2848,13 @@ module lestes_ws_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    model_only = $test$plusargs("model_only");
+    for (int s = 0; s < 2; s++) begin
+      pick_enable[s] = 1;
+      pick_warp[s] = 0;
+      for (int w = 0; w < 32; w++)
+        pick_pointer[s][w] = 0;
+    end
     cycle_limit = 60000;
     warps = 32;
     rng = new(seed ^ 32'h5EED);
@@ -2391,8 +2867,8 @@ module lestes_ws_tb;
         trace_sched = 0;
       model[trace_sched].trace_warp = trace_warp;
     end
-    $display("test %s, seed %0d, core period %0.3f ns, return to eligible %0d cycles", test_name, seed, core_period,
-             model[0].return_to_eligible);
+    $display("test %s, seed %0d, core period %0.3f ns, return to eligible %0d cycles%s", test_name, seed, core_period,
+             model[0].return_to_eligible, model_only ? ", model only" : "");
     start_up();
 
     // Run the tests of a comma-separated list one after another

@@ -70,6 +70,8 @@ package ws_program_pkg;
     bit          slow_code;
     int          deep_case;
     int          deep_levels;
+    logic [29:0] marks[$];
+    int          arms_later[$];
     bench_random rng;
 
     function new(int unsigned seed);
@@ -763,7 +765,25 @@ package ws_program_pkg;
         members.push_back(t);
       deep_case = -1;
       if (depth > 0) begin
-        deep_case = cases.pop_front();
+        // The deep case is the last, on the holder's side of every compare,
+        // and a used case in each sibling subtree makes every compare diverge
+        cases.delete();
+        deep_case = ways - 1;
+        for (int half = 1; half < ways; half *= 2)
+          cases.push_back(ways - 1 - half);
+        order.delete();
+        for (int c = 0; c < ways - 1; c++) begin
+          pick = 0;
+          foreach (cases[i])
+            pick |= cases[i] == c;
+          if (!pick)
+            order.push_back(c);
+        end
+        while (cases.size() < used - 1) begin
+          pick = rng.range(0, order.size() - 1);
+          cases.push_back(order[pick]);
+          order.delete(pick);
+        end
         deep_levels = depth;
         for (int k = 0; k <= depth; k++) begin
           pick = rng.range(0, members.size() - 1);
@@ -781,6 +801,373 @@ package ws_program_pkg;
       stop();
       deep_case = -1;
       return end_program();
+    endfunction
+
+    // A compare tree that deals groups base + width * k (width each) to
+    // side k and the other threads to the main path, which is the taken
+    // side of every compare, so that the token holder keeps it. The tree
+    // adds log2 of the paths to the nesting depth, where a chain of side
+    // branches on one join would add one for each side.
+    function void side_tree(int sides, int base, int width, int labels[$]);
+      int main_label;
+      main_label = new_label();
+      side_compare(0, sides, base, width, labels, main_label);
+      place(main_label);
+    endfunction
+
+    function void side_compare(int low, int high, int base, int width, int labels[$], int main_label);
+      int middle;
+      int then_label;
+      logic [31:0] lower;
+      if (low == high) begin
+        jump(low == labels.size() ? main_label : labels[low]);
+        return;
+      end
+      middle = (low + high + 1) / 2;
+      lower = '0;
+      for (int k = low; k < middle; k++)
+        lower |= groups_in(base + width * k, base + width * k + width - 1);
+      then_label = new_label();
+      branch(~lower, then_label);
+      side_compare(low, middle - 1, base, width, labels, main_label);
+      place(then_label);
+      side_compare(middle, high, base, width, labels, main_label);
+    endfunction
+
+    // The fall-through side runs to label, so that the branching split keeps
+    // the main path
+    function void side_arm(logic [31:0] mask, int label);
+      int next;
+      next = new_label();
+      branch(~mask, next);
+      jump(label);
+      place(next);
+    endfunction
+
+    function void seven_sides();
+      for (int k = 0; k < 7; k++)
+        arms_later.push_back(new_label());
+      side_tree(7, 0, 3, arms_later);
+    endfunction
+
+    // Level k (1 to 9) sends threads below 32 - k deeper, thread 32 - k
+    // loops alone (trips, half as many again at level 7) and goes to
+    // join_k, and each join_k goes to join_(k-1)
+    function int past_depth_program(int trips);
+      int deeper[10];
+      int join_level[10];
+      begin_program("past_depth");
+      for (int k = 1; k <= 9; k++) begin
+        deeper[k] = new_label();
+        join_level[k] = new_label();
+      end
+      for (int k = 1; k <= 9; k++) begin
+        branch(32'((64'd1 << (32 - k)) - 1), deeper[k]);
+        busy_loop(1, k == 7 ? trips * 3 / 2 : trips);
+        jump(join_level[k]);
+        place(deeper[k]);
+      end
+      plain(2);
+      for (int k = 9; k >= 2; k--) begin
+        place(join_level[k]);
+        jump(join_level[k - 1]);
+      end
+      place(join_level[1]);
+      stop();
+      return end_program();
+    endfunction
+
+    // An else-if chain of four arms on one join whose arms end together, so
+    // that the four splits return in one burst. With exits the first three
+    // arms exit instead of meeting. The last path then branches, which only
+    // the token holder can do at once, so a token left on a freed split
+    // shows at the issue port.
+    function int handoff_program(bit exits);
+      int arm[3];
+      int join_label;
+      begin_program(exits ? "handoff_exit" : "handoff");
+      shuffle_groups(4);
+      join_label = new_label();
+      plain(1);
+      for (int j = 0; j < 3; j++) begin
+        arm[j] = new_label();
+        branch(groups_in(j, j), arm[j]);
+      end
+      plain(2);
+      if (exits) begin
+        plain(1);
+        if_else(some_of(groups_in(3, 3), 4), 1, 2);
+        stop();
+      end else begin
+        jump(join_label);
+      end
+      for (int j = 0; j < 3; j++) begin
+        place(arm[j]);
+        plain(4 - j);
+        arm_end(exits, join_label);
+      end
+      place(join_label);
+      plain(1);
+      if_else(32'h5555_5555, 1, 2);
+      stop();
+      return end_program();
+    endfunction
+
+    function void arm_end(bit exits, int label);
+      if (exits)
+        stop();
+      else
+        jump(label);
+    endfunction
+
+    // Four side arms fill split RAM 1, then both sides of an if/else branch
+    // at once: the holder's branch takes split 2 through the deferred row
+    // buffer and the new split 1 branches while the buffer is full.
+    function int buffer_program(int side_rounds);
+      int join_all;
+      int next;
+      int holder_side;
+      int outer_join;
+      begin_program("nonholder_buffer");
+      shuffle_groups(32);
+      join_all = new_label();
+      plain(1);
+      for (int j = 0; j < 4; j++) begin
+        next = new_label();
+        branch(groups_in(3 * (j + 1), 31), next);
+        slow_loop(2, side_rounds);
+        jump(join_all);
+        place(next);
+      end
+      holder_side = new_label();
+      outer_join = new_label();
+      branch(groups_in(22, 31), holder_side);
+      if_else(groups_in(12, 16), 1, 2);
+      jump(outer_join);
+      place(holder_side);
+      if_else(groups_in(22, 26), 1, 2);
+      place(outer_join);
+      plain(1);
+      place(join_all);
+      plain(1);
+      stop();
+      return end_program();
+    endfunction
+
+    // An if/else on tid < 16 whose sides each run a uniform loop of rounds
+    // iterations around an inner nest on the low bits of tid and then C.
+    // marks holds the PC of C on either side.
+    function int cost_program(int bits, int rounds);
+      int holder_side;
+      int join_label;
+      begin_program($sformatf("token_cost%0d", bits));
+      for (int t = 0; t < 32; t++)
+        group[t] = t % (1 << bits);
+      marks.delete();
+      holder_side = new_label();
+      join_label = new_label();
+      plain(1);
+      branch(32'h0000_FFFF, holder_side);
+      cost_loop(bits, rounds);
+      jump(join_label);
+      place(holder_side);
+      cost_loop(bits, rounds);
+      place(join_label);
+      plain(1);
+      stop();
+      return end_program();
+    endfunction
+
+    function void cost_loop(int bits, int rounds);
+      int head;
+      head = new_label();
+      place(head);
+      nest(0, (1 << bits) - 1, 1);
+      marks.push_back(pc_of(first.size(), op.size() - open_first));
+      plain(1);
+      set_uniform_trips(rounds);
+      loop_back(head);
+    endfunction
+
+    // A divergent loop whose threads leave after one, two and three
+    // iterations. Under serial, seven side arms first take every split and
+    // the loop runs on the first side of a serial if/else.
+    function int loop_exit_program(bit serial, int side_rounds);
+      int join_all;
+      int loop_side;
+      int inner_join;
+      begin_program(serial ? "loop_exits_serial" : "loop_exits");
+      shuffle_groups(32);
+      plain(1);
+      if (!serial) begin
+        exit_loop_body();
+        plain(1);
+        stop();
+        return end_program();
+      end
+      join_all = new_label();
+      seven_sides();
+      loop_side = new_label();
+      inner_join = new_label();
+      branch(groups_in(21, 26), loop_side);
+      plain(2);
+      jump(inner_join);
+      place(loop_side);
+      exit_loop_body();
+      place(inner_join);
+      plain(1);
+      jump(join_all);
+      side_arms_here(side_rounds, -1, 0, join_all);
+      place(join_all);
+      plain(1);
+      stop();
+      return end_program();
+    endfunction
+
+    function void side_arms_here(int rounds, int short_arm, int short_rounds, int join_label);
+      foreach (arms_later[k]) begin
+        place(arms_later[k]);
+        slow_loop(2, k == short_arm ? short_rounds : rounds);
+        jump(join_label);
+      end
+      arms_later.delete();
+    endfunction
+
+    // slow body, so that the loop's slot stays open long enough to be read
+    function void exit_loop_body();
+      int head;
+      head = new_label();
+      for (int t = 0; t < 32; t++)
+        trips[t] = 1 + group[t] % 3;
+      place(head);
+      slow_code = 1;
+      plain(1);
+      slow_code = 0;
+      loop_back(head);
+      plain(1);
+    endfunction
+
+    // A four-arm else-if cascade that starts serially with every split
+    // taken by seven side arms. Side arm 0 ends while the first arm runs,
+    // so a split is free when the second condition opens its same_pc slot.
+    // marks holds the PC of the cascade's join.
+    function int cascade_program(int side_rounds, int short_rounds, int first_arm_rounds);
+      int join_all;
+      int side;
+      int arm[3];
+      int cascade_join;
+      begin_program("cascade_free");
+      shuffle_groups(32);
+      join_all = new_label();
+      plain(1);
+      seven_sides();
+      cascade_join = new_label();
+      for (int j = 0; j < 3; j++) begin
+        arm[j] = new_label();
+        branch(groups_in(21 + 3 * j, 23 + 3 * j), arm[j]);
+      end
+      plain(2);
+      jump(cascade_join);
+      place(arm[0]);
+      slow_loop(2, first_arm_rounds);
+      jump(cascade_join);
+      for (int j = 1; j < 3; j++) begin
+        place(arm[j]);
+        plain(1 + j);
+        jump(cascade_join);
+      end
+      place(cascade_join);
+      marks.delete();
+      marks.push_back(pc_of(first.size(), op.size() - open_first));
+      plain(1);
+      jump(join_all);
+      side_arms_here(side_rounds, 0, short_rounds, join_all);
+      place(join_all);
+      plain(1);
+      stop();
+      return end_program();
+    endfunction
+
+    // Issues of a stack machine that reconverges every branch at its
+    // post-dominator, the ideal that the design is measured against; count
+    // gives the issues at one PC
+    function void ideal_run(int prog, logic [31:0] mask, logic [29:0] count_pc, output int issues, output longint threads,
+                            output int count);
+      int          stack_pc[$];
+      int          stack_rpc[$];
+      logic [31:0] stack_mask[$];
+      int          visits[32][];
+      int          index;
+      int          g;
+      int          top;
+      int          reconverge;
+      logic [31:0] go;
+      logic [31:0] here;
+      issues = 0;
+      threads = 0;
+      count = 0;
+      for (int t = 0; t < 32; t++) begin
+        visits[t] = new[loops[prog] + 1];
+        foreach (visits[t][i])
+          visits[t][i] = 0;
+      end
+      stack_pc.push_back(0);
+      stack_rpc.push_back(-2);
+      stack_mask.push_back(mask);
+      while (stack_pc.size() > 0 && issues < 1000000) begin
+        top = stack_pc.size() - 1;
+        if (stack_mask[top] == '0 || stack_pc[top] == stack_rpc[top]) begin
+          void'(stack_pc.pop_back());
+          void'(stack_rpc.pop_back());
+          void'(stack_mask.pop_back());
+          continue;
+        end
+        index = stack_pc[top];
+        here = stack_mask[top];
+        g = first[prog] + index;
+        issues++;
+        threads += $countones(here);
+        if (pc_of(prog, index) == count_pc)
+          count++;
+        case (op[g])
+          OP_PLAIN:
+            stack_pc[top] = index + 1;
+          OP_JUMP:
+            stack_pc[top] = target[g];
+          OP_BRANCH, OP_LOOP: begin
+            go = '0;
+            for (int t = 0; t < 32; t++)
+              if (here[t]) begin
+                go[t] = thread_taken(g, t, op[g] == OP_LOOP ? visits[t][loop_slot[g]] : 0);
+                if (op[g] == OP_LOOP)
+                  visits[t][loop_slot[g]]++;
+              end
+            if (go == '0) begin
+              stack_pc[top] = index + 1;
+            end else if (go == here) begin
+              stack_pc[top] = target[g];
+            end else begin
+              reconverge = pdom[g] == PDOM_EXIT ? -1 : int'(pdom[g][11:0]);
+              if (reconverge < 0) begin
+                void'(stack_pc.pop_back());
+                void'(stack_rpc.pop_back());
+                void'(stack_mask.pop_back());
+              end else begin
+                stack_pc[top] = reconverge;
+              end
+              stack_pc.push_back(index + 1);
+              stack_rpc.push_back(reconverge);
+              stack_mask.push_back(here & ~go);
+              stack_pc.push_back(target[g]);
+              stack_rpc.push_back(reconverge);
+              stack_mask.push_back(go);
+            end
+          end
+          default:
+            foreach (stack_mask[i])
+              stack_mask[i] = stack_mask[i] & ~here;
+        endcase
+      end
     endfunction
 
     // divergent loops: do-while, nested, while, and a loop inside an if
@@ -813,10 +1200,10 @@ package ws_program_pkg;
       return end_program();
     endfunction
 
-    // Seven side arms hold seven splits in long loops on one join, so that
-    // the eighth path runs its else-if chain serially.
+    // Seven side paths of a compare tree hold seven splits in long loops on
+    // one join, so that the eighth path runs its else-if chain serially.
     function int serial_chain_program(int arms, int freed_arm, int freed_rounds, int side_rounds);
-      int side[7];
+      int side[$];
       int join_label;
       int chain_join;
       int arm[8];
@@ -824,10 +1211,9 @@ package ws_program_pkg;
       begin_program($sformatf("serial_chain%0d", arms));
       shuffle_groups(32);
       join_label = new_label();
-      for (int k = 0; k < 7; k++) begin
-        side[k] = new_label();
-        branch(groups_in(3 * k, 3 * k + 2), side[k]);
-      end
+      for (int k = 0; k < 7; k++)
+        side.push_back(new_label());
+      side_tree(7, 0, 3, side);
       // chain path: groups 21 .. 31 split over the arms
       chain_join = new_label();
       for (int j = 0; j < arms - 1; j++) begin
@@ -839,7 +1225,7 @@ package ws_program_pkg;
       for (int j = 0; j < arms - 1; j++) begin
         place(arm[j]);
         // a nested if/else under the serial slot where slots remain
-        if (j == arms - 2 && arms <= 6)
+        if (j == arms - 2 && arms <= 5)
           if_else(some_of(chain_arm(j, arms), 1), 1, 2);
         plain(2 + j % 2);
         jump(chain_join);
@@ -866,11 +1252,11 @@ package ws_program_pkg;
       return mask;
     endfunction
 
-    // Three side arms and four nest levels with long else sides fill the
+    // Three side paths of a compare tree and four nest levels with long else sides fill the
     // splits, so the fifth if/else runs serially with a divergent loop on
     // its first side.
     function int serial_loop_program(int side_rounds);
-      int side[3];
+      int side[$];
       int join_label;
       int then_label[5];
       int level_join[5];
@@ -878,10 +1264,9 @@ package ws_program_pkg;
       begin_program("serial_loop");
       shuffle_groups(32);
       join_label = new_label();
-      for (int k = 0; k < 3; k++) begin
-        side[k] = new_label();
-        branch(groups_in(2 * k, 2 * k + 1), side[k]);
-      end
+      for (int k = 0; k < 3; k++)
+        side.push_back(new_label());
+      side_tree(3, 0, 2, side);
       for (int level = 0; level < 5; level++) begin
         then_label[level] = new_label();
         level_join[level] = new_label();
@@ -1079,7 +1464,7 @@ package ws_program_pkg;
       plain(1);
       for (int k = 0; k < sides; k++) begin
         side[k] = new_label();
-        branch(groups_in(4 + k, 4 + k), side[k]);
+        side_arm(groups_in(4 + k, 4 + k), side[k]);
       end
       place(outer_branch);
       branch(groups_in(2, 3), outer_then);
