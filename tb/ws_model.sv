@@ -13,7 +13,7 @@ package ws_model_pkg;
   // t + RETURN_TO_ELIGIBLE, and a pick is on the issue port PICK_TO_PORT
   // cycles later. Both figures follow the RTL, not the limits: the plusarg
   // +return_to_eligible=N replaces the first for a run.
-  localparam int RETURN_TO_ELIGIBLE = 4;
+  localparam int RETURN_TO_ELIGIBLE = 5;
   localparam int PICK_TO_PORT = 3;
   localparam int MAX_LOOPS = 40;
 
