@@ -578,10 +578,10 @@ package ws_model_pkg;
           avail[defer_warp][defer_split] = cycle + 1;
         end
 
-        // The write clears held in every warp, a stopped warp included
+        // Clear held in every warp but a stopped one, which keeps it until reset
         for (w = 0; w < warps; w++)
           for (s = 0; s < 8; s++)
-            if (split[w][s].held && split[w][s].valid) begin
+            if (split[w][s].held && split[w][s].valid && !stuck[w]) begin
               split[w][s].held = 0;
               avail[w][s] = cycle + 1;
               buffer_wakes++;
