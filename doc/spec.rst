@@ -653,6 +653,11 @@ other split that would need it is held until the write (see `Out of
 slots`_). When the buffer has waited eight cycles, the pick holds until it
 is written, so that returns drain and free the port.
 
+A deferred row write in the cycle of a pass's R4 update is taken before
+that update. A branch of the pass that needed only the buffer is then not
+held, and a branch that the update holds for any other reason stays held
+after the write.
+
 Scoreboard events
 -----------------
 

@@ -128,6 +128,7 @@ package ws_model_pkg;
     int           drain_split[$];
     int           drain_slot[$];
     bit           ram_written[2];
+    int           held_at[32][8];
     int           merged_split;
 
     // cycle of each free, and whether a return pass made it
@@ -137,6 +138,7 @@ package ws_model_pkg;
     bit           slot_freed_by_pass[32][8];
     bit           in_pass;
     bit           reveal;
+    bit           write_counts;
 
     // counters
     int unsigned  issues;
@@ -280,6 +282,7 @@ package ws_model_pkg;
           blocked_from[w][s] = NEVER;
           blocked_to[w][s] = NEVER;
           ready_since[w][s] = NEVER;
+          held_at[w][s] = -NEVER;
         end
         live[w] = '0;
         stuck[w] = 0;
@@ -581,7 +584,7 @@ package ws_model_pkg;
         // Clear held in every warp but a stopped one, which keeps it until reset
         for (w = 0; w < warps; w++)
           for (s = 0; s < 8; s++)
-            if (split[w][s].held && split[w][s].valid && !stuck[w]) begin
+            if (split[w][s].held && split[w][s].valid && !stuck[w] && held_at[w][s] != cycle) begin
               split[w][s].held = 0;
               avail[w][s] = cycle + 1;
               buffer_wakes++;
@@ -752,8 +755,9 @@ package ws_model_pkg;
 
     // The other RAM first, then the own RAM through the deferred buffer.
     // The branch decides in R3, so a buffer emptied at the end of the cycle
-    // before the pass still counts as full; the hold check in R4 sees the
-    // buffer as it is.
+    // before the pass still counts as full. The hold check in R4 sees the
+    // buffer as it is, and as empty when the row goes out in the same cycle,
+    // because that write is taken before the update.
     function int free_split_for(int w, int s, output bit deferred);
       int other;
       int own;
@@ -763,7 +767,7 @@ package ws_model_pkg;
       for (int i = 0; i < 4; i++)
         if (split_free(w, other + i))
           return other + i;
-      if (!defer_full && (reveal || defer_freed_at < now - 1))
+      if ((!defer_full || (write_counts && defer_goes_now())) && (reveal || defer_freed_at < now - 1))
         for (int i = 0; i < 4; i++)
           if (split_free(w, own + i)) begin
             deferred = 1;
@@ -810,12 +814,14 @@ package ws_model_pkg;
 
     // Check whether a slot, or a split where one would do, freed by one of
     // the two older passes in flight would have let the branch proceed.
-    function bit freed_in_flight(int w, int s, bit split_helps);
+    function bit freed_in_flight(int w, int s, bit split_helps, bit with_write);
       bit deferred;
       bit found;
       reveal = 1;
+      write_counts = with_write;
       found = slot_for(w, s) >= 0 || (split_helps && free_split_for(w, s, deferred) >= 0);
       reveal = 0;
+      write_counts = 0;
       return found;
     endfunction
 
@@ -864,11 +870,26 @@ package ws_model_pkg;
         quick_holds++;
         return;
       end
-      if (freed_in_flight(w, s, split_helps)) begin
+      if (freed_in_flight(w, s, split_helps, 0)) begin
         quick_holds++;
         return;
       end
+
+      // A deferred row that goes out in this cycle is written before the
+      // update, so a branch that waited only for it is not held. It counts
+      // as a buffer hold ended by that write.
+      if (freed_in_flight(w, s, split_helps, 1)) begin
+        quick_holds++;
+        if (!holder(w, s) && buffer_blocked(w, s)) begin
+          buffer_holds++;
+          buffer_wakes++;
+          buffer_hold_warp = w;
+          buffer_hold_split = s;
+        end
+        return;
+      end
       split[w][s].held = 1;
+      held_at[w][s] = now;
       if (split_helps && !holder(w, s) && buffer_blocked(w, s)) begin
         buffer_holds++;
         buffer_hold_warp = w;
@@ -884,6 +905,11 @@ package ws_model_pkg;
         report(5, w, token_valid[w] ? token[w] : s);
         stuck[w] = 1;
       end
+    endfunction
+
+    // The deferred row goes out at the end of this pass when the pass leaves its port idle
+    function bit defer_goes_now();
+      return defer_full && defer_since < now && !ram_written[defer_ram];
     endfunction
 
     // Every split of the other RAM valid, a free one in the own RAM, and the
