@@ -1740,6 +1740,7 @@ module lestes_ws_tb;
   // slot overflow, held branches and splits through the deferred row write
   task automatic test_overflow();
     int start;
+    int full_warp;
     cycle_limit = 40000;
     latency_low = 2;
     latency_high = 10;
@@ -1751,15 +1752,21 @@ module lestes_ws_tb;
           launch(s, w, overflow_variant(w + s + round));
 
     // splits 1 to 3 of a warp whose split RAM 1 is full
+    // Which warp of scheduler 0 gets there first depends on the return timing.
     start = cycle;
-    while (!(model[0].split[3][1].valid && model[0].split[3][2].valid && model[0].split[3][3].valid && !model[0].split[3][3].deferred)) begin
+    full_warp = -1;
+    while (full_warp < 0) begin
       @(posedge core_clk);
-      if (cycle - start > 3000)
-        fail_now("warp 3 never used splits 1 to 3");
+      for (int w = 0; w < warps && full_warp < 0; w++)
+        if (model[0].split[w][1].valid && model[0].split[w][2].valid && model[0].split[w][3].valid && !model[0].split[w][3].deferred &&
+            model[0].split[w][4].valid && model[0].split[w][5].valid && model[0].split[w][6].valid && model[0].split[w][7].valid)
+          full_warp = w;
+      if (full_warp < 0 && cycle - start > 3000)
+        fail_now("no warp of scheduler 0 used splits 1 to 3 beside a full split RAM 1");
     end
     for (int s = 1; s < 4; s++)
-      check_table(0, 3, 3, s, 0);
-    $display("warp 3 runs on splits 1 to 3 beside a full split RAM 1");
+      check_table(0, 3, full_warp, s, 0);
+    $display("warp %0d runs on splits 1 to 3 beside a full split RAM 1", full_warp);
     wait_done("overflow");
     for (int s = 0; s < 2; s++)
       $display("scheduler %0d: %0d held branches (%0d released at once after a free in flight), %0d serial slots", s, model[s].holds,
