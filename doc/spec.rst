@@ -65,7 +65,8 @@ RAMs, and these flip-flops.
    * - ``stalled``
      - set by a scoreboard stall, cleared by a release
    * - ``held``
-     - waiting for a slot or split, see `Out of slots`_
+     - waiting for a slot, a split or the deferred row buffer, see `Out of
+       slots`_
    * - ``link``, ``link_valid``
      - the slot the split reconverges at
    * - ``parked``
@@ -105,7 +106,19 @@ reconvergence mask lists all threads that will merge there.
      - the slot whose tag row holds this slot's pdom: itself, or for a
        ``same_pc`` slot its parent's ``pdom_slot``
 
-Each warp also has its ``live`` thread mask and a split round-robin pointer.
+Each warp also has this state.
+
+.. list-table:: Warp state
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - ``live``
+     - the threads that have not exited
+   * - split pointer
+     - the split round-robin pointer of `Issue`_
+   * - ``token_valid``, ``token``
+     - the split that may open slots, see `Out of slots`_
 
 Memories
 --------
@@ -187,34 +200,42 @@ and its split is valid and busy. Otherwise it is dropped and reported
      - stage
      - action
    * - t
-     - R1
+     - R0
      - the return is at the port and is captured in the port register at
        the east edge
    * - t+1
+     - R1
+     - the slot state and the split's link for the chain walk are
+       registered, selected by the port register
+   * - t+2
      - R2
      - the split's link is looked up; row ``warp`` of all eight tag RAMs
        and the needed mask row are addressed
-   * - t+2
+   * - t+3
      - R3
      - tags and masks arrive, forwarding is applied, compare and decision
-   * - t+3
+   * - t+4
      - R4
      - RAM writes and flip-flop updates, at the end of the cycle
-   * - t+4
+   * - t+5
      -
      - the split, or the merged split, can be picked
 
 A return accepted in cycle t makes its split (or the merged split) eligible
-in cycle t+4, within the limit of t+6, and the split can be on the issue
-port in cycle t+7. The two spare cycles are left for timing. This holds for every correct input;
-the drain recovery of `Exits`_ and the new split of a `Deferred row write`_
-are outside it. The bench checks it by assertion.
+in cycle t+5, within the limit of t+6, and the split can be on the issue
+port in cycle t+8. The spare cycle is left for timing. This holds for every
+correct input; the drain recovery of `Exits`_ and the new split of a
+`Deferred row write`_ are outside it. The RTL asserts it, and the bench
+checks it.
 
-The slot state that the R2 chain walk reads is registered in R1, from the
-values the slot flip-flops will hold after that cycle's update, for the
-returning warp or, without a return, for the warp of the next drain. The
-warp selection is then off the path into the mask RAM address. An assertion
-checks in every pass that the registered copy equals the flip-flops.
+Nothing is derived from the return before the port register, because the
+return fans out to the slot logic of every warp. The slot state that the R2
+chain walk reads, and the split's link, are registered in R1 from the values
+the flip-flops will hold after that cycle's update, for the warp and split
+in the port register or, without a return there, for the next drain. The
+warp and split selection is then off the path into the mask RAM address,
+and the input ports drive only the port register. Assertions check in every
+pass that the registered copies equal the flip-flops.
 
 For each new PC (the next PC of a plain or uniform return, or each side of a
 branch) the scheduler compares the PC with the pdom of the split's linked
@@ -247,7 +268,8 @@ The split keeps the taken side, and a new split takes the other side.
 - The new split is taken from the other split RAM, so that the two row
   writes go to different macros in one cycle. If the other RAM has no free
   split of the warp, a free split of the same RAM is used with a `Deferred
-  row write`_. If neither has one, the branch runs serially.
+  row write`_. If neither has one, a branch of the token holder runs
+  serially and a branch of any other split is held (see `Out of slots`_).
 - A new concurrent slot is allocated (tag = pdom, pending = reconvergence =
   issued mask), its parent being the split's linked slot. Both sides link to
   it.
@@ -260,19 +282,28 @@ The split keeps the taken side, and a new split takes the other side.
   allocated: both sides join the linked slot.
 - A side whose PC already equals the pdom arrives at once and needs no
   split. The other side then stays in the branching split, and the slot's
-  pending mask is written without that side's threads.
+  pending mask is written without that side's threads. Outside a serial
+  slot such a branch of the holder therefore opens a concurrent slot
+  whether or not a split is free.
 - A branch whose linked slot is serial never joins it. It allocates a slot
   of its own, see `Serial fallback`_.
 
 Serial fallback
 ~~~~~~~~~~~~~~~
 
-When no free split is left for a divergent branch, the warp runs one side
-at a time. A branch linked to a serial slot allocates a slot of its own, a
-concurrent one when a split is free and a serial one otherwise. A serial slot is
-allocated, with ``phase`` 0. Its mask row holds the branch's full mask and
-the other side's PC, and its tag row holds the pdom. The split keeps the
-taken side and links to the slot.
+When a divergent branch of the token holder has both sides away from the
+pdom and no free split is left (see `Out of slots`_), the warp runs one side
+at a time. A serial slot is allocated with ``phase`` 0. Its mask row holds
+the branch's full mask and the other side's PC, and its tag row holds the
+pdom. The split keeps the taken side and links to the slot. A serial slot
+whose pdom equals that of the slot the split is linked to is a ``same_pc``
+slot: its tag row holds the branch's full mask instead, and its
+``pdom_slot`` is the parent's.
+
+Every new serial slot whose branch has one side already at the pdom starts
+in ``phase`` 1 instead. That side arrives at once, the other side stays in
+the split, and the other side's PC is not used. A divergent loop therefore
+opens one slot, serial or concurrent, whatever the number of iterations.
 
 - First arrival (``phase`` 0): the split restarts at the other side's PC
   with the mask full AND ``live`` AND NOT the arriving threads, and
@@ -281,16 +312,19 @@ taken side and links to the slot.
 - Second arrival (``phase`` 1): the slot releases the merged split (full
   mask AND ``live``, at the pdom) into the arriving split's row, linked to
   the slot's parent.
-- In ``phase`` 1 a branch whose pdom equals the slot's and whose one side
-  is already at the pdom arrives that side at once and keeps the other side
-  in the split, with no new slot. The full mask already contains those
-  threads.
-- A branch with the slot's pdom in ``phase`` 0, or with both sides away
-  from the pdom, allocates a ``same_pc`` serial slot. Its tag row holds the
-  branch's full mask, and its ``pdom_slot`` is the parent's. If one side is
-  already at the pdom, the new slot starts in ``phase`` 1 with that side
-  arrived; otherwise it starts in ``phase`` 0 and its mask row holds the
-  other side's PC and the full mask.
+
+A branch linked to a serial slot never joins it. It proceeds as follows.
+
+- If its pdom differs from the serial slot's, it allocates a concurrent
+  slot when a split is free and a serial one otherwise.
+- If its pdom equals the serial slot's, the slot is in ``phase`` 1 and one
+  side is already at the pdom, that side arrives at once and the other side
+  stays in the split, with no new slot. The full mask already contains
+  those threads.
+- Any other branch with the serial slot's pdom allocates a ``same_pc``
+  serial slot, even when a split is free. A concurrent slot would release
+  its merged split at the parent's pdom, and only a ``same_pc`` slot passes
+  such a split on to its parent.
 - When a ``same_pc`` slot releases, the merged split is at the parent's
   pdom, so it arrives at the parent in the same pass. A chain of ``same_pc``
   slots in ``phase`` 1 is followed through their flip-flops and tag rows, so
@@ -298,29 +332,275 @@ taken side and links to the slot.
   is not a ``same_pc`` slot in ``phase`` 1.
 - A serial slot never takes a join.
 
+A serial divergence takes no split: its sides run one after the other in
+the branching split, and its merged split goes back into that row. A split
+that diverges only serially therefore needs its own split alone, and one
+slot for each open divergence on its path.
+
 Out of slots
 ~~~~~~~~~~~~
 
-A branch that needs a slot when all eight slots of its warp are open
-proceeds as follows.
+Each warp has one slot token, and the split that holds it (the holder) is
+the only split of the warp that opens slots. For a branch of any other split
+every slot counts as taken, so that branch joins its slot, arrives at once,
+takes a free split as described below, or is held. The holder diverges
+concurrently while a split is free and serially otherwise. A serial
+divergence takes no split, so the holder never needs one and never waits for
+one.
+
+The token moves with these rules.
+
+- A launch gives the token to the launched split.
+- When the holder arrives last at a slot, the merged split is written into
+  its own row, so it keeps the token. The same applies to the restart of a
+  serial slot.
+- When the holder ends and ``live`` is not empty (it arrives at a slot that
+  does not release, or exits, and is freed or parked), the same R4 update
+  gives the token to the lowest-numbered split that is valid after the
+  update and linked to the slot the holder arrived at, and clears that
+  split's ``held`` bit. Such a split always exists, and the RTL must
+  assert it.
+- A pass that empties ``live``, and the core reset, clear ``token_valid``.
+
+The token is read with the link in R2 for the branch decision of R3. The
+holder test of the R4 update reads the token flip-flops, which by then hold
+the token moves of both older passes in flight. This is the R2 token brought
+up to date with the same forwarding as the slot state, so no forward of its
+own is needed. A pass therefore sees a token that one of the two older
+passes in flight has just moved to its split, at a distance of one cycle as
+well as two.
+
+- An arrival without a release, or an exit, of a split that holds the token
+  by this test passes the token on in its own R4 update, by the rule above.
+  A split that ends one or two cycles after it receives the token therefore
+  never keeps it.
+- An arrival that releases writes the merged split into the arriving
+  split's row, so a split that received the token in flight keeps it.
+- A branch is decided in R3 from the token as read in R2. If that was a
+  non-holder decision that holds the branch and the up-to-date token names
+  the split, R4 makes the split eligible again at once instead, as after a
+  plain return.
+
+No stage is added, and the latency limit of `Return processing`_ still
+holds. The RTL must assert after every update that the token names a valid
+split while ``live`` is not empty.
+
+A branch that needs a slot when none is free to its split proceeds as
+follows.
 
 - If the split is linked to a concurrent slot and a free split exists, the
   other side takes that split linked to the same slot. Both sides then
   reconverge at the enclosing pdom, later than at the branch's own pdom
-  but correctly.
+  but correctly. The holder does this too when all eight slots are open.
 - Otherwise the branch is held: the split stays at the branch PC with
-  ``held`` set and ``busy`` cleared. It issues the branch again when a slot
-  or a split of the warp is freed (``held`` clears on every slot release,
-  slot close or split free of the warp). A branch that one of the two older
-  passes in flight frees a slot or split for is not held: it is eligible
-  again at once, as after a plain return.
-- When every live split of the warp is held, the warp is in error (cause 5):
-  the warp stays held until the core reset.
+  ``held`` set and ``busy`` cleared. A branch of a non-holder that needs a
+  split is held in the same way when no split is free, or when the only free
+  split is in its own RAM and the deferred row buffer is full. A non-holder
+  never runs serially.
+- ``held`` clears on every slot release, slot close and split free of the
+  warp (a parked split freed by its scoreboard release included), and on
+  every deferred row write of the scheduler. The split then issues the
+  branch again. A branch that one of the two older passes in flight frees a
+  slot or split for is not held: it is eligible again at once, as after a
+  plain return.
+- When every valid split of the warp is held and no split of the warp is
+  busy or parked, the warp is in error (cause 5), see `Past the nesting
+  limit`_.
 
-Note that a legal program can reach cause 5. An eight-way switch whose cases
-each hold two nested branches gives eight paths that each need a slot when
-none is left. The design does not yet reserve slots for one path at a time,
-and this case stays open (listed in the README).
+Cost of the token
+^^^^^^^^^^^^^^^^^
+
+The token limits reconvergence and concurrency on every path but the
+holder's. A non-holder path never opens a slot, even while slots are free.
+Below a divergent branch it takes a free split and reconverges only at the
+enclosing join, so the code between the branch's own pdom and that join is
+issued once for each side, with fewer threads each time. Take an if/else on
+``tid < 16`` whose two sides each run a uniform loop of n iterations around
+``if (tid & 1) A else B; C``. The holder's side reconverges at ``C`` in
+every iteration. The other side splits at its first inner branch and runs
+``C`` and the rest of the loop twice per iteration until the outer join.
+``C`` is issued 3n times instead of 2n. With a two-level inner branch
+(``tid & 3``) the other side runs four paths, and ``C`` is issued 5n times
+instead of 2n. A divergent loop on a non-holder path takes one split for
+each iteration at which threads leave, and the code after the loop runs
+once for each of them. When every split is in use, a non-holder's branch
+is held even while slots are free, and the warp then issues from fewer
+paths, down to the holder alone, until a split frees.
+
+The requirements say that a warp that runs out of entries runs one side at
+a time, as a stack would. The holder does exactly that. A non-holder does
+not: it reconverges late while a split is free, and waits when none is,
+whether or not slots are left. This is a stricter limit than that sentence
+describes, taken because it is what lets the holder always find a slot. A
+scheme that lets non-holders use slots above a reserve would give back
+part of this cost, but it needs the guarantee below to be proved again.
+
+Nesting depth
+^^^^^^^^^^^^^
+
+The nesting depth of a program, for given thread data, is the largest
+number of slots open at once when its warp runs alone with every divergent
+branch run serially, taken side first, by the rules of `Serial fallback`_.
+A branch with one side empty opens nothing. A branch whose pdom equals that
+of the slot it is linked to is counted, unless it is reached in ``phase`` 1
+of a serial slot with one side already at that pdom. A branch with one side
+already at its own pdom counts one, in the first iteration of a loop as
+anywhere else, and opens its slot in ``phase`` 1.
+
+In that serial run every thread issues each instruction of its own path
+exactly once. The depth at an instruction of a thread is the number of
+slots open when the serial run issues that instruction for the thread.
+The nesting depth of the program is the largest number of slots open at
+once, which is the largest depth at any instruction, plus one where that
+instruction is a branch that opens a slot. The common forms count as
+follows, and nested forms add up along a path.
+
+.. list-table:: Nesting depth of common forms
+   :header-rows: 1
+
+   * - form, with its branches divergent
+     - depth
+   * - if/else, or if-then whose other side goes to the join
+     - 1
+   * - loop whose threads leave at different iterations
+     - 1, whatever the number of iterations
+   * - else-if cascade of k arms meeting at one join, each condition
+       falling through to the next
+     - k - 1
+   * - switch as a compare tree, every case jumping to one end
+     - the compares on the path: 5 for 32 balanced cases, 3 for 8
+
+A 32-case switch with two nested if-thens in every case has depth 7, with a
+divergent loop in every case 6, and with three nested if-thens in one case 8.
+
+Forward progress
+^^^^^^^^^^^^^^^^
+
+Every warp whose program has consistent post-dominators and a nesting depth
+of at most eight (D = 8, the number of slots) completes, however many of
+its paths run at once. The guarantee assumes that each thread's own path,
+run alone, reaches an exit, that decode returns every issued instruction
+correctly, that the scoreboard releases every stall it sends, that
+``CTRL.EN`` of the scheduler stays 1, and that the issue port is drained.
+
+The argument rests on four invariants, which hold after every R4 update of
+a warp whose ``live`` mask is not empty.
+
+1. Exactly one valid split holds the token.
+2. Every open slot lies on the holder's chain, which is the holder's link
+   and the parents above it.
+3. Every split other than the holder is linked to a concurrent slot.
+4. The holder's chain holds no more slots than the depth, for each of its
+   threads, at the instruction that the holder issues next. A split's mask
+   is always contained in the mask that the serial run has at the same
+   point, because the design never merges earlier than the serial run. A
+   branch that diverges for the holder therefore diverges in the serial
+   run, and the design opens a slot only for a branch that the serial run
+   opens one for, and none for a join, an arrival at once or a late
+   reconvergence.
+
+They are kept, and the warp completes, for these reasons.
+
+1. Only the holder opens slots, and it links to each slot it opens, so a
+   new slot extends its chain. A new split of a concurrent divergence links
+   to the new concurrent slot. A serial slot holds only the holder. A
+   non-holder that has no usable split is held and opens nothing.
+2. A slot releases only when its last pending thread arrives. The holder's
+   threads are pending in every slot of its chain, so only the holder's pass
+   releases a slot, and the merged split is written into the holder's row.
+   The RTL must assert this.
+3. When the holder ends at slot L without a release, the ``same_pc``
+   slots below L were its own and released in the same pass, so no open
+   slot lies below L and L's pending threads sit in valid splits linked to
+   L. The lowest-numbered of them takes the token. Its PC lies inside every
+   region of the chain, so invariants 2 to 4 hold for it. Whether a pass
+   ends the holder is decided on the token as the older passes leave it, so a
+   split that receives the token one or two cycles before its own arrival
+   or exit is treated as the holder and passes the token on. Invariant 1
+   therefore holds after every update, and the token never stays on a
+   freed split.
+4. When the holder needs a slot, the open slots are its chain, which by
+   invariant 4 is smaller than the depth after the branch, at most eight.
+   A slot is therefore free. Only the holder allocates slots and it has one
+   pass in flight, so the R3 free test sees that slot. The holder needs no
+   split, since it runs serially when none is free, so it is never held. A
+   branch decided just before the split received the token is made
+   eligible again at once.
+5. The holder is eligible again after a bounded wait: its return (assumed),
+   a scoreboard release of its own stall or of a stall it inherits
+   (assumed), and its deferred row write. The pick is round-robin over the
+   warps and over the splits of a warp, and each of its holds is bounded,
+   so an eligible holder is picked within 8 x ``WARPS`` picks.
+6. Let M be the sum, over the threads in ``live``, of the instructions each
+   thread still executes on its own path. M is finite by assumption. Every
+   applied return that is not held lowers M by the number of threads it
+   issued, since every thread keeps to its own path however the warp splits
+   and merges. A held branch and a token move leave M unchanged, and
+   nothing raises it. By steps 4 and 5, M falls within every bounded
+   interval while ``live`` is not empty, so it reaches 0 and the warp is
+   free.
+
+The rule meets the rest of the design as follows.
+
+- A holder that arrives or exits while stalled is parked, and the token
+  passes in the same update, because a parked split is not valid. Parked
+  splits and ``inherit`` only delay eligibility until the releases arrive.
+- A non-holder that exits or arrives frees its split and never releases a
+  slot. An exit that empties ``live`` ends the warp and clears the token.
+- A drain follows only an inconsistent exit (cause 6), which is outside the
+  guarantee. The kept split keeps the token if it had it, and the drain's
+  release writes the merged split into its row.
+- The two schedulers share no split, slot or token, so traffic on the other
+  scheduler cannot stop a warp.
+- The core reset clears the token with the rest of the warp state, and a
+  return from before the reset is dropped (cause 1).
+- A dropped holder return (causes 1 to 3) leaves the holder busy, so the
+  warp stops. Such a return is an input error and outside the guarantee.
+  Within the guarantee the holder is never held, so cause 5 never occurs.
+
+Past the nesting limit
+^^^^^^^^^^^^^^^^^^^^^^
+
+The limit is a bound, not an exact edge. Joins and late reconvergence open
+fewer slots than the serial run does, so many deeper programs complete, as
+nine nested ifs do. A warp stops only when its holder needs a ninth slot
+while it is linked to a serial slot, or while no split is free and none can
+free. The holder's branch is then held, and each other split is held at its
+next branch that needs a slot or a split, or ends at its slot.
+
+Cause 5 is raised in the R4 update after which every valid split of the
+warp is held and no split of the warp is busy or parked. A busy split still
+has a return to apply and a parked split will be freed by its release, and
+either can clear ``held``, so the error waits for both. No later event of
+the warp can then clear ``held``, and a warp in that state never recovers,
+whatever the scoreboard does. Whether a program past the limit reaches the
+state can still depend on timing, because a split freed before the holder
+needs its ninth slot lets it reconverge late. The capture names the warp and
+the split that holds the token, which is the split that needs the ninth
+slot. From then on the warp keeps its ``held`` bits until the core reset,
+even across a deferred row write, so its branches are not issued again.
+Other warps and the other scheduler are not affected.
+
+The following program is one level past the limit and must report cause 5.
+Its loops keep the single threads of levels 1 to 7 running until the holder
+reaches level 8, unless a stall holds the holder back for longer than the
+loops take, so its outcome does not depend on the return and stall timing
+of a normal run.
+It is launched alone on scheduler 0 as warp 3 with all 32 threads. Level k
+(1 to 9) is a branch taken by threads below 32 - k, to level k + 1, with
+its own pdom ``join_k``. Its fall-through side is thread 32 - k alone,
+which runs a uniform loop of 64 iterations (96 for k = 7) and then jumps
+to ``join_k``. Each ``join_k`` jumps to ``join_(k-1)``, and ``join_1``
+exits. The holder (split 0) keeps the taken sides. Levels 1 to 7
+open concurrent slots 0 to 6 and give their single threads splits 4 to 7
+and 1 to 3, and level 8 finds no free split and opens serial slot 7. At
+level 9 the holder is linked to a serial slot with all eight slots open,
+so it is held. Each single thread then arrives at its join and is freed,
+which clears ``held``, and the holder's branch is issued and held again.
+After the last of them, split 0 is the only valid split. ``ERRCAP0`` reads
+0x035 (cause 5, warp 3, split 0) and ``STATUS.ERR`` of scheduler 0 is set.
+If the last single thread is stalled when it arrives, it is parked, and
+cause 5 is raised only after its scoreboard release, with the same capture.
 
 Exits
 ~~~~~
@@ -350,6 +630,17 @@ is used in the merge test and the merged mask. No split is allocated twice;
 the RTL asserts this. Split RAM rows need no forwarding, because a split is
 picked no earlier than a cycle after its row is written.
 
+The ``live`` updates of the two older passes are taken in at the end of R2,
+from the pass then in R3 and the pass then in R4, so the R3 decision starts
+from a register. Tag rows are forwarded after the slot is selected and after
+the compare, so the forward selects stay off the compare inputs.
+
+The port register (R0) is ahead of every read of the tables, so it adds no
+pass to forward, and the two older passes are the same as without it. The
+slot state registered in R1 is taken from the next-state values, which
+already hold the update of the pass in R4 in that cycle, so at R2 it equals
+the flip-flops.
+
 Deferred row write
 ~~~~~~~~~~~~~~~~~~
 
@@ -357,8 +648,15 @@ When a divergent branch takes its new split from its own RAM, the new split's
 row is written from a one-entry buffer in the first later cycle in which
 that RAM's write port is idle. The new split stays ``busy`` until then, and
 is eligible the cycle after the write. While the buffer is full, a branch
-that would need it runs serially. When the buffer has waited eight cycles,
-the pick holds until it is written, so that returns drain and free the port.
+of the token holder that would need it runs serially, and a branch of any
+other split that would need it is held until the write (see `Out of
+slots`_). When the buffer has waited eight cycles, the pick holds until it
+is written, so that returns drain and free the port.
+
+A deferred row write in the cycle of a pass's R4 update is taken before
+that update. A branch of the pass that needed only the buffer is then not
+held, and a branch that the update holds for any other reason stays held
+after the write.
 
 Scoreboard events
 -----------------
@@ -368,7 +666,7 @@ release of a parked split clears ``parked``, which frees the split. Events
 for other splits, or for a warp at or above ``WARPS``, are dropped without a
 report. A stall and a release of one split in the same cycle leave the split
 stalled. An event accepted in cycle t is applied at the end of cycle t+1.
-A return accepted in cycle t is applied at the end of cycle t+3, after the
+A return accepted in cycle t is applied at the end of cycle t+4, after the
 events applied in the same cycle.
 
 Threads keep their stall when their split ends.
@@ -452,7 +750,9 @@ and a launch report in the same cycle, the return's error is captured.
    * - 4
      - launch to a warp at or above ``WARPS``
    * - 5
-     - every live split of the warp is held
+     - every valid split of the warp is held and none is busy or parked,
+       which needs a nesting depth past the limit of `Out of slots`_ (the
+       split field names the token holder)
    * - 6
      - an exit emptied a slot whose parent still waits
    * - 7
@@ -548,9 +848,9 @@ derives the floorplan, pin and grid sizes.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``1b1635a``, the last commit that changed
-``rtl/``, with ``WARPS`` = 24. From here on an RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit ``1b1635a`` with ``WARPS`` = 24. From there on
+an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.
 
 The outline is frozen with it, from the floorplan of run ``first_pass`` at
 56.04% utilization:
@@ -574,3 +874,52 @@ The outline is frozen with it, from the floorplan of run ``first_pass`` at
 ``CORE_OUTLINE`` in ``flow/config.mk`` holds the core's width and height,
 and the sign-off configuration takes the die area as a goal (at most
 34,005.3 um2).
+
+After the freeze the RTL was changed for the following reasons.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The return is registered at its port (R0) before anything is
+       derived from it, and the slot state of the R2 chain walk is selected
+       by the port register in R1. Return to eligible rises from 4 to 5
+       cycles.
+     - Run ``vt_trial``: 46 paths from ``ret0_valid`` and ``ret1_valid``
+       into ``pre_parent`` and ``pre_skip``, SLVT from the port on, miss
+       the 590 ps input budget at SS (worst -28.4 ps).
+   * - The read clock gate of each mask RAM is enabled by a return in R2,
+       a waiting drain or a mask table read, all from flip-flops. The exact
+       read enable, at the end of the chain walk, drives only the macro's
+       read enable pin.
+     - Run ``third_pass``: the read-gate enable of ``u_rmask_ram0`` in
+       scheduler 0 was the worst setup endpoint (-105.6 ps at SS), 22
+       levels from ``count_return``.
+   * - The split's link is registered in R1 with the slot state, from the
+       next-state link of the split in the port register or of the next
+       drain, so the chain walk starts from flip-flops.
+     - Run ``third_pass``: ``u_sched0.u_reconv.r2_top`` at -104.0 ps at SS,
+       through the warp selection, the link lookup and the chain walk; the
+       same walk addresses the mask RAM (``trial_w24``: about thirty cells
+       to ``ren_in``).
+   * - The ``live`` forward of the two older passes moves from R3 to the
+       end of R2. Tag forwarding is applied after the slot selection, and
+       the forwarded tags are compared in parallel with the macro words.
+     - Run ``eco_pass``: worst setup path at SS ``u_sched0.r2_fwd_r4`` to
+       ``r3_x_pc[27]`` (-58.0 ps), through the tag and ``live`` forward
+       multiplexers, the compares and the decision.
+   * - The slot token of `Out of slots`_: ``token_valid`` and ``token`` in
+       every warp, and a holder bit in the R2 and R3 pass registers (196
+       flip-flops at ``WARPS`` = 24). Only the holder opens slots. A
+       non-holder without a usable split is held, every deferred row write
+       clears ``held``, and cause 5 waits until no split of the warp is busy
+       or parked and names the holder. These rules add no flip-flop.
+     - Review row 15 in :doc:`design_review`: a legal program (bench case
+       ``switch8``, an eight-way switch with two nested branches in every
+       case) stopped with cause 5. Review rows 21 and 23: the token
+       rule left a non-holder's branch without an outcome when the deferred
+       row buffer was full, and cause 5 could be raised while a parked
+       split would still have cleared ``held``.
+
+The token adds no stage. The outline is not changed by any of these.

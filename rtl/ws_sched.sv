@@ -67,7 +67,49 @@ module ws_sched #(
   localparam logic [1:0] KIND_EXIT   = 2'd2;
 
   // ------------------------------------------------------------------
-  // R1: port registers
+  // R0: port registers
+  // ------------------------------------------------------------------
+
+  logic         r0_valid;
+  logic [4:0]   r0_warp;
+  logic [2:0]   r0_split;
+  logic [1:0]   r0_kind;
+  logic [31:0]  r0_mask;
+  logic [29:0]  r0_next_pc;
+  logic [31:0]  r0_taken;
+  logic [29:0]  r0_target;
+  logic [29:0]  r0_pdom;
+  logic         r0_clk;
+
+  ws_clock_gate u_r0_gate (
+    .clk         (clk),
+    .enable      (ret_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (r0_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r0_valid <= 1'b0;
+    end else begin
+      r0_valid <= ret_valid;
+    end
+  end
+
+  // Payload flops carry no reset, because every use is qualified by its valid bit
+  always_ff @(posedge r0_clk) begin
+    r0_warp    <= ret_warp;
+    r0_split   <= ret_split;
+    r0_kind    <= ret_kind;
+    r0_mask    <= ret_mask;
+    r0_next_pc <= ret_next_pc;
+    r0_taken   <= ret_taken;
+    r0_target  <= ret_target;
+    r0_pdom    <= ret_pdom;
+  end
+
+  // ------------------------------------------------------------------
+  // R1: slot state registered ahead, return copied on
   // ------------------------------------------------------------------
 
   logic         r1_valid;
@@ -83,7 +125,7 @@ module ws_sched #(
 
   ws_clock_gate u_r1_gate (
     .clk         (clk),
-    .enable      (ret_valid | ~rst_n),
+    .enable      (r0_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (r1_clk)
   );
@@ -92,20 +134,19 @@ module ws_sched #(
     if (!rst_n) begin
       r1_valid <= 1'b0;
     end else begin
-      r1_valid <= ret_valid;
+      r1_valid <= r0_valid;
     end
   end
 
-  // Payload flops carry no reset, because every use is qualified by its valid bit
   always_ff @(posedge r1_clk) begin
-    r1_warp    <= ret_warp;
-    r1_split   <= ret_split;
-    r1_kind    <= ret_kind;
-    r1_mask    <= ret_mask;
-    r1_next_pc <= ret_next_pc;
-    r1_taken   <= ret_taken;
-    r1_target  <= ret_target;
-    r1_pdom    <= ret_pdom;
+    r1_warp    <= r0_warp;
+    r1_split   <= r0_split;
+    r1_kind    <= r0_kind;
+    r1_mask    <= r0_mask;
+    r1_next_pc <= r0_next_pc;
+    r1_taken   <= r0_taken;
+    r1_target  <= r0_target;
+    r1_pdom    <= r0_pdom;
   end
 
   // Events are applied in the next cycle
@@ -160,6 +201,7 @@ module ws_sched #(
   logic         r2_next_at;
   logic         r2_x_valid;
   logic         r2_x_busy;
+  logic         r2_holder;
   logic         r2_link_valid;
   logic [2:0]   r2_link;
   logic [7:0]   r2_used;
@@ -179,6 +221,7 @@ module ws_sched #(
   logic [3:0]   r3_cause;
   logic         r3_x_end;
   logic         r3_x_hold;
+  logic         r3_holder;
   logic         r3_hold_split_helps;
   logic         r3_x_keep;
   logic         r3_x_merged;
@@ -229,8 +272,6 @@ module ws_sched #(
   logic         r4_apply;
   logic         r4_n_alloc;
   logic [2:0]   r4_n_split;
-  logic         r4_live_we;
-  logic [31:0]  r4_live;
 
   // ------------------------------------------------------------------
   // Drain
@@ -259,10 +300,14 @@ module ws_sched #(
   logic         lk_valid;
   logic         lk_busy;
   logic         lk_held;
+  logic         lk_holder;
   logic         lk_link_valid;
   logic [2:0]   lk_link;
   logic [7:0]   lk_used;
   logic [31:0]  lk_live;
+  logic [31:0]  lk_live_ahead;
+  logic         pre_link_valid;
+  logic [2:0]   pre_link;
 
   assign lk_pass  = r1_valid | drain_go;
   assign lk_warp  = r1_valid ? r1_warp : drain_warp_q;
@@ -319,10 +364,11 @@ module ws_sched #(
     r2_next_at      <= lk_next_at;
     r2_x_valid      <= lk_valid & (r1_valid ? ~lk_held : (lk_held & lk_busy));
     r2_x_busy       <= lk_busy;
-    r2_link_valid   <= lk_link_valid;
-    r2_link         <= lk_link;
+    r2_holder       <= lk_holder;
+    r2_link_valid   <= pre_link_valid;
+    r2_link         <= pre_link;
     r2_used         <= lk_used;
-    r2_live         <= lk_live;
+    r2_live         <= lk_live_ahead;
     r2_fwd_r4       <= r2_valid && r2_warp == lk_warp;
     r2_fwd_r5       <= r3_valid && r3_warp == lk_warp;
     r2_dup_r4       <= r2_valid && r2_warp == lk_warp && r2_split == lk_split;
@@ -357,7 +403,6 @@ module ws_sched #(
 
   // Older passes of the warp: R4 now, and R4 one cycle ago
   logic         busy_now;
-  logic [31:0]  live_now;
   logic [31:0]  live_after;
   logic [7:0]   split_used;
   logic         exit_pass;
@@ -365,14 +410,6 @@ module ws_sched #(
 
   always_comb begin
     busy_now = r2_x_busy & ~(r2_dup_r4 & r3_apply) & ~(r2_dup_r5 & r4_apply);
-
-    if (r2_fwd_r4 && r3_apply && r3_live_we) begin
-      live_now = r3_live;
-    end else if (r2_fwd_r5 && r4_live_we) begin
-      live_now = r4_live;
-    end else begin
-      live_now = r2_live;
-    end
 
     // Free means free at R2 and not taken by either older pass
     split_used = r2_used;
@@ -384,13 +421,25 @@ module ws_sched #(
     end
 
     exit_pass  = r2_drain | (r2_kind == KIND_EXIT);
-    live_after = exit_pass ? (live_now & ~r2_mask) : live_now;
+    live_after = exit_pass ? (r2_live & ~r2_mask) : r2_live;
 
     // Apply a drain to its kept split, and a return to a valid, busy split of a known kind
     if (r2_drain) begin
       apply = r2_valid & r2_x_valid;
     end else begin
       apply = r2_valid & r2_warp_ok & r2_x_valid & busy_now & (r2_kind != 2'd3);
+    end
+  end
+
+  // Forward the live updates of the passes in R3 and R4 while the younger
+  // pass is still in R2, so that its R3 decision starts from a flip-flop
+  always_comb begin
+    if (r2_valid && r2_warp == lk_warp && apply && exit_pass) begin
+      lk_live_ahead = live_after;
+    end else if (r3_valid && r3_warp == lk_warp && r3_apply && r3_live_we) begin
+      lk_live_ahead = r3_live;
+    end else begin
+      lk_live_ahead = lk_live;
     end
   end
 
@@ -401,10 +450,11 @@ module ws_sched #(
     .rst_n                  (rst_n),
     .scan_en                (scan_en),
     .lk_valid               (lk_pass),
+    .lk_early               (r1_valid | drain_valid_q),
     .lk_warp                (lk_warp),
-    .lk_link_valid          (lk_link_valid),
-    .lk_link                (lk_link),
-    .pre_warp               (ret_valid ? ret_warp : drain_warp_next),
+    .lk_link_valid          (pre_link_valid),
+    .lk_link                (pre_link),
+    .pre_warp               (r0_valid ? r0_warp : drain_warp_next),
     .cmp_fwd_r4             (r2_fwd_r4),
     .cmp_fwd_r5             (r2_fwd_r5),
     .cmp_link_valid         (r2_link_valid),
@@ -512,7 +562,7 @@ module ws_sched #(
     .link_pending       (row_pending),
     .link_recon         (row_recon),
     .split_used         (split_used),
-    .slot_used          (slot_used),
+    .slot_used          (r2_holder ? slot_used : 8'hFF),
     .defer_busy         (defer_full | (r3_apply & r3_n_alloc & r3_n_defer)),
     .hold               (div_hold),
     .hold_split_helps   (div_hold_split_helps),
@@ -680,6 +730,7 @@ module ws_sched #(
     r3_cause              <= dc_cause;
     r3_x_end              <= dc_x_end;
     r3_x_hold             <= dc_x_hold;
+    r3_holder             <= r2_holder;
     r3_hold_split_helps   <= div_hold_split_helps;
     r3_x_keep             <= dc_x_keep;
     r3_x_merged           <= dc_x_merged;
@@ -725,7 +776,9 @@ module ws_sched #(
   // R4: writes and flip-flop updates
   // ------------------------------------------------------------------
 
-  logic cause5;
+  logic       cause5;
+  logic [2:0] cause5_split;
+  logic       pass_holder;
 
   // Keep the orphaned split, held and busy, until a drain pass re-evaluates its new link
   assign keep_for_drain = r3_apply & r3_orphan;
@@ -735,18 +788,15 @@ module ws_sched #(
       r4_apply   <= 1'b0;
       r4_drain   <= 1'b0;
       r4_n_alloc <= 1'b0;
-      r4_live_we <= 1'b0;
     end else begin
       r4_apply   <= r3_apply;
       r4_drain   <= r3_valid & r3_drain;
       r4_n_alloc <= r3_apply & r3_n_alloc;
-      r4_live_we <= r3_apply & r3_live_we;
     end
   end
 
   always_ff @(posedge clk) begin
     r4_n_split <= r3_n_split;
-    r4_live    <= r3_live;
   end
 
   // Errors, one a cycle
@@ -760,7 +810,7 @@ module ws_sched #(
 
   always_ff @(posedge clk) begin
     error_warp  <= r3_warp;
-    error_split <= r3_split;
+    error_split <= cause5 ? cause5_split : r3_split;
     if (r3_valid && r3_cause != 4'd0) begin
       error_cause <= r3_cause;
     end else if (cause5) begin
@@ -815,15 +865,23 @@ module ws_sched #(
     .lk_valid         (lk_valid),
     .lk_busy          (lk_busy),
     .lk_held          (lk_held),
+    .lk_holder        (lk_holder),
     .lk_link_valid    (lk_link_valid),
     .lk_link          (lk_link),
     .lk_used          (lk_used),
     .lk_live          (lk_live),
+    .pre_valid        (r0_valid),
+    .pre_warp         (r0_warp),
+    .pre_split        (r0_split),
+    .pre_link_valid   (pre_link_valid),
+    .pre_link         (pre_link),
     .cmd_apply        (r3_apply),
     .cmd_warp         (r3_warp),
     .cmd_split        (r3_split),
     .cmd_x_end        (r3_x_end & ~keep_for_drain),
     .cmd_x_hold       (r3_x_hold),
+    .cmd_holder       (r3_holder),
+    .pass_holder      (pass_holder),
     .cmd_hold_split_helps (r3_hold_split_helps),
     .cmd_slot_free_now    (slot_free_now),
     .cmd_x_keep       (r3_x_keep),
@@ -834,6 +892,7 @@ module ws_sched #(
     .cmd_x_mask       (r3_x_mask),
     .cmd_x_link_valid (keep_for_drain | r3_x_link_valid),
     .cmd_x_link       (keep_for_drain ? r3_orphan_parent : r3_x_link),
+    .cmd_end_slot     (r3_phase_slot),
     .cmd_n_alloc      (r3_n_alloc),
     .cmd_n_split      (r3_n_split),
     .cmd_n_defer      (r3_n_defer),
@@ -846,6 +905,7 @@ module ws_sched #(
     .cmd_clear_warp   (r3_clear_warp),
     .cmd_slot_free    (r3_close != 8'h00),
     .cause5           (cause5),
+    .cause5_split     (cause5_split),
     .drain_valid      (drain_valid_q),
     .drain_warp       (drain_warp_q),
     .drain_split      (drain_split_q),
@@ -969,7 +1029,66 @@ module ws_sched #(
       if (r3_apply && r3_x_hold) begin
         hold_without_alloc: assert (!r3_n_alloc && !r3_alloc && !r3_x_row_we);
       end
+
+      // Only the token holder opens or releases a slot; a drain is outside the rule
+      if (r3_apply && r3_alloc) begin
+        slot_opened_by_holder: assert (pass_holder);
+      end
+      if (r3_apply && !r3_drain && r3_close != 8'h00) begin
+        slot_released_by_holder: assert (pass_holder);
+      end
+
+      // A branch decided for a non-holder never runs serially
+      if (r3_apply && r3_alloc && r3_alloc_serial) begin
+        serial_only_for_holder: assert (r3_holder);
+      end
+
+      // A new serial slot starts in phase 1 exactly when one side is at the pdom
+      if (apply && r2_divergent && div_alloc && div_alloc_serial) begin
+        serial_phase_from_pdom: assert (div_alloc_phase == (r2_target_at ^ r2_next_at));
+      end
+
+      // A same-pdom branch under a serial slot opens a same_pc serial slot, unless it stays in phase 1
+      if (apply && r2_divergent && !div_hold && r2_link_valid && link_serial && link_eq_pdom &&
+          !(link_phase && (r2_target_at ^ r2_next_at))) begin
+        same_pdom_under_serial: assert (div_alloc && div_alloc_serial && div_alloc_same_pc);
+      end
     end
   end
+
+`ifndef SYNTHESIS
+  // Return to eligible: R4 in t+4, so the split kept by R4 is eligible in t+5 (limit t+6)
+  localparam int RETURN_TO_ELIGIBLE = 5;
+  localparam int RETURN_LIMIT       = 6;
+
+  logic [RETURN_TO_ELIGIBLE-2:0]       accepted_q;
+  logic [RETURN_TO_ELIGIBLE-2:0][7:0]  accepted_id_q;
+
+  // Follow every accepted return from the port to R4
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_q <= '0;
+    end else begin
+      accepted_q <= {accepted_q[RETURN_TO_ELIGIBLE-3:0], ret_valid};
+    end
+    accepted_id_q <= {accepted_id_q[RETURN_TO_ELIGIBLE-3:0], {ret_warp, ret_split}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      return_latency_limit: assert (RETURN_TO_ELIGIBLE <= RETURN_LIMIT);
+
+      // Every return accepted in t is the pass in R4 in t+4
+      if (accepted_q[RETURN_TO_ELIGIBLE-2]) begin
+        return_reaches_r4: assert (r3_valid && !r3_drain && {r3_warp, r3_split} == accepted_id_q[RETURN_TO_ELIGIBLE-2]);
+      end
+
+      // A return pass in R4 was accepted in t, four cycles ago
+      if (r3_valid && !r3_drain) begin
+        return_from_port: assert (accepted_q[RETURN_TO_ELIGIBLE-2]);
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -15,10 +15,16 @@ module ws_split_table #(
   output logic              lk_valid,
   output logic              lk_busy,
   output logic              lk_held,
+  output logic              lk_holder,
   output logic              lk_link_valid,
   output logic [2:0]        lk_link,
   output logic [7:0]        lk_used,
   output logic [31:0]       lk_live,
+  input  logic              pre_valid,
+  input  logic [4:0]        pre_warp,
+  input  logic [2:0]        pre_split,
+  output logic              pre_link_valid,
+  output logic [2:0]        pre_link,
 
   // R4 pass
   input  logic              cmd_apply,
@@ -26,6 +32,8 @@ module ws_split_table #(
   input  logic [2:0]        cmd_split,
   input  logic              cmd_x_end,
   input  logic              cmd_x_hold,
+  input  logic              cmd_holder,
+  output logic              pass_holder,
   input  logic              cmd_hold_split_helps,
   input  logic              cmd_slot_free_now,
   input  logic              cmd_x_keep,
@@ -36,6 +44,7 @@ module ws_split_table #(
   input  logic [31:0]       cmd_x_mask,
   input  logic              cmd_x_link_valid,
   input  logic [2:0]        cmd_x_link,
+  input  logic [2:0]        cmd_end_slot,
   input  logic              cmd_n_alloc,
   input  logic [2:0]        cmd_n_split,
   input  logic              cmd_n_defer,
@@ -48,6 +57,7 @@ module ws_split_table #(
   input  logic              cmd_clear_warp,
   input  logic              cmd_slot_free,
   output logic              cause5,
+  output logic [2:0]        cause5_split,
 
   // split kept for a drain
   output logic              drain_valid,
@@ -109,6 +119,8 @@ module ws_split_table #(
   // warp state
   logic [WARPS-1:0][31:0]      live_q;
   logic [WARPS-1:0]            stuck_q;
+  logic [WARPS-1:0]            token_valid_q;
+  logic [WARPS-1:0][2:0]       token_q;
   logic                        released_1_q;
   logic [4:0]                  released_1_warp_q;
   logic [2:0]                  released_1_split_q;
@@ -162,6 +174,10 @@ module ws_split_table #(
       inherit_row    = inherit_q[look_warp];
       after_row      = split_after[look_warp*8 +: 8];
       lk_live        = live_q[look_warp];
+    end
+    lk_holder  = 1'b0;
+    if (32'(look_warp) < WARPS) begin
+      lk_holder = token_valid_q[look_warp] && token_q[look_warp] == look_split;
     end
     look_flags = {inherit_row[look_split], parked_row[look_split], link_row[look_split],
                   link_valid_row[look_split], held_row[look_split], stalled_row[look_split],
@@ -328,19 +344,30 @@ module ws_split_table #(
   logic [WARPS-1:0][7:0]       ready_d;
   logic [WARPS-1:0][31:0]      live_d;
   logic [WARPS-1:0]            stuck_d;
+  logic [WARPS-1:0]            token_valid_d;
+  logic [WARPS-1:0][2:0]       token_d;
   logic [WARPS*8-1:0]          pick;
 
   // A branch is not held when a slot, or a split where one would do, is free by now. Splits that a
   // release freed in the last two cycles do not count, because the pass could not have seen them.
   // Only the warp of the pass can hold, so look at its row alone.
+  // A free slot counts only for the token holder. A split that an older pass gave the token to
+  // after its lookup was decided as a non-holder, so it is not held either.
   logic       hold_taken;
+  logic       defer_stays;
   logic [7:0] free_seen;
   logic [7:0] usable;
+  logic       slot_helps;
+
+  // The own RAM counts once the deferred row goes out in this cycle
+  assign defer_stays = defer_valid_q & ~defer_go;
 
   always_comb begin
-    free_seen = 8'h00;
+    free_seen   = 8'h00;
+    pass_holder = 1'b0;
     if (32'(cmd_warp) < WARPS) begin
-      free_seen = ~valid_q[cmd_warp] & ~parked_q[cmd_warp];
+      free_seen   = ~valid_q[cmd_warp] & ~parked_q[cmd_warp];
+      pass_holder = token_valid_q[cmd_warp] && token_q[cmd_warp] == cmd_split;
     end
     if (released_1_q && released_1_warp_q == cmd_warp) begin
       free_seen[released_1_split_q] = 1'b0;
@@ -348,8 +375,9 @@ module ws_split_table #(
     if (released_2_q && released_2_warp_q == cmd_warp) begin
       free_seen[released_2_split_q] = 1'b0;
     end
-    usable     = free_seen & (cmd_split[2] ? (defer_valid_q ? 8'h0F : 8'hFF) : (defer_valid_q ? 8'hF0 : 8'hFF));
-    hold_taken = cmd_x_hold && !cmd_slot_free_now && !(cmd_hold_split_helps && usable != 8'h00);
+    usable     = free_seen & (cmd_split[2] ? (defer_stays ? 8'h0F : 8'hFF) : (defer_stays ? 8'hF0 : 8'hFF));
+    slot_helps = pass_holder && (!cmd_holder || cmd_slot_free_now);
+    hold_taken = cmd_x_hold && !slot_helps && !(cmd_hold_split_helps && usable != 8'h00);
   end
 
   // Next state of a warp's splits. Instance WARPS takes the row of the R4 pass warp, so that the pass
@@ -363,6 +391,8 @@ module ws_split_table #(
   logic [WARPS:0][7:0]       in_parked;
   logic [WARPS:0][7:0]       in_inherit;
   logic [WARPS:0]            in_stuck;
+  logic [WARPS:0]            in_token_valid;
+  logic [WARPS:0][2:0]       in_token;
   logic [WARPS:0][7:0]       next_valid;
   logic [WARPS:0][7:0]       next_stalled;
   logic [WARPS:0][7:0]       next_held;
@@ -373,6 +403,9 @@ module ws_split_table #(
   logic [WARPS:0][7:0]       next_ready;
   logic [WARPS:0]            next_stuck;
   logic [WARPS:0]            next_cause5;
+  logic [WARPS:0]            next_token_valid;
+  logic [WARPS:0][2:0]       next_token;
+  logic [WARPS:0]            token_lost;
   logic                      pass_warp_ok;
 
   assign pass_warp_ok = 32'(cmd_warp) < WARPS;
@@ -389,6 +422,8 @@ module ws_split_table #(
       in_parked[w]     = parked_q[w];
       in_inherit[w]    = inherit_q[w];
       in_stuck[w]      = stuck_q[w];
+      in_token_valid[w] = token_valid_q[w];
+      in_token[w]       = token_q[w];
     end
     in_valid[WARPS]      = '0;
     in_busy[WARPS]       = '0;
@@ -399,6 +434,8 @@ module ws_split_table #(
     in_parked[WARPS]     = '0;
     in_inherit[WARPS]    = '0;
     in_stuck[WARPS]      = 1'b0;
+    in_token_valid[WARPS] = 1'b0;
+    in_token[WARPS]       = '0;
     if (pass_warp_ok) begin
       in_valid[WARPS]      = valid_q[cmd_warp];
       in_busy[WARPS]       = busy_q[cmd_warp];
@@ -409,6 +446,8 @@ module ws_split_table #(
       in_parked[WARPS]     = parked_q[cmd_warp];
       in_inherit[WARPS]    = inherit_q[cmd_warp];
       in_stuck[WARPS]      = stuck_q[cmd_warp];
+      in_token_valid[WARPS] = token_valid_q[cmd_warp];
+      in_token[WARPS]       = token_q[cmd_warp];
     end
   end
 
@@ -429,6 +468,10 @@ module ws_split_table #(
     logic       freed;
     logic       parked_after;
     logic       blocked;
+    logic       holder_ends;
+    logic       holder_linked;
+    logic [7:0] heirs;
+    logic [7:0] heir;
 
     if (i == WARPS) begin : g_pass
       assign hit      = cmd_apply;
@@ -456,9 +499,9 @@ module ws_split_table #(
       x_inherit = (in_inherit[i] & x_here) != 8'h00;
       x_parks   = cmd_x_end & x_stalled;
 
-      // Held clears when a slot or split of the warp frees
+      // Held clears when a slot or split of the warp frees, and on every deferred row write
       freed = (hit && (cmd_slot_free || cmd_clear_warp || (cmd_x_end && !x_parks))) ||
-              ((in_parked[i] & release_hit) != 8'h00);
+              ((in_parked[i] & release_hit) != 8'h00) || defer_go;
 
       // A split kept for a drain is held and busy, and stays held until its drain pass
       held_e = in_held[i];
@@ -538,6 +581,42 @@ module ws_split_table #(
         end
       end
 
+      // Pass the token from a holder that ends to the lowest valid split linked to its end slot.
+      // The holder test reads the token flip-flops in R4, which hold the moves of both older passes,
+      // so a split given the token after its R2 lookup still passes it on.
+      // A pass that ends its split changes no other split's valid bit or link, so the heirs are
+      // taken from the state before the update, off the path through the pass row.
+      holder_ends   = in_token_valid[i] && x_here[in_token[i]] && cmd_x_end && !cmd_clear_warp;
+      holder_linked = (in_link_valid[i] & x_here) != 8'h00;
+      for (int s = 0; s < 8; s++) begin
+        heirs[s] = holder_linked && !x_here[s] && in_valid[i][s] && in_link_valid[i][s] && in_link[i][s] == cmd_end_slot;
+      end
+      heir = heirs & ~(heirs - 8'd1);
+
+      next_token_valid[i] = in_token_valid[i];
+      next_token[i]       = in_token[i];
+      token_lost[i]       = 1'b0;
+      if (holder_ends) begin
+        next_token_valid[i] = heirs != 8'h00;
+        next_token[i]       = 3'd0;
+        for (int s = 0; s < 8; s++) begin
+          if (heir[s]) begin
+            next_token[i] = 3'(s);
+          end
+        end
+        token_lost[i] = heirs == 8'h00;
+
+        // A split kept for a drain stays held until its drain pass
+        next_held[i] = next_held[i] & ~(heir & ~in_busy[i]);
+      end
+      if (hit && cmd_clear_warp) begin
+        next_token_valid[i] = 1'b0;
+      end
+      if (launch_hit) begin
+        next_token_valid[i] = 1'b1;
+        next_token[i]       = launch_ram ? 3'd4 : 3'd0;
+      end
+
       // A merged split inherits open stalls of parked splits
       parked_after = next_parked[i] != 8'h00;
       if (cmd_x_merged && cmd_x_keep) begin
@@ -549,8 +628,10 @@ module ws_split_table #(
       next_inherit[i] = blocked ? next_inherit[i] : 8'h00;
       next_ready[i]   = next_valid[i] & ~next_stalled[i] & ~next_held[i] & ~next_inherit[i];
 
-      // Every live split held: the warp stays held until reset
-      next_cause5[i] = hit && cmd_x_hold && hold_taken && !in_stuck[i] && ((next_valid[i] & ~next_held[i]) == 8'h00);
+      // Every valid split held and none busy or parked: the warp stays held until reset. Only a
+      // held branch can lead there, and its pass clears its own busy bit.
+      next_cause5[i] = hit && cmd_x_hold && hold_taken && !in_stuck[i] && ((next_valid[i] & ~next_held[i]) == 8'h00) &&
+                       ((in_busy[i] & ~x_here) == 8'h00) && (next_parked[i] == 8'h00);
       next_stuck[i] = in_stuck[i] | next_cause5[i];
     end
   end
@@ -571,6 +652,8 @@ module ws_split_table #(
       inherit_d[w]    = pass_here ? next_inherit[WARPS] : next_inherit[w];
       ready_d[w]      = pass_here ? next_ready[WARPS] : next_ready[w];
       stuck_d[w]      = pass_here ? next_stuck[WARPS] : next_stuck[w];
+      token_valid_d[w] = pass_here ? next_token_valid[WARPS] : next_token_valid[w];
+      token_d[w]       = pass_here ? next_token[WARPS] : next_token[w];
       if (launch_here) begin
         live_d[w] = launch_mask_q;
       end else if (pass_here && cmd_live_we) begin
@@ -581,15 +664,24 @@ module ws_split_table #(
     end
   end
 
-  assign cause5 = pass_warp_ok & next_cause5[WARPS];
+  assign cause5       = pass_warp_ok & next_cause5[WARPS];
+  assign cause5_split = in_token[WARPS];
 
-  // Gate each group with its own updates
+  // Gate each group with its own updates, and with a deferred row write while it has a held split
   logic [GROUPS-1:0] group_clk;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic enable;
+    logic held_here;
 
-    assign enable = !rst_n ||
+    always_comb begin
+      held_here = 1'b0;
+      for (int w = 4 * g; w < 4 * g + 4 && w < WARPS; w++) begin
+        held_here = held_here | (held_q[w] != 8'h00);
+      end
+    end
+
+    assign enable = !rst_n || (defer_go && held_here) ||
                     (cmd_apply && cmd_warp[4:2] == 3'(g)) ||
                     (stall_valid && stall_warp[4:2] == 3'(g)) ||
                     (release_valid && release_warp[4:2] == 3'(g)) ||
@@ -614,6 +706,8 @@ module ws_split_table #(
     logic [7:0]       ready_r;
     logic [31:0]      live_r;
     logic             stuck_r;
+    logic             token_valid_r;
+    logic [2:0]       token_r;
 
     always_ff @(posedge group_clk[w / 4]) begin
       if (!rst_n) begin
@@ -627,6 +721,8 @@ module ws_split_table #(
         ready_r      <= '0;
         live_r       <= '0;
         stuck_r      <= 1'b0;
+        token_valid_r <= 1'b0;
+        token_r      <= '0;
       end else begin
         valid_r      <= valid_d[w];
         stalled_r    <= stalled_d[w];
@@ -638,6 +734,8 @@ module ws_split_table #(
         ready_r      <= ready_d[w];
         live_r       <= live_d[w];
         stuck_r      <= stuck_d[w];
+        token_valid_r <= token_valid_d[w];
+        token_r      <= token_d[w];
       end
     end
 
@@ -651,6 +749,8 @@ module ws_split_table #(
     assign ready_q[w]      = ready_r;
     assign live_q[w]       = live_r;
     assign stuck_q[w]      = stuck_r;
+    assign token_valid_q[w] = token_valid_r;
+    assign token_q[w]      = token_r;
   end
 
   // Note releases that free a parked split
@@ -757,6 +857,28 @@ module ws_split_table #(
     drain_split <= kept_split;
   end
 
+  // Register the link of the next cycle's pass from the next-state values, the
+  // returning split in R1 or else the next drain, so that the R2 chain walk
+  // and the mask RAM address start from flip-flops
+  logic [4:0] ahead_warp;
+  logic [2:0] ahead_split;
+
+  assign ahead_warp  = pre_valid ? pre_warp : kept_warp;
+  assign ahead_split = pre_valid ? pre_split : kept_split;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pre_link_valid <= 1'b0;
+      pre_link       <= 3'd0;
+    end else if (32'(ahead_warp) < WARPS) begin
+      pre_link_valid <= link_valid_d[ahead_warp][ahead_split];
+      pre_link       <= link_d[ahead_warp][ahead_split];
+    end else begin
+      pre_link_valid <= 1'b0;
+      pre_link       <= 3'd0;
+    end
+  end
+
   // ------------------------------------------------------------------
   // Pick, P0
   // ------------------------------------------------------------------
@@ -838,6 +960,7 @@ module ws_split_table #(
     .clk     (clk),
     .scan_en (scan_en),
     .rd_en   (ram_rd_en[0]),
+    .rd_clock_en (ram_rd_en[0]),
     .rd_addr (ram_rd_addr[0]),
     .rd_data (ram_rd_data[0]),
     .wr_en   (ram_wr_en[0]),
@@ -850,6 +973,7 @@ module ws_split_table #(
     .clk     (clk),
     .scan_en (scan_en),
     .rd_en   (ram_rd_en[1]),
+    .rd_clock_en (ram_rd_en[1]),
     .rd_addr (ram_rd_addr[1]),
     .rd_data (ram_rd_data[1]),
     .wr_en   (ram_wr_en[1]),
@@ -987,6 +1111,37 @@ module ws_split_table #(
     end
   end
 
+  // Check the token of every warp with live threads
+  logic token_held;
+
+  always_comb begin
+    token_held = 1'b1;
+    for (int w = 0; w < WARPS; w++) begin
+      logic [7:0] valid_row;
+      valid_row = valid_q[w];
+      if (live_q[w] != 32'h0 && !(token_valid_q[w] && valid_row[token_q[w]])) begin
+        token_held = 1'b0;
+      end
+    end
+  end
+
+  // Check every warp against the rules for held splits
+  logic held_after_write;
+  logic stuck_at_rest;
+
+  always_comb begin
+    held_after_write = 1'b1;
+    stuck_at_rest    = 1'b1;
+    for (int w = 0; w < WARPS; w++) begin
+      if (!stuck_q[w] && (held_d[w] & ~busy_q[w]) != 8'h00) begin
+        held_after_write = 1'b0;
+      end
+      if (stuck_q[w] && ((valid_q[w] & ~held_q[w]) != 8'h00 || busy_q[w] != 8'h00 || parked_q[w] != 8'h00)) begin
+        stuck_at_rest = 1'b0;
+      end
+    end
+  end
+
   // Track ready through P1 and P2 for the pick latency check
   logic p1_ready_seen;
   logic p2_ready_seen;
@@ -1011,12 +1166,17 @@ module ws_split_table #(
         launch_split_free: assert (launch_target_free);
       end
 
+      // The link registered ahead is the split's link in every pass
+      if (lk_pass) begin
+        link_ahead_matches: assert (pre_link_valid == lk_link_valid && pre_link == lk_link);
+      end
+
       // The two row writes of a pass never meet on one RAM
       if (x_we && n_we) begin
         pass_rows_apart: assert (cmd_split[2] != cmd_n_split[2]);
       end
 
-      // A split that goes on after its return, and a new split, are eligible in the next cycle (t+4),
+      // A split that goes on after its return, and a new split, are eligible in the next cycle (t+5),
       // unless stalled or waiting for an inherited stall
       if (cmd_apply && cmd_x_keep) begin
         return_to_eligible: assert (x_continues);
@@ -1024,6 +1184,29 @@ module ws_split_table #(
       if (cmd_apply && cmd_n_alloc && !cmd_n_defer) begin
         new_split_to_eligible: assert (n_continues);
       end
+
+      // Exactly one valid split of a live warp holds the token, and a holder that ends finds an heir
+      token_one_valid_holder: assert (token_held);
+      if (cmd_apply) begin
+        token_passed: assert (!token_lost[WARPS]);
+      end
+
+      // A split that ends, freed or parked, never keeps the token, even one just given to it
+      if (cmd_apply && pass_warp_ok && cmd_x_end && !cmd_clear_warp) begin
+        ended_split_keeps_no_token: assert (!(token_valid_d[cmd_warp] && token_d[cmd_warp] == cmd_split));
+      end
+
+      // A deferred row write leaves no split held but one kept for a drain or held by this pass
+      if (defer_go) begin
+        defer_write_clears_held: assert (held_after_write);
+      end
+
+      // Cause 5 finds the holder held, and its warp stays with every split held, none busy or parked
+      if (cause5) begin
+        cause5_holder_held: assert (in_token_valid[WARPS] && next_valid[WARPS][in_token[WARPS]] &&
+                                    next_held[WARPS][in_token[WARPS]]);
+      end
+      stuck_warp_at_rest: assert (stuck_at_rest);
 
       // With ready high since the pick, the pick lands at the head and is on the port at P3
       if (p2_valid && p2_ready_seen && iss_ready) begin

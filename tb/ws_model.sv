@@ -9,9 +9,12 @@ package ws_model_pkg;
   // freed by the end of cycle n-3, when the pass read the flip-flops in R2
   localparam int FREE_SEEN_AFTER = 3;
 
-  // A return accepted in cycle t makes its split eligible in t+4, so it is
-  // on the issue port in t+7
-  localparam int RETURN_TO_PORT = 7;
+  // A return accepted in cycle t makes its split eligible in cycle
+  // t + RETURN_TO_ELIGIBLE, and a pick is on the issue port PICK_TO_PORT
+  // cycles later. Both figures follow the RTL, not the limits: the plusarg
+  // +return_to_eligible=N replaces the first for a run.
+  localparam int RETURN_TO_ELIGIBLE = 5;
+  localparam int PICK_TO_PORT = 3;
   localparam int MAX_LOOPS = 40;
 
   // Under load a launch waits for a split RAM write port that the returns
@@ -77,6 +80,27 @@ package ws_model_pkg;
     int          moved;
   } launch_t;
 
+  // What one return pass or drain read and wrote of its warp's slots
+  typedef struct {
+    int          at;
+    int          warp;
+    logic [7:0]  slot_read;
+    logic [7:0]  slot_write;
+    logic [7:0]  tag_write;
+    logic [7:0]  mask_read;
+    logic [7:0]  mask_write;
+    bit          tag_compare;
+    bit          divergent;
+    bit          arrival;
+    bit          merge;
+  } pass_touch_t;
+
+  // Kinds of pass pairs that meet on one resource
+  localparam int TOUCH_SLOT = 0;
+  localparam int TOUCH_TAG = 1;
+  localparam int TOUCH_MASK = 2;
+  localparam int MAX_DISTANCE = 3;
+
   class sched_model;
     int           index;
     int           warps;
@@ -89,6 +113,11 @@ package ws_model_pkg;
     slot_t        slot[32][8];
     logic [31:0]  live[32];
     bit           stuck[32];
+    bit           token_valid[32];
+    int           token[32];
+    int           token_moved_at[32];
+    int           end_slot;
+    bit           pass_exit;
     bit           defer_full;
     int           defer_freed_at;
     bit           defer_ram;
@@ -99,6 +128,7 @@ package ws_model_pkg;
     int           drain_split[$];
     int           drain_slot[$];
     bit           ram_written[2];
+    int           held_at[32][8];
     int           merged_split;
 
     // cycle of each free, and whether a return pass made it
@@ -108,6 +138,7 @@ package ws_model_pkg;
     bit           slot_freed_by_pass[32][8];
     bit           in_pass;
     bit           reveal;
+    bit           write_counts;
 
     // counters
     int unsigned  issues;
@@ -119,6 +150,17 @@ package ws_model_pkg;
     int unsigned  serials;
     int unsigned  holds;
     int unsigned  quick_holds;
+    int unsigned  token_holds;
+    int unsigned  token_moves;
+    int unsigned  handoffs[2][2];
+    int unsigned  buffer_holds;
+    longint       held_threads;
+    int           buffer_hold_warp;
+    int           buffer_hold_split;
+    int unsigned  buffer_wakes;
+    int unsigned  same_pc_free;
+    int unsigned  late_serials;
+    int           open_slots_high[32];
     int unsigned  under_serial_concurrent;
     int unsigned  under_serial_immediate;
     int unsigned  passed_over[2];
@@ -139,12 +181,22 @@ package ws_model_pkg;
     int unsigned  joins;
     int unsigned  drain_releases;
 
+    // pairs of passes of one warp 1 to MAX_DISTANCE cycles apart, by the
+    // resource they meet on and by what the pair holds
+    pass_touch_t  touch;
+    pass_touch_t  recent_touch[$];
+    int unsigned  distance_hits[3][MAX_DISTANCE];
+    int unsigned  distance_divergent[MAX_DISTANCE];
+    int unsigned  distance_arrival[MAX_DISTANCE];
+    int unsigned  distance_merge[MAX_DISTANCE];
+
     // errors
     bit           error;
     int           error_cause;
     int           error_warp;
     int           error_split;
     int           error_count;
+    int           error_at;
     int           cause_seen[8];
     string        failures[$];
 
@@ -171,11 +223,12 @@ package ws_model_pkg;
     int           avail[32][8];
     int           blocked_from[32][8];
     int           blocked_to[32][8];
-    int           token_split[32][32];
-    int           token_end[32][32];
+    int           stall_split[32][32];
+    int           stall_end[32][32];
     bit           exact_pick;
 
     // latency checks
+    int           return_to_eligible;
     bit           pick_checks;
     int           pick_bound;
     int           pick_from;
@@ -201,6 +254,8 @@ package ws_model_pkg;
       index = number;
       warps = warp_count;
       programs = store;
+      if (!$value$plusargs("return_to_eligible=%d", return_to_eligible))
+        return_to_eligible = RETURN_TO_ELIGIBLE;
       exact_pick = 0;
       pick_checks = 0;
       pick_bound = 8 * warp_count + 16;
@@ -227,9 +282,14 @@ package ws_model_pkg;
           blocked_from[w][s] = NEVER;
           blocked_to[w][s] = NEVER;
           ready_since[w][s] = NEVER;
+          held_at[w][s] = -NEVER;
         end
         live[w] = '0;
         stuck[w] = 0;
+        open_slots_high[w] = 0;
+        token_valid[w] = 0;
+        token[w] = 0;
+        token_moved_at[w] = -NEVER;
         warp_program[w] = -1;
         running[w] = 0;
         launched[w] = '0;
@@ -238,8 +298,8 @@ package ws_model_pkg;
         launches[w].delete();
         free_since[w] = 0;
         for (int t = 0; t < 32; t++) begin
-          token_split[w][t] = -1;
-          token_end[w][t] = 0;
+          stall_split[w][t] = -1;
+          stall_end[w][t] = 0;
         end
       end
       defer_full = 0;
@@ -260,6 +320,15 @@ package ws_model_pkg;
       serials = 0;
       holds = 0;
       quick_holds = 0;
+      token_holds = 0;
+      token_moves = 0;
+      foreach (handoffs[k, d])
+        handoffs[k][d] = 0;
+      buffer_holds = 0;
+      held_threads = 0;
+      buffer_wakes = 0;
+      same_pc_free = 0;
+      late_serials = 0;
       under_serial_concurrent = 0;
       under_serial_immediate = 0;
       passed_over[0] = 0;
@@ -281,6 +350,8 @@ package ws_model_pkg;
         deferred_splits[w][s] = 0;
       joins = 0;
       drain_releases = 0;
+      recent_touch.delete();
+      clear_distances();
       error = 0;
       error_cause = 0;
       error_warp = 0;
@@ -300,7 +371,8 @@ package ws_model_pkg;
     // decisions of one warp, for diagnosis
     function void dump_warp(int w, string what);
       string text;
-      text = $sformatf("trace %0d/%0d cycle %0d: %s; live %h\n", index, w, now, what, live[w]);
+      text = $sformatf("trace %0d/%0d cycle %0d: %s; live %h token %s\n", index, w, now, what, live[w],
+                       token_valid[w] ? $sformatf("%0d", token[w]) : "-");
       for (int s = 0; s < 8; s++)
         if (split[w][s].valid || split[w][s].parked)
           text = {text, $sformatf("    split %0d pc %h mask %h%s%s%s%s%s link %s\n", s, split[w][s].pc, split[w][s].mask,
@@ -328,6 +400,7 @@ package ws_model_pkg;
         error_cause = cause;
         error_warp = warp;
         error_split = split_number;
+        error_at = now;
       end
     endfunction
 
@@ -396,7 +469,7 @@ package ws_model_pkg;
     function void return_sent(return_t record, int cycle);
       queued_t item;
       returns_sent++;
-      item.apply = cycle + 3;
+      item.apply = cycle + return_to_eligible - 1;
       item.kind = 2;
       item.warp = record.warp;
       item.split = record.split;
@@ -475,7 +548,7 @@ package ws_model_pkg;
               end
             end
         end_of_cycle(step, had_return);
-        if (solo_deadline >= 0 && step > solo_accepted + 3)
+        if (solo_deadline >= 0 && step > solo_accepted + return_to_eligible - 1)
           solo_deadline = -1;
       end
       for (int c = last_end + 1; c < cycle; c++)
@@ -507,6 +580,15 @@ package ws_model_pkg;
           split[defer_warp][defer_split].busy = 0;
           avail[defer_warp][defer_split] = cycle + 1;
         end
+
+        // Clear held in every warp but a stopped one, which keeps it until reset
+        for (w = 0; w < warps; w++)
+          for (s = 0; s < 8; s++)
+            if (split[w][s].held && split[w][s].valid && !stuck[w] && held_at[w][s] != cycle) begin
+              split[w][s].held = 0;
+              avail[w][s] = cycle + 1;
+              buffer_wakes++;
+            end
       end
       // drain in a cycle without a return
       if (!had_return && drain_warp.size() > 0) begin
@@ -514,7 +596,9 @@ package ws_model_pkg;
         s = drain_split.pop_front();
         x = drain_slot.pop_front();
         in_pass = 1;
+        start_touch(w);
         evaluate_drain(w, s, x);
+        count_touch();
         in_pass = 0;
       end
       // inherit clears with no stall or parked split
@@ -587,8 +671,8 @@ package ws_model_pkg;
       if (split[w][s].busy && !split[w][s].deferred)
         for (int t = 0; t < 32; t++)
           if (split[w][s].mask[t]) begin
-            token_split[w][t] = s;
-            token_end[w][t] = NEVER;
+            stall_split[w][t] = s;
+            stall_end[w][t] = NEVER;
           end
     endfunction
 
@@ -609,8 +693,8 @@ package ws_model_pkg;
         blocked_to[w][s] = now;
       end
       for (int t = 0; t < 32; t++)
-        if (token_split[w][t] == s && token_end[w][t] == NEVER)
-          token_end[w][t] = now;
+        if (stall_split[w][t] == s && stall_end[w][t] == NEVER)
+          stall_end[w][t] = now;
     endfunction
 
     // steps of a return pass
@@ -654,6 +738,7 @@ package ws_model_pkg;
     endfunction
 
     function void close_slot(int w, int x);
+      touch.slot_write[x] = 1;
       slot_freed_at[w][x] = now;
       slot_freed_by_pass[w][x] = in_pass;
       slot[w][x].valid = 0;
@@ -670,8 +755,9 @@ package ws_model_pkg;
 
     // The other RAM first, then the own RAM through the deferred buffer.
     // The branch decides in R3, so a buffer emptied at the end of the cycle
-    // before the pass still counts as full; the hold check in R4 sees the
-    // buffer as it is.
+    // before the pass still counts as full. The hold check in R4 sees the
+    // buffer as it is, and as empty when the row goes out in the same cycle,
+    // because that write is taken before the update.
     function int free_split_for(int w, int s, output bit deferred);
       int other;
       int own;
@@ -681,7 +767,7 @@ package ws_model_pkg;
       for (int i = 0; i < 4; i++)
         if (split_free(w, other + i))
           return other + i;
-      if (!defer_full && (reveal || defer_freed_at < now - 1))
+      if ((!defer_full || (write_counts && defer_goes_now())) && (reveal || defer_freed_at < now - 1))
         for (int i = 0; i < 4; i++)
           if (split_free(w, own + i)) begin
             deferred = 1;
@@ -714,15 +800,59 @@ package ws_model_pkg;
       end
     endfunction
 
+    // The branch decides in R3 with the token as R2 read it, so a token
+    // given by one of the two older passes in flight is not seen yet. With
+    // reveal set, the token after those passes counts, as R4 sees it.
+    function bit holder(int w, int s);
+      return token_valid[w] && token[w] == s && (reveal || token_moved_at[w] <= now - FREE_SEEN_AFTER);
+    endfunction
+
+    // Only the holder opens slots. For every other split all slots count as taken.
+    function int slot_for(int w, int s);
+      return holder(w, s) ? free_slot(w) : -1;
+    endfunction
+
     // Check whether a slot, or a split where one would do, freed by one of
     // the two older passes in flight would have let the branch proceed.
-    function bit freed_in_flight(int w, int s, bit split_helps);
+    function bit freed_in_flight(int w, int s, bit split_helps, bit with_write);
       bit deferred;
       bit found;
       reveal = 1;
-      found = free_slot(w) >= 0 || (split_helps && free_split_for(w, s, deferred) >= 0);
+      write_counts = with_write;
+      found = slot_for(w, s) >= 0 || (split_helps && free_split_for(w, s, deferred) >= 0);
       reveal = 0;
+      write_counts = 0;
       return found;
+    endfunction
+
+    // Pass the token when its holder ended in this pass without a release.
+    // The test uses the token as R3 brings it up to date, so a split that
+    // received it one or two cycles ago passes it on too.
+    function void settle_token(int w);
+      int next;
+      int distance;
+      if (!token_valid[w] || split[w][token[w]].valid)
+        return;
+      distance = now - token_moved_at[w];
+      if (distance >= 1 && distance <= 2)
+        handoffs[pass_exit][distance - 1]++;
+      next = -1;
+      for (int i = 7; i >= 0; i--)
+        if (end_slot >= 0 && split[w][i].valid && split[w][i].link_valid && int'(split[w][i].link) == end_slot)
+          next = i;
+      if (next < 0) begin
+        fail($sformatf("warp %0d: holder split %0d ended at slot %0d with live %h, and no valid split there takes the token", w, token[w],
+                       end_slot, live[w]));
+        token_valid[w] = 0;
+        return;
+      end
+      token[w] = next;
+      token_moved_at[w] = now;
+      token_moves++;
+      if (split[w][next].held && !stuck[w]) begin
+        split[w][next].held = 0;
+        avail[w][next] = now + 1;
+      end
     endfunction
 
     // A branch that missed such a free is not held, or it could wait for a
@@ -730,24 +860,92 @@ package ws_model_pkg;
     function void hold(int w, int s, bit split_helps);
       bit all_held;
       holds++;
+      held_threads += $countones(split[w][s].mask);
       divergences_held++;
       split[w][s].busy = 0;
-      if (freed_in_flight(w, s, split_helps)) begin
+
+      // R4 lets a split that received the token in flight issue the branch again
+      if (token_valid[w] && token[w] == s && token_moved_at[w] > now - FREE_SEEN_AFTER) begin
+        token_holds++;
         quick_holds++;
         return;
       end
+      if (freed_in_flight(w, s, split_helps, 0)) begin
+        quick_holds++;
+        return;
+      end
+
+      // A deferred row that goes out in this cycle is written before the
+      // update, so a branch that waited only for it is not held. It counts
+      // as a buffer hold ended by that write.
+      if (freed_in_flight(w, s, split_helps, 1)) begin
+        quick_holds++;
+        if (!holder(w, s) && buffer_blocked(w, s)) begin
+          buffer_holds++;
+          buffer_wakes++;
+          buffer_hold_warp = w;
+          buffer_hold_split = s;
+        end
+        return;
+      end
       split[w][s].held = 1;
+      held_at[w][s] = now;
+      if (split_helps && !holder(w, s) && buffer_blocked(w, s)) begin
+        buffer_holds++;
+        buffer_hold_warp = w;
+        buffer_hold_split = s;
+      end
+
+      // A busy split has a return to apply and a parked one a release to come
       all_held = 1;
       for (int i = 0; i < 8; i++)
-        if (split[w][i].valid && !split[w][i].held)
+        if ((split[w][i].valid && (!split[w][i].held || split[w][i].busy)) || split[w][i].parked)
           all_held = 0;
       if (all_held) begin
-        report(5, w, s);
+        report(5, w, token_valid[w] ? token[w] : s);
         stuck[w] = 1;
       end
     endfunction
 
+    // The deferred row goes out at the end of this pass when the pass leaves its port idle
+    function bit defer_goes_now();
+      return defer_full && defer_since < now && !ram_written[defer_ram];
+    endfunction
+
+    // Every split of the other RAM valid, a free one in the own RAM, and the
+    // buffer full as R3 saw it
+    function bit buffer_blocked(int w, int s);
+      int other;
+      int own;
+      bit own_free;
+      other = s < 4 ? 4 : 0;
+      own = s < 4 ? 0 : 4;
+      own_free = 0;
+      for (int i = 0; i < 4; i++) begin
+        if (!split[w][other + i].valid)
+          return 0;
+        own_free |= split_free(w, own + i);
+      end
+      return own_free && (defer_full || defer_freed_at >= now - 1);
+    endfunction
+
+    // After every update the token names a valid split while live is not empty
+    function void check_token(int w);
+      int open;
+      if (live[w] != '0 && !(token_valid[w] && split[w][token[w]].valid))
+        fail($sformatf("warp %0d: token %s names no valid split with live %h", w, token_valid[w] ? $sformatf("%0d", token[w]) : "-",
+                       live[w]));
+      open = 0;
+      for (int x = 0; x < 8; x++)
+        open += slot[w][x].valid;
+      if (open > open_slots_high[w])
+        open_slots_high[w] = open;
+    endfunction
+
     function void new_concurrent(int w, int x, logic [29:0] pdom, logic [31:0] pending, logic [31:0] reconv, int parent);
+      touch.slot_write[x] = 1;
+      touch.tag_write[x] = 1;
+      touch.mask_write[x] = 1;
       slot[w][x] = '0;
       slot[w][x].valid = 1;
       slot[w][x].pdom_slot = 3'(x);
@@ -760,6 +958,9 @@ package ws_model_pkg;
     endfunction
 
     function void new_serial(int w, int x, bit same, logic [29:0] pdom, logic [31:0] full, logic [29:0] other, bit started_late, int parent);
+      touch.slot_write[x] = 1;
+      touch.tag_write[x] = 1;
+      touch.mask_write[x] = !started_late;
       slot[w][x] = '0;
       slot[w][x].valid = 1;
       slot[w][x].serial = 1;
@@ -787,13 +988,20 @@ package ws_model_pkg;
       bit has_parent;
       x = first_slot;
       threads = arriving;
+      touch.arrival = 1;
       while (1) begin
+        end_slot = x;
+        touch.slot_read[x] = 1;
+        if (touch.mask_read == '0 && !(slot[w][x].serial && slot[w][x].same_pc && slot[w][x].phase))
+          touch.mask_read[x] = 1;
         if (!slot[w][x].valid) begin
           fail($sformatf("warp %0d split %0d arrives at closed slot %0d", w, s, x));
           free_split(w, s);
           return;
         end
         if (!slot[w][x].serial) begin
+          touch.slot_write[x] = 1;
+          touch.mask_write[x] = 1;
           slot[w][x].pending = slot[w][x].pending & ~threads;
           if ((slot[w][x].pending & live[w]) != '0) begin
             free_split(w, s);
@@ -815,6 +1023,7 @@ package ws_model_pkg;
         if (!slot[w][x].phase) begin
           restart = slot[w][x].full & live[w] & ~threads;
           if (restart != '0) begin
+            touch.slot_write[x] = 1;
             slot[w][x].phase = 1;
             write_row(w, s, slot[w][x].other_pc, restart);
             set_link(w, s, x);
@@ -846,6 +1055,7 @@ package ws_model_pkg;
     endfunction
 
     function void release_into(int w, int s, logic [29:0] pc, logic [31:0] mask, int parent);
+      touch.merge = 1;
       split[w][s].valid = 1;
       split[w][s].busy = 0;
       split[w][s].parked = 0;
@@ -867,6 +1077,7 @@ package ws_model_pkg;
         split[w][s].busy = 0;
         split[w][s].held = 1;
         set_link(w, s, parent);
+        touch.slot_write[parent] = 1;
         slot[w][parent].drain = 1;
         drain_warp.push_back(w);
         drain_split.push_back(s);
@@ -878,17 +1089,30 @@ package ws_model_pkg;
 
     function void evaluate_drain(int w, int s, int x);
       if (!split[w][s].valid || !slot[w][x].valid) begin
-        if (split[w][s].valid)
+        if (split[w][s].valid) begin
+          end_slot = x;
+          pass_exit = 1;
           free_split(w, s);
+          settle_token(w);
+          check_token(w);
+        end
         return;
       end
       slot[w][x].drain = 0;
       split[w][s].held = 0;
+      end_slot = -1;
+      pass_exit = 1;
       arrive(w, s, '0, x);
+      settle_token(w);
+      check_token(w);
       drain_releases += split[w][s].valid;
     endfunction
 
     function void new_pc(int w, int s, logic [31:0] mask, logic [29:0] pc);
+      if (split[w][s].link_valid) begin
+        touch.slot_read[split[w][s].link] = 1;
+        touch.tag_compare = 1;
+      end
       if (split[w][s].link_valid && pc == pdom_of(w, split[w][s].link))
         arrive(w, s, mask, split[w][s].link);
       else
@@ -898,6 +1122,7 @@ package ws_model_pkg;
     function void leave(int w, int s, logic [31:0] mask);
       live[w] = live[w] & ~mask;
       if (live[w] == '0) begin
+        token_valid[w] = 0;
         for (int i = 0; i < 8; i++) begin
           if (i == s && split[w][i].stalled)
             split[w][i].parked = 1;
@@ -906,6 +1131,7 @@ package ws_model_pkg;
             split_freed_by_pass[w][i] = in_pass;
           end
           if (slot[w][i].valid) begin
+            touch.slot_write[i] = 1;
             slot_freed_at[w][i] = now;
             slot_freed_by_pass[w][i] = in_pass;
           end
@@ -965,6 +1191,10 @@ package ws_model_pkg;
       arrived = taken_there ? taken : other;
       linked = split[w][s].link_valid;
       link = split[w][s].link;
+      touch.divergent = 1;
+      touch.tag_compare = 1;
+      if (linked)
+        touch.slot_read[link] = 1;
 
       // Linked to a serial slot: a slot of its own, never a join. With the
       // serial slot's pdom it is the same-PC serial form even when a split
@@ -975,12 +1205,16 @@ package ws_model_pkg;
           write_row(w, s, stay_pc, stay_mask);
           return 0;
         end
-        x = free_slot(w);
+        x = slot_for(w, s);
         if (x < 0) begin
           hold(w, s, 0);
           return 1;
         end
-        ns = same ? -1 : free_split_for(w, s, deferred);
+        ns = free_split_for(w, s, deferred);
+        if (same && ns >= 0) begin
+          same_pc_free++;
+          ns = -1;
+        end
         if (ns >= 0) begin
           under_serial_concurrent++;
           if (immediate) begin
@@ -996,6 +1230,7 @@ package ws_model_pkg;
           return 0;
         end
         under_serial_immediate += !same && immediate;
+        late_serials += immediate;
         new_serial(w, x, same, pdom, mask, next_pc, immediate, link);
         write_row(w, s, immediate ? stay_pc : target, immediate ? stay_mask : taken);
         set_link(w, s, x);
@@ -1006,6 +1241,9 @@ package ws_model_pkg;
       if (linked && pdom_of(w, link) == pdom) begin
         joins++;
         if (immediate) begin
+          touch.slot_write[link] = 1;
+          touch.mask_read[link] = 1;
+          touch.mask_write[link] = 1;
           slot[w][link].pending = slot[w][link].pending & ~arrived;
           write_row(w, s, stay_pc, stay_mask);
           return 0;
@@ -1016,7 +1254,7 @@ package ws_model_pkg;
           take_split(w, s, ns, deferred, next_pc, other, link);
           return 0;
         end
-        x = free_slot(w);
+        x = slot_for(w, s);
         if (x < 0) begin
           hold(w, s, 1);
           return 1;
@@ -1028,7 +1266,7 @@ package ws_model_pkg;
       end
 
       // a new slot
-      x = free_slot(w);
+      x = slot_for(w, s);
       if (immediate) begin
         if (x >= 0) begin
           new_concurrent(w, x, pdom, mask & ~arrived, mask, linked ? link : -1);
@@ -1094,7 +1332,9 @@ package ws_model_pkg;
       end
       returns_applied++;
       merged_split = -1;
+      end_slot = -1;
       in_pass = 1;
+      start_touch(w);
       mask = record.mask;
       issued_pc = split[w][s].pc;
       if (mask != split[w][s].mask)
@@ -1104,6 +1344,7 @@ package ws_model_pkg;
       held = 0;
       taken = record.taken & mask;
       note_close_pass(w, s, record.kind == 2'd2 ? 2 : (record.kind == 2'd1 && taken != '0 && taken != mask) ? 1 : 0);
+      pass_exit = record.kind == 2'd2;
       case (record.kind)
         2'd0:
           new_pc(w, s, mask, record.next_pc);
@@ -1117,6 +1358,8 @@ package ws_model_pkg;
         default:
           leave(w, s, mask);
       endcase
+      settle_token(w);
+      check_token(w);
       if (merged_split >= 0) begin
         parked = 0;
         for (int i = 0; i < 8; i++)
@@ -1125,6 +1368,7 @@ package ws_model_pkg;
         inherited_merges += parked;
       end
       in_pass = 0;
+      count_touch();
       if (!held)
         advance_threads(w, record, issued_pc);
       outstanding[w] = outstanding[w] & ~mask;
@@ -1159,6 +1403,46 @@ package ws_model_pkg;
       recent_class[0] = class_number;
     endfunction
 
+    function void clear_distances();
+      for (int d = 0; d < MAX_DISTANCE; d++) begin
+        for (int k = 0; k < 3; k++)
+          distance_hits[k][d] = 0;
+        distance_divergent[d] = 0;
+        distance_arrival[d] = 0;
+        distance_merge[d] = 0;
+      end
+    endfunction
+
+    function void start_touch(int w);
+      touch = '{at: now, warp: w, default: '0};
+    endfunction
+
+    // Pair this pass with the older passes of its warp still in the
+    // forwarding reach. Every pass reads its warp's row of all eight tag
+    // RAMs, so an older tag write meets any younger pass that compares.
+    function void count_touch();
+      bit hit[3];
+      int d;
+      while (recent_touch.size() > 0 && now - recent_touch[0].at > MAX_DISTANCE)
+        void'(recent_touch.pop_front());
+      foreach (recent_touch[i]) begin
+        d = now - recent_touch[i].at;
+        if (recent_touch[i].warp != touch.warp || d < 1)
+          continue;
+        hit[TOUCH_SLOT] = (recent_touch[i].slot_write & (touch.slot_read | touch.slot_write)) != '0;
+        hit[TOUCH_TAG] = recent_touch[i].tag_write != '0 && touch.tag_compare;
+        hit[TOUCH_MASK] = (recent_touch[i].mask_write & touch.mask_read) != '0;
+        for (int k = 0; k < 3; k++)
+          distance_hits[k][d - 1] += hit[k];
+        if (hit[TOUCH_SLOT] || hit[TOUCH_TAG] || hit[TOUCH_MASK]) begin
+          distance_divergent[d - 1] += recent_touch[i].divergent || touch.divergent;
+          distance_arrival[d - 1] += recent_touch[i].arrival || touch.arrival;
+          distance_merge[d - 1] += recent_touch[i].merge || touch.merge;
+        end
+      end
+      recent_touch.push_back(touch);
+    endfunction
+
     // Arm the return-to-issue check when one split is left in the scheduler.
     function void arm_solo(int w);
       int count;
@@ -1178,8 +1462,8 @@ package ws_model_pkg;
       foreach (queue[i])
         if (queue[i].kind == 2)
           return;
-      solo_accepted = now - 3;
-      solo_deadline = solo_accepted + RETURN_TO_PORT;
+      solo_accepted = now - (return_to_eligible - 1);
+      solo_deadline = solo_accepted + return_to_eligible + PICK_TO_PORT;
       solo_warp = only / 8;
     endfunction
 
@@ -1242,7 +1526,7 @@ package ws_model_pkg;
         thread_pc[w][t] = entry.pc;
         steps[w][t] = 0;
         hash[w][t] = 32'h811C_9DC5;
-        token_split[w][t] = -1;
+        stall_split[w][t] = -1;
         for (int l = 0; l < MAX_LOOPS; l++)
           visits[w][t][l] = 0;
         if (entry.mask[t])
@@ -1255,6 +1539,9 @@ package ws_model_pkg;
       split[w][s].pc = entry.pc;
       split[w][s].mask = entry.mask;
       blocked_from[w][s] = NEVER;
+      token_valid[w] = 1;
+      token[w] = s;
+      token_moved_at[w] = cycle;
       // from the cycle it reached its scheduler's pending launch and its warp was free
       start = entry.moved > free_since[w] ? entry.moved : free_since[w];
       latency = cycle - start;
@@ -1311,7 +1598,7 @@ package ws_model_pkg;
           fail($sformatf("issue of warp %0d split %0d, which is held", w, s));
         else if (split[w][s].pc != pc || split[w][s].mask != mask)
           fail($sformatf("warp %0d split %0d issued pc %h mask %h, model has pc %h mask %h", w, s, pc, mask, split[w][s].pc, split[w][s].mask));
-        pick_high = cycle - 3;
+        pick_high = cycle - PICK_TO_PORT;
         pick_low = exact_pick ? pick_high : avail[w][s];
         if (exact_pick && pick_high < avail[w][s])
           fail($sformatf("warp %0d split %0d picked in cycle %0d, before it was eligible in cycle %0d", w, s, pick_high, avail[w][s]));
@@ -1342,8 +1629,8 @@ package ws_model_pkg;
             fail($sformatf("warp %0d thread %0d issued at %h but is at %h", w, t, pc, thread_pc[w][t]));
           if (outstanding[w][t])
             fail($sformatf("warp %0d thread %0d issued with an issue outstanding", w, t));
-          if (token_split[w][t] >= 0 && token_end[w][t] >= pick_high)
-            fail($sformatf("warp %0d thread %0d issued before the release of its stalled split %0d", w, t, token_split[w][t]));
+          if (stall_split[w][t] >= 0 && stall_end[w][t] >= pick_high)
+            fail($sformatf("warp %0d thread %0d issued before the release of its stalled split %0d", w, t, stall_split[w][t]));
         end
       outstanding[w] = outstanding[w] | mask;
 
