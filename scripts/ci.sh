@@ -40,14 +40,17 @@ verdict() {
 
 mkdir -p build/ci
 
+# Place without timing- and routability-driven modes and without setup
+# repair, which take most of an hour here; make signoff runs them. Every
+# step that reads the placed database must see the same settings.
+export PLACE_TIMING_DRIVEN=0 PLACE_ROUTABILITY_DRIVEN=0 PLACE_REPAIR_SETUP=0
+
 step function verdict build/ci/function.log \
   signoff run signoff/lestes_ws.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 step xcheck make xcheck
 
-# Place without timing- and routability-driven modes and without setup
-# repair, which take most of an hour here; make signoff runs them.
-step placement make place PLACE_TIMING_DRIVEN=0 PLACE_ROUTABILITY_DRIVEN=0 PLACE_REPAIR_SETUP=0
+step placement make place
 
 step early verdict build/ci/early.log \
   signoff run signoff/lestes_ws.toml --early build/flow/placed.odb
