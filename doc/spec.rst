@@ -922,4 +922,7 @@ After the freeze the RTL was changed for the following reasons.
        row buffer was full, and cause 5 could be raised while a parked
        split would still have cleared ``held``.
 
-The token adds no stage. The outline is not changed by any of these.
+The token adds no stage. The outline is not changed by any of these. On the
+frozen outline the changed RTL synthesizes to 131,761 cells (127,210 at the
+freeze) and fills 57.52% of the core at the floorplan (56.04% at the
+freeze), by run ``rtl2_pass``.
