@@ -32,7 +32,7 @@
     "plusargs": [
       "+test=workload",
       "+test=nest",
-      "+test=serial",
+      "+test=serial,slot_kinds",
       "+test=overflow,switch32_nested",
       "+test=exits,past_depth",
       "+test=errors",

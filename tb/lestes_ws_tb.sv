@@ -2819,6 +2819,44 @@ module lestes_ws_tb;
     check_no_errors();
   endtask
 
+  // Every warp opens serial slots in slots 1 to 7 and then concurrent slots
+  // in slots 0 to 7, and the slot flip-flops are read back after each, so
+  // that a slot that keeps a stale serial bit when it opens shows
+  task automatic test_slot_kinds();
+    int serial_before[2];
+    bench_defaults();
+    cycle_limit = cycle + 40000;
+    latency_low = 2;
+    latency_high = 6;
+    for (int s = 0; s < 2; s++)
+      serial_before[s] = model[s].serials;
+    for (int w = 0; w < warps; w++)
+      for (int s = 0; s < 2; s++)
+        launch(s, w, programs.serial_slots_program(12));
+    wait_done("slot_kinds serial");
+    for (int s = 0; s < 2; s++) begin
+      $display("scheduler %0d: %0d serial slots on %0d warps", s, model[s].serials - serial_before[s], warps);
+      if (model[s].serials - serial_before[s] != 7 * warps)
+        error($sformatf("scheduler %0d opened %0d serial slots, expected 7 on each warp", s, model[s].serials - serial_before[s]));
+    end
+
+    // Read the serial slots back, then reopen them as concurrent slots
+    sweep_tables("after the serial slots", 0, 1, 0);
+    for (int w = 0; w < warps; w++)
+      for (int s = 0; s < 2; s++) begin
+        model[s].open_slots_high[w] = 0;
+        launch(s, w, programs.deep_program(8, 0, 1));
+      end
+    wait_done("slot_kinds concurrent");
+    for (int w = 0; w < warps; w++)
+      for (int s = 0; s < 2; s++)
+        if (model[s].open_slots_high[w] != 8)
+          error($sformatf("scheduler %0d warp %0d had %0d concurrent slots open at most, expected 8", s, w, model[s].open_slots_high[w]));
+    sweep_tables("after the concurrent slots", 0, 1, 0);
+    check_counters();
+    check_no_errors();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":        test_workload();
@@ -2841,6 +2879,7 @@ module lestes_ws_tb;
       "past_depth":      test_past_depth();
       "loop_exits":      test_loop_exits();
       "cascade_free":    test_cascade_free();
+      "slot_kinds":      test_slot_kinds();
       "switch32_nested": run_switch32(name, 1, 0);
       "switch32_depth":  run_switch32(name, 1, NESTING_LIMIT - 5);
       "switch32_loop":   run_switch32(name, 3, 0);

@@ -1088,6 +1088,39 @@ package ws_program_pkg;
       return end_program();
     endfunction
 
+    // Seven side arms take every split, then an else-if chain of eight arms
+    // opens a serial slot and six same_pc serial slots above it, slots 1 to 7
+    function int serial_slots_program(int side_rounds);
+      int join_all;
+      int arm[7];
+      int chain_join;
+      begin_program("serial_slots");
+      shuffle_groups(32);
+      join_all = new_label();
+      plain(1);
+      seven_sides();
+      chain_join = new_label();
+      for (int j = 0; j < 7; j++) begin
+        arm[j] = new_label();
+        branch(groups_in(21 + j, 21 + j), arm[j]);
+      end
+      plain(2);
+      jump(chain_join);
+      for (int j = 0; j < 7; j++) begin
+        place(arm[j]);
+        plain(1 + j % 2);
+        jump(chain_join);
+      end
+      place(chain_join);
+      plain(1);
+      jump(join_all);
+      side_arms_here(side_rounds, -1, 0, join_all);
+      place(join_all);
+      plain(1);
+      stop();
+      return end_program();
+    endfunction
+
     // Issues of a stack machine that reconverges every branch at its
     // post-dominator, the ideal that the design is measured against; count
     // gives the issues at one PC
