@@ -33,8 +33,20 @@ foreach inst [[[$netlist getChip] getBlock] getInsts] {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ($width * $height)}]
-result utilization [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 1.0}] \
-    [format "%.2f %% of %.3f x %.3f um (target %s %%)" $utilization $width $height $::env(CORE_UTILIZATION)]
+
+# The outline is sized at the starting utilization until it is frozen.
+# From then on the core must be the frozen one, and the utilization of a
+# later netlist is only reported.
+if {[llength $::env(CORE_OUTLINE)] == 2} {
+    lassign $::env(CORE_OUTLINE) frozen_width frozen_height
+    result outline [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] \
+        [format "core %.3f x %.3f um (frozen %s x %s um)" $width $height $frozen_width $frozen_height]
+    puts [format "     utilization            %.2f %% of the frozen core (sized at %s %%)" \
+        $utilization $::env(CORE_UTILIZATION)]
+} else {
+    result utilization [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 1.0}] \
+        [format "%.2f %% of %.3f x %.3f um (target %s %%)" $utilization $width $height $::env(CORE_UTILIZATION)]
+}
 
 # aspect, long side east
 set aspect [expr {$height / $width}]
@@ -223,7 +235,21 @@ result routing_layers [expr {$lowest == 2 && $highest == 7 && $stray == 0 && $su
     "signals $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), $stray stray pins, supply pins on [join $supply_layers {, }]"
 
 # scan swap and chain plan
-set scan_net [[$block findBTerm scan_en] getNet]
+# The scan enable reaches the flops through the port buffer and the
+# repair's buffer tree, so every net below scan_en through buffers counts.
+set scan_nets [list [[$block findBTerm scan_en] getNet]]
+for {set k 0} {$k < [llength $scan_nets]} {incr k} {
+    foreach iterm [[lindex $scan_nets $k] getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend scan_nets [$output getNet]
+                }
+            }
+        }
+    }
+}
 set plain 0
 set scan 0
 set loose 0
@@ -239,7 +265,7 @@ foreach inst [$block getInsts] {
         incr plain
     } elseif {[string match SDFH* $master]} {
         incr scan
-        if {[[$inst findITerm SE] getNet] ne $scan_net} {
+        if {[[$inst findITerm SE] getNet] ni $scan_nets} {
             incr loose
         }
     }

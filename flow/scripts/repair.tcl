@@ -16,7 +16,9 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
     repair_tie_fanout -separation 2 [join $tie /]
 }
 
-# repair slew, capacitance and fanout
+# buffer any port that buffer_ports left bare, then repair slew,
+# capacitance and fanout
+buffer_bare_ports $::env(PORT_BUFFER) repair
 repair_design
 
 # repair setup at the slow corner, by sizing, threshold swaps and buffering
@@ -25,9 +27,6 @@ if {$::env(PLACE_REPAIR_SETUP)} {
     estimate_parasitics -placement
     repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -skip_buffer_removal -verbose
 }
-
-# buffer any port that setup repair left bare
-buffer_bare_ports $::env(PORT_BUFFER) repair
 
 connect_supplies
 check_supplies

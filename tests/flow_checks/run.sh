@@ -4,7 +4,8 @@
 # Each case damages one input of a flow check (a constraint, the scan
 # database, a register-file clock pin; a database without a clock tree for
 # the branch report) and runs the check, which must stop with its FAIL
-# line. The floorplan check then reads the database with a turned macro.
+# line. The floorplan check then reads the database with a turned macro, and
+# the placed database against another frozen outline.
 set -u -o pipefail
 
 cd "$(dirname "$0")/../.."
@@ -38,18 +39,25 @@ for case in unknown_name unconstrained_func unconstrained_shift unbounded_crossi
   fi
 done
 
-echo "flow checks: check-floorplan on the turned macro"
-log="$work/check_floorplan.log"
-if orfs run RUN_SCRIPT="$PWD/scripts/check_floorplan.tcl" RUN_LOG_NAME_STEM=damage_check_floorplan \
-  CHECK_ODB="$work/macro_turned.odb" > "$log" 2>&1; then
-  echo "flow checks: check-floorplan passed a turned macro, see $log"
-  missed=$((missed + 1))
-elif grep -q "^FAIL" "$log"; then
-  echo "flow checks: check-floorplan fails as it must: $(grep "^FAIL" "$log" | head -n 1)"
-else
-  echo "flow checks: check-floorplan stopped without a FAIL line, see $log"
-  missed=$((missed + 1))
-fi
+# Run the floorplan check on a damaged input and require the named item's FAIL line.
+floorplan_case() {
+  local name=$1 item=$2
+  shift 2
+  echo "flow checks: check-floorplan, $name"
+  local log="$work/check_floorplan_$name.log"
+  if orfs run RUN_SCRIPT="$PWD/scripts/check_floorplan.tcl" RUN_LOG_NAME_STEM="damage_check_floorplan_$name" \
+    "$@" > "$log" 2>&1; then
+    echo "flow checks: check-floorplan passed $name, see $log"
+    missed=$((missed + 1))
+  elif grep -q "^FAIL $item " "$log"; then
+    echo "flow checks: check-floorplan fails as it must: $(grep "^FAIL $item " "$log" | head -n 1)"
+  else
+    echo "flow checks: check-floorplan stopped without FAIL $item, see $log"
+    missed=$((missed + 1))
+  fi
+}
+floorplan_case turned_macro macro_orientation CHECK_ODB="$work/macro_turned.odb"
+floorplan_case other_outline outline CHECK_ODB="$work/macro_turned.odb" CORE_OUTLINE="144.720 230.040"
 
 if [ $missed -ne 0 ]; then
   echo "flow checks: FAIL, $missed damaged inputs not caught"
