@@ -866,13 +866,23 @@ module ws_split_table #(
   assign ahead_warp  = pre_valid ? pre_warp : kept_warp;
   assign ahead_split = pre_valid ? pre_split : kept_split;
 
+  // Index flat copies of the next-state links, since Icarus takes no
+  // variable index into a multi-dimensional packed array.
+  logic [WARPS*8-1:0]   link_valid_flat;
+  logic [WARPS*8*3-1:0] link_flat;
+  logic [7:0]           ahead_entry;
+
+  assign link_valid_flat = link_valid_d;
+  assign link_flat       = link_d;
+  assign ahead_entry     = {ahead_warp, ahead_split};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pre_link_valid <= 1'b0;
       pre_link       <= 3'd0;
     end else if (32'(ahead_warp) < WARPS) begin
-      pre_link_valid <= link_valid_d[ahead_warp][ahead_split];
-      pre_link       <= link_d[ahead_warp][ahead_split];
+      pre_link_valid <= link_valid_flat[ahead_entry];
+      pre_link       <= link_flat[3*ahead_entry +: 3];
     end else begin
       pre_link_valid <= 1'b0;
       pre_link       <= 3'd0;
