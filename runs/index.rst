@@ -110,6 +110,26 @@ route.
      - unchanged
      - unchanged
      - 17,494 um2
+   * - :doc:`flow_pass`
+     - ``1b1635a``, ``WARPS`` = 24, flow of ``0709d76``
+     - global routing and repair (stage times)
+     - -49.8 ps
+     - -1.77 ns
+     - +10.7 ps
+     - none
+     - --
+     - 17,342 um2
+   * - :doc:`rtl2_pass`
+     - ``b264b0d``, ``WARPS`` = 24, flow of ``0709d76``
+     - clock tree and repair
+     - +0.2 ps
+     - 0.0 ns
+     - -56.0 ps (hold repair at its 3% bound; see the record)
+     - --
+     - --
+     - 17,636 um2
+
+Stage times and peak memory of each stage are in :doc:`flow_pass`.
 
 ``runs/signoff.csv`` holds the figures of the sign-off run of
 :doc:`third_pass`, written by ``make signoff SIGNOFF_RECORD=1`` (``signoff

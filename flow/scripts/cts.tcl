@@ -57,15 +57,17 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(C
 # Hold on paths from input ports is left to the routing stage's own port
 # repair, which reads the port registers' clock arrival against the
 # budgets. Here one such path (r1_warp, -41 ps) held repair for 20 minutes
-# without gain, so those paths are set aside while it runs. Hold repair
-# stops with RSZ-0060 when it reaches its buffer bound, which leaves the
-# misses for the report below rather than ending the stage.
+# without gain, so those paths are set aside for the rest of this stage,
+# and its last report leaves them out. They are not taken back with
+# unset_path_exceptions, which also drops the SDC's own hold exceptions
+# from the reset ports. Hold repair stops with RSZ-0060 when it reaches its
+# buffer bound, which leaves the misses for the report below rather than
+# ending the stage.
 set_false_path -hold -from [all_inputs]
 if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
         -verbose} message]} {
     puts "hold repair stopped: $message"
 }
-unset_path_exceptions -hold -from [all_inputs]
 detailed_placement
 check_placement -verbose
 

@@ -9,130 +9,136 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at `1b1635a`
-(`WARPS` = 24) and the outline with it (core 144.288 x 230.040 um, die
-146.448 x 232.200 um, 34,005 um2; see the specification's RTL freeze
-section). Run `eco_pass` took the routed database of run `third_pass`
-through a new ECO stage (supply straps on M8 and M9, port buffers,
-clock-slew splits, useful skew at clock gates, repairs on extracted
-parasitics), routed the whole design again (0 violations), and ran the whole
-sign-off (`make signoff`) on it: static drop and the scan port buffers now
-and clock-pin slew now pass, and setup at SS and data slew at SS still
-fail (both improved), each with its row in `signoff/pending`; see [runs/eco_pass.rst](runs/eco_pass.rst). `runs/signoff.csv`
-still holds the figures of `third_pass`. Figures below name their run;
-records are in [runs/index.rst](runs/index.rst). Bench, coverage and mutant
-figures are from the sign-off run of `eco_pass`. The figures come from the
-flow of commits `2b359c9` onward (this commit's stage scripts).
+The design is **not signed off**, and the current RTL has not been through
+the sign-off run. The RTL was changed after its freeze at `1b1635a`; the
+last change is `393d28c`, a rewrite for the four-state simulation with the
+same logic as `b264b0d`, which the physical runs below used. Each change has
+its reason in the specification's RTL freeze section:
+
+- the return is registered at its port before it reaches every warp's slot
+  logic, so return to eligible rises from 4 to 5 cycles (reason: 46 port
+  paths into `pre_parent` and `pre_skip` in run `vt_trial`);
+- the mask RAM read-gate enable comes from flip-flops, the split's link is
+  registered in R1, and the `live` and tag forwards moved ahead of the
+  compare (reasons: the worst paths of runs `third_pass` and `eco_pass`);
+- the slot token, a forward-progress rule: only one split of a warp opens
+  reconvergence slots, so every program whose nesting depth on one path is
+  at most eight completes, whatever the number of paths (reason: review row
+  15, `switch8`, which now passes). Its design review is rows 20 to 26 of
+  [doc/design_review.rst](doc/design_review.rst).
+
+The outline stays the frozen one (core 144.288 x 230.040 um, die 146.448 x
+232.200 um, 34,005 um2, a goal of the locked limits); the changed RTL fills
+57.52% of it at the floorplan. The flow was restructured so that a rebuild
+runs each stage once (see [runs/flow_pass.rst](runs/flow_pass.rst)): the
+supply grid is complete at the grid stage, repairs that add cells are made
+before the single detailed routing with margins for the drift to extracted
+parasitics, and the ECO after routing swaps thresholds only. On the changed
+RTL, run `rtl2_pass` reached global routing
+([runs/rtl2_pass.rst](runs/rtl2_pass.rst)); routing, the GDS and the
+sign-off run of this RTL have not been made. `runs/signoff.csv` still holds
+the figures of `third_pass` (frozen RTL). Figures below name their run and
+the RTL they were measured on; records are in
+[runs/index.rst](runs/index.rst). Bench, coverage and mutant figures are
+from `signoff run --only lock,design,bench,coverage,mutants` on commit
+`393d28c` (the RTL and bench of this commit).
 
 ![routed layout](runs/layout_final.png)
 
+The picture is the routed layout of run `third_pass` (frozen RTL).
+
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-58.0 ps**, 721 endpoints, TNS -14.14 ns in sign-off (-105.6 ps, 1,616 in `third_pass`) | sign-off, run `eco_pass` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | frozen RTL: **-58.0 ps**, 721 endpoints, TNS -14.14 ns in sign-off (`eco_pass`); changed RTL: -5.6 ps placed, +0.2 ps after the tree on placement parasitics, see `rtl2_pass` for global routing | sign-off `eco_pass`; flow `rtl2_pass` |
 | fabric clock | 2.5 ns | met | sign-off, run `third_pass` |
-| hold at FF | >= 0 | passes at every corner in sign-off; +5.1 ps in the flow's final report | sign-off and final stage, run `eco_pass` |
+| hold at FF | >= 0 | frozen RTL passes at every corner in sign-off (`eco_pass`); changed RTL not signed off | sign-off, run `eco_pass` |
 | issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload` |
-| return to eligible | at most 6 cycles | 4 cycles, asserted in the RTL | bench, all runs |
+| return to eligible | at most 6 cycles | 5 cycles, asserted in the RTL and checked by the bench | bench, all runs |
 | pick to issue port | at most 4 cycles | 3 cycles, asserted in the RTL | bench, all runs |
-| SLVT share | at most 35% | 12.7% | layout figures, run `eco_pass` |
-| utilization, aspect | 56%, 1.6:1 long side east | 56.04% at the floorplan; 64.3% (cells and macros) after routing; 1.594 | runs `first_pass`, `third_pass` |
+| forward progress | a legal warp completes | every program with nesting depth at most 8 on one path (specification, Out of slots); `switch8`, three 32-way switch cases and the review's cases pass; a program past the depth reports cause 5 (`past_depth`) | bench |
+| SLVT share | at most 35% | 12.7% (`eco_pass`, frozen RTL); 7.3% after the tree (`rtl2_pass`) | layout figures; flow |
+| utilization, aspect | 56%, 1.6:1 long side east | 56.04% at the floorplan at the freeze, 57.52% for the changed RTL on the frozen outline; 1.594 | runs `first_pass`, `rtl2_pass` |
 | outline | from the first synthesis at 56% | core 144.288 x 230.040 um, die 146.448 x 232.200 um (34,005 um2), frozen | run `first_pass` |
-| cells | about 49,000 | 127,210 synthesized at `WARPS` = 24 (169,993 at 32); 110,440 buffers and ties aside, within the size check's 147,000 | ORFS synthesis; sign-off `size`, run `third_pass` |
-| register-file clock pins | slew at most 60 ps | 38.5 ps at SS, 21.7 ps at FF, arrival within 44.3 ps of the flops' mean | layout figures, run `third_pass` |
-| pins | east and north only, dispatch's order | every floorplan and chain check passes | `make check-floorplan`, run `first_pass` |
-| coverage | 90% of lines and branches | 98.7% and 98.5% | sign-off, run `third_pass` |
-| clock pin slew | at most 60 ps at TT | passes (84.9 ps on 36 pins in `third_pass`) | sign-off, run `eco_pass` |
-| DRC, LVS, routing | clean | drc and lvs pass; 0 router violations | sign-off and `eco_route`, run `eco_pass` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught (96.7%, 95%), one of each proved equivalent | sign-off, run `third_pass` |
-| static IR drop | 2% per rail | VDD 1.86%, VSS 1.40% (3.996% and 1.777% in `third_pass`) | sign-off, run `eco_pass` |
+| cells | about 49,000 | 131,761 synthesized (changed RTL, `WARPS` = 24; 127,210 at the freeze) | ORFS synthesis, run `rtl2_pass` |
+| register-file clock pins | slew at most 60 ps | 38.5 ps at SS, 21.7 ps at FF (frozen RTL) | layout figures, run `third_pass` |
+| pins | east and north only, dispatch's order | every floorplan and chain check passes | `make check-floorplan`, CI |
+| coverage | 90% of lines and branches | 98.6% and 98.3% | sign-off function checks, commit `393d28c` |
+| clock pin slew | at most 60 ps at TT | passes (frozen RTL) | sign-off, run `eco_pass` |
+| DRC, LVS, routing | clean | drc and lvs pass, 0 router violations (frozen RTL) | sign-off and routing, run `eco_pass` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 17 of 20 (85%) | sign-off function checks, commit `393d28c` |
+| static IR drop | 2% per rail | VDD 1.86%, VSS 1.40% with M8 and M9 at 7.2 um (frozen RTL; the grid stage now draws that pitch) | sign-off, run `eco_pass` |
 
-`WARPS` is 24. The first synthesis at 32 gave 169,993 cells and one at 24
-gave 120,446; 24 is the value in the allowed range (24 to 32) nearest the
-estimate of about 49,000, which the design still misses by a factor of 2.5
-(see [runs/trial_w32.rst](runs/trial_w32.rst)). The synthesized netlist is
-within the specification's bound on size (1.5 times its 98,000 planned cells,
-buffers and ties aside).
+`WARPS` is 24, the value in the allowed range (24 to 32) nearest the
+estimate of about 49,000 cells, which the design misses by a factor of 2.7
+(see [runs/trial_w32.rst](runs/trial_w32.rst)).
 
 ### Closed
 
 - Specification, interface, integration notes and the review table
-  ([doc/](doc/)).
-- Full-size RTL, reference model and self-checking bench: all twelve runs
-  pass, with the workload at 2.0 issues and 2.0 returns per clock.
-  Coverage and mutants pass and run in CI.
-- RTL freeze at `1b1635a`, with the outline fixed by `CORE_OUTLINE` and the
-  die area a sign-off goal.
-- Placed timing: -7.5 ps at SS ([runs/first_pass.rst](runs/first_pass.rst)).
+  ([doc/](doc/)), with the forward-progress rule, its proof and its review.
+- Full-size RTL, reference model and self-checking bench: the twelve bench
+  runs (seventeen tests) pass, with the workload at 2.0 issues and 2.0
+  returns per clock, `switch8` included. Coverage and mutants pass and run
+  in CI.
+- RTL changes after the freeze, each with its reason, and the RTL's
+  assertions for the token and the new return stage, each seen to fail on a
+  broken copy.
 - Scan chains stitched by placement, 13 on `core_clk` and one on
-  `fabric_clk`, balanced to one flop, checked by `make check-floorplan`.
-- Clock tree without sink clustering, a buffer at each register-file clock
-  pin, hold repaired at FF including the paths from input ports that
-  repair_timing leaves (own repair), global routing without overflow,
-  detailed routing with no violation, fill and the GDS
-  ([runs/third_pass.rst](runs/third_pass.rst), picture above).
-- The whole sign-off run in both modes at every corner: lock, placement,
-  size, structure, design, grid, bench, crossings, equiv, coverage, macros,
-  lvs (metal and vias traced; the kit has no LVS deck), parasitics,
-  corners, gatesim, mutants, drc, power, rtl, constrained, exceptions, sdc,
-  routing and goals pass. Hold passes at every corner, and the port
-  registers lie within the port-skew limit at every corner.
-- ECO stage on the routed database (`flow/scripts/eco.tcl`,
-  `pg_straps.tcl`, `eco_route.tcl`): static drop within 2% on both rails
-  and a buffer at every scan port, in sign-off of run `eco_pass`; flow check
-  for the strap step on a damaged grid.
-- Review table rows 8 and 9 have their runs (macro power and drop;
-  register-file clock pins' slew and arrival, hold at FF).
+  `fabric_clk`, checked by `make check-floorplan`.
+- The frozen RTL's routed design (run `third_pass`, `eco_pass`): detailed
+  routing with no violation, fill, GDS, and the whole sign-off in both modes
+  with everything but setup and data slew at SS passing.
 - Constraints for `func` and `shift`; `signoff run --early` passes on the
   placed database; every flow check is shown to stop on a damaged input
   (`make check-flow-checks`).
 - The project's own checks: scan shift simulation, four-state simulation
   (in CI) and layout figures, each seen to fail on the bad input kept in
   `tests/cases/owncheck/`.
+- Flow restructured for one pass per stage, with each stage's time and
+  peak memory written to `build/flow/reports/times`.
 
 ### Open
 
-- Setup at SS (-58.0 ps, 721 endpoints, sign-off of run `eco_pass`) and
-  data slew at SS (7 pins, worst 334.5 ps) fail, each with its row in
-  `signoff/pending`. A threshold-swap stage on the routed database
-  (`flow/scripts/vt_swap.tcl`, `make vt_swap`), which keeps placement and
-  wiring, took the flow's setup figure to -28.4 ps (TNS -0.48 ns) and left
-  no pin within 3% of the slew limit, but OpenSTA stopped on an assertion
-  in both runs before the stage wrote its database, so the stage is not in
-  the chain to the GDS and sign-off has not seen it
-  ([runs/vt_trial.rst](runs/vt_trial.rst)). What stays after the swaps is
-  46 paths from `ret0_valid`/`ret1_valid` into `pre_parent`/`pre_skip`,
-  SLVT from the port on: three attempts (`third_pass`, `eco_pass`,
-  `vt_trial`) have not closed them, and the fix is the RTL change below.
-- `make signoff` from a clean checkout has not been run; the stages up to
-  routing were reused from the build folder by their content records (the
-  tree stage, run again, wrote a byte-identical database). By the stage
-  times of runs `third_pass` and `eco_pass` (placement about 90 minutes,
-  each detailed routing 68 to 87 minutes, the ECO stage about 45, the
-  sign-off run about 65), a rebuild from nothing takes about eight hours on
-  this machine.
-- The RTL changes that the setup paths call for (the return's broadcast
-  into `pre_parent`, the reason being the 46 port paths of run `vt_trial`;
-  an earlier read-gate enable in the mask RAM wrapper) are not made; the
-  RTL stays at its freeze, since each needs a rebuild from synthesis.
-- Cell count 2.6 times the estimate.
-- An eight-way switch whose cases each hold two nested branches stops a
-  legal warp with cause 5 (bench `+test=switch8`, run on its own, fails as
-  the specification states). Slot reservation is not built.
-- Two mutants survive in the last draw (30: a term of slot 0's skip
-  condition stuck at 1; 108: a slot 0 made serial). Neither changes
-  anything that a legal input can reach, since slot 0 is always the
-  outermost slot of a warp.
+- The changed RTL has no routed design and no sign-off run. Setup at SS
+  and data slew at SS stay in `signoff/pending` with the frozen RTL's
+  figures (three attempts on the frozen RTL: `third_pass`, `eco_pass`,
+  `vt_trial`).
+- `make signoff` from a clean checkout has not been run. By the stage times
+  of `flow_pass` and `rtl2_pass` (synthesis 6 min, placement stages about
+  60, tree 24 to 43, global routing about 30 to 40, detailed routing 68 to
+  87 in earlier runs, ECO, fill and GDS about 25, the sign-off run about
+  65), a rebuild takes about 4.5 to 5 hours on this machine, at or above
+  the 4.5 hours asked for; global placement (53 to 55 minutes, most of it
+  the timing-driven rebuffering) is the largest part that the flow controls.
+- On the changed RTL, the registers that now sit at the return ports need
+  2,251 hold buffers at the routing stage, and hold repair after the tree
+  reached its 3% bound; see `rtl2_pass`.
+- The tree stage's last report in runs `flow_pass` and `rtl2_pass` is not
+  right for hold: input paths were set aside during hold repair by a false
+  path that `unset_path_exceptions` then took off, and a probe showed that
+  it took off the SDC's own hold exceptions from the reset ports with it
+  (reset-pin paths at -72.3 ps appeared). The stage now keeps the false
+  path to its end and its report leaves input paths out; the routing stage
+  reads the SDC afresh, so routing was not affected.
+- The post-route ECO (threshold swaps only) has run as a probe on a
+  global-routing database, not yet on an extracted routed one.
+- Cell count 2.7 times the estimate.
+- Four mutants survive in the last draw: 31 and 109 change slot 0 in ways
+  that no input reaches (slot 0 is always a warp's root slot: it never has
+  a parent and is never serial), 92 only opens a clock gate more often, and
+  99 leaves `token_valid` set in a free warp, which no register shows.
 - In shift mode the issue valid flops, which have an asynchronous clear and
   are not in a chain, can hold an unknown value; nothing in the chains
   depends on them.
-- Hand-off views (LEF, Liberty, SPEF) are not built.
+- The late change (tag parity ECO), the hand-off views and release 1.0 are
+  not started.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with
 `read_slang`, Verilator, Icarus Verilog, OpenROAD and KLayout. CI installs
-`make` and `rsync` from Debian if they are missing.
+`make`, `rsync` and `time` from Debian if they are missing.
 
 ## Use
 
@@ -141,14 +147,16 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | `make ci` | the test command: bench, coverage, mutants, four-state simulation, flow to placement, early sign-off, floorplan check, flow checks on damaged inputs |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `make place` | ORFS synthesis, then the project's own stages to placement and scan stitching (outputs in `build/flow/`) |
-| `make gds` | clock tree, global and detailed routing, the ECO stages on the routed database, fill and the GDS |
-| `make eco` | the ECO stage alone on the routed database (`5_2_eco.odb`; `make eco_route` routes it) |
-| `make vt_swap` | threshold swaps on the routed database (`5_4_vt_swap.odb`), in trial and not read by the final stage |
+| `make gds` | clock tree, global and detailed routing, the ECO stage on the routed database (threshold swaps only), fill and the GDS |
+| `make eco` | the ECO stage alone on the routed database (`5_2_eco.odb`) |
 | `make picture-final` | the layout picture of the final database (`runs/layout_final.png`) |
 | `make signoff` | the GDS, then the whole sign-off run and the project's own checks (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-shift`, `make xcheck`, `make layout-figures` | the project's own checks |
 
 `build/` may be a link to a folder of your choice; every result is rebuilt
-from the committed files. CI runs the flow to placement, which takes about
-100 minutes on 8 threads.
+from the committed files. Each stage writes its wall time and peak memory
+to `build/flow/reports/times`. CI places without the timing-driven and
+routability-driven modes and without setup repair at placement
+(`PLACE_TIMING_DRIVEN`, `PLACE_ROUTABILITY_DRIVEN`, `PLACE_REPAIR_SETUP` set
+to 0), since those take most of an hour; `make signoff` runs them.
