@@ -25,7 +25,7 @@ SYNTH_ODB := $(B)/results/asap7/lestes_ws/base/1_synth.odb
 COMMON := flow/scripts/common.tcl
 
 .PHONY: FORCE synth floorplan macros taps pins pdn scan constraints \
-	global_place repair detail stitch place cts groute route eco final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early picture-final clean-flow
+	global_place repair detail stitch place cts groute route eco final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early picture-plan picture-final clean-flow
 
 # Record a stage's inputs: the hash of each file and the value of each
 # setting. The record is rewritten only when that content changes, so a
@@ -221,6 +221,13 @@ mutants:
 picture: $(B)/placed.odb
 	PICTURE_ODB=$(B)/placed.odb PICTURE_PNG=$(CURDIR)/runs/layout_placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit -threads $(FLOW_THREADS) scripts/layout_picture.tcl
+
+# floorplan picture (macros, standard-cell density, pins) of the placed
+# database, small enough for the README
+picture-plan: $(B)/placed.odb
+	PICTURE_ODB=$(or $(PICTURE_ODB),$(B)/placed.odb) PICTURE_DUMP=$(B)/layout.dump \
+		openroad -no_init -exit scripts/layout_dump.tcl
+	python3 scripts/layout_svg.py $(B)/layout.dump runs/layout_plan.svg
 
 # layout picture of the final database
 picture-final: $(B)/final.odb

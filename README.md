@@ -43,9 +43,13 @@ the RTL they were measured on; records are in
 from `signoff run --only lock,design,bench,coverage,mutants` on commit
 `393d28c` (the RTL and bench of this commit).
 
-![routed layout](runs/layout_final.png)
+![floorplan of the placed design](runs/layout_plan.svg)
 
-The picture is the routed layout of run `third_pass` (frozen RTL).
+The picture is the placed design of run `rtl2_pass` (changed RTL): the 24
+register-file macros in blue, the standard-cell density in grey and the
+signal pins in red on the east and north edges (`make picture-plan`,
+drawn by `scripts/layout_svg.py`). The routed layout of run `third_pass`
+(frozen RTL) is in `runs/layout_final.png`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -149,6 +153,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | `make synth`, `make place` | ORFS synthesis, then the project's own stages to placement and scan stitching (outputs in `build/flow/`) |
 | `make gds` | clock tree, global and detailed routing, the ECO stage on the routed database (threshold swaps only), fill and the GDS |
 | `make eco` | the ECO stage alone on the routed database (`5_2_eco.odb`) |
+| `make picture-plan` | the floorplan picture of the placed database (`runs/layout_plan.svg`) |
 | `make picture-final` | the layout picture of the final database (`runs/layout_final.png`) |
 | `make signoff` | the GDS, then the whole sign-off run and the project's own checks (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
