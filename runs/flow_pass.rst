@@ -54,8 +54,8 @@ added, from the command's own timing and the log's minute marks.
      - 4.4 GB
    * - global routing and repair
      - 29.5 min
-     - see :doc:`rtl2_pass`
-     - 6.5 GB
+     - 37.0 min
+     - 7.3 GB
 
 Global placement is the largest stage that the flow controls. Its
 timing-driven mode rebuffers every one of about 112,000 driver pins at each

@@ -121,13 +121,13 @@ route.
      - 17,342 um2
    * - :doc:`rtl2_pass`
      - ``b264b0d``, ``WARPS`` = 24, flow of ``0709d76``
-     - clock tree and repair
-     - +0.2 ps
-     - 0.0 ns
-     - -56.0 ps (hold repair at its 3% bound; see the record)
+     - global routing and repair
+     - -38.5 ps
+     - -0.49 ns
+     - +11.1 ps
+     - none
      - --
-     - --
-     - 17,636 um2
+     - 17,870 um2
 
 Stage times and peak memory of each stage are in :doc:`flow_pass`.
 

@@ -86,8 +86,47 @@ The port hold repair of the routing stage added 2,251 buffers (one BUFx2
 adds 17.4 ps at FF and 36.2 ps at SS): the return port registers now sit
 at the ports with no logic ahead of them, so every bit of both return ports
 needs hold buffers against the port budget. Global routing ended without
-overflow (42.0% of the M2 to M7 resources) and started setup repair at
--149.0 ps on global-route parasitics, with hold at -20.0 ps at FF.
+overflow (42.0% of the M2 to M7 resources). Repair on global-route
+parasitics then went as follows (the stage took 37 minutes, peak 7.3 GB)::
+
+    slow   setup WNS   -149.0 ps  TNS   -24653.5 ps   hold WNS    -21.9 ps
+    fast   setup WNS    264.0 ps  TNS        0.0 ps   hold WNS    -20.0 ps
+    ...
+    [INFO RSZ-0032] Inserted 747 hold buffers.
+    port buffers: 2 added
+    slow   setup WNS    -38.5 ps  TNS     -491.1 ps   hold WNS     35.7 ps
+    fast   setup WNS    234.7 ps  TNS        0.0 ps   hold WNS     11.1 ps
+    cells 146169, cell area 17869.6 um2, 53.8 % of the core
+    LVT 26.8 %, RVT 64.5 %, SLVT 8.7 %
+
+.. list-table:: After global routing and repair, both runs of this flow
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - WNS at SS
+     - TNS
+     - hold at FF
+     - SLVT
+   * - :doc:`flow_pass`
+     - frozen
+     - -49.8 ps
+     - -1.77 ns
+     - +10.7 ps
+     - 12.1%
+   * - rtl2_pass
+     - changed
+     - -38.5 ps
+     - -0.49 ns
+     - +11.1 ps
+     - 8.7%
+
+The worst paths now end at the table data registers (``u_sched0.tbl_data[10]``
+at -38.5 ps, ``u_sched1.tbl_data[9]`` and ``[11]``), which hold the AHB table
+readback; the port paths into ``pre_parent`` and ``pre_skip`` are gone from
+the list. Setup repair stopped at its bound (20% of the negative slack, 200
+iterations) short of the 30 ps margin, with SLVT at 8.7% of the 35% limit,
+so a wider bound or the ECO's threshold swaps have room to work.
 
 What was not run
 ----------------

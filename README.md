@@ -34,8 +34,9 @@ runs each stage once (see [runs/flow_pass.rst](runs/flow_pass.rst)): the
 supply grid is complete at the grid stage, repairs that add cells are made
 before the single detailed routing with margins for the drift to extracted
 parasitics, and the ECO after routing swaps thresholds only. On the changed
-RTL, run `rtl2_pass` reached global routing
-([runs/rtl2_pass.rst](runs/rtl2_pass.rst)); routing, the GDS and the
+RTL, run `rtl2_pass` reached global routing with no overflow, setup at
+-38.5 ps (TNS -0.49 ns) and hold at +11.1 ps on global-route parasitics
+([runs/rtl2_pass.rst](runs/rtl2_pass.rst)); detailed routing, the GDS and the
 sign-off run of this RTL have not been made. `runs/signoff.csv` still holds
 the figures of `third_pass` (frozen RTL). Figures below name their run and
 the RTL they were measured on; records are in
@@ -53,14 +54,14 @@ drawn by `scripts/layout_svg.py`). The routed layout of run `third_pass`
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | frozen RTL: **-58.0 ps**, 721 endpoints, TNS -14.14 ns in sign-off (`eco_pass`); changed RTL: -5.6 ps placed, +0.2 ps after the tree on placement parasitics, see `rtl2_pass` for global routing | sign-off `eco_pass`; flow `rtl2_pass` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | frozen RTL: **-58.0 ps**, 721 endpoints, TNS -14.14 ns in sign-off (`eco_pass`); changed RTL: -38.5 ps, TNS -0.49 ns on global-route parasitics after repair (flow, not sign-off) | sign-off `eco_pass`; flow `rtl2_pass` |
 | fabric clock | 2.5 ns | met | sign-off, run `third_pass` |
-| hold at FF | >= 0 | frozen RTL passes at every corner in sign-off (`eco_pass`); changed RTL not signed off | sign-off, run `eco_pass` |
+| hold at FF | >= 0 | frozen RTL passes at every corner in sign-off (`eco_pass`); changed RTL +11.1 ps on global-route parasitics (flow) | sign-off `eco_pass`; flow `rtl2_pass` |
 | issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload` |
 | return to eligible | at most 6 cycles | 5 cycles, asserted in the RTL and checked by the bench | bench, all runs |
 | pick to issue port | at most 4 cycles | 3 cycles, asserted in the RTL | bench, all runs |
 | forward progress | a legal warp completes | every program with nesting depth at most 8 on one path (specification, Out of slots); `switch8`, three 32-way switch cases and the review's cases pass; a program past the depth reports cause 5 (`past_depth`) | bench |
-| SLVT share | at most 35% | 12.7% (`eco_pass`, frozen RTL); 7.3% after the tree (`rtl2_pass`) | layout figures; flow |
+| SLVT share | at most 35% | 12.7% (`eco_pass`, frozen RTL); 8.7% after global routing (`rtl2_pass`) | layout figures; flow |
 | utilization, aspect | 56%, 1.6:1 long side east | 56.04% at the floorplan at the freeze, 57.52% for the changed RTL on the frozen outline; 1.594 | runs `first_pass`, `rtl2_pass` |
 | outline | from the first synthesis at 56% | core 144.288 x 230.040 um, die 146.448 x 232.200 um (34,005 um2), frozen | run `first_pass` |
 | cells | about 49,000 | 131,761 synthesized (changed RTL, `WARPS` = 24; 127,210 at the freeze) | ORFS synthesis, run `rtl2_pass` |
