@@ -128,6 +128,25 @@ the list. Setup repair stopped at its bound (20% of the negative slack, 200
 iterations) short of the 30 ps margin, with SLVT at 8.7% of the 35% limit,
 so a wider bound or the ECO's threshold swaps have room to work.
 
+ECO probe
+---------
+
+The ECO stage's repair (threshold swaps only) was tried as a probe on this
+run's global-routing database, with placement parasitics in place of
+extraction (as in :doc:`flow_pass`)::
+
+    slow   setup WNS    -31.6 ps  TNS     -111.3 ps   hold WNS     36.4 ps
+    ...
+    slow   setup WNS     -4.6 ps  TNS       -4.6 ps   hold WNS     36.4 ps
+    fast   setup WNS    235.9 ps  TNS        0.0 ps   hold WNS    -17.9 ps
+    LVT 26.7 %, RVT 64.5 %, SLVT 8.9 %
+    eco: 181 cells took another threshold flavour; placement and wires unchanged
+
+On the changed RTL the swaps reach the worst paths, unlike on the frozen
+one, where the worst were port paths that were SLVT already. Hold at FF
+reads -17.9 ps here on placement parasitics against +11.1 ps on the
+stage's global-route parasitics; neither is the extracted figure.
+
 What was not run
 ----------------
 
