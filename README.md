@@ -165,4 +165,8 @@ from the committed files. Each stage writes its wall time and peak memory
 to `build/flow/reports/times`. CI places without the timing-driven and
 routability-driven modes and without setup repair at placement
 (`PLACE_TIMING_DRIVEN`, `PLACE_ROUTABILITY_DRIVEN`, `PLACE_REPAIR_SETUP` set
-to 0), since those take most of an hour; `make signoff` runs them.
+to 0), since those take most of an hour; `make signoff` runs them. A clean
+checkout's `.ci/run` took 26.9 minutes at commit `e8c22a3` (function checks
+4.7, placement 15.4, early sign-off 1.9, floorplan check 0.3, flow checks
+4.6), with detailed routing and two other flow runs sharing the machine;
+that is above the 20 minutes aimed at.
