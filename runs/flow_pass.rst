@@ -140,6 +140,5 @@ What was not run
 ----------------
 
 Detailed routing, the ECO stage on extracted parasitics, fill, the GDS and
-the sign-off run were not reached on this database before the session's
-end, so the drift from global-route to extracted parasitics was not
+the sign-off run were not run on this database, so the drift from global-route to extracted parasitics was not
 measured again.

@@ -77,7 +77,7 @@ probe on the tree database of :doc:`flow_pass` showed reset-pin paths at
 -72.3 ps after it), so the figure is not the design's. The stage now keeps
 the false path to its end instead.
 The cause of the hold misses that the repair could not fix was not read in
-this session.
+this run.
 
 Global routing
 --------------
@@ -151,4 +151,4 @@ What was not run
 ----------------
 
 Detailed routing, the ECO stage, fill, the GDS and the sign-off run of this
-RTL were not reached in this session.
+RTL were not reached in this run.
