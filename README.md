@@ -77,6 +77,29 @@ drawn by `scripts/layout_svg.py`). The routed layout of run `third_pass`
 estimate of about 49,000 cells, which the design misses by a factor of 2.7
 (see [runs/trial_w32.rst](runs/trial_w32.rst)).
 
+### Stage times
+
+Wall time of each stage from an empty build folder, from
+`build/flow/reports/times` of runs `flow_pass` (frozen RTL, 8 threads) and
+`rtl2_pass` (changed RTL, 6 threads), with other runs sharing the machine;
+details in [runs/flow_pass.rst](runs/flow_pass.rst).
+
+| stage | flow_pass | rtl2_pass | peak memory |
+|---|---|---|---|
+| synthesis | 5.4 min | 6.0 min | 1.0 GB |
+| floorplan to scan swap, constraints | -- | 3.9 min | 1.6 GB |
+| global placement | 55 min | 52.7 min | 2.9 GB |
+| placement repair, detailed placement, stitching | 8.3 min | 3.6 min | 2.2 GB |
+| clock tree and repair | 42.6 min | 23.5 min | 4.4 GB |
+| global routing and repair | 29.5 min | 37.0 min | 7.3 GB |
+| detailed routing | see below | not run | |
+
+Detailed routing in `flow_pass` (8 threads) took 34 minutes for its first
+pass alone, at 38.4 GB; earlier runs took 68 minutes on 12 threads
+(`third_pass`) and 87 on 10 (`eco_pass`) for the whole routing. The ECO
+stage, fill, GDS and the sign-off run (about 65 minutes in `eco_pass`) have
+not run in this flow.
+
 ### Closed
 
 - Specification, interface, integration notes and the review table
