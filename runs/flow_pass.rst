@@ -136,9 +136,24 @@ bulk swap in :doc:`vt_trial`, and the worst path, a port path that is SLVT
 already, does not move. The stage has not yet run on an extracted routed
 database.
 
+Detailed routing
+----------------
+
+Detailed routing ran on 8 threads (``ROUTE_THREADS`` = 8 on the command
+line, to leave memory for the other runs)::
+
+    [INFO DRT-0199]   Number of violations = 56784.
+    [INFO DRT-0267] cpu time = 04:04:09, elapsed time = 00:34:23, memory = 37123.54 (MB), peak = 38435.42 (MB)
+    [INFO DRT-0199]   Number of violations = 10416.
+    [INFO DRT-0267] cpu time = 05:06:58, elapsed time = 00:40:10, memory = 37089.98 (MB), peak = 41444.55 (MB)
+
+Its third pass had started when this record was written. Two passes on 8
+threads already took 75 minutes, against 68 minutes for the whole routing
+on 12 threads in :doc:`third_pass`, so the fixed count of 12 threads stays.
+
 What was not run
 ----------------
 
-Detailed routing, the ECO stage on extracted parasitics, fill, the GDS and
-the sign-off run were not run on this database, so the drift from global-route to extracted parasitics was not
+The end of detailed routing, the ECO stage on extracted parasitics, fill,
+the GDS and the sign-off run were not run on this database, so the drift from global-route to extracted parasitics was not
 measured again.

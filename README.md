@@ -95,8 +95,10 @@ details in [runs/flow_pass.rst](runs/flow_pass.rst).
 | detailed routing | see below | not run | |
 
 Detailed routing in `flow_pass` (8 threads) took 34 minutes for its first
-pass alone, at 38.4 GB; earlier runs took 68 minutes on 12 threads
-(`third_pass`) and 87 on 10 (`eco_pass`) for the whole routing. The ECO
+pass (56,784 violations left) and 40 for its second (10,416 left), at a peak
+of 41.4 GB, and was still running at this commit; earlier runs took 68
+minutes on 12 threads (`third_pass`) and 87 on 10 (`eco_pass`) for the
+whole routing. The ECO
 stage, fill, GDS and the sign-off run (about 65 minutes in `eco_pass`) have
 not run in this flow.
 
