@@ -246,7 +246,8 @@ read as zero. Tables 6 and 7 are unmapped.
    * - 2
      - tag RAM row of (warp, slot)
      - row bits [31:0]
-     - row bits [45:32] in [13:0]
+     - row bits [45:32] in [13:0], where [0] is the stored parity in the
+       tag parity ECO
    * - 3
      - split flip-flops
      - [0] valid, [1] busy, [2] stalled, [3] held, [4] link_valid,
@@ -330,3 +331,64 @@ Resets at the ports
      - as during the reset until ``STATUS.CORE_RESET`` reads 0, within 12
        ``fabric_clk`` cycles of the release; then normal
      - ``hreadyout`` high, no transfer sampled
+
+Tag parity ECO
+--------------
+
+The tag parity ECO changes what you see at the registers in the ways listed
+here, and in no other. It adds no port, no register and no field, and the
+frozen design behaves as described above. The rule of the check is given in
+:doc:`spec`, section "Tag parity ECO".
+
+.. list-table:: Registers in the tag parity ECO
+   :header-rows: 1
+
+   * - register or table
+     - frozen design
+     - tag parity ECO
+   * - ``STATUS.ERR0``, ``ERR1``
+     - never set by a tag row
+     - set by a cause 7 report of that scheduler
+   * - ``ERRCAP0``, ``ERRCAP1``
+     - cause 7 never appears
+     - cause 7, warp of the pass, split field = lowest flagged slot, if
+       ``ERR`` was clear
+   * - table 2, word 1, bit 0
+     - row bit 32, written zero
+     - row bit 32, the XOR of row bits [31:0] as written, with [13:1] zero
+
+A row that was never written reads as whatever the macro holds, so its bit
+32 need not match its bits [31:0].
+
+.. list-table:: Parity errors against other requests (tag parity ECO)
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a damaged tag row and a tag write to that row by a return one or two
+       cycles older, in one lookup
+     - no report, and the written word is used and replaces the damaged
+       row
+   * - a damaged tag row of a slot that closes in the same pass, or in one
+       of the two older passes in flight
+     - cause 7 is reported, and the release proceeds with the word as
+       read
+   * - a damaged tag row of a slot that is not open
+     - no report
+   * - a core reset
+     - tag rows keep their content. No slot is open after the reset, and a
+       slot opens only by writing its row, so rows not written since the
+       reset never report
+   * - a cause 7 and, in the same cycle, cause 1 to 6 of the pass one cycle
+       older
+     - the older pass's error is reported (and captured if ``ERR`` was
+       clear). The cause 7 is not reported, but a later lookup of the
+       damaged row reports it again while its slot is open
+   * - a cause 7 and a cause 5 or 6 of the same pass
+     - cause 7 is reported one cycle earlier, so it is the one captured if
+       ``ERR`` was clear
+   * - a cause 7 while ``ERR`` is set
+     - not captured, since ``ERRCAP`` keeps the first error
+   * - a cause 7 and a launch error in one cycle
+     - the cause 7 is captured, as every error of a scheduler is ahead of a
+       launch error

@@ -151,7 +151,8 @@ the design never does it.
        the full mask [31:0]; [45:32] spare, written zero
 
 The spare tag bits [45:32] are wired through the write path, so that a later
-change can store parity there without a new macro or pin.
+change can store parity there without a new macro or pin. The tag parity ECO
+stores it in bit 32, see `Tag parity ECO`_.
 
 Issue
 -----
@@ -756,7 +757,9 @@ and a launch report in the same cycle, the return's error is captured.
    * - 6
      - an exit emptied a slot whose parent still waits
    * - 7
-     - reserved for the tag parity check
+     - a tag row read by an applied pass fails its parity check (the split
+       field names the lowest flagged slot). Only the tag parity ECO
+       reports it, see `Tag parity ECO`_. The frozen design never does
 
 Resets
 ------
@@ -926,3 +929,165 @@ The token adds no stage. The outline is not changed by any of these. On the
 frozen outline the changed RTL synthesizes to 131,761 cells (127,210 at the
 freeze) and fills 57.52% of the core at the floorplan (56.04% at the
 freeze), by run ``rtl2_pass``.
+
+Tag parity ECO
+--------------
+
+The late change adds even parity to every reconvergence tag row. It is made
+as an ECO on the frozen database, from the RTL patch ``eco/rtl.patch`` that
+the build applies to a copy of ``rtl/``. The frozen RTL, its database and
+everything above this section stay as they are. The rules below hold for
+the ECO only, and in the frozen design bit 32 is written zero and no lookup
+is checked.
+
+Parity bit
+~~~~~~~~~~
+
+Every tag RAM write stores in bit 32 the XOR of the stored bits [31:0], so
+every row written by the ECO has even parity over bits [32:0]. Bits [45:33]
+stay zero. Tag writes are full words (write mask all ones), so a stored row
+and its parity disagree only when the macro content is damaged. The parity
+is computed once per scheduler from the R4 tag write data and drives bit 32
+of all eight tag RAMs.
+
+Check
+~~~~~
+
+In R3 of every applied pass, each of the eight tag rows of the warp read in
+R2 is checked over bits [32:0]. An applied pass is a return that is applied
+(see `Return processing`_) or a drain pass. Row k is flagged when all of
+these hold:
+
+- slot k is valid in the slot flip-flops as the pass read them in R2,
+- neither older pass forwards a tag write to row k (the R4 forward
+  ``tag_fwd_r4`` and the R5 forward ``tag_fwd_r5`` of `Forwarding`_),
+- the XOR of bits [32:0] of the row as read is 1.
+
+A dropped return (causes 1 to 3) is not checked, because it reports its own
+cause and its lookup is not used. A table read of a tag row is not checked
+either. Every slot allocation writes its tag row, so a slot that is valid at
+R2 always has a row written since the core reset.
+
+Report
+~~~~~~
+
+A pass with at least one flagged row reports cause 7 with its warp, and the
+split field names the lowest flagged slot. Several flagged rows in one pass
+give one report.
+
+.. list-table:: Cause 7 in the return pipeline
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - action
+   * - t+2
+     - R2
+     - the eight tag rows and the slot ``valid`` bits of the warp are read
+   * - t+3
+     - R3
+     - rows checked and qualified, and the report loaded into the
+       scheduler's error registers at the end of the cycle
+   * - t+4
+     - R4
+     - the scheduler's error report is valid, one cycle ahead of a cause 5
+       or 6 of the same pass
+
+No register carries the flag to R4, so the report is taken from R3. In a
+cycle in which the pass in R4 reports cause 1 to 6, that error is reported
+and the parity error of the pass in R3 is not reported. ``STATUS.ERR`` is
+set by the other error in either case, so only the capture differs. A pass
+that reports cause 7 and then cause 5 or 6 in its own R4 gives two reports
+in consecutive cycles, and the capture keeps cause 7 if ``ERR`` was clear.
+The capture rule of `Error reporting`_ is unchanged: only the first error
+after ``ERR`` was clear is captured.
+
+The check only reports. The lookup, the compares, the merge and every
+write proceed with the word as read, as they would without the check. A
+damaged row stays damaged until the next allocation of its slot rewrites it,
+so every applied pass of that warp reports it again while the slot is open.
+
+Outcomes
+~~~~~~~~
+
+.. list-table:: Parity check against other events
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - damaged row that an older pass forwards a tag write to
+     - not flagged. The forwarded word is used, and the write replaces the
+       damaged row in the macro
+   * - damaged row of a slot that this pass releases or closes
+     - flagged and reported, and the release proceeds with the word as
+       read
+   * - damaged row of a slot that one of the two older passes in flight
+       releases or closes
+     - flagged and reported, because the slot was valid when this pass read
+       it in R2. A release does not write the tag row, so the flag still
+       means damage
+   * - row of a slot that one of the two older passes in flight opens
+     - not checked, because the slot was not valid at R2 and its row is
+       forwarded
+   * - damaged row of a slot that is not valid
+     - not flagged. The allocation that opens the slot again rewrites the
+       row with its parity
+   * - core reset
+     - tag rows are not cleared, every slot closes and passes in flight are
+       dropped without a report. A slot is valid only after its allocation
+       has written its row, so a row not written since the reset is never
+       flagged
+   * - damage in bit 32 alone
+     - flagged, with the function unchanged
+   * - damage in a data bit [31:0]
+     - flagged, and the compares and the merge use the damaged word
+   * - parity error and cause 1 to 6 of the older pass in one cycle
+     - the older pass's error is reported, the parity error is not
+
+Cost
+~~~~
+
+The patch changes ``rtl/ws_reconv.sv`` and ``rtl/ws_sched.sv``. It adds
+no flip-flop, no macro and no port of ``lestes_ws``. ``ws_reconv`` gains
+one output, ``tag_parity_error[7:0]``, to ``ws_sched``. Per scheduler the
+logic is one 32-input XOR tree on the write data, eight 33-input XOR trees
+on the tag read data, their qualification, a priority encoder of eight
+flags, and a select in front of the error registers.
+
+.. list-table:: Synthesis with the flow's settings, ``WARPS`` = 24
+   :header-rows: 1
+
+   * - item
+     - frozen RTL
+     - ECO RTL
+     - difference
+   * - cells
+     - 133,685
+     - 135,006
+     - +1,321
+   * - standard-cell area
+     - 18,861.5 um2
+     - 19,049.3 um2
+     - +187.7 um2 (+1.0%)
+   * - flip-flops, clock gates and macros
+     - 14,078
+     - 14,078
+     - 0
+
+The added area is 0.57% of the frozen core area, and it must be placed in
+the channels beside the tag RAMs. The check runs in parallel with the R3
+compares and adds one load to each tag read bit [32:0].
+
+.. list-table:: Netlist changes per scheduler (``u_sched0``, ``u_sched1``)
+   :header-rows: 1
+
+   * - object
+     - change
+   * - ``error_valid``, ``error_cause[2:0]``, ``error_warp[4:0]``,
+       ``error_split[2:0]``
+     - new next-state logic (``error_cause[3]`` stays constant 0)
+   * - ``u_reconv.u_rtag_ram0.u_macro`` to ``u_reconv.u_rtag_ram7.u_macro``,
+       pin ``wdata_in[32]``
+     - driven by the write parity instead of the constant 0
+   * - tag read data ``u_reconv.u_rtag_ramK.rd_data[32:0]``
+     - one more load each, into the check

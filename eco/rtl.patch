@@ -1,0 +1,134 @@
+Tag parity ECO, RTL change
+
+--- a/rtl/ws_reconv.sv
++++ b/rtl/ws_reconv.sv
+@@ -35,6 +35,7 @@
+   output logic              link_eq_pdom,
+   output logic [31:0]       row_pending,
+   output logic [31:0]       row_recon,
++  output logic [7:0]        tag_parity_error,
+ 
+   // R3 arrival at the linked slot
+   output logic [7:0]        arr_close,
+@@ -489,6 +490,21 @@
+   endfunction
+ 
+   // ------------------------------------------------------------------
++  // R3: tag parity
++  // ------------------------------------------------------------------
++
++  // Check only open slots whose row no forward replaces. A replaced row is
++  // stale or reads X, and the row of a slot not opened since the reset holds
++  // whatever the macro held before.
++  always_comb begin
++    for (int k = 0; k < 8; k++) begin
++      logic [32:0] checked;
++      checked             = 33'(tag_rd_data[k]);
++      tag_parity_error[k] = r2_slot_valid[k] & ~tag_fwd_r4[k] & ~tag_fwd_r5[k] & (^checked);
++    end
++  end
++
++  // ------------------------------------------------------------------
+   // R3: compares, one per tag and new PC, in parallel
+   // ------------------------------------------------------------------
+ 
+--- a/rtl/ws_sched.sv
++++ b/rtl/ws_sched.sv
+@@ -387,6 +387,7 @@
+   logic         link_eq_pdom;
+   logic [31:0]  row_pending;
+   logic [31:0]  row_recon;
++  logic [7:0]   tag_parity_error;
+   logic [7:0]   arr_close;
+   logic [2:0]   arr_slot;
+   logic         arr_release;
+@@ -443,6 +444,11 @@
+     end
+   end
+ 
++  // Even parity of the tag word, one tree for the eight tag RAMs
++  logic tag_parity;
++
++  assign tag_parity = ^r3_tag_data;
++
+   ws_reconv #(
+     .WARPS (WARPS)
+   ) u_reconv (
+@@ -472,6 +478,7 @@
+     .link_eq_pdom           (link_eq_pdom),
+     .row_pending            (row_pending),
+     .row_recon              (row_recon),
++    .tag_parity_error       (tag_parity_error),
+     .arr_close              (arr_close),
+     .arr_slot               (arr_slot),
+     .arr_release            (arr_release),
+@@ -504,7 +511,7 @@
+     .cmd_drain_clear_slot   (r3_drain_slot),
+     .cmd_tag_we             (r3_apply & r3_tag_we),
+     .cmd_tag_slot           (r3_tag_slot),
+-    .cmd_tag_data           ({14'h0, r3_tag_data}),
++    .cmd_tag_data           ({13'h0, tag_parity, r3_tag_data}),
+     .cmd_mask_we            (r3_apply & r3_mask_we),
+     .cmd_mask_slot          (r3_mask_slot),
+     .cmd_mask_data          (r3_mask_data),
+@@ -799,24 +806,51 @@
+     r4_n_split <= r3_n_split;
+   end
+ 
++  // Tag parity of the applied pass in R3, lowest flagged slot
++  logic       parity_error;
++  logic [2:0] parity_slot;
++
++  always_comb begin
++    parity_error = apply & (tag_parity_error != 8'h00);
++    parity_slot  = 3'd0;
++    for (int k = 7; k >= 0; k--) begin
++      if (tag_parity_error[k]) begin
++        parity_slot = 3'(k);
++      end
++    end
++  end
++
+   // Errors, one a cycle
++  logic pass_error;
++
++  assign pass_error = (r3_valid && r3_cause != 4'd0) || cause5 || (r3_apply && r3_orphan);
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       error_valid <= 1'b0;
+     end else begin
+-      error_valid <= (r3_valid && r3_cause != 4'd0) || cause5 || (r3_apply && r3_orphan);
++      error_valid <= pass_error || parity_error;
+     end
+   end
+ 
++  // A parity error is taken from R3, a cycle ahead of the pass's other
++  // errors, since no register carries it to R4. It yields to an error of the
++  // older pass in R4 and is then not reported.
+   always_ff @(posedge clk) begin
+-    error_warp  <= r3_warp;
+-    error_split <= cause5 ? cause5_split : r3_split;
+-    if (r3_valid && r3_cause != 4'd0) begin
+-      error_cause <= r3_cause;
+-    end else if (cause5) begin
+-      error_cause <= 4'd5;
+-    end else if (r3_apply && r3_orphan) begin
+-      error_cause <= 4'd6;
++    if (parity_error && !pass_error) begin
++      error_warp  <= r2_warp;
++      error_split <= parity_slot;
++      error_cause <= 4'd7;
++    end else begin
++      error_warp  <= r3_warp;
++      error_split <= cause5 ? cause5_split : r3_split;
++      if (r3_valid && r3_cause != 4'd0) begin
++        error_cause <= r3_cause;
++      end else if (cause5) begin
++        error_cause <= 4'd5;
++      end else if (r3_apply && r3_orphan) begin
++        error_cause <= 4'd6;
++      end
+     end
+   end
+ 
