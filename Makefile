@@ -240,3 +240,6 @@ ci:
 
 clean-flow:
 	rm -rf $(B)
+
+# the late change (tag parity ECO) on the frozen routed database
+include flow/parity.mk

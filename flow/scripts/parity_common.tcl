@@ -1,0 +1,348 @@
+# Lestes-WS tag parity ECO procedures
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        # the database keeps bus brackets in instance names escaped
+        set inst [$::block findInst [regsub -all {([][])} $name {\\\1}]]
+    }
+    return $inst
+}
+
+# Load parasitics by the flow's extraction on a routed database, else from
+# the global routes or the placement. Returns 1 when extracted.
+proc parity_parasitics {name} {
+    if {[design_is_routed]} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        set spef [report_file $name.spef]
+        write_spef $spef
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $spef
+        }
+        file delete $spef
+        puts "$name: parasitics extracted from the routed design"
+        return 1
+    }
+    if {[parity_has_guides]} {
+        estimate_parasitics -global_routing
+        puts "$name: the design is not routed, so parasitics are estimated from its global routes"
+    } else {
+        estimate_parasitics -placement
+        puts "$name: the design is not routed, so parasitics are estimated from its placement"
+    }
+    return 0
+}
+
+proc parity_has_guides {} {
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+        return [expr {[llength [$net getGuides]] > 0}]
+    }
+    return 0
+}
+
+# Write the worst setup paths at SS and hold paths at FF.
+proc parity_paths {name} {
+    set file [report_file $name.paths.txt]
+    report_checks -path_delay max -corner slow -group_path_count 5 -format end > $file
+    report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $file
+    set parity_pins [get_pins -quiet parity_*/*]
+    if {[llength $parity_pins]} {
+        puts "$name: worst paths through the added cells"
+        report_checks -path_delay max -corner slow -through $parity_pins -format end
+        report_checks -path_delay min -corner fast -through $parity_pins -format end
+        report_checks -path_delay max -corner slow -through $parity_pins >> $file
+        report_checks -path_delay min -corner fast -through $parity_pins >> $file
+    }
+    puts "$name: paths in $file"
+}
+
+# every cell's master, box and orientation, and every net's pins
+proc layout_record {} {
+    set cells [dict create]
+    foreach inst [$::block getInsts] {
+        set box [$inst getBBox]
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]]
+    }
+    set nets [dict create]
+    foreach net [$::block getNets] {
+        set pins [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+        dict set nets [$net getName] $pins
+    }
+    return [list $cells $nets]
+}
+
+proc net_has_load {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Remove cells whose outputs drive nothing, working back from the given
+# nets, and every net left without pins. Registers, clock gates and macros
+# stay. Returns the names of the removed cells.
+proc sweep_dead_cells {nets} {
+    set removed {}
+    set work [lmap net $nets {$net getName}]
+    while {[llength $work]} {
+        set work [lassign $work name]
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [net_has_load $net]} continue
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+        foreach inst $drivers {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]]} continue
+            set live 0
+            set inputs {}
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                set other [$iterm getNet]
+                if {$other eq "NULL" || [$other isSpecial]} continue
+                if {[$iterm isOutputSignal]} {
+                    lappend outputs [$other getName]
+                    if {[net_has_load $other]} {
+                        set live 1
+                    }
+                } else {
+                    lappend inputs [$other getName]
+                }
+            }
+            if {$live} continue
+            lappend removed [$inst getName]
+            odb::dbInst_destroy $inst
+            foreach other $outputs {
+                remove_if_bare $other
+            }
+            lappend work {*}$inputs
+        }
+        remove_if_bare $name
+    }
+    return $removed
+}
+
+proc remove_if_bare {name} {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc bterm_centre {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Place each new cell at the centroid of what it connects to. On a net of
+# the start, that is the net's driver only, so that a register's other
+# loads do not pull the cell away. Cells that meet only new cells settle
+# over a few rounds.
+proc place_at_centroids {cells} {
+    set new [dict create]
+    foreach inst $cells {
+        dict set new [$inst getName] $inst
+    }
+
+    # collect each new cell's fixed and new neighbours
+    set fixed_points [dict create]
+    set neighbours [dict create]
+    set all_x 0.0
+    set all_y 0.0
+    set all_count 0
+    foreach inst $cells {
+        set name [$inst getName]
+        set points {}
+        set others {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set fresh [string match parity_net_* [$net getName]]
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} continue
+                if {!$fresh && ![$other isOutputSignal]} continue
+                if {[dict exists $new [$other_inst getName]]} {
+                    lappend others [$other_inst getName]
+                } else {
+                    lappend points [inst_centre $other_inst]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                lappend points [bterm_centre $bterm]
+            }
+        }
+        dict set fixed_points $name $points
+        dict set neighbours $name $others
+        foreach point $points {
+            set all_x [expr {$all_x + [lindex $point 0]}]
+            set all_y [expr {$all_y + [lindex $point 1]}]
+            incr all_count
+        }
+    }
+    if {!$all_count} {
+        fail "the new cells connect to nothing placed"
+    }
+
+    # iterate from the centroid of every fixed neighbour
+    set position [dict create]
+    foreach inst $cells {
+        dict set position [$inst getName] [list [expr {$all_x / $all_count}] [expr {$all_y / $all_count}]]
+    }
+    for {set round 0} {$round < 30} {incr round} {
+        set next [dict create]
+        dict for {name points} $fixed_points {
+            set x 0.0
+            set y 0.0
+            set count 0
+            foreach point $points {
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
+                incr count
+            }
+            foreach other [dict get $neighbours $name] {
+                lassign [dict get $position $other] other_x other_y
+                set x [expr {$x + $other_x}]
+                set y [expr {$y + $other_y}]
+                incr count
+            }
+            if {$count} {
+                dict set next $name [list [expr {$x / $count}] [expr {$y / $count}]]
+            } else {
+                dict set next $name [dict get $position $name]
+            }
+        }
+        set position $next
+    }
+
+    # set each cell down inside the core
+    set core [$::block getCoreArea]
+    foreach inst $cells {
+        lassign [dict get $position [$inst getName]] x y
+        set master [$inst getMaster]
+        set x [expr {round($x - [$master getWidth] / 2.0)}]
+        set y [expr {round($y - [$master getHeight] / 2.0)}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    puts "parity_eco: [llength $cells] new cells placed at their centroids"
+}
+
+# Is the point in a scheduler's tag channels, between the west edge of its
+# tag RAMs and the west edge of its mask RAMs?
+proc tag_channel_boxes {} {
+    set boxes {}
+    foreach sched {0 1} {
+        set tags {}
+        set masks {}
+        foreach inst [$::block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            if {[string match u_sched$sched.*u_rtag_ram* [$inst getName]]} {
+                lappend tags [$inst getBBox]
+            } elseif {[string match u_sched$sched.*u_rmask_ram* [$inst getName]]} {
+                lappend masks [$inst getBBox]
+            }
+        }
+        if {[llength $tags] != 8 || [llength $masks] != 2} {
+            fail "scheduler $sched has [llength $tags] tag RAMs and [llength $masks] mask RAMs"
+        }
+        set x0 [tcl::mathfunc::min {*}[lmap box $tags {$box xMin}]]
+        set y0 [tcl::mathfunc::min {*}[lmap box $tags {$box yMin}]]
+        set y1 [tcl::mathfunc::max {*}[lmap box $tags {$box yMax}]]
+        set x1 [tcl::mathfunc::min {*}[lmap box $masks {$box xMin}]]
+        lappend boxes [list $sched $x0 $y0 $x1 $y1]
+    }
+    return $boxes
+}
+
+proc cell_area {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Write the cells added and removed, their area, and where the new ones stand.
+proc report_change {cells_before cells_after removed file rerouted} {
+    set boxes [tag_channel_boxes]
+    set added 0
+    set added_area 0.0
+    set inside [dict create 0 0 1 0]
+    set inside_area [dict create 0 0.0 1 0.0]
+    set outside 0
+    set masters [dict create]
+    dict for {name cell} $cells_after {
+        if {[dict exists $cells_before $name]} continue
+        lassign $cell master x0 y0 x1 y1
+        incr added
+        set area [cell_area $master]
+        set added_area [expr {$added_area + $area}]
+        dict incr masters $master
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        set where -1
+        foreach box $boxes {
+            lassign $box sched bx0 by0 bx1 by1
+            if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+                set where $sched
+            }
+        }
+        if {$where < 0} {
+            incr outside
+        } else {
+            dict incr inside $where
+            dict set inside_area $where [expr {[dict get $inside_area $where] + $area}]
+        }
+    }
+    set removed_area 0.0
+    foreach name $removed {
+        set removed_area [expr {$removed_area + [cell_area [lindex [dict get $cells_before $name] 0]]}]
+    }
+    set lines {}
+    lappend lines [format "cells added %d, %.2f um2" $added $added_area]
+    lappend lines [format "cells removed %d, %.2f um2" [llength $removed] $removed_area]
+    lappend lines [format "net cell area %+.2f um2" [expr {$added_area - $removed_area}]]
+    foreach sched {0 1} {
+        lappend lines [format "in the tag channels of scheduler %d: %d cells, %.2f um2" $sched \
+            [dict get $inside $sched] [dict get $inside_area $sched]]
+    }
+    lappend lines "outside the tag channels: $outside cells"
+    lappend lines "nets routed again: $rerouted"
+    set handle [open $file w]
+    foreach line $lines {
+        puts "parity_eco: $line"
+        puts $handle $line
+    }
+    puts $handle "added masters:"
+    dict for {master count} $masters {
+        puts $handle "  $master $count"
+    }
+    puts $handle "removed cells:"
+    foreach name [lsort $removed] {
+        puts $handle "  $name [lindex [dict get $cells_before $name] 0]"
+    }
+    close $handle
+    puts "parity_eco: change in $file"
+
+    # the removed cells as the frozen table of sign-off lists them
+    set handle [open [file rootname $file]_except.toml w]
+    puts $handle "except = \["
+    foreach name [lsort $removed] {
+        puts $handle "  \"[string map {\\ {}} $name]\","
+    }
+    puts $handle "\]"
+    close $handle
+}

@@ -1,0 +1,266 @@
+# Lestes-WS tag parity ECO: cones, placement and global routing
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/parity_common.tcl
+stage_begin parity_eco $::env(PARITY_START)
+
+load_timing
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+read_constraints $::env(FUNC_SCAN_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# record the start
+lassign [layout_record] cells_before nets_before
+set status_before [dict create]
+foreach inst [$::block getInsts] {
+    dict set status_before [$inst getName] [$inst getPlacementStatus]
+}
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {![design_is_routed] && ![parity_has_guides]} {
+    # Only a test database before global routing gets here.
+    puts "parity_eco: the start has no routing, so it is globally routed first"
+    global_route -congestion_iterations 50 -verbose
+}
+remove_fillers
+global_route -start_incremental
+
+# read the changed cones
+set cones $::env(PARITY_CONES)
+puts "parity_eco: reading $cones"
+set endpoints {}
+set leaves [dict create]
+set ports [dict create]
+set reused [dict create]
+set inverted [dict create]
+set gates {}
+set handle [open $cones]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    set kind [lindex $line 0]
+    switch -- $kind {
+        endpoint { lappend endpoints [lrange $line 1 3] }
+        leaf { dict set leaves [lindex $line 1] [lrange $line 2 3] }
+        port { dict set ports [lindex $line 1] [lindex $line 2] }
+        net { dict set reused [lindex $line 1] [lindex $line 2] }
+        inverted { dict set inverted [lindex $line 1] [lrange $line 2 3] }
+        cell { lappend gates [lrange $line 1 end] }
+        default { fail "$cones: cannot read the line '$line'" }
+    }
+}
+close $handle
+puts "parity_eco: [llength $endpoints] endpoints, [llength $gates] gates, [dict size $leaves] register or macro outputs,\
+    [dict size $ports] ports, [dict size $reused] nets of the start, [dict size $inverted] inverted"
+if {![llength $endpoints]} {
+    fail "$cones names no changed endpoint"
+}
+
+# map cone nets to the database
+set net_of [dict create]
+dict for {id leaf} $leaves {
+    lassign $leaf name pin
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} {
+        fail "the database has no register or macro $name"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "$name has no connected pin $pin"
+    }
+    dict set net_of $id [$iterm getNet]
+}
+dict for {id port} $ports {
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "the database has no connected port $port"
+    }
+    dict set net_of $id [$bterm getNet]
+    puts "parity_eco: port $port feeds a changed cone directly"
+}
+dict for {id name} $reused {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        fail "the database has no net $name"
+    }
+    dict set net_of $id $net
+}
+set end_iterms {}
+foreach endpoint $endpoints {
+    lassign $endpoint name pin id
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} {
+        fail "the database has no register or macro $name"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        fail "$name has no pin $pin"
+    }
+    lappend end_iterms [list $iterm $id]
+}
+
+# create the cones' cells and nets
+set new_cells {}
+set count 0
+foreach gate $gates {
+    set connections [lassign $gate source master_name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        fail "no master $master_name for $source"
+    }
+    set inst [odb::dbInst_create $::block $master parity_cell_$count]
+    incr count
+    lappend new_cells $inst
+    foreach {pin id} $connections {
+        if {![dict exists $net_of $id]} {
+            dict set net_of $id [odb::dbNet_create $::block parity_net_$id]
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            fail "$master_name has no pin $pin"
+        }
+        $iterm connect [dict get $net_of $id]
+    }
+}
+
+# invert the nets of the start that the cones need inverted
+dict for {id item} $inverted {
+    lassign $item name master_name
+    set net [$::block findNet $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$net eq "NULL" || $master eq "NULL"} {
+        fail "the database has no net $name or no master $master_name"
+    }
+    set inst [odb::dbInst_create $::block $master parity_cell_$count]
+    incr count
+    lappend new_cells $inst
+    [$inst findITerm A] connect $net
+    if {![dict exists $net_of $id]} {
+        dict set net_of $id [odb::dbNet_create $::block parity_net_$id]
+    }
+    [$inst findITerm Y] connect [dict get $net_of $id]
+}
+
+# move each endpoint onto its new cone
+set old_nets {}
+foreach end $end_iterms {
+    lassign $end iterm id
+    if {![dict exists $net_of $id]} {
+        fail "cone net $id reaches no cell"
+    }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lappend old_nets $old
+        $iterm disconnect
+    }
+    $iterm connect [dict get $net_of $id]
+}
+puts "parity_eco: [llength $new_cells] cells added, [llength $end_iterms] endpoints moved onto them"
+
+# sweep the gates that drive nothing now
+set removed [sweep_dead_cells $old_nets]
+puts "parity_eco: [llength $removed] cells removed"
+
+# place each new cell at the centroid of its connections
+place_at_centroids $new_cells
+
+# Legalize with every start cell locked, so that only new cells move.
+proc legalize {status_before} {
+    set held 0
+    foreach inst [$::block getInsts] {
+        if {[dict exists $status_before [$inst getName]] && ![$inst isFixed]} {
+            $inst setPlacementStatus LOCKED
+            incr held
+        }
+    }
+    puts "parity_eco: $held start cells locked for legalization"
+    detailed_placement
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status_before $name]} {
+            $inst setPlacementStatus [dict get $status_before $name]
+        }
+    }
+}
+legalize $status_before
+
+# Parasitics are loaded only now, because the estimator loses track of
+# nets that the sweep removes (EST-0104).
+estimate_parasitics -global_routing
+
+# Repair on global-route parasitics, with the start's nets and cells held,
+# so that only new cells are sized and only new nets buffered. The
+# endpoints stay free, because a held load pin stops buffering of its net
+# (RSZ-3006), and the check below fails the stage if one of them changed.
+# Threshold swaps follow detailed routing, on extracted parasitics. Pin
+# swaps and clones are left out, since they would reconnect held nets.
+set free_insts [lsort -unique [lmap end $end_iterms {[[lindex $end 0] getInst] getName}]]
+set held_insts {}
+foreach inst [$::block getInsts] {
+    if {[dict exists $status_before [$inst getName]] && [$inst getName] ni $free_insts} {
+        lappend held_insts $inst
+        $inst setDoNotTouch 1
+    }
+}
+set held_nets {}
+foreach net [$::block getNets] {
+    if {[dict exists $nets_before [$net getName]]} {
+        lappend held_nets $net
+        $net setDoNotTouch 1
+    }
+}
+puts "parity_eco: [llength $held_insts] cells and [llength $held_nets] nets of the start held for repair"
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(PARITY_SETUP_MARGIN) -repair_tns 100 \
+    -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+if {[catch {repair_timing -hold -hold_margin $::env(PARITY_HOLD_MARGIN) -verbose} message]} {
+    puts "hold repair stopped: $message"
+}
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+legalize $status_before
+
+# check the start cells: none moved or changed, and only the swept ones are gone
+lassign [layout_record] cells_after nets_after
+set gone {}
+dict for {name before} $cells_before {
+    if {![dict exists $cells_after $name]} {
+        lappend gone $name
+    } elseif {[dict get $cells_after $name] ne $before} {
+        fail "start cell $name changed: $before -> [dict get $cells_after $name]"
+    }
+}
+if {[lsort $gone] ne [lsort $removed]} {
+    fail "[llength $gone] start cells are gone, but the sweep removed [llength $removed]"
+}
+puts "parity_eco: no start cell moved or changed, [llength $gone] were removed"
+
+# Route again every net whose pins changed.
+set rerouted 0
+dict for {name pins} $nets_after {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+    set net [$::block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "parity_eco: $rerouted nets changed and will be routed again"
+global_route -end_incremental -congestion_report_file [report_file parity_congestion.rpt]
+
+# report the change
+estimate_parasitics -global_routing
+report_stage parity_placed
+parity_paths parity_placed
+report_change $cells_before $cells_after $removed [report_file parity_eco.txt] $rerouted
+check_placement -verbose
+
+connect_supplies
+check_supplies
+stage_end parity_placed.odb

@@ -1,0 +1,99 @@
+# Lestes-WS tag parity ECO: detailed routing and threshold swaps
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/parity_common.tcl
+stage_begin parity_route $build/parity_placed.odb
+
+load_timing
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+read_constraints $::env(FUNC_SCAN_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# Find the nets of the pins that an error message names (INST/PIN).
+proc nets_named_in {message} {
+    set nets {}
+    foreach word [regexp -all -inline {[^\s'"(),]+/[^\s'"(),]+} $message] {
+        set inst [find_inst [file dirname $word]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [file tail $word]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# detailed route on M2 to M7, on the frozen routing's thread count
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_thread_count $::env(ROUTE_THREADS)
+
+# On a routed block the router can stop with DRT-1231 on a pin of a net
+# that the ECO did not touch. That net's wires are removed and the route
+# runs again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc [report_file parity_route_drc.rpt] -or_seed $::env(ROUTE_SEED) \
+            -verbose 1 -drc_report_iter_step 5} message]} break
+    if {![string match *DRT-1231* $message] || $attempt == 3} {
+        fail "detailed routing stopped: $message"
+    }
+    set nets [nets_named_in $message]
+    if {![llength $nets]} {
+        fail "detailed routing stopped on DRT-1231 at no pin found in: $message"
+    }
+    foreach net $nets {
+        puts "parity_route: DRT-1231 on [$net getName], its wires are removed"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+set file [report_file parity_route_drc.rpt]
+if {![file exists $file]} {
+    fail "the router wrote no report $file"
+}
+set handle [open $file]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "parity_route: $violations violations after detailed routing"
+if {[check_antennas -report_file [report_file parity_antennas.rpt]]} {
+    fail "antenna violations, see [report_file parity_antennas.rpt]"
+}
+if {![design_is_routed]} {
+    fail "the design has unrouted nets"
+}
+
+# timing on extracted parasitics
+parity_parasitics parity_routed_before_swap
+report_stage parity_routed_before_swap
+lassign [layout_record] cells_before nets_before
+
+# swap thresholds on failing paths; wires stay as they are
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
+    -max_iterations $::env(ECO_REPAIR_ITERATIONS) -sequence vt_swap \
+    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
+    -skip_last_gasp -verbose
+
+# check that only masters changed, each for a twin of the same size
+lassign [layout_record] cells_after nets_after
+if {$nets_after ne $nets_before} {
+    fail "the nets' pins changed in the threshold swaps"
+}
+set swapped 0
+dict for {name before} $cells_before {
+    set after [dict get $cells_after $name]
+    if {[lrange $before 1 end] ne [lrange $after 1 end]} {
+        fail "cell $name moved or changed size: $before -> $after"
+    }
+    if {[lindex $before 0] ne [lindex $after 0]} {
+        incr swapped
+    }
+}
+puts "parity_route: $swapped cells took another threshold flavour"
+report_stage parity_routed
+parity_paths parity_routed
+
+connect_supplies
+check_supplies
+stage_end parity_routed.odb
