@@ -243,3 +243,6 @@ clean-flow:
 
 # the late change (tag parity ECO) on the frozen routed database
 include flow/parity.mk
+
+# hand-off views of the signed-off ECO database
+include flow/handoff.mk
