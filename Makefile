@@ -186,9 +186,11 @@ layout-figures:
 	timeout 3600 $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_figures.tcl RUN_LOG_NAME_STEM=layout_figures \
 		ODB=$(abspath $(or $(FIGURES_ODB),$(B)/final.odb))
 
-# the whole sign-off: the GDS, the project's own checks, then every check of
-# the sign-off command in both modes at every corner
-signoff: $(B)/final.gds $(B)/final.odb
+# the whole sign-off: the frozen design and the parity ECO to GDS, the
+# project's own checks, every check of the sign-off command on both, then
+# the hand-off views
+signoff: $(B)/final.gds $(B)/final.odb $(B)/../parity/final.gds $(B)/../parity/final.odb \
+		$(B)/../parity/results/asap7/lestes_ws/parity/1_2_yosys.v $(B)/../parity/src/design.json
 	bash scripts/signoff.sh
 
 cts: $(B)/4_1_cts.odb

@@ -119,3 +119,16 @@ parity-place: $(P)/parity_placed.odb
 parity-eco: $(P)/parity_routed.odb
 parity-final: $(P)/final.odb
 parity-gds: $(P)/final.gds $(P)/final.odb
+
+# the project's own checks on the ECO: scan shift through its netlist, the
+# four-state simulation with the patched RTL files and the layout figures
+scan-shift-parity:
+	OUT=$(P)/scan_shift scripts/scan_shift/run.sh $(PARITY_RESULTS)/6_final.v $(B)/reports/scan_order.txt
+
+xcheck-parity: $(P)/src/design.json
+	OUT=build/xcheck_parity scripts/xcheck/run.sh $(P)/src/rtl/ws_reconv.sv $(P)/src/rtl/ws_sched.sv
+
+layout-figures-parity:
+	$(MAKE) --no-print-directory layout-figures FIGURES_ODB=$(P)/final.odb
+
+.PHONY: scan-shift-parity xcheck-parity layout-figures-parity
