@@ -156,7 +156,7 @@ $(B)/5_1_route.odb: $(B)/stamps/route
 # ECO on the routed database: threshold swaps on extracted parasitics,
 # which keep every wire
 $(eval $(call record,eco,$(B)/5_1_route.odb $(COMMON) flow/scripts/eco.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE ECO_SETUP_MARGIN ECO_REPAIR_TNS ECO_REPAIR_ITERATIONS))
+	CORNERS DONT_USE ROUTE_ADJUSTMENT ECO_SETUP_MARGIN ECO_REPAIR_TNS ECO_REPAIR_ITERATIONS))
 $(B)/5_2_eco.odb: $(B)/stamps/eco
 	$(call run_stage,eco)
 

@@ -49,6 +49,13 @@ proc layout_record {} {
 }
 lassign [layout_record] cells_before nets_before
 
+# Route globally before the swaps. Each swap reports its cell's nets to the
+# global router, which stopped on signal 11 (in addDirtyNet) on this routed
+# database read without its global routes. The detailed wires stay as they
+# are.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+global_route -congestion_iterations 50
+
 # swap thresholds on failing paths; every other move is left out
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
     -max_iterations $::env(ECO_REPAIR_ITERATIONS) -sequence vt_swap \
