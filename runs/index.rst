@@ -128,8 +128,18 @@ route.
      - none
      - --
      - 17,870 um2
+   * - :doc:`clean_pass`
+     - ``053c330`` (same logic as ``b264b0d``), from an empty build folder
+     - detailed routing, extracted
+     - -86.9 ps
+     - -12.92 ns
+     - +7.7 ps
+     - none
+     - 0
+     - 18,152 um2
 
-Stage times and peak memory of each stage are in :doc:`flow_pass`.
+Stage times and peak memory of each stage are in :doc:`flow_pass` and
+:doc:`clean_pass`.
 
 ``runs/signoff.csv`` holds the figures of the sign-off run of
 :doc:`third_pass`, written by ``make signoff SIGNOFF_RECORD=1`` (``signoff

@@ -1,0 +1,150 @@
+clean_pass
+==========
+
+The whole flow from a clean clone of commit ``053c330`` (changed RTL, the
+same logic as ``b264b0d``) with an empty build folder, started by
+``SIGNOFF_RECORD=1 make signoff FLOW_THREADS=8``, with detailed routing on
+its fixed 12 threads. Other work shared the machine during synthesis and
+placement (a CI run and four smaller jobs). The ECO stage stopped on a
+crash after routing; the run went on from the routed database with the
+fix of commit ``1bfee8a`` (see below), so the stages from the ECO on ran at
+``053c330`` plus that commit.
+
+Synthesis and floorplan
+-----------------------
+
+::
+
+    cells          133661
+    core           144.288 x 230.040 um
+    utilization    57.91 %
+
+The frozen outline is kept. This synthesis gives 1,900 cells more than
+that of :doc:`rtl2_pass` for the same logic (``393d28c`` rewrote some
+statements for the four-state simulation).
+
+Timing through the stages
+-------------------------
+
+.. list-table:: Setup at SS, hold at FF, flow parasitics (extraction for the routed design)
+   :header-rows: 1
+
+   * - after
+     - WNS
+     - TNS
+     - hold at FF
+     - SLVT
+     - cells
+   * - global placement
+     - -148.1 ps
+     - -13.86 ns
+     - -9.1 ps
+     - 7.0%
+     - 137,679
+   * - placement repair
+     - +0.1 ps
+     - 0.0 ns
+     - -9.1 ps
+     - 7.0%
+     - 139,847
+   * - detailed placement and stitching
+     - -16.9 ps
+     - -0.10 ns
+     - -9.1 ps
+     - 7.0%
+     - 139,847
+   * - tree, before repair
+     - -242.7 ps
+     - -137.8 ns
+     - -45.6 ps
+     - 6.9%
+     - 142,137
+   * - tree and repair
+     - -0.1 ps
+     - -0.0 ns
+     - +12.0 ps
+     - 7.9%
+     - 146,083
+   * - global routing, before repair
+     - -235.3 ps
+     - -44.59 ns
+     - -42.1 ps
+     - 7.8%
+     - 148,799
+   * - global routing and repair
+     - -45.1 ps
+     - -2.42 ns
+     - +12.6 ps
+     - 9.2%
+     - 149,992
+   * - detailed routing, extracted
+     - -86.9 ps
+     - -12.92 ns
+     - +7.7 ps
+     - 9.2%
+     - 149,992
+
+Hold repair in the tree stage
+-----------------------------
+
+Hold repair after the tree took most of the stage's 73 minutes. It fixed
+the total from -21.6 ns to -0.45 ns in its first 580 passes, then worked on
+one endpoint for about 1,800 passes, adding 1,700 buffers while the worst
+slack stayed at -30.5 ps::
+
+     580 |  0 | 1404 | 0 | +0.5% | -30.532 | -446.088 | u_sched0.u_split_table.u_split_ram1.u_macro/wdata_in[61]
+    2400 |  0 | 3124 | 0 | +1.1% | -30.532 | -363.642 | u_sched0.u_split_table.u_split_ram1.u_macro/wdata_in[61]
+    2410 |  0 | 3161 | 0 | +1.1% | -15.646 | -212.946 | u_sched0.u_split_table.u_split_ram1.u_macro/wdata_in[1]
+   final |  0 | 3405 | 0 | +1.2% |  15.000 |    0.000 | ...
+
+It ended with hold met at both corners (3,405 buffers, below the 3% bound).
+The stalled endpoint is a write data pin of a split RAM, whose write clock
+comes through its clock gate and the register-file clock buffer and so
+arrives late against the flop that drives the pin. The path was not read
+further in this run. A bound on the passes of this repair, or hold buffers
+put at the RAM data pins directly as the routing stage does at the ports,
+would save about 40 minutes; neither was tried.
+
+Global and detailed routing
+---------------------------
+
+Global routing ended with no overflow (43.7% of the M2 to M7 resources,
+M3 the fullest at 68.7%). Repair on its parasitics took setup from -235.3
+to -45.1 ps, short of the 30 ps margin: setup repair stopped at its bound
+(20% of 1,414 endpoints, 481 passes) on ``u_sched1.r3_x_pc[3]``, and ended on
+``u_sched1.tbl_data[9]``.
+
+Detailed routing ran once, in 89 minutes on 12 threads at a peak of 44.7 GB
+of the machine's 47, and left no violation and no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 59629.    (first pass, 22 min)
+    [INFO DRT-0199]   Number of violations = 11045.    (27 min)
+    [INFO DRT-0199]   Number of violations = 9193.     (23 min)
+    [INFO DRT-0199]   Number of violations = 232.      (14 min)
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 16:24:50, elapsed time = 01:29:18, memory = 37596.20 (MB), peak = 44724.88 (MB)
+
+On extracted parasitics setup reads -86.9 ps (TNS -12.92 ns, 895
+endpoints), 42 ps below the global-route figure. The routing stage's
+30 ps margin was set from the 33 ps that ``eco_pass`` lost in its reroute;
+this run lost more, and the repair had not reached the margin anyway.
+
+ECO stage crash
+---------------
+
+The ECO stage's first threshold swap stopped OpenROAD::
+
+    [INFO RSZ-0094] Found 895 endpoints with setup violations.
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+     4# odb::dbInst::swapMaster(odb::dbMaster*)
+     5# rsz::BaseMove::replaceCell(...)
+
+A swap reports the cell's nets to the global router through a database
+callback, and the router had no routes of this database, which was read
+from a file. The probe of :doc:`rtl2_pass` ran the same swaps on a
+global-routing database without this stop. Commit ``1bfee8a`` routes
+globally in the ECO stage before the swaps (the detailed wires are not
+changed), and the run went on from the routed database.

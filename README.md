@@ -9,69 +9,61 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-The design is **not signed off**, and the current RTL has not been through
-the sign-off run. The RTL was changed after its freeze at `1b1635a`; the
-last change is `393d28c`, a rewrite for the four-state simulation with the
-same logic as `b264b0d`, which the physical runs below used. Each change has
-its reason in the specification's RTL freeze section:
+The design is **not signed off**, and release 1.0 has not been made.
+The figures below come from run `clean_pass`: `make signoff` from a clean
+clone of commit `053c330` (the changed RTL, the same logic as `b264b0d`)
+with an empty build folder. It reached detailed routing with no violation
+in 4 hours 30 minutes. Its ECO stage then stopped on a crash of OpenROAD,
+which commit `1bfee8a` works around (global routing before the threshold
+swaps). The run went on from the routed database at `053c330` plus that
+commit ([runs/clean_pass.rst](runs/clean_pass.rst)).
 
-- the return is registered at its port before it reaches every warp's slot
-  logic, so return to eligible rises from 4 to 5 cycles (reason: 46 port
-  paths into `pre_parent` and `pre_skip` in run `vt_trial`);
-- the mask RAM read-gate enable comes from flip-flops, the split's link is
-  registered in R1, and the `live` and tag forwards moved ahead of the
-  compare (reasons: the worst paths of runs `third_pass` and `eco_pass`);
-- the slot token, a forward-progress rule: only one split of a warp opens
-  reconvergence slots, so every program whose nesting depth on one path is
-  at most eight completes, whatever the number of paths (reason: review row
-  15, `switch8`, which now passes). Its design review is rows 20 to 26 of
-  [doc/design_review.rst](doc/design_review.rst).
+On extracted parasitics the routed design misses setup at SS by 86.9 ps
+(TNS -12.92 ns, 895 endpoints) before the ECO stage's threshold swaps, 42
+ps below the global-route figure of -45.1 ps. Hold at FF is met (+7.7 ps),
+and routing and antennas are clean.
+The ECO stage, fill, GDS and the sign-off run of `clean_pass` were running
+at this commit.
 
-The outline stays the frozen one (core 144.288 x 230.040 um, die 146.448 x
-232.200 um, 34,005 um2, a goal of the locked limits); the changed RTL fills
-57.52% of it at the floorplan. The flow was restructured so that a rebuild
-runs each stage once (see [runs/flow_pass.rst](runs/flow_pass.rst)): the
-supply grid is complete at the grid stage, repairs that add cells are made
-before the single detailed routing with margins for the drift to extracted
-parasitics, and the ECO after routing swaps thresholds only. On the changed
-RTL, run `rtl2_pass` reached global routing with no overflow, setup at
--38.5 ps (TNS -0.49 ns) and hold at +11.1 ps on global-route parasitics
-([runs/rtl2_pass.rst](runs/rtl2_pass.rst)); detailed routing, the GDS and the
-sign-off run of this RTL have not been made. `runs/signoff.csv` still holds
-the figures of `third_pass` (frozen RTL). Figures below name their run and
-the RTL they were measured on; records are in
-[runs/index.rst](runs/index.rst). Bench, coverage and mutant figures are
-from `signoff run --only lock,design,bench,coverage,mutants` on commit
-`393d28c` (the RTL and bench of this commit).
+The RTL was changed after its freeze at `1b1635a`, each change with its
+reason in the specification's RTL freeze section: the return is registered
+at its port (return to eligible in 5 cycles of the allowed 6), the mask RAM
+read-gate enable comes from flip-flops and the forwards moved ahead of the
+compare, and the slot token guarantees that every program whose nesting
+depth on one path is at most eight completes (review rows 20 to 26 in
+[doc/design_review.rst](doc/design_review.rst)). The outline stays the
+frozen one (core 144.288 x 230.040 um, die 34,005 um2).
+
+The late change, tag parity, is written as an ECO: the RTL and bench
+patches in `eco/`, the specification's Tag parity ECO section, the flow in
+`flow/parity.mk` and the configuration `signoff/lestes_ws_eco.toml`. It has
+not been run on this run's routed database, so the ECO is neither routed
+nor signed off. The hand-off views (`make handoff`) have been built only
+from test databases.
 
 ![floorplan of the placed design](runs/layout_plan.svg)
 
-The picture is the placed design of run `rtl2_pass` (changed RTL): the 24
-register-file macros in blue, the standard-cell density in grey and the
-signal pins in red on the east and north edges (`make picture-plan`,
-drawn by `scripts/layout_svg.py`). The routed layout of run `third_pass`
-(frozen RTL) is in `runs/layout_final.png`.
+The picture is the placed and stitched design of run `clean_pass`: the 24 register-file macros in blue, the standard-cell
+density in grey and the signal pins in red on the east and north edges
+(`make picture-plan`, drawn by `scripts/layout_svg.py`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | frozen RTL: **-58.0 ps**, 721 endpoints, TNS -14.14 ns in sign-off (`eco_pass`); changed RTL: -38.5 ps, TNS -0.49 ns on global-route parasitics after repair (flow, not sign-off) | sign-off `eco_pass`; flow `rtl2_pass` |
-| fabric clock | 2.5 ns | met | sign-off, run `third_pass` |
-| hold at FF | >= 0 | frozen RTL passes at every corner in sign-off (`eco_pass`); changed RTL +11.1 ps on global-route parasitics (flow) | sign-off `eco_pass`; flow `rtl2_pass` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-86.9 ps**, TNS -12.92 ns, 895 endpoints on the flow's extraction before the ECO stage; -45.1 ps on global-route parasitics | flow, run `clean_pass` |
+| hold at FF | >= 0 | +7.7 ps on the flow's extraction | flow, run `clean_pass` |
+| routing | no violation | 0 router violations, 0 antenna violations, no global-route overflow | flow, run `clean_pass` |
 | issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload` |
 | return to eligible | at most 6 cycles | 5 cycles, asserted in the RTL and checked by the bench | bench, all runs |
 | pick to issue port | at most 4 cycles | 3 cycles, asserted in the RTL | bench, all runs |
-| forward progress | a legal warp completes | every program with nesting depth at most 8 on one path (specification, Out of slots); `switch8`, three 32-way switch cases and the review's cases pass; a program past the depth reports cause 5 (`past_depth`) | bench |
-| SLVT share | at most 35% | 12.7% (`eco_pass`, frozen RTL); 8.7% after global routing (`rtl2_pass`) | layout figures; flow |
-| utilization, aspect | 56%, 1.6:1 long side east | 56.04% at the floorplan at the freeze, 57.52% for the changed RTL on the frozen outline; 1.594 | runs `first_pass`, `rtl2_pass` |
+| forward progress | a legal warp completes | every program with nesting depth at most 8 on one path (specification, Out of slots); `switch8`, three 32-way switch cases and the review's cases pass; a program past the depth reports cause 5 | bench |
+| SLVT share | at most 35% | 9.2% after routing | flow, run `clean_pass` |
+| utilization, aspect | 56%, 1.6:1 long side east | 57.91% of the frozen outline at the floorplan; 1.594 | run `clean_pass` |
 | outline | from the first synthesis at 56% | core 144.288 x 230.040 um, die 146.448 x 232.200 um (34,005 um2), frozen | run `first_pass` |
-| cells | about 49,000 | 131,761 synthesized (changed RTL, `WARPS` = 24; 127,210 at the freeze) | ORFS synthesis, run `rtl2_pass` |
-| register-file clock pins | slew at most 60 ps | 38.5 ps at SS, 21.7 ps at FF (frozen RTL) | layout figures, run `third_pass` |
-| pins | east and north only, dispatch's order | every floorplan and chain check passes | `make check-floorplan`, CI |
+| cells | about 49,000 | 133,661 synthesized, 149,992 after routing (`WARPS` = 24) | run `clean_pass` |
 | coverage | 90% of lines and branches | 98.6% and 98.3% | sign-off function checks, commit `393d28c` |
-| clock pin slew | at most 60 ps at TT | passes (frozen RTL) | sign-off, run `eco_pass` |
-| DRC, LVS, routing | clean | drc and lvs pass, 0 router violations (frozen RTL) | sign-off and routing, run `eco_pass` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 17 of 20 (85%) | sign-off function checks, commit `393d28c` |
-| static IR drop | 2% per rail | VDD 1.86%, VSS 1.40% with M8 and M9 at 7.2 um (frozen RTL; the grid stage now draws that pitch) | sign-off, run `eco_pass` |
+| DRC, LVS, IR drop, slew, clock pins | clean, 2% per rail | not measured on this RTL; the frozen RTL's last sign-off (`eco_pass`) passed DRC, LVS and clock pins, gave VDD 1.86% and VSS 1.40%, and had 7 data pins over the slew limit at SS | sign-off, run `eco_pass` |
+| tag parity ECO | same limits, outline, pins and macros kept | not run on a routed database | -- |
 
 `WARPS` is 24, the value in the allowed range (24 to 32) nearest the
 estimate of about 49,000 cells, which the design misses by a factor of 2.7
@@ -79,28 +71,26 @@ estimate of about 49,000 cells, which the design misses by a factor of 2.7
 
 ### Stage times
 
-Wall time of each stage from an empty build folder, from
-`build/flow/reports/times` of runs `flow_pass` (frozen RTL, 8 threads) and
-`rtl2_pass` (changed RTL, 6 threads), with other runs sharing the machine;
-details in [runs/flow_pass.rst](runs/flow_pass.rst).
+Wall time and peak memory of each stage of `clean_pass`, from
+`build/flow/reports/times`, on 8 threads (detailed routing on 12), with CI
+and smaller jobs sharing the machine during synthesis and placement.
 
-| stage | flow_pass | rtl2_pass | peak memory |
-|---|---|---|---|
-| synthesis | 5.4 min | 6.0 min | 1.0 GB |
-| floorplan to scan swap, constraints | -- | 3.9 min | 1.6 GB |
-| global placement | 55 min | 52.7 min | 2.9 GB |
-| placement repair, detailed placement, stitching | 8.3 min | 3.6 min | 2.2 GB |
-| clock tree and repair | 42.6 min | 23.5 min | 4.4 GB |
-| global routing and repair | 29.5 min | 37.0 min | 7.3 GB |
-| detailed routing | see below | not run | |
+| stage | time | peak memory |
+|---|---|---|
+| synthesis | 7.7 min | 1.0 GB |
+| floorplan, macros, taps, pins, grid, scan swap | 2.3 min | 1.6 GB |
+| constraints of both modes | 2.2 min | 1.2 GB |
+| global placement | 56.7 min | 2.8 GB |
+| placement repair, detailed placement, stitching | 3.9 min | 2.2 GB |
+| clock tree and repair | 73.3 min | 5.8 GB |
+| global routing and repair | 28.3 min | 8.3 GB |
+| detailed routing (12 threads) | 94.8 min | 43.7 GB |
 
-Detailed routing in `flow_pass` (8 threads) took 34 minutes for its first
-pass (56,784 violations left) and 40 for its second (10,416 left), at a peak
-of 41.4 GB, and was still running at this commit; earlier runs took 68
-minutes on 12 threads (`third_pass`) and 87 on 10 (`eco_pass`) for the
-whole routing. The ECO
-stage, fill, GDS and the sign-off run (about 65 minutes in `eco_pass`) have
-not run in this flow.
+The run misses the 4.5 hours asked for. Two stages hold most of the time
+that the flow controls: hold repair in the tree stage spent about 40
+minutes on one endpoint at a split RAM's write data pin, and global
+placement's timing-driven rebuffering takes most of its 57 minutes. Both
+are described in the run record with the fixes not yet tried.
 
 ### Closed
 
@@ -115,43 +105,52 @@ not run in this flow.
   broken copy.
 - Scan chains stitched by placement, 13 on `core_clk` and one on
   `fabric_clk`, checked by `make check-floorplan`.
-- The frozen RTL's routed design (run `third_pass`, `eco_pass`): detailed
-  routing with no violation, fill, GDS, and the whole sign-off in both modes
-  with everything but setup and data slew at SS passing.
+- One rebuild from an empty build folder through detailed routing with no
+  router violation and no antenna violation (`clean_pass`), each stage
+  once, with its time and peak memory recorded.
 - Constraints for `func` and `shift`; `signoff run --early` passes on the
-  placed database; every flow check is shown to stop on a damaged input
-  (`make check-flow-checks`).
+  placed database; every flow check is shown to stop on a damaged input.
 - The project's own checks: scan shift simulation, four-state simulation
   (in CI) and layout figures, each seen to fail on the bad input kept in
   `tests/cases/owncheck/`.
-- Flow restructured for one pass per stage, with each stage's time and
-  peak memory written to `build/flow/reports/times`.
+- The tag parity ECO's RTL patch, bench patch and specification. On the
+  patched copy every bench run passes, and the parity run sees each of 870
+  lookups of damaged rows of open slots flagged and none of 31,827 lookups
+  of damaged rows of closed slots.
+- CI runs the function checks and the flow checks beside the flow: 21
+  minutes for a clean clone on a shared machine (commit `bdce51e`'s
+  scripts).
 
 ### Open
 
-- The changed RTL has no routed design and no sign-off run. Setup at SS
-  and data slew at SS stay in `signoff/pending` with the frozen RTL's
-  figures (three attempts on the frozen RTL: `third_pass`, `eco_pass`,
-  `vt_trial`).
-- `make signoff` from a clean checkout has not been run. By the stage times
-  of `flow_pass` and `rtl2_pass` (synthesis 6 min, placement stages about
-  60, tree 24 to 43, global routing about 30 to 40, detailed routing 68 to
-  87 in earlier runs, ECO, fill and GDS about 25, the sign-off run about
-  65), a rebuild takes about 4.5 to 5 hours on this machine, at or above
-  the 4.5 hours asked for; global placement (53 to 55 minutes, most of it
-  the timing-driven rebuffering) is the largest part that the flow controls.
-- On the changed RTL, the registers that now sit at the return ports need
-  2,251 hold buffers at the routing stage, and hold repair after the tree
-  reached its 3% bound; see `rtl2_pass`.
-- The tree stage's last report in runs `flow_pass` and `rtl2_pass` is not
-  right for hold: input paths were set aside during hold repair by a false
-  path that `unset_path_exceptions` then took off, and a probe showed that
-  it took off the SDC's own hold exceptions from the reset ports with it
-  (reset-pin paths at -72.3 ps appeared). The stage now keeps the false
-  path to its end and its report leaves input paths out; the routing stage
-  reads the SDC afresh, so routing was not affected.
-- The post-route ECO (threshold swaps only) has run as a probe on a
-  global-routing database, not yet on an extracted routed one.
+- Setup at SS misses on extracted parasitics (`clean_pass`: -86.9 ps
+  before the ECO stage). Setup repair at global routing stops at its bound
+  short of its margin, and the drift from global route to extraction (42
+  ps) is larger than the 30 ps margin.
+- `make signoff` from a clean checkout takes more than 4.5 hours (4 hours
+  30 minutes to the end of detailed routing).
+- Hold repair in the tree stage stalls on split RAM write data pins; see
+  the run record.
+- The ECO stage crashed on its first threshold swap on a routed database
+  read from a file; the workaround (global routing first) is in the run
+  that followed, and not yet understood beyond the stack trace.
+- The tag parity ECO has not run on the frozen routed database: its cone
+  copy, placement and incremental global routing ran only with a stand-in
+  patch on a tree database, and its detailed routing, final views and
+  sign-off have not run. The `except` list of its `[frozen]` table is from
+  that stand-in run and must be renewed from the ECO stage's own list.
+- The parity bench reaches the tag RAM models through probes, so it runs
+  as an RTL-only extra bench; two throw-away mutants that drop the
+  forwarding qualification survive it, because a row forwarded by an older
+  pass always belongs to a slot that was not valid in R2. A parity error
+  that meets an older pass's error in the same cycle, drain passes and
+  damaged data bits in use are not exercised.
+- The hand-off views were built and checked on placed and tree databases
+  only; the static drop share in the integration notes waits for the
+  ECO's sign-off.
+- The flow's constraint check, given a database after the tree in shift
+  mode, counts registers behind clock gates as unconstrained, because it
+  does not follow clock buffers after the gates. No stage calls it there.
 - Cell count 2.7 times the estimate.
 - Four mutants survive in the last draw: 31 and 109 change slot 0 in ways
   that no input reaches (slot 0 is always a warp's root slot: it never has
@@ -160,8 +159,6 @@ not run in this flow.
 - In shift mode the issue valid flops, which have an asynchronous clear and
   are not in a chain, can hold an unknown value; nothing in the chains
   depends on them.
-- The late change (tag parity ECO), the hand-off views and release 1.0 are
-  not started.
 
 ## Tools
 
@@ -181,7 +178,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | `make eco` | the ECO stage alone on the routed database (`5_2_eco.odb`) |
 | `make picture-plan` | the floorplan picture of the placed database (`runs/layout_plan.svg`) |
 | `make picture-final` | the layout picture of the final database (`runs/layout_final.png`) |
-| `make signoff` | the GDS, then the whole sign-off run and the project's own checks (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | the frozen design and the parity ECO to GDS, the project's own checks and the sign-off run of each, then the hand-off views (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
+| `make parity-src`, `parity-synth`, `parity-place`, `parity-eco`, `parity-gds` | the tag parity ECO: the patched copy in `build/parity/src`, its synthesis, the changed cones copied into the frozen routed database and placed, detailed routing, fill and GDS |
+| `make signoff-parity` | the sign-off run of the ECO (`signoff/lestes_ws_eco.toml`) |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode and the pin order in `build/handoff/`, each read back and checked (`HANDOFF_ODB`, `HANDOFF_GDS` name the source) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-shift`, `make xcheck`, `make layout-figures` | the project's own checks |
 
@@ -191,7 +191,8 @@ to `build/flow/reports/times`. CI places without the timing-driven and
 routability-driven modes and without setup repair at placement
 (`PLACE_TIMING_DRIVEN`, `PLACE_ROUTABILITY_DRIVEN`, `PLACE_REPAIR_SETUP` set
 to 0), since those take most of an hour; `make signoff` runs them. A clean
-checkout's `.ci/run` took 26.9 minutes at commit `e8c22a3` (function checks
-4.7, placement 15.4, early sign-off 1.9, floorplan check 0.3, flow checks
-4.6), with detailed routing and two other flow runs sharing the machine;
-that is above the 20 minutes aimed at.
+checkout's `.ci/run` took 21.0 minutes (1,262 s) with the scripts of
+commit `bdce51e`, with a full flow run sharing the machine: synthesis to
+the scan database 9.9 minutes, placement 8.5, early sign-off 2.3 and
+floorplan check 0.3 in sequence, with the function checks (5.0) and the
+flow checks (5.5) beside them. That is just above the 20 minutes aimed at.
