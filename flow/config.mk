@@ -156,8 +156,9 @@ export ROUTE_THREADS = 12
 # ECO on the routed database: setup margin (ps) on the flow's extraction,
 # and the bounds of setup repair
 export ECO_SETUP_MARGIN = 5
-export ECO_REPAIR_TNS = 100
-# A pass of the swaps takes about 5 s on the extracted full design, so the
-# bound keeps the stage near 15 minutes. In run clean_pass, 100 passes took
-# setup from -86.9 to -49.4 ps, with most of the gain in the first 90.
+export ECO_REPAIR_TNS = 10
+# The swaps take about 5 s for each endpoint on the extracted full design,
+# and -max_iterations does not bound the endpoints, so the share of
+# violating endpoints repaired keeps the stage near 15 minutes. In run
+# clean_pass the worst 100 endpoints took setup from -86.9 to -49.4 ps.
 export ECO_REPAIR_ITERATIONS = 120
