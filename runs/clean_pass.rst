@@ -148,3 +148,42 @@ from a file. The probe of :doc:`rtl2_pass` ran the same swaps on a
 global-routing database without this stop. Commit ``1bfee8a`` routes
 globally in the ECO stage before the swaps (the detailed wires are not
 changed), and the run went on from the routed database.
+
+ECO stage bounds
+----------------
+
+With global routing first, the swaps ran, at about 5 s for each endpoint
+on the extracted design::
+
+    [INFO RSZ-0099] Repairing 895 out of 895 (100.00%) violating endpoints...
+           0* | ... |  -86.930 |   -74699.4 |   -12916.1 |    895 | u_sched1.u_split_table.pre_link\[0\]$_SDFF_PN0_/D
+          90* | ... |  -50.592 |   -69739.1 |   -11044.2 |    895 | u_sched1.u_split_table.pre_link\[0\]$_SDFF_PN0_/D
+         100* | ... |  -49.352 |   -69448.8 |    -9632.2 |    895 | u_sched1.tbl_data\[9\]$_DFFE_PP_/D
+
+At that rate the 895 endpoints would have taken over 70 minutes. A bound
+of 120 passes (``ECO_REPAIR_ITERATIONS``, commit ``2e0caa0``) did not stop
+it: that run was at pass 132 and -47.1 ps when it was stopped. Repairing
+only the worst 10% of the violating endpoints (``ECO_REPAIR_TNS``, commit
+``5294629``) did not stop it either: the third run reported 89 endpoints
+to repair and followed the same passes, at -47.8 ps after 110. Neither
+setting bounds the passes of ``-sequence vt_swap`` in this OpenROAD; the
+cause was not read in its source. The stage needs a bound that holds (for
+example a time-out around the repair, or swaps made by the flow's own loop
+over the worst paths).
+
+What was not run
+----------------
+
+Fill, the GDS and the sign-off run of ``clean_pass`` were not reached in the
+time of this session: the ECO stage's swaps were still running when the
+records were written. None of the sign-off's checks (timing in both modes
+with its own extraction, slew, drop, DRC, LVS, equivalence) has a figure for
+the changed RTL.
+
+The synthesis outputs of this build folder (``1_synth.odb`` and
+``1_2_yosys.v``) were deleted by a make started from another checkout on the
+same build folder: the synthesis record holds the RTL files by absolute
+path, so another checkout reads as changed inputs. They were rebuilt by the
+same synthesis in a separate folder from the run's clone; the netlist is
+byte-identical to another synthesis of the same RTL and settings, which had
+been found byte-identical to this run's netlist before the deletion.

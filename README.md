@@ -15,15 +15,16 @@ clone of commit `053c330` (the changed RTL, the same logic as `b264b0d`)
 with an empty build folder. It reached detailed routing with no violation
 in 4 hours 30 minutes. Its ECO stage then stopped on a crash of OpenROAD,
 which commit `1bfee8a` works around (global routing before the threshold
-swaps). The run went on from the routed database at `053c330` plus that
-commit ([runs/clean_pass.rst](runs/clean_pass.rst)).
+swaps); the swaps then ran, but neither of two bounds (commits `2e0caa0`
+and `5294629`) stopped them, and fill, the GDS and the sign-off run were not
+reached in this session ([runs/clean_pass.rst](runs/clean_pass.rst)). The
+changed RTL therefore has no sign-off figures.
 
-On extracted parasitics the routed design misses setup at SS by 86.9 ps
-(TNS -12.92 ns, 895 endpoints) before the ECO stage's threshold swaps, 42
-ps below the global-route figure of -45.1 ps. Hold at FF is met (+7.7 ps),
-and routing and antennas are clean.
-The ECO stage, fill, GDS and the sign-off run of `clean_pass` were running
-at this commit.
+On the flow's extraction the routed design misses setup at SS by 86.9 ps
+(TNS -12.92 ns, 895 endpoints) before the threshold swaps, 42 ps below the
+global-route figure of -45.1 ps; the swaps had reached -47.8 ps when the
+records were written. Hold at FF is met (+7.7 ps), and routing and
+antennas are clean.
 
 The RTL was changed after its freeze at `1b1635a`, each change with its
 reason in the specification's RTL freeze section: the return is registered
@@ -49,7 +50,7 @@ density in grey and the signal pins in red on the east and north edges
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-86.9 ps**, TNS -12.92 ns, 895 endpoints on the flow's extraction before the ECO stage; -45.1 ps on global-route parasitics | flow, run `clean_pass` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-86.9 ps**, TNS -12.92 ns, 895 endpoints on the flow's extraction before the ECO stage (-47.8 ps during its swaps); -45.1 ps on global-route parasitics; not signed off | flow, run `clean_pass` |
 | hold at FF | >= 0 | +7.7 ps on the flow's extraction | flow, run `clean_pass` |
 | routing | no violation | 0 router violations, 0 antenna violations, no global-route overflow | flow, run `clean_pass` |
 | issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload` |
@@ -117,9 +118,8 @@ are described in the run record with the fixes not yet tried.
   patched copy every bench run passes, and the parity run sees each of 870
   lookups of damaged rows of open slots flagged and none of 31,827 lookups
   of damaged rows of closed slots.
-- CI runs the function checks and the flow checks beside the flow: 21
-  minutes for a clean clone on a shared machine (commit `bdce51e`'s
-  scripts).
+- CI runs the function checks and the flow checks beside the flow: 15.7
+  minutes for a clean clone of commit `650573f`.
 
 ### Open
 
@@ -127,13 +127,18 @@ are described in the run record with the fixes not yet tried.
   before the ECO stage). Setup repair at global routing stops at its bound
   short of its margin, and the drift from global route to extraction (42
   ps) is larger than the 30 ps margin.
-- `make signoff` from a clean checkout takes more than 4.5 hours (4 hours
-  30 minutes to the end of detailed routing).
+- `make signoff` from a clean checkout has not finished, and takes more
+  than 4.5 hours (4 hours 30 minutes to the end of detailed routing). No
+  sign-off figure exists for the changed RTL; `runs/signoff.csv` still
+  holds the figures of `third_pass` (frozen RTL).
+- The ECO stage's threshold swaps are not bounded by `-max_iterations` or
+  by the share of endpoints (about 5 to 12 s an endpoint on the extracted
+  design); the stage needs another bound.
 - Hold repair in the tree stage stalls on split RAM write data pins; see
   the run record.
 - The ECO stage crashed on its first threshold swap on a routed database
-  read from a file; the workaround (global routing first) is in the run
-  that followed, and not yet understood beyond the stack trace.
+  read from a file; the workaround (global routing first) let the swaps
+  run, and the crash is not understood beyond its stack trace.
 - The tag parity ECO has not run on the frozen routed database: its cone
   copy, placement and incremental global routing ran only with a stand-in
   patch on a tree database, and its detailed routing, final views and
@@ -191,8 +196,8 @@ to `build/flow/reports/times`. CI places without the timing-driven and
 routability-driven modes and without setup repair at placement
 (`PLACE_TIMING_DRIVEN`, `PLACE_ROUTABILITY_DRIVEN`, `PLACE_REPAIR_SETUP` set
 to 0), since those take most of an hour; `make signoff` runs them. A clean
-checkout's `.ci/run` took 21.0 minutes (1,262 s) with the scripts of
-commit `bdce51e`, with a full flow run sharing the machine: synthesis to
-the scan database 9.9 minutes, placement 8.5, early sign-off 2.3 and
-floorplan check 0.3 in sequence, with the function checks (5.0) and the
-flow checks (5.5) beside them. That is just above the 20 minutes aimed at.
+checkout's `.ci/run` took 15.7 minutes (942 s) at commit `650573f`, with
+the end of a flow run sharing the machine: synthesis to the scan database
+7.2 minutes, placement 6.4, early sign-off 1.7 and floorplan check 0.3 in
+sequence, with the function checks (3.8) and the flow checks (4.2) beside
+them.
