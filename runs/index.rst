@@ -138,6 +138,16 @@ route.
      - 0
      - 18,152 um2
 
+   * - :doc:`parity_trial`
+     - ``053c330`` with ``eco/rtl.patch``, on the routed ``clean_pass``
+     - ECO cones placed, setup repair of the new cells
+     - -446.7 ps (placement estimates)
+     - --
+     - --
+     - --
+     - --
+     - +850 cells, -39
+
 Stage times and peak memory of each stage are in :doc:`flow_pass` and
 :doc:`clean_pass`.
 

@@ -19,11 +19,10 @@ foreach inst [$::block getInsts] {
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-if {![design_is_routed] && ![parity_has_guides]} {
-    # Only a test database before global routing gets here.
-    puts "parity_eco: the start has no routing, so it is globally routed first"
-    global_route -congestion_iterations 50 -verbose
-}
+# Route globally first, so that the router holds the start's nets for the
+# incremental route. On a routed start it routes no net, since every net
+# has its wires.
+global_route -congestion_iterations 50 -verbose
 remove_fillers
 global_route -start_incremental
 
@@ -186,8 +185,10 @@ proc legalize {status_before} {
 legalize $status_before
 
 # Parasitics are loaded only now, because the estimator loses track of
-# nets that the sweep removes (EST-0104).
-estimate_parasitics -global_routing
+# nets that the sweep removes (EST-0104). They are placement estimates:
+# the routed start has no global routes to estimate from (EST-0005), and
+# the new nets have no wires to extract.
+estimate_parasitics -placement
 
 # Repair on global-route parasitics, with the start's nets and cells held,
 # so that only new cells are sized and only new nets buffered. The
@@ -254,8 +255,8 @@ dict for {name pins} $nets_after {
 puts "parity_eco: $rerouted nets changed and will be routed again"
 global_route -end_incremental -congestion_report_file [report_file parity_congestion.rpt]
 
-# report the change
-estimate_parasitics -global_routing
+# report the change, on placement estimates as for the repair
+estimate_parasitics -placement
 report_stage parity_placed
 parity_paths parity_placed
 report_change $cells_before $cells_after $removed [report_file parity_eco.txt] $rerouted
