@@ -37,9 +37,12 @@ frozen one (core 144.288 x 230.040 um, die 34,005 um2).
 
 The late change, tag parity, is written as an ECO: the RTL and bench
 patches in `eco/`, the specification's Tag parity ECO section, the flow in
-`flow/parity.mk` and the configuration `signoff/lestes_ws_eco.toml`. It has
-not been run on this run's routed database, so the ECO is neither routed
-nor signed off. The hand-off views (`make handoff`) have been built only
+`flow/parity.mk` and the configuration `signoff/lestes_ws_eco.toml`. On the
+routed database of `clean_pass` its cones took 850 new cells with no start
+cell moved, but the new paths into the error registers miss setup by
+about 450 ps on placement estimates: the R3 check does not fit in one
+cycle without a new register ([runs/parity_trial.rst](runs/parity_trial.rst)).
+The ECO is neither routed nor signed off. The hand-off views (`make handoff`) have been built only
 from test databases.
 
 ![floorplan of the placed design](runs/layout_plan.svg)
@@ -64,7 +67,7 @@ density in grey and the signal pins in red on the east and north edges
 | coverage | 90% of lines and branches | 98.6% and 98.3% | sign-off function checks, commit `393d28c` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 17 of 20 (85%) | sign-off function checks, commit `393d28c` |
 | DRC, LVS, IR drop, slew, clock pins | clean, 2% per rail | not measured on this RTL; the frozen RTL's last sign-off (`eco_pass`) passed DRC, LVS and clock pins, gave VDD 1.86% and VSS 1.40%, and had 7 data pins over the slew limit at SS | sign-off, run `eco_pass` |
-| tag parity ECO | same limits, outline, pins and macros kept | not run on a routed database | -- |
+| tag parity ECO | same limits, outline, pins and macros kept | 850 cells added, 39 removed, no start cell moved; setup -446.7 ps at the error registers on placement estimates; not routed | run `parity_trial` |
 
 `WARPS` is 24, the value in the allowed range (24 to 32) nearest the
 estimate of about 49,000 cells, which the design misses by a factor of 2.7
@@ -139,10 +142,12 @@ are described in the run record with the fixes not yet tried.
 - The ECO stage crashed on its first threshold swap on a routed database
   read from a file; the workaround (global routing first) let the swaps
   run, and the crash is not understood beyond its stack trace.
-- The tag parity ECO has not run on the frozen routed database: its cone
-  copy, placement and incremental global routing ran only with a stand-in
-  patch on a tree database, and its detailed routing, final views and
-  sign-off have not run. The `except` list of its `[frozen]` table is from
+- The tag parity ECO misses setup by about 450 ps at the error registers
+  (run `parity_trial`, placement estimates): the check in R3, after the
+  tag RAM read and beside the compares, needs a further cycle, which the
+  change's rule of no new register does not allow as written. Its repair
+  stopped without a message after 25 passes, and its detailed routing,
+  final views and sign-off have not run. The `except` list of its `[frozen]` table is from
   that stand-in run and must be renewed from the ECO stage's own list.
 - The parity bench reaches the tag RAM models through probes, so it runs
   as an RTL-only extra bench; two throw-away mutants that drop the
