@@ -171,12 +171,50 @@ cause was not read in its source. The stage needs a bound that holds (for
 example a time-out around the repair, or swaps made by the flow's own loop
 over the worst paths).
 
+ECO stage result
+----------------
+
+The third run's swaps ended after 208 passes on their own::
+
+        final |  0 | 1929 |  0 |  0 |  0 | +0.0% |  -45.134 | -61789.0 | -1045.7 | 121 | u_sched0.tbl_data\[10\]$_DFFE_PP_/D
+    slow   setup WNS    -45.1 ps  TNS    -1045.7 ps   hold WNS     33.3 ps  TNS        0.0 ps
+    fast   setup WNS    217.7 ps  TNS        0.0 ps   hold WNS      5.4 ps  TNS        0.0 ps
+    LVT 27.0 %, RVT 62.5 %, SLVT 10.5 %
+    eco: 1929 cells took another threshold flavour; placement and wires unchanged
+    FAIL eco: the design has unrouted nets
+
+.. list-table:: ECO stage, flow extraction
+   :header-rows: 1
+
+   * -
+     - WNS at SS
+     - TNS
+     - endpoints
+     - hold at FF
+     - SLVT
+   * - before the swaps
+     - -86.9 ps
+     - -12.92 ns
+     - 895
+     - +7.7 ps
+     - 9.2%
+   * - after 1,929 swaps
+     - -45.1 ps
+     - -1.05 ns
+     - 121
+     - +5.4 ps
+     - 10.5%
+
+The stage then stopped on its own check that every net is routed. The
+global route added before the swaps is the likely cause (the same check
+passed at the end of detailed routing), but it was not confirmed. So
+``5_2_eco.odb`` was not written.
+
 What was not run
 ----------------
 
-Fill, the GDS and the sign-off run of ``clean_pass`` were not reached in the
-time of this session: the ECO stage's swaps were still running when the
-records were written. None of the sign-off's checks (timing in both modes
+Fill, the GDS and the sign-off run of ``clean_pass`` were not reached: the
+ECO stage stopped on its routing check. None of the sign-off's checks (timing in both modes
 with its own extraction, slew, drop, DRC, LVS, equivalence) has a figure for
 the changed RTL.
 

@@ -130,10 +130,10 @@ route.
      - 17,870 um2
    * - :doc:`clean_pass`
      - ``053c330`` (same logic as ``b264b0d``), from an empty build folder
-     - detailed routing, extracted
-     - -86.9 ps
-     - -12.92 ns
-     - +7.7 ps
+     - ECO stage's threshold swaps, extracted (stopped on its routing check)
+     - -45.1 ps
+     - -1.05 ns
+     - +5.4 ps
      - none
      - 0
      - 18,152 um2

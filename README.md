@@ -15,16 +15,17 @@ clone of commit `053c330` (the changed RTL, the same logic as `b264b0d`)
 with an empty build folder. It reached detailed routing with no violation
 in 4 hours 30 minutes. Its ECO stage then stopped on a crash of OpenROAD,
 which commit `1bfee8a` works around (global routing before the threshold
-swaps); the swaps then ran, but neither of two bounds (commits `2e0caa0`
-and `5294629`) stopped them, and fill, the GDS and the sign-off run were not
-reached in this session ([runs/clean_pass.rst](runs/clean_pass.rst)). The
-changed RTL therefore has no sign-off figures.
+swaps). Neither of two bounds (commits `2e0caa0` and `5294629`) limited the
+swaps, which ended on their own after 208 passes, and the stage then
+stopped on its own check that every net is routed, most likely because of
+that global route. Fill, the GDS and the sign-off run were not reached
+([runs/clean_pass.rst](runs/clean_pass.rst)). The changed RTL therefore has no sign-off figures.
 
-On the flow's extraction the routed design misses setup at SS by 86.9 ps
+On the flow's extraction the routed design missed setup at SS by 86.9 ps
 (TNS -12.92 ns, 895 endpoints) before the threshold swaps, 42 ps below the
-global-route figure of -45.1 ps; the swaps had reached -47.8 ps when the
-records were written. Hold at FF is met (+7.7 ps), and routing and
-antennas are clean.
+global-route figure of -45.1 ps. The swaps (1,929 cells) took it to -45.1
+ps, TNS -1.05 ns on 121 endpoints, with hold at FF at +5.4 ps and SLVT at
+10.5%. Routing and antennas are clean.
 
 The RTL was changed after its freeze at `1b1635a`, each change with its
 reason in the specification's RTL freeze section: the return is registered
@@ -53,14 +54,14 @@ density in grey and the signal pins in red on the east and north edges
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-86.9 ps**, TNS -12.92 ns, 895 endpoints on the flow's extraction before the ECO stage (-47.8 ps during its swaps); -45.1 ps on global-route parasitics; not signed off | flow, run `clean_pass` |
-| hold at FF | >= 0 | +7.7 ps on the flow's extraction | flow, run `clean_pass` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-45.1 ps**, TNS -1.05 ns, 121 endpoints on the flow's extraction after the ECO stage's swaps (-86.9 ps before); not signed off | flow, run `clean_pass` |
+| hold at FF | >= 0 | +5.4 ps on the flow's extraction after the swaps | flow, run `clean_pass` |
 | routing | no violation | 0 router violations, 0 antenna violations, no global-route overflow | flow, run `clean_pass` |
 | issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload` |
 | return to eligible | at most 6 cycles | 5 cycles, asserted in the RTL and checked by the bench | bench, all runs |
 | pick to issue port | at most 4 cycles | 3 cycles, asserted in the RTL | bench, all runs |
 | forward progress | a legal warp completes | every program with nesting depth at most 8 on one path (specification, Out of slots); `switch8`, three 32-way switch cases and the review's cases pass; a program past the depth reports cause 5 | bench |
-| SLVT share | at most 35% | 9.2% after routing | flow, run `clean_pass` |
+| SLVT share | at most 35% | 10.5% after the swaps | flow, run `clean_pass` |
 | utilization, aspect | 56%, 1.6:1 long side east | 57.91% of the frozen outline at the floorplan; 1.594 | run `clean_pass` |
 | outline | from the first synthesis at 56% | core 144.288 x 230.040 um, die 146.448 x 232.200 um (34,005 um2), frozen | run `first_pass` |
 | cells | about 49,000 | 133,661 synthesized, 149,992 after routing (`WARPS` = 24) | run `clean_pass` |
@@ -126,8 +127,8 @@ are described in the run record with the fixes not yet tried.
 
 ### Open
 
-- Setup at SS misses on extracted parasitics (`clean_pass`: -86.9 ps
-  before the ECO stage). Setup repair at global routing stops at its bound
+- Setup at SS misses on extracted parasitics (`clean_pass`: -45.1 ps
+  after the ECO stage's swaps, -86.9 ps before). Setup repair at global routing stops at its bound
   short of its margin, and the drift from global route to extraction (42
   ps) is larger than the 30 ps margin.
 - `make signoff` from a clean checkout has not finished, and takes more
@@ -135,8 +136,9 @@ are described in the run record with the fixes not yet tried.
   sign-off figure exists for the changed RTL; `runs/signoff.csv` still
   holds the figures of `third_pass` (frozen RTL).
 - The ECO stage's threshold swaps are not bounded by `-max_iterations` or
-  by the share of endpoints (about 5 to 12 s an endpoint on the extracted
-  design); the stage needs another bound.
+  by the share of endpoints (208 passes, about 25 minutes), and the stage
+  stops on its routing check after the global route that works round the
+  swap crash. Both need a fix before the next run.
 - Hold repair in the tree stage stalls on split RAM write data pins; see
   the run record.
 - The ECO stage crashed on its first threshold swap on a routed database
