@@ -136,9 +136,10 @@ are described in the run record with the fixes not yet tried.
   sign-off figure exists for the changed RTL; `runs/signoff.csv` still
   holds the figures of `third_pass` (frozen RTL).
 - The ECO stage's threshold swaps are not bounded by `-max_iterations` or
-  by the share of endpoints (208 passes, about 25 minutes), and the stage
-  stops on its routing check after the global route that works round the
-  swap crash. Both need a fix before the next run.
+  by the share of endpoints (208 passes, about 25 minutes). The stage
+  stopped on its routing check after the swaps; the check now compares the
+  nets with wires before and after the swaps (commit `2c812dd`), which has
+  not run yet.
 - Hold repair in the tree stage stalls on split RAM write data pins; see
   the run record.
 - The ECO stage crashed on its first threshold swap on a routed database
