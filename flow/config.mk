@@ -162,3 +162,12 @@ export ECO_REPAIR_TNS = 10
 # violating endpoints repaired keeps the stage near 15 minutes. In run
 # clean_pass the worst 100 endpoints took setup from -86.9 to -49.4 ps.
 export ECO_REPAIR_ITERATIONS = 120
+
+# ECO repairs with incremental routing after the swaps: setup and hold
+# margins (ps) on the flow's extraction, a bound on the setup passes, and
+# the router's threads, fewer than the full route's to leave memory for a
+# sign-off run beside it
+export ECO_ROUTE_SETUP_MARGIN = 15
+export ECO_ROUTE_HOLD_MARGIN = 5
+export ECO_ROUTE_PASSES = 300
+export ECO_ROUTE_THREADS = 8
