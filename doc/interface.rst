@@ -336,7 +336,8 @@ Tag parity ECO
 --------------
 
 The tag parity ECO changes what you see at the registers in the ways listed
-here, and in no other. It adds no port, no register and no field, and the
+here, and in no other. It adds no port, no register and no field that you
+can see, and the
 frozen design behaves as described above. The rule of the check is given in
 :doc:`spec`, section "Tag parity ECO".
 
@@ -379,14 +380,10 @@ A row that was never written reads as whatever the macro holds, so its bit
      - tag rows keep their content. No slot is open after the reset, and a
        slot opens only by writing its row, so rows not written since the
        reset never report
-   * - a cause 7 and, in the same cycle, cause 1 to 6 of the pass one cycle
-       older
-     - the older pass's error is reported (and captured if ``ERR`` was
-       clear). The cause 7 is not reported, but a later lookup of the
-       damaged row reports it again while its slot is open
-   * - a cause 7 and a cause 5 or 6 of the same pass
-     - cause 7 is reported one cycle earlier, so it is the one captured if
-       ``ERR`` was clear
+   * - a cause 7 and a cause 1 to 6 of the same pass
+     - the other error is reported (and captured if ``ERR`` was clear). The
+       cause 7 is not reported, but a later lookup of the damaged row
+       reports it again while its slot is open
    * - a cause 7 while ``ERR`` is set
      - not captured, since ``ERRCAP`` keeps the first error
    * - a cause 7 and a launch error in one cycle

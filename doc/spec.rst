@@ -986,21 +986,26 @@ give one report.
      - the eight tag rows and the slot ``valid`` bits of the warp are read
    * - t+3
      - R3
-     - rows checked and qualified, and the report loaded into the
-       scheduler's error registers at the end of the cycle
+     - rows checked and qualified, and the flag and the lowest flagged slot
+       registered at the end of the cycle
    * - t+4
      - R4
-     - the scheduler's error report is valid, one cycle ahead of a cause 5
-       or 6 of the same pass
+     - the registered flag joins the pass's other errors, and the report is
+       loaded into the scheduler's error registers at the end of the cycle
+   * - t+5
+     - R5
+     - the scheduler's error report is valid, in the cycle in which any
+       other error of the same pass is reported
 
-No register carries the flag to R4, so the report is taken from R3. In a
-cycle in which the pass in R4 reports cause 1 to 6, that error is reported
-and the parity error of the pass in R3 is not reported. ``STATUS.ERR`` is
-set by the other error in either case, so only the capture differs. A pass
-that reports cause 7 and then cause 5 or 6 in its own R4 gives two reports
-in consecutive cycles, and the capture keeps cause 7 if ``ERR`` was clear.
-The capture rule of `Error reporting`_ is unchanged: only the first error
-after ``ERR`` was clear is captured.
+The check starts at the tag RAM read, and its XOR trees, qualification and
+priority encoder do not fit in R3 beside the compares at 850 MHz. With the
+check in R3 the error registers' paths missed by 519 ps at placement (run
+``parity_trial``). The result is therefore registered in ``r3_parity_error``
+and ``r3_parity_slot[2:0]`` and reported in R4 with the pass's other errors,
+which take precedence. A pass that reports cause 1 to 6 does not report its
+parity error, and ``STATUS.ERR`` is set by the other error. The capture rule
+of `Error reporting`_ is unchanged: only the first error after ``ERR`` was
+clear is captured.
 
 The check only reports. The lookup, the compares, the merge and every
 write proceed with the word as read, as they would without the check. A
@@ -1041,18 +1046,21 @@ Outcomes
      - flagged, with the function unchanged
    * - damage in a data bit [31:0]
      - flagged, and the compares and the merge use the damaged word
-   * - parity error and cause 1 to 6 of the older pass in one cycle
-     - the older pass's error is reported, the parity error is not
+   * - parity error and cause 1 to 6 of the same pass
+     - the other error is reported, the parity error is not. A later
+       lookup of the damaged row reports it again while its slot is open
 
 Cost
 ~~~~
 
 The patch changes ``rtl/ws_reconv.sv`` and ``rtl/ws_sched.sv``. It adds
-no flip-flop, no macro and no port of ``lestes_ws``. ``ws_reconv`` gains
+four flip-flops per scheduler (``r3_parity_error`` with a synchronous reset
+and ``r3_parity_slot[2:0]``, on ``core_clk`` without a clock gate), and no
+macro and no port of ``lestes_ws``. ``ws_reconv`` gains
 one output, ``tag_parity_error[7:0]``, to ``ws_sched``. Per scheduler the
 logic is one 32-input XOR tree on the write data, eight 33-input XOR trees
 on the tag read data, their qualification, a priority encoder of eight
-flags, and a select in front of the error registers.
+flags, the four flip-flops, and a select in front of the error registers.
 
 .. list-table:: Synthesis with the flow's settings, ``WARPS`` = 24
    :header-rows: 1
@@ -1091,3 +1099,6 @@ compares and adds one load to each tag read bit [32:0].
      - driven by the write parity instead of the constant 0
    * - tag read data ``u_reconv.u_rtag_ramK.rd_data[32:0]``
      - one more load each, into the check
+   * - ``r3_parity_error``, ``r3_parity_slot[2:0]``
+     - new flip-flops. The ECO places them with the check and links no scan
+       chain through them, so scan does not reach them

@@ -71,10 +71,11 @@ Tag parity ECO, RTL change
      .cmd_mask_we            (r3_apply & r3_mask_we),
      .cmd_mask_slot          (r3_mask_slot),
      .cmd_mask_data          (r3_mask_data),
-@@ -799,24 +806,51 @@
+@@ -799,24 +806,66 @@
      r4_n_split <= r3_n_split;
    end
  
+-  // Errors, one a cycle
 +  // Tag parity of the applied pass in R3, lowest flagged slot
 +  logic       parity_error;
 +  logic [2:0] parity_slot;
@@ -89,7 +90,25 @@ Tag parity ECO, RTL change
 +    end
 +  end
 +
-   // Errors, one a cycle
++  // The check starts at the tag RAM read and does not fit in R3 beside the
++  // compares, so its result is registered and reported with the pass's
++  // other errors.
++  logic       r3_parity_error;
++  logic [2:0] r3_parity_slot;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      r3_parity_error <= 1'b0;
++    end else begin
++      r3_parity_error <= parity_error;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    r3_parity_slot <= parity_slot;
++  end
++
++  // Errors, one a cycle. A parity error yields to any other error of its pass.
 +  logic pass_error;
 +
 +  assign pass_error = (r3_valid && r3_cause != 4'd0) || cause5 || (r3_apply && r3_orphan);
@@ -99,36 +118,26 @@ Tag parity ECO, RTL change
        error_valid <= 1'b0;
      end else begin
 -      error_valid <= (r3_valid && r3_cause != 4'd0) || cause5 || (r3_apply && r3_orphan);
-+      error_valid <= pass_error || parity_error;
++      error_valid <= pass_error || r3_parity_error;
      end
    end
  
-+  // A parity error is taken from R3, a cycle ahead of the pass's other
-+  // errors, since no register carries it to R4. It yields to an error of the
-+  // older pass in R4 and is then not reported.
    always_ff @(posedge clk) begin
--    error_warp  <= r3_warp;
+     error_warp  <= r3_warp;
 -    error_split <= cause5 ? cause5_split : r3_split;
--    if (r3_valid && r3_cause != 4'd0) begin
--      error_cause <= r3_cause;
--    end else if (cause5) begin
--      error_cause <= 4'd5;
--    end else if (r3_apply && r3_orphan) begin
--      error_cause <= 4'd6;
-+    if (parity_error && !pass_error) begin
-+      error_warp  <= r2_warp;
-+      error_split <= parity_slot;
-+      error_cause <= 4'd7;
++    if (r3_parity_error && !pass_error) begin
++      error_split <= r3_parity_slot;
 +    end else begin
-+      error_warp  <= r3_warp;
 +      error_split <= cause5 ? cause5_split : r3_split;
-+      if (r3_valid && r3_cause != 4'd0) begin
-+        error_cause <= r3_cause;
-+      end else if (cause5) begin
-+        error_cause <= 4'd5;
-+      end else if (r3_apply && r3_orphan) begin
-+        error_cause <= 4'd6;
-+      end
++    end
+     if (r3_valid && r3_cause != 4'd0) begin
+       error_cause <= r3_cause;
+     end else if (cause5) begin
+       error_cause <= 4'd5;
+     end else if (r3_apply && r3_orphan) begin
+       error_cause <= 4'd6;
++    end else if (r3_parity_error) begin
++      error_cause <= 4'd7;
      end
    end
  
