@@ -112,6 +112,8 @@ export HOLD_BUFFER_PERCENT = 3
 # Hold is repaired to this margin (ps) at both corners, for the difference
 # between the flow's parasitics and sign-off's extraction.
 export CTS_HOLD_MARGIN = 15
+# bound on the tree stage's hold repair passes
+export CTS_HOLD_PASSES = 800
 # Each register-file clock pin is driven by one of these, placed outside
 # the macro's edge, in place of its clock gate.
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L

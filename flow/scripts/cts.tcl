@@ -62,10 +62,12 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(C
 # unset_path_exceptions, which also drops the SDC's own hold exceptions
 # from the reset ports. Hold repair stops with RSZ-0060 when it reaches its
 # buffer bound, which leaves the misses for the report below rather than
-# ending the stage.
+# ending the stage. In run clean_pass it worked on one split RAM write data
+# pin for 1,800 passes (40 minutes) without gain, so the passes are bounded
+# and what is left goes to the routing stage's hold repair.
 set_false_path -hold -from [all_inputs]
 if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
-        -verbose} message]} {
+        -max_passes $::env(CTS_HOLD_PASSES) -verbose} message]} {
     puts "hold repair stopped: $message"
 }
 detailed_placement
