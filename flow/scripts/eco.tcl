@@ -1,14 +1,10 @@
 # Lestes-WS ECO on the routed database
 
 # The routed design is extracted by the flow's rules and read for each
-# corner, and setup is repaired by threshold swaps alone. An SLVT, LVT or
-# RVT twin has the same size, pins and metal as the cell it replaces (the
-# flavours differ only in their threshold layers), so every wire stays as
-# it is and nothing is routed again. The detailed router has no mode for
-# a few nets: given a routed database, it runs every worker of its first
-# pass over the whole die again with the old wires loaded, which is why an
-# ECO route after eco_pass's repairs ran out of memory. Repairs that need
-# new cells (buffers, splits, hold) are made before routing, with margins.
+# corner, and setup is repaired by threshold swaps alone. A twin of another
+# threshold has the same size, pins and metal as the cell it replaces, so
+# every wire stays as it is. Repairs that add or move cells follow in the
+# eco_route stage.
 
 source [file dirname [info script]]/common.tcl
 stage_begin eco $build/5_1_route.odb
@@ -49,25 +45,15 @@ proc layout_record {} {
 }
 lassign [layout_record] cells_before nets_before
 
-# names of the nets that have wires
-proc wired_nets {} {
-    set names {}
-    foreach net [$::block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            lappend names [$net getName]
-        }
-    }
-    return [lsort $names]
-}
 if {![design_is_routed]} {
     fail "the routed database has unrouted nets"
 }
-set wired_before [wired_nets]
 
 # Route globally before the swaps. Each swap reports its cell's nets to the
 # global router, which stopped on signal 11 (in addDirtyNet) on this routed
-# database read without its global routes. The detailed wires stay as they
-# are.
+# database read without its global routes. The router's incremental update
+# then removes the detailed wires of those nets, so the swaps are applied
+# below to a copy of the routed database as read from its file.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 global_route -congestion_iterations 50
 
@@ -99,15 +85,34 @@ dict for {name before} $cells_before {
         incr swapped
     }
 }
-puts "eco: $swapped cells took another threshold flavour; placement and wires unchanged"
-# After the swaps design_is_routed reads 0 although no wire changed (run
-# clean_pass), most likely because the swaps mark their nets dirty in the
-# global router. The wired nets are compared instead, and the final stage
-# checks the routing again on the database read from its file.
-if {[wired_nets] ne $wired_before} {
-    fail "the nets with wires changed in the swaps"
+puts "eco: $swapped cells took another threshold flavour, placement unchanged"
+
+# Apply the swaps to a copy of the routed database read from its file,
+# which has no global router attached, and check that its wires are kept.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/5_1_route.odb
+set ::block [[$routed getChip] getBlock]
+set applied 0
+dict for {name after} $cells_after {
+    set master [lindex $after 0]
+    if {$master eq [lindex [dict get $cells_before $name] 0]} continue
+    set inst [$::block findInst $name]
+    set twin [$routed findMaster $master]
+    if {$inst eq "NULL" || $twin eq "NULL"} {
+        fail "cannot apply the swap of $name to $master in the routed copy"
+    }
+    $inst swapMaster $twin
+    incr applied
+}
+puts "eco: $applied swaps applied to the routed copy"
+if {![$::block designIsRouted 1]} {
+    fail "the routed copy has unrouted nets after the swaps"
+}
+lassign [layout_record] cells_copy nets_copy
+if {$cells_copy ne $cells_after || $nets_copy ne $nets_after} {
+    fail "the routed copy differs from the repaired design"
 }
 
-connect_supplies
 check_supplies
-stage_end 5_2_eco.odb
+odb::write_db $routed $build/5_2_eco.odb
+puts "== $stage_name: wrote 5_2_eco.odb"
