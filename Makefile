@@ -164,7 +164,7 @@ $(B)/5_2_eco.odb: $(B)/stamps/eco
 # again, the others keep their wires
 $(eval $(call record,eco_route,$(B)/5_2_eco.odb $(COMMON) flow/scripts/eco_route.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
 	CORNERS DONT_USE ROUTE_ADJUSTMENT ROUTE_SEED ROUTE_SLEW_MARGIN ROUTE_HOLD_BUFFER_PERCENT \
-	ECO_ROUTE_SETUP_MARGIN ECO_ROUTE_HOLD_MARGIN ECO_ROUTE_PASSES ECO_ROUTE_THREADS))
+	ECO_ROUTE_SETUP_MARGIN ECO_ROUTE_HOLD_MARGIN ECO_ROUTE_PASSES ECO_ROUTE_ITERATIONS ECO_ROUTE_THREADS))
 $(B)/5_3_eco_route.odb: $(B)/stamps/eco_route
 	$(call run_stage,eco_route)
 

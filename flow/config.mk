@@ -172,4 +172,7 @@ export ECO_REPAIR_ITERATIONS = 120
 export ECO_ROUTE_SETUP_MARGIN = 15
 export ECO_ROUTE_HOLD_MARGIN = 5
 export ECO_ROUTE_PASSES = 300
+# -max_passes did not bound the setup passes (run eco_route_pass went past
+# 340 and sat at -6.4 ps from pass 300), so the iterations are bounded too
+export ECO_ROUTE_ITERATIONS = 330
 export ECO_ROUTE_THREADS = 8

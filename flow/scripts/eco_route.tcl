@@ -55,7 +55,7 @@ global_route -start_incremental
 # A net that a repair changes gets placement estimates until the end.
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_ROUTE_SETUP_MARGIN) -max_passes $::env(ECO_ROUTE_PASSES) \
-    -skip_buffer_removal -verbose
+    -max_iterations $::env(ECO_ROUTE_ITERATIONS) -skip_buffer_removal -verbose
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_ROUTE_HOLD_MARGIN) \
         -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) -verbose} message]} {
     puts "hold repair stopped: $message"
