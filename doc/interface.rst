@@ -381,9 +381,8 @@ A row that was never written reads as whatever the macro holds, so its bit
        slot opens only by writing its row, so rows not written since the
        reset never report
    * - a cause 7 and a cause 1 to 6 of the same pass
-     - the other error is reported (and captured if ``ERR`` was clear). The
-       cause 7 is not reported, but a later lookup of the damaged row
-       reports it again while its slot is open
+     - cause 7 is reported (and captured if ``ERR`` was clear), and the
+       other error is not
    * - a cause 7 while ``ERR`` is set
      - not captured, since ``ERRCAP`` keeps the first error
    * - a cause 7 and a launch error in one cycle

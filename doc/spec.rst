@@ -1001,9 +1001,13 @@ The check starts at the tag RAM read, and its XOR trees, qualification and
 priority encoder do not fit in R3 beside the compares at 850 MHz. With the
 check in R3 the error registers' paths missed by 519 ps at placement (run
 ``parity_trial``). The result is therefore registered in ``r3_parity_error``
-and ``r3_parity_slot[2:0]`` and reported in R4 with the pass's other errors,
-which take precedence. A pass that reports cause 1 to 6 does not report its
-parity error, and ``STATUS.ERR`` is set by the other error. The capture rule
+and ``r3_parity_slot[2:0]`` and reported in R4 with the pass's other errors.
+Cause 7 takes precedence over them, because the registered flag can select
+the error registers' inputs ahead of the late cause 1 to 6 logic (with the
+other errors first, ``error_split`` missed by 98 ps at placement in run
+``parity_flops``). A pass
+with a parity error and another error reports cause 7 only, and
+``STATUS.ERR`` is set either way. The capture rule
 of `Error reporting`_ is unchanged: only the first error after ``ERR`` was
 clear is captured.
 
@@ -1047,8 +1051,7 @@ Outcomes
    * - damage in a data bit [31:0]
      - flagged, and the compares and the merge use the damaged word
    * - parity error and cause 1 to 6 of the same pass
-     - the other error is reported, the parity error is not. A later
-       lookup of the damaged row reports it again while its slot is open
+     - cause 7 is reported, the other error is not
 
 Cost
 ~~~~

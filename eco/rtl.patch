@@ -108,7 +108,8 @@ Tag parity ECO, RTL change
 +    r3_parity_slot <= parity_slot;
 +  end
 +
-+  // Errors, one a cycle. A parity error yields to any other error of its pass.
++  // Errors, one a cycle. A parity error takes precedence over the other
++  // errors of its pass, because its flag is registered and selects early.
 +  logic pass_error;
 +
 +  assign pass_error = (r3_valid && r3_cause != 4'd0) || cause5 || (r3_apply && r3_orphan);
@@ -123,21 +124,27 @@ Tag parity ECO, RTL change
    end
  
    always_ff @(posedge clk) begin
-     error_warp  <= r3_warp;
+-    error_warp  <= r3_warp;
 -    error_split <= cause5 ? cause5_split : r3_split;
-+    if (r3_parity_error && !pass_error) begin
+-    if (r3_valid && r3_cause != 4'd0) begin
+-      error_cause <= r3_cause;
+-    end else if (cause5) begin
+-      error_cause <= 4'd5;
+-    end else if (r3_apply && r3_orphan) begin
+-      error_cause <= 4'd6;
++    error_warp <= r3_warp;
++    if (r3_parity_error) begin
 +      error_split <= r3_parity_slot;
++      error_cause <= 4'd7;
 +    end else begin
 +      error_split <= cause5 ? cause5_split : r3_split;
-+    end
-     if (r3_valid && r3_cause != 4'd0) begin
-       error_cause <= r3_cause;
-     end else if (cause5) begin
-       error_cause <= 4'd5;
-     end else if (r3_apply && r3_orphan) begin
-       error_cause <= 4'd6;
-+    end else if (r3_parity_error) begin
-+      error_cause <= 4'd7;
++      if (r3_valid && r3_cause != 4'd0) begin
++        error_cause <= r3_cause;
++      end else if (cause5) begin
++        error_cause <= 4'd5;
++      end else if (r3_apply && r3_orphan) begin
++        error_cause <= 4'd6;
++      end
      end
    end
  

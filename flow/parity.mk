@@ -79,16 +79,19 @@ $(P)/parity_cones.txt: $(B)/stamps/parity_cones
 		--inverter $(PARITY_INVERTER) --liberty $(PARITY_LIBERTY) --out $@.new
 	mv $@.new $@
 
-# cones into the start database, placement, repair and global routing
+# Cones into the start database, placement, repair and global routing.
+# Registers that only the new netlist has become new flops, off the chains.
 $(eval $(call record,parity_eco,$(PARITY_START) $(P)/parity_cones.txt $(COMMON) flow/scripts/parity_common.tcl \
 	flow/scripts/parity_eco.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE ROUTE_ADJUSTMENT ROUTE_SLEW_MARGIN REPAIR_ITERATIONS \
+	CORNERS DONT_USE ROUTE_ADJUSTMENT ROUTE_SLEW_MARGIN REPAIR_ITERATIONS SCAN_EXCLUDE \
 	PARITY_SETUP_MARGIN PARITY_HOLD_MARGIN))
 $(P)/parity_placed.odb: $(B)/stamps/parity_eco
 	$(call parity_stage,parity_eco) PARITY_CONES=$(abspath $(P)/parity_cones.txt)
 
+$(P)/parity_flops.txt: $(P)/parity_placed.odb ;
+
 # detailed routing of the changed nets, then threshold swaps on extracted parasitics
-$(eval $(call record,parity_route,$(P)/parity_placed.odb $(COMMON) flow/scripts/parity_common.tcl \
+$(eval $(call record,parity_route,$(P)/parity_placed.odb $(P)/parity_flops.txt $(COMMON) flow/scripts/parity_common.tcl \
 	flow/scripts/parity_route.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
 	CORNERS DONT_USE ROUTE_SEED ROUTE_THREADS ECO_SETUP_MARGIN ECO_REPAIR_TNS ECO_REPAIR_ITERATIONS))
 $(P)/parity_routed.odb: $(B)/stamps/parity_route
@@ -131,4 +134,9 @@ xcheck-parity: $(P)/src/design.json
 layout-figures-parity:
 	$(MAKE) --no-print-directory layout-figures FIGURES_ODB=$(P)/final.odb
 
-.PHONY: scan-shift-parity xcheck-parity layout-figures-parity
+# the ECO's own checks on bad inputs: new flops in the cones, and their
+# clock, scan input, placement and hold on the placed database
+check-parity-checks: $(P)/parity_placed.odb
+	FLOW_BUILD=$(FLOW_BUILD) tests/parity_checks/run.sh
+
+.PHONY: scan-shift-parity xcheck-parity layout-figures-parity check-parity-checks

@@ -137,7 +137,6 @@ route.
      - none
      - 0
      - 18,152 um2
-
    * - :doc:`parity_trial`
      - ``053c330`` with ``eco/rtl.patch``, on the routed ``clean_pass``
      - ECO cones placed, setup repair of the new cells
@@ -147,6 +146,15 @@ route.
      - --
      - --
      - +850 cells, -39
+   * - :doc:`parity_flops`
+     - ``1cec04a`` with ``eco/rtl.patch`` (check registered), on the routed ``clean_pass``
+     - ECO cones and new flip-flops placed, repaired
+     - -97.7 ps (placement estimates)
+     - -0.48 ns
+     - -5.4 ps
+     - --
+     - --
+     - +730 cells, -39
 
 Stage times and peak memory of each stage are in :doc:`flow_pass` and
 :doc:`clean_pass`.

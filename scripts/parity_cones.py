@@ -87,6 +87,8 @@ class Cell:
         self.functions = {}
         self.clocks = set()
         self.sequential = False
+        self.flop = False
+        self.latch_or_gate = False
 
     @property
     def combinational(self):
@@ -116,6 +118,10 @@ def read_liberty(paths):
                 elif re.match(r"(ff|latch|ff_bank|latch_bank|statetable)\s*\(", line) or \
                         line.startswith("clock_gating_integrated_cell"):
                     cell.sequential = True
+                    if re.match(r"ff\s*\(", line):
+                        cell.flop = True
+                    elif not line.startswith("ff_bank"):
+                        cell.latch_or_gate = True
                 elif pin and re.match(r"direction\s*:\s*output", line):
                     cell.outputs.add(pin)
                 elif pin and re.match(r"function\s*:", line):
@@ -372,6 +378,17 @@ def balanced(word):
     return WIDTH // 32 <= ones <= WIDTH - WIDTH // 32
 
 
+def base_pin(pin):
+    return re.sub(r"\[\d+\]$", "", pin)
+
+
+def database_name(name):
+    # The database escapes brackets in names that are not bus bits.
+    if re.fullmatch(r"[^\[\]]+\[\d+\]", name):
+        return name
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def read_names(path):
     # The database escapes brackets in names that are not bus bits.
     names = {"inst": {}, "net": {}}
@@ -402,23 +419,72 @@ def main():
     new = Design(Netlist(args.new), library)
     name_unnamed(frozen, new)
 
-    # every register, clock gate and macro of the new netlist must exist in the frozen one
-    missing = sorted(set(new.keys) - set(frozen.keys))
-    for key in missing[:20]:
-        say(f"  {new.keys[key]} has no register of that name in the frozen netlist")
-    if missing:
-        fail(f"{len(missing)} registers, macros or clock gates of the new netlist are not in the frozen one")
-    absent = sorted(new.keys[key] for key in new.keys if frozen.keys[key] not in database_cells)
+    # Registers of the new netlist that the frozen one lacks become new
+    # cells. Only plain flip-flops can be added this way.
+    added = sorted(set(new.keys) - set(frozen.keys))
+    for key in added:
+        name = new.keys[key]
+        cell = library[new.boundary[name]]
+        if not cell.flop or cell.latch_or_gate:
+            fail(f"{name} ({new.boundary[name]}) of the new netlist is not in the frozen one and is not a flip-flop")
+        if name in database_cells:
+            fail(f"new flop {name} has the name of a cell of the database")
+    kept = [key for key in new.keys if key not in added]
+    absent = sorted(new.keys[key] for key in kept if frozen.keys[key] not in database_cells)
     for name in absent[:20]:
         say(f"  {name} has no register of that name in the database")
     if absent:
         fail(f"{len(absent)} registers, macros or clock gates of the new netlist are not in the database")
     for key in sorted(set(frozen.keys) - set(new.keys))[:20]:
         say(f"  {frozen.keys[key]} is not in the new netlist")
-    for key, name in new.keys.items():
+    for key in kept:
+        name = new.keys[key]
         if new.boundary[name] != frozen.boundary[frozen.keys[key]]:
             fail(f"{name} is a {new.boundary[name]} in the new netlist and a "
                  f"{frozen.boundary[frozen.keys[key]]} in the frozen one")
+
+    # Clock each new flop from the clock net of a register of the start that
+    # it feeds and that has the same clock in the new netlist.
+    loads = {}
+    for name in new.netlist.instances:
+        for pin, bit in new.inputs_of(name):
+            loads.setdefault(bit, []).append(name)
+
+    def output_bits(name):
+        master, pins = new.netlist.instances[name]
+        return [bit for pin, bits in pins.items() if base_pin(pin) in library[master].outputs for bit in bits]
+
+    def clock_of(name):
+        master = new.boundary[name]
+        return [(pin, bit) for pin, bit in new.inputs_of(name) if base_pin(pin) in library[master].clocks]
+
+    flops = {}
+    for key in added:
+        name = new.keys[key]
+        [(clock_pin, clock_bit)] = clock_of(name)
+        reached = set()
+        seen = set()
+        work = output_bits(name)
+        while work:
+            bit = work.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            for load in loads.get(bit, []):
+                if load in new.boundary:
+                    reached.add(load)
+                else:
+                    work.extend(output_bits(load))
+        references = sorted(load for load in reached if new.name_key.get(load) in frozen.keys and
+                            [bit for pin, bit in clock_of(load)] == [clock_bit])
+        if not references:
+            fail(f"new flop {name} feeds no register of the start that is clocked from {clock_bit} as it is")
+        reference = references[0]
+        [(reference_pin, _)] = clock_of(reference)
+        flops[name] = (database_name(name), new.boundary[name], clock_pin,
+                       database_cells[frozen.keys[new.name_key[reference]]], reference_pin)
+        say(f"  new flop {name} ({new.boundary[name]}), clock {clock_bit} as at {reference}")
+    say(f"{len(flops)} new flops")
 
     # Compare every endpoint's function over the random runs. This finds the
     # changed endpoints but proves nothing. The equivalence check of sign-off
@@ -426,12 +492,19 @@ def main():
     frozen_ends = frozen.endpoints()
     new_ends = new.endpoints()
     changed = []
+    flop_ends = []
+    compared = 0
     for end, bit in sorted(new_ends.items()):
+        if end[0] in added:
+            if base_pin(end[1]) not in library[new.boundary[new.keys[end[0]]]].clocks:
+                flop_ends.append(end)
+            continue
+        compared += 1
         if end not in frozen_ends:
             fail(f"endpoint {end[0]}/{end[1]} is not in the frozen netlist")
         if new.value(bit) != frozen.value(frozen_ends[end]):
             changed.append(end)
-    say(f"{len(changed)} of {len(new_ends)} endpoints differ in function over {WIDTH} random runs")
+    say(f"{len(changed)} of {compared} endpoints differ in function over {WIDTH} random runs")
     for key, pin in changed:
         say(f"  changed {key}/{pin}" if key else f"  changed output {pin}")
         if key == "":
@@ -471,7 +544,10 @@ def main():
             ports[identity] = pin
             return
         if name in new.boundary:
-            leaves[identity] = (frozen.keys[new.name_key[name]], pin)
+            if name in flops:
+                leaves[identity] = (flops[name][0], pin)
+            else:
+                leaves[identity] = (database_cells[frozen.keys[new.name_key[name]]], pin)
             return
         word = new.value(bit)
         if balanced(word):
@@ -493,14 +569,26 @@ def main():
     for key, pin in changed:
         bit = new_ends[(key, pin)]
         walk(bit)
-        ends.append((frozen.keys[key], pin, net_id(bit)))
+        ends.append((database_cells[frozen.keys[key]], pin, net_id(bit)))
+
+    # the new flops' inputs other than the clock, as changed endpoints
+    for key, pin in flop_ends:
+        bit = new_ends[(key, pin)]
+        walk(bit)
+        ends.append((flops[new.keys[key]][0], pin, net_id(bit)))
+    read = {name for name, pin in leaves.values()}
+    for name, flop in flops.items():
+        if flop[0] not in read:
+            fail(f"no changed cone reads new flop {name}")
 
     with open(args.out, "w") as handle:
         handle.write(f"# generated by scripts/parity_cones.py from {args.new} against {args.frozen}\n")
+        for name, master, clock_pin, reference, reference_pin in flops.values():
+            handle.write(f"flop {{{name}}} {master} {clock_pin} {{{reference}}} {reference_pin}\n")
         for name, pin, net in ends:
-            handle.write(f"endpoint {{{database_cells[name]}}} {pin} {net}\n")
+            handle.write(f"endpoint {{{name}}} {pin} {net}\n")
         for net, (name, pin) in leaves.items():
-            handle.write(f"leaf {net} {{{database_cells[name]}}} {pin}\n")
+            handle.write(f"leaf {net} {{{name}}} {pin}\n")
         for net, pin in ports.items():
             handle.write(f"port {net} {{{pin}}}\n")
         for net, name in reused.items():
@@ -510,7 +598,8 @@ def main():
         for name, (master, pins) in sorted(gates.items()):
             connections = " ".join(f"{pin} {net}" for pin, net in sorted(pins.items()))
             handle.write(f"cell {{{name}}} {master} {connections}\n")
-    say(f"{len(gates)} gates copied; they read {len(leaves)} register or macro outputs, {len(ports)} ports, "
+    say(f"{len(gates)} gates copied for {len(changed)} changed endpoints and {len(flops)} new flops; "
+        f"they read {len(leaves)} register or macro outputs, {len(ports)} ports, "
         f"{len(reused)} nets of the database and {len(inverted)} inverted ones")
     say(f"wrote {args.out}")
 

@@ -1,5 +1,10 @@
 # Lestes-WS tag parity ECO procedures
 
+# STA matches names with plain brackets, not the database's escaped ones.
+proc sta_name {name} {
+    return [string map {\\[ [ \\] ]} $name]
+}
+
 proc find_inst {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
@@ -42,8 +47,9 @@ proc parity_has_guides {} {
     return 0
 }
 
-# Write the worst setup paths at SS and hold paths at FF.
-proc parity_paths {name} {
+# Write the worst setup paths at SS and hold paths at FF, and those
+# through the added cells and from and to the new flops.
+proc parity_paths {name {flops {}}} {
     set file [report_file $name.paths.txt]
     report_checks -path_delay max -corner slow -group_path_count 5 -format end > $file
     report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $file
@@ -55,7 +61,161 @@ proc parity_paths {name} {
         report_checks -path_delay max -corner slow -through $parity_pins >> $file
         report_checks -path_delay min -corner fast -through $parity_pins >> $file
     }
+    if {[llength $flops]} {
+        puts "$name: worst paths to and from the new flops"
+        set data_pins [get_pins [lmap flop $flops {sta_name $flop/D}]]
+        foreach {direction objects} [list -to $data_pins -from [get_cells [lmap flop $flops {sta_name $flop}]]] {
+            report_checks -path_delay max -corner slow $direction $objects -group_path_count 3 -format end
+            report_checks -path_delay min -corner fast $direction $objects -group_path_count 3 -format end
+            report_checks -path_delay max -corner slow $direction $objects >> $file
+            report_checks -path_delay min -corner fast $direction $objects >> $file
+        }
+    }
     puts "$name: paths in $file"
+}
+
+# Report the worst and total negative slack at the pins (database names),
+# setup at SS and hold at FF, and return the worst hold slack (ps).
+proc report_endpoint_slack {label names} {
+    set pins [get_pins -quiet [lmap name $names {sta_name $name}]]
+    if {![llength $names] || [llength $pins] != [llength $names]} {
+        fail "STA finds [llength $pins] of the [llength $names] $label"
+    }
+    foreach {delay corner check} {max slow setup min fast hold} {
+        set ends [find_timing_paths -to $pins -path_delay $delay -corner $corner \
+            -group_path_count [llength $pins] -endpoint_path_count 1]
+        if {![llength $ends]} {
+            fail "no timed path ends at the $label"
+        }
+        set worst ""
+        set total 0.0
+        foreach end $ends {
+            set slack [expr {[$end slack] * 1e12}]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+            }
+        }
+        puts [format "%s: %s at %s WNS %.1f ps, TNS %.1f ps, %d of %d pins timed" $label $check $corner \
+            $worst $total [llength $ends] [llength $pins]]
+    }
+    return $worst
+}
+
+# Hold repair must leave no violation at the new flops' inputs, since the
+# later stages repair setup only.
+proc check_flop_hold {names} {
+    set hold [report_endpoint_slack "new flop inputs" $names]
+    if {$hold < 0} {
+        fail [format "hold at the new flops' inputs is %.1f ps at FF" $hold]
+    }
+}
+
+# Check each new flop: its clock pin is on a clock net that carries a
+# clock, and it is placed on a row, on the row's site grid and
+# orientation, inside the core and clear of every other cell.
+proc check_new_flops {names} {
+    set errors 0
+    set flops {}
+    foreach name $names {
+        set inst [find_inst $name]
+        if {$inst eq "NULL"} {
+            puts "  new flop $name is missing"
+            incr errors
+            continue
+        }
+        lappend flops $inst
+
+        # clock pin
+        set clock_pins [lmap iterm [$inst getITerms] {
+            expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? $iterm : [continue]}
+        }]
+        if {[llength $clock_pins] != 1} {
+            puts "  new flop $name has [llength $clock_pins] clock pins"
+            incr errors
+        }
+        foreach iterm $clock_pins {
+            set pin [$inst getName]/[[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                puts "  $pin is not connected"
+                incr errors
+            } elseif {[$net getSigType] ne "CLOCK"} {
+                puts "  $pin is on [$net getName], which is not a clock net"
+                incr errors
+            } elseif {![llength [get_property [get_pins [list [sta_name $pin]]] clocks]]} {
+                puts "  no clock reaches $pin"
+                incr errors
+            }
+        }
+
+        # scan
+        set scan_in [$inst findITerm SI]
+        if {$scan_in ne "NULL" && [$scan_in getNet] ne [[$inst findITerm D] getNet]} {
+            puts "  the SI of new flop $name is not on its D net"
+            incr errors
+        }
+
+        # placement
+        if {![$inst isPlaced]} {
+            puts "  new flop $name is [$inst getPlacementStatus], not placed"
+            incr errors
+            continue
+        }
+        set box [$inst getBBox]
+        set core [$::block getCoreArea]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "  new flop $name lies outside the core"
+            incr errors
+        }
+        set x [$box xMin]
+        set y [$box yMin]
+        set on_row 0
+        foreach row [$::block getRows] {
+            set row_box [$row getBBox]
+            set row_x [$row_box xMin]
+            set site_width [[$row getSite] getWidth]
+            if {$y != [$row_box yMin] || $x < $row_x || [$box xMax] > [$row_box xMax]} continue
+            set orients [dict get {R0 {R0 MY} MY {MY R0} MX {MX R180} R180 {R180 MX}} [$row getOrient]]
+            if {($x - $row_x) % $site_width == 0 && [$inst getOrient] in $orients} {
+                set on_row 1
+            }
+        }
+        if {!$on_row} {
+            puts "  new flop $name at ([um $x], [um $y]) [$inst getOrient] is not on a row's site in its orientation"
+            incr errors
+        }
+    }
+
+    # overlaps with any other cell
+    set boxes {}
+    foreach inst $flops {
+        if {[$inst isPlaced]} {
+            set box [$inst getBBox]
+            lappend boxes [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach other [$::block getInsts] {
+        set other_box [$other getBBox]
+        set x0 [$other_box xMin]
+        set y0 [$other_box yMin]
+        set x1 [$other_box xMax]
+        set y1 [$other_box yMax]
+        foreach item $boxes {
+            lassign $item inst fx0 fy0 fx1 fy1
+            if {$fx0 < $x1 && $x0 < $fx1 && $fy0 < $y1 && $y0 < $fy1 && $other ne $inst} {
+                puts "  new flop [$inst getName] overlaps [$other getName]"
+                incr errors
+            }
+        }
+    }
+    if {$errors} {
+        fail "$errors errors on the new flops"
+    }
+    puts "new flops: [llength $flops] on clock nets, placed and legal, none on a scan chain"
 }
 
 # every cell's master, box and orientation, and every net's pins

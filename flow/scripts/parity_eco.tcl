@@ -35,6 +35,7 @@ set ports [dict create]
 set reused [dict create]
 set inverted [dict create]
 set gates {}
+set flops {}
 set handle [open $cones]
 while {[gets $handle line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
@@ -46,14 +47,63 @@ while {[gets $handle line] >= 0} {
         net { dict set reused [lindex $line 1] [lindex $line 2] }
         inverted { dict set inverted [lindex $line 1] [lrange $line 2 3] }
         cell { lappend gates [lrange $line 1 end] }
+        flop { lappend flops [lrange $line 1 5] }
         default { fail "$cones: cannot read the line '$line'" }
     }
 }
 close $handle
-puts "parity_eco: [llength $endpoints] endpoints, [llength $gates] gates, [dict size $leaves] register or macro outputs,\
-    [dict size $ports] ports, [dict size $reused] nets of the start, [dict size $inverted] inverted"
+puts "parity_eco: [llength $endpoints] endpoints, [llength $flops] new flops, [llength $gates] gates,\
+    [dict size $leaves] register or macro outputs, [dict size $ports] ports, [dict size $reused] nets of the start,\
+    [dict size $inverted] inverted"
 if {![llength $endpoints]} {
     fail "$cones names no changed endpoint"
+}
+
+# Create the new flops. Each takes the flow's scan twin of its master and
+# the clock net and scan enable of the start register that the cones file
+# names, which it feeds. Its SI shares its D net, as before stitching,
+# because the chains of the start stay as they are.
+set new_cells {}
+set new_flops {}
+foreach flop $flops {
+    lassign $flop name master_name clock_pin reference reference_pin
+    if {[find_inst $name] ne "NULL"} {
+        fail "the start already has a cell $name"
+    }
+    set reference_inst [find_inst $reference]
+    if {$reference_inst eq "NULL"} {
+        fail "the database has no register $reference"
+    }
+    set clock_net [[$reference_inst findITerm $reference_pin] getNet]
+    if {$clock_net eq "NULL"} {
+        fail "$reference has no clock net on $reference_pin"
+    }
+    set excluded 0
+    foreach pattern $::env(SCAN_EXCLUDE) {
+        if {[string match $pattern $name]} {
+            set excluded 1
+        }
+    }
+    if {!$excluded && [regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavour]} {
+        set master_name SDFHx${drive}_ASAP7_75t_$flavour
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        fail "no master $master_name for $name"
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    [$inst findITerm $clock_pin] connect $clock_net
+    set enable [$inst findITerm SE]
+    if {$enable ne "NULL"} {
+        set reference_enable [$reference_inst findITerm SE]
+        if {$reference_enable eq "NULL" || [$reference_enable getNet] eq "NULL"} {
+            fail "$reference has no scan enable for $name"
+        }
+        $enable connect [$reference_enable getNet]
+    }
+    lappend new_cells $inst
+    lappend new_flops $inst
+    puts "parity_eco: new flop $name $master_name on clock net [$clock_net getName] of $reference, not on a scan chain"
 }
 
 # map cone nets to the database
@@ -65,6 +115,9 @@ dict for {id leaf} $leaves {
         fail "the database has no register or macro $name"
     }
     set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL" && $inst in $new_flops} {
+        $iterm connect [odb::dbNet_create $::block parity_net_$id]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         fail "$name has no connected pin $pin"
     }
@@ -100,7 +153,6 @@ foreach endpoint $endpoints {
 }
 
 # create the cones' cells and nets
-set new_cells {}
 set count 0
 foreach gate $gates {
     set connections [lassign $gate source master_name]
@@ -155,7 +207,31 @@ foreach end $end_iterms {
     }
     $iterm connect [dict get $net_of $id]
 }
+foreach inst $new_flops {
+    set scan_in [$inst findITerm SI]
+    if {$scan_in ne "NULL"} {
+        $scan_in connect [[$inst findITerm D] getNet]
+    }
+}
 puts "parity_eco: [llength $new_cells] cells added, [llength $end_iterms] endpoints moved onto them"
+
+# name the changed endpoints and the new flops' inputs for the slack report
+set changed_pins {}
+set flop_pins {}
+foreach end $end_iterms {
+    set iterm [lindex $end 0]
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[$iterm getInst] in $new_flops} {
+        lappend flop_pins $pin
+    } else {
+        lappend changed_pins $pin
+    }
+}
+foreach inst $new_flops {
+    if {[$inst findITerm SI] ne "NULL"} {
+        lappend flop_pins [$inst getName]/SI
+    }
+}
 
 # sweep the gates that drive nothing now
 set removed [sweep_dead_cells $old_nets]
@@ -240,6 +316,8 @@ if {[lsort $gone] ne [lsort $removed]} {
     fail "[llength $gone] start cells are gone, but the sweep removed [llength $removed]"
 }
 puts "parity_eco: no start cell moved or changed, [llength $gone] were removed"
+set flop_names [lmap inst $new_flops {$inst getName}]
+check_new_flops $flop_names
 
 # Route again every net whose pins changed.
 set rerouted 0
@@ -258,9 +336,22 @@ global_route -end_incremental -congestion_report_file [report_file parity_conges
 # report the change, on placement estimates as for the repair
 estimate_parasitics -placement
 report_stage parity_placed
-parity_paths parity_placed
+parity_paths parity_placed $flop_names
 report_change $cells_before $cells_after $removed [report_file parity_eco.txt] $rerouted
 check_placement -verbose
+
+# slack at the changed endpoints and the new flops' inputs
+report_endpoint_slack "changed endpoints" $changed_pins
+if {[llength $new_flops]} {
+    check_flop_hold $flop_pins
+}
+
+# list the new flops for the routing stage
+set handle [open $build/parity_flops.txt w]
+foreach name $flop_names {
+    puts $handle $name
+}
+close $handle
 
 connect_supplies
 check_supplies

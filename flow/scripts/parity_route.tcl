@@ -92,7 +92,19 @@ dict for {name before} $cells_before {
 }
 puts "parity_route: $swapped cells took another threshold flavour"
 report_stage parity_routed
-parity_paths parity_routed
+
+# check the new flops again on the routed design
+set handle [open $build/parity_flops.txt]
+set flops {}
+while {[gets $handle line] >= 0} {
+    lappend flops $line
+}
+close $handle
+if {[llength $flops]} {
+    check_new_flops $flops
+    check_flop_hold [lmap flop $flops {string cat $flop /D}]
+}
+parity_paths parity_routed $flops
 
 connect_supplies
 check_supplies

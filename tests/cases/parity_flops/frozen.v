@@ -1,0 +1,30 @@
+module lestes_ws (core_clk, fabric_clk, ret_valid, ret_mask, error_valid);
+  input core_clk;
+  input fabric_clk;
+  input ret_valid;
+  input [1:0] ret_mask;
+  output error_valid;
+  wire _00_;
+  wire _01_;
+  wire _02_;
+
+  DFFHQNx1_ASAP7_75t_L \u_sched0.r2_valid$_DFF_P_  (
+    .CLK(core_clk),
+    .D(ret_valid),
+    .QN(_00_)
+  );
+  AND2x2_ASAP7_75t_R _10_ (
+    .A(_00_),
+    .B(ret_mask[0]),
+    .Y(_01_)
+  );
+  DFFHQNx1_ASAP7_75t_L \u_sched0.error_valid$_SDFF_PN0_  (
+    .CLK(core_clk),
+    .D(_01_),
+    .QN(_02_)
+  );
+  INVx1_ASAP7_75t_R _11_ (
+    .A(_02_),
+    .Y(error_valid)
+  );
+endmodule
