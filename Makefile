@@ -162,8 +162,8 @@ $(B)/5_2_eco.odb: $(B)/stamps/eco
 
 # ECO repairs that need new cells or moves: the nets they touch are routed
 # again, the others keep their wires
-$(eval $(call record,eco_route,$(B)/5_2_eco.odb $(COMMON) flow/scripts/eco_route.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE ROUTE_ADJUSTMENT ROUTE_SEED ROUTE_SLEW_MARGIN ROUTE_HOLD_BUFFER_PERCENT \
+$(eval $(call record,eco_route,$(B)/5_2_eco.odb $(COMMON) flow/scripts/eco_route.tcl flow/scripts/clock_fixes.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
+	CORNERS DONT_USE CTS_BUFFERS CLOCK_SLEW_TARGET CLOCK_SPLIT_BUFFER ROUTE_ADJUSTMENT ROUTE_SEED ROUTE_SLEW_MARGIN ROUTE_HOLD_BUFFER_PERCENT \
 	ECO_ROUTE_SETUP_MARGIN ECO_ROUTE_HOLD_MARGIN ECO_ROUTE_PASSES ECO_ROUTE_ITERATIONS ECO_ROUTE_THREADS))
 $(B)/5_3_eco_route.odb: $(B)/stamps/eco_route
 	$(call run_stage,eco_route)

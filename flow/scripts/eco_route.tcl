@@ -1,6 +1,7 @@
 # Lestes-WS ECO repairs with incremental routing
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clock_fixes.tcl
 stage_begin eco_route $build/5_2_eco.odb
 
 load_timing
@@ -50,6 +51,12 @@ lassign [layout_record] cells_before nets_before
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 global_route -congestion_iterations 50
 global_route -start_incremental
+
+# Split or strengthen the clock nets whose pins miss the tree's slew target
+# on the extraction. Two leaf nets that met it at the tree stage read 62 to
+# 96 ps at TT after routing, against the specification's 60 (run
+# swap_signoff).
+split_slow_clock_nets $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_SPLIT_BUFFER) eco
 
 # Repair slew and capacitance, then setup, on the extracted parasitics.
 # A net that a repair changes gets placement estimates until the end.
