@@ -137,6 +137,15 @@ route.
      - none
      - 0
      - 18,152 um2
+   * - :doc:`swap_signoff`
+     - ``053c330``, the routed ``clean_pass`` with the ECO swaps of ``29191ad``
+     - sign-off (SIGNOFF FAIL: setup, data slew, clock slew, record)
+     - -45.1 ps
+     - -1.05 ns
+     - +5.4 ps
+     - none
+     - 0
+     - 17,966 um2
    * - :doc:`parity_trial`
      - ``053c330`` with ``eco/rtl.patch``, on the routed ``clean_pass``
      - ECO cones placed, setup repair of the new cells
