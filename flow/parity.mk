@@ -93,7 +93,7 @@ $(P)/parity_flops.txt: $(P)/parity_placed.odb ;
 # detailed routing of the changed nets, then threshold swaps on extracted parasitics
 $(eval $(call record,parity_route,$(P)/parity_placed.odb $(P)/parity_flops.txt $(COMMON) flow/scripts/parity_common.tcl \
 	flow/scripts/parity_route.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE ROUTE_SEED ROUTE_THREADS ECO_SETUP_MARGIN ECO_REPAIR_TNS ECO_REPAIR_ITERATIONS))
+	CORNERS DONT_USE ROUTE_SEED ROUTE_THREADS))
 $(P)/parity_routed.odb: $(B)/stamps/parity_route
 	$(call parity_stage,parity_route)
 

@@ -1,4 +1,4 @@
-# Lestes-WS tag parity ECO: detailed routing and threshold swaps
+# Lestes-WS tag parity ECO: detailed routing
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/parity_common.tcl
@@ -64,33 +64,10 @@ if {![design_is_routed]} {
     fail "the design has unrouted nets"
 }
 
-# timing on extracted parasitics
-parity_parasitics parity_routed_before_swap
-report_stage parity_routed_before_swap
-lassign [layout_record] cells_before nets_before
-
-# swap thresholds on failing paths; wires stay as they are
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
-    -max_iterations $::env(ECO_REPAIR_ITERATIONS) -sequence vt_swap \
-    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
-    -skip_last_gasp -verbose
-
-# check that only masters changed, each for a twin of the same size
-lassign [layout_record] cells_after nets_after
-if {$nets_after ne $nets_before} {
-    fail "the nets' pins changed in the threshold swaps"
-}
-set swapped 0
-dict for {name before} $cells_before {
-    set after [dict get $cells_after $name]
-    if {[lrange $before 1 end] ne [lrange $after 1 end]} {
-        fail "cell $name moved or changed size: $before -> $after"
-    }
-    if {[lindex $before 0] ne [lindex $after 0]} {
-        incr swapped
-    }
-}
-puts "parity_route: $swapped cells took another threshold flavour"
+# Timing on extracted parasitics. Threshold swaps are left out here: in
+# this session the router's incremental update would remove the wires of
+# every net that a swap touches (run swap_signoff).
+parity_parasitics parity_routed
 report_stage parity_routed
 
 # check the new flops again on the routed design
