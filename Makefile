@@ -25,7 +25,7 @@ SYNTH_ODB := $(B)/results/asap7/lestes_ws/base/1_synth.odb
 COMMON := flow/scripts/common.tcl
 
 .PHONY: FORCE synth floorplan macros taps pins pdn scan constraints \
-	global_place repair detail stitch place cts groute route eco eco_route final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early picture-plan picture-final clean-flow
+	global_place repair detail stitch place cts groute route eco eco_repair eco_route final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early picture-plan picture-final clean-flow
 
 # Record a stage's inputs: the hash of each file and the value of each
 # setting. The record is rewritten only when that content changes, so a
@@ -160,17 +160,21 @@ $(eval $(call record,eco,$(B)/5_1_route.odb $(COMMON) flow/scripts/eco.tcl sdc/l
 $(B)/5_2_eco.odb: $(B)/stamps/eco
 	$(call run_stage,eco)
 
-# ECO repairs that need new cells or moves: the nets they touch are routed
-# again, the others keep their wires
-$(eval $(call record,eco_route,$(B)/5_2_eco.odb $(COMMON) flow/scripts/eco_route.tcl flow/scripts/clock_fixes.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE CTS_BUFFERS CLOCK_SLEW_TARGET CLOCK_SPLIT_BUFFER ROUTE_ADJUSTMENT ROUTE_SEED ROUTE_SLEW_MARGIN ROUTE_HOLD_BUFFER_PERCENT \
-	ECO_ROUTE_SETUP_MARGIN ECO_ROUTE_HOLD_MARGIN ECO_ROUTE_PASSES ECO_ROUTE_ITERATIONS ECO_ROUTE_THREADS))
-$(B)/5_3_eco_route.odb: $(B)/stamps/eco_route
+# ECO repairs that need new cells or moves: the nets they touch lose their
+# wires and are routed again by the next stage, the others keep theirs
+$(eval $(call record,eco_repair,$(B)/5_2_eco.odb $(COMMON) flow/scripts/eco_repair.tcl flow/scripts/clock_fixes.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
+	CORNERS DONT_USE CTS_BUFFERS CLOCK_SLEW_TARGET CLOCK_SPLIT_BUFFER ROUTE_ADJUSTMENT ROUTE_SLEW_MARGIN ROUTE_HOLD_BUFFER_PERCENT \
+	ECO_ROUTE_SETUP_MARGIN ECO_ROUTE_HOLD_MARGIN ECO_ROUTE_PASSES ECO_ROUTE_ITERATIONS))
+$(B)/5_3_eco_repair.odb: $(B)/stamps/eco_repair
+	$(call run_stage,eco_repair)
+
+$(eval $(call record,eco_route,$(B)/5_3_eco_repair.odb $(COMMON) flow/scripts/eco_route.tcl,ROUTE_SEED ECO_ROUTE_THREADS))
+$(B)/5_4_eco_route.odb: $(B)/stamps/eco_route
 	$(call run_stage,eco_route)
 
 # fill and final views
 RESULTS := $(B)/results/asap7/lestes_ws/base
-$(eval $(call record,final,$(B)/5_3_eco_route.odb $(COMMON) flow/scripts/final.tcl,FILL_CELLS))
+$(eval $(call record,final,$(B)/5_4_eco_route.odb $(COMMON) flow/scripts/final.tcl,FILL_CELLS))
 $(B)/6_final.odb: $(B)/stamps/final
 	$(call run_stage,final)
 
@@ -205,7 +209,8 @@ cts: $(B)/4_1_cts.odb
 groute: $(B)/5_0_groute.odb
 route: $(B)/5_1_route.odb
 eco: $(B)/5_2_eco.odb
-eco_route: $(B)/5_3_eco_route.odb
+eco_repair: $(B)/5_3_eco_repair.odb
+eco_route: $(B)/5_4_eco_route.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds $(B)/final.odb
 

@@ -167,12 +167,13 @@ export ECO_REPAIR_ITERATIONS = 120
 
 # ECO repairs with incremental routing after the swaps: setup and hold
 # margins (ps) on the flow's extraction, a bound on the setup passes, and
-# the router's threads, fewer than the full route's to leave memory for a
-# sign-off run beside it
+# the router's threads. Given a routed database the router works over the
+# whole die as in the full route, and at 8 threads in the repair session it
+# reached 38.8 GB before the kernel stopped it (run eco_route_pass).
 export ECO_ROUTE_SETUP_MARGIN = 15
 export ECO_ROUTE_HOLD_MARGIN = 5
 export ECO_ROUTE_PASSES = 300
 # -max_passes did not bound the setup passes (run eco_route_pass went past
 # 340 and sat at -6.4 ps from pass 300), so the iterations are bounded too
 export ECO_ROUTE_ITERATIONS = 330
-export ECO_ROUTE_THREADS = 8
+export ECO_ROUTE_THREADS = 6
