@@ -146,6 +146,15 @@ route.
      - none
      - 0
      - 17,966 um2
+   * - :doc:`eco_route_pass`
+     - ``053c330``, the swapped ``swap_signoff`` database, ECO repairs of ``cbf7e97``
+     - ECO repairs; detailed route stopped for memory
+     - -3.6 ps (before the route)
+     - -3.6 ps
+     - +5.4 ps
+     - --
+     - --
+     - 18,171 um2
    * - :doc:`parity_trial`
      - ``053c330`` with ``eco/rtl.patch``, on the routed ``clean_pass``
      - ECO cones placed, setup repair of the new cells
