@@ -155,6 +155,15 @@ route.
      - --
      - --
      - 18,171 um2
+   * - :doc:`eco_repair_pass`
+     - ``053c330``, the swapped ``swap_signoff`` database, ECO stages of ``df61dca``
+     - ECO repairs written; route of the touched nets stopped for memory
+     - -7.3 ps (before the route)
+     - -25.3 ps
+     - +7.0 ps
+     - --
+     - --
+     - --
    * - :doc:`parity_trial`
      - ``053c330`` with ``eco/rtl.patch``, on the routed ``clean_pass``
      - ECO cones placed, setup repair of the new cells

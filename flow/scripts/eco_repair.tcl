@@ -107,7 +107,7 @@ dict for {name pins} $nets_after {
         dict set touched_nets $name 1
     }
 }
-puts "eco_route: [llength $touched_cells] cells new, moved or resized, $removed removed, [dict size $touched_nets] nets to route again"
+puts "eco_repair: [llength $touched_cells] cells new, moved or resized, $removed removed, [dict size $touched_nets] nets to route again"
 
 # Remove the touched nets' wires, and route them globally and in detail.
 foreach name [dict keys $touched_nets] {
