@@ -5,7 +5,7 @@
 # routed database builds the layout. Paths keep $(B)/ in front, so that the
 # records hold them relative to the build folder.
 P := $(B)/../parity
-PARITY_START ?= $(B)/5_4_eco_route.odb
+PARITY_START ?= $(B)/5_2_eco.odb
 PARITY_RESULTS := $(P)/results/asap7/lestes_ws/parity
 PARITY_NETLIST := $(PARITY_RESULTS)/1_2_yosys.v
 FROZEN_NETLIST := $(RESULTS)/1_2_yosys.v

@@ -15,7 +15,7 @@ gds = "build/parity/final.gds"
 # bit 32, the gates of the old error cones and the hold buffers in front
 # of the error registers.
 [frozen]
-start = "build/flow/5_4_eco_route.odb"
+start = "build/flow/5_2_eco.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   "u_sched*.u_reconv.u_rtag_ram*.u_macro_*",
