@@ -173,6 +173,15 @@ route.
      - --
      - --
      - +850 cells, -39
+   * - :doc:`parity_precedence`
+     - ``46be723`` with ``eco/rtl.patch`` (cause 7 first), on the swapped ``swap_signoff`` database
+     - ECO cones and new flip-flops placed, repaired
+     - -17.3 ps at the changed endpoints (placement estimates)
+     - -47.5 ps
+     - -10.4 ps
+     - --
+     - --
+     - +737 cells, -35
    * - :doc:`parity_flops`
      - ``1cec04a`` with ``eco/rtl.patch`` (check registered), on the routed ``clean_pass``
      - ECO cones and new flip-flops placed, repaired
