@@ -1065,7 +1065,7 @@ logic is one 32-input XOR tree on the write data, eight 33-input XOR trees
 on the tag read data, their qualification, a priority encoder of eight
 flags, the four flip-flops, and a select in front of the error registers.
 
-.. list-table:: Synthesis with the flow's settings, ``WARPS`` = 24
+.. list-table:: Synthesis with the flow's settings, ``WARPS`` = 24 (run ``parity_precedence``)
    :header-rows: 1
 
    * - item
@@ -1074,20 +1074,21 @@ flags, the four flip-flops, and a select in front of the error registers.
      - difference
    * - cells
      - 133,685
-     - 135,006
-     - +1,321
+     - 134,245
+     - +560
    * - standard-cell area
      - 18,861.5 um2
-     - 19,049.3 um2
-     - +187.7 um2 (+1.0%)
+     - 18,970.0 um2
+     - +108.5 um2 (+0.6%)
    * - flip-flops, clock gates and macros
      - 14,078
-     - 14,078
-     - 0
+     - 14,086
+     - +8
 
-The added area is 0.57% of the frozen core area, and it must be placed in
-the channels beside the tag RAMs. The check runs in parallel with the R3
-compares and adds one load to each tag read bit [32:0].
+In the frozen layout the ECO adds 737 cells (109.1 um2, 0.33% of the core
+area) and removes 35, and 587 of the new cells lie in the channels beside
+the tag RAMs. The check runs in parallel with the R3 compares and adds one
+load to each tag read bit [32:0].
 
 .. list-table:: Netlist changes per scheduler (``u_sched0``, ``u_sched1``)
    :header-rows: 1
