@@ -10,22 +10,27 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made.
-The figures below come from run `clean_pass`: `make signoff` from a clean
-clone of commit `053c330` (the changed RTL, the same logic as `b264b0d`)
-with an empty build folder. It reached detailed routing with no violation
-in 4 hours 30 minutes. Its ECO stage then stopped on a crash of OpenROAD,
-which commit `1bfee8a` works around (global routing before the threshold
-swaps). Neither of two bounds (commits `2e0caa0` and `5294629`) limited the
-swaps, which ended on their own after 208 passes, and the stage then
-stopped on its own check that every net is routed, most likely because of
-that global route. Fill, the GDS and the sign-off run were not reached
-([runs/clean_pass.rst](runs/clean_pass.rst)). The changed RTL therefore has no sign-off figures.
 
-On the flow's extraction the routed design missed setup at SS by 86.9 ps
-(TNS -12.92 ns, 895 endpoints) before the threshold swaps, 42 ps below the
-global-route figure of -45.1 ps. The swaps (1,929 cells) took it to -45.1
-ps, TNS -1.05 ns on 121 endpoints, with hold at FF at +5.4 ps and SLVT at
-10.5%. Routing and antennas are clean.
+The sign-off figures below come from run `swap_signoff`: the sign-off
+command with `--record` on the routed database of run `clean_pass` (a
+`make signoff` from a clean clone of commit `053c330`, the changed RTL)
+after the ECO stage's threshold swaps of commit `29191ad`, with fill and
+GDS. Of its classes 24 pass, LVS, DRC, static IR drop (1.84% on VDD, 1.40%
+on VSS), equivalence and gate-level simulation among them. Three stay open:
+setup at SS misses by 45.1 ps (TNS -1.05 ns, 78 endpoints), 75 data pins
+exceed the 320 ps slew limit at SS, and 39 clock pins exceed 60 ps at TT on
+two leaf nets ([runs/swap_signoff.rst](runs/swap_signoff.rst)).
+`runs/signoff.csv` holds that run's figures.
+
+ECO repairs on the extracted routed design (new stages `eco_repair` and
+`eco_route`) reach -3.6 ps, or -7.3 ps with the clock nets split and the
+data nets buffered, before the touched nets are routed again. That route
+ran out of the machine's 47 GB twice: given a routed database, the
+detailed router works over the whole die with every wire loaded
+([runs/eco_route_pass.rst](runs/eco_route_pass.rst),
+[runs/eco_repair_pass.rst](runs/eco_repair_pass.rst)). So the chain to the
+GDS keeps the threshold swaps only, and the two stages run only when asked
+for.
 
 The RTL was changed after its freeze at `1b1635a`, each change with its
 reason in the specification's RTL freeze section: the return is registered
@@ -38,25 +43,33 @@ frozen one (core 144.288 x 230.040 um, die 34,005 um2).
 
 The late change, tag parity, is written as an ECO: the RTL and bench
 patches in `eco/`, the specification's Tag parity ECO section, the flow in
-`flow/parity.mk` and the configuration `signoff/lestes_ws_eco.toml`. On the
-routed database of `clean_pass` its cones took 850 new cells with no start
-cell moved, but the new paths into the error registers miss setup by
-about 450 ps on placement estimates: the R3 check does not fit in one
-cycle without a new register ([runs/parity_trial.rst](runs/parity_trial.rst)).
-The ECO is neither routed nor signed off. The hand-off views (`make handoff`) have been built only
-from test databases.
+`flow/parity.mk` and the configuration `signoff/lestes_ws_eco.toml`. The
+check in R3 missed by about 450 ps, so its result is now registered in
+four new flip-flops per scheduler and reported with the pass's other
+errors, ahead of them. On the swapped routed database its cones and flops
+took 737 cells (587 in the tag channels) with no start cell moved, and the
+changed endpoints miss setup by 17.3 ps and hold by 10.4 ps on placement
+estimates ([runs/parity_precedence.rst](runs/parity_precedence.rst)). The
+ECO is neither routed nor signed off, since its route is the same
+incremental route. The hand-off views (`make handoff`) were built from the
+frozen swapped database, not from a signed-off ECO.
 
 ![floorplan of the placed design](runs/layout_plan.svg)
 
-The picture is the placed and stitched design of run `clean_pass`: the 24 register-file macros in blue, the standard-cell
+The picture is the placed and stitched design of run `clean_pass`, from
+which every later run of this table starts: the 24 register-file macros in blue, the standard-cell
 density in grey and the signal pins in red on the east and north edges
 (`make picture-plan`, drawn by `scripts/layout_svg.py`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-45.1 ps**, TNS -1.05 ns, 121 endpoints on the flow's extraction after the ECO stage's swaps (-86.9 ps before); not signed off | flow, run `clean_pass` |
-| hold at FF | >= 0 | +5.4 ps on the flow's extraction after the swaps | flow, run `clean_pass` |
-| routing | no violation | 0 router violations, 0 antenna violations, no global-route overflow | flow, run `clean_pass` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-45.1 ps**, TNS -1.05 ns, 78 endpoints, after 1,929 threshold swaps; the ECO repairs reach -3.6 ps before a route that did not fit in memory | sign-off, run `swap_signoff`; runs `eco_route_pass`, `eco_repair_pass` |
+| hold at every corner | >= 0 | +5.4 ps at FF | sign-off, run `swap_signoff` |
+| data slew, capacitance, fanout | Liberty and SDC limits | **75 pins over 320 ps at SS** (worst 372.4 ps), 47 at FF, 25 at TT; capacitance and fanout pass | sign-off, run `swap_signoff` |
+| clock-pin slew at TT | at most 60 ps | **95.7 ps**, 39 of 13,958 pins over, on two leaf nets | sign-off, run `swap_signoff` |
+| static IR drop | at most 2% per rail | VDD 1.84%, VSS 1.40% (register-file power from their views, so estimates) | sign-off, run `swap_signoff` |
+| DRC, LVS, antennas | clean | pass; LVS traces metal to the cells' pins (no device extraction in this kit), DRC on 72 of 360 windows; no antenna rules in the kit | sign-off, run `swap_signoff` |
+| routing | no violation | 0 router violations, no global-route overflow | flow, run `clean_pass` |
 | issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload` |
 | return to eligible | at most 6 cycles | 5 cycles, asserted in the RTL and checked by the bench | bench, all runs |
 | pick to issue port | at most 4 cycles | 3 cycles, asserted in the RTL | bench, all runs |
@@ -65,10 +78,9 @@ density in grey and the signal pins in red on the east and north edges
 | utilization, aspect | 56%, 1.6:1 long side east | 57.91% of the frozen outline at the floorplan; 1.594 | run `clean_pass` |
 | outline | from the first synthesis at 56% | core 144.288 x 230.040 um, die 146.448 x 232.200 um (34,005 um2), frozen | run `first_pass` |
 | cells | about 49,000 | 133,661 synthesized, 149,992 after routing (`WARPS` = 24) | run `clean_pass` |
-| coverage | 90% of lines and branches | 98.6% and 98.3% | sign-off function checks, commit `393d28c` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 17 of 20 (85%) | sign-off function checks, commit `393d28c` |
-| DRC, LVS, IR drop, slew, clock pins | clean, 2% per rail | not measured on this RTL; the frozen RTL's last sign-off (`eco_pass`) passed DRC, LVS and clock pins, gave VDD 1.86% and VSS 1.40%, and had 7 data pins over the slew limit at SS | sign-off, run `eco_pass` |
-| tag parity ECO | same limits, outline, pins and macros kept | 850 cells added, 39 removed, no start cell moved; setup -446.7 ps at the error registers on placement estimates; not routed | run `parity_trial` |
+| coverage | 90% of lines and branches | pass | sign-off, run `swap_signoff` |
+| mutants | 85% of 30, 70% of 20 in control | pass, four survivors listed below | sign-off, run `swap_signoff` |
+| tag parity ECO | same limits, outline, pins and macros kept | 737 cells added (587 in the tag channels), 35 removed, no start cell moved; changed endpoints -17.3 ps setup and -10.4 ps hold on placement estimates; not routed | run `parity_precedence` |
 
 `WARPS` is 24, the value in the allowed range (24 to 32) nearest the
 estimate of about 49,000 cells, which the design misses by a factor of 2.7
@@ -76,9 +88,10 @@ estimate of about 49,000 cells, which the design misses by a factor of 2.7
 
 ### Stage times
 
-Wall time and peak memory of each stage of `clean_pass`, from
-`build/flow/reports/times`, on 8 threads (detailed routing on 12), with CI
-and smaller jobs sharing the machine during synthesis and placement.
+Wall time and peak memory of each stage, from `build/flow/reports/times`,
+on 8 threads (detailed routing on 12): run `clean_pass` to detailed
+routing, with CI and smaller jobs sharing the machine during synthesis and
+placement, then the later runs on its routed database.
 
 | stage | time | peak memory |
 |---|---|---|
@@ -90,12 +103,17 @@ and smaller jobs sharing the machine during synthesis and placement.
 | clock tree and repair | 73.3 min | 5.8 GB |
 | global routing and repair | 28.3 min | 8.3 GB |
 | detailed routing (12 threads) | 94.8 min | 43.7 GB |
+| ECO stage, threshold swaps (run `swap_signoff`) | 23.1 min | 10.3 GB |
+| fill, final views and GDS (run `swap_signoff`) | 5.3 min | 7.0 GB |
+| ECO repairs, not in the chain (run `eco_repair_pass`) | 41.2 min | 9.0 GB |
+| route of the ECO repairs' nets, not in the chain (run `eco_repair_pass`) | stopped for memory after 16 min | 47.8 GB |
 
 The run misses the 4.5 hours asked for. Two stages hold most of the time
 that the flow controls: hold repair in the tree stage spent about 40
 minutes on one endpoint at a split RAM's write data pin, and global
-placement's timing-driven rebuffering takes most of its 57 minutes. Both
-are described in the run record with the fixes not yet tried.
+placement's timing-driven rebuffering takes most of its 57 minutes. The
+tree stage's hold repair is now bounded, which has not run; the placement
+is as it was.
 
 ### Closed
 
@@ -113,54 +131,66 @@ are described in the run record with the fixes not yet tried.
 - One rebuild from an empty build folder through detailed routing with no
   router violation and no antenna violation (`clean_pass`), each stage
   once, with its time and peak memory recorded.
+- The ECO stage's threshold swaps keep every wire: they are applied to a
+  copy of the routed database read from its file, since the global router's
+  incremental update removes the wires of every net that a swap touches.
+- Sign-off of the changed RTL's routed design (`swap_signoff`): every class
+  but setup, data slew and clock-pin slew passes, LVS, DRC and IR drop
+  among them.
 - Constraints for `func` and `shift`; `signoff run --early` passes on the
   placed database; every flow check is shown to stop on a damaged input.
 - The project's own checks: scan shift simulation, four-state simulation
   (in CI) and layout figures, each seen to fail on the bad input kept in
   `tests/cases/owncheck/`.
-- The tag parity ECO's RTL patch, bench patch and specification. On the
-  patched copy every bench run passes, and the parity run sees each of 870
-  lookups of damaged rows of open slots flagged and none of 31,827 lookups
-  of damaged rows of closed slots.
-- CI runs the function checks and the flow checks beside the flow: 15.7
-  minutes for a clean clone of commit `650573f`.
+- The tag parity ECO's RTL patch (check registered, cause 7 first), bench
+  patch and specification. On the patched copy every bench run and the
+  parity run pass (seeds 1 to 6); the parity run reaches drain passes,
+  parity errors beside cause 5 and cause 6, dropped returns and damaged data
+  bits in use, and kills eight throw-away mutants. The ECO flow creates the
+  new flip-flops, and its checks of them are each seen to fail on a damaged
+  input (`make check-parity-checks`).
+- CI runs the function checks and the flow checks beside the flow: about
+  21 minutes for a clean clone of commit `970cf07`, all seven steps
+  passing.
 
 ### Open
 
-- Setup at SS misses on extracted parasitics (`clean_pass`: -45.1 ps
-  after the ECO stage's swaps, -86.9 ps before). Setup repair at global routing stops at its bound
-  short of its margin, and the drift from global route to extraction (42
-  ps) is larger than the 30 ps margin.
-- `make signoff` from a clean checkout has not finished, and takes more
-  than 4.5 hours (4 hours 30 minutes to the end of detailed routing). No
-  sign-off figure exists for the changed RTL; `runs/signoff.csv` still
-  holds the figures of `third_pass` (frozen RTL).
-- The ECO stage's threshold swaps are not bounded by `-max_iterations` or
-  by the share of endpoints (208 passes, about 25 minutes). The stage
-  stopped on its routing check after the swaps; the check now compares the
-  nets with wires before and after the swaps (commit `2c812dd`), which has
-  not run yet.
-- Hold repair in the tree stage stalls on split RAM write data pins; see
-  the run record.
-- The ECO stage crashed on its first threshold swap on a routed database
-  read from a file; the workaround (global routing first) let the swaps
-  run, and the crash is not understood beyond its stack trace.
-- The tag parity ECO misses setup by about 450 ps at the error registers
-  (run `parity_trial`, placement estimates): the check in R3, after the
-  tag RAM read and beside the compares, needs a further cycle, which the
-  change's rule of no new register does not allow as written. Its repair
-  stopped without a message after 25 passes, and its detailed routing,
-  final views and sign-off have not run. The `except` list of its `[frozen]` table is from
-  that stand-in run and must be renewed from the ECO stage's own list.
-- The parity bench reaches the tag RAM models through probes, so it runs
-  as an RTL-only extra bench; two throw-away mutants that drop the
-  forwarding qualification survive it, because a row forwarded by an older
-  pass always belongs to a slot that was not valid in R2. A parity error
-  that meets an older pass's error in the same cycle, drain passes and
-  damaged data bits in use are not exercised.
-- The hand-off views were built and checked on placed and tree databases
-  only; the static drop share in the integration notes waits for the
-  ECO's sign-off.
+- Setup at SS misses by 45.1 ps in sign-off after the threshold swaps
+  (`swap_signoff`). Repairs that size and buffer reach -3.6 ps on the
+  extraction, but the detailed router, asked to route the 1,749 to 2,194
+  nets they touch, works over the whole die with every wire loaded and grew
+  to 38.8 GB at 8 threads beside the repair session and to 47.8 GB at 6
+  threads alone before the kernel stopped it. Fewer threads, a route of a
+  window around the touched cells, or a full route from the guides are the
+  choices left. The last endpoint (`u_sched0.tbl_data[10]`) is a table read
+  path through a 52-load buffer whose far load adds about 150 ps of wire.
+- 75 data pins over the slew limit and 39 clock pins over 60 ps at TT
+  (`swap_signoff`). The ECO repairs fix both on the extraction (43 nets
+  buffered, nine clock nets split with 18 buffers), and wait on the same
+  route.
+- `make signoff` from a clean checkout takes more than 4.5 hours (4 hours
+  30 minutes to the end of detailed routing in `clean_pass`). The tree
+  stage's hold repair is now bounded at 800 passes (it spent about 40
+  minutes on one split RAM pin), which has not run yet.
+- `-max_passes` and `-max_iterations` do not bound `repair_timing
+  -sequence vt_swap`, and `-max_passes` does not bound setup repair either
+  (the ECO repair went past 1,000 iterations); the ECO repair's bound of 330
+  iterations with `-max_iterations` held in `eco_repair_pass`.
+- Buffering moves of setup repair fail on the routed database
+  (`RSZ-0075`, `makeBufferedNet failed`), so the ECO repairs only size,
+  swap pins and clone.
+- The tag parity ECO is not routed (the same incremental route), so its
+  fill, GDS and sign-off have not run. On placement estimates its changed
+  endpoints miss setup by 17.3 ps and hold by 10.4 ps (`error_cause[0]`,
+  launch clock about 60 ps early). Whether sign-off's `[frozen]` check
+  accepts eight new flip-flops on existing clock leaves has not been run.
+  The new flip-flops are on no scan chain.
+- The two forwarding terms of the parity check are redundant (argued in the
+  parity test), so mutants that drop them survive. A cause 7 and a launch
+  error in one cycle are not exercised.
+- The hand-off views were built from the frozen swapped database, not from
+  a signed-off ECO; the static drop share in the integration notes comes
+  from `swap_signoff`.
 - The flow's constraint check, given a database after the tree in shift
   mode, counts registers behind clock gates as unconstrained, because it
   does not follow clock buffers after the gates. No stage calls it there.
@@ -172,6 +202,9 @@ are described in the run record with the fixes not yet tried.
 - In shift mode the issue valid flops, which have an asynchronous clear and
   are not in a chain, can hold an unknown value; nothing in the chains
   depends on them.
+- With Verilator's random initial values (`+verilator+rand+reset+1`) every
+  bench run stops at 1 ns on the RTL assertion `return_reaches_r4`, before
+  the reset has acted.
 
 ## Tools
 
@@ -189,6 +222,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | `make synth`, `make place` | ORFS synthesis, then the project's own stages to placement and scan stitching (outputs in `build/flow/`) |
 | `make gds` | clock tree, global and detailed routing, the ECO stage on the routed database (threshold swaps only), fill and the GDS |
 | `make eco` | the ECO stage alone on the routed database (`5_2_eco.odb`) |
+| `make eco_repair`, `make eco_route` | ECO repairs on the extraction (clock-net split, slew, setup, hold) with the touched nets unwired, then their detailed route; not in the chain to the GDS, since the route does not fit in memory |
 | `make picture-plan` | the floorplan picture of the placed database (`runs/layout_plan.svg`) |
 | `make picture-final` | the layout picture of the final database (`runs/layout_final.png`) |
 | `make signoff` | the frozen design and the parity ECO to GDS, the project's own checks and the sign-off run of each, then the hand-off views (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
@@ -204,8 +238,8 @@ to `build/flow/reports/times`. CI places without the timing-driven and
 routability-driven modes and without setup repair at placement
 (`PLACE_TIMING_DRIVEN`, `PLACE_ROUTABILITY_DRIVEN`, `PLACE_REPAIR_SETUP` set
 to 0), since those take most of an hour; `make signoff` runs them. A clean
-checkout's `.ci/run` took 15.7 minutes (942 s) at commit `650573f`, with
-the end of a flow run sharing the machine: synthesis to the scan database
-7.2 minutes, placement 6.4, early sign-off 1.7 and floorplan check 0.3 in
-sequence, with the function checks (3.8) and the flow checks (4.2) beside
+checkout's `.ci/run` took about 21 minutes at commit `970cf07`, with an
+ECO repair run sharing the machine: synthesis to the scan database 10.0
+minutes, placement 7.8, early sign-off 2.5 and floorplan check 0.4 in
+sequence, with the function checks (4.8) and the flow checks (4.9) beside
 them.
