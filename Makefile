@@ -171,7 +171,7 @@ $(eval $(call record,eco_repair,$(B)/5_2_eco.odb $(COMMON) flow/scripts/eco_repa
 $(B)/5_3_eco_repair.odb: $(B)/stamps/eco_repair
 	$(call run_stage,eco_repair)
 
-$(eval $(call record,eco_route,$(B)/5_3_eco_repair.odb $(COMMON) flow/scripts/eco_route.tcl,ROUTE_SEED ECO_ROUTE_THREADS))
+$(eval $(call record,eco_route,$(B)/5_3_eco_repair.odb $(COMMON) flow/scripts/eco_route.tcl,ROUTE_SEED ROUTE_THREADS ECO_ROUTE_THREADS ECO_ROUTE_FROM_GUIDES))
 $(B)/5_4_eco_route.odb: $(B)/stamps/eco_route
 	$(call run_stage,eco_route)
 

@@ -177,3 +177,6 @@ export ECO_ROUTE_PASSES = 300
 # 340 and sat at -6.4 ps from pass 300), so the iterations are bounded too
 export ECO_ROUTE_ITERATIONS = 330
 export ECO_ROUTE_THREADS = 6
+# route every net of the repaired database from its guides (1), or only
+# the touched nets (0)
+export ECO_ROUTE_FROM_GUIDES = 1

@@ -22,7 +22,23 @@ proc nets_named_in {message} {
 # again, at most three times.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_thread_count $::env(ECO_ROUTE_THREADS)
+# Given a routed database the router works over the whole die with every
+# wire loaded, and in runs eco_route_pass and eco_repair_pass it ran out of
+# memory. With ECO_ROUTE_FROM_GUIDES set, every signal net loses its wires
+# and is routed again from its global route, as in the full route, on the
+# full route's threads.
+if {$::env(ECO_ROUTE_FROM_GUIDES)} {
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+    }
+    puts "eco_route: wires of $removed nets removed, every net is routed from its guides"
+    set_thread_count $::env(ROUTE_THREADS)
+} else {
+    set_thread_count $::env(ECO_ROUTE_THREADS)
+}
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc [report_file eco_route_drc.rpt] -or_seed $::env(ROUTE_SEED) \
             -verbose 1 -drc_report_iter_step 5} message]} break
