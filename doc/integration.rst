@@ -152,7 +152,7 @@ straps are 1.6 um wide, one strap a net every 7.2 um from an offset of
 core, so each strap of that grid over the block lands on a block strap of
 its own net.
 
-.. list-table:: Static drop of the hand-off database
+.. list-table:: Static drop of the frozen design's routed database (run ``swap_signoff``)
    :header-rows: 1
 
    * - rail
@@ -161,19 +161,17 @@ its own net.
      - share of the limit
    * - VDD
      - 2%
-     - ``VDD_STATIC_DROP``
-     - ``VDD_STATIC_DROP`` / 2%
+     - 1.84% (12.8 mV)
+     - 92%
    * - VSS
      - 2%
-     - ``VSS_STATIC_DROP``
-     - ``VSS_STATIC_DROP`` / 2%
+     - 1.40% (9.8 mV)
+     - 70%
 
-``VDD_STATIC_DROP`` and ``VSS_STATIC_DROP`` are the static drop figures of
-the sign-off run of the parity ECO database, the database that the hand-off
-views are built from. That run has not been made yet, so the figures are
-not known. The frozen RTL's routed design dropped 1.86% on VDD and 1.40% on
-VSS in sign-off with the same strap pitch (run ``eco_pass``), which you can
-use for planning until then.
+These are the sign-off figures of the changed RTL's routed database after
+the threshold swaps, with ideal supplies at the 20 M9 pin shapes of each
+rail. The parity ECO adds 109 um2 of cells and has no sign-off run yet, so
+its own figures are not known. Until then, plan with these.
 
 Estimates
 ---------

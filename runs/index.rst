@@ -196,8 +196,7 @@ Stage times and peak memory of each stage are in :doc:`flow_pass` and
 :doc:`clean_pass`.
 
 ``runs/signoff.csv`` holds the figures of the sign-off run of
-:doc:`third_pass`, written by ``make signoff SIGNOFF_RECORD=1`` (``signoff
-run --record``).
+:doc:`swap_signoff`, written by ``signoff run --record``.
 
 Synthesis alone, ``WARPS`` = 24 at commit ``95cd507``: 120,446 cells, of
 which 14,050 are buffers, and 17,713 um2 (ORFS synthesis, its own report).

@@ -5,10 +5,21 @@ The sign-off command on the routed database of :doc:`clean_pass` after the
 ECO stage's threshold swaps, with nothing else changed: the ECO stage of
 commit ``29191ad`` (swaps applied to a copy of the routed database), the
 final stage and the GDS from ``5_2_eco.odb``, then ``signoff run
-signoff/lestes_ws.toml -j 8`` (36 minutes). It ran from a clone outside
-the project's usual place, so the lock was not compared, and without
-``--record``. It served to find every class that fails on the changed
-RTL before the ``eco_route`` stage.
+signoff/lestes_ws.toml -j 8`` (36 minutes). That first run was made from
+a clone outside the project's usual place, so the lock was not compared,
+and without ``--record``. It served to find every class that fails on the
+changed RTL. A second run on the same files, from a clone beside the lock,
+with ``--record`` and the pending rows of commit ``c7b67a1``, renewed
+``runs/signoff.csv`` (37 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  electrical   7 of 13 items passed, 789 s
+    OPEN  slack        41 of 42 items passed, 800 s
+    OPEN  clocks       14 of 16 items passed, 2176 s
+    SIGNOFF OPEN lestes_ws (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures below are those of the first run. The second run gave the same
+failing items, each now under its pending row.
 
 ECO stage
 ---------
