@@ -173,6 +173,15 @@ route.
      - --
      - --
      - +850 cells, -39
+   * - :doc:`handoff_swap`
+     - ``053c330``, the final database of ``swap_signoff``
+     - hand-off views built and checked
+     - -45.1 ps
+     - -1.05 ns
+     - +5.4 ps
+     - none
+     - 0
+     - 17,966 um2
    * - :doc:`parity_precedence`
      - ``46be723`` with ``eco/rtl.patch`` (cause 7 first), on the swapped ``swap_signoff`` database
      - ECO cones and new flip-flops placed, repaired

@@ -51,8 +51,9 @@ took 737 cells (587 in the tag channels) with no start cell moved, and the
 changed endpoints miss setup by 17.3 ps and hold by 10.4 ps on placement
 estimates ([runs/parity_precedence.rst](runs/parity_precedence.rst)). The
 ECO is neither routed nor signed off, since its route is the same
-incremental route. The hand-off views (`make handoff`) were built from the
-frozen swapped database, not from a signed-off ECO.
+incremental route. The hand-off views (`make handoff`) were built and
+checked from the frozen swapped database, not from a signed-off ECO
+([runs/handoff_swap.rst](runs/handoff_swap.rst)).
 
 ![floorplan of the placed design](runs/layout_plan.svg)
 
