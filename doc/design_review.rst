@@ -264,3 +264,41 @@ Out of slots, Serial fallback, Divergent branch and Deferred row write.
      - Such a branch always opens a ``same_pc`` serial slot.
      - ``cascade_free``: a four-arm cascade that starts serially and frees a
        split before its second condition
+
+Review of the tag parity ECO
+----------------------------
+
+The registered check with cause 7 first was reviewed from the
+requirements, the specification, the interface and the RTL patch, by hand
+and without simulation.
+
+.. list-table:: Findings on the tag parity ECO
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - 27
+     - The eight new flip-flops are on no scan chain, which the
+       specification's scan rule did not allow, so scan neither loads nor
+       observes the check's logic.
+     - moderate
+     - Listed as an exception of the scan rule with its reason (the frozen
+       chains stay as they are). Stitching them into the eight shortest
+       core chains in the ECO stage is open.
+     - none yet; the ECO stage reports them as not on a chain
+   * - 28
+     - A parity error in the pass that raises cause 5 replaces it, and cause
+       5 is never raised again, so the warp waits without that report.
+     - minor
+     - Kept, since a damaged row is the more severe fault and every later
+       error of the scheduler still sets ``ERR``. The outcome is written in
+       the specification's and the interface's tables.
+     - ``+test=parity``: two passes report cause 7 in place of cause 5, and
+       ``ERRCAP`` reads cause 7 with the damaged slot
+   * - 29
+     - The documents listed cause 1 to 3 beside cause 7 in one pass, which
+       cannot happen, since a dropped return is not checked.
+     - minor
+     - The tables name cause 5 or 6 only, and the Check section says that
+       every lookup that a pass uses is checked.
+     - ``+test=parity``: dropped returns over a damaged row report cause 1
+

@@ -380,7 +380,7 @@ A row that was never written reads as whatever the macro holds, so its bit
      - tag rows keep their content. No slot is open after the reset, and a
        slot opens only by writing its row, so rows not written since the
        reset never report
-   * - a cause 7 and a cause 1 to 6 of the same pass
+   * - a cause 7 and a cause 5 or 6 of the same pass
      - cause 7 is reported (and captured if ``ERR`` was clear), and the
        other error is not
    * - a cause 7 while ``ERR`` is set

@@ -817,8 +817,8 @@ Scan
 ----
 
 All flip-flops but the port flops with asynchronous clear, the reset
-synchronizers and the first stages of the crossing synchronizers are scan
-flops, in 14 chains: 13 on ``core_clk`` and 1 on ``fabric_clk``, balanced
+synchronizers, the first stages of the crossing synchronizers and, in the
+tag parity ECO, its eight new flip-flops are scan flops, in 14 chains: 13 on ``core_clk`` and 1 on ``fabric_clk``, balanced
 within a domain to one flop. The chains follow the placement, and each flop
 inverts the data it passes on. ``scan_en`` drives the test enable of every
 clock gate. Shift runs both clocks at 100 MHz.
@@ -964,8 +964,8 @@ these hold:
 - the XOR of bits [32:0] of the row as read is 1.
 
 A dropped return (causes 1 to 3) is not checked, because it reports its own
-cause and its lookup is not used. A table read of a tag row is not checked
-either. Every slot allocation writes its tag row, so a slot that is valid at
+cause and its lookup is not used, so every lookup that a pass uses is
+checked. A table read of a tag row is not checked either. Every slot allocation writes its tag row, so a slot that is valid at
 R2 always has a row written since the core reset.
 
 Report
@@ -1003,7 +1003,7 @@ check in R3 the error registers' paths missed by 519 ps at placement (run
 ``parity_trial``). The result is therefore registered in ``r3_parity_error``
 and ``r3_parity_slot[2:0]`` and reported in R4 with the pass's other errors.
 Cause 7 takes precedence over them, because the registered flag can select
-the error registers' inputs ahead of the late cause 1 to 6 logic (with the
+the error registers' inputs ahead of the late cause 5 and 6 logic (with the
 other errors first, ``error_split`` missed by 98 ps at placement in run
 ``parity_flops``). A pass
 with a parity error and another error reports cause 7 only, and
@@ -1050,8 +1050,13 @@ Outcomes
      - flagged, with the function unchanged
    * - damage in a data bit [31:0]
      - flagged, and the compares and the merge use the damaged word
-   * - parity error and cause 1 to 6 of the same pass
-     - cause 7 is reported, the other error is not
+   * - parity error and cause 5 or 6 of the same pass
+     - cause 7 is reported, the other error is not. A cause 6 pass still
+       drains. A cause 5 is not raised again, because the warp's last
+       branch has been taken and no further pass of the warp follows, so
+       the warp waits without a report until a core reset or until software
+       reads ``ERRCAP`` (cause 7) and resets the core. Cause 1 to 3 never
+       meets a parity error, since a dropped return is not checked
 
 Cost
 ~~~~
@@ -1105,4 +1110,6 @@ load to each tag read bit [32:0].
      - one more load each, into the check
    * - ``r3_parity_error``, ``r3_parity_slot[2:0]``
      - new flip-flops. The ECO places them with the check and links no scan
-       chain through them, so scan does not reach them
+       chain through them, because the frozen chains, their order and their
+       balance stay as they are. Scan therefore neither loads nor observes
+       them, and the check's logic is not tested by scan
