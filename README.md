@@ -185,7 +185,8 @@ is as it was.
   endpoints miss setup by 17.3 ps and hold by 10.4 ps (`error_cause[0]`,
   launch clock about 60 ps early). Whether sign-off's `[frozen]` check
   accepts eight new flip-flops on existing clock leaves has not been run.
-  The new flip-flops are on no scan chain.
+  The new flip-flops are on no scan chain, an exception of the scan rule
+  that leaves the check's logic untested by scan (review row 27).
 - The two forwarding terms of the parity check are redundant (argued in the
   parity test), so mutants that drop them survive. A cause 7 and a launch
   error in one cycle are not exercised.
