@@ -68,6 +68,27 @@ more memory than the machine has. The cause inside the router was not
 found. Fewer threads, a route of a window around the touched cells, or a
 full route from the guides are the choices left; none was run.
 
+Route from the guides
+---------------------
+
+Every net of the repaired database keeps its global route (145,421 of
+145,421 nets, 140,576 with wires), so a third attempt removed every signal
+wire and routed the whole design from the guides, as the full route does,
+on its 12 threads (commit ``f8367d9``, ``ECO_ROUTE_FROM_GUIDES``)::
+
+    eco_route: wires of 140576 nets removed, every net is routed from its guides
+    [INFO DRT-0199]   Number of violations = 60559.
+    [INFO DRT-0267] cpu time = 04:56:46, elapsed time = 00:26:16, memory = 37804.43 (MB), peak = 40056.12 (MB)
+    [INFO DRT-0199]   Number of violations = 11024.
+    [INFO DRT-0267] cpu time = 05:44:43, elapsed time = 00:30:52, memory = 39095.50 (MB), peak = 43839.65 (MB)
+    [INFO DRT-0195] Start 2nd optimization iteration.
+
+Its first two passes matched those of :doc:`clean_pass` (59,629 and
+11,045 violations, in 22 and 27 minutes), at a peak of 43.8 GB, just below
+the machine's memory. The route was still in its third pass when this
+record was written, about 62 minutes in; how it ended, and the timing of
+the routed repairs, are not recorded here.
+
 What was not run
 ----------------
 
