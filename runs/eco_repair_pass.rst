@@ -85,9 +85,9 @@ on its 12 threads (commit ``f8367d9``, ``ECO_ROUTE_FROM_GUIDES``)::
 
 Its first two passes matched those of :doc:`clean_pass` (59,629 and
 11,045 violations, in 22 and 27 minutes), at a peak of 43.8 GB, just below
-the machine's memory. The route was still in its third pass when this
-record was written, about 62 minutes in; how it ended, and the timing of
-the routed repairs, are not recorded here.
+the machine's memory. It was stopped in its third pass, about 62 minutes
+in, to free the memory for a CI run, so how it would have ended, and the
+timing of the routed repairs, are not known.
 
 What was not run
 ----------------

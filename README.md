@@ -29,8 +29,8 @@ ran out of the machine's 47 GB twice: given a routed database, the
 detailed router works over the whole die with every wire loaded
 ([runs/eco_route_pass.rst](runs/eco_route_pass.rst),
 [runs/eco_repair_pass.rst](runs/eco_repair_pass.rst)). A full route of the
-repaired database from its guides fits, but had not ended when these
-figures were taken. So the chain to the GDS keeps the threshold swaps
+repaired database from its guides fits in memory, but was stopped in its
+third pass. So the chain to the GDS keeps the threshold swaps
 only, and the two stages run only when asked for.
 
 The RTL was changed after its freeze at `1b1635a`, each change with its
@@ -109,7 +109,7 @@ placement, then the later runs on its routed database.
 | fill, final views and GDS (run `swap_signoff`) | 5.3 min | 7.0 GB |
 | ECO repairs, not in the chain (run `eco_repair_pass`) | 41.2 min | 9.0 GB |
 | route of the ECO repairs' nets only, not in the chain (run `eco_repair_pass`) | stopped for memory after 16 min | 47.8 GB |
-| route of the repaired database from its guides, 12 threads (run `eco_repair_pass`) | over 62 min, not ended in the record | 43.8 GB so far |
+| route of the repaired database from its guides, 12 threads (run `eco_repair_pass`) | stopped after 62 min, in its third pass | 43.8 GB |
 
 The run misses the 4.5 hours asked for. Two stages hold most of the time
 that the flow controls: hold repair in the tree stage spent about 40
@@ -166,7 +166,8 @@ is as it was.
   threads alone before the kernel stopped it. A full route of the repaired
   database from its guides (`ECO_ROUTE_FROM_GUIDES`, now the stage's
   setting) stayed below the memory through its first two passes (43.8 GB
-  peak), but its end, and so the routed repairs' timing, is not recorded. The last endpoint (`u_sched0.tbl_data[10]`) is a table read
+  peak); it was stopped in its third pass, so the routed repairs' timing is
+  not known. The last endpoint (`u_sched0.tbl_data[10]`) is a table read
   path through a 52-load buffer whose far load adds about 150 ps of wire.
 - 75 data pins over the slew limit and 39 clock pins over 60 ps at TT
   (`swap_signoff`). The ECO repairs fix both on the extraction (43 nets
