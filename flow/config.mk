@@ -138,13 +138,17 @@ export ROUTE_ADJUSTMENT = 0.25
 export ROUTE_SEED = 42
 # Setup repair on global-route parasitics works down to this share of the
 # negative slack, since the tree stage has repaired it once.
-export ROUTE_REPAIR_TNS = 20
+# At 20% the repair stopped at its bound at -45.1 ps in run clean_pass.
+export ROUTE_REPAIR_TNS = 40
 # Setup is repaired on global-route parasitics to this margin (ps), the
 # loss from there to the extracted routed design: the worst path went from
-# -73.1 to -105.6 ps in third_pass, and a reroute from the same global
-# routes lost 33 ps in eco_pass. Slew and capacitance keep this margin (%).
-export ROUTE_SETUP_MARGIN = 30
-export ROUTE_SLEW_MARGIN = 10
+# -73.1 to -105.6 ps in third_pass, a reroute from the same global routes
+# lost 33 ps in eco_pass, and clean_pass lost 42 ps (-45.1 to -86.9).
+# Slew and capacitance keep a margin of their own (%): at 10% run
+# swap_signoff left 75 data pins over the 320 ps limit at SS, the worst at
+# 372.4 ps, 16% over.
+export ROUTE_SETUP_MARGIN = 45
+export ROUTE_SLEW_MARGIN = 20
 # Hold on paths from input ports is repaired by chains of this buffer, as
 # long as this much setup slack (ps) stays; the rest by repair_timing,
 # bounded to this share of the cells.

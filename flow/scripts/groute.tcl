@@ -3,6 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/port_hold.tcl
 source [file dirname [info script]]/port_buffers.tcl
+source [file dirname [info script]]/clock_fixes.tcl
 stage_begin groute $build/4_1_cts.odb
 
 load_timing
@@ -33,6 +34,12 @@ report_stage route_global
 # Setup is repaired to a margin for the drift from global-route parasitics
 # to the extracted ones, and slew and capacitance to a margin of their own.
 global_route -start_incremental
+# Clock nets whose pins miss the slew target on global-route parasitics are
+# split here, before the data repairs. In run swap_signoff two leaf nets
+# that the tree stage's placement estimate had passed reached 95.7 ps at TT
+# on the extracted routed design.
+split_slow_clock_nets $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_SPLIT_BUFFER) groute
+estimate_parasitics -global_routing
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) \
     -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal -verbose
