@@ -371,12 +371,17 @@ Paths from input ports are set aside during that hold repair, since the
 routing stage repairs them against the port budgets.
 
 The ``groute`` stage repairs hold on paths from input ports by chains of
-buffers, which repair_timing leaves unrepaired, then routes globally and
-repairs slew and capacitance (10% margin), setup (30 ps margin) and hold on
-global-route parasitics, with incremental global routing. The setup margin
-is the loss from global-route parasitics to the extracted routed design
-that runs ``third_pass`` and ``eco_pass`` measured. It stops when global
-routing overflows. The ``route`` stage routes the whole design in detail
+buffers, which repair_timing leaves unrepaired, then routes globally. On
+global-route parasitics it splits the clock nets that miss the tree's 55 ps
+slew target, as the tree stage does on placement parasitics, and then
+repairs slew and capacitance (20% margin), setup (45 ps margin) and hold,
+with incremental global routing. The setup margin is the loss from
+global-route parasitics to the extracted routed design that runs
+``third_pass``, ``eco_pass`` and ``clean_pass`` measured (33 to 42 ps).
+The slew margin covers the worst data pin of ``swap_signoff``, 16% over
+the limit after a repair at 10%, and the clock-net split covers its two
+leaf nets that met the target on placement parasitics and missed it once
+routed. The stage stops when global routing overflows. The ``route`` stage routes the whole design in detail
 once, on a fixed thread count, and counts the violations that the router
 leaves; they are left to the sign-off run.
 
