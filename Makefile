@@ -135,8 +135,8 @@ stitch: $(B)/3_4_stitch.odb
 place: $(B)/placed.odb
 
 # clock trees and repair
-$(eval $(call record,cts,$(B)/3_4_stitch.odb $(COMMON) flow/scripts/cts.tcl flow/scripts/branches.tcl flow/scripts/macro_clock.tcl flow/scripts/clock_fixes.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE CTS_BUFFERS CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_HOLD_PASSES CTS_REPAIR_TNS REPAIR_ITERATIONS HOLD_BUFFER_PERCENT \
+$(eval $(call record,cts,$(B)/3_4_stitch.odb $(COMMON) flow/scripts/cts.tcl flow/scripts/branches.tcl flow/scripts/macro_clock.tcl flow/scripts/clock_fixes.tcl flow/scripts/port_hold.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
+	CORNERS DONT_USE CTS_BUFFERS PORT_HOLD_BUFFER PORT_HOLD_SETUP_KEEP CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_HOLD_PASSES CTS_REPAIR_TNS REPAIR_ITERATIONS HOLD_BUFFER_PERCENT \
 	MACRO_CLOCK_BUFFER CLOCK_SLEW_TARGET CLOCK_SPLIT_BUFFER SKEW_BUFFER SKEW_MAX_BUFFERS SKEW_SETUP_MARGIN SKEW_HOLD_MARGIN))
 $(B)/4_1_cts.odb: $(B)/stamps/cts
 	$(call run_stage,cts)

@@ -4,6 +4,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/branches.tcl
 source [file dirname [info script]]/macro_clock.tcl
 source [file dirname [info script]]/clock_fixes.tcl
+source [file dirname [info script]]/port_hold.tcl
 stage_begin cts $build/3_4_stitch.odb
 
 # Both clocks get a tree. The 48 register-file clock pins hang on their
@@ -66,6 +67,8 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(C
 # pin for 1,800 passes (40 minutes) without gain, so the passes are bounded
 # and what is left goes to the routing stage's hold repair.
 set_false_path -hold -from [all_inputs]
+repair_port_hold $::env(CTS_HOLD_MARGIN) $::env(PORT_HOLD_BUFFER) $::env(PORT_HOLD_SETUP_KEEP) macro
+detailed_placement
 if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
         -max_passes $::env(CTS_HOLD_PASSES) -verbose} message]} {
     puts "hold repair stopped: $message"

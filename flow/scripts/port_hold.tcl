@@ -1,4 +1,4 @@
-# Lestes-WS hold repair on paths from input ports
+# Lestes-WS hold repair on paths from input ports and into macros
 
 # The SDC times each input from a register clock pin near the mean arrival
 # (-reference_pin). repair_timing -hold leaves the misses on those paths
@@ -8,16 +8,29 @@
 # sized from the measured delay of one buffer at FF, as long as the setup
 # slack at SS keeps the margin.
 
+# The register files' write clocks come through their gates, the tree's
+# delay buffers and the macro clock buffer, up to 95 ps after the registers
+# that drive their data pins, against a library hold time of 50 ps. After
+# the tree in run rebuild_pass, repair_timing -hold stayed at -30.5 ps on
+# u_sched0.u_split_table.u_split_ram1 wdata_in[61] from its 580th pass to
+# its 2,410th (an hour), so those pins get the same chains.
+
 # Endpoints at the fast corner with hold slack below the margin whose path
-# starts at an input port: {pin seconds}.
-proc port_hold_misses {margin_ps} {
+# starts at an input port (kind port) or ends at a macro pin (kind macro):
+# {pin seconds}.
+proc port_hold_misses {margin_ps {kind port}} {
     set misses {}
     set ends [find_timing_paths -path_delay min -corner fast -slack_max [expr {$margin_ps * 1e-12}] \
         -group_path_count 100000 -endpoint_path_count 1]
     foreach end $ends {
-        set pins [[$end path] pins]
-        set start [lindex $pins end]
-        if {![llength [get_ports -quiet [get_full_name $start]]]} continue
+        if {$kind eq "port"} {
+            set pins [[$end path] pins]
+            set start [lindex $pins end]
+            if {![llength [get_ports -quiet [get_full_name $start]]]} continue
+        } else {
+            set iterm [sta::sta_to_db_pin [$end pin]]
+            if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+        }
         dict set misses [get_full_name [$end pin]] [$end slack]
     }
     return $misses
@@ -31,12 +44,12 @@ proc setup_slack_ps {pin} {
     return [expr {[[lindex $ends 0] slack] * 1e12}]
 }
 
-proc repair_port_hold {margin_ps cell setup_keep_ps} {
+proc repair_port_hold {margin_ps cell setup_keep_ps {kind port}} {
     set step ""
     set added 0
     for {set round 1} {$round <= 3} {incr round} {
-        set misses [port_hold_misses $margin_ps]
-        puts "port hold round $round: [dict size $misses] endpoints below $margin_ps ps"
+        set misses [port_hold_misses $margin_ps $kind]
+        puts "$kind hold round $round: [dict size $misses] endpoints below $margin_ps ps"
         if {![dict size $misses]} {
             break
         }
@@ -49,12 +62,12 @@ proc repair_port_hold {margin_ps cell setup_keep_ps} {
                 # one buffer measures the step at FF and SS
                 set before_hold [expr {$slack * 1e12}]
                 set before_setup [setup_slack_ps $name]
-                insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name port_hold_buf -net_name port_hold_net
+                insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name ${kind}_hold_buf -net_name ${kind}_hold_net
                 estimate_parasitics -placement
                 set after [find_timing_paths -path_delay min -corner fast -to $pin -endpoint_path_count 1]
                 set step [expr {[[lindex $after 0] slack] * 1e12 - $before_hold}]
                 set step_slow [expr {$before_setup - [setup_slack_ps $name]}]
-                puts [format "port hold: one %s adds %.1f ps at FF and %.1f ps at SS" $cell $step $step_slow]
+                puts [format "$kind hold: one %s adds %.1f ps at FF and %.1f ps at SS" $cell $step $step_slow]
                 if {$step < 1} {
                     fail "a hold buffer adds no delay at FF"
                 }
@@ -69,16 +82,16 @@ proc repair_port_hold {margin_ps cell setup_keep_ps} {
                 set more [expr {max($room, 0)}]
             }
             for {set i 0} {$i < $more} {incr i} {
-                insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name port_hold_buf -net_name port_hold_net
+                insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name ${kind}_hold_buf -net_name ${kind}_hold_net
             }
             incr count $more
         }
         incr added $count
         estimate_parasitics -placement
-        puts "port hold round $round: $count buffers, $skipped endpoints short of setup room"
+        puts "$kind hold round $round: $count buffers, $skipped endpoints short of setup room"
         if {!$count} {
             break
         }
     }
-    puts "port hold: $added buffers"
+    puts "$kind hold: $added buffers"
 }
