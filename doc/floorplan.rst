@@ -367,6 +367,11 @@ register-file clock pin, splits each clock net whose pins have more than
 repairs slew and setup. It moves the clock of each clock gate whose enable
 misses setup later, by buffers ahead of its clock pin, as far as the paths
 that the gated clock launches allow, repairs setup again, and repairs hold.
+Ahead of that hold repair, each register-file input pin that misses hold
+gets a chain of buffers sized from the measured delay of one buffer, as the
+routing stage does at the ports, because the register files' write clocks
+arrive up to 95 ps after the registers that drive them, against a library
+hold time of 50 ps.
 Paths from input ports are set aside during that hold repair, since the
 routing stage repairs them against the port budgets.
 
