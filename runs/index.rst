@@ -200,9 +200,18 @@ route.
      - --
      - --
      - +730 cells, -39
+   * - :doc:`rebuild_pass`
+     - ``0794af4`` (the RTL of ``053c330``), from an empty build folder on a new machine
+     - global routing and repair (margins 45 ps and 20%, clock-net split)
+     - -42.0 ps
+     - -0.66 ns
+     - +14.2 ps
+     - none
+     - --
+     - 18,131 um2
 
-Stage times and peak memory of each stage are in :doc:`flow_pass` and
-:doc:`clean_pass`.
+Stage times and peak memory of each stage are in :doc:`flow_pass`,
+:doc:`clean_pass` and :doc:`rebuild_pass`.
 
 ``runs/signoff.csv`` holds the figures of the sign-off run of
 :doc:`swap_signoff`, written by ``signoff run --record``.

@@ -22,6 +22,14 @@ exceed the 320 ps slew limit at SS, and 39 clock pins exceed 60 ps at TT on
 two leaf nets ([runs/swap_signoff.rst](runs/swap_signoff.rst)).
 `runs/signoff.csv` holds that run's figures.
 
+Run `rebuild_pass` rebuilt the frozen design from a clean clone of commit
+`0794af4` on a new machine, with a routing stage that now splits slow
+clock nets on global-route parasitics and repairs to wider margins. At
+global route it reached -42.0 ps (TNS -0.66 ns against -2.42 ns in
+`clean_pass`) with hold met. Its detailed routing was still running when this README
+was written, so it has no routed figure and no sign-off run
+([runs/rebuild_pass.rst](runs/rebuild_pass.rst)).
+
 ECO repairs on the extracted routed design (new stages `eco_repair` and
 `eco_route`) reach -3.6 ps, or -7.3 ps with the clock nets split and the
 data nets buffered, before the touched nets are routed again. That route
@@ -91,32 +99,35 @@ estimate of about 49,000 cells, which the design misses by a factor of 2.7
 ### Stage times
 
 Wall time and peak memory of each stage, from `build/flow/reports/times`,
-on 8 threads (detailed routing on 12): run `clean_pass` to detailed
-routing, with CI and smaller jobs sharing the machine during synthesis and
-placement, then the later runs on its routed database.
+on 8 threads (detailed routing on 12). Run `rebuild_pass` rebuilt the
+frozen design from a clean clone of commit `0794af4` on a new machine;
+run `clean_pass` is the previous rebuild, whose later stages ran on its
+routed database.
 
-| stage | time | peak memory |
+| stage | `rebuild_pass` | `clean_pass` |
 |---|---|---|
-| synthesis | 7.7 min | 1.0 GB |
-| floorplan, macros, taps, pins, grid, scan swap | 2.3 min | 1.6 GB |
-| constraints of both modes | 2.2 min | 1.2 GB |
-| global placement | 56.7 min | 2.8 GB |
-| placement repair, detailed placement, stitching | 3.9 min | 2.2 GB |
-| clock tree and repair | 73.3 min | 5.8 GB |
-| global routing and repair | 28.3 min | 8.3 GB |
-| detailed routing (12 threads) | 94.8 min | 43.7 GB |
-| ECO stage, threshold swaps (run `swap_signoff`) | 23.1 min | 10.3 GB |
-| fill, final views and GDS (run `swap_signoff`) | 5.3 min | 7.0 GB |
-| ECO repairs, not in the chain (run `eco_repair_pass`) | 41.2 min | 9.0 GB |
-| route of the ECO repairs' nets only, not in the chain (run `eco_repair_pass`) | stopped for memory after 16 min | 47.8 GB |
-| route of the repaired database from its guides, 12 threads (run `eco_repair_pass`) | stopped after 62 min, in its third pass | 43.8 GB |
+| synthesis | 6.6 min, 1.0 GB | 7.7 min, 1.0 GB |
+| floorplan, macros, taps, pins, grid, scan swap | 1.8 min, 1.6 GB | 2.3 min, 1.6 GB |
+| constraints of both modes | 2.2 min, 1.2 GB | 2.2 min, 1.2 GB |
+| global placement | 50.0 min, 2.9 GB | 56.7 min, 2.8 GB |
+| placement repair, detailed placement, stitching | 4.2 min, 2.1 GB | 3.9 min, 2.2 GB |
+| clock tree and repair | 104.0 min, 6.1 GB | 73.3 min, 5.8 GB |
+| global routing and repair | 51.8 min, 8.6 GB | 28.3 min, 8.3 GB |
+| detailed routing (12 threads) | not finished: 59,837 then 10,809 violations in its first two passes (21.5 and 29.9 min), 43.9 GB peak | 94.8 min, 43.7 GB |
+| ECO stage, threshold swaps | not run | 23.1 min, 10.3 GB (run `swap_signoff`) |
+| fill, final views and GDS | not run | 5.3 min, 7.0 GB (run `swap_signoff`) |
 
-The run misses the 4.5 hours asked for. Two stages hold most of the time
-that the flow controls: hold repair in the tree stage spent about 40
-minutes on one endpoint at a split RAM's write data pin, and global
-placement's timing-driven rebuffering takes most of its 57 minutes. The
-tree stage's hold repair is now bounded, which has not run; the placement
-is as it was.
+Neither run meets the 4.5 hours asked for. In `rebuild_pass` about an
+hour of the tree stage went to hold repair on one register-file write
+data pin, whose clock arrives 95 ps after its data's register against a
+50 ps library hold time; `-max_passes` did not bound it. Commit `d9ba68b`
+puts buffer chains at such pins first (seen on the tree database by a
+probe, not yet inside a tree stage). The routing stage took 23 minutes
+longer than in `clean_pass` for its higher setup margin and repair bound.
+Global placement's timing-driven rebuffering takes most of its 50 minutes.
+Detailed routing holds 5.7 GB when its first pass starts and 38.3 GB when
+that pass ends, and keeps it: the memory grows as its workers finish, not
+with the data it loads (run `rebuild_pass`).
 
 ### Closed
 
@@ -152,9 +163,10 @@ is as it was.
   bits in use, and kills eight throw-away mutants. The ECO flow creates the
   new flip-flops, and its checks of them are each seen to fail on a damaged
   input (`make check-parity-checks`).
-- CI runs the function checks and the flow checks beside the flow: about
-  21 minutes for a clean clone of commit `970cf07`, all seven steps
-  passing.
+- CI runs the function checks and the flow checks beside the flow: 18
+  minutes for a clean clone of commit `0794af4` with an empty `HOME`, all
+  seven steps passing, with run `rebuild_pass` in global placement beside
+  it.
 
 ### Open
 
@@ -172,11 +184,19 @@ is as it was.
 - 75 data pins over the slew limit and 39 clock pins over 60 ps at TT
   (`swap_signoff`). The ECO repairs fix both on the extraction (43 nets
   buffered, nine clock nets split with 18 buffers), and wait on the same
-  route.
-- `make signoff` from a clean checkout takes more than 4.5 hours (4 hours
-  30 minutes to the end of detailed routing in `clean_pass`). The tree
-  stage's hold repair is now bounded at 800 passes (it spent about 40
-  minutes on one split RAM pin), which has not run yet.
+  route. The routing stage now repairs slew at a 20% margin and splits the
+  same leaf nets on global-route parasitics (`rebuild_pass`), which no
+  sign-off run has read yet.
+- Detailed routing's memory: 5.7 GB when its first pass starts, 38.3 GB
+  when that pass ends, and no less after (`rebuild_pass`). OpenROAD here
+  uses the C library's allocator, and its per-thread arenas are the likely
+  holder; a route with `MALLOC_ARENA_MAX` set has not been tried.
+- `make signoff` from a clean checkout takes more than 4.5 hours (3 hours
+  42 minutes to the end of global routing in `rebuild_pass`, and about
+  1.5 hours of detailed routing after it). The bound of 800 passes on the
+  tree stage's hold repair did not hold; the buffer chains at the register
+  files' pins that should end that stall (`d9ba68b`) have run only in a
+  probe.
 - `-max_passes` and `-max_iterations` do not bound `repair_timing
   -sequence vt_swap`, and `-max_passes` does not bound setup repair either
   (the ECO repair went past 1,000 iterations); the ECO repair's bound of 330
@@ -244,8 +264,8 @@ to `build/flow/reports/times`. CI places without the timing-driven and
 routability-driven modes and without setup repair at placement
 (`PLACE_TIMING_DRIVEN`, `PLACE_ROUTABILITY_DRIVEN`, `PLACE_REPAIR_SETUP` set
 to 0), since those take most of an hour; `make signoff` runs them. A clean
-checkout's `.ci/run` took about 21 minutes at commit `970cf07`, with an
-ECO repair run sharing the machine: synthesis to the scan database 10.0
-minutes, placement 7.8, early sign-off 2.5 and floorplan check 0.4 in
-sequence, with the function checks (4.8) and the flow checks (4.9) beside
-them.
+checkout's `.ci/run` took 18 minutes at commit `0794af4`, with run
+`rebuild_pass` in global placement sharing the machine: synthesis to the
+scan database 8.7 minutes, placement 7.2, early sign-off 1.8 and floorplan
+check 0.3 in sequence, with the function
+checks (4.6) and the flow checks (4.9) beside them.
