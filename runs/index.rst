@@ -209,6 +209,15 @@ route.
      - none
      - --
      - 18,131 um2
+   * - :doc:`rebuild_pass`
+     - ``0794af4`` (the RTL of ``053c330``)
+     - detailed routing, extracted at the start of the ECO stage
+     - -68.4 ps
+     - -3.57 ns
+     - +7.8 ps
+     - none
+     - 0
+     - 18,131 um2
 
 Stage times and peak memory of each stage are in :doc:`flow_pass`,
 :doc:`clean_pass` and :doc:`rebuild_pass`.

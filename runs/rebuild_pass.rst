@@ -161,11 +161,26 @@ Stage times
      - 51.8 min
      - 8.6 GB
    * - detailed routing (12 threads)
-     - not finished (first two passes 21.5 and 29.9 min)
-     - 43.9 GB
+     - 104.7 min
+     - 44.9 GB
 
 The run reached the end of global routing 3 hours 42 minutes after its
-start.
+start, and the end of detailed routing 5 hours 27 minutes after it.
+
+Routed design
+-------------
+
+Detailed routing left no violation (59,837 and 10,809 after its first two
+passes, 0 at the end). The ECO stage's extraction by the flow's rules
+read::
+
+    slow   setup WNS    -68.4 ps  TNS    -3565.8 ps   hold WNS     37.0 ps
+    fast   setup WNS    205.5 ps  TNS        0.0 ps   hold WNS      7.8 ps
+
+against -86.9 ps, -12.92 ns and +7.7 ps in :doc:`clean_pass`. The loss
+from global route to extraction fell from 42 to 26 ps, still more than the
+swaps alone recovered there (42 ps). The swaps, fill, GDS and sign-off had
+not run when the session ended.
 
 Detailed routing
 ----------------

@@ -26,8 +26,11 @@ Run `rebuild_pass` rebuilt the frozen design from a clean clone of commit
 `0794af4` on a new machine, with a routing stage that now splits slow
 clock nets on global-route parasitics and repairs to wider margins. At
 global route it reached -42.0 ps (TNS -0.66 ns against -2.42 ns in
-`clean_pass`) with hold met. Its detailed routing was still running when this README
-was written, so it has no routed figure and no sign-off run
+`clean_pass`) with hold met. Detailed routing left 0 violations, and the
+ECO stage's extraction read -68.4 ps (TNS -3.57 ns, hold +7.8 ps at FF)
+against -86.9 ps and -12.92 ns in `clean_pass`, a drift of 26 ps from
+global route. Its threshold swaps, fill, GDS and sign-off had not run when
+this session ended
 ([runs/rebuild_pass.rst](runs/rebuild_pass.rst)).
 
 ECO repairs on the extracted routed design (new stages `eco_repair` and
@@ -113,7 +116,7 @@ routed database.
 | placement repair, detailed placement, stitching | 4.2 min, 2.1 GB | 3.9 min, 2.2 GB |
 | clock tree and repair | 104.0 min, 6.1 GB | 73.3 min, 5.8 GB |
 | global routing and repair | 51.8 min, 8.6 GB | 28.3 min, 8.3 GB |
-| detailed routing (12 threads) | not finished: 59,837 then 10,809 violations in its first two passes (21.5 and 29.9 min), 43.9 GB peak | 94.8 min, 43.7 GB |
+| detailed routing (12 threads) | 104.7 min, 44.9 GB, 0 violations | 94.8 min, 43.7 GB |
 | ECO stage, threshold swaps | not run | 23.1 min, 10.3 GB (run `swap_signoff`) |
 | fill, final views and GDS | not run | 5.3 min, 7.0 GB (run `swap_signoff`) |
 
