@@ -179,8 +179,8 @@ read::
 
 against -86.9 ps, -12.92 ns and +7.7 ps in :doc:`clean_pass`. The loss
 from global route to extraction fell from 42 to 26 ps, still more than the
-swaps alone recovered there (42 ps). The swaps, fill, GDS and sign-off had
-not run when the session ended.
+swaps alone recovered there (42 ps). The run was stopped in the ECO stage,
+so the swaps, fill, GDS and sign-off have not run.
 
 Detailed routing
 ----------------

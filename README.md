@@ -29,8 +29,8 @@ global route it reached -42.0 ps (TNS -0.66 ns against -2.42 ns in
 `clean_pass`) with hold met. Detailed routing left 0 violations, and the
 ECO stage's extraction read -68.4 ps (TNS -3.57 ns, hold +7.8 ps at FF)
 against -86.9 ps and -12.92 ns in `clean_pass`, a drift of 26 ps from
-global route. Its threshold swaps, fill, GDS and sign-off had not run when
-this session ended
+global route. The run was stopped in its ECO stage, so its threshold swaps, fill,
+GDS and sign-off have not run
 ([runs/rebuild_pass.rst](runs/rebuild_pass.rst)).
 
 ECO repairs on the extracted routed design (new stages `eco_repair` and
