@@ -178,8 +178,9 @@ read::
     fast   setup WNS    205.5 ps  TNS        0.0 ps   hold WNS      7.8 ps
 
 against -86.9 ps, -12.92 ns and +7.7 ps in :doc:`clean_pass`. The loss
-from global route to extraction fell from 42 to 26 ps, still more than the
-swaps alone recovered there (42 ps). The run was stopped in the ECO stage,
+from global route to extraction fell from 42 to 26 ps. The swaps gained
+42 ps on :doc:`clean_pass`'s routed design; the same gain here would still
+leave about -26 ps. The run was stopped in the ECO stage,
 so the swaps, fill, GDS and sign-off have not run.
 
 Detailed routing
