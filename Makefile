@@ -161,10 +161,11 @@ $(B)/5_2_eco.odb: $(B)/stamps/eco
 	$(call run_stage,eco)
 
 # ECO repairs that need new cells or moves: the nets they touch lose their
-# wires and are routed again by the next stage, the others keep theirs.
-# The route of the touched nets runs out of the machine's memory (runs
-# eco_route_pass and eco_repair_pass), so final reads the swapped database
-# and these two stages run only when asked for.
+# wires and are routed again by the next stage. A route of the touched nets
+# alone runs out of the machine's memory (runs eco_route_pass,
+# eco_repair_pass and route_memory), so the next stage routes every net
+# again from its guides. That costs a second detailed route, so final reads
+# the swapped database unless ECO_ROUTE is 1.
 $(eval $(call record,eco_repair,$(B)/5_2_eco.odb $(COMMON) flow/scripts/eco_repair.tcl flow/scripts/clock_fixes.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
 	CORNERS DONT_USE CTS_BUFFERS CLOCK_SLEW_TARGET CLOCK_SPLIT_BUFFER ROUTE_ADJUSTMENT ROUTE_SLEW_MARGIN ROUTE_HOLD_BUFFER_PERCENT \
 	ECO_ROUTE_SETUP_MARGIN ECO_ROUTE_HOLD_MARGIN ECO_ROUTE_PASSES ECO_ROUTE_ITERATIONS))
@@ -177,9 +178,11 @@ $(B)/5_4_eco_route.odb: $(B)/stamps/eco_route
 
 # fill and final views
 RESULTS := $(B)/results/asap7/lestes_ws/base
-$(eval $(call record,final,$(B)/5_2_eco.odb $(COMMON) flow/scripts/final.tcl,FILL_CELLS))
+ECO_ROUTE ?= 0
+FINAL_INPUT := $(B)/$(if $(filter 1,$(ECO_ROUTE)),5_4_eco_route.odb,5_2_eco.odb)
+$(eval $(call record,final,$(FINAL_INPUT) $(COMMON) flow/scripts/final.tcl,FILL_CELLS))
 $(B)/6_final.odb: $(B)/stamps/final
-	$(call run_stage,final)
+	$(call run_stage,final) FINAL_INPUT=$(FINAL_INPUT)
 
 # GDS from the final DEF, by the flow's KLayout merge
 $(B)/final.gds: $(B)/6_final.odb

@@ -173,7 +173,9 @@ export ECO_REPAIR_ITERATIONS = 120
 # margins (ps) on the flow's extraction, a bound on the setup passes, and
 # the router's threads. Given a routed database the router works over the
 # whole die as in the full route, and at 8 threads in the repair session it
-# reached 38.8 GB before the kernel stopped it (run eco_route_pass).
+# reached 38.8 GB before the kernel stopped it (run eco_route_pass). The
+# growth is the router's own: under jemalloc it grew at the same rate (run
+# route_memory).
 export ECO_ROUTE_SETUP_MARGIN = 15
 export ECO_ROUTE_HOLD_MARGIN = 5
 export ECO_ROUTE_PASSES = 300

@@ -218,6 +218,15 @@ route.
      - none
      - 0
      - 18,131 um2
+   * - :doc:`route_memory`
+     - the routed ``rebuild_pass`` database
+     - two probes of the detailed router's memory on 2,070 unwired nets
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Stage times and peak memory of each stage are in :doc:`flow_pass`,
 :doc:`clean_pass` and :doc:`rebuild_pass`.

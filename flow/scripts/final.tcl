@@ -1,7 +1,7 @@
 # Lestes-WS final views
 
 source [file dirname [info script]]/common.tcl
-stage_begin final $build/5_2_eco.odb
+stage_begin final $::env(FINAL_INPUT)
 
 # Fill the rows, check the routed design and write the database, DEF and
 # netlist that the GDS and sign-off read.
