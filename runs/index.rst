@@ -218,6 +218,15 @@ route.
      - none
      - 0
      - 18,131 um2
+   * - :doc:`rebuild_signoff`
+     - ``0794af4``, the routed ``rebuild_pass`` with the ECO swaps of ``37abf54``
+     - sign-off (SIGNOFF FAIL on two stale pending rows; setup open; record)
+     - -37.4 ps
+     - -0.61 ns
+     - +7.8 ps
+     - none
+     - 0
+     - 17,945 um2
    * - :doc:`route_memory`
      - the routed ``rebuild_pass`` database
      - two probes of the detailed router's memory on 2,070 unwired nets
@@ -232,7 +241,7 @@ Stage times and peak memory of each stage are in :doc:`flow_pass`,
 :doc:`clean_pass` and :doc:`rebuild_pass`.
 
 ``runs/signoff.csv`` holds the figures of the sign-off run of
-:doc:`swap_signoff`, written by ``signoff run --record``.
+:doc:`rebuild_signoff`, written by ``signoff run --record``.
 
 Synthesis alone, ``WARPS`` = 24 at commit ``95cd507``: 120,446 cells, of
 which 14,050 are buffers, and 17,713 um2 (ORFS synthesis, its own report).
