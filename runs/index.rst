@@ -227,6 +227,15 @@ route.
      - none
      - 0
      - 17,945 um2
+   * - :doc:`rebuild_signoff`
+     - ``0794af4``, the swapped database with the ECO repairs, routed again from the guides
+     - ECO repairs and a second detailed route, fill and GDS (not signed off)
+     - -54.1 ps
+     - -0.64 ns
+     - +5.1 ps
+     - none
+     - 0
+     - --
    * - :doc:`route_memory`
      - the routed ``rebuild_pass`` database
      - two probes of the detailed router's memory on 2,070 unwired nets

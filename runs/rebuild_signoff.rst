@@ -157,7 +157,50 @@ extraction with placement estimates on the touched nets::
     fast   setup WNS    229.1 ps  TNS        0.0 ps   hold WNS      7.7 ps
     eco_repair: 431 cells new, moved or resized, 0 removed, 1176 nets to route again
 
-39.8 minutes at 9.3 GB. The repaired database is routed again from its
-guides by ``make eco_route`` (every signal wire removed, 12 threads), since
-a route of the touched nets alone needs more memory than the machine has
-(:doc:`route_memory`).
+39.8 minutes at 9.3 GB. ``make eco_route`` then routed the repaired
+database again from its guides (every signal wire removed, 12 threads),
+since a route of the touched nets alone needs more memory than the machine
+has (:doc:`route_memory`). It took 119.5 minutes at 45.4 GB and left no
+violation (60,357, 11,265, 9,110, 218, 2 and 0 after its passes). The final
+stage (``make gds ECO_ROUTE=1``) read its extraction::
+
+    slow   setup WNS    -54.1 ps  TNS     -638.7 ps   hold WNS     37.7 ps
+    fast   setup WNS    218.5 ps  TNS        0.0 ps   hold WNS      5.1 ps
+
+.. list-table:: Setup at SS, flow extraction
+   :header-rows: 1
+
+   * - database
+     - WNS
+     - TNS
+   * - routed, before the swaps
+     - -68.4 ps
+     - -3.57 ns
+   * - after the swaps (signed off above)
+     - -37.4 ps
+     - -0.61 ns
+   * - after the ECO repairs, touched nets on placement estimates
+     - -10.3 ps
+     - -0.04 ns
+   * - the repairs routed again from the guides
+     - -54.1 ps
+     - -0.64 ns
+
+The second route lost 44 ps against the repairs' estimate and ended 16.7 ps
+worse than the swaps alone, at the cost of a second detailed route. A
+reroute from the same guides is not the same route, so repairs made on one
+route's extraction do not carry to the next. The chain to the GDS keeps the
+swaps alone; this database was not signed off.
+
+Register-file clock balance in the tree stage
+---------------------------------------------
+
+A procedure to remove the tree builder's delay buffers ahead of the
+register-file clock gates, while the pins stay at or after the flops' mean
+and the gates' enables keep 10 ps of setup slack, was tried by a probe on
+the tree database of :doc:`rebuild_pass`. On placement estimates the pins
+were already within -76.1 to +57.6 ps of the flops' mean (453.8 ps), and
+the delay buffers are shared by the gates of several register files, so
+only 3 came out and the late end moved to +58.8 ps. The lateness seen after
+routing (+83.8 ps) is not visible to the tree stage, so the procedure was
+dropped and is not in the flow.
