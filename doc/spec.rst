@@ -924,6 +924,15 @@ After the freeze the RTL was changed for the following reasons.
        rule left a non-holder's branch without an outcome when the deferred
        row buffer was full, and cause 5 could be raised while a parked
        split would still have cleared ``held``.
+   * - Reads of the split flip-flops and the warp state (tables 3 and 5)
+       have their own lookup, selected by the read request's warp and
+       entry. The pass select of the R2 lookup now reaches only the read's
+       grant. A read returns the same word in the same cycle as before.
+     - Run ``rebuild_signoff``: ``u_sched1.r2_drain`` to
+       ``u_sched1.tbl_data[10]`` is the worst setup endpoint at SS on the
+       extracted routed design before the threshold swaps (-68.4 ps, 13
+       endpoints of the class), through the lookup's pass select (75
+       loads) and about twenty gates.
 
 The token adds no stage. The outline is not changed by any of these. On the
 frozen outline the changed RTL synthesizes to 131,761 cells (127,210 at the

@@ -129,7 +129,7 @@ module ws_split_table #(
   logic [2:0]                  released_2_split_q;
 
   // ------------------------------------------------------------------
-  // R2 lookup, shared with table reads in cycles without a pass
+  // R2 lookup, which also checks the table reads
   // ------------------------------------------------------------------
 
   logic [4:0]  look_warp;
@@ -1086,10 +1086,61 @@ module ws_split_table #(
   end
 
   // ------------------------------------------------------------------
-  // Table readback of flip-flops, through the R2 lookup
+  // Table readback of flip-flops
   // ------------------------------------------------------------------
 
-  assign tbl_flops = (tbl_table == 3'd3) ? {54'h0, look_flags} : {29'h0, look_pointer, lk_live};
+  logic [9:0]   tbl_flags;
+  logic [2:0]   tbl_pointer;
+  logic [31:0]  tbl_live;
+
+  // Look up the request's own warp and entry, not through the R2 lookup,
+  // to keep the pass select off the data path to tbl_data.
+  always_comb begin
+    logic [7:0]       valid_row;
+    logic [7:0]       busy_row;
+    logic [7:0]       stalled_row;
+    logic [7:0]       held_row;
+    logic [7:0]       link_valid_row;
+    logic [7:0][2:0]  link_row;
+    logic [7:0]       parked_row;
+    logic [7:0]       inherit_row;
+    logic [7:0]       after_row;
+    logic [3:0]       after_count;
+    valid_row      = '0;
+    busy_row       = '0;
+    stalled_row    = '0;
+    held_row       = '0;
+    link_valid_row = '0;
+    link_row       = '0;
+    parked_row     = '0;
+    inherit_row    = '0;
+    after_row      = 8'h7F;
+    tbl_live       = 32'h0;
+    if (32'(tbl_warp) < WARPS) begin
+      valid_row      = valid_q[tbl_warp];
+      busy_row       = busy_q[tbl_warp];
+      stalled_row    = stalled_q[tbl_warp];
+      held_row       = held_q[tbl_warp];
+      link_valid_row = link_valid_q[tbl_warp];
+      link_row       = link_q[tbl_warp];
+      parked_row     = parked_q[tbl_warp];
+      inherit_row    = inherit_q[tbl_warp];
+      after_row      = split_after[tbl_warp*8 +: 8];
+      tbl_live       = live_q[tbl_warp];
+    end
+    tbl_flags = {inherit_row[tbl_entry], parked_row[tbl_entry], link_row[tbl_entry],
+                 link_valid_row[tbl_entry], held_row[tbl_entry], stalled_row[tbl_entry],
+                 busy_row[tbl_entry], valid_row[tbl_entry]};
+
+    // Count the splits after the last pick
+    after_count = 4'd0;
+    for (int s = 0; s < 8; s++) begin
+      after_count = after_count + 4'(after_row[s]);
+    end
+    tbl_pointer = 3'(4'd7 - after_count);
+  end
+
+  assign tbl_flops = (tbl_table == 3'd3) ? {54'h0, tbl_flags} : {29'h0, tbl_pointer, tbl_live};
 
   // ------------------------------------------------------------------
   // Assertions
@@ -1179,6 +1230,11 @@ module ws_split_table #(
       // The link registered ahead is the split's link in every pass
       if (lk_pass) begin
         link_ahead_matches: assert (pre_link_valid == lk_link_valid && pre_link == lk_link);
+      end
+
+      // A flop table read returns what the R2 lookup reads for it
+      if (tbl_grant && tbl_table != 3'd0) begin
+        readback_matches_lookup: assert (tbl_flags == look_flags && tbl_pointer == look_pointer && tbl_live == lk_live);
       end
 
       // The two row writes of a pass never meet on one RAM
