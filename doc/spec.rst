@@ -937,7 +937,9 @@ After the freeze the RTL was changed for the following reasons.
 The token adds no stage. The outline is not changed by any of these. On the
 frozen outline the changed RTL synthesizes to 131,761 cells (127,210 at the
 freeze) and fills 57.52% of the core at the floorplan (56.04% at the
-freeze), by run ``rtl2_pass``.
+freeze), by run ``rtl2_pass``. With the flop-table reads' own lookup it synthesizes to
+138,774 cells and fills 59.10% of the core at the floorplan, by run
+``readback_trial``.
 
 Tag parity ECO
 --------------

@@ -236,6 +236,24 @@ route.
      - none
      - 0
      - --
+   * - :doc:`readback_trial`
+     - ``ded99e2`` (flop-table reads' own lookup), from an empty build folder
+     - placement repair and scan stitching
+     - +0.1 ps
+     - 0.0 ns
+     - -13.4 ps
+     - --
+     - --
+     - 17,159 um2
+   * - :doc:`tree_rerun`
+     - ``37abf54``, from an empty build folder
+     - tree stage, stopped in its hold repair
+     - -14.7 ps (first setup repair)
+     - --
+     - +4.1 ps
+     - --
+     - --
+     - --
    * - :doc:`route_memory`
      - the routed ``rebuild_pass`` database
      - two probes of the detailed router's memory on 2,070 unwired nets

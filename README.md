@@ -11,38 +11,36 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 The design is **not signed off**, and release 1.0 has not been made.
 
-The sign-off figures below come from run `swap_signoff`: the sign-off
-command with `--record` on the routed database of run `clean_pass` (a
-`make signoff` from a clean clone of commit `053c330`, the changed RTL)
-after the ECO stage's threshold swaps of commit `29191ad`, with fill and
-GDS. Of its classes 24 pass, LVS, DRC, static IR drop (1.84% on VDD, 1.40%
-on VSS), equivalence and gate-level simulation among them. Three stay open:
-setup at SS misses by 45.1 ps (TNS -1.05 ns, 78 endpoints), 75 data pins
-exceed the 320 ps slew limit at SS, and 39 clock pins exceed 60 ps at TT on
-two leaf nets ([runs/swap_signoff.rst](runs/swap_signoff.rst)).
+The sign-off figures below come from run `rebuild_signoff`: the sign-off
+command with `--record` on the routed database of run `rebuild_pass` (a
+build from an empty folder of a clean clone of commit `0794af4`, the RTL
+of `053c330`) after the ECO stage's threshold swaps, fill and GDS, which
+ran from commit `37abf54` with the same stage inputs. Of its classes 25
+pass, data slew and clock-pin slew now among them, with LVS, DRC, static IR
+drop (1.84% on VDD, 1.40% on VSS), equivalence and gate-level simulation.
+Setup at SS stays open at -37.4 ps (TNS -0.61 ns, 40 endpoints, was -45.1
+ps in `swap_signoff`). The run read FAIL because two pending rows, for
+data and clock-pin slew, no longer matched a miss; they were removed. The
+project's own layout figures fail one check: the register-file clock pins
+arrive up to 83.8 ps after the flops' mean at SS against 60 ps
+([runs/rebuild_signoff.rst](runs/rebuild_signoff.rst)).
 `runs/signoff.csv` holds that run's figures.
 
-Run `rebuild_pass` rebuilt the frozen design from a clean clone of commit
-`0794af4` on a new machine, with a routing stage that now splits slow
-clock nets on global-route parasitics and repairs to wider margins. At
-global route it reached -42.0 ps (TNS -0.66 ns against -2.42 ns in
-`clean_pass`) with hold met. Detailed routing left 0 violations, and the
-ECO stage's extraction read -68.4 ps (TNS -3.57 ns, hold +7.8 ps at FF)
-against -86.9 ps and -12.92 ns in `clean_pass`, a drift of 26 ps from
-global route. The run was stopped in its ECO stage, so its threshold swaps, fill,
-GDS and sign-off have not run
-([runs/rebuild_pass.rst](runs/rebuild_pass.rst)).
-
-ECO repairs on the extracted routed design (new stages `eco_repair` and
-`eco_route`) reach -3.6 ps, or -7.3 ps with the clock nets split and the
-data nets buffered, before the touched nets are routed again. That route
-ran out of the machine's 47 GB twice: given a routed database, the
-detailed router works over the whole die with every wire loaded
-([runs/eco_route_pass.rst](runs/eco_route_pass.rst),
-[runs/eco_repair_pass.rst](runs/eco_repair_pass.rst)). A full route of the
-repaired database from its guides fits in memory, but was stopped in its
-third pass. So the chain to the GDS keeps the threshold swaps
-only, and the two stages run only when asked for.
+The failing setup classes are logic 20 to 25 gates deep: the flop-table
+readback through the R2 lookup's pass select (the worst after the swaps,
+`u_sched0.r3_drain` to `tbl_data[10]`), the split table's ahead link
+(`valid_r` to `pre_link`), the tag RAM read to `r3_x_mask`, and `r3_warp`
+to the split-table state. Repairs after routing do not reach them: ECO
+repairs on the extraction reached -10.3 ps, but a route of the touched nets
+alone needs more memory than the machine has, under jemalloc as under the
+C library's allocator ([runs/route_memory.rst](runs/route_memory.rst)),
+and a second full route from the guides lost 44 ps and ended at -54.1 ps.
+So the chain to the GDS keeps the swaps alone. The first class has an RTL
+change, commit `ded99e2`: flop-table reads get a lookup of their own, so the
+R2 pass select reaches only the read's grant. The bench, mutants and
+four-state simulation pass on it, and it synthesizes to 138,774 cells
+(133,661 before); it was built to placement (run `readback_trial`), not further, so every
+layout figure here is of the RTL before it.
 
 The RTL was changed after its freeze at `1b1635a`, each change with its
 reason in the specification's RTL freeze section: the return is registered
@@ -76,12 +74,12 @@ density in grey and the signal pins in red on the east and north edges
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-45.1 ps**, TNS -1.05 ns, 78 endpoints, after 1,929 threshold swaps; the ECO repairs reach -3.6 ps before a route that did not fit in memory | sign-off, run `swap_signoff`; runs `eco_route_pass`, `eco_repair_pass` |
-| hold at every corner | >= 0 | +5.4 ps at FF | sign-off, run `swap_signoff` |
-| data slew, capacitance, fanout | Liberty and SDC limits | **75 pins over 320 ps at SS** (worst 372.4 ps), 47 at FF, 25 at TT; capacitance and fanout pass | sign-off, run `swap_signoff` |
-| clock-pin slew at TT | at most 60 ps | **95.7 ps**, 39 of 13,958 pins over, on two leaf nets | sign-off, run `swap_signoff` |
-| static IR drop | at most 2% per rail | VDD 1.84%, VSS 1.40% (register-file power from their views, so estimates) | sign-off, run `swap_signoff` |
-| DRC, LVS, antennas | clean | pass; LVS traces metal to the cells' pins (no device extraction in this kit), DRC on 72 of 360 windows; no antenna rules in the kit | sign-off, run `swap_signoff` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-37.4 ps**, TNS -0.61 ns, 40 endpoints, after 1,437 threshold swaps; ECO repairs routed again reach only -54.1 ps | sign-off, run `rebuild_signoff` |
+| hold at every corner | >= 0 | +7.8 ps at FF | sign-off, run `rebuild_signoff` |
+| data slew, capacitance, fanout | Liberty and SDC limits | pass; worst data slew 312.6 ps at SS | sign-off, run `rebuild_signoff` |
+| clock-pin slew at TT | at most 60 ps | pass | sign-off, run `rebuild_signoff` |
+| static IR drop | at most 2% per rail | VDD 1.84%, VSS 1.40% (register-file power from their views, so estimates) | sign-off, run `rebuild_signoff` |
+| DRC, LVS, antennas | clean | pass; LVS traces metal to the cells' pins (no device extraction in this kit), DRC on 72 of 360 windows; no antenna rules in the kit | sign-off, run `rebuild_signoff` |
 | routing | no violation | 0 router violations, no global-route overflow | flow, run `clean_pass` |
 | issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload` |
 | return to eligible | at most 6 cycles | 5 cycles, asserted in the RTL and checked by the bench | bench, all runs |
@@ -91,8 +89,8 @@ density in grey and the signal pins in red on the east and north edges
 | utilization, aspect | 56%, 1.6:1 long side east | 57.91% of the frozen outline at the floorplan; 1.594 | run `clean_pass` |
 | outline | from the first synthesis at 56% | core 144.288 x 230.040 um, die 146.448 x 232.200 um (34,005 um2), frozen | run `first_pass` |
 | cells | about 49,000 | 133,661 synthesized, 149,992 after routing (`WARPS` = 24) | run `clean_pass` |
-| coverage | 90% of lines and branches | pass | sign-off, run `swap_signoff` |
-| mutants | 85% of 30, 70% of 20 in control | pass, four survivors listed below | sign-off, run `swap_signoff` |
+| coverage | 90% of lines and branches | pass | sign-off, run `rebuild_signoff` |
+| mutants | 85% of 30, 70% of 20 in control | pass, four survivors listed below | sign-off, run `rebuild_signoff` |
 | tag parity ECO | same limits, outline, pins and macros kept | 737 cells added (587 in the tag channels), 35 removed, no start cell moved; changed endpoints -17.3 ps setup and -10.4 ps hold on placement estimates; not routed | run `parity_precedence` |
 
 `WARPS` is 24, the value in the allowed range (24 to 32) nearest the
@@ -117,20 +115,23 @@ routed database.
 | clock tree and repair | 104.0 min, 6.1 GB | 73.3 min, 5.8 GB |
 | global routing and repair | 51.8 min, 8.6 GB | 28.3 min, 8.3 GB |
 | detailed routing (12 threads) | 104.7 min, 44.9 GB, 0 violations | 94.8 min, 43.7 GB |
-| ECO stage, threshold swaps | not run | 23.1 min, 10.3 GB (run `swap_signoff`) |
-| fill, final views and GDS | not run | 5.3 min, 7.0 GB (run `swap_signoff`) |
+| ECO stage, threshold swaps | 22.4 min, 10.4 GB (run `rebuild_signoff`) | 23.1 min, 10.3 GB (run `swap_signoff`) |
+| fill, final views and GDS | 5.6 min, 7.2 GB (run `rebuild_signoff`) | 5.3 min, 7.0 GB (run `swap_signoff`) |
 
 Neither run meets the 4.5 hours asked for. In `rebuild_pass` about an
 hour of the tree stage went to hold repair on one register-file write
 data pin, whose clock arrives 95 ps after its data's register against a
 50 ps library hold time; `-max_passes` did not bound it. Commit `d9ba68b`
-puts buffer chains at such pins first (seen on the tree database by a
-probe, not yet inside a tree stage). The routing stage took 23 minutes
+puts buffer chains at such pins first. In run `tree_rerun` they cleared
+that pin (hold met at +4.1 ps from pass 500), but hold repair then kept
+adding buffers toward its 15 ps margin on a scan input past its 800-pass
+bound, and the stage was stopped at pass 1,750 after 80 minutes. The routing stage took 23 minutes
 longer than in `clean_pass` for its higher setup margin and repair bound.
 Global placement's timing-driven rebuffering takes most of its 50 minutes.
 Detailed routing holds 5.7 GB when its first pass starts and 38.3 GB when
-that pass ends, and keeps it: the memory grows as its workers finish, not
-with the data it loads (run `rebuild_pass`).
+that pass ends, and keeps it (run `rebuild_pass`); under jemalloc its first
+pass grows at the same rate, so the memory is the router's own (run
+`route_memory`).
 
 ### Closed
 
@@ -151,9 +152,9 @@ with the data it loads (run `rebuild_pass`).
 - The ECO stage's threshold swaps keep every wire: they are applied to a
   copy of the routed database read from its file, since the global router's
   incremental update removes the wires of every net that a swap touches.
-- Sign-off of the changed RTL's routed design (`swap_signoff`): every class
-  but setup, data slew and clock-pin slew passes, LVS, DRC and IR drop
-  among them.
+- Sign-off of the rebuilt design (`rebuild_signoff`): every class but
+  setup passes, data slew, clock-pin slew, LVS, DRC and IR drop among
+  them.
 - Constraints for `func` and `shift`; `signoff run --early` passes on the
   placed database; every flow check is shown to stop on a damaged input.
 - The project's own checks: scan shift simulation, four-state simulation
@@ -173,33 +174,30 @@ with the data it loads (run `rebuild_pass`).
 
 ### Open
 
-- Setup at SS misses by 45.1 ps in sign-off after the threshold swaps
-  (`swap_signoff`). Repairs that size and buffer reach -3.6 ps on the
-  extraction, but the detailed router, asked to route the 1,749 to 2,194
-  nets they touch, works over the whole die with every wire loaded and grew
-  to 38.8 GB at 8 threads beside the repair session and to 47.8 GB at 6
-  threads alone before the kernel stopped it. A full route of the repaired
-  database from its guides (`ECO_ROUTE_FROM_GUIDES`, now the stage's
-  setting) stayed below the memory through its first two passes (43.8 GB
-  peak); it was stopped in its third pass, so the routed repairs' timing is
-  not known. The last endpoint (`u_sched0.tbl_data[10]`) is a table read
-  path through a 52-load buffer whose far load adds about 150 ps of wire.
-- 75 data pins over the slew limit and 39 clock pins over 60 ps at TT
-  (`swap_signoff`). The ECO repairs fix both on the extraction (43 nets
-  buffered, nine clock nets split with 18 buffers), and wait on the same
-  route. The routing stage now repairs slew at a 20% margin and splits the
-  same leaf nets on global-route parasitics (`rebuild_pass`), which no
-  sign-off run has read yet.
-- Detailed routing's memory: 5.7 GB when its first pass starts, 38.3 GB
-  when that pass ends, and no less after (`rebuild_pass`). OpenROAD here
-  uses the C library's allocator, and its per-thread arenas are the likely
-  holder; a route with `MALLOC_ARENA_MAX` set has not been tried.
+- Setup at SS misses by 37.4 ps in sign-off after the threshold swaps
+  (`rebuild_signoff`), on logic 20 to 25 gates deep (the classes are
+  listed in that record). Swaps stop on the worst endpoint, which is
+  already at the fastest threshold. ECO repairs that size and buffer reach
+  -10.3 ps on the extraction, but the route of the nets they touch needs
+  more memory than the machine has, and a second full route from the
+  guides ended at -54.1 ps. The RTL change for the flop-table readback
+  (the worst class after the swaps) is in the RTL but has not been built
+  through the flow; the other classes have no fix yet.
+- The register-file clock pins arrive up to 83.8 ps after the flops' mean
+  at SS on the routed design (limit 60 ps, `make layout-figures`, run
+  `rebuild_signoff`). Every one sits behind one to four of the tree
+  builder's delay buffers ahead of its wrapper's clock gate.
+- Detailed routing given a routed database works over the whole die and
+  grows by about 5 GB a minute in its first pass, under jemalloc as under
+  the C library's allocator, so the route of a few touched nets needs the
+  memory of a full route and more (`route_memory`). The ECO route is
+  therefore a full route from the guides.
 - `make signoff` from a clean checkout takes more than 4.5 hours (3 hours
   42 minutes to the end of global routing in `rebuild_pass`, and about
-  1.5 hours of detailed routing after it). The bound of 800 passes on the
-  tree stage's hold repair did not hold; the buffer chains at the register
-  files' pins that should end that stall (`d9ba68b`) have run only in a
-  probe.
+  1.5 hours of detailed routing after it). The tree stage's hold repair
+  has no working bound: with the register-file chains of `d9ba68b` it met
+  hold by pass 500 and then chased its margin past pass 1,750
+  (`tree_rerun`).
 - `-max_passes` and `-max_iterations` do not bound `repair_timing
   -sequence vt_swap`, and `-max_passes` does not bound setup repair either
   (the ECO repair went past 1,000 iterations); the ECO repair's bound of 330
@@ -224,6 +222,10 @@ with the data it loads (run `rebuild_pass`).
   mode, counts registers behind clock gates as unconstrained, because it
   does not follow clock buffers after the gates. No stage calls it there.
 - Cell count 2.7 times the estimate.
+- The flop-table readback's own lookup repeats the R2 lookup's row
+  selection (33 lines); no drawn mutant has landed in it yet, and the
+  assertion that it equals the R2 lookup on every granted read was seen to
+  fail only on a hand-broken copy.
 - Four mutants survive in the last draw: 31 and 109 change slot 0 in ways
   that no input reaches (slot 0 is always a warp's root slot: it never has
   a parent and is never serial), 92 only opens a clock gate more often, and
@@ -251,7 +253,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | `make synth`, `make place` | ORFS synthesis, then the project's own stages to placement and scan stitching (outputs in `build/flow/`) |
 | `make gds` | clock tree, global and detailed routing, the ECO stage on the routed database (threshold swaps only), fill and the GDS |
 | `make eco` | the ECO stage alone on the routed database (`5_2_eco.odb`) |
-| `make eco_repair`, `make eco_route` | ECO repairs on the extraction (clock-net split, slew, setup, hold) with the touched nets unwired, then their detailed route; not in the chain to the GDS, since the route does not fit in memory |
+| `make eco_repair`, `make eco_route` | ECO repairs on the extraction (clock-net split, slew, setup, hold) with the touched nets unwired, then a detailed route of every net from its guides; `make gds ECO_ROUTE=1` takes that database to the GDS. Not in the default chain: the second route lost 44 ps (run `rebuild_signoff`) |
 | `make picture-plan` | the floorplan picture of the placed database (`runs/layout_plan.svg`) |
 | `make picture-final` | the layout picture of the final database (`runs/layout_final.png`) |
 | `make signoff` | the frozen design and the parity ECO to GDS, the project's own checks and the sign-off run of each, then the hand-off views (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
