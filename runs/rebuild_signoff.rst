@@ -65,7 +65,14 @@ the row"): data slew and clock-pin slew now pass in sign-off, the effect
 of the routing stage's 20% slew margin and its clock-net split on
 global-route parasitics. Both rows were removed from ``signoff/pending``;
 the setup row stays, with this run's figures. ``runs/signoff.csv`` holds
-this run's figures.
+this run's figures. With the rows removed, the final stage was run again
+on the same swapped database (its script had changed to name its input)
+and ``signoff run signoff/lestes_ws.toml --only slack,electrical,clocks``
+read::
+
+    PASS  electrical   13 of 13 items passed, 693 s
+    OPEN  slack        41 of 42 items passed, 695 s
+    PASS  clocks       16 of 16 items passed, 2098 s
 
 Own checks
 ----------

@@ -20,7 +20,9 @@ pass, data slew and clock-pin slew now among them, with LVS, DRC, static IR
 drop (1.84% on VDD, 1.40% on VSS), equivalence and gate-level simulation.
 Setup at SS stays open at -37.4 ps (TNS -0.61 ns, 40 endpoints, was -45.1
 ps in `swap_signoff`). The run read FAIL because two pending rows, for
-data and clock-pin slew, no longer matched a miss; they were removed. The
+data and clock-pin slew, no longer matched a miss; they were removed, and
+a later `signoff run --only slack,electrical,clocks` on the same swapped
+database read electrical and clocks PASS and slack OPEN against its row. The
 project's own layout figures fail one check: the register-file clock pins
 arrive up to 83.8 ps after the flops' mean at SS against 60 ps
 ([runs/rebuild_signoff.rst](runs/rebuild_signoff.rst)).
