@@ -170,9 +170,9 @@ pass grows at the same rate, so the memory is the router's own (run
   new flip-flops, and its checks of them are each seen to fail on a damaged
   input (`make check-parity-checks`).
 - CI runs the function checks and the flow checks beside the flow: 18
-  minutes for a clean clone of commit `0794af4` with an empty `HOME`, all
-  seven steps passing, with run `rebuild_pass` in global placement beside
-  it.
+  minutes for a clean clone of commit `ded99e2` (the RTL of this tree) with
+  an empty `HOME`, all seven steps passing, with runs `tree_rerun` and
+  `readback_trial` beside it.
 
 ### Open
 
