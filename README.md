@@ -188,7 +188,10 @@ pass grows at the same rate, so the memory is the router's own (run
 - The register-file clock pins arrive up to 83.8 ps after the flops' mean
   at SS on the routed design (limit 60 ps, `make layout-figures`, run
   `rebuild_signoff`). Every one sits behind one to four of the tree
-  builder's delay buffers ahead of its wrapper's clock gate.
+  builder's delay buffers ahead of its wrapper's clock gate. On placement
+  estimates the tree stage sees them within -76 to +58 ps, so taking those
+  buffers out there freed only 3 of them (a probe, dropped); the lateness
+  comes with the routed clock wires.
 - Detailed routing given a routed database works over the whole die and
   grows by about 5 GB a minute in its first pass, under jemalloc as under
   the C library's allocator, so the route of a few touched nets needs the
