@@ -109,9 +109,19 @@ export REPAIR_ITERATIONS = 200
 # Hold repair may add buffers up to this share of the cells. It stops
 # improving on the last misses, whose fix would break setup.
 export HOLD_BUFFER_PERCENT = 3
-# Hold is repaired to this margin (ps) at both corners, for the difference
-# between the flow's parasitics and sign-off's extraction.
+# Hold on input-port and register-file paths is repaired by buffer chains
+# to this margin (ps) at both corners, for the difference between the
+# flow's parasitics and sign-off's extraction.
 export CTS_HOLD_MARGIN = 15
+# repair_timing -hold works one endpoint at a time, about 2.5 s each on
+# this design, over every endpoint below its margin. At 15 ps after the
+# tree, run tree_rerun had 2,384 endpoints to work and was past its 2,000th
+# after 80 minutes. The tree stage repairs to a small margin on placement
+# parasitics and the routing stage to the drift that it must cover: in run
+# rebuild_pass the worst hold at FF went from +14.2 ps after global-route
+# repair to +7.8 ps on the extracted routed design (6.4 ps).
+export TREE_HOLD_MARGIN = 5
+export ROUTE_HOLD_MARGIN = 12
 # bound on the tree stage's hold repair passes
 export CTS_HOLD_PASSES = 800
 # Each register-file clock pin is driven by one of these, placed outside

@@ -63,13 +63,16 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(C
 # unset_path_exceptions, which also drops the SDC's own hold exceptions
 # from the reset ports. Hold repair stops with RSZ-0060 when it reaches its
 # buffer bound, which leaves the misses for the report below rather than
-# ending the stage. In run clean_pass it worked on one split RAM write data
-# pin for 1,800 passes (40 minutes) without gain, so the passes are bounded
-# and what is left goes to the routing stage's hold repair.
+# ending the stage. Its verbose table counts endpoints worked, not passes:
+# each pass works every endpoint below the margin, and the worst slack it
+# shows stays on one endpoint until the pass ends. In run tree_rerun the
+# third pass had over 2,000 endpoints between +4.1 and 15 ps; so this stage
+# repairs to the small TREE_HOLD_MARGIN, and the routing stage's hold repair
+# works to the drift margin on global-route parasitics.
 set_false_path -hold -from [all_inputs]
 repair_port_hold $::env(CTS_HOLD_MARGIN) $::env(PORT_HOLD_BUFFER) $::env(PORT_HOLD_SETUP_KEEP) macro
 detailed_placement
-if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+if {[catch {repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
         -max_passes $::env(CTS_HOLD_PASSES) -verbose} message]} {
     puts "hold repair stopped: $message"
 }

@@ -45,7 +45,7 @@ repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env
     -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal -verbose
 # Hold repair stops with RSZ-0060 when it reaches its buffer bound, which
 # leaves the misses for the report below rather than ending the stage.
-if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
+if {[catch {repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
         -verbose} message]} {
     puts "hold repair stopped: $message"
 }
