@@ -933,13 +933,32 @@ After the freeze the RTL was changed for the following reasons.
        extracted routed design before the threshold swaps (-68.4 ps, 13
        endpoints of the class), through the lookup's pass select (75
        loads) and about twenty gates.
+   * - The R4 update takes the pass warp's split state through one-hot
+       registers decoded from the R2 warp (``r3_warp_onehot``, and
+       ``r3_apply_onehot`` for the write-back) instead of compares and
+       multiplexers on ``r3_warp``. The next drain's link is registered
+       through an AND-OR over the first kept warp and its lowest kept split.
+       The R3 decision tests the merged mask beside the restart, selects the
+       split's mask by the arrival last, and leaves the end slot's release
+       to be added to the merge count in R4. The free entry of the launch
+       buffer follows the port while ``launch_ready`` is high, so
+       ``launch_valid`` no longer enables the entries. Every port sees the
+       same values in the same cycles as before.
+     - Run ``rebuild_signoff``: setup at SS on the extracted routed design
+       before the threshold swaps misses, 20 to 25 gates deep, from
+       ``r3_warp`` into ``token_r``, ``ready_r``, ``held_r``, ``stuck_r``,
+       ``error_split`` and ``pre_link`` (worst -55.2 ps), from ``valid_r``
+       into ``pre_link`` (-64.5 ps), from the tag RAMs into ``r3_x_mask``
+       (-60.5 ps) and ``r3_releases`` (-37.8 ps), and from ``launch_valid``
+       into the launch buffer (-36.1 ps).
 
 The token adds no stage. The outline is not changed by any of these. On the
 frozen outline the changed RTL synthesizes to 131,761 cells (127,210 at the
 freeze) and fills 57.52% of the core at the floorplan (56.04% at the
 freeze), by run ``rtl2_pass``. With the flop-table reads' own lookup it synthesizes to
 138,774 cells and fills 59.10% of the core at the floorplan, by run
-``readback_trial``.
+``readback_trial``. With the one-hot pass selects it synthesizes to
+137,436 cells, and it has not been placed yet.
 
 Tag parity ECO
 --------------

@@ -59,9 +59,12 @@ module ws_launch #(
 
   assign accept = launch_valid && launch_ready;
 
-  // Queue in arrival order, written straight from the port
+  // Queue in arrival order, written straight from the port. The free entry at
+  // the write pointer takes the port in every cycle that ready is high, so
+  // that launch_valid stays off the entries' enables. Only an accepted launch
+  // makes the entry count, so what it held before is never read.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (launch_ready) begin
       entry[write_pointer] <= {launch_sched, launch_warp, launch_pc, launch_mask};
     end
   end

@@ -47,12 +47,14 @@ module ws_reconv #(
   output logic [31:0]       arr_split_mask,
   output logic              arr_link_valid,
   output logic [2:0]        arr_link,
+  output logic              arr_merge,
   output logic              arr_orphan,
-  output logic [3:0]        arr_releases,
+  output logic [3:0]        arr_chain_releases,
 
   // R4 slot updates and RAM writes
   input  logic              cmd_valid,
   input  logic [4:0]        cmd_warp,
+  input  logic [WARPS-1:0]  cmd_warp_onehot,
   output logic              slot_free_now,
   input  logic [7:0]        cmd_close,
   input  logic              cmd_clear_warp,
@@ -470,8 +472,8 @@ module ws_reconv #(
   // Tell a hold in R4 whether a slot of its warp is free by now
   always_comb begin
     slot_free_now = 1'b0;
-    if (32'(cmd_warp) < WARPS) begin
-      slot_free_now = valid_q[cmd_warp] != 8'hFF;
+    for (int w = 0; w < WARPS; w++) begin
+      slot_free_now = slot_free_now | (cmd_warp_onehot[w] & (valid_q[w] != 8'hFF));
     end
   end
 
@@ -544,6 +546,8 @@ module ws_reconv #(
   logic        end_phase;
   logic        concurrent_release;
   logic [31:0] end_pdom;
+  logic [31:0] merged;
+  logic        merged_any;
 
   always_comb begin
     end_serial  = r2_slot_serial[r2_end];
@@ -572,21 +576,27 @@ module ws_reconv #(
     arr_link        = arr_release ? r2_slot_parent[r2_end] : r2_end;
 
     // Merged split at the pdom, or the other side of a serial slot
+    merged = end_serial ? (full & cmp_live) : (row[63:32] & cmp_live);
     if (arr_restart) begin
       arr_pc         = row[61:32];
       arr_split_mask = rest;
     end else begin
       arr_pc         = end_pdom[29:0];
-      arr_split_mask = end_serial ? (full & cmp_live) : (row[63:32] & cmp_live);
+      arr_split_mask = merged;
     end
 
-    // A release with no thread left whose parent still waits
-    arr_orphan = arr_release & (arr_split_mask == 32'h0) & r2_slot_parent_valid[r2_end] &
-                 (cmp_live != 32'h0);
+    // Test the merged mask beside the restart, not behind its select. A
+    // release never restarts, so it always takes the merged mask.
+    merged_any = merged != 32'h0;
+    arr_merge  = arr_release & merged_any;
 
-    arr_releases = 4'(arr_release);
+    // A release with no thread left whose parent still waits
+    arr_orphan = arr_release & ~merged_any & r2_slot_parent_valid[r2_end] & (cmp_live != 32'h0);
+
+    // Count the chain's releases apart from the end slot's, which comes late
+    arr_chain_releases = 4'd0;
     for (int k = 0; k < 8; k++) begin
-      arr_releases = arr_releases + 4'(r2_path[k]);
+      arr_chain_releases = arr_chain_releases + 4'(r2_path[k]);
     end
   end
 

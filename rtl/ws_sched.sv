@@ -217,6 +217,8 @@ module ws_sched #(
   logic         r3_drain;
   logic [2:0]   r3_drain_slot;
   logic [4:0]   r3_warp;
+  logic [WARPS-1:0] r3_warp_onehot;
+  logic [WARPS-1:0] r3_apply_onehot;
   logic [2:0]   r3_split;
   logic [3:0]   r3_cause;
   logic         r3_x_end;
@@ -260,7 +262,8 @@ module ws_sched #(
   logic [2:0]   r3_orphan_parent;
   logic         r3_diverge;
   logic         r3_serial;
-  logic [3:0]   r3_releases;
+  logic [3:0]   r3_chain_releases;
+  logic         r3_end_release;
 
   // table readback, reconvergence side
   logic         tbl_try_reconv;
@@ -397,8 +400,9 @@ module ws_sched #(
   logic [31:0]  arr_split_mask;
   logic         arr_link_valid;
   logic [2:0]   arr_link;
+  logic         arr_merge;
   logic         arr_orphan;
-  logic [3:0]   arr_releases;
+  logic [3:0]   arr_chain_releases;
   logic         slot_free_now;
 
   // Older passes of the warp: R4 now, and R4 one cycle ago
@@ -482,10 +486,12 @@ module ws_sched #(
     .arr_split_mask         (arr_split_mask),
     .arr_link_valid         (arr_link_valid),
     .arr_link               (arr_link),
+    .arr_merge              (arr_merge),
     .arr_orphan             (arr_orphan),
-    .arr_releases           (arr_releases),
+    .arr_chain_releases     (arr_chain_releases),
     .cmd_valid              (r3_apply),
     .cmd_warp               (r3_warp),
+    .cmd_warp_onehot        (r3_warp_onehot),
     .slot_free_now          (slot_free_now),
     .cmd_close              (r3_close),
     .cmd_clear_warp         (r3_clear_warp),
@@ -598,6 +604,8 @@ module ws_sched #(
   logic         dc_x_merged;
   logic [29:0]  dc_x_pc;
   logic [31:0]  dc_x_mask;
+  logic         dc_x_split_mask;
+  logic [31:0]  dc_x_early_mask;
   logic         dc_x_link_valid;
   logic [2:0]   dc_x_link;
   logic         dc_n_alloc;
@@ -611,7 +619,8 @@ module ws_sched #(
   logic [63:0]  dc_mask_data;
   logic         dc_orphan;
   logic         dc_diverge;
-  logic [3:0]   dc_releases;
+  logic [3:0]   dc_chain_releases;
+  logic         dc_end_release;
   logic [3:0]   dc_cause;
   logic         arrive;
 
@@ -625,7 +634,6 @@ module ws_sched #(
     dc_x_keep       = 1'b0;
     dc_x_merged     = 1'b0;
     dc_x_pc         = r2_plain_target ? r2_target : r2_next_pc;
-    dc_x_mask       = r2_mask;
     dc_x_link_valid = r2_link_valid;
     dc_x_link       = r2_link;
     dc_n_alloc      = 1'b0;
@@ -639,7 +647,8 @@ module ws_sched #(
     dc_mask_data    = arr_pending_row;
     dc_orphan       = 1'b0;
     dc_diverge      = 1'b0;
-    dc_releases     = 4'd0;
+    dc_chain_releases = 4'd0;
+    dc_end_release    = 1'b0;
 
     if (exit_pass && live_after == 32'h0) begin
       // Last threads gone: free the whole warp
@@ -650,7 +659,6 @@ module ws_sched #(
       dc_x_hold       = div_hold;
       dc_x_keep       = ~div_hold;
       dc_x_pc         = div_x_pc;
-      dc_x_mask       = div_x_mask;
       dc_x_link_valid = div_x_link_valid;
       dc_x_link       = div_x_link;
       dc_n_alloc      = div_n_alloc;
@@ -660,23 +668,22 @@ module ws_sched #(
       dc_mask_slot    = div_mask_slot;
       dc_mask_data    = div_mask_data;
     end else if (arrive) begin
-      dc_close    = arr_close;
-      dc_releases = arr_releases;
-      dc_mask_we  = arr_pending_we;
+      dc_close          = arr_close;
+      dc_chain_releases = arr_chain_releases;
+      dc_end_release    = arr_release;
+      dc_mask_we        = arr_pending_we;
       if (arr_restart) begin
         // Second side of a serial slot
         dc_x_keep       = 1'b1;
         dc_x_pc         = arr_pc;
-        dc_x_mask       = arr_split_mask;
         dc_x_link_valid = 1'b1;
         dc_x_link       = arr_slot;
         dc_phase_set    = 1'b1;
-      end else if (arr_release && arr_split_mask != 32'h0) begin
+      end else if (arr_merge) begin
         // Merged split into the row of the split that arrived last
         dc_x_keep       = 1'b1;
         dc_x_merged     = 1'b1;
         dc_x_pc         = arr_pc;
-        dc_x_mask       = arr_split_mask;
         dc_x_link_valid = arr_link_valid;
         dc_x_link       = arr_link;
       end else begin
@@ -689,6 +696,12 @@ module ws_sched #(
       dc_x_keep = 1'b1;
     end
 
+    // Select the split's mask by the arrival last, because the arrival and its
+    // mask come from the tag RAMs late in the cycle
+    dc_x_split_mask = !dc_clear_warp && !r2_divergent && arrive && (arr_restart || arr_merge);
+    dc_x_early_mask = (!dc_clear_warp && r2_divergent) ? div_x_mask : r2_mask;
+    dc_x_mask       = dc_x_split_mask ? arr_split_mask : dc_x_early_mask;
+
     // Dropped returns
     dc_cause = 4'd0;
     if (r2_valid && !r2_drain) begin
@@ -699,6 +712,15 @@ module ws_sched #(
       end else if (r2_kind == 2'd3) begin
         dc_cause = 4'd3;
       end
+    end
+  end
+
+  // Decode the pass warp a stage early, so that R4 selects its rows without a compare
+  logic [WARPS-1:0] r2_warp_onehot;
+
+  always_comb begin
+    for (int w = 0; w < WARPS; w++) begin
+      r2_warp_onehot[w] = r2_warp == 5'(w);
     end
   end
 
@@ -722,10 +744,20 @@ module ws_sched #(
     end
   end
 
+  // Keep the applied warp's one-hot on the free clock, because it must clear when R2 is empty
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r3_apply_onehot <= '0;
+    end else begin
+      r3_apply_onehot <= apply ? r2_warp_onehot : '0;
+    end
+  end
+
   always_ff @(posedge r3_clk) begin
     r3_drain              <= r2_drain;
     r3_drain_slot         <= r2_link;
     r3_warp               <= r2_warp;
+    r3_warp_onehot        <= r2_warp_onehot;
     r3_split              <= r2_split;
     r3_cause              <= dc_cause;
     r3_x_end              <= dc_x_end;
@@ -769,7 +801,8 @@ module ws_sched #(
     r3_orphan_parent      <= arr_link;
     r3_diverge            <= dc_diverge;
     r3_serial             <= div_alloc & div_alloc_serial & r2_divergent;
-    r3_releases           <= dc_releases;
+    r3_chain_releases     <= dc_chain_releases;
+    r3_end_release        <= dc_end_release;
   end
 
   // ------------------------------------------------------------------
@@ -825,7 +858,8 @@ module ws_sched #(
   logic [5:0] merge_add;
   logic       merge_pulse;
 
-  assign merge_add   = r3_apply ? 6'(r3_releases) : 6'd0;
+  // Add the end slot's release in R4, to keep the adder off the late R3 arrival
+  assign merge_add   = r3_apply ? 6'(r3_chain_releases) + 6'(r3_end_release) : 6'd0;
   assign merge_pulse = (merge_backlog_q != 6'd0) | (merge_add != 6'd0);
 
   always_ff @(posedge clk) begin
@@ -877,6 +911,8 @@ module ws_sched #(
     .pre_link         (pre_link),
     .cmd_apply        (r3_apply),
     .cmd_warp         (r3_warp),
+    .cmd_warp_onehot  (r3_warp_onehot),
+    .cmd_apply_onehot (r3_apply_onehot),
     .cmd_split        (r3_split),
     .cmd_x_end        (r3_x_end & ~keep_for_drain),
     .cmd_x_hold       (r3_x_hold),
@@ -1018,8 +1054,23 @@ module ws_sched #(
   // Assertions
   // ------------------------------------------------------------------
 
+  // One-hot copies of the R4 pass warp
+  logic [WARPS-1:0] r3_warp_decoded;
+
+  always_comb begin
+    for (int w = 0; w < WARPS; w++) begin
+      r3_warp_decoded[w] = r3_warp == 5'(w);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      // The one-hot copies select the same warp as the pass registers
+      if (r3_valid) begin
+        warp_onehot_matches: assert (r3_warp_onehot == r3_warp_decoded);
+      end
+      apply_onehot_matches: assert (r3_apply_onehot == (r3_apply ? r3_warp_decoded : '0));
+
       // A drain pass always finds its split still kept
       if (r3_valid && r3_drain) begin
         drain_pass_applied: assert (r3_apply);

@@ -29,6 +29,8 @@ module ws_split_table #(
   // R4 pass
   input  logic              cmd_apply,
   input  logic [4:0]        cmd_warp,
+  input  logic [WARPS-1:0]  cmd_warp_onehot,
+  input  logic [WARPS-1:0]  cmd_apply_onehot,
   input  logic [2:0]        cmd_split,
   input  logic              cmd_x_end,
   input  logic              cmd_x_hold,
@@ -348,38 +350,6 @@ module ws_split_table #(
   logic [WARPS-1:0][2:0]       token_d;
   logic [WARPS*8-1:0]          pick;
 
-  // A branch is not held when a slot, or a split where one would do, is free by now. Splits that a
-  // release freed in the last two cycles do not count, because the pass could not have seen them.
-  // Only the warp of the pass can hold, so look at its row alone.
-  // A free slot counts only for the token holder. A split that an older pass gave the token to
-  // after its lookup was decided as a non-holder, so it is not held either.
-  logic       hold_taken;
-  logic       defer_stays;
-  logic [7:0] free_seen;
-  logic [7:0] usable;
-  logic       slot_helps;
-
-  // The own RAM counts once the deferred row goes out in this cycle
-  assign defer_stays = defer_valid_q & ~defer_go;
-
-  always_comb begin
-    free_seen   = 8'h00;
-    pass_holder = 1'b0;
-    if (32'(cmd_warp) < WARPS) begin
-      free_seen   = ~valid_q[cmd_warp] & ~parked_q[cmd_warp];
-      pass_holder = token_valid_q[cmd_warp] && token_q[cmd_warp] == cmd_split;
-    end
-    if (released_1_q && released_1_warp_q == cmd_warp) begin
-      free_seen[released_1_split_q] = 1'b0;
-    end
-    if (released_2_q && released_2_warp_q == cmd_warp) begin
-      free_seen[released_2_split_q] = 1'b0;
-    end
-    usable     = free_seen & (cmd_split[2] ? (defer_stays ? 8'h0F : 8'hFF) : (defer_stays ? 8'hF0 : 8'hFF));
-    slot_helps = pass_holder && (!cmd_holder || cmd_slot_free_now);
-    hold_taken = cmd_x_hold && !slot_helps && !(cmd_hold_split_helps && usable != 8'h00);
-  end
-
   // Next state of a warp's splits. Instance WARPS takes the row of the R4 pass warp, so that the pass
   // logic is built once, and the other instances see only events and launches.
   logic [WARPS:0][7:0]       in_valid;
@@ -410,7 +380,7 @@ module ws_split_table #(
 
   assign pass_warp_ok = 32'(cmd_warp) < WARPS;
 
-  // Select the rows of every warp, and those of the pass warp once more
+  // Select the rows of every warp, and those of the pass warp once more by its one-hot
   always_comb begin
     for (int w = 0; w < WARPS; w++) begin
       in_valid[w]      = valid_q[w];
@@ -436,19 +406,47 @@ module ws_split_table #(
     in_stuck[WARPS]      = 1'b0;
     in_token_valid[WARPS] = 1'b0;
     in_token[WARPS]       = '0;
-    if (pass_warp_ok) begin
-      in_valid[WARPS]      = valid_q[cmd_warp];
-      in_busy[WARPS]       = busy_q[cmd_warp];
-      in_stalled[WARPS]    = stalled_q[cmd_warp];
-      in_held[WARPS]       = held_q[cmd_warp];
-      in_link_valid[WARPS] = link_valid_q[cmd_warp];
-      in_link[WARPS]       = link_q[cmd_warp];
-      in_parked[WARPS]     = parked_q[cmd_warp];
-      in_inherit[WARPS]    = inherit_q[cmd_warp];
-      in_stuck[WARPS]      = stuck_q[cmd_warp];
-      in_token_valid[WARPS] = token_valid_q[cmd_warp];
-      in_token[WARPS]       = token_q[cmd_warp];
+    for (int w = 0; w < WARPS; w++) begin
+      in_valid[WARPS]      = in_valid[WARPS] | (valid_q[w] & {8{cmd_warp_onehot[w]}});
+      in_busy[WARPS]       = in_busy[WARPS] | (busy_q[w] & {8{cmd_warp_onehot[w]}});
+      in_stalled[WARPS]    = in_stalled[WARPS] | (stalled_q[w] & {8{cmd_warp_onehot[w]}});
+      in_held[WARPS]       = in_held[WARPS] | (held_q[w] & {8{cmd_warp_onehot[w]}});
+      in_link_valid[WARPS] = in_link_valid[WARPS] | (link_valid_q[w] & {8{cmd_warp_onehot[w]}});
+      in_link[WARPS]       = in_link[WARPS] | (link_q[w] & {24{cmd_warp_onehot[w]}});
+      in_parked[WARPS]     = in_parked[WARPS] | (parked_q[w] & {8{cmd_warp_onehot[w]}});
+      in_inherit[WARPS]    = in_inherit[WARPS] | (inherit_q[w] & {8{cmd_warp_onehot[w]}});
+      in_stuck[WARPS]      = in_stuck[WARPS] | (stuck_q[w] & cmd_warp_onehot[w]);
+      in_token_valid[WARPS] = in_token_valid[WARPS] | (token_valid_q[w] & cmd_warp_onehot[w]);
+      in_token[WARPS]       = in_token[WARPS] | (token_q[w] & {3{cmd_warp_onehot[w]}});
     end
+  end
+
+  // A branch is not held when a slot, or a split where one would do, is free by now. Splits that a
+  // release freed in the last two cycles do not count, because the pass could not have seen them.
+  // Only the warp of the pass can hold, so look at its row alone.
+  // A free slot counts only for the token holder. A split that an older pass gave the token to
+  // after its lookup was decided as a non-holder, so it is not held either.
+  logic       hold_taken;
+  logic       defer_stays;
+  logic [7:0] free_seen;
+  logic [7:0] usable;
+  logic       slot_helps;
+
+  // The own RAM counts once the deferred row goes out in this cycle
+  assign defer_stays = defer_valid_q & ~defer_go;
+
+  always_comb begin
+    free_seen   = pass_warp_ok ? ~in_valid[WARPS] & ~in_parked[WARPS] : 8'h00;
+    pass_holder = in_token_valid[WARPS] && in_token[WARPS] == cmd_split;
+    if (released_1_q && released_1_warp_q == cmd_warp) begin
+      free_seen[released_1_split_q] = 1'b0;
+    end
+    if (released_2_q && released_2_warp_q == cmd_warp) begin
+      free_seen[released_2_split_q] = 1'b0;
+    end
+    usable     = free_seen & (cmd_split[2] ? (defer_stays ? 8'h0F : 8'hFF) : (defer_stays ? 8'hF0 : 8'hFF));
+    slot_helps = pass_holder && (!cmd_holder || cmd_slot_free_now);
+    hold_taken = cmd_x_hold && !slot_helps && !(cmd_hold_split_helps && usable != 8'h00);
   end
 
   for (genvar i = 0; i <= WARPS; i++) begin : g_next
@@ -641,7 +639,7 @@ module ws_split_table #(
     for (int w = 0; w < WARPS; w++) begin
       logic pass_here;
       logic launch_here;
-      pass_here       = cmd_apply && cmd_warp == 5'(w);
+      pass_here       = cmd_apply_onehot[w];
       launch_here     = launch_go && launch_warp_q == 5'(w);
       valid_d[w]      = pass_here ? next_valid[WARPS] : next_valid[w];
       stalled_d[w]    = pass_here ? next_stalled[WARPS] : next_stalled[w];
@@ -784,7 +782,7 @@ module ws_split_table #(
     logic [7:0] busy_r;
     logic       hit;
 
-    assign hit = cmd_apply && cmd_warp == 5'(w);
+    assign hit = cmd_apply_onehot[w];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -860,29 +858,52 @@ module ws_split_table #(
   // Register the link of the next cycle's pass from the next-state values, the
   // returning split in R1 or else the next drain, so that the R2 chain walk
   // and the mask RAM address start from flip-flops
-  logic [4:0] ahead_warp;
-  logic [2:0] ahead_split;
-
-  assign ahead_warp  = pre_valid ? pre_warp : kept_warp;
-  assign ahead_split = pre_valid ? pre_split : kept_split;
+  logic [WARPS*8-1:0]   link_valid_flat;
+  logic [WARPS*8*3-1:0] link_flat;
+  logic [7:0]           pre_entry;
+  logic                 kept_link_valid;
+  logic [2:0]           kept_link;
 
   // Index flat copies of the next-state links, since Icarus takes no
   // variable index into a multi-dimensional packed array.
-  logic [WARPS*8-1:0]   link_valid_flat;
-  logic [WARPS*8*3-1:0] link_flat;
-  logic [7:0]           ahead_entry;
-
   assign link_valid_flat = link_valid_d;
   assign link_flat       = link_d;
-  assign ahead_entry     = {ahead_warp, ahead_split};
+  assign pre_entry       = {pre_warp, pre_split};
+
+  // Take the next drain's link by an AND-OR over the first kept warp and its
+  // lowest kept split, to keep the warp search off a multiplexer select.
+  // Without a kept split the search gives warp 0, split 0.
+  always_comb begin
+    logic       kept_none;
+    logic       first;
+    logic [7:0] row;
+    logic [7:0] lowest;
+    logic       entry;
+    kept_none       = !kept_before[WARPS-1] && !kept_any[WARPS-1];
+    kept_link_valid = 1'b0;
+    kept_link       = 3'd0;
+    for (int w = 0; w < WARPS; w++) begin
+      first  = kept_any[w] && !kept_before[w];
+      row    = valid_q[w] & held_q[w] & busy_q[w];
+      lowest = row & ~(row - 8'd1);
+      for (int s = 0; s < 8; s++) begin
+        entry           = (first && lowest[s]) || (kept_none && w == 0 && s == 0);
+        kept_link_valid = kept_link_valid | (entry & link_valid_flat[w*8+s]);
+        kept_link       = kept_link | ({3{entry}} & link_flat[3*(w*8+s) +: 3]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pre_link_valid <= 1'b0;
       pre_link       <= 3'd0;
-    end else if (32'(ahead_warp) < WARPS) begin
-      pre_link_valid <= link_valid_flat[ahead_entry];
-      pre_link       <= link_flat[3*ahead_entry +: 3];
+    end else if (!pre_valid) begin
+      pre_link_valid <= kept_link_valid;
+      pre_link       <= kept_link;
+    end else if (32'(pre_warp) < WARPS) begin
+      pre_link_valid <= link_valid_flat[pre_entry];
+      pre_link       <= link_flat[3*pre_entry +: 3];
     end else begin
       pre_link_valid <= 1'b0;
       pre_link       <= 3'd0;
