@@ -165,6 +165,11 @@ export ROUTE_SLEW_MARGIN = 20
 export PORT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export PORT_HOLD_SETUP_KEEP = 50
 export ROUTE_HOLD_BUFFER_PERCENT = 1
+# Useful skew at capture flops on global-route parasitics: flops whose data
+# slack is below CAPTURE_SKEW_BELOW (ps) get up to CAPTURE_SKEW_MAX of
+# SKEW_BUFFER ahead of their clock pin, toward the setup margin above.
+export CAPTURE_SKEW_BELOW = 0
+export CAPTURE_SKEW_MAX = 3
 # Detailed routing takes most of the run, so it gets more threads than the
 # other stages. The count is fixed, so that a run repeats exactly.
 export ROUTE_THREADS = 12

@@ -197,3 +197,93 @@ proc skew_clock_gates {prefix} {
     # update clears them.
     sta::delays_invalid
 }
+
+# Useful skew at capture flops. A flop whose data misses setup gets its
+# clock later through a chain of SKEW_BUFFER cells ahead of its clock pin,
+# as far as the paths that it launches keep the setup target and its data
+# and scan inputs keep hold_keep_ps at the fast corner. The tree builder
+# leaves gated branches up to 85 ps after the free flops at SS (run
+# readback_pass), and the worst classes launch from gated stage registers
+# into free ones. Budgets are read once and the chains go in together.
+set ::capture_skew_buffers 0
+proc input_hold_slack {cell} {
+    set hold 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "CLK"} continue
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $hold} { set hold $slack }
+    }
+    return $hold
+}
+proc skew_capture_flops {prefix below_ps target_ps hold_keep_ps max_chain} {
+    set ends [find_timing_paths -path_delay max -corner slow -slack_max [expr {$below_ps * 1e-12}] \
+        -group_path_count 100000 -endpoint_path_count 1]
+    # Slack queries below free the path ends, so read them all first.
+    set endpoints {}
+    foreach end $ends {
+        lappend endpoints [list [get_full_name [$end pin]] [$end slack]]
+    }
+    set plan {}
+    foreach endpoint $endpoints {
+        lassign $endpoint name end_slack
+        set pin [get_pins $name]
+        if {[get_property $pin lib_pin_name] ne "D"} continue
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+        set clk ""
+        set launch 1e9
+        foreach other [get_pins -of_objects $cell] {
+            set slack_max [get_property $other slack_max]
+            if {[get_property $other lib_pin_name] eq "CLK"} {
+                set clk $other
+            } elseif {[get_property $other direction] eq "output"} {
+                if {$slack_max ne "" && $slack_max < $launch} { set launch $slack_max }
+            }
+        }
+        set hold [input_hold_slack $cell]
+        if {$clk eq ""} continue
+        lappend plan [list $cell $clk $pin [expr {$end_slack * 1e12}] $launch $hold]
+    }
+    puts "capture skew: [llength $plan] flops below $below_ps ps"
+
+    # one buffer measures the step at SS and FF
+    set step_slow 0
+    set step_fast 0
+    set skewed 0
+    foreach entry $plan {
+        lassign $entry cell clk pin slack launch hold
+        if {$step_slow == 0} {
+            set guess 25.0
+        } else {
+            set guess $step_slow
+        }
+        set need [expr {int(ceil(($target_ps - $slack) / $guess))}]
+        set room_launch [expr {int(floor(($launch - $target_ps) / $guess))}]
+        set room_hold [expr {$step_fast > 0 ? int(floor(($hold - $hold_keep_ps) / $step_fast)) : 1}]
+        set chain [expr {min($need, $room_launch, $room_hold, $max_chain)}]
+        if {$chain < 1} continue
+        for {set k 0} {$k < $chain} {incr k} {
+            set name ${prefix}_capture_skew_[incr ::capture_skew_buffers]
+            insert_buffer -buffer_cell $::env(SKEW_BUFFER) -load_pins [list $clk] \
+                -buffer_name $name -net_name ${name}_net
+            if {$step_slow == 0} {
+                set step_slow [expr {[get_property $pin slack_max] - $slack}]
+                set step_fast [expr {$hold - [input_hold_slack $cell]}]
+                puts [format "capture skew: one %s moves a capture clock %.1f ps at SS, %.1f ps of hold at FF" \
+                    $::env(SKEW_BUFFER) $step_slow $step_fast]
+                if {$step_slow < 1} {
+                    fail "a capture skew buffer adds no delay"
+                }
+                # The worst hold at an input can come from a path that the
+                # budget does not see (a port), so the FF step is taken as at
+                # least 0.6 of the SS step.
+                set step_fast [expr {max($step_fast, 0.6 * $step_slow)}]
+                set room_hold [expr {int(floor(($hold - $hold_keep_ps) / $step_fast))}]
+                set chain [expr {min($chain, $room_hold)}]
+            }
+        }
+        incr skewed
+    }
+    sta::delays_invalid
+    puts "capture skew: $skewed flops skewed, $::capture_skew_buffers buffers"
+}

@@ -43,6 +43,13 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) \
     -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal -verbose
+
+# Delay the clocks of capture flops that still miss setup, then repair the
+# paths that this moves.
+skew_capture_flops groute $::env(CAPTURE_SKEW_BELOW) $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) $::env(CAPTURE_SKEW_MAX)
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) \
+    -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal -verbose
 # Hold repair stops with RSZ-0060 when it reaches its buffer bound, which
 # leaves the misses for the report below rather than ending the stage.
 if {[catch {repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
