@@ -254,6 +254,24 @@ route.
      - --
      - --
      - --
+   * - :doc:`readback_pass`
+     - ``ded99e2``, the placed :doc:`readback_trial`, flow of ``5e2998f``
+     - clock tree and repair (42.1 min)
+     - -53.4 ps
+     - -0.08 ns
+     - +2.4 ps
+     - --
+     - --
+     - 18,132 um2
+   * - :doc:`readback_pass`
+     - ``ded99e2``, flow of ``5e2998f``
+     - global routing and repair (97.2 min); stopped before detailed routing
+     - -70.9 ps
+     - -2.91 ns
+     - +4.5 ps
+     - none
+     - --
+     - 18,501 um2
    * - :doc:`route_memory`
      - the routed ``rebuild_pass`` database
      - two probes of the detailed router's memory on 2,070 unwired nets
