@@ -119,9 +119,12 @@ export CTS_HOLD_MARGIN = 15
 # after 80 minutes. The tree stage repairs to a small margin on placement
 # parasitics and the routing stage to the drift that it must cover: in run
 # rebuild_pass the worst hold at FF went from +14.2 ps after global-route
-# repair to +7.8 ps on the extracted routed design (6.4 ps).
+# repair to +7.8 ps on the extracted routed design (6.4 ps). Run
+# readback_pass repaired to 12 ps and lost another 7.3 ps inside the stage
+# (port buffers, legalisation and incremental routing after the repair), so
+# the routing stage keeps 15.
 export TREE_HOLD_MARGIN = 5
-export ROUTE_HOLD_MARGIN = 12
+export ROUTE_HOLD_MARGIN = 15
 # bound on the tree stage's hold repair passes
 export CTS_HOLD_PASSES = 800
 # Each register-file clock pin is driven by one of these, placed outside
