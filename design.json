@@ -34,10 +34,10 @@
       "+test=nest",
       "+test=serial,slot_kinds",
       "+test=overflow,switch32_nested",
-      "+test=exits,past_depth",
+      "+test=exits,past_depth,drains",
       "+test=errors",
       "+test=stalls",
-      "+test=launch,switch8,token_handoff,nonholder_buffer,token_cost",
+      "+test=launch,launch_gaps,switch8,token_handoff,nonholder_buffer,token_cost",
       "+test=readback",
       "+test=core_reset,loop_exits,cascade_free",
       "+test=fabric_reset,switch32_depth",

@@ -269,6 +269,7 @@ module lestes_ws_tb;
   bit           park_exits;
   launch_req_t  launch_queue[$];
   bit           launch_enable;
+  int           launch_gap_percent;
   launch_req_t  launch_path[$];
 
   // model pick, for runs without the design
@@ -341,6 +342,7 @@ module lestes_ws_tb;
     releases_held = 0;
     park_exits = 0;
     launch_enable = 1;
+    launch_gap_percent = 0;
     last_valid[0] = 0;
     last_valid[1] = 0;
     last_ready[0] = 1;
@@ -885,7 +887,7 @@ module lestes_ws_tb;
     launch_req_t head;
     bit          ready;
     ready = launch_ready;
-    if (launch_queue.size() == 0 || !launch_enable) begin
+    if (launch_queue.size() == 0 || !launch_enable || (launch_gap_percent > 0 && rng.range(0, 99) < launch_gap_percent)) begin
       launch_valid = 1'b0;
       launch_sched = 1'(rng.next());
       launch_warp = 5'(rng.next());
@@ -2857,6 +2859,134 @@ module lestes_ws_tb;
     check_no_errors();
   endtask
 
+  // Drains taken alone. Warp 22 keeps a split for a drain whose parent
+  // releases into it, with no lower warp kept. The side arms move the kept
+  // split to other numbers, and split 7 is the last entry that the link
+  // search of the first kept warp reaches in that warp, so it must be among
+  // them on both schedulers.
+  task automatic test_drains();
+    int unsigned releases_before;
+    bit          kept_last[2] = '{0, 0};
+    bench_defaults();
+    cycle_limit = cycle + 40000;
+    errors_expected = 1;
+    model[0].launch_bound = NEVER;
+    model[1].launch_bound = NEVER;
+
+    // Run each variant on both schedulers, one drain at a time on each
+    for (int sides = 0; sides < 5; sides++) begin
+      releases_before = model[0].drain_releases + model[1].drain_releases;
+      for (int s = 0; s < 2; s++)
+        launch(s, 22, programs.inconsistent_program(0, 3, sides));
+      wait_done($sformatf("drains of warp 22 with %0d side arms", sides));
+      if (model[0].drain_releases + model[1].drain_releases != releases_before + 2)
+        error($sformatf("drains: warp 22 with %0d side arms did not release into its kept split on both schedulers", sides));
+      for (int s = 0; s < 2; s++) begin
+        if (model[s].error_warp == 22 && model[s].error_split == 7)
+          kept_last[s] = 1;
+        check_error(s, 6, model[s].error_warp, model[s].error_split);
+      end
+    end
+    for (int s = 0; s < 2; s++)
+      if (!kept_last[s])
+        error($sformatf("drains: warp 22 of scheduler %0d never kept split 7", s));
+    bench_defaults();
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // Launches with gaps. The buffer is first blocked behind a running warp,
+  // so that its count and launch_ready are known exactly while the bus
+  // changes with launch_valid low. Launches are then offered back to back
+  // while launch_ready toggles, with idle cycles between some of them.
+  task automatic test_launch_gaps();
+    int start;
+    int waiting_cycles;
+    int gap_cycles;
+    int accepts_in_row;
+    bit accepted_before;
+    bench_defaults();
+    cycle_limit = cycle + 30000;
+    model[0].launch_bound = NEVER;
+    model[1].launch_bound = NEVER;
+
+    // Block the buffer: warp 2 runs, one launch waits for it in the pending
+    // launch of scheduler 0 and one at the head of the buffer
+    launch(0, 2, programs.straight_program(120));
+    wait_until_started(2000);
+    launch(0, 2, programs.straight_program(8));
+    launch(0, 2, programs.straight_program(12));
+    while (launch_queue.size() != 0)
+      @(posedge core_clk);
+    launch_enable = 0;
+    wait_cycles(4);
+
+    // Check the port at mid-cycle, as the next edge will sample it
+    #(core_period * 0.5);
+    for (int k = 0; k < 64; k++) begin
+      if (launch_valid !== 1'b0 || launch_ready !== 1'b1)
+        error($sformatf("launch_gaps: launch_ready %b with launch_valid %b and one launch buffered, expected ready high", launch_ready,
+                        launch_valid));
+      #(core_period);
+    end
+    if (!model[0].running[2])
+      fail_now("launch_gaps: warp 2 ended before the buffer checks");
+
+    // Fill the buffer, then offer a launch on and off while it is full
+    launch(1, 3, programs.straight_program(8));
+    launch_enable = 1;
+    while (launch_queue.size() != 0)
+      @(posedge core_clk);
+    launch(1, 4, programs.straight_program(8));
+    launch_gap_percent = 50;
+    wait_cycles(3);
+    #(core_period * 0.5);
+    for (int k = 0; k < 64; k++) begin
+      if (launch_ready !== 1'b0)
+        error($sformatf("launch_gaps: launch_ready %b with launch_valid %b and two launches buffered, expected ready low", launch_ready,
+                        launch_valid));
+      #(core_period);
+    end
+    if (!model[0].running[2] || launch_queue.size() != 1)
+      fail_now("launch_gaps: the buffer emptied before the full-buffer checks");
+
+    // Back-to-back launches to free warps, with gaps, while ready toggles
+    launch_gap_percent = 30;
+    for (int k = 0; k < 3; k++)
+      for (int w = 5; w < warps; w++)
+        launch(w % 2, w, programs.straight_program(4 + k));
+    start = cycle;
+    waiting_cycles = 0;
+    gap_cycles = 0;
+    accepts_in_row = 0;
+    accepted_before = 0;
+    while (launch_queue.size() != 0) begin
+      @(posedge core_clk);
+      #(core_period * 0.5);
+      if (launch_valid === 1'b1 && launch_ready === 1'b0)
+        waiting_cycles++;
+      if (launch_valid === 1'b0 && launch_queue.size() != 0)
+        gap_cycles++;
+      if (launch_valid === 1'b1 && launch_ready === 1'b1) begin
+        if (accepted_before)
+          accepts_in_row++;
+        accepted_before = 1;
+      end else begin
+        accepted_before = 0;
+      end
+      if (cycle - start > 20000)
+        fail_now("launch_gaps: back-to-back launches were not all taken");
+    end
+    launch_gap_percent = 0;
+    $display("launch_gaps: %0d cycles waiting on launch_ready, %0d idle cycles between launches, %0d launches taken right after another",
+             waiting_cycles, gap_cycles, accepts_in_row);
+    if (waiting_cycles == 0 || gap_cycles == 0 || accepts_in_row == 0)
+      error("launch_gaps: the launches did not meet a low launch_ready, a gap and an accept right after another");
+    wait_done("launch_gaps");
+    check_counters();
+    check_no_errors();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":        test_workload();
@@ -2877,6 +3007,8 @@ module lestes_ws_tb;
       "nonholder_buffer": test_nonholder_buffer();
       "token_cost":      test_token_cost();
       "past_depth":      test_past_depth();
+      "drains":          test_drains();
+      "launch_gaps":     test_launch_gaps();
       "loop_exits":      test_loop_exits();
       "cascade_free":    test_cascade_free();
       "slot_kinds":      test_slot_kinds();
