@@ -2863,21 +2863,33 @@ module lestes_ws_tb;
   // releases into it, with no lower warp kept. The side arms move the kept
   // split to other numbers, and split 7 is the last entry that the link
   // search of the first kept warp reaches in that warp, so it must be among
-  // them on both schedulers.
+  // them on both schedulers. Every warp then keeps splits at once, so that
+  // the drains take each warp in turn as the first kept warp, and each of
+  // its kept splits as the lowest.
+  localparam int DRAIN_SPLITS_PER_WARP = 4;
+
   task automatic test_drains();
     int unsigned releases_before;
     bit          kept_last[2] = '{0, 0};
+    int          variant[5];
+    int          kept_count;
+    int          entries;
     bench_defaults();
-    cycle_limit = cycle + 40000;
+    cycle_limit = cycle + 60000;
     errors_expected = 1;
     model[0].launch_bound = NEVER;
     model[1].launch_bound = NEVER;
+    for (int sides = 0; sides < 5; sides++)
+      variant[sides] = programs.inconsistent_program(0, 3, sides);
+    for (int s = 0; s < 2; s++)
+      foreach (model[s].kept_splits[w, k])
+        model[s].kept_splits[w][k] = 0;
 
     // Run each variant on both schedulers, one drain at a time on each
     for (int sides = 0; sides < 5; sides++) begin
       releases_before = model[0].drain_releases + model[1].drain_releases;
       for (int s = 0; s < 2; s++)
-        launch(s, 22, programs.inconsistent_program(0, 3, sides));
+        launch(s, 22, variant[sides]);
       wait_done($sformatf("drains of warp 22 with %0d side arms", sides));
       if (model[0].drain_releases + model[1].drain_releases != releases_before + 2)
         error($sformatf("drains: warp 22 with %0d side arms did not release into its kept split on both schedulers", sides));
@@ -2890,6 +2902,34 @@ module lestes_ws_tb;
     for (int s = 0; s < 2; s++)
       if (!kept_last[s])
         error($sformatf("drains: warp 22 of scheduler %0d never kept split 7", s));
+
+    // Give every warp each variant once, all warps of a round together
+    for (int round = 0; round < 5; round++) begin
+      releases_before = model[0].drain_releases + model[1].drain_releases;
+      for (int w = 0; w < warps; w++)
+        for (int s = 0; s < 2; s++)
+          launch(s, w, variant[(round + w + 3 * s) % 5]);
+      wait_done($sformatf("drains of every warp, round %0d", round));
+      if (model[0].drain_releases + model[1].drain_releases != releases_before + 2 * warps)
+        error($sformatf("drains: round %0d released into %0d kept splits, expected %0d", round,
+                        model[0].drain_releases + model[1].drain_releases - releases_before, 2 * warps));
+      for (int s = 0; s < 2; s++)
+        check_error(s, 6, model[s].error_warp, model[s].error_split);
+    end
+
+    // Count the kept splits of every warp
+    for (int s = 0; s < 2; s++) begin
+      entries = 0;
+      for (int w = 0; w < warps; w++) begin
+        kept_count = 0;
+        for (int k = 0; k < 8; k++)
+          kept_count += model[s].kept_splits[w][k];
+        entries += kept_count;
+        if (kept_count < DRAIN_SPLITS_PER_WARP)
+          error($sformatf("drains: warp %0d of scheduler %0d kept only %0d different splits", w, s, kept_count));
+      end
+      $display("drains: scheduler %0d kept %0d of the %0d warp and split entries", s, entries, 8 * warps);
+    end
     bench_defaults();
     check_counters();
     check_no_errors();

@@ -180,6 +180,7 @@ package ws_model_pkg;
     int unsigned  deferred_splits[32][8];
     int unsigned  joins;
     int unsigned  drain_releases;
+    bit           kept_splits[32][8];
 
     // pairs of passes of one warp 1 to MAX_DISTANCE cycles apart, by the
     // resource they meet on and by what the pair holds
@@ -350,6 +351,8 @@ package ws_model_pkg;
         deferred_splits[w][s] = 0;
       joins = 0;
       drain_releases = 0;
+      foreach (kept_splits[w, s])
+        kept_splits[w][s] = 0;
       recent_touch.delete();
       clear_distances();
       error = 0;
@@ -1073,6 +1076,7 @@ package ws_model_pkg;
       merges++;
       if (has_parent && slot[w][parent].valid) begin
         report(6, w, s);
+        kept_splits[w][s] = 1;
         split[w][s].valid = 1;
         split[w][s].busy = 0;
         split[w][s].held = 1;
