@@ -272,6 +272,42 @@ route.
      - none
      - --
      - 18,501 um2
+   * - :doc:`capture_pass`
+     - ``e48b627``, from an empty build folder, flow of ``6720eab``
+     - clock tree and repair (21.8 min)
+     - -2.7 ps
+     - 0.00 ns
+     - +5.0 ps
+     - --
+     - --
+     - 18,038 um2
+   * - :doc:`capture_pass`
+     - ``e48b627``, flow of ``6720eab``
+     - global routing, repair and capture skew (82.5 min)
+     - -18.5 ps
+     - -0.04 ns
+     - -3.7 ps
+     - none
+     - --
+     - 18,485 um2
+   * - :doc:`untimed_place`
+     - ``e48b627``, global placement without its timing-driven mode
+     - clock tree and repair (32.3 min)
+     - -43.5 ps
+     - -2.57 ns
+     - +4.0 ps
+     - --
+     - --
+     - 18,593 um2
+   * - :doc:`balance_trial`
+     - ``e48b627``, the placed :doc:`capture_pass`, tree with ``-balance_levels``
+     - clock tree, stopped after setup repair (the same tree as without the option)
+     - -2.3 ps (setup repair)
+     - --
+     - --
+     - --
+     - --
+     - --
    * - :doc:`route_memory`
      - the routed ``rebuild_pass`` database
      - two probes of the detailed router's memory on 2,070 unwired nets
