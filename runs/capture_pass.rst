@@ -86,5 +86,27 @@ reached when its buffer bound stopped it.
 Detailed routing
 ----------------
 
-Detailed routing of this database was started after the stage, with setup
-nearly met and no overflow. Its figures are not in this record yet.
+Detailed routing started on 12 threads with setup nearly met and no
+overflow, and had not ended when this record was written: it was in its
+third optimization pass, 2 hours 7 minutes in, and was stopped there.
+It converges more slowly than in :doc:`clean_pass`, which had the same
+outline with about 2,000 fewer cells (wall time of each pass in
+parentheses)::
+
+    [INFO DRT-0199]   Number of violations = 70995.    (first pass, 32.0 min)
+    [INFO DRT-0199]   Number of violations = 16158.    (44.0 min)
+    [INFO DRT-0199]   Number of violations = 14008.    (38.6 min)
+
+against 59,629, 11,045 and 9,193 after passes of 22, 27 and 23 minutes in
+:doc:`clean_pass`, whose fourth pass reached 232. The peak was 46.4 GB of
+the machine's 47. The most likely cause is the 5,429 hold buffers that this
+run adds in the routing stage (3,922 in chains at the ports, 1,507 by
+hold repair), which may crowd the pin edges. That is not shown: the
+congestion map and the violations by region were not read.
+
+Not run
+-------
+
+The rest of detailed routing, the ECO stage, fill, GDS and sign-off did
+not run on this database, so the RTL of this run has no extracted or
+signed-off figures.

@@ -290,6 +290,15 @@ route.
      - none
      - --
      - 18,485 um2
+   * - :doc:`capture_pass`
+     - ``e48b627``, flow of ``6720eab``
+     - detailed routing, stopped in its third pass (14,008 violations after the second)
+     - --
+     - --
+     - --
+     - none
+     - 14,008
+     - --
    * - :doc:`untimed_place`
      - ``e48b627``, global placement without its timing-driven mode
      - clock tree and repair (32.3 min)

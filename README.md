@@ -28,21 +28,29 @@ arrive up to 83.8 ps after the flops' mean at SS against 60 ps
 ([runs/rebuild_signoff.rst](runs/rebuild_signoff.rst)).
 `runs/signoff.csv` holds that run's figures.
 
-The failing setup classes are logic 20 to 25 gates deep: the flop-table
-readback through the R2 lookup's pass select (the worst after the swaps,
-`u_sched0.r3_drain` to `tbl_data[10]`), the split table's ahead link
-(`valid_r` to `pre_link`), the tag RAM read to `r3_x_mask`, and `r3_warp`
-to the split-table state. Repairs after routing do not reach them: ECO
-repairs on the extraction reached -10.3 ps, but a route of the touched nets
-alone needs more memory than the machine has, under jemalloc as under the
-C library's allocator ([runs/route_memory.rst](runs/route_memory.rst)),
-and a second full route from the guides lost 44 ps and ended at -54.1 ps.
-So the chain to the GDS keeps the swaps alone. The first class has an RTL
-change, commit `ded99e2`: flop-table reads get a lookup of their own, so the
-R2 pass select reaches only the read's grant. The bench, mutants and
-four-state simulation pass on it, and it synthesizes to 138,774 cells
-(133,661 before); it was built to placement (run `readback_trial`), not further, so every
-layout figure here is of the RTL before it.
+The failing setup classes of that run are logic 20 to 25 gates deep: the
+flop-table readback through the R2 lookup's pass select, the split table's
+ahead link (`valid_r` to `pre_link`), the tag RAM read to `r3_x_mask`, and
+`r3_warp` to the split-table state. Two RTL changes answer them: `ded99e2`
+gives flop-table reads a lookup of their own, and `e48b627` decodes the R4
+pass selects to one-hot registers, builds the drain link as an AND-OR,
+selects the R3 mask late and loads launch entries off `launch_valid`. Both
+are in the RTL of this tree, which has no sign-off figures yet. Run
+`capture_pass` built it from an empty folder of a clean clone of commit
+`6720eab`: 137,436 cells after synthesis, -2.7 ps after the tree (21.8
+minutes), and after global routing with the new capture skew -18.5 ps
+(TNS -0.04 ns, three flop-table readback endpoints) and hold -3.7 ps at FF
+on one register-file write data pin, where the hold repair stopped at its
+buffer bound. Its detailed routing converged more slowly than in earlier
+runs (14,008 violations after the second optimization pass, against 9,193
+in `clean_pass`) and was stopped in its third pass, 2 hours 7 minutes in,
+so this RTL has no routed, extracted or signed-off figures
+([runs/capture_pass.rst](runs/capture_pass.rst)). The gated
+stage registers are clocked up to 45 ps after the free flops on average
+([runs/readback_pass.rst](runs/readback_pass.rst)), and the worst classes
+launch from them, so the routing stage delays the clocks of capture flops
+that still miss setup (22 flops, 32 buffers in `capture_pass`, which took
+the stage's setup from -43.1 to -13.8 ps before hold repair).
 
 The RTL was changed after its freeze at `1b1635a`, each change with its
 reason in the specification's RTL freeze section: the return is registered
@@ -102,25 +110,35 @@ estimate of about 49,000 cells, which the design misses by a factor of 2.7
 ### Stage times
 
 Wall time and peak memory of each stage, from `build/flow/reports/times`,
-on 8 threads (detailed routing on 12). Run `rebuild_pass` rebuilt the
+on 8 threads (detailed routing on 12). Run `capture_pass` built the RTL of
+this tree from a clean clone of commit `6720eab` on a new machine. Run `rebuild_pass` rebuilt the
 frozen design from a clean clone of commit `0794af4` on a new machine;
 run `clean_pass` is the previous rebuild, whose later stages ran on its
 routed database.
 
-| stage | `rebuild_pass` | `clean_pass` |
-|---|---|---|
-| synthesis | 6.6 min, 1.0 GB | 7.7 min, 1.0 GB |
-| floorplan, macros, taps, pins, grid, scan swap | 1.8 min, 1.6 GB | 2.3 min, 1.6 GB |
-| constraints of both modes | 2.2 min, 1.2 GB | 2.2 min, 1.2 GB |
-| global placement | 50.0 min, 2.9 GB | 56.7 min, 2.8 GB |
-| placement repair, detailed placement, stitching | 4.2 min, 2.1 GB | 3.9 min, 2.2 GB |
-| clock tree and repair | 104.0 min, 6.1 GB | 73.3 min, 5.8 GB |
-| global routing and repair | 51.8 min, 8.6 GB | 28.3 min, 8.3 GB |
-| detailed routing (12 threads) | 104.7 min, 44.9 GB, 0 violations | 94.8 min, 43.7 GB |
-| ECO stage, threshold swaps | 22.4 min, 10.4 GB (run `rebuild_signoff`) | 23.1 min, 10.3 GB (run `swap_signoff`) |
-| fill, final views and GDS | 5.6 min, 7.2 GB (run `rebuild_signoff`) | 5.3 min, 7.0 GB (run `swap_signoff`) |
+| stage | `capture_pass` | `rebuild_pass` | `clean_pass` |
+|---|---|---|---|
+| synthesis | 8.4 min, 1.0 GB | 6.6 min, 1.0 GB | 7.7 min, 1.0 GB |
+| floorplan, macros, taps, pins, grid, scan swap | 1.9 min, 1.7 GB | 1.8 min, 1.6 GB | 2.3 min, 1.6 GB |
+| constraints of both modes | 2.6 min, 1.3 GB | 2.2 min, 1.2 GB | 2.2 min, 1.2 GB |
+| global placement | 59.9 min, 3.0 GB (beside `untimed_place`) | 50.0 min, 2.9 GB | 56.7 min, 2.8 GB |
+| placement repair, detailed placement, stitching | 4.2 min, 2.3 GB | 4.2 min, 2.1 GB | 3.9 min, 2.2 GB |
+| clock tree and repair | 21.8 min, 4.7 GB | 104.0 min, 6.1 GB | 73.3 min, 5.8 GB |
+| global routing and repair | 82.5 min, 7.7 GB | 51.8 min, 8.6 GB | 28.3 min, 8.3 GB |
+| detailed routing (12 threads) | stopped in its third pass after 127 min, 46.4 GB peak, 14,008 violations after the second | 104.7 min, 44.9 GB, 0 violations | 94.8 min, 43.7 GB |
+| ECO stage, threshold swaps | not run | 22.4 min, 10.4 GB (run `rebuild_signoff`) | 23.1 min, 10.3 GB (run `swap_signoff`) |
+| fill, final views and GDS | not run | 5.6 min, 7.2 GB (run `rebuild_signoff`) | 5.3 min, 7.0 GB (run `swap_signoff`) |
 
-Neither run meets the 4.5 hours asked for. In `rebuild_pass` about an
+No run meets the 4.5 hours asked for. `capture_pass` reached the end of
+global routing in 3 hours 1 minute, and its detailed routing had not ended
+2 hours 7 minutes later. In `capture_pass` the tree stage
+took 21.8 minutes, since the register-file chains and the tree stage's
+small hold margin leave its hold repair 221 endpoints; the routing stage's
+hold repair to 15 ps (1,659 endpoints, stopped at its buffer bound) and its
+setup repair to the 45 ps margin take most of its 82.5 minutes. Global
+placement without its timing-driven mode took 3.9 minutes, but left
+-43.5 ps after the tree against -2.7 ps ([runs/untimed_place.rst](runs/untimed_place.rst)),
+so it is not used. In `rebuild_pass` about an
 hour of the tree stage went to hold repair on one register-file write
 data pin, whose clock arrives 95 ps after its data's register against a
 50 ps library hold time; `-max_passes` did not bound it. Commit `d9ba68b`
@@ -140,9 +158,12 @@ pass grows at the same rate, so the memory is the router's own (run
 - Specification, interface, integration notes and the review table
   ([doc/](doc/)), with the forward-progress rule, its proof and its review.
 - Full-size RTL, reference model and self-checking bench: the twelve bench
-  runs (seventeen tests) pass, with the workload at 2.0 issues and 2.0
-  returns per clock, `switch8` included. Coverage and mutants pass and run
-  in CI.
+  runs pass, with the workload at 2.0 issues and 2.0 returns per clock,
+  `switch8` included. Coverage (98.7% of lines, 98.4% of branches) and
+  mutants (30 of 30, 18 of 20 in control) pass on the RTL and bench of this
+  tree and run in CI. The `drains` test reaches the drain link of every
+  warp as the first kept warp, and was seen to fail on four broken copies
+  of the link.
 - RTL changes after the freeze, each with its reason, and the RTL's
   assertions for the token and the new return stage, each seen to fail on a
   broken copy.
@@ -169,10 +190,10 @@ pass grows at the same rate, so the memory is the router's own (run
   bits in use, and kills eight throw-away mutants. The ECO flow creates the
   new flip-flops, and its checks of them are each seen to fail on a damaged
   input (`make check-parity-checks`).
-- CI runs the function checks and the flow checks beside the flow: 18
-  minutes for a clean clone of commit `ded99e2` (the RTL of this tree) with
-  an empty `HOME`, all seven steps passing, with runs `tree_rerun` and
-  `readback_trial` beside it.
+- CI runs the function checks and the flow checks beside the flow: 19
+  minutes for a clean clone of commit `bd10a59` (the RTL, bench and flow of
+  this tree) with an empty `HOME`, all seven steps passing, with run
+  `capture_pass` in its routing stage beside it.
 
 ### Open
 
@@ -182,9 +203,23 @@ pass grows at the same rate, so the memory is the router's own (run
   already at the fastest threshold. ECO repairs that size and buffer reach
   -10.3 ps on the extraction, but the route of the nets they touch needs
   more memory than the machine has, and a second full route from the
-  guides ended at -54.1 ps. The RTL change for the flop-table readback
-  (the worst class after the swaps) is in the RTL but has not been built
-  through the flow; the other classes have no fix yet.
+  guides ended at -54.1 ps. The RTL of this tree, with its changes for
+  these classes, reached -18.5 ps after global routing in `capture_pass`;
+  its detailed routing did not end (see the next item), so it has no
+  routed or signed-off figures. Its three failing
+  endpoints there are flop-table readback registers, which launch from the
+  gated R3 stage register `r3_drain`.
+- Detailed routing of `capture_pass` left 70,995, 16,158 and 14,008
+  violations after its first three passes (32, 44 and 39 minutes), against
+  59,629, 11,045 and 9,193 in `clean_pass`, and peaked at 46.4 GB of the
+  machine's 47. The 5,429 hold buffers of its routing stage are a likely
+  cause, not shown; the congestion map was not read.
+- Hold repair on global-route parasitics stopped at its buffer bound
+  (`ROUTE_HOLD_BUFFER_PERCENT` = 1, 1,507 buffers) with 1,659 endpoints
+  below its 15 ps margin at the start, and `capture_pass` left global
+  routing at -3.7 ps at FF on a register-file write data pin
+  (`u_sched0.u_reconv.u_rtag_ram2`). The ECO stage repairs no hold. The
+  bound is 2% from commit `fbe2fb4`, which no run has used yet.
 - The register-file clock pins arrive up to 83.8 ps after the flops' mean
   at SS on the routed design (limit 60 ps, `make layout-figures`, run
   `rebuild_signoff`). Every one sits behind one to four of the tree
@@ -231,10 +266,17 @@ pass grows at the same rate, so the memory is the router's own (run
   selection (33 lines); no drawn mutant has landed in it yet, and the
   assertion that it equals the R2 lookup on every granted read was seen to
   fail only on a hand-broken copy.
-- Four mutants survive in the last draw: 31 and 109 change slot 0 in ways
-  that no input reaches (slot 0 is always a warp's root slot: it never has
-  a parent and is never serial), 92 only opens a clock gate more often, and
-  99 leaves `token_valid` set in a free warp, which no register shows.
+- Two mutants survive in the last draw. 93 holds the held term of a
+  split-table clock-gate enable at 1, which only opens the gate more often.
+  100 keeps `token_valid` of warp 11 from clearing when the warp ends or
+  loses its token; the warp then has no valid split, and the next launch
+  rewrites it. Both are arguments; the sign-off command's prover decided
+  neither. In the draw before, 31, 109, 92 and 99 survived with similar
+  arguments.
+- Of the 192 drain-link entries of each scheduler, 40 and 45 are never
+  read with a valid link in any bench run, so a mutant there would survive.
+  No break of the launch handshake was found that only `launch_gaps`
+  catches; the two tried fail every run.
 - In shift mode the issue valid flops, which have an asynchronous clear and
   are not in a chain, can hold an unknown value; nothing in the chains
   depends on them.
