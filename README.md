@@ -66,7 +66,8 @@ patches in `eco/`, the specification's Tag parity ECO section, the flow in
 `flow/parity.mk` and the configuration `signoff/lestes_ws_eco.toml`. The
 check in R3 missed by about 450 ps, so its result is now registered in
 four new flip-flops per scheduler and reported with the pass's other
-errors, ahead of them. On the swapped routed database its cones and flops
+errors, ahead of them. The change was asked for with no new register, so
+this departure stays open. On the swapped routed database its cones and flops
 took 737 cells (587 in the tag channels) with no start cell moved, and the
 changed endpoints miss setup by 17.3 ps and hold by 10.4 ps on placement
 estimates ([runs/parity_precedence.rst](runs/parity_precedence.rst)). The
