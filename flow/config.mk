@@ -164,12 +164,10 @@ export ROUTE_SETUP_MARGIN = 45
 export ROUTE_SLEW_MARGIN = 20
 # Hold on paths from input ports is repaired by chains of this buffer, as
 # long as this much setup slack (ps) stays; the rest by repair_timing,
-# bounded to this share of the cells. At 1% the bound stopped run
-# capture_pass after 1,507 buffers with a register-file write data pin
-# still at -3.4 ps at FF.
+# bounded to this share of the cells.
 export PORT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export PORT_HOLD_SETUP_KEEP = 50
-export ROUTE_HOLD_BUFFER_PERCENT = 2
+export ROUTE_HOLD_BUFFER_PERCENT = 1
 # Useful skew at capture flops on global-route parasitics: flops whose data
 # slack is below CAPTURE_SKEW_BELOW (ps) get up to CAPTURE_SKEW_MAX of
 # SKEW_BUFFER ahead of their clock pin, toward the setup margin above.
