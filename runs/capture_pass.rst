@@ -87,26 +87,122 @@ Detailed routing
 ----------------
 
 Detailed routing started on 12 threads with setup nearly met and no
-overflow, and had not ended when this record was written: it was in its
-third optimization pass, 2 hours 7 minutes in, and was stopped there.
-It converges more slowly than in :doc:`clean_pass`, which had the same
-outline with about 2,000 fewer cells (wall time of each pass in
-parentheses)::
+overflow. A first attempt was stopped in its third pass, 2 hours 7 minutes
+in, when the session that ran it ended. The second attempt (route, ECO
+stage, fill and GDS by ``make gds`` in the same clone, brought to commit
+``0691d01``, whose stage inputs equal those of ``6720eab``) read the same
+global-route database and repeated the first attempt's counts exactly, then
+ended clean. Passes, from the route log (wall time of each pass)::
 
-    [INFO DRT-0199]   Number of violations = 70995.    (first pass, 32.0 min)
-    [INFO DRT-0199]   Number of violations = 16158.    (44.0 min)
-    [INFO DRT-0199]   Number of violations = 14008.    (38.6 min)
+    [INFO DRT-0199]   Number of violations = 70995.    (33.7 min)
+    [INFO DRT-0199]   Number of violations = 16158.    (45.3 min)
+    [INFO DRT-0199]   Number of violations = 14008.    (37.5 min)
+    [INFO DRT-0199]   Number of violations = 525.      (24.5 min)
+    [INFO DRT-0199]   Number of violations = 14.       (5.2 min)
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 26:17:32, elapsed time = 02:27:36, memory = 38900.00 (MB), peak = 46434.21 (MB)
+    route: 0 violations after detailed routing
+    [INFO ANT-0002] Found 0 net violations.
 
-against 59,629, 11,045 and 9,193 after passes of 22, 27 and 23 minutes in
-:doc:`clean_pass`, whose fourth pass reached 232. The peak was 46.4 GB of
-the machine's 47. The most likely cause is the 5,429 hold buffers that this
-run adds in the routing stage (3,922 in chains at the ports, 1,507 by
-hold repair), which may crowd the pin edges. That is not shown: the
-congestion map and the violations by region were not read.
+The stage took 154.1 minutes (``reports/times/route.txt``: 9,245 s and
+47,548,628 KiB, that is 45.3 GiB of peak resident memory; the machine has
+47 GiB), against 94.8 minutes in
+:doc:`clean_pass`. Its first three passes leave about 1.5 times the
+violations of :doc:`clean_pass` and take 1.6 times as long. The 5,429 hold
+buffers of the routing stage (3,922 in chains at the ports, 1,507 by hold
+repair) remain the most likely cause; it is not shown, since the
+violations were not read by region (the router writes its report only at
+the fifth pass and at the end, by which point fewer than 20 were left).
 
-Not run
--------
+ECO stage, fill and GDS
+-----------------------
 
-The rest of detailed routing, the ECO stage, fill, GDS and sign-off did
-not run on this database, so the RTL of this run has no extracted or
-signed-off figures.
+The ECO stage extracts the routed design and swaps threshold flavours
+on it, keeping every wire (10.6 minutes, 9.2 GiB)::
+
+    slow   setup WNS    -45.2 ps  TNS    -1131.2 ps   hold WNS     19.8 ps  TNS        0.0 ps
+    fast   setup WNS    233.6 ps  TNS        0.0 ps   hold WNS      1.8 ps  TNS        0.0 ps
+    LVT 26.1 %, RVT 64.1 %, SLVT 9.8 %
+    ... (threshold swaps)
+    slow   setup WNS    -23.9 ps  TNS      -36.7 ps   hold WNS     19.8 ps  TNS        0.0 ps
+    fast   setup WNS    233.6 ps  TNS        0.0 ps   hold WNS      1.8 ps  TNS        0.0 ps
+    LVT 25.9 %, RVT 63.7 %, SLVT 10.4 %
+    eco: 938 cells took another threshold flavour, placement unchanged
+
+The drift from the end of global routing to extraction is 26.7 ps
+(-18.5 to -45.2 ps, 191 endpoints below 0), about that of
+:doc:`rebuild_pass` (26 ps) and under the 45 ps setup margin of the routing
+stage's first repair. The hold miss at FF that the global-route repair
+left (-3.7 ps) reads +1.8 ps on extraction. Fill took 5.3 minutes and the
+GDS merge 0.4.
+
+.. list-table:: Extracted setup at SS and hold at FF, after the ECO stage's swaps
+   :header-rows: 1
+
+   * -
+     - :doc:`rebuild_pass` (RTL ``0794af4``)
+     - this run (RTL ``e48b627``)
+   * - WNS before the swaps
+     - -68.4 ps
+     - -45.2 ps
+   * - WNS after the swaps
+     - -37.4 ps
+     - -23.9 ps
+   * - TNS after the swaps
+     - -0.61 ns
+     - -0.04 ns
+   * - hold at FF
+     - +7.8 ps
+     - +1.8 ps
+   * - swaps
+     - 1,437
+     - 938
+
+Stage times
+-----------
+
+From ``reports/times/`` of the build folder (wall time; peak resident
+memory in GiB; earlier records give GNU time's KiB divided by 10^6 as GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - peak memory
+   * - synthesis
+     - 8.4
+     - 0.97 GiB
+   * - floorplan to scan insertion
+     - 1.9
+     - 1.6 GiB
+   * - global placement (beside two trial runs)
+     - 59.9
+     - --
+   * - placement repair, detailed placement, stitching
+     - 4.2
+     - 2.2 GiB
+   * - clock tree and repair
+     - 21.8
+     - 4.5 GiB
+   * - global routing and repair
+     - 82.5
+     - 7.4 GiB
+   * - detailed routing (12 threads)
+     - 154.1
+     - 45.3 GiB
+   * - ECO stage (threshold swaps)
+     - 10.6
+     - 9.2 GiB
+   * - fill and final views
+     - 5.3
+     - 6.2 GiB
+   * - GDS merge
+     - 0.4
+     - 1.2 GiB
+
+To GDS that is about 5 hours 50 minutes (synthesis to GDS, the two
+detailed-routing attempts not added), against the 4.5 hours the project
+aims at for a whole ``make signoff``.

@@ -292,13 +292,22 @@ route.
      - 18,485 um2
    * - :doc:`capture_pass`
      - ``e48b627``, flow of ``6720eab``
-     - detailed routing, stopped in its third pass (14,008 violations after the second)
-     - --
-     - --
-     - --
+     - detailed routing (154.1 min, second attempt; the first was stopped in its third pass), extracted at the start of the ECO stage
+     - -45.2 ps
+     - -1.13 ns
+     - +1.8 ps
      - none
-     - 14,008
-     - --
+     - 0
+     - 18,485 um2
+   * - :doc:`capture_signoff`
+     - ``e48b627``, the routed ``capture_pass`` with the ECO stage's 938 swaps, commit ``0691d01``
+     - sign-off (SIGNOFF FAIL: data slew; setup open; record)
+     - -23.9 ps
+     - -0.04 ns
+     - +1.7 ps
+     - none
+     - 0
+     - 18,299 um2
    * - :doc:`untimed_place`
      - ``e48b627``, global placement without its timing-driven mode
      - clock tree and repair (32.3 min)
@@ -328,10 +337,10 @@ route.
      - --
 
 Stage times and peak memory of each stage are in :doc:`flow_pass`,
-:doc:`clean_pass` and :doc:`rebuild_pass`.
+:doc:`clean_pass`, :doc:`rebuild_pass` and :doc:`capture_pass`.
 
 ``runs/signoff.csv`` holds the figures of the sign-off run of
-:doc:`rebuild_signoff`, written by ``signoff run --record``.
+:doc:`capture_signoff`, written by ``signoff run --record``.
 
 Synthesis alone, ``WARPS`` = 24 at commit ``95cd507``: 120,446 cells, of
 which 14,050 are buffers, and 17,713 um2 (ORFS synthesis, its own report).

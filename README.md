@@ -11,55 +11,51 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 The design is **not signed off**, and release 1.0 has not been made.
 
-The sign-off figures below come from run `rebuild_signoff`: the sign-off
-command with `--record` on the routed database of run `rebuild_pass` (a
-build from an empty folder of a clean clone of commit `0794af4`, the RTL
-of `053c330`) after the ECO stage's threshold swaps, fill and GDS, which
-ran from commit `37abf54` with the same stage inputs. Of its classes 25
-pass, data slew and clock-pin slew now among them, with LVS, DRC, static IR
-drop (1.84% on VDD, 1.40% on VSS), equivalence and gate-level simulation.
-Setup at SS stays open at -37.4 ps (TNS -0.61 ns, 40 endpoints, was -45.1
-ps in `swap_signoff`). The run read FAIL because two pending rows, for
-data and clock-pin slew, no longer matched a miss; they were removed, and
-a later `signoff run --only slack,electrical,clocks` on the same swapped
-database read electrical and clocks PASS and slack OPEN against its row. The
-project's own layout figures fail one check: the register-file clock pins
-arrive up to 83.8 ps after the flops' mean at SS against 60 ps
-([runs/rebuild_signoff.rst](runs/rebuild_signoff.rst)).
+The sign-off figures below come from run `capture_signoff`: the sign-off
+command with `--record` on the final database of run `capture_pass` (RTL
+`e48b627`, built from an empty folder of a clean clone of commit `6720eab`
+through global routing, then detailed routing, the ECO stage's threshold
+swaps, fill and GDS in the same clone brought to commit `0691d01`, whose
+stage inputs equal those of `6720eab`). Of its classes 26 pass, among them
+LVS, DRC, static IR drop (1.84% on VDD, 1.39% on VSS), clock-pin slew,
+capacitance, equivalence and gate-level simulation. Two classes are not
+met, both in `signoff/pending` with their figures:
+
+- setup at SS, -23.9 ps (TNS -0.04 ns, 3 of 29,534 endpoints, all
+  flop-table readback registers), against -37.4 ps in the previous
+  sign-off (`rebuild_signoff`, RTL `0794af4`);
+- data slew, 54 pins over 320 ps at SS on three nets (worst 379.1 ps),
+  which passed in `rebuild_signoff`.
+
+The run itself read SIGNOFF FAIL, since data slew was not yet a pending
+row; the row was added after it. Hold is met at every corner (+1.7 ps at
+FF). The project's own layout figures fail one check: the register-file
+clock pins arrive up to 80.3 ps after the flops' mean at SS against 60 ps
+([runs/capture_signoff.rst](runs/capture_signoff.rst)).
 `runs/signoff.csv` holds that run's figures.
 
-The failing setup classes of that run are logic 20 to 25 gates deep: the
-flop-table readback through the R2 lookup's pass select, the split table's
-ahead link (`valid_r` to `pre_link`), the tag RAM read to `r3_x_mask`, and
-`r3_warp` to the split-table state. Two RTL changes answer them: `ded99e2`
-gives flop-table reads a lookup of their own, and `e48b627` decodes the R4
-pass selects to one-hot registers, builds the drain link as an AND-OR,
-selects the R3 mask late and loads launch entries off `launch_valid`. Both
-are in the RTL of this tree, which has no sign-off figures yet. Run
-`capture_pass` built it from an empty folder of a clean clone of commit
-`6720eab`: 137,436 cells after synthesis, -2.7 ps after the tree (21.8
-minutes), and after global routing with the new capture skew -18.5 ps
-(TNS -0.04 ns, three flop-table readback endpoints) and hold -3.7 ps at FF
-on one register-file write data pin, where the hold repair stopped at its
-buffer bound. Its detailed routing converged more slowly than in earlier
-runs (14,008 violations after the second optimization pass, against 9,193
-in `clean_pass`) and was stopped in its third pass, 2 hours 7 minutes in,
-so this RTL has no routed, extracted or signed-off figures
-([runs/capture_pass.rst](runs/capture_pass.rst)). The gated
-stage registers are clocked up to 45 ps after the free flops on average
-([runs/readback_pass.rst](runs/readback_pass.rst)), and the worst classes
-launch from them, so the routing stage delays the clocks of capture flops
-that still miss setup (22 flops, 32 buffers in `capture_pass`, which took
-the stage's setup from -43.1 to -13.8 ps before hold repair).
+The worst setup path launches from `u_sched0.r1_warp[0]`, a register behind
+the R1 stage's clock gate clocked at 435 ps at SS, and is captured by a
+free register at 358 ps: the gated branch launches 77 ps late, about three
+times the miss. The data path itself is 32 cells. The three slew nets are
+a 98.5 um net of an OR4x1 in the register-address decode and two wide
+buffer loads (92 and 46 pins) that the routing stage's slew repair on
+global-route parasitics left. Both classes need new or larger cells after
+detailed routing, so a second detailed route (`make eco_repair eco_route`),
+which in `rebuild_signoff` lost 44 ps against its repairs' estimate and
+which was not run on this database.
 
 The RTL was changed after its freeze at `1b1635a`, each change with its
 reason in the specification's RTL freeze section: the return is registered
 at its port (return to eligible in 5 cycles of the allowed 6), the mask RAM
 read-gate enable comes from flip-flops and the forwards moved ahead of the
-compare, and the slot token guarantees that every program whose nesting
+compare, the slot token guarantees that every program whose nesting
 depth on one path is at most eight completes (review rows 20 to 26 in
-[doc/design_review.rst](doc/design_review.rst)). The outline stays the
-frozen one (core 144.288 x 230.040 um, die 34,005 um2).
+[doc/design_review.rst](doc/design_review.rst)), flop-table reads have a
+lookup of their own (`ded99e2`), and `e48b627` decodes the R4 pass selects
+to one-hot registers, builds the drain link as an AND-OR, selects the R3
+mask late and loads launch entries off `launch_valid`. The outline stays
+the frozen one (core 144.288 x 230.040 um, die 34,005 um2).
 
 The late change, tag parity, is written as an ECO: the RTL and bench
 patches in `eco/`, the specification's Tag parity ECO section, the flow in
@@ -67,55 +63,61 @@ patches in `eco/`, the specification's Tag parity ECO section, the flow in
 check in R3 missed by about 450 ps, so its result is now registered in
 four new flip-flops per scheduler and reported with the pass's other
 errors, ahead of them. The change was asked for with no new register, so
-this departure stays open. On the swapped routed database its cones and flops
-took 737 cells (587 in the tag channels) with no start cell moved, and the
-changed endpoints miss setup by 17.3 ps and hold by 10.4 ps on placement
-estimates ([runs/parity_precedence.rst](runs/parity_precedence.rst)). The
-ECO is neither routed nor signed off, since its route is the same
-incremental route. The hand-off views (`make handoff`) were built and
-checked from the frozen swapped database, not from a signed-off ECO
+this departure stays open. On the swapped routed database of an earlier
+RTL its cones and flops took 737 cells (587 in the tag channels) with no
+start cell moved, and the changed endpoints miss setup by 17.3 ps and hold
+by 10.4 ps on placement estimates
+([runs/parity_precedence.rst](runs/parity_precedence.rst)). The ECO has
+not been run on the `capture_pass` database, and is neither routed nor
+signed off, since its route is a full detailed route. The hand-off views
+(`make handoff`) were built and checked from the frozen swapped database
+of `swap_signoff`, not from a signed-off ECO
 ([runs/handoff_swap.rst](runs/handoff_swap.rst)).
 
 ![floorplan of the placed design](runs/layout_plan.svg)
 
-The picture is the placed and stitched design of run `clean_pass`, from
-which every later run of this table starts: the 24 register-file macros in blue, the standard-cell
-density in grey and the signal pins in red on the east and north edges
-(`make picture-plan`, drawn by `scripts/layout_svg.py`).
+The picture is the placed and stitched design of run `capture_pass`: the
+24 register-file macros in blue, the standard-cell density in grey and the
+signal pins in red on the east and north edges (`make picture-plan`, drawn
+by `scripts/layout_svg.py`). The routed layout of the same run is
+[runs/layout_final.png](runs/layout_final.png) (`make picture-final`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-37.4 ps**, TNS -0.61 ns, 40 endpoints, after 1,437 threshold swaps; ECO repairs routed again reach only -54.1 ps | sign-off, run `rebuild_signoff` |
-| hold at every corner | >= 0 | +7.8 ps at FF | sign-off, run `rebuild_signoff` |
-| data slew, capacitance, fanout | Liberty and SDC limits | pass; worst data slew 312.6 ps at SS | sign-off, run `rebuild_signoff` |
-| clock-pin slew at TT | at most 60 ps | pass | sign-off, run `rebuild_signoff` |
-| static IR drop | at most 2% per rail | VDD 1.84%, VSS 1.40% (register-file power from their views, so estimates) | sign-off, run `rebuild_signoff` |
-| DRC, LVS, antennas | clean | pass; LVS traces metal to the cells' pins (no device extraction in this kit), DRC on 72 of 360 windows; no antenna rules in the kit | sign-off, run `rebuild_signoff` |
-| routing | no violation | 0 router violations, no global-route overflow | flow, run `clean_pass` |
-| issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-23.9 ps**, TNS -0.04 ns, 3 endpoints, after 938 threshold swaps | sign-off, run `capture_signoff` |
+| hold at every corner | >= 0 | +1.7 ps at FF | sign-off, run `capture_signoff` |
+| data slew | at most 320 ps | **54 pins over at SS** (worst 379.1 ps), 45 at TT, 49 at FF, on three nets | sign-off, run `capture_signoff` |
+| capacitance, fanout | Liberty and SDC limits | capacitance passes (worst 15.3 of 23.04 fF); neither Liberty nor the SDC limits fanout | sign-off, run `capture_signoff` |
+| clock-pin slew at TT | at most 60 ps | pass, 53.6 ps | sign-off, run `capture_signoff` |
+| static IR drop | at most 2% per rail | VDD 1.84%, VSS 1.39% (register-file power from their views, so estimates) | sign-off, run `capture_signoff` |
+| DRC, LVS, antennas | clean | pass; LVS traces metal to the cells' pins (no device extraction in this kit), DRC on 72 of 360 windows; no antenna rules in the kit | sign-off, run `capture_signoff` |
+| routing | no violation | 0 router violations, 0 antenna violations, no global-route overflow | flow, run `capture_pass` |
+| issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload`, sign-off run `capture_signoff` |
 | return to eligible | at most 6 cycles | 5 cycles, asserted in the RTL and checked by the bench | bench, all runs |
 | pick to issue port | at most 4 cycles | 3 cycles, asserted in the RTL | bench, all runs |
 | forward progress | a legal warp completes | every program with nesting depth at most 8 on one path (specification, Out of slots); `switch8`, three 32-way switch cases and the review's cases pass; a program past the depth reports cause 5 | bench |
-| SLVT share | at most 35% | 10.5% after the swaps | flow, run `clean_pass` |
-| utilization, aspect | 56%, 1.6:1 long side east | 57.91% of the frozen outline at the floorplan; 1.594 | run `clean_pass` |
+| SLVT share | at most 35% | 10.4% of the cells after the swaps | flow, run `capture_pass` |
+| utilization, aspect | 56%, 1.6:1 long side east | 59.22% of the frozen outline for this netlist at the floorplan; 1.594 | run `capture_pass` |
 | outline | from the first synthesis at 56% | core 144.288 x 230.040 um, die 146.448 x 232.200 um (34,005 um2), frozen | run `first_pass` |
-| cells | about 49,000 | 133,661 synthesized, 149,992 after routing (`WARPS` = 24) | run `clean_pass` |
-| coverage | 90% of lines and branches | pass | sign-off, run `rebuild_signoff` |
-| mutants | 85% of 30, 70% of 20 in control | pass, four survivors listed below | sign-off, run `rebuild_signoff` |
+| cells | about 49,000 | 137,412 synthesized (sign-off's count; 137,436 in the flow's), 152,165 after routing (`WARPS` = 24) | runs `capture_signoff`, `capture_pass` |
+| coverage | 90% of lines and branches | pass, 98.7% and 98.4% | sign-off, run `capture_signoff` |
+| mutants | 85% of 30, 70% of 20 in control | pass, 30 of 30 and 18 of 20; survivors listed below | sign-off, run `capture_signoff` |
 | tag parity ECO | same limits, outline, pins and macros kept | 737 cells added (587 in the tag channels), 35 removed, no start cell moved; changed endpoints -17.3 ps setup and -10.4 ps hold on placement estimates; not routed | run `parity_precedence` |
 
 `WARPS` is 24, the value in the allowed range (24 to 32) nearest the
-estimate of about 49,000 cells, which the design misses by a factor of 2.7
+estimate of about 49,000 cells, which the design misses by a factor of 2.8
 (see [runs/trial_w32.rst](runs/trial_w32.rst)).
 
 ### Stage times
 
 Wall time and peak memory of each stage, from `build/flow/reports/times`,
 on 8 threads (detailed routing on 12). Run `capture_pass` built the RTL of
-this tree from a clean clone of commit `6720eab` on a new machine. Run `rebuild_pass` rebuilt the
-frozen design from a clean clone of commit `0794af4` on a new machine;
-run `clean_pass` is the previous rebuild, whose later stages ran on its
-routed database.
+this tree from a clean clone of commit `6720eab`; its detailed routing ran
+twice (the first attempt was stopped in its third pass when a session
+ended; the second, on the same global-route database, repeated its counts
+and ended clean). Run `rebuild_pass` rebuilt the previous RTL from a clean
+clone of commit `0794af4` on a new machine; run `clean_pass` is the
+rebuild before it. Memory is GNU time's peak in KiB divided by 10^6.
 
 | stage | `capture_pass` | `rebuild_pass` | `clean_pass` |
 |---|---|---|---|
@@ -126,29 +128,27 @@ routed database.
 | placement repair, detailed placement, stitching | 4.2 min, 2.3 GB | 4.2 min, 2.1 GB | 3.9 min, 2.2 GB |
 | clock tree and repair | 21.8 min, 4.7 GB | 104.0 min, 6.1 GB | 73.3 min, 5.8 GB |
 | global routing and repair | 82.5 min, 7.7 GB | 51.8 min, 8.6 GB | 28.3 min, 8.3 GB |
-| detailed routing (12 threads) | stopped in its third pass after 127 min, 46.4 GB peak, 14,008 violations after the second | 104.7 min, 44.9 GB, 0 violations | 94.8 min, 43.7 GB |
-| ECO stage, threshold swaps | not run | 22.4 min, 10.4 GB (run `rebuild_signoff`) | 23.1 min, 10.3 GB (run `swap_signoff`) |
-| fill, final views and GDS | not run | 5.6 min, 7.2 GB (run `rebuild_signoff`) | 5.3 min, 7.0 GB (run `swap_signoff`) |
+| detailed routing (12 threads) | 154.1 min, 47.5 GB, 0 violations | 104.7 min, 44.9 GB, 0 violations | 94.8 min, 43.7 GB |
+| ECO stage, threshold swaps | 10.6 min, 9.6 GB (938 swaps) | 22.4 min, 10.4 GB (run `rebuild_signoff`) | 23.1 min, 10.3 GB (run `swap_signoff`) |
+| fill, final views and GDS | 5.7 min, 6.5 GB | 5.6 min, 7.2 GB (run `rebuild_signoff`) | 5.3 min, 7.0 GB (run `swap_signoff`) |
+| sign-off command, 12 jobs | 57.6 min (run `capture_signoff`) | 37 min, 8 jobs (run `rebuild_signoff`) | -- |
 
-No run meets the 4.5 hours asked for. `capture_pass` reached the end of
-global routing in 3 hours 1 minute, and its detailed routing had not ended
-2 hours 7 minutes later. In `capture_pass` the tree stage
-took 21.8 minutes, since the register-file chains and the tree stage's
-small hold margin leave its hold repair 221 endpoints; the routing stage's
-hold repair to 15 ps (1,659 endpoints, stopped at its buffer bound) and its
-setup repair to the 45 ps margin take most of its 82.5 minutes. Global
-placement without its timing-driven mode took 3.9 minutes, but left
--43.5 ps after the tree against -2.7 ps ([runs/untimed_place.rst](runs/untimed_place.rst)),
-so it is not used. In `rebuild_pass` about an
-hour of the tree stage went to hold repair on one register-file write
-data pin, whose clock arrives 95 ps after its data's register against a
-50 ps library hold time; `-max_passes` did not bound it. Commit `d9ba68b`
-puts buffer chains at such pins first. In run `tree_rerun` they cleared
-that pin (hold met at +4.1 ps from pass 500), but hold repair then kept
-adding buffers toward its 15 ps margin on a scan input past its 800-pass
-bound, and the stage was stopped at pass 1,750 after 80 minutes. The routing stage took 23 minutes
-longer than in `clean_pass` for its higher setup margin and repair bound.
-Global placement's timing-driven rebuffering takes most of its 50 minutes.
+No run meets the 4.5 hours asked for. `capture_pass` took about 6 hours
+from synthesis to the GDS (one detailed routing counted) and the sign-off
+command about one more. Detailed routing is the largest stage: in
+`capture_pass` its first three passes left 70,995, 16,158 and 14,008
+violations in 34, 45 and 38 minutes, against 59,629, 11,045 and 9,193 in
+22, 27 and 23 minutes in `clean_pass`, and its peak of 45.3 GiB is near the
+machine's 47 GiB. The 5,429 hold buffers of `capture_pass`'s routing stage
+(3,922 in chains at the ports, 1,507 by hold repair) are the most likely
+cause; it is not shown, since the violations were not read by region. The
+tree stage took 21.8 minutes, since the register-file chains and the tree
+stage's small hold margin leave its hold repair 221 endpoints; the routing
+stage's hold repair to 15 ps (1,659 endpoints, stopped at its buffer bound)
+and its setup repair to the 45 ps margin take most of its 82.5 minutes.
+Global placement without its timing-driven mode took 3.9 minutes, but left
+-43.5 ps after the tree against -2.7 ps
+([runs/untimed_place.rst](runs/untimed_place.rst)), so it is not used.
 Detailed routing holds 5.7 GB when its first pass starts and 38.3 GB when
 that pass ends, and keeps it (run `rebuild_pass`); under jemalloc its first
 pass grows at the same rate, so the memory is the router's own (run
@@ -170,15 +170,18 @@ pass grows at the same rate, so the memory is the router's own (run
   broken copy.
 - Scan chains stitched by placement, 13 on `core_clk` and one on
   `fabric_clk`, checked by `make check-floorplan`.
-- One rebuild from an empty build folder through detailed routing with no
-  router violation and no antenna violation (`clean_pass`), each stage
-  once, with its time and peak memory recorded.
+- Rebuilds from an empty build folder through detailed routing with no
+  router violation and no antenna violation (`clean_pass`, and
+  `capture_pass` for the RTL of this tree, whose detailed routing ran a
+  second time from its global-route database), with each stage's time and
+  peak memory recorded.
 - The ECO stage's threshold swaps keep every wire: they are applied to a
   copy of the routed database read from its file, since the global router's
   incremental update removes the wires of every net that a swap touches.
-- Sign-off of the rebuilt design (`rebuild_signoff`): every class but
-  setup passes, data slew, clock-pin slew, LVS, DRC and IR drop among
-  them.
+- Sign-off of the RTL of this tree (`capture_signoff`): 26 classes pass,
+  hold at every corner, clock-pin slew, capacitance, LVS, DRC, IR drop,
+  equivalence and gate-level simulation among them; setup and data slew
+  are open (below).
 - Constraints for `func` and `shift`; `signoff run --early` passes on the
   placed database; every flow check is shown to stop on a damaged input.
 - The project's own checks: scan shift simulation, four-state simulation
@@ -198,32 +201,37 @@ pass grows at the same rate, so the memory is the router's own (run
 
 ### Open
 
-- Setup at SS misses by 37.4 ps in sign-off after the threshold swaps
-  (`rebuild_signoff`), on logic 20 to 25 gates deep (the classes are
-  listed in that record). Swaps stop on the worst endpoint, which is
-  already at the fastest threshold. ECO repairs that size and buffer reach
-  -10.3 ps on the extraction, but the route of the nets they touch needs
-  more memory than the machine has, and a second full route from the
-  guides ended at -54.1 ps. The RTL of this tree, with its changes for
-  these classes, reached -18.5 ps after global routing in `capture_pass`;
-  its detailed routing did not end (see the next item), so it has no
-  routed or signed-off figures. Its three failing
-  endpoints there are flop-table readback registers, which launch from the
-  gated R3 stage register `r3_drain`.
-- Detailed routing of `capture_pass` left 70,995, 16,158 and 14,008
-  violations after its first three passes (32, 44 and 39 minutes), against
-  59,629, 11,045 and 9,193 in `clean_pass`, and peaked at 46.4 GB of the
-  machine's 47. The 5,429 hold buffers of its routing stage are a likely
-  cause, not shown; the congestion map was not read.
+- Setup at SS misses by 23.9 ps in sign-off after the threshold swaps
+  (`capture_signoff`, TNS -0.04 ns, three flop-table readback endpoints),
+  against -37.4 ps for the previous RTL (`rebuild_signoff`). The worst path
+  launches from a register behind the R1 stage's clock gate, clocked 77 ps
+  after its capture register; the swaps stop on the worst endpoint, which
+  is already at the fastest threshold. The drift from global routing to
+  extraction was 26.7 ps (-18.5 to -45.2 ps). ECO repairs that size and
+  buffer need a second detailed route from the guides, which in
+  `rebuild_signoff` lost 44 ps against the repairs' estimate; not run on
+  this database.
+- Data slew exceeds 320 ps on 54 pins at SS (worst 379.1 ps) on three nets
+  of `capture_signoff`: an OR4x1 driving a 98.5 um net in the
+  register-address decode, and a BUFx10 and a BUFx6f with 92 and 46 loads
+  (one of them the end of the placement buffer tree of
+  `u_control.tbl_warp[1]`). The routing stage's slew repair on global-route
+  parasitics (20% margin) left them; their repair also needs the second
+  detailed route. Neither Liberty nor the SDC limits fanout.
+- Detailed routing of `capture_pass` took 154.1 minutes and peaked at
+  45.3 GiB of the machine's 47, with 1.5 times the violations of
+  `clean_pass` after each of its first three passes. The 5,429 hold buffers
+  of its routing stage are a likely cause, not shown; the congestion map
+  and the violations by region were not read.
 - Hold repair on global-route parasitics stopped at its buffer bound
-  (`ROUTE_HOLD_BUFFER_PERCENT` = 1, 1,507 buffers) with 1,659 endpoints
-  below its 15 ps margin at the start, and `capture_pass` left global
-  routing at -3.7 ps at FF on a register-file write data pin
-  (`u_sched0.u_reconv.u_rtag_ram2`). The ECO stage repairs no hold. The
-  bound is 2% from commit `fbe2fb4`, which no run has used yet.
-- The register-file clock pins arrive up to 83.8 ps after the flops' mean
+  (`ROUTE_HOLD_BUFFER_PERCENT` = 1, 1,507 buffers) in `capture_pass`, which
+  left global routing at -3.7 ps at FF on a register-file write data pin;
+  on extraction that design reads +1.8 ps (flow) and +1.7 ps (sign-off) at
+  FF. The ECO stage repairs no hold, so this margin is thin. The bound of
+  2% in `fbe2fb4` was reverted in `0691d01` without a run.
+- The register-file clock pins arrive up to 80.3 ps after the flops' mean
   at SS on the routed design (limit 60 ps, `make layout-figures`, run
-  `rebuild_signoff`). Every one sits behind one to four of the tree
+  `capture_signoff`; 83.8 ps in `rebuild_signoff`). Every one sits behind one to four of the tree
   builder's delay buffers ahead of its wrapper's clock gate. On placement
   estimates the tree stage sees them within -76 to +58 ps, so taking those
   buffers out there freed only 3 of them (a probe, dropped); the lateness
@@ -233,9 +241,9 @@ pass grows at the same rate, so the memory is the router's own (run
   the C library's allocator, so the route of a few touched nets needs the
   memory of a full route and more (`route_memory`). The ECO route is
   therefore a full route from the guides.
-- `make signoff` from a clean checkout takes more than 4.5 hours (3 hours
-  42 minutes to the end of global routing in `rebuild_pass`, and about
-  1.5 hours of detailed routing after it). The tree stage's hold repair
+- `make signoff` from a clean checkout takes more than 4.5 hours (about 6
+  hours from synthesis to the GDS in `capture_pass`, 2.6 of them in
+  detailed routing, and about an hour of sign-off after it). The tree stage's hold repair
   has no working bound: with the register-file chains of `d9ba68b` it met
   hold by pass 500 and then chased its margin past pass 1,750
   (`tree_rerun`).
@@ -246,8 +254,9 @@ pass grows at the same rate, so the memory is the router's own (run
 - Buffering moves of setup repair fail on the routed database
   (`RSZ-0075`, `makeBufferedNet failed`), so the ECO repairs only size,
   swap pins and clone.
-- The tag parity ECO is not routed (the same incremental route), so its
-  fill, GDS and sign-off have not run. On placement estimates its changed
+- The tag parity ECO has not been run on the `capture_pass` database, and
+  is not routed (its route is a full detailed route), so its fill, GDS and
+  sign-off have not run. On placement estimates its changed
   endpoints miss setup by 17.3 ps and hold by 10.4 ps (`error_cause[0]`,
   launch clock about 60 ps early). Whether sign-off's `[frozen]` check
   accepts eight new flip-flops on existing clock leaves has not been run.
@@ -262,7 +271,7 @@ pass grows at the same rate, so the memory is the router's own (run
 - The flow's constraint check, given a database after the tree in shift
   mode, counts registers behind clock gates as unconstrained, because it
   does not follow clock buffers after the gates. No stage calls it there.
-- Cell count 2.7 times the estimate.
+- Cell count 2.8 times the estimate (137,412 synthesized against about 49,000).
 - The flop-table readback's own lookup repeats the R2 lookup's row
   selection (33 lines); no drawn mutant has landed in it yet, and the
   assertion that it equals the R2 lookup on every granted read was seen to
