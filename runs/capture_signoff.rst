@@ -131,9 +131,13 @@ and so a second detailed route (the ECO stages, :doc:`rebuild_signoff`),
 which was not run on this database. Both classes stay in
 ``signoff/pending`` with this run's figures.
 
-With the data-slew row added, ``signoff run signoff/lestes_ws.toml --only
-electrical,slack`` on the same database is the check that the pending list
-now matches (see the README for its verdict).
+With the data-slew row added (commit ``ba764eb``), ``signoff run
+signoff/lestes_ws.toml --only electrical,slack`` on the same database
+read::
+
+    OPEN  electrical   7 of 13 items passed, 749 s
+    OPEN  slack        41 of 42 items passed, 749 s
+    SIGNOFF PARTIAL lestes_ws (not signed off): 0 passed; open: slack, electrical; not run: ...
 
 Own checks
 ----------

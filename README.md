@@ -28,7 +28,9 @@ met, both in `signoff/pending` with their figures:
   which passed in `rebuild_signoff`.
 
 The run itself read SIGNOFF FAIL, since data slew was not yet a pending
-row; the row was added after it. Hold is met at every corner (+1.7 ps at
+row; the row was added after it, and `signoff run --only
+electrical,slack` on the same database (commit `ba764eb`) then read both
+classes OPEN against their rows (SIGNOFF PARTIAL, as `--only` gives). Hold is met at every corner (+1.7 ps at
 FF). The project's own layout figures fail one check: the register-file
 clock pins arrive up to 80.3 ps after the flops' mean at SS against 60 ps
 ([runs/capture_signoff.rst](runs/capture_signoff.rst)).
@@ -194,10 +196,10 @@ pass grows at the same rate, so the memory is the router's own (run
   bits in use, and kills eight throw-away mutants. The ECO flow creates the
   new flip-flops, and its checks of them are each seen to fail on a damaged
   input (`make check-parity-checks`).
-- CI runs the function checks and the flow checks beside the flow: 19
-  minutes for a clean clone of commit `bd10a59` (the RTL, bench and flow of
-  this tree) with an empty `HOME`, all seven steps passing, with run
-  `capture_pass` in its routing stage beside it.
+- CI runs the function checks and the flow checks beside the flow: 21
+  minutes for a clean clone of commit `ba764eb` (the RTL, bench and flow
+  of `capture_pass`) with an empty `HOME`, all seven steps passing, beside
+  a sign-off run and two probes.
 
 ### Open
 
