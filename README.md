@@ -328,8 +328,7 @@ to `build/flow/reports/times`. CI places without the timing-driven and
 routability-driven modes and without setup repair at placement
 (`PLACE_TIMING_DRIVEN`, `PLACE_ROUTABILITY_DRIVEN`, `PLACE_REPAIR_SETUP` set
 to 0), since those take most of an hour; `make signoff` runs them. A clean
-checkout's `.ci/run` took 18 minutes at commit `0794af4`, with run
-`rebuild_pass` in global placement sharing the machine: synthesis to the
-scan database 8.7 minutes, placement 7.2, early sign-off 1.8 and floorplan
-check 0.3 in sequence, with the function
-checks (4.6) and the flow checks (4.9) beside them.
+checkout's `.ci/run` took 21 minutes at commit `ba764eb`, beside a
+sign-off run and two probes: synthesis to the scan database 9.2 minutes,
+placement 9.3, early sign-off 2.5 and floorplan check 0.4 in sequence,
+with the function checks (4.7) and the flow checks (5.6) beside them.
