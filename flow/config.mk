@@ -159,9 +159,11 @@ export ROUTE_REPAIR_TNS = 40
 # lost 33 ps in eco_pass, and clean_pass lost 42 ps (-45.1 to -86.9).
 # Slew and capacitance keep a margin of their own (%): at 10% run
 # swap_signoff left 75 data pins over the 320 ps limit at SS, the worst at
-# 372.4 ps, 16% over.
+# 372.4 ps, 16% over; at 20% run capture_signoff left 54, on two nets of 92
+# and 46 loads that read 237 to 250 ps on global-route parasitics and 353
+# to 364 ps in sign-off, and one that a later repair had pushed to 317 ps.
 export ROUTE_SETUP_MARGIN = 45
-export ROUTE_SLEW_MARGIN = 20
+export ROUTE_SLEW_MARGIN = 30
 # Hold on paths from input ports is repaired by chains of this buffer, as
 # long as this much setup slack (ps) stays; the rest by repair_timing,
 # bounded to this share of the cells.

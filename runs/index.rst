@@ -308,6 +308,15 @@ route.
      - none
      - 0
      - 18,299 um2
+   * - :doc:`slew_trial`
+     - ``e48b627``, the tree database of :doc:`capture_pass`, with the flow changes of the commit that records it (slew margin 30%, a second slew repair, capture skew judged at the data pin)
+     - global routing and repair (78.9 min)
+     - -8.1 ps
+     - -0.01 ns
+     - -7.3 ps
+     - none
+     - --
+     - 18,516 um2
    * - :doc:`untimed_place`
      - ``e48b627``, global placement without its timing-driven mode
      - clock tree and repair (32.3 min)

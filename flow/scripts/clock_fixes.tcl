@@ -215,6 +215,21 @@ proc input_hold_slack {cell} {
     }
     return $hold
 }
+# Hold slack at FF of a register's data pin alone, in seconds. Its scan
+# input is left out: a shift path has the whole period of setup room, so
+# the hold repair that follows mends it with delay cells at no setup cost.
+# In run capture_signoff the three failing flop-table registers had 57 to
+# 112 ps of hold at their data pins on the extraction, and the worst of
+# them had taken one skew buffer of the three allowed.
+proc data_hold_slack {cell} {
+    set hold 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] ne "D"} continue
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $hold} { set hold $slack }
+    }
+    return $hold
+}
 proc skew_capture_flops {prefix below_ps target_ps hold_keep_ps max_chain} {
     set ends [find_timing_paths -path_delay max -corner slow -slack_max [expr {$below_ps * 1e-12}] \
         -group_path_count 100000 -endpoint_path_count 1]
@@ -240,7 +255,7 @@ proc skew_capture_flops {prefix below_ps target_ps hold_keep_ps max_chain} {
                 if {$slack_max ne "" && $slack_max < $launch} { set launch $slack_max }
             }
         }
-        set hold [input_hold_slack $cell]
+        set hold [data_hold_slack $cell]
         if {$clk eq ""} continue
         lappend plan [list $cell $clk $pin [expr {$end_slack * 1e12}] $launch $hold]
     }
@@ -268,7 +283,7 @@ proc skew_capture_flops {prefix below_ps target_ps hold_keep_ps max_chain} {
                 -buffer_name $name -net_name ${name}_net
             if {$step_slow == 0} {
                 set step_slow [expr {[get_property $pin slack_max] - $slack}]
-                set step_fast [expr {$hold - [input_hold_slack $cell]}]
+                set step_fast [expr {$hold - [data_hold_slack $cell]}]
                 puts [format "capture skew: one %s moves a capture clock %.1f ps at SS, %.1f ps of hold at FF" \
                     $::env(SKEW_BUFFER) $step_slow $step_fast]
                 if {$step_slow < 1} {

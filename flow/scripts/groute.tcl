@@ -61,6 +61,17 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_repair.rpt]
 estimate_parasitics -global_routing
 report_stage route_repair
+
+# Slew and capacitance again, after the setup, skew and hold repairs and the
+# legalisation, which add loads and move cells. In run capture_signoff the
+# net of an OR4x1 read 317 ps at SS here, past the repair's margin, and 379
+# ps in sign-off.
+global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file congestion_slew.rpt]
+estimate_parasitics -global_routing
+report_stage route_slew
 report_checks -path_delay max -corner slow -group_path_count 3 -format end
 
 check_placement -verbose

@@ -220,6 +220,15 @@ pass grows at the same rate, so the memory is the router's own (run
   `u_control.tbl_warp[1]`). The routing stage's slew repair on global-route
   parasitics (20% margin) left them; their repair also needs the second
   detailed route. Neither Liberty nor the SDC limits fanout.
+- The flow of this tree changes the routing stage after `capture_signoff`
+  (run `slew_trial`, [runs/slew_trial.rst](runs/slew_trial.rst)): slew
+  margin 30%, a second slew repair at the stage's end, and capture skew
+  with hold room judged at the data pin. On the tree database of
+  `capture_pass` the stage then ended at -8.1 ps (was -18.5 ps) with no
+  overflow, but hold at FF fell to -7.3 ps after the second slew repair,
+  which needs a hold repair after it. It was judged at global routing
+  only; nothing after it ran, so the signed-off figures above come from
+  the flow of `0691d01`.
 - Detailed routing of `capture_pass` took 154.1 minutes and peaked at
   45.3 GiB of the machine's 47, with 1.5 times the violations of
   `clean_pass` after each of its first three passes. The 5,429 hold buffers
