@@ -87,7 +87,7 @@ Detailed routing
 ----------------
 
 Detailed routing started on 12 threads with setup nearly met and no
-overflow. A first attempt was stopped by hand in its third pass, 2 hours 7
+overflow. A first attempt was interrupted in its third pass, 2 hours 7
 minutes in. The second attempt (route, ECO
 stage, fill and GDS by ``make gds`` in the same clone, brought to commit
 ``0691d01``, whose stage inputs equal those of ``6720eab``) read the same

@@ -115,7 +115,7 @@ estimate of about 49,000 cells, which the design misses by a factor of 2.8
 Wall time and peak memory of each stage, from `build/flow/reports/times`,
 on 8 threads (detailed routing on 12). Run `capture_pass` built the RTL of
 this tree from a clean clone of commit `6720eab`; its detailed routing ran
-twice (the first attempt was stopped by hand in its third pass; the
+twice (the first attempt was interrupted in its third pass; the
 second, on the same global-route database, repeated its counts
 and ended clean). Run `rebuild_pass` rebuilt the previous RTL from a clean
 clone of commit `0794af4` on a new machine; run `clean_pass` is the
