@@ -196,10 +196,10 @@ pass grows at the same rate, so the memory is the router's own (run
   bits in use, and kills eight throw-away mutants. The ECO flow creates the
   new flip-flops, and its checks of them are each seen to fail on a damaged
   input (`make check-parity-checks`).
-- CI runs the function checks and the flow checks beside the flow: 21
-  minutes for a clean clone of commit `ba764eb` (the RTL, bench and flow
-  of `capture_pass`) with an empty `HOME`, all seven steps passing, beside
-  a sign-off run and two probes.
+- CI runs the function checks and the flow checks beside the flow: 20
+  minutes for a clean clone of commit `b0e5ba6` (the RTL and bench of
+  `capture_pass`, the flow of `slew_trial`) with an empty `HOME`, all seven
+  steps passing; 21 minutes for `ba764eb` beside a sign-off run.
 
 ### Open
 
