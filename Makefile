@@ -208,7 +208,8 @@ layout-figures:
 # project's own checks, every check of the sign-off command on both, then
 # the hand-off views
 signoff: $(B)/final.gds $(B)/final.odb $(B)/../parity/final.gds $(B)/../parity/final.odb \
-		$(B)/../parity/results/asap7/lestes_ws/parity/1_2_yosys.v $(B)/../parity/src/design.json
+		$(B)/../parity/results/asap7/lestes_ws/parity/1_2_yosys.v $(B)/../parity/src/design.json \
+		parity-except-check
 	bash scripts/signoff.sh
 
 cts: $(B)/4_1_cts.odb

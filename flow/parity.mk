@@ -35,7 +35,7 @@ parity_stage = @mkdir -p $(P)/reports/times; /usr/bin/time -f '$(1) %e s %M kB' 
 	$(PARITY_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1) \
 	PARITY_START=$(abspath $(PARITY_START))
 
-.PHONY: parity-src parity-synth parity-cones parity-place parity-eco parity-final parity-gds signoff-parity
+.PHONY: parity-except-check parity-except parity-src parity-synth parity-cones parity-place parity-eco parity-final parity-gds signoff-parity
 
 # The frozen synthesis writes its netlist beside its database.
 $(FROZEN_NETLIST): $(SYNTH_ODB) ;
@@ -111,8 +111,22 @@ $(P)/final.gds: $(P)/6_final.odb
 	/usr/bin/time -f 'parity_gds %e s %M kB' -o $(P)/reports/times/parity_gds.txt $(PARITY_ORFS) do-gds
 	cp $(PARITY_RESULTS)/6_final.gds $@
 
+# The [frozen] except list of the ECO's sign-off must be the list of cells
+# that the ECO stage removed from this start database, so sign-off stops
+# while they differ. make parity-except writes the stage's list into the
+# configuration, to be committed.
+PARITY_CONFIG := signoff/lestes_ws_eco.toml
+PARITY_EXCEPT := $(P)/reports/parity_eco_except.toml
+$(PARITY_EXCEPT): $(P)/parity_placed.odb ;
+
+parity-except-check: $(PARITY_EXCEPT)
+	python3 scripts/parity_except.py check $(PARITY_EXCEPT) $(PARITY_CONFIG) --start $(PARITY_START)
+
+parity-except: $(PARITY_EXCEPT)
+	python3 scripts/parity_except.py write $(PARITY_EXCEPT) $(PARITY_CONFIG) --start $(PARITY_START)
+
 # sign-off of the ECO against the same limits
-signoff-parity: $(P)/final.gds $(P)/final.odb $(PARITY_NETLIST) $(P)/src/design.json
+signoff-parity: $(P)/final.gds $(P)/final.odb $(PARITY_NETLIST) $(P)/src/design.json parity-except-check
 	signoff run signoff/lestes_ws_eco.toml -j 12 --out build/signoff/lestes_ws_eco $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 
 parity-src: $(P)/src/design.json

@@ -9,52 +9,18 @@ odb = "build/parity/final.odb"
 gds = "build/parity/final.gds"
 
 # The ECO adds logic cells and eight flip-flops beside the tag RAMs and
-# error registers, and moves no start cell, clock buffer, macro or pin. The
-# list under except is the list of removed cells that the ECO stage wrote
-# to reports/parity_eco_except.toml in run parity_precedence. They are the
-# tie cells of the tag RAMs' bit 32, the gates of the old error cones and
-# the buffers in front of the error registers.
+# error registers, and moves no start cell, clock buffer, macro or pin. It
+# removes the cells that its new cones leave without a load (tie cells of
+# the tag RAMs' bit 32, gates of the old error cones, buffers in front of
+# the error registers).
 [frozen]
 start = "build/flow/5_2_eco.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+# Written by scripts/parity_except.py (make parity-except) from the cells that
+# the ECO stage removed from the start database. make checks it before sign-off.
 except = [
-  "_145182_",
-  "_145183_",
-  "_145184_",
-  "_145185_",
-  "_145186_",
-  "_230457_",
-  "_230458_",
-  "_230462_",
-  "_236941_",
-  "_237035_",
-  "_237868_",
-  "_241476_",
-  "_241477_",
-  "_243277_",
-  "_243278_",
-  "hold30010",
-  "place11466",
-  "place11468",
-  "place11469",
-  "u_sched0.u_reconv.u_rtag_ram0.u_macro_26655",
-  "u_sched0.u_reconv.u_rtag_ram1.u_macro_26669",
-  "u_sched0.u_reconv.u_rtag_ram2.u_macro_26683",
-  "u_sched0.u_reconv.u_rtag_ram3.u_macro_26697",
-  "u_sched0.u_reconv.u_rtag_ram4.u_macro_26711",
-  "u_sched0.u_reconv.u_rtag_ram5.u_macro_26725",
-  "u_sched0.u_reconv.u_rtag_ram6.u_macro_26739",
-  "u_sched0.u_reconv.u_rtag_ram7.u_macro_26753",
-  "u_sched1.u_reconv.u_rtag_ram0.u_macro_26771",
-  "u_sched1.u_reconv.u_rtag_ram1.u_macro_26785",
-  "u_sched1.u_reconv.u_rtag_ram2.u_macro_26799",
-  "u_sched1.u_reconv.u_rtag_ram3.u_macro_26813",
-  "u_sched1.u_reconv.u_rtag_ram4.u_macro_26827",
-  "u_sched1.u_reconv.u_rtag_ram5.u_macro_26841",
-  "u_sched1.u_reconv.u_rtag_ram6.u_macro_26855",
-  "u_sched1.u_reconv.u_rtag_ram7.u_macro_26869",
 ]
-reason = "the parity change is an ECO on the frozen routed design and keeps its outline, pins, clock tree and placement. The cells under except drive nothing once the new cones are in, and the ECO removes them."
+reason = "the parity change is an ECO on the frozen routed design and keeps its outline, pins, clock tree and placement. The cells under except are the ones that the ECO stage removed from this start database because its new cones left them without a load."
 
 # The parity run reaches the tag RAM models through probes, which only the
 # RTL has, so it runs as an extra bench that defines them first.

@@ -5,7 +5,8 @@
 # database, a register-file clock pin; a database without a clock tree for
 # the branch report) and runs the check, which must stop with its FAIL
 # line. The floorplan check then reads the database with a turned macro, and
-# the placed database against another frozen outline.
+# the placed database against another frozen outline, and the ECO's
+# except-list check reads a list and a start that the ECO did not write.
 set -u -o pipefail
 
 cd "$(dirname "$0")/../.."
@@ -58,6 +59,34 @@ floorplan_case() {
 }
 floorplan_case turned_macro macro_orientation CHECK_ODB="$work/macro_turned.odb"
 floorplan_case other_outline outline CHECK_ODB="$work/macro_turned.odb" CORE_OUTLINE="144.720 230.040"
+
+# Run the ECO's except-list check on a list that the stage did not write.
+echo "flow checks: parity except list"
+printf 'except = [\n  "_100001_",\n  "hold2002",\n]\n' > "$work/removed_except.toml"
+cp signoff/lestes_ws_eco.toml "$work/eco_config.toml"
+start=$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["start"])' "$work/eco_config.toml")
+if ! python3 scripts/parity_except.py write "$work/removed_except.toml" "$work/eco_config.toml" --start "$start" \
+    > "$work/parity_except_write.log" 2>&1; then
+  echo "flow checks: parity except list could not be written, see $work/parity_except_write.log"
+  missed=$((missed + 1))
+fi
+printf 'except = [\n  "_100001_",\n  "hold2003",\n]\n' > "$work/removed_other.toml"
+for damage in other_list other_start; do
+  other_start=$start
+  list=$work/removed_except.toml
+  [ $damage = other_list ] && list=$work/removed_other.toml
+  [ $damage = other_start ] && other_start=build/flow/5_1_route.odb
+  log="$work/parity_except_$damage.log"
+  if python3 scripts/parity_except.py check "$list" "$work/eco_config.toml" --start "$other_start" > "$log" 2>&1; then
+    echo "flow checks: parity except list passed $damage, see $log"
+    missed=$((missed + 1))
+  elif grep -q "^FAIL parity except:" "$log"; then
+    echo "flow checks: parity except list fails as it must: $(grep "^FAIL parity except:" "$log" | head -n 1)"
+  else
+    echo "flow checks: parity except list stopped without its FAIL line on $damage, see $log"
+    missed=$((missed + 1))
+  fi
+done
 
 if [ $missed -ne 0 ]; then
   echo "flow checks: FAIL, $missed damaged inputs not caught"
