@@ -125,6 +125,10 @@ export CTS_HOLD_MARGIN = 15
 # the routing stage keeps 15.
 export TREE_HOLD_MARGIN = 5
 export ROUTE_HOLD_MARGIN = 15
+# The hold repair after the routing stage's last slew repair covers only
+# the drift to the extracted parasitics (6.4 ps in rebuild_pass), so that it
+# does not chase again what the first repair left at its buffer bound.
+export ROUTE_LATE_HOLD_MARGIN = 8
 # bound on the tree stage's hold repair passes
 export CTS_HOLD_PASSES = 800
 # Each register-file clock pin is driven by one of these, placed outside

@@ -68,6 +68,14 @@ report_stage route_repair
 # ps in sign-off.
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+
+# Repair hold again, since the slew buffers speed up some data pins. In run
+# slew_trial hold at FF fell from -2.2 to -7.3 ps in the slew repair.
+estimate_parasitics -global_routing
+if {[catch {repair_timing -hold -hold_margin $::env(ROUTE_LATE_HOLD_MARGIN) -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
+        -verbose} message]} {
+    puts "hold repair stopped: $message"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_slew.rpt]
 estimate_parasitics -global_routing
