@@ -135,6 +135,8 @@ The scan ports are ``scan_en`` and 14 chains ``scan_in[13:0]`` and
 
 Clocks and resets are ``core_clk``, ``fabric_clk``, ``core_rst_n`` and
 ``fabric_rst_n``, the resets active low and asynchronous to both clocks.
+``core_rst_n`` must stay low for at least two ``core_clk`` cycles, so that
+its synchronizer sees it.
 
 Registers
 ---------
@@ -169,7 +171,8 @@ core insert wait states.
      - ``CTRL``
      - RW
      - 0x3
-     - [0] ``EN0``, [1] ``EN1``: the pick of that scheduler runs
+     - [0] ``EN0``, [1] ``EN1``: the pick of that scheduler runs. A write
+       takes effect in scheduler 1 one ``core_clk`` cycle after scheduler 0
    * - 0x000C
      - ``CONFIG``
      - RO
@@ -189,8 +192,8 @@ core insert wait states.
      - counters, scheduler 0
      - RO
      - 0
-     - 0x20 issues, 0x24 returns, 0x28 divergent branches, 0x2C merges,
-       0x30 serial slots
+     - 0x20 issues taken at the port, 0x24 returns, 0x28 divergent
+       branches, 0x2C merges, 0x30 serial slots
    * - 0x0040 to 0x0050
      - counters, scheduler 1
      - RO
@@ -251,7 +254,8 @@ read as zero. Tables 6 and 7 are unmapped.
    * - 3
      - split flip-flops
      - [0] valid, [1] busy, [2] stalled, [3] held, [4] link_valid,
-       [7:5] link, [8] parked, [9] inherit
+       [7:5] link, [8] parked, [9] inherit. A parked split reads with
+       ``stalled`` set
      - zero
    * - 4
      - slot flip-flops
@@ -261,7 +265,7 @@ read as zero. Tables 6 and 7 are unmapped.
    * - 5
      - warp state (split or slot field ignored)
      - ``live`` mask
-     - [2:0] split round-robin pointer
+     - [2:0] the split picked last in the warp (7 after a core reset)
 
 A RAM row that was never written reads as whatever the macro holds. When a
 slot closes, only its ``valid`` and ``drain`` bits clear. Its ``serial``,
@@ -303,6 +307,8 @@ Meeting requests
        seen completes with the data as written
    * - a return and a launch that both report an error
      - the return's error is captured
+   * - an error and a ``STATUS`` write that clears its ``ERR`` bit
+     - ``ERR`` stays set, and ``ERRCAP`` captures the error
 
 Resets at the ports
 -------------------

@@ -179,8 +179,9 @@ pick another split of the same warp.
 
 A pick is on the issue port three cycles later (the limit is four). The
 issue queue holds four entries. The pick runs only while the queue has room
-for every pick in flight, so ``iss*_ready`` only drains the queue. A split
-picked in the cycle that its stall event arrives is still issued.
+for every pick in flight, so ``iss*_ready`` only drains the queue. An entry
+that ``iss*_ready`` frees can be claimed by the pick of the next cycle. A
+split picked in the cycle that its stall event arrives is still issued.
 
 The pick of a scheduler holds while ``CTRL.EN`` of that scheduler is 0,
 while a drain is pending, and in the cycles that `Control`_ and `Deferred
@@ -286,6 +287,8 @@ The split keeps the taken side, and a new split takes the other side.
   pending mask is written without that side's threads. Outside a serial
   slot such a branch of the holder therefore opens a concurrent slot
   whether or not a split is free.
+- A branch whose ``target`` and ``next_pc`` both equal its pdom behaves as
+  a plain return.
 - A branch whose linked slot is serial never joins it. It allocates a slot
   of its own, see `Serial fallback`_.
 
@@ -403,7 +406,8 @@ follows.
   every deferred row write of the scheduler. The split then issues the
   branch again. A branch that one of the two older passes in flight frees a
   slot or split for is not held: it is eligible again at once, as after a
-  plain return.
+  plain return. A split freed by a scoreboard release after the branch's R2
+  lookup does not cancel its hold.
 - When every valid split of the warp is held and no split of the warp is
   busy or parked, the warp is in error (cause 5), see `Past the nesting
   limit`_.
@@ -442,11 +446,12 @@ Nesting depth
 The nesting depth of a program, for given thread data, is the largest
 number of slots open at once when its warp runs alone with every divergent
 branch run serially, taken side first, by the rules of `Serial fallback`_.
-A branch with one side empty opens nothing. A branch whose pdom equals that
-of the slot it is linked to is counted, unless it is reached in ``phase`` 1
-of a serial slot with one side already at that pdom. A branch with one side
-already at its own pdom counts one, in the first iteration of a loop as
-anywhere else, and opens its slot in ``phase`` 1.
+A branch with one side empty, or with both sides at its pdom, opens
+nothing. A branch whose pdom equals that of the slot it is linked to is
+counted, unless it is reached in ``phase`` 1 of a serial slot with one side
+already at that pdom. A branch with one side already at its own pdom counts
+one, in the first iteration of a loop as anywhere else, and opens its slot
+in ``phase`` 1.
 
 In that serial run every thread issues each instruction of its own path
 exactly once. The depth at an instruction of a thread is the number of
@@ -651,13 +656,16 @@ that RAM's write port is idle. The new split stays ``busy`` until then, and
 is eligible the cycle after the write. While the buffer is full, a branch
 of the token holder that would need it runs serially, and a branch of any
 other split that would need it is held until the write (see `Out of
-slots`_). When the buffer has waited eight cycles, the pick holds until it
-is written, so that returns drain and free the port.
+slots`_). From the ninth cycle after the R4 update that fills the buffer,
+the pick holds until the row is written, so that returns drain and free the
+port.
 
 A deferred row write in the cycle of a pass's R4 update is taken before
 that update. A branch of the pass that needed only the buffer is then not
 held, and a branch that the update holds for any other reason stays held
-after the write.
+after the write. A write in the pass's R3 cycle is not seen by the R3
+decision, but a branch that the decision holds only for the buffer is still
+not held.
 
 Scoreboard events
 -----------------
@@ -761,6 +769,9 @@ and a launch report in the same cycle, the return's error is captured.
        field names the lowest flagged slot). Only the tag parity ECO
        reports it, see `Tag parity ECO`_. The frozen design never does
 
+A return that fits several causes reports one of them, cause 2 ahead of 1
+and 1 ahead of 3.
+
 Resets
 ------
 
@@ -779,13 +790,16 @@ Core reset
   ignored, and every AHB access that needs the core domain completes with
   an ERROR response.
 - The reset clears every split, slot, ``live`` mask, counter, error and the
-  issue queue and launch buffer, and sets ``CTRL`` to its reset value.
+  issue queue and launch buffer, sets ``CTRL`` to its reset value, and sets
+  the round-robin pointers so that the next pick starts at warp 0 and
+  split 0.
 - After the release, ``launch_ready`` stays low for 64 cycles, which covers
   decode's longest issue-to-return time. A return from before the reset then
   finds no busy split and is dropped and reported (cause 1).
 - The first launch can be accepted 64 cycles after the synchronized release.
   A launch to a free warp with an empty issue queue reaches the issue port
-  within 8 cycles of being accepted.
+  within 8 cycles of being accepted. Within that bound the cycles of the
+  steps of `Launch`_ are free, and the two schedulers can differ.
 - An AHB access that needs the core domain gets an ERROR response until
   ``STATUS.CORE_RESET`` reads 0, which is within 12 ``fabric_clk`` cycles
   of the release of ``core_rst_n``.
@@ -807,7 +821,8 @@ Clocks
 
 ``core_clk`` (850 MHz, 1.176 ns) clocks the schedulers, launch and the core
 half of the control. ``fabric_clk`` (400 MHz, 2.5 ns) clocks the AHB-Lite
-slave. The clocks are asynchronous. Every crossing goes through a two-flop
+slave. The clocks are asynchronous. The core needs no ``fabric_clk``, and
+schedules while it is stopped. Every crossing goes through a two-flop
 ``ws_sync`` or carries data that is held stable while a synchronized request
 is high. Clock gates (``ws_clock_gate``, an ICG cell with its test enable on
 ``scan_en``) gate the return pipeline, the issue queue, the split and slot
