@@ -108,6 +108,8 @@ module ws_control #(
   logic          core_in_reset;
   logic          ack_seen;
   logic          request;
+  logic          payload_load;
+  logic [1:0]    payload_age;
   logic [2:0]    settle;
   logic          settle_done;
   logic          crossing_free;
@@ -172,6 +174,7 @@ module ws_control #(
 
   assign settle_done = settle == 3'(SETTLE_LAST);
   assign crossing_free = !request && !ack_seen && settle_done;
+  assign payload_load = fabric_state == FABRIC_CROSS && !core_in_reset && payload_age == 2'd0 && crossing_free;
 
   // Step the transfer
   always_ff @(posedge fabric_clk) begin
@@ -180,6 +183,7 @@ module ws_control #(
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       request <= 1'b0;
+      payload_age <= 2'd0;
     end else begin
       case (fabric_state)
         FABRIC_IDLE, FABRIC_ERROR2: begin
@@ -197,12 +201,21 @@ module ws_control #(
         end
 
         FABRIC_CROSS: begin
+          // Raise the request two edges after the payload is loaded, so that a
+          // fabric reset that fell before the load cancels it through the
+          // synchronized reset. A master reset with the fabric drives junk hwdata.
           if (core_in_reset) begin
             fabric_state <= FABRIC_ERROR1;
             ahb_hresp <= 1'b1;
             request <= 1'b0;
-          end else if (!request && crossing_free) begin
+            payload_age <= 2'd0;
+          end else if (payload_load) begin
+            payload_age <= 2'd1;
+          end else if (payload_age == 2'd1) begin
+            payload_age <= 2'd2;
+          end else if (payload_age == 2'd2) begin
             request <= 1'b1;
+            payload_age <= 2'd0;
           end else if (request && ack_seen) begin
             request <= 1'b0;
             if (response_error) begin
@@ -231,9 +244,9 @@ module ws_control #(
     end
   end
 
-  // Load the crossing payload only as a request starts, so that it is stable while the core can see it
+  // Load the crossing payload only before its request rises, so that it is stable while the core can see it
   always_ff @(posedge fabric_clk) begin
-    if (fabric_state == FABRIC_CROSS && !core_in_reset && !request && crossing_free) begin
+    if (payload_load) begin
       request_address <= phase_address;
       request_write <= phase_write;
       request_wdata <= ahb_hwdata[1:0];
