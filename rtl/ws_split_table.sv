@@ -1295,8 +1295,9 @@ module ws_split_table #(
       end
       stuck_warp_at_rest: assert (stuck_at_rest);
 
-      // With ready high since the pick, the pick lands at the head and is on the port at P3
-      if (p2_valid && p2_ready_seen && iss_ready) begin
+      // With ready high since the pick, the pick lands at the head and is on the port at P3.
+      // Skip the check while the raw reset is low, since it clears the head before the synchronized reset clears the rest.
+      if (p2_valid && p2_ready_seen && iss_ready && rst_async_n) begin
         pick_to_port: assert (queue_count == 3'd0);
       end
     end
