@@ -336,7 +336,8 @@ Resets at the ports
      - ``ID`` and ``STATUS`` reads OKAY, others ERROR
      - as during the reset until ``STATUS.CORE_RESET`` reads 0, within 12
        ``fabric_clk`` cycles of the release; then normal
-     - ``hreadyout`` high, no transfer sampled
+     - from the third ``fabric_clk`` edge after the fall, ``hreadyout`` high
+       and no transfer sampled
 
 Tag parity ECO
 --------------

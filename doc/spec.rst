@@ -809,7 +809,12 @@ Fabric reset
 
 - While ``fabric_rst_n`` is asserted, the core keeps scheduling and its
   registers keep their values.
-- The AHB-Lite slave holds ``hreadyout`` high and samples no transfer.
+- From the third ``fabric_clk`` edge after ``fabric_rst_n`` falls, the
+  AHB-Lite slave holds ``hreadyout`` high and samples no transfer. Until
+  then a crossing in progress can keep ``hreadyout`` low.
+- A write whose data the slave takes after ``fabric_rst_n`` falls is lost.
+  The request to the core rises two ``fabric_clk`` edges after the address
+  and write data are loaded, so the synchronized reset cancels it first.
 - A crossing in progress returns to idle on both sides. The core completes a
   request that it has already seen, and the fabric side starts no new
   request until the acknowledge of the old one has fallen.
@@ -966,6 +971,23 @@ After the freeze the RTL was changed for the following reasons.
        into ``pre_link`` (-64.5 ps), from the tag RAMs into ``r3_x_mask``
        (-60.5 ps) and ``r3_releases`` (-37.8 ps), and from ``launch_valid``
        into the launch buffer (-36.1 ps).
+   * - The request of an AHB crossing rises two ``fabric_clk`` edges after
+       its address and write data are loaded, not in the same edge, so a
+       crossed access takes two more ``fabric_clk`` cycles (two flip-flops).
+     - A fabric reset that fell in the data phase of a ``CTRL`` write, with
+       the master in reset driving ``hwdata`` 0, left ``CTRL`` at 0x0 and
+       stopped both schedulers, and a ``STATUS`` write cut the same way
+       cleared the ``ERR`` bits set in the ``hwdata`` of the master in
+       reset. The fabric side sees
+       the assertion two edges late, and in that time it loaded ``hwdata``
+       and raised the request.
+   * - The assertion that a pick made with ``iss*_ready`` high since P1
+       reaches the head of the issue queue is not checked while
+       ``core_rst_n`` is low. The logic is unchanged.
+     - The assertion failed at a core reset while ``iss0_ready`` was high in
+       70% of cycles. ``core_rst_n`` clears the head of the queue at once,
+       and a pick in the two edges before the synchronized reset was placed
+       behind the other entries, as the ports allow.
 
 The token adds no stage. The outline is not changed by any of these. On the
 frozen outline the changed RTL synthesizes to 131,761 cells (127,210 at the
