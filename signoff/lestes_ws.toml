@@ -112,7 +112,7 @@ reason = "four-phase request from the fabric side and acknowledge from the core 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.request_address", "u_control.request_write", "u_control.request_wdata"]
-reason = "loaded when a request starts and held while it is high; the core reads them only once the synchronized request is seen"
+reason = "loaded two fabric_clk edges before a request rises and held until its acknowledge has fallen; the core reads them only once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
