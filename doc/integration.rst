@@ -77,9 +77,10 @@ asserted alone at any time, and the ports behave as :doc:`interface` states
 in its section on resets. Inside the block each raw reset reaches its
 synchronizer and the asynchronous clears within one core period (1176 ps)
 of the pin, with no hold check, so you can drive it from any clock domain
-as long as ``core_rst_n`` stays low for the minimum width that
-:doc:`interface` gives under Ports. A shorter pulse can clear
-``iss*_valid`` and ``launch_ready`` without resetting the core.
+as long as each reset stays low for the minimum width that
+:doc:`interface` gives under Ports. A shorter ``core_rst_n`` pulse can
+clear ``iss*_valid`` and ``launch_ready`` without resetting the core, and a
+shorter ``fabric_rst_n`` pulse can be missed by the slave.
 
 Port budgets
 ------------

@@ -135,8 +135,9 @@ The scan ports are ``scan_en`` and 14 chains ``scan_in[13:0]`` and
 
 Clocks and resets are ``core_clk``, ``fabric_clk``, ``core_rst_n`` and
 ``fabric_rst_n``, the resets active low and asynchronous to both clocks.
-``core_rst_n`` must stay low for at least two ``core_clk`` cycles, so that
-its synchronizer sees it.
+``core_rst_n`` must stay low for at least two ``core_clk`` cycles and
+``fabric_rst_n`` for at least two ``fabric_clk`` cycles, so that each
+synchronizer sees its reset.
 
 Registers
 ---------
