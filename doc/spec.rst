@@ -623,6 +623,10 @@ is kept, valid and held, and the parent is marked to drain. A drain is
 re-evaluated in a cycle without a return: the parent releases as if the
 split had arrived. The pick of that scheduler holds until the drain has been
 evaluated. The latency limit does not apply to this recovery.
+A drain whose slot is no longer open and marked when it is evaluated,
+because an older pass has released the slot, changes no slot, and its kept
+split is freed as after an exit, with a token that it holds passing to the
+lowest-numbered valid split left in the warp.
 
 Forwarding
 ~~~~~~~~~~
@@ -988,6 +992,22 @@ After the freeze the RTL was changed for the following reasons.
        70% of cycles. ``core_rst_n`` clears the head of the queue at once,
        and a pick in the two edges before the synchronized reset was placed
        behind the other entries, as the ports allow.
+   * - A drain acts only on a slot that is still open and marked to drain
+       after both older passes in flight. The R2 lookup registers the warp's
+       drain marks and whether the pass then in R4 closes or reopens the
+       linked slot, and R3 applies the pass now in R4 (ten flip-flops per
+       scheduler in all). Any other drain changes no slot, frees its kept
+       split as an exit does, and passes a token that the split holds to
+       the lowest-numbered valid split of the warp.
+     - In a warp whose threads 0 to 15 never reach the pdom of their branch
+       and end in two nested exits, the inner exits marked the middle slot
+       to drain, and the exit of threads 8 to 15, returned 1 to 4 cycles
+       later, emptied and released it (a second cause 6) before the drain
+       was evaluated. The drain then released the closed slot again from
+       its mask row, the outer slot was released twice, into two splits,
+       and threads 16 to 31 issued every instruction from the pdom twice.
+       A slot marked to drain that the arrival of its last live threads
+       released was evaluated the same way, and the token was lost.
 
 The token adds no stage. The outline is not changed by any of these. On the
 frozen outline the changed RTL synthesizes to 131,761 cells (127,210 at the

@@ -30,6 +30,7 @@ module ws_reconv #(
   output logic [7:0]        slot_used,
   output logic              link_serial,
   output logic              link_phase,
+  output logic              link_marked,
   output logic              link_eq_target,
   output logic              link_eq_next,
   output logic              link_eq_pdom,
@@ -250,6 +251,8 @@ module ws_reconv #(
   // Register the lookup for R3
   logic              r2_gate_clk;
   logic [7:0]        r2_slot_valid;
+  logic [7:0]        r2_slot_drain;
+  logic              r2_link_ended;
   logic [7:0]        r2_slot_serial;
   logic [7:0]        r2_slot_same_pc;
   logic [7:0]        r2_slot_phase;
@@ -268,9 +271,17 @@ module ws_reconv #(
     .gated_clk   (r2_gate_clk)
   );
 
+  // Note whether the pass in R4 closes or reopens the linked slot, because
+  // its update lands after this read of the slot flip-flops
+  logic link_ended_r4;
+
+  assign link_ended_r4 = cmd_valid & (cmd_clear_warp | cmd_close[lk_link] | (cmd_alloc && cmd_alloc_slot == lk_link));
+
   // The lookup is used only by the pass it was made for, so it carries no reset
   always_ff @(posedge r2_gate_clk) begin
     r2_slot_valid        <= lk_slot_valid;
+    r2_slot_drain        <= lk_slot_drain;
+    r2_link_ended        <= link_ended_r4;
     r2_slot_serial       <= lk_slot_serial;
     r2_slot_same_pc      <= lk_slot_same_pc;
     r2_slot_phase        <= lk_slot_phase;
@@ -524,6 +535,14 @@ module ws_reconv #(
       link_eq = {eq_pdom[r2_link_pdom_slot], eq_next[r2_link_pdom_slot], eq_target[r2_link_pdom_slot]};
     end
   end
+
+  // A drain acts only on a slot still open and marked after both older
+  // passes: the one now in R4, and the one that was in R4 at the lookup
+  logic link_ended_now;
+
+  assign link_ended_now = cmd_valid & (cmd_clear_warp | cmd_close[cmp_link] | (cmd_alloc && cmd_alloc_slot == cmp_link));
+  assign link_marked    = r2_slot_valid[cmp_link] & r2_slot_drain[cmp_link] &
+                          ~(cmp_fwd_r4 & link_ended_now) & ~(cmp_fwd_r5 & r2_link_ended);
 
   assign link_serial    = r2_slot_serial[cmp_link];
   assign link_phase     = r2_slot_phase[cmp_link];

@@ -215,6 +215,7 @@ module ws_sched #(
   logic         r3_valid;
   logic         r3_apply;
   logic         r3_drain;
+  logic         r3_drain_dropped;
   logic [2:0]   r3_drain_slot;
   logic [4:0]   r3_warp;
   logic [WARPS-1:0] r3_warp_onehot;
@@ -385,6 +386,7 @@ module ws_sched #(
   logic [7:0]   slot_used;
   logic         link_serial;
   logic         link_phase;
+  logic         link_marked;
   logic         link_eq_target;
   logic         link_eq_next;
   logic         link_eq_pdom;
@@ -471,6 +473,7 @@ module ws_sched #(
     .slot_used              (slot_used),
     .link_serial            (link_serial),
     .link_phase             (link_phase),
+    .link_marked            (link_marked),
     .link_eq_target         (link_eq_target),
     .link_eq_next           (link_eq_next),
     .link_eq_pdom           (link_eq_pdom),
@@ -506,7 +509,7 @@ module ws_sched #(
     .cmd_alloc_parent       (r3_alloc_parent),
     .cmd_drain_set          (keep_for_drain),
     .cmd_drain_set_slot     (r3_orphan_parent),
-    .cmd_drain_clear        (r3_valid & r3_drain),
+    .cmd_drain_clear        (r3_valid & r3_drain & ~r3_drain_dropped),
     .cmd_drain_clear_slot   (r3_drain_slot),
     .cmd_tag_we             (r3_apply & r3_tag_we),
     .cmd_tag_slot           (r3_tag_slot),
@@ -622,11 +625,15 @@ module ws_sched #(
   logic [3:0]   dc_chain_releases;
   logic         dc_end_release;
   logic [3:0]   dc_cause;
+  logic         drain_dropped;
   logic         arrive;
 
   always_comb begin
+    // Drop a drain whose slot has closed or lost its mark, and free its kept split as an exit would
+    drain_dropped = r2_drain & ~link_marked;
+
     // Plain return, or the next PC of a uniform branch, at the linked slot's pdom
-    arrive = r2_link_valid &
+    arrive = r2_link_valid & ~drain_dropped &
              (exit_pass | (!r2_divergent && (r2_plain_target ? link_eq_target : link_eq_next)));
 
     dc_x_end        = 1'b0;
@@ -755,6 +762,7 @@ module ws_sched #(
 
   always_ff @(posedge r3_clk) begin
     r3_drain              <= r2_drain;
+    r3_drain_dropped      <= drain_dropped;
     r3_drain_slot         <= r2_link;
     r3_warp               <= r2_warp;
     r3_warp_onehot        <= r2_warp_onehot;
@@ -929,6 +937,7 @@ module ws_sched #(
     .cmd_x_link_valid (keep_for_drain | r3_x_link_valid),
     .cmd_x_link       (keep_for_drain ? r3_orphan_parent : r3_x_link),
     .cmd_end_slot     (r3_phase_slot),
+    .cmd_drain_dropped (r3_drain_dropped),
     .cmd_n_alloc      (r3_n_alloc),
     .cmd_n_split      (r3_n_split),
     .cmd_n_defer      (r3_n_defer),
