@@ -1008,6 +1008,12 @@ After the freeze the RTL was changed for the following reasons.
        and threads 16 to 31 issued every instruction from the pdom twice.
        A slot marked to drain that the arrival of its last live threads
        released was evaluated the same way, and the token was lost.
+   * - The assertion that a drain pass finds its split still kept is not
+       applied when an older pass has emptied the warp's ``live`` mask.
+     - An exit that empties ``live``, applied in the cycle in which the
+       drain search registered the warp's kept split, freed the split
+       before its drain pass read it. The ports were as specified, and the
+       assertion stopped the simulation.
 
 The token adds no stage. The outline is not changed by any of these. On the
 frozen outline the changed RTL synthesizes to 131,761 cells (127,210 at the

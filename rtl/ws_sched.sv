@@ -1080,8 +1080,8 @@ module ws_sched #(
       end
       apply_onehot_matches: assert (r3_apply_onehot == (r3_apply ? r3_warp_decoded : '0));
 
-      // A drain pass always finds its split still kept
-      if (r3_valid && r3_drain) begin
+      // A drain pass finds its split still kept, unless an older pass has emptied live and freed the warp
+      if (r3_valid && r3_drain && r3_live != 32'h0) begin
         drain_pass_applied: assert (r3_apply);
       end
 
