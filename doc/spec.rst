@@ -1014,6 +1014,12 @@ After the freeze the RTL was changed for the following reasons.
        drain search registered the warp's kept split, freed the split
        before its drain pass read it. The ports were as specified, and the
        assertion stopped the simulation.
+   * - The assertion that only the token holder releases a slot leaves out
+       the release of a slot marked to drain. ``ws_reconv`` gives the drain
+       marks of the R4 pass warp for it, and nothing else reads them.
+     - Threads that do not hold the token reached the pdom of a slot marked
+       to drain before the drain was evaluated and released the slot, as
+       `Arrival`_ says. The assertion stopped the simulation.
 
 The token adds no stage. The outline is not changed by any of these. On the
 frozen outline the changed RTL synthesizes to 131,761 cells (127,210 at the

@@ -57,6 +57,7 @@ module ws_reconv #(
   input  logic [4:0]        cmd_warp,
   input  logic [WARPS-1:0]  cmd_warp_onehot,
   output logic              slot_free_now,
+  output logic [7:0]        slot_marked_now,
   input  logic [7:0]        cmd_close,
   input  logic              cmd_clear_warp,
   input  logic              cmd_phase_set,
@@ -485,6 +486,14 @@ module ws_reconv #(
     slot_free_now = 1'b0;
     for (int w = 0; w < WARPS; w++) begin
       slot_free_now = slot_free_now | (cmd_warp_onehot[w] & (valid_q[w] != 8'hFF));
+    end
+  end
+
+  // Give the assertions the drain marks of the R4 pass warp
+  always_comb begin
+    slot_marked_now = 8'h00;
+    for (int w = 0; w < WARPS; w++) begin
+      slot_marked_now = slot_marked_now | (drain_q[w] & {8{cmd_warp_onehot[w]}});
     end
   end
 

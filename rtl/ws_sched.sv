@@ -406,6 +406,7 @@ module ws_sched #(
   logic         arr_orphan;
   logic [3:0]   arr_chain_releases;
   logic         slot_free_now;
+  logic [7:0]   slot_marked_now;
 
   // Older passes of the warp: R4 now, and R4 one cycle ago
   logic         busy_now;
@@ -496,6 +497,7 @@ module ws_sched #(
     .cmd_warp               (r3_warp),
     .cmd_warp_onehot        (r3_warp_onehot),
     .slot_free_now          (slot_free_now),
+    .slot_marked_now        (slot_marked_now),
     .cmd_close              (r3_close),
     .cmd_clear_warp         (r3_clear_warp),
     .cmd_phase_set          (r3_phase_set),
@@ -1090,11 +1092,12 @@ module ws_sched #(
         hold_without_alloc: assert (!r3_n_alloc && !r3_alloc && !r3_x_row_we);
       end
 
-      // Only the token holder opens or releases a slot; a drain is outside the rule
+      // Only the token holder opens or releases a slot. A drain, and the release of a slot marked to
+      // drain, follow an inconsistent exit and are outside the rule.
       if (r3_apply && r3_alloc) begin
         slot_opened_by_holder: assert (pass_holder);
       end
-      if (r3_apply && !r3_drain && r3_close != 8'h00) begin
+      if (r3_apply && !r3_drain && r3_close != 8'h00 && (r3_close & slot_marked_now) == 8'h00) begin
         slot_released_by_holder: assert (pass_holder);
       end
 
