@@ -1002,6 +1002,8 @@ module lestes_ws_tb;
   bit           ahb_error;
   bit           ahb_lost;
   bit           ahb_stray_write;
+  bit           ahb_master_reset;
+  logic [31:0]  ahb_reset_wdata;
   int           ahb_state;
   int           fabric_cycle;
   int           fabric_edges;
@@ -1021,6 +1023,7 @@ module lestes_ws_tb;
     ahb_request = 0;
     ahb_complete = 0;
     ahb_stray_write = 0;
+    ahb_master_reset = 0;
     ahb_state = 0;
     fabric_cycle = 0;
     error_seen = 0;
@@ -1046,7 +1049,8 @@ module lestes_ws_tb;
 
   task automatic ahb_step();
     // Keep the write data of an abandoned transfer on the bus, because the
-    // slave sees the reset only after its synchronizer.
+    // slave sees the reset only after its synchronizer, unless the master
+    // is reset with the fabric and drives junk.
     if (!fabric_rst_n) begin
       if (ahb_state != 0 || (ahb_request && !ahb_complete)) begin
         ahb_lost = 1;
@@ -1054,7 +1058,7 @@ module lestes_ws_tb;
       end
       ahb_state = 0;
       ahb_idle();
-      ahb_hwdata = ahb_write_data;
+      ahb_hwdata = ahb_master_reset ? ahb_reset_wdata : ahb_write_data;
       if (ahb_stray_write) begin
         ahb_hsel = 1'b1;
         ahb_htrans = 2'b10;
@@ -2341,6 +2345,144 @@ module lestes_ws_tb;
     check_no_errors();
   endtask
 
+  // Start a register write and reset the fabric, and the master with it,
+  // fall_ns after the edge that samples the address phase. From the fall on
+  // the master drives its reset values, with junk on hwdata.
+  task automatic cut_write(logic [15:0] address, logic [31:0] data, logic [31:0] junk, real fall_ns, int low_cycles);
+    fork
+      begin
+        logic [31:0] unused;
+        bit failed;
+        bit lost;
+        ahb_access(1, address, data, unused, failed, lost);
+      end
+    join_none
+    wait (ahb_state == 1);
+    @(posedge fabric_clk);
+    #(fall_ns);
+    fabric_rst_n = 1'b0;
+    ahb_reset_wdata = junk;
+    ahb_master_reset = 1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = '0;
+    ahb_hwdata = junk;
+    repeat (low_cycles) @(posedge fabric_clk);
+    #(0.2);
+    if (ahb_hreadyout !== 1'b1)
+      error("hreadyout not high during the fabric reset");
+    #(0.05);
+    fabric_rst_n = 1'b1;
+    ahb_master_reset = 0;
+
+    // Let the next access reach the first edge after the synchronized release
+    @(posedge fabric_clk);
+    #(0.6);
+  endtask
+
+  // Expect both schedulers to issue while they have work
+  task automatic expect_issuing(string when);
+    int earlier[2];
+    for (int s = 0; s < 2; s++)
+      earlier[s] = issue_count[s];
+    wait_cycles(100);
+    for (int s = 0; s < 2; s++)
+      if (issue_count[s] == earlier[s] && !model[s].idle())
+        error($sformatf("scheduler %0d issued nothing in 100 cycles %s", s, when));
+  endtask
+
+  // Fall times of the cut writes, in ns after the edge that samples the
+  // address phase. Those below 2.5 fall before the first data phase edge.
+  real cut_fall_ns[10] = '{1.3, 0.1, 0.3, 0.7, 1.0, 1.7, 2.1, 2.4, 3.8, 6.3};
+
+  // A fabric reset cuts CTRL writes inside their data phase and the master
+  // drives junk from the fall. CTRL must keep its value or take the one
+  // written, and both schedulers must go on issuing.
+  task automatic test_fabric_reset_ctrl();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] junk;
+    logic [1:0]  ctrl_before;
+    int          low_cycles;
+    string       allowed;
+    bench_defaults();
+    cycle_limit = cycle + 40000;
+    for (int w = 0; w < 8; w++)
+      for (int s = 0; s < 2; s++)
+        launch(s, w, programs.straight_program(120));
+    wait_until_started(1000);
+
+    // Put the master's reset value on hwdata in the first trial, junk later
+    foreach (cut_fall_ns[trial]) begin
+      repeat (12) @(posedge fabric_clk);
+      ctrl_before = {pick_enable[1], pick_enable[0]};
+      data = trial == 0 ? 32'h989E_EC63 : rng.next() | 32'h3;
+      junk = trial == 0 ? '0 : {rng.next() >> 2, 2'(trial % 3)};
+      low_cycles = trial == 0 ? 4 : rng.range(3, 6);
+      cut_write(ADDR_CTRL, data, junk, cut_fall_ns[trial], low_cycles);
+      ahb_read(ADDR_CTRL, value);
+      $display("cycle %0d: CTRL write of %h cut %0.1f ns after its address phase, hwdata %h, reset %0d cycles: CTRL %h", cycle, data,
+               cut_fall_ns[trial], junk, low_cycles, value);
+      allowed = ctrl_before == data[1:0] ? $sformatf("%h", ctrl_before) : $sformatf("%h or %h", ctrl_before, data[1:0]);
+      if (value[31:2] != '0 || (value[1:0] != ctrl_before && value[1:0] != data[1:0]))
+        error($sformatf("CTRL reads %h after a fabric reset cut its write of %h, expected %s", value, data, allowed));
+      expect_issuing("after the cut CTRL write");
+      if (value[31:2] != '0 || value[1:0] != ctrl_before)
+        ahb_write(ADDR_CTRL, {30'd0, ctrl_before});
+    end
+    wait_done("fabric_reset_ctrl");
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // Both ERR bits are set by returns for a split that is not valid, and a
+  // fabric reset cuts STATUS writes that name no bit, ERR0 or ERR1 while
+  // the junk on hwdata names both. No bit that the write left out may clear.
+  task automatic test_fabric_reset_status();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] junk;
+    bench_defaults();
+    cycle_limit = cycle + 40000;
+    errors_expected = 1;
+    for (int w = 0; w < 8; w++)
+      for (int s = 0; s < 2; s++)
+        launch(s, w, programs.straight_program(120));
+    wait_until_started(1000);
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int s = 0; s < 2; s++)
+        inject_return(s, warps - 1, 5, 2'd0);
+      wait_cycles(8);
+      check_status(32'h3);
+      data = 32'(trial % 3);
+      junk = rng.next() | 32'h3;
+      repeat (12) @(posedge fabric_clk);
+      cut_write(ADDR_STATUS, data, junk, cut_fall_ns[2 * trial], 4);
+      ahb_read(ADDR_STATUS, value);
+      $display("cycle %0d: STATUS write of %h cut %0.1f ns after its address phase, hwdata %h: STATUS %h", cycle, data,
+               cut_fall_ns[2 * trial], junk, value);
+      for (int s = 0; s < 2; s++) begin
+        if (!data[s] && model[s].error && !value[s]) begin
+          error($sformatf("STATUS reads %h after a fabric reset cut a write of %h: ERR%0d cleared, which the write did not name", value,
+                          data, s));
+          model[s].clear_error();
+        end else if (data[s] && !value[s]) begin
+          model[s].clear_error();
+        end
+        if (model[s].error)
+          check_error(s, 1, warps - 1, 5);
+      end
+      expect_issuing("after the cut STATUS write");
+    end
+    errors_expected = 0;
+    for (int s = 0; s < 2; s++)
+      model[s].error_count = 0;
+    wait_done("fabric_reset_status");
+    check_counters();
+    check_no_errors();
+  endtask
+
   // The deep nests run out of slots, so that returns close together free a
   // slot just before another branch needs one; the full split RAM sends new
   // splits through the deferred row write
@@ -3039,6 +3181,8 @@ module lestes_ws_tb;
       "launch":          test_launch();
       "readback":        test_readback();
       "core_reset":      test_core_reset();
+      "fabric_reset_ctrl": test_fabric_reset_ctrl();
+      "fabric_reset_status": test_fabric_reset_status();
       "fabric_reset":    test_fabric_reset();
       "backtoback":      test_backtoback();
       "return_distance": test_return_distance();
