@@ -39,7 +39,7 @@
       "+test=stalls",
       "+test=launch,launch_gaps,switch8,token_handoff,nonholder_buffer,token_cost",
       "+test=readback",
-      "+test=core_reset,loop_exits,cascade_free",
+      "+test=core_reset,loop_exits,cascade_free,core_reset_queue",
       "+test=fabric_reset,switch32_depth,fabric_reset_ctrl,fabric_reset_status",
       "+test=backtoback,return_distance,switch32_loop"
     ]

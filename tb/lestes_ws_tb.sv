@@ -2290,6 +2290,106 @@ module lestes_ws_tb;
     check_status(32'h0);
   endtask
 
+  localparam int CORE_RESET_ROUNDS = 20;
+
+  // Core resets of 2 to 10 cycles from a random phase while every warp of
+  // both schedulers runs straight code. Scheduler 0's issue port is ready in
+  // 70% of cycles, so picks wait in its issue queue as core_rst_n falls.
+  // Decode is reset with the core and drops the returns it holds.
+  task automatic test_core_reset_queue();
+    int  phase;
+    int  low_cycles;
+    int  busy[2];
+    int  held;
+    int  taken;
+    int  waited;
+    real fell_at;
+    real released_at;
+    logic [31:0] value;
+    bench_defaults();
+    watch_picks(0);
+    cycle_limit = cycle + 60000;
+    ready_percent[0] = 70;
+    for (int round = 0; round < CORE_RESET_ROUNDS; round++) begin
+      for (int w = 0; w < warps; w++)
+        for (int s = 0; s < 2; s++)
+          launch(s, w, programs.straight_program(80));
+      wait_until_started(2000);
+      wait_cycles(rng.range(5, 60));
+
+      // Fall just after the second edge that takes an issue from scheduler
+      // 0's port after two edges that held it, while picks refill the queue.
+      // Keep the fall and the release away from the bench's sampling point.
+      phase = rng.range(30, 120) % 100;
+      held = 0;
+      taken = 0;
+      waited = 0;
+      while (taken < 2 && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+        if (last_valid[0] && !last_ready[0]) begin
+          held = taken == 0 ? held + 1 : 1;
+          taken = 0;
+        end else if (last_valid[0] && held >= 2) begin
+          taken++;
+        end else begin
+          held = 0;
+          taken = 0;
+        end
+      end
+      #(core_period * phase / 100.0);
+      for (int s = 0; s < 2; s++) begin
+        busy[s] = 0;
+        for (int w = 0; w < warps; w++)
+          busy[s] += model[s].running[w];
+      end
+      core_rst_n = 1'b0;
+      fell_at = $realtime;
+      pending[0].delete();
+      pending[1].delete();
+
+      // Expect the port flops to clear within a picosecond
+      #(0.001);
+      if (iss0_valid !== 1'b0 || iss1_valid !== 1'b0 || launch_ready !== 1'b0)
+        error($sformatf("iss0_valid %b, iss1_valid %b, launch_ready %b did not fall with core_rst_n", iss0_valid, iss1_valid, launch_ready));
+
+      // Release just after a fabric_clk edge, at least low_cycles later
+      low_cycles = rng.range(2, 7);
+      #(core_period * low_cycles);
+      @(posedge fabric_clk);
+      #(0.25);
+      core_rst_n = 1'b1;
+      released_at = $realtime;
+      $display("cycle %0d: core reset %0d of %0d, %0.2f cycles from phase %0d%%, %0d and %0d warps running", cycle, round + 1,
+               CORE_RESET_ROUNDS, (released_at - fell_at) / core_period, phase, busy[0], busy[1]);
+
+      // Expect the register checks of the release, with no issue before a launch
+      fork
+        check_core_release(32'h3);
+        while (launch_ready !== 1'b1) begin
+          @(posedge core_clk);
+          #(core_period * 0.5);
+          if (iss0_valid !== 1'b0 || iss1_valid !== 1'b0)
+            error($sformatf("iss0_valid %b, iss1_valid %b after the core reset with no warp launched", iss0_valid, iss1_valid));
+        end
+      join
+      check_status(32'h0);
+      for (int s = 0; s < 2; s++) begin
+        ahb_read(16'h0020 + 16'(32 * s), value);
+        if (value != 0)
+          error($sformatf("scheduler %0d issue counter reads %0d after the core reset", s, value));
+      end
+    end
+
+    // Expect scheduling to resume after the last reset
+    for (int w = 0; w < warps; w++)
+      for (int s = 0; s < 2; s++)
+        launch(s, w, programs.straight_program(40));
+    wait_done("core_reset_queue");
+    check_counters();
+    check_no_errors();
+  endtask
+
   // fabric reset in mid-traffic and in the middle of a CTRL write
   task automatic test_fabric_reset();
     logic [31:0] value;
@@ -3181,6 +3281,7 @@ module lestes_ws_tb;
       "launch":          test_launch();
       "readback":        test_readback();
       "core_reset":      test_core_reset();
+      "core_reset_queue": test_core_reset_queue();
       "fabric_reset_ctrl": test_fabric_reset_ctrl();
       "fabric_reset_status": test_fabric_reset_status();
       "fabric_reset":    test_fabric_reset();
