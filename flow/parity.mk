@@ -11,14 +11,9 @@ PARITY_NETLIST := $(PARITY_RESULTS)/1_2_yosys.v
 FROZEN_NETLIST := $(RESULTS)/1_2_yosys.v
 PARITY_PATCHES := eco/rtl.patch eco/bench.patch
 
-# Runs of the patched bench, which keeps the frozen bench's twelve. Its
-# parity run needs the tag RAM probes of an RTL-only build, so the sign-off
+# The patched bench runs the frozen bench's runs of design.json. Its parity
+# run needs the tag RAM probes of an RTL-only build, so the sign-off
 # configuration runs it as an extra bench.
-PARITY_PLUSARGS := +test=workload +test=nest +test=serial,slot_kinds \
-	+test=overflow,switch32_nested +test=exits,past_depth +test=errors +test=stalls \
-	+test=launch,switch8,token_handoff,nonholder_buffer,token_cost +test=readback \
-	+test=core_reset,loop_exits,cascade_free +test=fabric_reset,switch32_depth \
-	+test=backtoback,return_distance,switch32_loop
 
 # Repair margins (ps) of the new cells on global-route parasitics, as for
 # the frozen routing
@@ -42,7 +37,7 @@ $(FROZEN_NETLIST): $(SYNTH_ODB) ;
 
 # patched copy of the sources
 $(eval $(call record,parity_src,$(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv)) design.json \
-	$(PARITY_PATCHES) scripts/parity_design.py,PARITY_PLUSARGS))
+	$(PARITY_PATCHES) scripts/parity_design.py,))
 $(P)/src/design.json: $(B)/stamps/parity_src
 	@if grep '^+++ ' eco/rtl.patch | grep -v '^+++ b/rtl/'; then echo "eco/rtl.patch changes files outside rtl/"; exit 1; fi
 	@if grep '^+++ ' eco/bench.patch | grep -v '^+++ b/tb/'; then echo "eco/bench.patch changes files outside tb/"; exit 1; fi
@@ -51,7 +46,7 @@ $(P)/src/design.json: $(B)/stamps/parity_src
 	cp -r rtl tb models $(P)/src/
 	patch -p1 -d $(P)/src --batch --forward --no-backup-if-mismatch -r - < eco/rtl.patch
 	patch -p1 -d $(P)/src --batch --forward --no-backup-if-mismatch -r - < eco/bench.patch
-	python3 scripts/parity_design.py design.json $(FLOW_BUILD)/../parity/src --plusargs $(PARITY_PLUSARGS) > $@.new
+	python3 scripts/parity_design.py design.json $(FLOW_BUILD)/../parity/src > $@.new
 	mv $@.new $@
 
 # synthesis of the patched RTL, with the frozen synthesis's settings
