@@ -3177,6 +3177,209 @@ module lestes_ws_tb;
     check_no_errors();
   endtask
 
+  // Hold the returns of one warp that carry the given masks until decode has
+  // all of them and the warp's other returns are applied, then send each the
+  // given number of cycles after the first
+  task automatic send_timed(int s, int warp, logic [31:0] masks[$], int offsets[$]);
+    bit found[$];
+    int count;
+    int start;
+    bit waiting;
+    foreach (masks[k])
+      found.push_back(0);
+    count = 0;
+    start = cycle;
+    waiting = 1;
+    while (waiting) begin
+      @(posedge core_clk);
+      foreach (pending[s][i])
+        foreach (masks[k])
+          if (!found[k] && !pending[s][i].gang && pending[s][i].record.warp == 5'(warp) && pending[s][i].record.mask == masks[k]) begin
+            pending[s][i].gang = 1;
+            found[k] = 1;
+            count++;
+          end
+      waiting = count < masks.size() || model[s].queue.size() != 0;
+      foreach (pending[s][i])
+        if (pending[s][i].record.warp == 5'(warp) && !pending[s][i].gang)
+          waiting = 1;
+      if (cycle - start > 200)
+        fail_now($sformatf("warp %0d of scheduler %0d did not reach the timed returns", warp, s));
+    end
+
+    // Schedule the held returns
+    foreach (pending[s][i])
+      foreach (masks[k])
+        if (pending[s][i].gang && pending[s][i].record.warp == 5'(warp) && pending[s][i].record.mask == masks[k]) begin
+          pending[s][i].prio = 1;
+          pending[s][i].due = cycle + 2 + offsets[k];
+          pending[s][i].earliest = pending[s][i].due;
+        end
+  endtask
+
+  // Run one program with timed returns on one warp, then check how often J
+  // issued and how many cause 6 errors the model saw, and the capture
+  task automatic drain_order_run(string name, int s, int warp, int prog, logic [29:0] join_pc, logic [31:0] masks[$],
+                                 int offsets[$], int join_issues, int causes);
+    int          join_before;
+    int unsigned causes_before;
+    join_before = pc_issues.exists(join_pc) ? pc_issues[join_pc] : 0;
+    causes_before = model[s].cause_seen[6];
+    launch(s, warp, prog);
+    send_timed(s, warp, masks, offsets);
+    wait_done(name);
+    if ((pc_issues.exists(join_pc) ? pc_issues[join_pc] : 0) - join_before != join_issues)
+      error($sformatf("%s: J issued %0d times, expected %0d", name, pc_issues[join_pc] - join_before, join_issues));
+    if (model[s].cause_seen[6] - causes_before != causes)
+      error($sformatf("%s: the model saw %0d cause 6 errors, expected %0d", name, model[s].cause_seen[6] - causes_before, causes));
+    check_error(s, 6, warp, model[s].error_split);
+  endtask
+
+  // Report how often the model met each drain order of a sweep
+  task automatic report_drain_orders(string name, int unsigned closes[2], int unsigned stale[2], int unsigned ended[2]);
+    int unsigned counts[3];
+    counts = '{0, 0, 0};
+    for (int s = 0; s < 2; s++) begin
+      counts[0] += model[s].marked_closes - closes[s];
+      counts[1] += model[s].stale_drains - stale[s];
+      counts[2] += model[s].ended_drains - ended[s];
+    end
+    $display("%s: %0d marked slots closed before their drain, %0d drains found their slot closed, %0d dropped as live emptied", name,
+             counts[0], counts[1], counts[2]);
+  endtask
+
+  // A second cause 6 before a drain. B0 (pdom J) is taken by 0-15, and
+  // 16-31 wait at J. B1 and B2 below it have pdoms no thread reaches. The
+  // inner exits (0-3, 4-7) go back in consecutive cycles and mark the middle
+  // slot to drain. The exit of 8-15 goes back 1 to 6 cycles later, empties
+  // the middle slot and marks the outer slot. The outer slot must release
+  // once, so J issues once.
+  task automatic test_second_drain();
+    int          prog;
+    logic [29:0] join_pc;
+    logic [31:0] inner_masks[2];
+    int unsigned closes[2];
+    int unsigned stale[2];
+    int unsigned ended[2];
+    string       name;
+    bench_defaults();
+    cycle_limit = cycle + 60000;
+    errors_expected = 1;
+    prog = programs.drain_order_program(3, 1);
+    join_pc = programs.marks[0];
+    inner_masks = '{32'h0000_00F0, 32'h0000_000F};
+    for (int s = 0; s < 2; s++) begin
+      closes[s] = model[s].marked_closes;
+      stale[s] = model[s].stale_drains;
+      ended[s] = model[s].ended_drains;
+    end
+    for (int latency = 1; latency <= 3; latency++)
+      for (int distance = 1; distance <= 6; distance++)
+        for (int order = 0; order < 2; order++) begin
+          latency_low = latency;
+          latency_high = latency;
+          name = $sformatf("second_drain, latency %0d, exit of 8-15 %0d cycles after the last inner exit, threads %0d-%0d last", latency,
+                           distance, 4 * order, 4 * order + 3);
+          drain_order_run(name, order, 7, prog, join_pc, {inner_masks[order], inner_masks[1 - order], 32'h0000_FF00},
+                          {0, 1, 1 + distance}, 1, 2);
+        end
+    report_drain_orders("second_drain", closes, stale, ended);
+
+    // Launch the warp once more with nothing timed
+    for (int s = 0; s < 2; s++)
+      launch(s, 7, programs.straight_program(8));
+    wait_done("second_drain, warp 7 launched again");
+    bench_defaults();
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // The exit that empties live meets a pending drain. B0 (pdom reached by
+  // no thread) is taken by 0-15, whose inner branch exits on both sides, so
+  // the inner slot empties while 16-31 are pending: cause 6. The exit of
+  // 16-31 goes back 1 to 6 cycles after the last inner exit, so that its
+  // update meets every stage of the drain pass. The warp must end with
+  // cause 6 captured and take the next launch.
+  task automatic test_drain_end();
+    int          prog;
+    logic [31:0] inner_masks[2];
+    int unsigned closes[2];
+    int unsigned stale[2];
+    int unsigned ended[2];
+    string       name;
+    bench_defaults();
+    cycle_limit = cycle + 60000;
+    errors_expected = 1;
+    prog = programs.drain_order_program(2, 0);
+    inner_masks = '{32'h0000_FF00, 32'h0000_00FF};
+    for (int s = 0; s < 2; s++) begin
+      closes[s] = model[s].marked_closes;
+      stale[s] = model[s].stale_drains;
+      ended[s] = model[s].ended_drains;
+    end
+    for (int latency = 1; latency <= 3; latency++)
+      for (int distance = 1; distance <= 6; distance++)
+        for (int order = 0; order < 2; order++) begin
+          latency_low = latency;
+          latency_high = latency;
+          name = $sformatf("drain_end, latency %0d, exit of 16-31 %0d cycles after the last inner exit, threads %0d-%0d last", latency,
+                           distance, 8 * order, 8 * order + 7);
+          drain_order_run(name, order, 13, prog, programs.marks[0], {inner_masks[order], inner_masks[1 - order], 32'hFFFF_0000},
+                          {0, 1, 1 + distance}, 0, 1);
+        end
+    report_drain_orders("drain_end", closes, stale, ended);
+    for (int s = 0; s < 2; s++)
+      launch(s, 13, programs.straight_program(8));
+    wait_done("drain_end, warp 13 launched again");
+    bench_defaults();
+    check_counters();
+    check_no_errors();
+  endtask
+
+  // A slot marked to drain is released by threads that do not hold the
+  // token. B0 (pdom J) is taken by 0-15, whose inner branch exits on both
+  // sides, so the outer slot is marked to drain with the token in the kept
+  // split. The jump of 16-31 to J goes back 1 to 6 cycles after the last
+  // inner exit and releases the outer slot. J must issue once, and the
+  // kept split never.
+  task automatic test_drain_arrival();
+    int          prog;
+    logic [29:0] join_pc;
+    logic [31:0] inner_masks[2];
+    int unsigned closes[2];
+    int unsigned stale[2];
+    int unsigned ended[2];
+    string       name;
+    bench_defaults();
+    cycle_limit = cycle + 60000;
+    errors_expected = 1;
+    prog = programs.drain_order_program(2, 1);
+    join_pc = programs.marks[0];
+    inner_masks = '{32'h0000_FF00, 32'h0000_00FF};
+    for (int s = 0; s < 2; s++) begin
+      closes[s] = model[s].marked_closes;
+      stale[s] = model[s].stale_drains;
+      ended[s] = model[s].ended_drains;
+    end
+    for (int latency = 1; latency <= 3; latency++)
+      for (int distance = 1; distance <= 6; distance++)
+        for (int order = 0; order < 2; order++) begin
+          latency_low = latency;
+          latency_high = latency;
+          name = $sformatf("drain_arrival, latency %0d, jump of 16-31 %0d cycles after the last inner exit, threads %0d-%0d last", latency,
+                           distance, 8 * order, 8 * order + 7);
+          drain_order_run(name, order, 21, prog, join_pc, {inner_masks[order], inner_masks[1 - order], 32'hFFFF_0000},
+                          {0, 1, 1 + distance}, 1, 1);
+        end
+    report_drain_orders("drain_arrival", closes, stale, ended);
+    for (int s = 0; s < 2; s++)
+      launch(s, 21, programs.straight_program(8));
+    wait_done("drain_arrival, warp 21 launched again");
+    bench_defaults();
+    check_counters();
+    check_no_errors();
+  endtask
+
   // Launches with gaps. The buffer is first blocked behind a running warp,
   // so that its count and launch_ready are known exactly while the bus
   // changes with launch_valid low. Launches are then offered back to back
@@ -3293,6 +3496,9 @@ module lestes_ws_tb;
       "token_cost":      test_token_cost();
       "past_depth":      test_past_depth();
       "drains":          test_drains();
+      "second_drain":    test_second_drain();
+      "drain_end":       test_drain_end();
+      "drain_arrival":   test_drain_arrival();
       "launch_gaps":     test_launch_gaps();
       "loop_exits":      test_loop_exits();
       "cascade_free":    test_cascade_free();

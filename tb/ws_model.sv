@@ -181,6 +181,9 @@ package ws_model_pkg;
     int unsigned  joins;
     int unsigned  drain_releases;
     bit           kept_splits[32][8];
+    int unsigned  marked_closes;
+    int unsigned  stale_drains;
+    int unsigned  ended_drains;
 
     // pairs of passes of one warp 1 to MAX_DISTANCE cycles apart, by the
     // resource they meet on and by what the pair holds
@@ -353,6 +356,9 @@ package ws_model_pkg;
       drain_releases = 0;
       foreach (kept_splits[w, s])
         kept_splits[w][s] = 0;
+      marked_closes = 0;
+      stale_drains = 0;
+      ended_drains = 0;
       recent_touch.delete();
       clear_distances();
       error = 0;
@@ -741,6 +747,7 @@ package ws_model_pkg;
     endfunction
 
     function void close_slot(int w, int x);
+      marked_closes += slot[w][x].drain;
       touch.slot_write[x] = 1;
       slot_freed_at[w][x] = now;
       slot_freed_by_pass[w][x] = in_pass;
@@ -1091,15 +1098,24 @@ package ws_model_pkg;
       end
     endfunction
 
+    // A drain whose slot has closed or lost its mark since the split was
+    // kept changes no slot. The kept split holds only exited threads, so it
+    // is freed and never issues, and a token on it passes to the
+    // lowest-numbered valid split of the warp.
     function void evaluate_drain(int w, int s, int x);
-      if (!split[w][s].valid || !slot[w][x].valid) begin
-        if (split[w][s].valid) begin
-          end_slot = x;
-          pass_exit = 1;
-          free_split(w, s);
-          settle_token(w);
-          check_token(w);
+      if (!split[w][s].valid)
+        return;
+      if (!slot[w][x].valid || !slot[w][x].drain) begin
+        stale_drains++;
+        free_split(w, s);
+        if (token_valid[w] && token[w] == s) begin
+          for (int i = 7; i >= 0; i--)
+            if (split[w][i].valid)
+              token[w] = i;
+          token_moved_at[w] = now;
+          token_moves++;
         end
+        check_token(w);
         return;
       end
       slot[w][x].drain = 0;
@@ -1152,6 +1168,7 @@ package ws_model_pkg;
         end
         for (int i = 0; i < drain_warp.size(); i++)
           if (drain_warp[i] == w) begin
+            ended_drains++;
             drain_warp.delete(i);
             drain_split.delete(i);
             drain_slot.delete(i);

@@ -1529,6 +1529,65 @@ package ws_program_pkg;
       return prog;
     endfunction
 
+    // Threads 0-15 take B0, whose pdom is the join J, and never reach J,
+    // while threads 16-31 jump there. With three levels, B1 (0-7 taken,
+    // 8-15 exit) has a pdom that no thread reaches and B2 (0-3 taken) has
+    // both sides exit. With two, B1 has both sides exit. With j_reached 0,
+    // B0 gets a pdom that no thread reaches and 16-31 exit instead of
+    // jumping to J. Below J, 16-31 diverge, so that the token must have
+    // come to their split. marks holds the PC of J.
+    function int drain_order_program(int levels, bit j_reached);
+      int outer_branch;
+      int middle_branch;
+      int outer_then;
+      int middle_then;
+      int inner_then;
+      int join_label;
+      int unreached;
+      int prog;
+      begin_program($sformatf("drain_order%0d%s", levels, j_reached ? "" : "_exit"));
+      outer_branch = new_label();
+      middle_branch = new_label();
+      outer_then = new_label();
+      middle_then = new_label();
+      inner_then = new_label();
+      join_label = new_label();
+      unreached = new_label();
+      place(outer_branch);
+      branch(32'h0000_FFFF, outer_then);
+      if (j_reached)
+        jump(join_label);
+      else
+        stop();
+      place(outer_then);
+      place(middle_branch);
+      if (levels == 3) begin
+        branch(32'h0000_00FF, middle_then);
+        stop();
+        place(middle_then);
+        branch(32'h0000_000F, inner_then);
+      end else begin
+        branch(32'h0000_00FF, inner_then);
+      end
+      stop();
+      place(inner_then);
+      stop();
+      place(join_label);
+      plain(1);
+      if_else(32'h00FF_0000, 1, 1);
+      stop();
+      place(unreached);
+      plain(1);
+      stop();
+      prog = end_program();
+      set_pdom(prog, label_index[outer_branch], pc_of(prog, label_index[j_reached ? join_label : unreached]));
+      if (levels == 3)
+        set_pdom(prog, label_index[middle_branch], pc_of(prog, label_index[unreached]));
+      marks.delete();
+      marks.push_back(pc_of(prog, label_index[join_label]));
+      return prog;
+    endfunction
+
     function void set_pdom(int prog, int index, logic [29:0] value);
       pdom[first[prog] + index] = value;
     endfunction
