@@ -3235,8 +3235,8 @@ module lestes_ws_tb;
     check_error(s, 6, warp, model[s].error_split);
   endtask
 
-  // Report how often the model met each drain order of a sweep
-  task automatic report_drain_orders(string name, int unsigned closes[2], int unsigned stale[2], int unsigned ended[2]);
+  // Count the drain orders that a sweep met, and expect the one it aims at
+  task automatic check_drain_orders(string name, int unsigned closes[2], int unsigned stale[2], int unsigned ended[2], bit warp_end);
     int unsigned counts[3];
     counts = '{0, 0, 0};
     for (int s = 0; s < 2; s++) begin
@@ -3246,6 +3246,8 @@ module lestes_ws_tb;
     end
     $display("%s: %0d marked slots closed before their drain, %0d drains found their slot closed, %0d dropped as live emptied", name,
              counts[0], counts[1], counts[2]);
+    if (warp_end ? counts[2] == 0 : counts[0] == 0 || counts[1] == 0)
+      error($sformatf("%s: no point of the sweep %s", name, warp_end ? "emptied live before the drain" : "closed a marked slot before its drain"));
   endtask
 
   // A second cause 6 before a drain. B0 (pdom J) is taken by 0-15, and
@@ -3283,7 +3285,7 @@ module lestes_ws_tb;
           drain_order_run(name, order, 7, prog, join_pc, {inner_masks[order], inner_masks[1 - order], 32'h0000_FF00},
                           {0, 1, 1 + distance}, 1, 2);
         end
-    report_drain_orders("second_drain", closes, stale, ended);
+    check_drain_orders("second_drain", closes, stale, ended, 0);
 
     // Launch the warp once more with nothing timed
     for (int s = 0; s < 2; s++)
@@ -3327,7 +3329,7 @@ module lestes_ws_tb;
           drain_order_run(name, order, 13, prog, programs.marks[0], {inner_masks[order], inner_masks[1 - order], 32'hFFFF_0000},
                           {0, 1, 1 + distance}, 0, 1);
         end
-    report_drain_orders("drain_end", closes, stale, ended);
+    check_drain_orders("drain_end", closes, stale, ended, 1);
     for (int s = 0; s < 2; s++)
       launch(s, 13, programs.straight_program(8));
     wait_done("drain_end, warp 13 launched again");
@@ -3371,7 +3373,7 @@ module lestes_ws_tb;
           drain_order_run(name, order, 21, prog, join_pc, {inner_masks[order], inner_masks[1 - order], 32'hFFFF_0000},
                           {0, 1, 1 + distance}, 1, 1);
         end
-    report_drain_orders("drain_arrival", closes, stale, ended);
+    check_drain_orders("drain_arrival", closes, stale, ended, 0);
     for (int s = 0; s < 2; s++)
       launch(s, 21, programs.straight_program(8));
     wait_done("drain_arrival, warp 21 launched again");

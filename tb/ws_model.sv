@@ -15,6 +15,14 @@ package ws_model_pkg;
   // +return_to_eligible=N replaces the first for a run.
   localparam int RETURN_TO_ELIGIBLE = 5;
   localparam int PICK_TO_PORT = 3;
+
+  // The drain search reads the split flip-flops, so a split kept by the
+  // update of cycle k is evaluated by a drain pass whose update is no
+  // earlier than cycle k + DRAIN_DELAY. Drain passes run one at a time, and
+  // their updates are at least DRAIN_SPACING cycles apart. Both follow the
+  // RTL, as the figures above do.
+  localparam int DRAIN_DELAY = 4;
+  localparam int DRAIN_SPACING = 4;
   localparam int MAX_LOOPS = 40;
 
   // Under load a launch waits for a split RAM write port that the returns
@@ -127,6 +135,8 @@ package ws_model_pkg;
     int           drain_warp[$];
     int           drain_split[$];
     int           drain_slot[$];
+    int           drain_kept[$];
+    int           last_drain_at;
     bit           ram_written[2];
     int           held_at[32][8];
     int           merged_split;
@@ -314,6 +324,8 @@ package ws_model_pkg;
       drain_warp.delete();
       drain_split.delete();
       drain_slot.delete();
+      drain_kept.delete();
+      last_drain_at = -NEVER;
       queue.delete();
       issues = 0;
       returns_sent = 0;
@@ -571,6 +583,7 @@ package ws_model_pkg;
       int w;
       int s;
       int x;
+      int pick;
       if (cycle <= last_end)
         return;
       last_end = cycle;
@@ -599,11 +612,22 @@ package ws_model_pkg;
               buffer_wakes++;
             end
       end
-      // drain in a cycle without a return
-      if (!had_return && drain_warp.size() > 0) begin
-        w = drain_warp.pop_front();
-        s = drain_split.pop_front();
-        x = drain_slot.pop_front();
+      // Drain in a cycle without a return, the lowest kept split of the lowest warp first
+      pick = -1;
+      if (!had_return && cycle >= last_drain_at + DRAIN_SPACING)
+        foreach (drain_warp[i])
+          if (drain_kept[i] <= cycle - DRAIN_DELAY &&
+              (pick < 0 || drain_warp[i] < drain_warp[pick] || (drain_warp[i] == drain_warp[pick] && drain_split[i] < drain_split[pick])))
+            pick = i;
+      if (pick >= 0) begin
+        w = drain_warp[pick];
+        s = drain_split[pick];
+        x = drain_slot[pick];
+        drain_warp.delete(pick);
+        drain_split.delete(pick);
+        drain_slot.delete(pick);
+        drain_kept.delete(pick);
+        last_drain_at = cycle;
         in_pass = 1;
         start_touch(w);
         evaluate_drain(w, s, x);
@@ -1093,6 +1117,7 @@ package ws_model_pkg;
         drain_warp.push_back(w);
         drain_split.push_back(s);
         drain_slot.push_back(parent);
+        drain_kept.push_back(now);
       end else begin
         free_split(w, s);
       end
@@ -1172,6 +1197,7 @@ package ws_model_pkg;
             drain_warp.delete(i);
             drain_split.delete(i);
             drain_slot.delete(i);
+            drain_kept.delete(i);
             i--;
           end
         return;
