@@ -3222,164 +3222,104 @@ module lestes_ws_tb;
   task automatic drain_order_run(string name, int s, int warp, int prog, logic [29:0] join_pc, logic [31:0] masks[$],
                                  int offsets[$], int join_issues, int causes);
     int          join_before;
+    int          join_count;
     int unsigned causes_before;
     join_before = pc_issues.exists(join_pc) ? pc_issues[join_pc] : 0;
     causes_before = model[s].cause_seen[6];
     launch(s, warp, prog);
     send_timed(s, warp, masks, offsets);
     wait_done(name);
-    if ((pc_issues.exists(join_pc) ? pc_issues[join_pc] : 0) - join_before != join_issues)
-      error($sformatf("%s: J issued %0d times, expected %0d", name, pc_issues[join_pc] - join_before, join_issues));
+    join_count = (pc_issues.exists(join_pc) ? pc_issues[join_pc] : 0) - join_before;
+    if (join_count != join_issues)
+      error($sformatf("%s: J issued %0d times, expected %0d", name, join_count, join_issues));
     if (model[s].cause_seen[6] - causes_before != causes)
       error($sformatf("%s: the model saw %0d cause 6 errors, expected %0d", name, model[s].cause_seen[6] - causes_before, causes));
     check_error(s, 6, warp, model[s].error_split);
   endtask
 
-  // Count the drain orders that a sweep met, and expect the one it aims at
-  task automatic check_drain_orders(string name, int unsigned closes[2], int unsigned stale[2], int unsigned ended[2], bit warp_end);
-    int unsigned counts[3];
-    counts = '{0, 0, 0};
-    for (int s = 0; s < 2; s++) begin
-      counts[0] += model[s].marked_closes - closes[s];
-      counts[1] += model[s].stale_drains - stale[s];
-      counts[2] += model[s].ended_drains - ended[s];
-    end
-    $display("%s: %0d marked slots closed before their drain, %0d drains found their slot closed, %0d dropped as live emptied", name,
-             counts[0], counts[1], counts[2]);
-    if (warp_end ? counts[2] == 0 : counts[0] == 0 || counts[1] == 0)
-      error($sformatf("%s: no point of the sweep %s", name, warp_end ? "emptied live before the drain" : "closed a marked slot before its drain"));
-  endtask
-
-  // A second cause 6 before a drain. B0 (pdom J) is taken by 0-15, and
-  // 16-31 wait at J. B1 and B2 below it have pdoms no thread reaches. The
-  // inner exits (0-3, 4-7) go back in consecutive cycles and mark the middle
-  // slot to drain. The exit of 8-15 goes back 1 to 6 cycles later, empties
-  // the middle slot and marks the outer slot. The outer slot must release
-  // once, so J issues once.
-  task automatic test_second_drain();
-    int          prog;
+  // Sweep decode latency 1 to 3, the distance of the last timed return 1 to
+  // 6 cycles after the last inner exit, and which inner side exits last
+  // (scheduler 0 and 1). The inner exits go back in consecutive cycles. Each
+  // point launches the warp that the point before it ended, and the sweep
+  // ends with one more launch. The sweep must meet the drain order it aims
+  // at: a marked slot closed before its drain, or live emptied before it.
+  task automatic drain_order_sweep(string test, int warp, int prog, logic [31:0] inner_masks[2], string inner_names[2],
+                                   logic [31:0] last_mask, string last_name, int join_issues, int causes, bit warp_end);
     logic [29:0] join_pc;
-    logic [31:0] inner_masks[2];
-    int unsigned closes[2];
-    int unsigned stale[2];
-    int unsigned ended[2];
+    int unsigned closes;
+    int unsigned stale;
+    int unsigned ended;
     string       name;
     bench_defaults();
     cycle_limit = cycle + 60000;
     errors_expected = 1;
-    prog = programs.drain_order_program(3, 1);
     join_pc = programs.marks[0];
-    inner_masks = '{32'h0000_00F0, 32'h0000_000F};
-    for (int s = 0; s < 2; s++) begin
-      closes[s] = model[s].marked_closes;
-      stale[s] = model[s].stale_drains;
-      ended[s] = model[s].ended_drains;
-    end
+    closes = model[0].marked_closes + model[1].marked_closes;
+    stale = model[0].stale_drains + model[1].stale_drains;
+    ended = model[0].ended_drains + model[1].ended_drains;
     for (int latency = 1; latency <= 3; latency++)
       for (int distance = 1; distance <= 6; distance++)
         for (int order = 0; order < 2; order++) begin
           latency_low = latency;
           latency_high = latency;
-          name = $sformatf("second_drain, latency %0d, exit of 8-15 %0d cycles after the last inner exit, threads %0d-%0d last", latency,
-                           distance, 4 * order, 4 * order + 3);
-          drain_order_run(name, order, 7, prog, join_pc, {inner_masks[order], inner_masks[1 - order], 32'h0000_FF00},
-                          {0, 1, 1 + distance}, 1, 2);
+          name = $sformatf("%s, latency %0d, %s %0d cycles after the last inner exit, %s last", test, latency, last_name, distance,
+                           inner_names[1 - order]);
+          drain_order_run(name, order, warp, prog, join_pc, {inner_masks[order], inner_masks[1 - order], last_mask}, {0, 1, 1 + distance},
+                          join_issues, causes);
         end
-    check_drain_orders("second_drain", closes, stale, ended, 0);
+
+    // Count the drain orders met
+    closes = model[0].marked_closes + model[1].marked_closes - closes;
+    stale = model[0].stale_drains + model[1].stale_drains - stale;
+    ended = model[0].ended_drains + model[1].ended_drains - ended;
+    $display("%s: %0d marked slots closed before their drain, %0d drains found their slot closed, %0d dropped as live emptied", test,
+             closes, stale, ended);
+    if (warp_end ? ended == 0 : closes == 0 || stale == 0)
+      error($sformatf("%s: no point of the sweep %s", test, warp_end ? "emptied live before the drain" : "closed a marked slot before its drain"));
 
     // Launch the warp once more with nothing timed
     for (int s = 0; s < 2; s++)
-      launch(s, 7, programs.straight_program(8));
-    wait_done("second_drain, warp 7 launched again");
+      launch(s, warp, programs.straight_program(8));
+    wait_done($sformatf("%s, warp %0d launched again", test, warp));
     bench_defaults();
     check_counters();
     check_no_errors();
+  endtask
+
+  // A second cause 6 before a drain. B0 (pdom J) is taken by 0-15, and
+  // 16-31 wait at J. B1 and B2 below it have pdoms no thread reaches. The
+  // inner exits (0-3, 4-7) mark the middle slot to drain, and the exit of
+  // 8-15 empties the middle slot and marks the outer slot. The outer slot
+  // must release once, so J issues once.
+  task automatic test_second_drain();
+    int prog;
+    prog = programs.drain_order_program(3, 1);
+    drain_order_sweep("second_drain", 7, prog, '{32'h0000_00F0, 32'h0000_000F}, '{"threads 4-7", "threads 0-3"}, 32'h0000_FF00,
+                      "exit of 8-15", 1, 2, 0);
   endtask
 
   // The exit that empties live meets a pending drain. B0 (pdom reached by
   // no thread) is taken by 0-15, whose inner branch exits on both sides, so
   // the inner slot empties while 16-31 are pending: cause 6. The exit of
-  // 16-31 goes back 1 to 6 cycles after the last inner exit, so that its
-  // update meets every stage of the drain pass. The warp must end with
-  // cause 6 captured and take the next launch.
+  // 16-31 meets each stage of the drain pass. The warp must end with cause
+  // 6 captured and take the next launch.
   task automatic test_drain_end();
-    int          prog;
-    logic [31:0] inner_masks[2];
-    int unsigned closes[2];
-    int unsigned stale[2];
-    int unsigned ended[2];
-    string       name;
-    bench_defaults();
-    cycle_limit = cycle + 60000;
-    errors_expected = 1;
+    int prog;
     prog = programs.drain_order_program(2, 0);
-    inner_masks = '{32'h0000_FF00, 32'h0000_00FF};
-    for (int s = 0; s < 2; s++) begin
-      closes[s] = model[s].marked_closes;
-      stale[s] = model[s].stale_drains;
-      ended[s] = model[s].ended_drains;
-    end
-    for (int latency = 1; latency <= 3; latency++)
-      for (int distance = 1; distance <= 6; distance++)
-        for (int order = 0; order < 2; order++) begin
-          latency_low = latency;
-          latency_high = latency;
-          name = $sformatf("drain_end, latency %0d, exit of 16-31 %0d cycles after the last inner exit, threads %0d-%0d last", latency,
-                           distance, 8 * order, 8 * order + 7);
-          drain_order_run(name, order, 13, prog, programs.marks[0], {inner_masks[order], inner_masks[1 - order], 32'hFFFF_0000},
-                          {0, 1, 1 + distance}, 0, 1);
-        end
-    check_drain_orders("drain_end", closes, stale, ended, 1);
-    for (int s = 0; s < 2; s++)
-      launch(s, 13, programs.straight_program(8));
-    wait_done("drain_end, warp 13 launched again");
-    bench_defaults();
-    check_counters();
-    check_no_errors();
+    drain_order_sweep("drain_end", 13, prog, '{32'h0000_FF00, 32'h0000_00FF}, '{"threads 8-15", "threads 0-7"}, 32'hFFFF_0000,
+                      "exit of 16-31", 0, 1, 1);
   endtask
 
   // A slot marked to drain is released by threads that do not hold the
   // token. B0 (pdom J) is taken by 0-15, whose inner branch exits on both
   // sides, so the outer slot is marked to drain with the token in the kept
-  // split. The jump of 16-31 to J goes back 1 to 6 cycles after the last
-  // inner exit and releases the outer slot. J must issue once, and the
-  // kept split never.
+  // split. The jump of 16-31 to J then releases the outer slot. J must
+  // issue once, and the kept split never.
   task automatic test_drain_arrival();
-    int          prog;
-    logic [29:0] join_pc;
-    logic [31:0] inner_masks[2];
-    int unsigned closes[2];
-    int unsigned stale[2];
-    int unsigned ended[2];
-    string       name;
-    bench_defaults();
-    cycle_limit = cycle + 60000;
-    errors_expected = 1;
+    int prog;
     prog = programs.drain_order_program(2, 1);
-    join_pc = programs.marks[0];
-    inner_masks = '{32'h0000_FF00, 32'h0000_00FF};
-    for (int s = 0; s < 2; s++) begin
-      closes[s] = model[s].marked_closes;
-      stale[s] = model[s].stale_drains;
-      ended[s] = model[s].ended_drains;
-    end
-    for (int latency = 1; latency <= 3; latency++)
-      for (int distance = 1; distance <= 6; distance++)
-        for (int order = 0; order < 2; order++) begin
-          latency_low = latency;
-          latency_high = latency;
-          name = $sformatf("drain_arrival, latency %0d, jump of 16-31 %0d cycles after the last inner exit, threads %0d-%0d last", latency,
-                           distance, 8 * order, 8 * order + 7);
-          drain_order_run(name, order, 21, prog, join_pc, {inner_masks[order], inner_masks[1 - order], 32'hFFFF_0000},
-                          {0, 1, 1 + distance}, 1, 1);
-        end
-    check_drain_orders("drain_arrival", closes, stale, ended, 0);
-    for (int s = 0; s < 2; s++)
-      launch(s, 21, programs.straight_program(8));
-    wait_done("drain_arrival, warp 21 launched again");
-    bench_defaults();
-    check_counters();
-    check_no_errors();
+    drain_order_sweep("drain_arrival", 21, prog, '{32'h0000_FF00, 32'h0000_00FF}, '{"threads 8-15", "threads 0-7"}, 32'hFFFF_0000,
+                      "jump of 16-31", 1, 1, 0);
   endtask
 
   // Launches with gaps. The buffer is first blocked behind a running warp,

@@ -20,9 +20,10 @@ package ws_model_pkg;
   // update of cycle k is evaluated by a drain pass whose update is no
   // earlier than cycle k + DRAIN_DELAY. Drain passes run one at a time, and
   // their updates are at least DRAIN_SPACING cycles apart. Both follow the
-  // RTL, as the figures above do.
+  // RTL.
   localparam int DRAIN_DELAY = 4;
   localparam int DRAIN_SPACING = 4;
+
   localparam int MAX_LOOPS = 40;
 
   // Under load a launch waits for a split RAM write port that the returns
