@@ -11,10 +11,26 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 The design is **not signed off**, and release 1.0 has not been made.
 
-The sign-off figures below come from run `capture_signoff`: the sign-off
-command with `--record` on the final database of run `capture_pass` (RTL
-`e48b627`, built from an empty folder of a clean clone of commit `6720eab`
-through global routing, then detailed routing, the ECO stage's threshold
+The RTL of this tree was changed after its last layout by three mends, each
+with a bench test that fails on the RTL before it (specification, RTL
+freeze): an AHB crossing raises its request two `fabric_clk` edges after
+loading its address and data, so that a fabric reset in the data phase of a
+write loses the write instead of writing the reset master's `hwdata`; a
+drain whose slot an older pass has already released changes no slot and
+frees its kept split, instead of releasing the slot a second time; and
+three RTL assertions that stopped the simulation on specified input are
+qualified. No layout of this RTL is finished. Run `mend_pass`
+([runs/mend_pass.rst](runs/mend_pass.rst)) built it from an empty folder of
+a clean clone of commit `8f1ef74` (the RTL and flow of this tree) through
+global routing, and was stopped before detailed routing, which with fill,
+the GDS and sign-off takes about four more hours. The tag parity ECO has
+not been run on it either, so neither configuration has been signed off
+for this RTL.
+
+The sign-off figures below are of the previous RTL. They come from run
+`capture_signoff`: the sign-off command with `--record` on the final
+database of run `capture_pass` (RTL `e48b627`, built from an empty folder
+of a clean clone of commit `6720eab` through global routing, then detailed routing, the ECO stage's threshold
 swaps, fill and GDS in the same clone brought to commit `0691d01`, whose
 stage inputs equal those of `6720eab`). Of its classes 26 pass, among them
 LVS, DRC, static IR drop (1.84% on VDD, 1.39% on VSS), clock-pin slew,
@@ -101,9 +117,9 @@ by `scripts/layout_svg.py`). The routed layout of the same run is
 | SLVT share | at most 35% | 10.4% of the cells after the swaps | flow, run `capture_pass` |
 | utilization, aspect | 56%, 1.6:1 long side east | 59.22% of the frozen outline for this netlist at the floorplan; 1.594 | run `capture_pass` |
 | outline | from the first synthesis at 56% | core 144.288 x 230.040 um, die 146.448 x 232.200 um (34,005 um2), frozen | run `first_pass` |
-| cells | about 49,000 | 137,412 synthesized (sign-off's count; 137,436 in the flow's), 152,165 after routing (`WARPS` = 24) | runs `capture_signoff`, `capture_pass` |
-| coverage | 90% of lines and branches | pass, 98.7% and 98.4% | sign-off, run `capture_signoff` |
-| mutants | 85% of 30, 70% of 20 in control | pass, 30 of 30 and 18 of 20; survivors listed below | sign-off, run `capture_signoff` |
+| cells | about 49,000 | 137,412 synthesized (sign-off's count; 137,436 in the flow's), 152,165 after routing (`WARPS` = 24); this tree's RTL 137,080 in the flow's synthesis | runs `capture_signoff`, `capture_pass`, `mend_pass` |
+| coverage | 90% of lines and branches | pass, 98.9% and 98.6% (98.7% and 98.4% for `e48b627`) | sign-off command's function checks on `3fedd8a`; run `capture_signoff` |
+| mutants | 85% of 30, 70% of 20 in control | pass, 30 of 30 and 18 of 20; survivors listed below | sign-off command's function checks on `3fedd8a`; run `capture_signoff` |
 | tag parity ECO | same limits, outline, pins and macros kept | 737 cells added (587 in the tag channels), 35 removed, no start cell moved; changed endpoints -17.3 ps setup and -10.4 ps hold on placement estimates; not routed | run `parity_precedence` |
 
 `WARPS` is 24, the value in the allowed range (24 to 32) nearest the
@@ -162,11 +178,25 @@ pass grows at the same rate, so the memory is the router's own (run
   ([doc/](doc/)), with the forward-progress rule, its proof and its review.
 - Full-size RTL, reference model and self-checking bench: the twelve bench
   runs pass, with the workload at 2.0 issues and 2.0 returns per clock,
-  `switch8` included. Coverage (98.7% of lines, 98.4% of branches) and
+  `switch8` included. Coverage (98.9% of lines, 98.6% of branches) and
   mutants (30 of 30, 18 of 20 in control) pass on the RTL and bench of this
-  tree and run in CI. The `drains` test reaches the drain link of every
-  warp as the first kept warp, and was seen to fail on four broken copies
-  of the link.
+  tree (the sign-off command's function checks on commit `3fedd8a`) and run
+  in CI. The `drains` test reaches the drain link of every warp as the
+  first kept warp, and was seen to fail on four broken copies of the link.
+- Mends of this tree, each with bench tests that fail on the RTL before it
+  and pass after: `fabric_reset_ctrl` and `fabric_reset_status` (a fabric
+  reset that cuts a `CTRL` or `STATUS` write in its data phase, at ten and
+  four fall times), `core_reset_queue` (core resets with picks waiting
+  behind a backpressured issue port, which stopped on the assertion
+  `pick_to_port`), and `second_drain`, `drain_end` and `drain_arrival`
+  (drains that meet a slot already released or a warp already emptied,
+  swept over decode latency and return distance; the first issued every
+  instruction from the pdom twice). The reference model evaluates a drain
+  at the RTL's cycle and in its search order, which the specification
+  leaves free.
+- The documents state the reset widths, the launch and issue timing, the
+  round-robin pointers after a reset, the order of return causes, what the
+  issue counter counts, and the meeting of an error with a `STATUS` write.
 - RTL changes after the freeze, each with its reason, and the RTL's
   assertions for the token and the new return stage, each seen to fail on a
   broken copy.
@@ -189,19 +219,61 @@ pass grows at the same rate, so the memory is the router's own (run
 - The project's own checks: scan shift simulation, four-state simulation
   (in CI) and layout figures, each seen to fail on the bad input kept in
   `tests/cases/owncheck/`.
+- The `[frozen]` except list of the ECO's sign-off must be the list of
+  cells that the ECO stage removed from the same start database: `make
+  signoff` and `make signoff-parity` stop while the two differ (`make
+  parity-except-check`), `make parity-except` writes the stage's list into
+  the configuration, and the flow checks show the check failing on another
+  list and another start.
 - The tag parity ECO's RTL patch (check registered, cause 7 first), bench
-  patch and specification. On the patched copy every bench run and the
-  parity run pass (seeds 1 to 6); the parity run reaches drain passes,
+  patch and specification. The patched bench runs the frozen bench's runs
+  of `design.json`. On the patched copy of this tree (commit `3fedd8a`)
+  the twelve runs pass in the sign-off command's bench check of the ECO
+  configuration; its parity run was not run on it. On the patched copy of
+  `e48b627` every bench run and the parity run passed (seeds 1 to 6); the
+  parity run reaches drain passes,
   parity errors beside cause 5 and cause 6, dropped returns and damaged data
   bits in use, and kills eight throw-away mutants. The ECO flow creates the
   new flip-flops, and its checks of them are each seen to fail on a damaged
   input (`make check-parity-checks`).
-- CI runs the function checks and the flow checks beside the flow: 20
-  minutes for a clean clone of commit `b0e5ba6` (the RTL and bench of
-  `capture_pass`, the flow of `slew_trial`) with an empty `HOME`, all seven
-  steps passing; 21 minutes for `ba764eb` beside a sign-off run.
+- CI runs the function checks and the flow checks beside the flow: 20.5
+  minutes for a clean clone of commit `3fedd8a` (the RTL, bench and flow of
+  this tree) with an empty `HOME`, all seven steps passing, beside the
+  global routing of `mend_pass`.
 
 ### Open
+
+- The RTL of this tree has no finished layout and no sign-off: run
+  `mend_pass` reached global routing and was stopped before detailed
+  routing, and the tag parity ECO, its route and both sign-off runs have
+  not been run on it. Every layout and sign-off figure in this file is of
+  RTL `e48b627` unless it names `mend_pass`.
+- The `[frozen]` except list of `signoff/lestes_ws_eco.toml` is empty: no
+  ECO run has started from a database of this tree, so there is no list to
+  write, and `make signoff` stops at `parity-except-check` after the ECO
+  stage until `make parity-except` writes the list and it is committed.
+- The hold repair after the routing stage's second slew repair (to 8 ps,
+  `ROUTE_LATE_HOLD_MARGIN`) has run only in `mend_pass`, to the end of
+  global routing.
+- A crossed AHB access takes two more `fabric_clk` cycles than before the
+  fabric-reset mend. No document gives the access latency as a number, and
+  none of the bench's checks depends on it.
+- Weaknesses found by reasoning and not shown by any run: the RTL raises
+  cause 6 from a slot's parent field without testing that the parent is
+  still open, so an exit that empties a slot whose parent has already
+  closed would report cause 6 and keep a split whose drain is then
+  dropped, where the specification's Exits asks for a parent that still
+  waits; with deeper inconsistent pdoms, the token that a dropped drain
+  passes to the lowest-numbered valid split could land on a split below no
+  open slot, and a later release of an unmarked slot by another split
+  would then stop on the assertion `slot_released_by_holder`; Out of slots
+  states the token rule without the dropped drain's exception, which only
+  Exits gives.
+- A fabric reset that falls within the capture flop's resolution window of
+  the edge that loads a crossing's data is seen at that edge as not yet
+  asserted, so the write completes with what `hwdata` carries at that
+  edge, which a master reset at the same instant may already have changed.
+  No document states this.
 
 - Setup at SS misses by 23.9 ps in sign-off after the threshold swaps
   (`capture_signoff`, TNS -0.04 ns, three flop-table readback endpoints),
@@ -282,7 +354,8 @@ pass grows at the same rate, so the memory is the router's own (run
 - The flow's constraint check, given a database after the tree in shift
   mode, counts registers behind clock gates as unconstrained, because it
   does not follow clock buffers after the gates. No stage calls it there.
-- Cell count 2.8 times the estimate (137,412 synthesized against about 49,000).
+- Cell count 2.8 times the estimate (137,080 synthesized for this tree in
+  `mend_pass`, 137,412 for `e48b627` in sign-off, against about 49,000).
 - The flop-table readback's own lookup repeats the R2 lookup's row
   selection (33 lines); no drawn mutant has landed in it yet, and the
   assertion that it equals the R2 lookup on every granted read was seen to
@@ -327,6 +400,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | `make signoff` | the frozen design and the parity ECO to GDS, the project's own checks and the sign-off run of each, then the hand-off views (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 | `make parity-src`, `parity-synth`, `parity-place`, `parity-eco`, `parity-gds` | the tag parity ECO: the patched copy in `build/parity/src`, its synthesis, the changed cones copied into the frozen routed database and placed, detailed routing, fill and GDS |
 | `make signoff-parity` | the sign-off run of the ECO (`signoff/lestes_ws_eco.toml`) |
+| `make parity-except-check`, `make parity-except` | compare the `[frozen]` except list of the ECO's configuration with the ECO stage's list of removed cells (before every sign-off of the ECO), or write the stage's list into it |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode and the pin order in `build/handoff/`, each read back and checked (`HANDOFF_ODB`, `HANDOFF_GDS` name the source) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-shift`, `make xcheck`, `make layout-figures` | the project's own checks |
@@ -337,7 +411,8 @@ to `build/flow/reports/times`. CI places without the timing-driven and
 routability-driven modes and without setup repair at placement
 (`PLACE_TIMING_DRIVEN`, `PLACE_ROUTABILITY_DRIVEN`, `PLACE_REPAIR_SETUP` set
 to 0), since those take most of an hour; `make signoff` runs them. A clean
-checkout's `.ci/run` took 21 minutes at commit `ba764eb`, beside a
-sign-off run and two probes: synthesis to the scan database 9.2 minutes,
-placement 9.3, early sign-off 2.5 and floorplan check 0.4 in sequence,
-with the function checks (4.7) and the flow checks (5.6) beside them.
+checkout's `.ci/run` took 20.5 minutes at commit `3fedd8a`, beside the
+global routing of `mend_pass`: synthesis to the scan database 10.1
+minutes, placement 7.8, early sign-off 2.2 and floorplan check 0.4 in
+sequence, with the function checks (5.5) and the flow checks (5.3) beside
+them.
