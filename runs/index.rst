@@ -317,6 +317,15 @@ route.
      - none
      - --
      - 18,516 um2
+   * - :doc:`mend_pass`
+     - this tree's RTL (mends of the fabric-reset crossing, drains and assertions), clean clone of ``8f1ef74``
+     - global routing and repair (87.1 min), stopped at the start of detailed routing
+     - -5.2 ps
+     - -0.01 ns
+     - +8.5 ps
+     - not read
+     - --
+     - --
    * - :doc:`untimed_place`
      - ``e48b627``, global placement without its timing-driven mode
      - clock tree and repair (32.3 min)

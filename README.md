@@ -22,8 +22,9 @@ three RTL assertions that stopped the simulation on specified input are
 qualified. No layout of this RTL is finished. Run `mend_pass`
 ([runs/mend_pass.rst](runs/mend_pass.rst)) built it from an empty folder of
 a clean clone of commit `8f1ef74` (the RTL and flow of this tree) through
-global routing, and was stopped before detailed routing, which with fill,
-the GDS and sign-off takes about four more hours. The tag parity ECO has
+global routing, ending that stage at -5.2 ps of setup at SS and +8.5 ps of
+hold at FF, and was stopped before detailed routing, which with fill, the
+GDS and sign-off takes about four more hours. The tag parity ECO has
 not been run on it either, so neither configuration has been signed off
 for this RTL.
 
@@ -253,8 +254,9 @@ pass grows at the same rate, so the memory is the router's own (run
   write, and `make signoff` stops at `parity-except-check` after the ECO
   stage until `make parity-except` writes the list and it is committed.
 - The hold repair after the routing stage's second slew repair (to 8 ps,
-  `ROUTE_LATE_HOLD_MARGIN`) has run only in `mend_pass`, to the end of
-  global routing.
+  `ROUTE_LATE_HOLD_MARGIN`) has run only in `mend_pass`, where it took hold
+  at FF from -14.5 to +8.5 ps with 32 buffers at the end of global
+  routing; its effect after detailed routing and extraction is not known.
 - A crossed AHB access takes two more `fabric_clk` cycles than before the
   fabric-reset mend. No document gives the access latency as a number, and
   none of the bench's checks depends on it.
