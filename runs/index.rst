@@ -326,6 +326,15 @@ route.
      - not read
      - --
      - --
+   * - :doc:`mend_rebuild`
+     - this tree's RTL, clean clone of ``ecd4269`` on a replaced machine
+     - detailed routing, stopped in its fourth pass (14,244 violations after the third)
+     - -5.2 ps (global route)
+     - -0.01 ns
+     - +8.5 ps
+     - none
+     - --
+     - 18,572 um2
    * - :doc:`untimed_place`
      - ``e48b627``, global placement without its timing-driven mode
      - clock tree and repair (32.3 min)

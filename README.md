@@ -24,9 +24,12 @@ qualified. No layout of this RTL is finished. Run `mend_pass`
 a clean clone of commit `8f1ef74` (the RTL and flow of this tree) through
 global routing, ending that stage at -5.2 ps of setup at SS and +8.5 ps of
 hold at FF, and was stopped before detailed routing, which with fill, the
-GDS and sign-off takes about four more hours. The tag parity ECO has
-not been run on it either, so neither configuration has been signed off
-for this RTL.
+GDS and sign-off takes about four more hours. Run `mend_rebuild`
+([runs/mend_rebuild.rst](runs/mend_rebuild.rst)) built it again from an
+empty folder on a replaced machine (`make -k -j2 signoff`), repeated every
+figure of `mend_pass` through global routing (no overflow), and was stopped
+in detailed routing in its fourth pass (14,244 violations after the third, about two hours in) to land this tree. The tag parity ECO has not been run on
+this RTL either, so neither configuration has been signed off for it.
 
 The sign-off figures below are of the previous RTL. They come from run
 `capture_signoff`: the sign-off command with `--record` on the final
@@ -130,27 +133,29 @@ estimate of about 49,000 cells, which the design misses by a factor of 2.8
 ### Stage times
 
 Wall time and peak memory of each stage, from `build/flow/reports/times`,
-on 8 threads (detailed routing on 12). Run `capture_pass` built the RTL of
-this tree from a clean clone of commit `6720eab`; its detailed routing ran
+on 8 threads (detailed routing on 12). Run `mend_rebuild` built the RTL of
+this tree from a clean clone of commit `ecd4269` and was stopped in
+detailed routing. Run `capture_pass` built the previous RTL (`e48b627`)
+from a clean clone of commit `6720eab`; its detailed routing ran
 twice (the first attempt was interrupted in its third pass; the
 second, on the same global-route database, repeated its counts
 and ended clean). Run `rebuild_pass` rebuilt the previous RTL from a clean
 clone of commit `0794af4` on a new machine; run `clean_pass` is the
 rebuild before it. Memory is GNU time's peak in KiB divided by 10^6.
 
-| stage | `capture_pass` | `rebuild_pass` | `clean_pass` |
-|---|---|---|---|
-| synthesis | 8.4 min, 1.0 GB | 6.6 min, 1.0 GB | 7.7 min, 1.0 GB |
-| floorplan, macros, taps, pins, grid, scan swap | 1.9 min, 1.7 GB | 1.8 min, 1.6 GB | 2.3 min, 1.6 GB |
-| constraints of both modes | 2.6 min, 1.3 GB | 2.2 min, 1.2 GB | 2.2 min, 1.2 GB |
-| global placement | 59.9 min, 3.0 GB (beside `untimed_place`) | 50.0 min, 2.9 GB | 56.7 min, 2.8 GB |
-| placement repair, detailed placement, stitching | 4.2 min, 2.3 GB | 4.2 min, 2.1 GB | 3.9 min, 2.2 GB |
-| clock tree and repair | 21.8 min, 4.7 GB | 104.0 min, 6.1 GB | 73.3 min, 5.8 GB |
-| global routing and repair | 82.5 min, 7.7 GB | 51.8 min, 8.6 GB | 28.3 min, 8.3 GB |
-| detailed routing (12 threads) | 154.1 min, 47.5 GB, 0 violations | 104.7 min, 44.9 GB, 0 violations | 94.8 min, 43.7 GB |
-| ECO stage, threshold swaps | 10.6 min, 9.6 GB (938 swaps) | 22.4 min, 10.4 GB (run `rebuild_signoff`) | 23.1 min, 10.3 GB (run `swap_signoff`) |
-| fill, final views and GDS | 5.7 min, 6.5 GB | 5.6 min, 7.2 GB (run `rebuild_signoff`) | 5.3 min, 7.0 GB (run `swap_signoff`) |
-| sign-off command, 12 jobs | 57.6 min (run `capture_signoff`) | 37 min, 8 jobs (run `rebuild_signoff`) | -- |
+| stage | `mend_rebuild` | `capture_pass` | `rebuild_pass` | `clean_pass` |
+|---|---|---|---|---|
+| synthesis | 11.7 min, 1.0 GB (beside the ECO's synthesis and CI) | 8.4 min, 1.0 GB | 6.6 min, 1.0 GB | 7.7 min, 1.0 GB |
+| floorplan, macros, taps, pins, grid, scan swap | 1.4 min, 1.7 GB | 1.9 min, 1.7 GB | 1.8 min, 1.6 GB | 2.3 min, 1.6 GB |
+| constraints of both modes | 2.0 min, 1.3 GB | 2.6 min, 1.3 GB | 2.2 min, 1.2 GB | 2.2 min, 1.2 GB |
+| global placement | 55.9 min, 3.0 GB | 59.9 min, 3.0 GB (beside `untimed_place`) | 50.0 min, 2.9 GB | 56.7 min, 2.8 GB |
+| placement repair, detailed placement, stitching | 4.7 min, 2.3 GB | 4.2 min, 2.3 GB | 4.2 min, 2.1 GB | 3.9 min, 2.2 GB |
+| clock tree and repair | 32.2 min, 5.0 GB | 21.8 min, 4.7 GB | 104.0 min, 6.1 GB | 73.3 min, 5.8 GB |
+| global routing and repair | 105.9 min, 8.3 GB | 82.5 min, 7.7 GB | 51.8 min, 8.6 GB | 28.3 min, 8.3 GB |
+| detailed routing (12 threads) | stopped in its fourth pass; first three 40.6, 41.7 and 30.6 min, 46.4 GB | 154.1 min, 47.5 GB, 0 violations | 104.7 min, 44.9 GB, 0 violations | 94.8 min, 43.7 GB |
+| ECO stage, threshold swaps | not reached | 10.6 min, 9.6 GB (938 swaps) | 22.4 min, 10.4 GB (run `rebuild_signoff`) | 23.1 min, 10.3 GB (run `swap_signoff`) |
+| fill, final views and GDS | not reached | 5.7 min, 6.5 GB | 5.6 min, 7.2 GB (run `rebuild_signoff`) | 5.3 min, 7.0 GB (run `swap_signoff`) |
+| sign-off command, 12 jobs | not reached | 57.6 min (run `capture_signoff`) | 37 min, 8 jobs (run `rebuild_signoff`) | -- |
 
 No run meets the 4.5 hours asked for. `capture_pass` took about 6 hours
 from synthesis to the GDS (one detailed routing counted) and the sign-off
@@ -246,17 +251,26 @@ pass grows at the same rate, so the memory is the router's own (run
 
 - The RTL of this tree has no finished layout and no sign-off: run
   `mend_pass` reached global routing and was stopped before detailed
-  routing, and the tag parity ECO, its route and both sign-off runs have
-  not been run on it. Every layout and sign-off figure in this file is of
-  RTL `e48b627` unless it names `mend_pass`.
+  routing, run `mend_rebuild` was stopped in detailed routing, and the tag
+  parity ECO, its route and both sign-off runs have not been run on it.
+  Every layout and sign-off figure in this file is of RTL `e48b627` unless
+  it names `mend_pass` or `mend_rebuild`.
+- From an empty build folder to the GDS this flow takes about 6.5 hours,
+  estimated from `mend_rebuild` (synthesis 11.7 minutes, global placement 55.9, tree
+  32.2, global routing 105.9, detailed routing 112.9 minutes for its first three passes of the
+  eight or so that `capture_pass` needed in 154.1 minutes), and each
+  sign-off run takes about one hour more, with the tag parity ECO and its
+  route between them. Detailed routing is the largest stage and peaks near
+  the machine's 47 GiB, so nothing else can run beside it.
 - The `[frozen]` except list of `signoff/lestes_ws_eco.toml` is empty: no
   ECO run has started from a database of this tree, so there is no list to
   write, and `make signoff` stops at `parity-except-check` after the ECO
   stage until `make parity-except` writes the list and it is committed.
 - The hold repair after the routing stage's second slew repair (to 8 ps,
-  `ROUTE_LATE_HOLD_MARGIN`) has run only in `mend_pass`, where it took hold
-  at FF from -14.5 to +8.5 ps with 32 buffers at the end of global
-  routing; its effect after detailed routing and extraction is not known.
+  `ROUTE_LATE_HOLD_MARGIN`) has run in `mend_pass` and `mend_rebuild`, where
+  it took hold at FF from -14.5 to +8.5 ps with 32 buffers at the end of
+  global routing; its effect after detailed routing and extraction is not
+  known.
 - A crossed AHB access takes two more `fabric_clk` cycles than before the
   fabric-reset mend. No document gives the access latency as a number, and
   none of the bench's checks depends on it.
