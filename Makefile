@@ -25,7 +25,7 @@ SYNTH_ODB := $(B)/results/asap7/lestes_ws/base/1_synth.odb
 COMMON := flow/scripts/common.tcl
 
 .PHONY: FORCE synth floorplan macros taps pins pdn scan constraints \
-	global_place repair detail stitch place cts groute route eco eco_repair eco_route final gds check-flow-checks scan-shift xcheck layout-figures signoff check-floorplan early picture-plan picture-final clean-flow
+	global_place repair detail stitch place cts groute route eco eco_repair eco_route final gds check-flow-checks scan-shift xcheck layout-figures signoff signoff-frozen check-floorplan early picture-plan picture-final clean-flow
 
 # Record a stage's inputs: the hash of each file and the value of each
 # setting. The record is rewritten only when that content changes, so a
@@ -211,6 +211,11 @@ signoff: $(B)/final.gds $(B)/final.odb $(B)/../parity/final.gds $(B)/../parity/f
 		$(B)/../parity/results/asap7/lestes_ws/parity/1_2_yosys.v $(B)/../parity/src/design.json \
 		parity-except-check
 	bash scripts/signoff.sh
+
+# the frozen design's part of the sign-off alone: its own checks and the
+# sign-off command on its configuration
+signoff-frozen: $(B)/final.gds $(B)/final.odb
+	bash scripts/signoff.sh frozen
 
 cts: $(B)/4_1_cts.odb
 groute: $(B)/5_0_groute.odb

@@ -42,12 +42,22 @@ collect_own() {
   own_names=()
 }
 
+# 'frozen' as the argument runs the frozen design's part alone
+part=${1:-all}
+
 # frozen design
 start_own scan-shift xcheck layout-figures
 echo "signoff: signoff run signoff/lestes_ws.toml -j $cores ${record[*]}"
 signoff run signoff/lestes_ws.toml -j "$cores" --out build/signoff/lestes_ws "${record[@]}"
 frozen=$?
 collect_own
+
+if [ "$part" = frozen ]; then
+  echo "signoff: frozen design exit $frozen"
+  echo "signoff: own checks failed: ${missed[*]:-none}"
+  [ "$frozen" -eq 0 ] && [ ${#missed[@]} -eq 0 ]
+  exit
+fi
 
 # parity ECO
 start_own scan-shift-parity xcheck-parity layout-figures-parity

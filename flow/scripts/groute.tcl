@@ -50,8 +50,12 @@ skew_capture_flops groute $::env(CAPTURE_SKEW_BELOW) $::env(ROUTE_SETUP_MARGIN) 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) \
     -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal -verbose
-# Hold repair stops with RSZ-0060 when it reaches its buffer bound, which
-# leaves the misses for the report below rather than ending the stage.
+# Chains ahead of the endpoints whose setup slack has room, then
+# repair_timing -hold on the rest. Hold repair stops with RSZ-0060 when it
+# reaches its buffer bound, which leaves the misses for the report below
+# rather than ending the stage.
+estimate_parasitics -global_routing
+repair_endpoint_hold $::env(ROUTE_HOLD_MARGIN) $::env(PORT_HOLD_BUFFER) $::env(PORT_HOLD_SETUP_KEEP) global_routing
 if {[catch {repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
         -verbose} message]} {
     puts "hold repair stopped: $message"
