@@ -335,6 +335,24 @@ route.
      - none
      - --
      - 18,572 um2
+   * - :doc:`chain_pass`
+     - this tree's RTL, clean clone of ``696b0bf`` brought to ``64dbe14`` before the clock tree stage, on a replaced machine
+     - GDS: detailed routing (125.8 min, 0 violations), the ECO stage's 692 swaps, fill
+     - -10.7 ps (flow's extraction after the swaps; -44.0 ps before them, -5.2 ps at global route)
+     - -0.01 ns
+     - +4.1 ps
+     - none
+     - 0
+     - 18,603 um2
+   * - :doc:`chain_signoff`
+     - this tree's RTL, the final database of :doc:`chain_pass`, commit ``64dbe14``
+     - sign-off (SIGNOFF FAIL: slack, clocks, electrical; record)
+     - -10.7 ps
+     - -0.01 ns
+     - -0.6 ps (3 port paths)
+     - none
+     - 0
+     - 18,603 um2
    * - :doc:`untimed_place`
      - ``e48b627``, global placement without its timing-driven mode
      - clock tree and repair (32.3 min)

@@ -11,61 +11,65 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 The design is **not signed off**, and release 1.0 has not been made.
 
-The RTL of this tree was changed after its last layout by three mends, each
-with a bench test that fails on the RTL before it (specification, RTL
-freeze): an AHB crossing raises its request two `fabric_clk` edges after
-loading its address and data, so that a fabric reset in the data phase of a
-write loses the write instead of writing the reset master's `hwdata`; a
-drain whose slot an older pass has already released changes no slot and
-frees its kept split, instead of releasing the slot a second time; and
-three RTL assertions that stopped the simulation on specified input are
-qualified. No layout of this RTL is finished. Run `mend_pass`
-([runs/mend_pass.rst](runs/mend_pass.rst)) built it from an empty folder of
-a clean clone of commit `8f1ef74` (the RTL and flow of this tree) through
-global routing, ending that stage at -5.2 ps of setup at SS and +8.5 ps of
-hold at FF, and was stopped before detailed routing, which with fill, the
-GDS and sign-off takes about four more hours. Run `mend_rebuild`
-([runs/mend_rebuild.rst](runs/mend_rebuild.rst)) built it again from an
-empty folder on a replaced machine (`make -k -j2 signoff`), repeated every
-figure of `mend_pass` through global routing (no overflow), and was stopped
-in detailed routing in its fourth pass (14,244 violations after the third, about two hours in) to land this tree. The tag parity ECO has not been run on
-this RTL either, so neither configuration has been signed off for it.
+The RTL of this tree carries three mends made after its freeze, each with a
+bench test that fails on the RTL before it (specification, RTL freeze): an
+AHB crossing raises its request two `fabric_clk` edges after loading its
+address and data, so that a fabric reset in the data phase of a write loses
+the write instead of writing the reset master's `hwdata`; a drain whose
+slot an older pass has already released changes no slot and frees its kept
+split, instead of releasing the slot a second time; and three RTL
+assertions that stopped the simulation on specified input are qualified.
 
-The sign-off figures below are of the previous RTL. They come from run
-`capture_signoff`: the sign-off command with `--record` on the final
-database of run `capture_pass` (RTL `e48b627`, built from an empty folder
-of a clean clone of commit `6720eab` through global routing, then detailed routing, the ECO stage's threshold
-swaps, fill and GDS in the same clone brought to commit `0691d01`, whose
-stage inputs equal those of `6720eab`). Of its classes 26 pass, among them
-LVS, DRC, static IR drop (1.84% on VDD, 1.39% on VSS), clock-pin slew,
-capacitance, equivalence and gate-level simulation. Two classes are not
-met, both in `signoff/pending` with their figures:
+Run `chain_pass` ([runs/chain_pass.rst](runs/chain_pass.rst)) laid this
+RTL out from an empty build folder of a clean clone of commit `696b0bf`,
+brought to commit `64dbe14` before its clock tree stage (the stages before
+it have the same inputs at both), with `make -k -j2 signoff`: 5 hours 18
+minutes from synthesis to the GDS on this machine, no global-route
+overflow, 0 router and 0 antenna violations, and on the flow's extraction
+setup -44.0 ps at SS before the ECO stage's threshold swaps and -10.7 ps
+(TNS -13.0 ps, 3 endpoints) after its 692 swaps, hold +4.1 ps at FF. The
+sign-off command on its final database (run `chain_signoff`,
+[runs/chain_signoff.rst](runs/chain_signoff.rst), with `--record`, so
+`runs/signoff.csv` holds its figures) reads **SIGNOFF FAIL**.
 
-- setup at SS, -23.9 ps (TNS -0.04 ns, 3 of 29,534 endpoints, all
-  flop-table readback registers), against -37.4 ps in the previous
-  sign-off (`rebuild_signoff`, RTL `0794af4`);
-- data slew, 54 pins over 320 ps at SS on three nets (worst 379.1 ps),
-  which passed in `rebuild_signoff`.
+Of its classes, every one but three passed, among them LVS, DRC, static
+IR drop (1.83% on VDD, 1.39% on VSS), data slew (which failed in the
+previous sign-off), capacitance, equivalence, gate-level simulation,
+coverage and mutants; the project's own checks (scan shift, four-state
+simulation, layout figures, the register-file clock arrival among them)
+pass on the same database. The three that failed:
 
-The run itself read SIGNOFF FAIL, since data slew was not yet a pending
-row; the row was added after it, and `signoff run --only
-electrical,slack` on the same database (commit `ba764eb`) then read both
-classes OPEN against their rows (SIGNOFF PARTIAL, as `--only` gives). Hold is met at every corner (+1.7 ps at
-FF). The project's own layout figures fail one check: the register-file
-clock pins arrive up to 80.3 ps after the flops' mean at SS against 60 ps
-([runs/capture_signoff.rst](runs/capture_signoff.rst)).
-`runs/signoff.csv` holds that run's figures.
+- slack: setup at SS **-10.7 ps** (TNS -0.013 ns, 3 of 29,580 endpoints)
+  under its pending row, and hold at FF **-0.6 ps** on three paths from
+  input ports (TNS -0.001 ns), in both modes, which no row covered;
+- clocks: clock-pin slew at TT **61.8 ps** against 60 on one pin of
+  14,079 (`u_control.ahb_hrdata[10]`), in both modes, which no row
+  covered;
+- electrical: no pin breaks a limit any more, and the pending row for
+  data slew, with nothing under it, failed the class.
 
-The worst setup path launches from `u_sched0.r1_warp[0]`, a register behind
-the R1 stage's clock gate clocked at 435 ps at SS, and is captured by a
-free register at 358 ps: the gated branch launches 77 ps late, about three
-times the miss. The data path itself is 32 cells. The three slew nets are
-a 98.5 um net of an OR4x1 in the register-address decode and two wide
-buffer loads (92 and 46 pins) that the routing stage's slew repair on
-global-route parasitics left. Both classes need new or larger cells after
-detailed routing, so a second detailed route (`make eco_repair eco_route`),
-which in `rebuild_signoff` lost 44 ps against its repairs' estimate and
-which was not run on this database.
+The rows for the new misses were written, and the empty slew row removed,
+after the run (`signoff/pending`); the run was not repeated.
+
+The worst setup path ends at the flop-table readback register
+`u_sched0.tbl_data[11]`; the same readback registers and `r3_x_pc` were
+the worst at the end of global routing (-5.2 ps), so the miss is the drift
+from global-route to extracted parasitics (38.8 ps here) that the routing
+stage's 45 ps setup margin did not fully cover, less what the swaps won
+back. Repairs that add or move cells on the routed design need a second
+detailed route from the guides (`make eco_repair eco_route`), which was
+not run on this database.
+
+The tag parity ECO's start stage ran on this run's `5_2_eco.odb`, and its
+placement stage added its cones (1,142 cells, 8 of them new flip-flops on
+clock leaves of the error registers) and removed 33 cells of the start,
+no start cell moved, but had not finished its incremental global route
+when this tree landed. The `[frozen]` except list of
+`signoff/lestes_ws_eco.toml` is therefore still empty. Its detailed route
+was not run: given a routed database the router needs the memory of a
+full route (47 GB at its peak in `chain_pass`, the machine's whole
+memory) and about two hours, so its fill, GDS and sign-off have not run
+(a pending row).
 
 The RTL was changed after its freeze at `1b1635a`, each change with its
 reason in the specification's RTL freeze section: the return is registered
@@ -82,23 +86,16 @@ the frozen one (core 144.288 x 230.040 um, die 34,005 um2).
 The late change, tag parity, is written as an ECO: the RTL and bench
 patches in `eco/`, the specification's Tag parity ECO section, the flow in
 `flow/parity.mk` and the configuration `signoff/lestes_ws_eco.toml`. The
-check in R3 missed by about 450 ps, so its result is now registered in
-four new flip-flops per scheduler and reported with the pass's other
-errors, ahead of them. The change was asked for with no new register, so
-this departure stays open. On the swapped routed database of an earlier
-RTL its cones and flops took 737 cells (587 in the tag channels) with no
-start cell moved, and the changed endpoints miss setup by 17.3 ps and hold
-by 10.4 ps on placement estimates
-([runs/parity_precedence.rst](runs/parity_precedence.rst)). The ECO has
-not been run on the `capture_pass` database, and is neither routed nor
-signed off, since its route is a full detailed route. The hand-off views
-(`make handoff`) were built and checked from the frozen swapped database
-of `swap_signoff`, not from a signed-off ECO
-([runs/handoff_swap.rst](runs/handoff_swap.rst)).
+check in R3 missed by about 450 ps, so its result is registered in four
+new flip-flops per scheduler and reported with the pass's other errors,
+ahead of them. The change was asked for with no new register, so this
+departure stays open. The hand-off views (`make handoff`) were built and
+checked from the frozen swapped database of an earlier RTL (`swap_signoff`),
+not from a signed-off ECO ([runs/handoff_swap.rst](runs/handoff_swap.rst)).
 
 ![floorplan of the placed design](runs/layout_plan.svg)
 
-The picture is the placed and stitched design of run `capture_pass`: the
+The picture is the placed and stitched design of run `chain_pass`: the
 24 register-file macros in blue, the standard-cell density in grey and the
 signal pins in red on the east and north edges (`make picture-plan`, drawn
 by `scripts/layout_svg.py`). The routed layout of the same run is
@@ -106,25 +103,25 @@ by `scripts/layout_svg.py`). The routed layout of the same run is
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-23.9 ps**, TNS -0.04 ns, 3 endpoints, after 938 threshold swaps | sign-off, run `capture_signoff` |
-| hold at every corner | >= 0 | +1.7 ps at FF | sign-off, run `capture_signoff` |
-| data slew | at most 320 ps | **54 pins over at SS** (worst 379.1 ps), 45 at TT, 49 at FF, on three nets | sign-off, run `capture_signoff` |
-| capacitance, fanout | Liberty and SDC limits | capacitance passes (worst 15.3 of 23.04 fF); neither Liberty nor the SDC limits fanout | sign-off, run `capture_signoff` |
-| clock-pin slew at TT | at most 60 ps | pass, 53.6 ps | sign-off, run `capture_signoff` |
-| static IR drop | at most 2% per rail | VDD 1.84%, VSS 1.39% (register-file power from their views, so estimates) | sign-off, run `capture_signoff` |
-| DRC, LVS, antennas | clean | pass; LVS traces metal to the cells' pins (no device extraction in this kit), DRC on 72 of 360 windows; no antenna rules in the kit | sign-off, run `capture_signoff` |
-| routing | no violation | 0 router violations, 0 antenna violations, no global-route overflow | flow, run `capture_pass` |
-| issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload`, sign-off run `capture_signoff` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-10.7 ps**, TNS -0.013 ns, 3 of 29,580 endpoints, after 692 threshold swaps | sign-off, run `chain_signoff` |
+| hold at every corner | >= 0 | **-0.6 ps at FF** on 3 input-port paths (TNS -0.001 ns); every other endpoint met | sign-off, run `chain_signoff` |
+| data slew | at most 320 ps | pass at every corner | sign-off, run `chain_signoff` |
+| capacitance, fanout | Liberty and SDC limits | capacitance passes; neither Liberty nor the SDC limits fanout | sign-off, run `chain_signoff` |
+| clock-pin slew at TT | at most 60 ps | **61.8 ps on 1 of 14,079 pins** (the AHB read-data register `u_control.ahb_hrdata[10]`) | sign-off, run `chain_signoff` |
+| static IR drop | at most 2% per rail | VDD 1.83%, VSS 1.39% (register-file power from their views, so estimates) | sign-off, run `chain_signoff` |
+| DRC, LVS, antennas | clean | pass; LVS traces metal to the cells' pins (no device extraction in this kit), DRC on 72 of 360 windows; no antenna rules in the kit | sign-off, run `chain_signoff` |
+| routing | no violation | 0 router violations, 0 antenna violations, no global-route overflow | flow, run `chain_pass` |
+| issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload`, sign-off run `chain_signoff` |
 | return to eligible | at most 6 cycles | 5 cycles, asserted in the RTL and checked by the bench | bench, all runs |
 | pick to issue port | at most 4 cycles | 3 cycles, asserted in the RTL | bench, all runs |
 | forward progress | a legal warp completes | every program with nesting depth at most 8 on one path (specification, Out of slots); `switch8`, three 32-way switch cases and the review's cases pass; a program past the depth reports cause 5 | bench |
-| SLVT share | at most 35% | 10.4% of the cells after the swaps | flow, run `capture_pass` |
-| utilization, aspect | 56%, 1.6:1 long side east | 59.22% of the frozen outline for this netlist at the floorplan; 1.594 | run `capture_pass` |
+| SLVT share | at most 35% | 10.9% of the cells after the swaps | own layout figures, run `chain_signoff` |
+| utilization, aspect | 56%, 1.6:1 long side east | 59.23% of the frozen outline for this netlist at the floorplan; 1.594 | run `chain_pass` |
 | outline | from the first synthesis at 56% | core 144.288 x 230.040 um, die 146.448 x 232.200 um (34,005 um2), frozen | run `first_pass` |
-| cells | about 49,000 | 137,412 synthesized (sign-off's count; 137,436 in the flow's), 152,165 after routing (`WARPS` = 24); this tree's RTL 137,080 in the flow's synthesis | runs `capture_signoff`, `capture_pass`, `mend_pass` |
-| coverage | 90% of lines and branches | pass, 98.9% and 98.6% (98.7% and 98.4% for `e48b627`) | sign-off command's function checks on `3fedd8a`; run `capture_signoff` |
-| mutants | 85% of 30, 70% of 20 in control | pass, 30 of 30 and 18 of 20; survivors listed below | sign-off command's function checks on `3fedd8a`; run `capture_signoff` |
-| tag parity ECO | same limits, outline, pins and macros kept | 737 cells added (587 in the tag channels), 35 removed, no start cell moved; changed endpoints -17.3 ps setup and -10.4 ps hold on placement estimates; not routed | run `parity_precedence` |
+| cells | about 49,000 | 137,080 synthesized (flow's count), 152,903 after routing (`WARPS` = 24) | run `chain_pass` |
+| coverage | 90% of lines and branches | pass | sign-off, run `chain_signoff` |
+| mutants | 85% of 30, 70% of 20 in control | pass; survivors 93 and 100 in control, listed below | sign-off, run `chain_signoff` |
+| tag parity ECO | same limits, outline, pins and macros kept | 1,142 cells added, 8 of them new flip-flops, 33 removed, no start cell moved (placement stage, unfinished); not routed, not signed off | run `chain_pass` |
 
 `WARPS` is 24, the value in the allowed range (24 to 32) nearest the
 estimate of about 49,000 cells, which the design misses by a factor of 2.8
@@ -133,50 +130,41 @@ estimate of about 49,000 cells, which the design misses by a factor of 2.8
 ### Stage times
 
 Wall time and peak memory of each stage, from `build/flow/reports/times`,
-on 8 threads (detailed routing on 12). Run `mend_rebuild` built the RTL of
-this tree from a clean clone of commit `ecd4269` and was stopped in
-detailed routing. Run `capture_pass` built the previous RTL (`e48b627`)
-from a clean clone of commit `6720eab`; its detailed routing ran
-twice (the first attempt was interrupted in its third pass; the
-second, on the same global-route database, repeated its counts
-and ended clean). Run `rebuild_pass` rebuilt the previous RTL from a clean
-clone of commit `0794af4` on a new machine; run `clean_pass` is the
-rebuild before it. Memory is GNU time's peak in KiB divided by 10^6.
+on 8 threads (detailed routing on 12). Run `chain_pass` built the RTL of
+this tree from an empty folder of a clean clone (commit `696b0bf`, brought
+to `64dbe14` before its tree stage) and ran nothing heavy beside detailed
+routing. Run `capture_pass` built the previous RTL (`e48b627`) from a clean
+clone of commit `6720eab`; its detailed routing ran twice (the first
+attempt was interrupted in its third pass; the second, on the same
+global-route database, repeated its counts and ended clean). Run
+`rebuild_pass` rebuilt an earlier RTL from a clean clone of commit
+`0794af4`. Memory is GNU time's peak in KiB divided by 10^6.
 
-| stage | `mend_rebuild` | `capture_pass` | `rebuild_pass` | `clean_pass` |
-|---|---|---|---|---|
-| synthesis | 11.7 min, 1.0 GB (beside the ECO's synthesis and CI) | 8.4 min, 1.0 GB | 6.6 min, 1.0 GB | 7.7 min, 1.0 GB |
-| floorplan, macros, taps, pins, grid, scan swap | 1.4 min, 1.7 GB | 1.9 min, 1.7 GB | 1.8 min, 1.6 GB | 2.3 min, 1.6 GB |
-| constraints of both modes | 2.0 min, 1.3 GB | 2.6 min, 1.3 GB | 2.2 min, 1.2 GB | 2.2 min, 1.2 GB |
-| global placement | 55.9 min, 3.0 GB | 59.9 min, 3.0 GB (beside `untimed_place`) | 50.0 min, 2.9 GB | 56.7 min, 2.8 GB |
-| placement repair, detailed placement, stitching | 4.7 min, 2.3 GB | 4.2 min, 2.3 GB | 4.2 min, 2.1 GB | 3.9 min, 2.2 GB |
-| clock tree and repair | 32.2 min, 5.0 GB | 21.8 min, 4.7 GB | 104.0 min, 6.1 GB | 73.3 min, 5.8 GB |
-| global routing and repair | 105.9 min, 8.3 GB | 82.5 min, 7.7 GB | 51.8 min, 8.6 GB | 28.3 min, 8.3 GB |
-| detailed routing (12 threads) | stopped in its fourth pass; first three 40.6, 41.7 and 30.6 min, 46.4 GB | 154.1 min, 47.5 GB, 0 violations | 104.7 min, 44.9 GB, 0 violations | 94.8 min, 43.7 GB |
-| ECO stage, threshold swaps | not reached | 10.6 min, 9.6 GB (938 swaps) | 22.4 min, 10.4 GB (run `rebuild_signoff`) | 23.1 min, 10.3 GB (run `swap_signoff`) |
-| fill, final views and GDS | not reached | 5.7 min, 6.5 GB | 5.6 min, 7.2 GB (run `rebuild_signoff`) | 5.3 min, 7.0 GB (run `swap_signoff`) |
-| sign-off command, 12 jobs | not reached | 57.6 min (run `capture_signoff`) | 37 min, 8 jobs (run `rebuild_signoff`) | -- |
+| stage | `chain_pass` | `capture_pass` | `rebuild_pass` |
+|---|---|---|---|
+| synthesis | 11.0 min, 1.0 GB (beside the ECO's synthesis) | 8.4 min, 1.0 GB | 6.6 min, 1.0 GB |
+| floorplan, macros, taps, pins, grid, scan swap | 1.5 min, 1.7 GB | 1.9 min, 1.7 GB | 1.8 min, 1.6 GB |
+| constraints of both modes | 1.9 min, 1.3 GB | 2.6 min, 1.3 GB | 2.2 min, 1.2 GB |
+| global placement | 46.4 min, 3.0 GB | 59.9 min, 3.0 GB (beside `untimed_place`) | 50.0 min, 2.9 GB |
+| placement repair, detailed placement, stitching | 3.6 min, 2.3 GB | 4.2 min, 2.3 GB | 4.2 min, 2.1 GB |
+| clock tree and repair | 22.8 min, 4.9 GB | 21.8 min, 4.7 GB | 104.0 min, 6.1 GB |
+| global routing and repair | 87.2 min, 8.3 GB (beside CI) | 82.5 min, 7.7 GB | 51.8 min, 8.6 GB |
+| detailed routing (12 threads) | 125.8 min, 47.2 GB, 0 violations | 154.1 min, 47.5 GB, 0 violations | 104.7 min, 44.9 GB, 0 violations |
+| ECO stage, threshold swaps | 12.0 min, 9.8 GB (692 swaps) | 10.6 min, 9.6 GB (938 swaps) | 22.4 min, 10.4 GB (run `rebuild_signoff`) |
+| fill, final views and GDS | 6.1 min, 6.6 GB | 5.7 min, 6.5 GB | 5.6 min, 7.2 GB (run `rebuild_signoff`) |
+| sign-off command, 12 jobs | 65 min (run `chain_signoff`, beside the ECO's start and placement stages) | 57.6 min (run `capture_signoff`) | 37 min, 8 jobs (run `rebuild_signoff`) |
 
-No run meets the 4.5 hours asked for. `capture_pass` took about 6 hours
-from synthesis to the GDS (one detailed routing counted) and the sign-off
-command about one more. Detailed routing is the largest stage: in
-`capture_pass` its first three passes left 70,995, 16,158 and 14,008
-violations in 34, 45 and 38 minutes, against 59,629, 11,045 and 9,193 in
-22, 27 and 23 minutes in `clean_pass`, and its peak of 45.3 GiB is near the
-machine's 47 GiB. The 5,429 hold buffers of `capture_pass`'s routing stage
-(3,922 in chains at the ports, 1,507 by hold repair) are the most likely
-cause; it is not shown, since the violations were not read by region. The
-tree stage took 21.8 minutes, since the register-file chains and the tree
-stage's small hold margin leave its hold repair 221 endpoints; the routing
-stage's hold repair to 15 ps (1,659 endpoints, stopped at its buffer bound)
-and its setup repair to the 45 ps margin take most of its 82.5 minutes.
-Global placement without its timing-driven mode took 3.9 minutes, but left
--43.5 ps after the tree against -2.7 ps
-([runs/untimed_place.rst](runs/untimed_place.rst)), so it is not used.
-Detailed routing holds 5.7 GB when its first pass starts and 38.3 GB when
-that pass ends, and keeps it (run `rebuild_pass`); under jemalloc its first
-pass grows at the same rate, so the memory is the router's own (run
-`route_memory`).
+No run meets the 4.5 hours asked for: `chain_pass` took 5 hours 18
+minutes from synthesis to the GDS, and the sign-off command about one hour
+more. Detailed routing is the largest stage; its first three passes left
+72,614, 16,408 and 14,130 violations in 23.5, 32.2 and 28.6 minutes, and
+the router's memory grows to the machine's 47 GiB, so nothing else can run
+beside it. In the routing stage, `repair_timing -hold` works about one
+endpoint a second, and holds every endpoint to its 15 ps margin at both
+corners: in `chain_pass` it found 1,863 endpoints, most of them below the
+margin at SS only, and ran to its buffer bound (1,514 buffers), most of the
+stage's 87.2 minutes. The endpoint chains that go ahead of it read FF only
+and took 201 of them (451 buffers in 4.8 minutes).
 
 ### Closed
 
@@ -208,18 +196,20 @@ pass grows at the same rate, so the memory is the router's own (run
   broken copy.
 - Scan chains stitched by placement, 13 on `core_clk` and one on
   `fabric_clk`, checked by `make check-floorplan`.
-- Rebuilds from an empty build folder through detailed routing with no
-  router violation and no antenna violation (`clean_pass`, and
-  `capture_pass` for the RTL of this tree, whose detailed routing ran a
-  second time from its global-route database), with each stage's time and
-  peak memory recorded.
+- The RTL of this tree built from an empty build folder of a clean clone
+  to the GDS in one run (`chain_pass`, 5 hours 18 minutes): no global-route
+  overflow, no router violation and no antenna violation, with each
+  stage's time and peak memory recorded.
 - The ECO stage's threshold swaps keep every wire: they are applied to a
   copy of the routed database read from its file, since the global router's
   incremental update removes the wires of every net that a swap touches.
-- Sign-off of the RTL of this tree (`capture_signoff`): 26 classes pass,
-  hold at every corner, clock-pin slew, capacitance, LVS, DRC, IR drop,
-  equivalence and gate-level simulation among them; setup and data slew
-  are open (below).
+- Sign-off of the RTL of this tree (`chain_signoff`): every class but
+  slack and clocks passes on the design, data slew and capacitance, LVS,
+  DRC, IR drop, equivalence, gate-level simulation, coverage and mutants
+  among them; setup at SS, hold at FF on three port paths and the slew of
+  one clock pin are open (below).
+  The project's own checks pass on the same database, the register-file
+  clock arrival among them (50.0 ps at SS of the 60 allowed).
 - Constraints for `func` and `shift`; `signoff run --early` passes on the
   placed database; every flow check is shown to stop on a damaged input.
 - The project's own checks: scan shift simulation, four-state simulation
@@ -242,35 +232,58 @@ pass grows at the same rate, so the memory is the router's own (run
   bits in use, and kills eight throw-away mutants. The ECO flow creates the
   new flip-flops, and its checks of them are each seen to fail on a damaged
   input (`make check-parity-checks`).
-- CI runs the function checks and the flow checks beside the flow: 20.5
-  minutes for a clean clone of commit `3fedd8a` (the RTL, bench and flow of
-  this tree) with an empty `HOME`, all seven steps passing, beside the
-  global routing of `mend_pass`.
+- CI runs the function checks and the flow checks beside the flow: 17.8
+  minutes for a clean clone of commit `64dbe14` (the RTL, bench and flow of
+  this tree's layout) with an empty `HOME`, all seven steps passing, beside
+  the routing stage of `chain_pass`.
 
 ### Open
 
-- The RTL of this tree has no finished layout and no sign-off: run
-  `mend_pass` reached global routing and was stopped before detailed
-  routing, run `mend_rebuild` was stopped in detailed routing, and the tag
-  parity ECO, its route and both sign-off runs have not been run on it.
-  Every layout and sign-off figure in this file is of RTL `e48b627` unless
-  it names `mend_pass` or `mend_rebuild`.
-- From an empty build folder to the GDS this flow takes about 6.5 hours,
-  estimated from `mend_rebuild` (synthesis 11.7 minutes, global placement 55.9, tree
-  32.2, global routing 105.9, detailed routing 112.9 minutes for its first three passes of the
-  eight or so that `capture_pass` needed in 154.1 minutes), and each
-  sign-off run takes about one hour more, with the tag parity ECO and its
-  route between them. Detailed routing is the largest stage and peaks near
-  the machine's 47 GiB, so nothing else can run beside it.
-- The `[frozen]` except list of `signoff/lestes_ws_eco.toml` is empty: no
-  ECO run has started from a database of this tree, so there is no list to
-  write, and `make signoff` stops at `parity-except-check` after the ECO
-  stage until `make parity-except` writes the list and it is committed.
-- The hold repair after the routing stage's second slew repair (to 8 ps,
-  `ROUTE_LATE_HOLD_MARGIN`) has run in `mend_pass` and `mend_rebuild`, where
-  it took hold at FF from -14.5 to +8.5 ps with 32 buffers at the end of
-  global routing; its effect after detailed routing and extraction is not
-  known.
+- Setup at SS misses by 10.7 ps in sign-off (`chain_signoff`, TNS
+  -0.013 ns, 3 of 29,580 endpoints: `u_sched0.r3_drain` to the flop-table
+  readback register `u_sched0.tbl_data[11]`). The design read -5.2 ps at
+  the end of global routing, -44.0 ps on the flow's extraction (a drift of
+  38.8 ps against the routing stage's 45 ps margin) and -10.7 ps after the
+  ECO stage's 692 threshold swaps. Repairs that size and buffer need a
+  second detailed route from the guides, which in `rebuild_signoff` lost
+  44 ps against the repairs' estimate; not run on this database.
+- Hold at FF misses by 0.6 ps in sign-off on three paths from the input
+  ports `ret0_pdom[28]`, `[20]` and `[25]` to `u_sched0.r0_pdom`, behind
+  the R0 stage's clock gate, whose clock arrives 34 ps after the reference
+  register's (`chain_signoff`, both modes). Each has the three buffers of
+  the routing stage's port hold chain, sized to 15 ps on placement
+  parasitics; the flow's extraction read the design at +4.1 ps at FF. The
+  pending rows for both misses were written after the run, which therefore
+  read SIGNOFF FAIL.
+- Clock-pin slew at TT is 61.8 ps on one pin (`u_control.ahb_hrdata[10]`,
+  `chain_signoff`, both modes) against the specification's 60 ps. The
+  routing stage splits clock nets whose pins exceed 55 ps at SS on
+  global-route parasitics, and this net passed there; its split on the
+  routed design needs a detailed route after the ECO, not run.
+- `make signoff` from a clean checkout takes more than the 4.5 hours
+  asked for: 5 hours 18 minutes from synthesis to the GDS in `chain_pass`,
+  and about an hour of sign-off after it, with the tag parity ECO's stages
+  between them. Detailed routing is the largest stage (125.8 minutes) and
+  its memory reaches the machine's 47 GiB, so nothing else can run beside
+  it. The tree stage's hold repair has no working bound: with the
+  register-file chains of `d9ba68b` it met hold by pass 500 and then
+  chased its margin past pass 1,750 (`tree_rerun`).
+- The routing stage's endpoint hold chains (`64dbe14`) read hold at FF
+  only, while `repair_timing -hold` holds every endpoint to its margin at
+  both corners: in `chain_pass` the chains took 201 endpoints, and the
+  repair then found 1,863, most below 15 ps at SS alone, and ran to its
+  buffer bound (1,514 buffers) at about one endpoint a second, most of the
+  stage's 87.2 minutes. A version that reads both corners was started on
+  that run's tree database and stopped before its chains, for the
+  router's memory; it has not run.
+- The `[frozen]` except list of `signoff/lestes_ws_eco.toml` is empty.
+  The ECO's placement stage on the database of `chain_pass` ran beside the
+  sign-off and had not finished when this tree landed: it had added its
+  cones and removed 33 cells of the start, and its incremental global
+  route of the 2,503 changed nets on the routed database ran on one thread
+  for more than half an hour. So no list of this database was written, and
+  `make signoff` stops at `parity-except-check` after that stage until
+  `make parity-except` writes the list and it is committed.
 - A crossed AHB access takes two more `fabric_clk` cycles than before the
   fabric-reset mend. No document gives the access latency as a number, and
   none of the bench's checks depends on it.
@@ -291,61 +304,11 @@ pass grows at the same rate, so the memory is the router's own (run
   edge, which a master reset at the same instant may already have changed.
   No document states this.
 
-- Setup at SS misses by 23.9 ps in sign-off after the threshold swaps
-  (`capture_signoff`, TNS -0.04 ns, three flop-table readback endpoints),
-  against -37.4 ps for the previous RTL (`rebuild_signoff`). The worst path
-  launches from a register behind the R1 stage's clock gate, clocked 77 ps
-  after its capture register; the swaps stop on the worst endpoint, which
-  is already at the fastest threshold. The drift from global routing to
-  extraction was 26.7 ps (-18.5 to -45.2 ps). ECO repairs that size and
-  buffer need a second detailed route from the guides, which in
-  `rebuild_signoff` lost 44 ps against the repairs' estimate; not run on
-  this database.
-- Data slew exceeds 320 ps on 54 pins at SS (worst 379.1 ps) on three nets
-  of `capture_signoff`: an OR4x1 driving a 98.5 um net in the
-  register-address decode, and a BUFx10 and a BUFx6f with 92 and 46 loads
-  (one of them the end of the placement buffer tree of
-  `u_control.tbl_warp[1]`). The routing stage's slew repair on global-route
-  parasitics (20% margin) left them; their repair also needs the second
-  detailed route. Neither Liberty nor the SDC limits fanout.
-- The flow of this tree changes the routing stage after `capture_signoff`
-  (run `slew_trial`, [runs/slew_trial.rst](runs/slew_trial.rst)): slew
-  margin 30%, a second slew repair at the stage's end, and capture skew
-  with hold room judged at the data pin. On the tree database of
-  `capture_pass` the stage then ended at -8.1 ps (was -18.5 ps) with no
-  overflow, but hold at FF fell to -7.3 ps after the second slew repair,
-  which needs a hold repair after it. It was judged at global routing
-  only; nothing after it ran, so the signed-off figures above come from
-  the flow of `0691d01`.
-- Detailed routing of `capture_pass` took 154.1 minutes and peaked at
-  45.3 GiB of the machine's 47, with 1.5 times the violations of
-  `clean_pass` after each of its first three passes. The 5,429 hold buffers
-  of its routing stage are a likely cause, not shown; the congestion map
-  and the violations by region were not read.
-- Hold repair on global-route parasitics stopped at its buffer bound
-  (`ROUTE_HOLD_BUFFER_PERCENT` = 1, 1,507 buffers) in `capture_pass`, which
-  left global routing at -3.7 ps at FF on a register-file write data pin;
-  on extraction that design reads +1.8 ps (flow) and +1.7 ps (sign-off) at
-  FF. The ECO stage repairs no hold, so this margin is thin. The bound of
-  2% in `fbe2fb4` was reverted in `0691d01` without a run.
-- The register-file clock pins arrive up to 80.3 ps after the flops' mean
-  at SS on the routed design (limit 60 ps, `make layout-figures`, run
-  `capture_signoff`; 83.8 ps in `rebuild_signoff`). Every one sits behind one to four of the tree
-  builder's delay buffers ahead of its wrapper's clock gate. On placement
-  estimates the tree stage sees them within -76 to +58 ps, so taking those
-  buffers out there freed only 3 of them (a probe, dropped); the lateness
-  comes with the routed clock wires.
 - Detailed routing given a routed database works over the whole die and
   grows by about 5 GB a minute in its first pass, under jemalloc as under
   the C library's allocator, so the route of a few touched nets needs the
   memory of a full route and more (`route_memory`). The ECO route is
   therefore a full route from the guides.
-- `make signoff` from a clean checkout takes more than 4.5 hours (about 6
-  hours from synthesis to the GDS in `capture_pass`, 2.6 of them in
-  detailed routing, and about an hour of sign-off after it). The tree stage's hold repair
-  has no working bound: with the register-file chains of `d9ba68b` it met
-  hold by pass 500 and then chased its margin past pass 1,750
-  (`tree_rerun`).
 - `-max_passes` and `-max_iterations` do not bound `repair_timing
   -sequence vt_swap`, and `-max_passes` does not bound setup repair either
   (the ECO repair went past 1,000 iterations); the ECO repair's bound of 330
@@ -353,14 +316,18 @@ pass grows at the same rate, so the memory is the router's own (run
 - Buffering moves of setup repair fail on the routed database
   (`RSZ-0075`, `makeBufferedNet failed`), so the ECO repairs only size,
   swap pins and clone.
-- The tag parity ECO has not been run on the `capture_pass` database, and
-  is not routed (its route is a full detailed route), so its fill, GDS and
-  sign-off have not run. On placement estimates its changed
-  endpoints miss setup by 17.3 ps and hold by 10.4 ps (`error_cause[0]`,
-  launch clock about 60 ps early). Whether sign-off's `[frozen]` check
-  accepts eight new flip-flops on existing clock leaves has not been run.
-  The new flip-flops are on no scan chain, an exception of the scan rule
-  that leaves the check's logic untested by scan (review row 27).
+- The tag parity ECO is not routed (its route is a full detailed route at
+  the machine's whole memory), so its fill, GDS and sign-off have not run
+  for this RTL (pending row `lestes_ws_eco:frozen`). On the database of
+  `chain_pass` its cones took 1,142 cells, among them 8 new flip-flops on
+  clock leaves of the error registers and on no scan chain, and 33 cells of
+  the start were removed with no start cell moved; its timing there was
+  not read. On an earlier RTL's database its changed endpoints missed setup
+  by 17.3 ps and hold by 10.4 ps on placement estimates
+  (`parity_precedence`). Whether sign-off's `[frozen]` check accepts eight
+  new flip-flops on existing clock leaves has not been run. The new
+  flip-flops leave the check's logic untested by scan, an exception of the
+  scan rule (review row 27).
 - The two forwarding terms of the parity check are redundant (argued in the
   parity test), so mutants that drop them survive. A cause 7 and a launch
   error in one cycle are not exercised.
@@ -370,8 +337,8 @@ pass grows at the same rate, so the memory is the router's own (run
 - The flow's constraint check, given a database after the tree in shift
   mode, counts registers behind clock gates as unconstrained, because it
   does not follow clock buffers after the gates. No stage calls it there.
-- Cell count 2.8 times the estimate (137,080 synthesized for this tree in
-  `mend_pass`, 137,412 for `e48b627` in sign-off, against about 49,000).
+- Cell count 2.8 times the estimate (137,080 synthesized for this tree,
+  152,903 after routing, run `chain_pass`, against about 49,000).
 - The flop-table readback's own lookup repeats the R2 lookup's row
   selection (33 lines); no drawn mutant has landed in it yet, and the
   assertion that it equals the R2 lookup on every granted read was seen to
@@ -415,6 +382,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | `make picture-final` | the layout picture of the final database (`runs/layout_final.png`) |
 | `make signoff` | the frozen design and the parity ECO to GDS, the project's own checks and the sign-off run of each, then the hand-off views (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
 | `make parity-src`, `parity-synth`, `parity-place`, `parity-eco`, `parity-gds` | the tag parity ECO: the patched copy in `build/parity/src`, its synthesis, the changed cones copied into the frozen routed database and placed, detailed routing, fill and GDS |
+| `make signoff-frozen` | the frozen design's part of `make signoff` alone: its own checks and its sign-off run, as soon as its GDS exists |
 | `make signoff-parity` | the sign-off run of the ECO (`signoff/lestes_ws_eco.toml`) |
 | `make parity-except-check`, `make parity-except` | compare the `[frozen]` except list of the ECO's configuration with the ECO stage's list of removed cells (before every sign-off of the ECO), or write the stage's list into it |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode and the pin order in `build/handoff/`, each read back and checked (`HANDOFF_ODB`, `HANDOFF_GDS` name the source) |
