@@ -57,7 +57,6 @@ module ws_reconv #(
   input  logic [4:0]        cmd_warp,
   input  logic [WARPS-1:0]  cmd_warp_onehot,
   output logic              slot_free_now,
-  output logic [7:0]        slot_marked_now,
   input  logic [7:0]        cmd_close,
   input  logic              cmd_clear_warp,
   input  logic              cmd_phase_set,
@@ -254,6 +253,7 @@ module ws_reconv #(
   logic [7:0]        r2_slot_valid;
   logic [7:0]        r2_slot_drain;
   logic              r2_link_ended;
+  logic [7:0]        r2_slot_ended;
   logic [7:0]        r2_slot_serial;
   logic [7:0]        r2_slot_same_pc;
   logic [7:0]        r2_slot_phase;
@@ -274,15 +274,25 @@ module ws_reconv #(
 
   // Note whether the pass in R4 closes or reopens the linked slot, because
   // its update lands after this read of the slot flip-flops
-  logic link_ended_r4;
+  logic       link_ended_r4;
+  logic [7:0] slot_ended_r4;
 
   assign link_ended_r4 = cmd_valid & (cmd_clear_warp | cmd_close[lk_link] | (cmd_alloc && cmd_alloc_slot == lk_link));
+
+  // The same for every slot, for the parent of the end slot, read again at R3
+  // for the pass that is in R4 then
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      slot_ended_r4[k] = cmd_valid & (cmd_clear_warp | cmd_close[k] | (cmd_alloc && cmd_alloc_slot == 3'(k)));
+    end
+  end
 
   // The lookup is used only by the pass it was made for, so it carries no reset
   always_ff @(posedge r2_gate_clk) begin
     r2_slot_valid        <= lk_slot_valid;
     r2_slot_drain        <= lk_slot_drain;
     r2_link_ended        <= link_ended_r4;
+    r2_slot_ended        <= slot_ended_r4;
     r2_slot_serial       <= lk_slot_serial;
     r2_slot_same_pc      <= lk_slot_same_pc;
     r2_slot_phase        <= lk_slot_phase;
@@ -489,14 +499,6 @@ module ws_reconv #(
     end
   end
 
-  // Give the assertions the drain marks of the R4 pass warp
-  always_comb begin
-    slot_marked_now = 8'h00;
-    for (int w = 0; w < WARPS; w++) begin
-      slot_marked_now = slot_marked_now | (drain_q[w] & {8{cmd_warp_onehot[w]}});
-    end
-  end
-
   // Read one slot's tag row with the older writes forwarded
   function automatic logic [31:0] tag_at(input logic [2:0] slot);
     logic [45:0] word;
@@ -576,6 +578,8 @@ module ws_reconv #(
   logic [31:0] end_pdom;
   logic [31:0] merged;
   logic        merged_any;
+  logic [2:0]  end_parent;
+  logic        end_parent_open;
 
   always_comb begin
     end_serial  = r2_slot_serial[r2_end];
@@ -618,8 +622,12 @@ module ws_reconv #(
     merged_any = merged != 32'h0;
     arr_merge  = arr_release & merged_any;
 
-    // A release with no thread left whose parent still waits
-    arr_orphan = arr_release & ~merged_any & r2_slot_parent_valid[r2_end] & (cmp_live != 32'h0);
+    // A release with no thread left whose parent still waits: the parent is
+    // open after both older passes, as for the link of a drain
+    end_parent      = r2_slot_parent[r2_end];
+    end_parent_open = r2_slot_parent_valid[r2_end] & r2_slot_valid[end_parent] &
+                      ~(cmp_fwd_r4 & slot_ended_r4[end_parent]) & ~(cmp_fwd_r5 & r2_slot_ended[end_parent]);
+    arr_orphan = arr_release & ~merged_any & end_parent_open & (cmp_live != 32'h0);
 
     // Count the chain's releases apart from the end slot's, which comes late
     arr_chain_releases = 4'd0;
@@ -742,6 +750,18 @@ module ws_reconv #(
     assign parent_valid_q[w] = parent_valid_r;
     assign parent_q[w]       = parent_r;
   end
+
+`ifndef SYNTHESIS
+  // A drain mark exists only on an open slot
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int w = 0; w < WARPS; w++) begin
+        closed_slot_unmarked: assert ((drain_q[w] & ~valid_q[w]) == 8'h00)
+          else $error("ws_reconv: warp %0d has a drain mark on a closed slot (%b, valid %b)", w, drain_q[w], valid_q[w]);
+      end
+    end
+  end
+`endif
 
   // ------------------------------------------------------------------
   // Table readback

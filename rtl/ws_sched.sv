@@ -406,7 +406,6 @@ module ws_sched #(
   logic         arr_orphan;
   logic [3:0]   arr_chain_releases;
   logic         slot_free_now;
-  logic [7:0]   slot_marked_now;
 
   // Older passes of the warp: R4 now, and R4 one cycle ago
   logic         busy_now;
@@ -497,7 +496,6 @@ module ws_sched #(
     .cmd_warp               (r3_warp),
     .cmd_warp_onehot        (r3_warp_onehot),
     .slot_free_now          (slot_free_now),
-    .slot_marked_now        (slot_marked_now),
     .cmd_close              (r3_close),
     .cmd_clear_warp         (r3_clear_warp),
     .cmd_phase_set          (r3_phase_set),
@@ -1092,13 +1090,9 @@ module ws_sched #(
         hold_without_alloc: assert (!r3_n_alloc && !r3_alloc && !r3_x_row_we);
       end
 
-      // Only the token holder opens or releases a slot. A drain, and the release of a slot marked to
-      // drain, follow an inconsistent exit and are outside the rule.
+      // Only the token holder opens a slot
       if (r3_apply && r3_alloc) begin
         slot_opened_by_holder: assert (pass_holder);
-      end
-      if (r3_apply && !r3_drain && r3_close != 8'h00 && (r3_close & slot_marked_now) == 8'h00) begin
-        slot_released_by_holder: assert (pass_holder);
       end
 
       // A branch decided for a non-holder never runs serially
@@ -1120,6 +1114,33 @@ module ws_sched #(
   end
 
 `ifndef SYNTHESIS
+  // Warps that have raised cause 6 since their launch. Only the token holder
+  // releases a slot while the pdoms are consistent; the exit that raises cause
+  // 6 and every pass of its warp after it are outside that rule, until the
+  // warp ends.
+  logic [WARPS-1:0] warp_inconsistent_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      warp_inconsistent_q <= '0;
+    end else if (r3_apply) begin
+      if (r3_clear_warp) begin
+        warp_inconsistent_q[r3_warp] <= 1'b0;
+      end
+      if (r3_orphan) begin
+        warp_inconsistent_q[r3_warp] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (r3_apply && r3_close != 8'h00 && !r3_orphan && !warp_inconsistent_q[r3_warp]) begin
+        slot_released_by_holder: assert (pass_holder);
+      end
+    end
+  end
+
   // Return to eligible: R4 in t+4, so the split kept by R4 is eligible in t+5 (limit t+6)
   localparam int RETURN_TO_ELIGIBLE = 5;
   localparam int RETURN_LIMIT       = 6;
