@@ -288,7 +288,7 @@ The split keeps the taken side, and a new split takes the other side.
   slot such a branch of the holder therefore opens a concurrent slot
   whether or not a split is free.
 - A branch whose ``target`` and ``next_pc`` both equal its pdom behaves as
-  a plain return.
+  a plain return and is not counted as divergent.
 - A branch whose linked slot is serial never joins it. It allocates a slot
   of its own, see `Serial fallback`_.
 
@@ -364,6 +364,9 @@ The token moves with these rules.
   update and linked to the slot the holder arrived at, and clears that
   split's ``held`` bit. Such a split always exists, and the RTL must
   assert it.
+- When a drain is dropped (see `Exits`_), its kept split is freed, and a
+  token that it holds passes to the lowest-numbered valid split left in the
+  warp.
 - A pass that empties ``live``, and the core reset, clear ``token_valid``.
 
 The token is read with the link in R2 for the branch decision of R3. The
@@ -514,7 +517,8 @@ They are kept, and the warp completes, for these reasons.
 2. A slot releases only when its last pending thread arrives. The holder's
    threads are pending in every slot of its chain, so only the holder's pass
    releases a slot, and the merged split is written into the holder's row.
-   The RTL must assert this.
+   The RTL must assert this for every warp that has not raised cause 6
+   since its launch.
 3. When the holder ends at slot L without a release, the ``same_pc``
    slots below L were its own and released in the same pass, so no open
    slot lies below L and L's pending threads sit in valid splits linked to
@@ -624,9 +628,9 @@ re-evaluated in a cycle without a return: the parent releases as if the
 split had arrived. The pick of that scheduler holds until the drain has been
 evaluated. The latency limit does not apply to this recovery.
 A drain whose slot is no longer open and marked when it is evaluated,
-because an older pass has released the slot, changes no slot, and its kept
-split is freed as after an exit, with a token that it holds passing to the
-lowest-numbered valid split left in the warp.
+because an older pass has released the slot, is dropped. It changes no
+slot, and its kept split is freed with the token move that `Out of slots`_
+gives for a dropped drain.
 
 Forwarding
 ~~~~~~~~~~
