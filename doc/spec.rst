@@ -733,7 +733,9 @@ fabric reset in mid-crossing never changes them while the core still sees
 the request.
 
 A table read takes a macro read port in a cycle that the pipelines leave it
-idle and in which that row is not written. If it has waited 32 cycles, the
+idle and in which that row is not written. A read of the slot state (table
+4) takes the R2 lookup in a cycle in which no return is in R2 and no drain
+waits. If it has waited 32 cycles, the
 pick of that scheduler holds until the read is done, which costs up to one
 issue cycle for each held cycle. Table reads see the tables as they are in
 the cycle of the read; a read and a write of the same row can meet in any
@@ -1019,11 +1021,28 @@ After the freeze the RTL was changed for the following reasons.
        before its drain pass read it. The ports were as specified, and the
        assertion stopped the simulation.
    * - The assertion that only the token holder releases a slot leaves out
-       the release of a slot marked to drain. ``ws_reconv`` gives the drain
-       marks of the R4 pass warp for it, and nothing else reads them.
+       the exit that raises cause 6 and every later pass of its warp until
+       the warp ends, which an assertion-only flip-flop per warp records.
      - Threads that do not hold the token reached the pdom of a slot marked
        to drain before the drain was evaluated and released the slot, as
-       `Arrival`_ says. The assertion stopped the simulation.
+       `Arrival`_ says. After a cause 6 the jump of threads that never
+       diverged under the emptied slot released their unmarked slot while
+       the kept split held the token. The assertion stopped the simulation
+       in both.
+   * - Cause 6 is raised only when the emptied slot's parent is still open
+       after both older passes in flight, tested as for a drain's link
+       (eight flip-flops per scheduler in the R2 lookup).
+     - The drain of a middle slot emptied it a few cycles after its parent
+       had closed. Cause 6 was raised a second time, the closed parent was
+       marked to drain, and its slot state read valid 0 and drain 1 until
+       the warp ended.
+   * - A read of the slot state (table 4) selects the R2 lookup by a return
+       in R2 or a waiting drain, both from flip-flops, instead of by the
+       pass itself, and waits while a drain waits.
+     - Run ``chain_signoff``: setup at SS missed by 10.7 ps on three
+       endpoints from ``u_sched0.r3_drain`` to ``u_sched0.tbl_data[11]``,
+       after the threshold swaps, through the drain's go signal, the
+       lookup's pass select and about thirty gates.
 
 The token adds no stage. The outline is not changed by any of these. On the
 frozen outline the changed RTL synthesizes to 131,761 cells (127,210 at the

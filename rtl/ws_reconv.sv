@@ -119,8 +119,10 @@ module ws_reconv #(
   logic [7:0][2:0]  lk_slot_parent;
   logic [7:0][2:0]  lk_slot_pdom_slot;
 
-  // Select the warp's slots, or those of a table read in a cycle without a pass
-  assign look_warp = lk_valid ? lk_warp : tbl_warp;
+  // Select the warp's slots, or those of a table read in a cycle without a
+  // pass or a waiting drain. The select comes from flip-flops, because a
+  // drain's go signal arrives late and fans out to every slot multiplexer.
+  assign look_warp = lk_early ? lk_warp : tbl_warp;
 
   always_comb begin
     lk_slot_valid        = '0;
@@ -780,7 +782,7 @@ module ws_reconv #(
     end
     tbl_tag_go  = tbl_try && tbl_table == 3'd2 && !lk_valid && !tbl_row_written;
     tbl_mask_go = tbl_try && tbl_table == 3'd1 && !lk_valid && !tbl_row_written;
-    tbl_grant   = tbl_tag_go | tbl_mask_go | (tbl_try && tbl_table == 3'd4 && !lk_valid);
+    tbl_grant   = tbl_tag_go | tbl_mask_go | (tbl_try && tbl_table == 3'd4 && !lk_early);
   end
 
   // Read the slot flip-flops through the lookup
