@@ -142,8 +142,8 @@ $(B)/4_1_cts.odb: $(B)/stamps/cts
 	$(call run_stage,cts)
 
 # routing
-$(eval $(call record,groute,$(B)/4_1_cts.odb $(COMMON) flow/scripts/groute.tcl flow/scripts/port_hold.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_fixes.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
-	CORNERS DONT_USE CTS_BUFFERS CLOCK_SLEW_TARGET CLOCK_SPLIT_BUFFER CTS_HOLD_MARGIN ROUTE_HOLD_MARGIN ROUTE_LATE_HOLD_MARGIN ROUTE_ADJUSTMENT REPAIR_ITERATIONS ROUTE_REPAIR_TNS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN \
+$(eval $(call record,groute,$(B)/4_1_cts.odb $(COMMON) flow/scripts/groute.tcl flow/scripts/port_hold.tcl flow/scripts/endpoint_hold.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_fixes.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
+	CORNERS DONT_USE CTS_BUFFERS ROUTE_CLOCK_SLEW_TARGET CLOCK_SPLIT_BUFFER ROUTE_PORT_HOLD_MARGIN ROUTE_HOLD_MARGIN ROUTE_LATE_HOLD_MARGIN ROUTE_ADJUSTMENT REPAIR_ITERATIONS ROUTE_REPAIR_TNS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN \
 	PORT_BUFFER PORT_HOLD_BUFFER PORT_HOLD_SETUP_KEEP ROUTE_HOLD_BUFFER_PERCENT SKEW_BUFFER CAPTURE_SKEW_BELOW CAPTURE_SKEW_MAX))
 $(B)/5_0_groute.odb: $(B)/stamps/groute
 	$(call run_stage,groute)

@@ -141,6 +141,11 @@ export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 # pin). A net over it is split, each half behind one of these buffers.
 export CLOCK_SLEW_TARGET = 55
 export CLOCK_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
+# The routing stage splits to a lower target on global-route parasitics. A
+# leaf pin of the fabric clock, u_control.ahb_hrdata[10], read 44.6 ps there
+# (run hold_trial, on the tree database of chain_pass) and 61.8 ps at TT in
+# sign-off (chain_signoff).
+export ROUTE_CLOCK_SLEW_TARGET = 40
 # Useful skew at clock gates: this buffer goes ahead of a gate's clock pin,
 # at most SKEW_MAX_BUFFERS a gate, while the gated registers keep
 # SKEW_SETUP_MARGIN (ps) of setup slack and the enable SKEW_HOLD_MARGIN of
@@ -173,6 +178,11 @@ export ROUTE_SLEW_MARGIN = 30
 # bounded to this share of the cells.
 export PORT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export PORT_HOLD_SETUP_KEEP = 50
+# The routing stage's port chains go to this margin (ps) at FF on placement
+# parasitics. In run chain_signoff chains sized to 15 ps read 4.1 ps on the
+# flow's extraction and -0.6 ps in sign-off (ret0_pdom into u_sched0.r0_pdom,
+# behind the R0 clock gate).
+export ROUTE_PORT_HOLD_MARGIN = 25
 export ROUTE_HOLD_BUFFER_PERCENT = 1
 # Useful skew at capture flops on global-route parasitics: flops whose data
 # slack is below CAPTURE_SKEW_BELOW (ps) get up to CAPTURE_SKEW_MAX of

@@ -1,5 +1,13 @@
 # Lestes-WS clock-network fixes
 
+# find_timing_paths takes -slack_max in the library's time unit (ps here),
+# not in seconds. Given seconds, it found only the endpoints below zero:
+# in run chain_pass the endpoint chains took 201 endpoints and
+# repair_timing -hold then found 1,863 below its 15 ps margin.
+proc slack_ui {margin_ps} {
+    return [sta::time_sta_ui [expr {$margin_ps * 1e-12}]]
+}
+
 # Clock pins over the slew target at the slow corner. An offending net's
 # driver becomes the largest clock buffer; where it already is one, the
 # loads are split in two along the net's longer side, and each half gets a
@@ -231,7 +239,7 @@ proc data_hold_slack {cell} {
     return $hold
 }
 proc skew_capture_flops {prefix below_ps target_ps hold_keep_ps max_chain} {
-    set ends [find_timing_paths -path_delay max -corner slow -slack_max [expr {$below_ps * 1e-12}] \
+    set ends [find_timing_paths -path_delay max -corner slow -slack_max [slack_ui $below_ps] \
         -group_path_count 100000 -endpoint_path_count 1]
     # Slack queries below free the path ends, so read them all first.
     set endpoints {}

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/port_hold.tcl
+source [file dirname [info script]]/endpoint_hold.tcl
 source [file dirname [info script]]/port_buffers.tcl
 source [file dirname [info script]]/clock_fixes.tcl
 stage_begin groute $build/4_1_cts.odb
@@ -16,7 +17,7 @@ unset_case_analysis [get_ports scan_en]
 # parasitics. The buffers that this adds cost some setup elsewhere, which
 # setup repair on global-route parasitics then sees.
 estimate_parasitics -placement
-repair_port_hold $::env(CTS_HOLD_MARGIN) $::env(PORT_HOLD_BUFFER) $::env(PORT_HOLD_SETUP_KEEP)
+repair_port_hold $::env(ROUTE_PORT_HOLD_MARGIN) $::env(PORT_HOLD_BUFFER) $::env(PORT_HOLD_SETUP_KEEP)
 detailed_placement
 
 # global route
@@ -38,7 +39,7 @@ global_route -start_incremental
 # split here, before the data repairs. In run swap_signoff two leaf nets
 # that the tree stage's placement estimate had passed reached 95.7 ps at TT
 # on the extracted routed design.
-split_slow_clock_nets $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_SPLIT_BUFFER) groute
+split_slow_clock_nets $::env(ROUTE_CLOCK_SLEW_TARGET) $::env(CLOCK_SPLIT_BUFFER) groute
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) \

@@ -287,17 +287,6 @@ and took 201 of them (451 buffers in 4.8 minutes).
 - A crossed AHB access takes two more `fabric_clk` cycles than before the
   fabric-reset mend. No document gives the access latency as a number, and
   none of the bench's checks depends on it.
-- Weaknesses found by reasoning and not shown by any run: the RTL raises
-  cause 6 from a slot's parent field without testing that the parent is
-  still open, so an exit that empties a slot whose parent has already
-  closed would report cause 6 and keep a split whose drain is then
-  dropped, where the specification's Exits asks for a parent that still
-  waits; with deeper inconsistent pdoms, the token that a dropped drain
-  passes to the lowest-numbered valid split could land on a split below no
-  open slot, and a later release of an unmarked slot by another split
-  would then stop on the assertion `slot_released_by_holder`; Out of slots
-  states the token rule without the dropped drain's exception, which only
-  Exits gives.
 - A fabric reset that falls within the capture flop's resolution window of
   the edge that loads a crossing's data is seen at that edge as not yet
   asserted, so the write completes with what `hwdata` carries at that
