@@ -95,6 +95,11 @@ proc repair_endpoint_hold {margin_ps cell setup_keep_ps parasitics} {
                 lappend chains $name $more
             }
         }
+        # Insert the chains on placement parasitics. On global-route parasitics
+        # every insert_buffer routes its nets again at once and then checks
+        # every edge of the routing grid, about a second a call here; the
+        # global router takes all the new nets together below.
+        estimate_parasitics -placement
         set count 0
         foreach {name more} $chains {
             set pin [get_pins $name]
