@@ -34,7 +34,7 @@
       "+test=nest",
       "+test=serial,slot_kinds",
       "+test=overflow,switch32_nested",
-      "+test=exits,past_depth,drains,second_drain,drain_end,drain_arrival",
+      "+test=exits,past_depth,drains,second_drain,drain_end,drain_arrival,drain_closed_parent",
       "+test=errors",
       "+test=stalls",
       "+test=launch,launch_gaps,switch8,token_handoff,nonholder_buffer,token_cost",

@@ -214,13 +214,14 @@ module lestes_ws_tb;
 
   // decode and scoreboard behaviour
   typedef struct {
-    return_t record;
-    int      issued;
-    int      due;
-    int      earliest;
-    bit      gang;
-    bit      prio;
-    bit      ignored;
+    return_t     record;
+    logic [29:0] pc;
+    int          issued;
+    int          due;
+    int          earliest;
+    bit          gang;
+    bit          prio;
+    bit          ignored;
   } pending_t;
 
   typedef struct {
@@ -251,6 +252,7 @@ module lestes_ws_tb;
   bit           burst_sorted;
   longint       thread_issues[2];
   int           pc_issues[logic [29:0]];
+  logic [31:0]  pc_masks[logic [29:0]];
   int           park_warp;
   int           park_split;
   int           park_release_at;
@@ -596,15 +598,19 @@ module lestes_ws_tb;
     record = model[s].issue(cycle, warp, split_number, pc, mask);
     issue_count[s]++;
     thread_issues[s] += $countones(mask);
-    if (pc_issues.exists(pc))
+    if (pc_issues.exists(pc)) begin
       pc_issues[pc]++;
-    else
+      pc_masks[pc] |= mask;
+    end else begin
       pc_issues[pc] = 1;
+      pc_masks[pc] = mask;
+    end
     last_split[s][warp] = split_number;
     last_activity = cycle;
     if (garbage)
       record = scramble(record, pc);
     entry.record = record;
+    entry.pc = pc;
     entry.issued = cycle;
     entry.due = cycle + rng.range(latency_low, latency_high);
     if (programs.slow_pc(pc))
@@ -1250,12 +1256,14 @@ module lestes_ws_tb;
       foreach (probe_value[i])
         $display("  model held %h care %h", probe_value[i], probe_care[i]);
     end
+    table_read_value = value;
     tables_read++;
     tables_checked += checked;
   endtask
 
-  int tables_read;
-  int tables_checked;
+  int          tables_read;
+  int          tables_checked;
+  logic [31:0] table_read_value;
 
   // waiting
   task automatic wait_cycles(int count);
@@ -3179,8 +3187,10 @@ module lestes_ws_tb;
 
   // Hold the returns of one warp that carry the given masks until decode has
   // all of them and the warp's other returns are applied, then send each the
-  // given number of cycles after the first
-  task automatic send_timed(int s, int warp, logic [31:0] masks[$], int offsets[$]);
+  // given number of cycles after the first. With PCs given, a return must
+  // also come from the PC of its mask, so that a plain instruction ahead of
+  // it with the same mask is left alone.
+  task automatic send_timed(int s, int warp, logic [31:0] masks[$], int offsets[$], logic [29:0] pcs[$]);
     bit found[$];
     int count;
     int start;
@@ -3194,7 +3204,8 @@ module lestes_ws_tb;
       @(posedge core_clk);
       foreach (pending[s][i])
         foreach (masks[k])
-          if (!found[k] && !pending[s][i].gang && pending[s][i].record.warp == 5'(warp) && pending[s][i].record.mask == masks[k]) begin
+          if (!found[k] && !pending[s][i].gang && pending[s][i].record.warp == 5'(warp) && pending[s][i].record.mask == masks[k] &&
+              (pcs.size() == 0 || pending[s][i].pc == pcs[k])) begin
             pending[s][i].gang = 1;
             found[k] = 1;
             count++;
@@ -3210,7 +3221,8 @@ module lestes_ws_tb;
     // Schedule the held returns
     foreach (pending[s][i])
       foreach (masks[k])
-        if (pending[s][i].gang && pending[s][i].record.warp == 5'(warp) && pending[s][i].record.mask == masks[k]) begin
+        if (pending[s][i].gang && pending[s][i].record.warp == 5'(warp) && pending[s][i].record.mask == masks[k] &&
+            (pcs.size() == 0 || pending[s][i].pc == pcs[k])) begin
           pending[s][i].prio = 1;
           pending[s][i].due = cycle + 2 + offsets[k];
           pending[s][i].earliest = pending[s][i].due;
@@ -3224,10 +3236,11 @@ module lestes_ws_tb;
     int          join_before;
     int          join_count;
     int unsigned causes_before;
+    logic [29:0] any_pc[$];
     join_before = pc_issues.exists(join_pc) ? pc_issues[join_pc] : 0;
     causes_before = model[s].cause_seen[6];
     launch(s, warp, prog);
-    send_timed(s, warp, masks, offsets);
+    send_timed(s, warp, masks, offsets, any_pc);
     wait_done(name);
     join_count = (pc_issues.exists(join_pc) ? pc_issues[join_pc] : 0) - join_before;
     if (join_count != join_issues)
@@ -3320,6 +3333,152 @@ module lestes_ws_tb;
     prog = programs.drain_order_program(2, 1);
     drain_order_sweep("drain_arrival", 21, prog, '{32'h0000_FF00, 32'h0000_00FF}, '{"threads 8-15", "threads 0-7"}, 32'hFFFF_0000,
                       "jump of 16-31", 1, 1, 0);
+  endtask
+
+  // A drain that empties its slot after the parent has closed. B0 (pdom J)
+  // is taken by 0-15, B1 by 0-7 and B2 by 0-3, and every slot below B0's
+  // (P) has its own. The exit of 8-15 leaves B1's slot (C) waiting for 0-7
+  // alone, and the exits of 4-7 and 0-3 empty B2's slot while C is open:
+  // cause 6, C marked. The jump of 16-31 then releases P through a split
+  // without the token. When that release comes ahead of C's drain, the
+  // drain finds P closed, so it must not raise cause 6 again nor mark P. A
+  // later jump lets the drain mark P first, and cause 6 comes twice.
+  task automatic closed_parent_run(string name, int s, int prog, logic [29:0] join_pc, logic [31:0] inner_masks[2],
+                                   logic [29:0] inner_pcs[2], logic [29:0] exit_pc, logic [29:0] jump_pc, int distance,
+                                   ref int closed_first, ref int drained_first);
+    int          warp;
+    int          start;
+    int          kept;
+    int          middle;
+    int          outer;
+    int          closed_at;
+    int          drained_at;
+    int          causes;
+    int unsigned causes_before;
+    bit          pending_drain;
+    bit          middle_drain;
+    logic [31:0] value;
+    warp = 7;
+    causes_before = model[s].cause_seen[6];
+    pc_issues[join_pc] = 0;
+    pc_masks[join_pc] = '0;
+    launch(s, warp, prog);
+    send_timed(s, warp, {32'h0000_FF00, inner_masks[0], inner_masks[1], 32'hFFFF_0000}, {0, 6, 7, 7 + distance},
+               {exit_pc, inner_pcs[0], inner_pcs[1], jump_pc});
+
+    // Find the kept split and the slots C and P in the model
+    start = cycle;
+    while (model[s].cause_seen[6] == causes_before) begin
+      @(posedge core_clk);
+      if (cycle - start > 200)
+        fail_now($sformatf("%s: no cause 6 after the inner exits", name));
+    end
+    kept = model[s].error_split;
+    middle = model[s].split[warp][kept].link;
+    outer = model[s].slot[warp][middle].parent;
+    $display("%s: split %0d kept, slot %0d marked, parent slot %0d", name, kept, middle, outer);
+
+    // Note whether P closed ahead of C's drain, and let every drain go
+    closed_at = -1;
+    drained_at = -1;
+    pending_drain = 1;
+    while (closed_at < 0 || drained_at < 0 || pending_drain) begin
+      @(posedge core_clk);
+      pending_drain = 0;
+      middle_drain = 0;
+      foreach (model[s].drain_warp[i])
+        if (model[s].drain_warp[i] == warp) begin
+          pending_drain = 1;
+          middle_drain |= model[s].drain_slot[i] == middle;
+        end
+      if (closed_at < 0 && !model[s].slot[warp][outer].valid)
+        closed_at = cycle;
+      if (drained_at < 0 && !middle_drain)
+        drained_at = cycle;
+      if (cycle - start > 400)
+        fail_now($sformatf("%s: P still open or a drain still pending", name));
+    end
+    if (closed_at <= drained_at)
+      closed_first++;
+    else
+      drained_first++;
+
+    // Read P, C and the kept split while J runs
+    wait_cycles(8);
+    if (!model[s].running[warp])
+      error($sformatf("%s: warp %0d ended before the table reads", name, warp));
+    check_table(s, 4, warp, outer, 0);
+    value = table_read_value;
+    if (value[0] !== 1'b0 || value[4] !== 1'b0)
+      error($sformatf("%s: slot %0d (P) reads %h after it closed, expected valid 0 and drain 0", name, outer, value));
+    check_table(s, 4, warp, middle, 0);
+    value = table_read_value;
+    if (value[0] !== 1'b0 || value[4] !== 1'b0)
+      error($sformatf("%s: slot %0d (C) reads %h after its drain, expected valid 0 and drain 0", name, middle, value));
+    check_table(s, 3, warp, kept, 0);
+    value = table_read_value;
+    if (value[0] !== 1'b0 || value[3] !== 1'b0)
+      error($sformatf("%s: kept split %0d reads %h after the drain, expected neither valid nor held", name, kept, value));
+    if (!model[s].running[warp])
+      error($sformatf("%s: warp %0d ended during the table reads", name, warp));
+
+    // Check J, the causes and the capture once the warp has ended
+    wait_done(name);
+    if (pc_issues[join_pc] != 1 || pc_masks[join_pc] != 32'hFFFF_0000)
+      error($sformatf("%s: J issued %0d times with threads %h, expected once with ffff0000", name, pc_issues[join_pc],
+                      pc_masks[join_pc]));
+    causes = closed_at <= drained_at ? 1 : 2;
+    if (model[s].cause_seen[6] - causes_before != causes)
+      error($sformatf("%s: the model saw %0d cause 6 errors, expected %0d", name, model[s].cause_seen[6] - causes_before, causes));
+    check_error(s, 6, warp, kept);
+  endtask
+
+  // Sweep decode latency 1 to 3 and the distance of the jump 1 to 6 cycles
+  // after the last inner exit, with 0-3 (the token holder) exiting last on
+  // scheduler 0 and 4-7 on scheduler 1. The sweep must meet both orders of
+  // P's close and C's drain, and ends with one more launch of warp 7.
+  task automatic test_drain_closed_parent();
+    int          prog;
+    int          closed_first;
+    int          drained_first;
+    logic [29:0] join_pc;
+    logic [31:0] inner_masks[2];
+    logic [29:0] inner_pcs[2];
+    string       name;
+    bench_defaults();
+    cycle_limit = cycle + 120000;
+    errors_expected = 1;
+    prog = programs.closed_parent_program();
+    join_pc = programs.marks[0];
+    closed_first = 0;
+    drained_first = 0;
+    for (int latency = 1; latency <= 3; latency++)
+      for (int distance = 1; distance <= 6; distance++)
+        for (int s = 0; s < 2; s++) begin
+          latency_low = latency;
+          latency_high = latency;
+          inner_masks[s] = 32'h0000_00F0;
+          inner_masks[1 - s] = 32'h0000_000F;
+          inner_pcs[s] = programs.pc_of(prog, 9);
+          inner_pcs[1 - s] = programs.pc_of(prog, 11);
+          name = $sformatf("drain_closed_parent, latency %0d, jump %0d cycles after the exit of %s", latency, distance,
+                           s ? "threads 4-7" : "threads 0-3");
+          closed_parent_run(name, s, prog, join_pc, inner_masks, inner_pcs, programs.pc_of(prog, 6), programs.pc_of(prog, 3), distance,
+                            closed_first, drained_first);
+        end
+
+    // Count the orders met
+    $display("drain_closed_parent: P closed ahead of the drain %0d times, the drain came first %0d times", closed_first, drained_first);
+    if (closed_first == 0 || drained_first == 0)
+      error("drain_closed_parent: the sweep did not meet both orders of P's close and C's drain");
+
+    // Launch the warp once more with nothing timed
+    for (int s = 0; s < 2; s++)
+      launch(s, 7, programs.straight_program(8));
+    wait_done("drain_closed_parent, warp 7 launched again");
+    bench_defaults();
+    check_counters();
+    check_no_errors();
   endtask
 
   // Launches with gaps. The buffer is first blocked behind a running warp,
@@ -3441,6 +3600,7 @@ module lestes_ws_tb;
       "second_drain":    test_second_drain();
       "drain_end":       test_drain_end();
       "drain_arrival":   test_drain_arrival();
+      "drain_closed_parent": test_drain_closed_parent();
       "launch_gaps":     test_launch_gaps();
       "loop_exits":      test_loop_exits();
       "cascade_free":    test_cascade_free();

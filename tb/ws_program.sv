@@ -1588,6 +1588,55 @@ package ws_program_pkg;
       return prog;
     endfunction
 
+    // B0 (0-15 taken, pdom J) as in drain_order_program, with 16-31 jumping
+    // to J after one plain instruction. B1 (0-7 taken) has both sides exit,
+    // and B2 (0-3 taken) gets a pdom beyond the program, so B2 opens a slot
+    // of its own below B1's. Each exit follows one plain instruction, and J
+    // starts 60 plain instructions, so that the warp outlives the drains by
+    // several table reads. marks holds the PC of J.
+    function int closed_parent_program();
+      int outer_then;
+      int middle_then;
+      int inner_then;
+      int join_label;
+      int outer_branch;
+      int inner_branch;
+      int prog;
+      begin_program("closed_parent");
+      outer_then = new_label();
+      middle_then = new_label();
+      inner_then = new_label();
+      join_label = new_label();
+      outer_branch = new_label();
+      inner_branch = new_label();
+      plain(1);
+      place(outer_branch);
+      branch(32'h0000_FFFF, outer_then);
+      plain(1);
+      jump(join_label);
+      place(outer_then);
+      branch(32'h0000_00FF, middle_then);
+      plain(1);
+      stop();
+      place(middle_then);
+      place(inner_branch);
+      branch(32'h0000_000F, inner_then);
+      plain(1);
+      stop();
+      place(inner_then);
+      plain(1);
+      stop();
+      place(join_label);
+      plain(60);
+      stop();
+      prog = end_program();
+      set_pdom(prog, label_index[outer_branch], pc_of(prog, label_index[join_label]));
+      set_pdom(prog, label_index[inner_branch], pc_of(prog, 'hF0));
+      marks.delete();
+      marks.push_back(pc_of(prog, label_index[join_label]));
+      return prog;
+    endfunction
+
     function void set_pdom(int prog, int index, logic [29:0] value);
       pdom[first[prog] + index] = value;
     endfunction
