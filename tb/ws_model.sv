@@ -1121,7 +1121,30 @@ package ws_model_pkg;
         drain_kept.push_back(now);
       end else begin
         free_split(w, s);
+        if (has_parent && !linked_at(w, x))
+          token_to_lowest(w, s);
       end
+    endfunction
+
+    function bit linked_at(int w, int x);
+      for (int i = 0; i < 8; i++)
+        if (split[w][i].valid && split[w][i].link_valid && int'(split[w][i].link) == x)
+          return 1;
+      return 0;
+    endfunction
+
+    // Inconsistent pdoms can empty a slot under a parent that has already
+    // closed, with no split left at the slot. A token on the freed split then
+    // passes to the lowest-numbered valid split of the warp, as for a stale
+    // drain, because no split is linked there to take it.
+    function void token_to_lowest(int w, int s);
+      if (!token_valid[w] || token[w] != s)
+        return;
+      for (int i = 7; i >= 0; i--)
+        if (split[w][i].valid)
+          token[w] = i;
+      token_moved_at[w] = now;
+      token_moves++;
     endfunction
 
     // A drain whose slot has closed or lost its mark since the split was
@@ -1134,13 +1157,7 @@ package ws_model_pkg;
       if (!slot[w][x].valid || !slot[w][x].drain) begin
         stale_drains++;
         free_split(w, s);
-        if (token_valid[w] && token[w] == s) begin
-          for (int i = 7; i >= 0; i--)
-            if (split[w][i].valid)
-              token[w] = i;
-          token_moved_at[w] = now;
-          token_moves++;
-        end
+        token_to_lowest(w, s);
         check_token(w);
         return;
       end
