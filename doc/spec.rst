@@ -364,9 +364,10 @@ The token moves with these rules.
   update and linked to the slot the holder arrived at, and clears that
   split's ``held`` bit. Such a split always exists, and the RTL must
   assert it.
-- When a drain is dropped (see `Exits`_), its kept split is freed, and a
-  token that it holds passes to the lowest-numbered valid split left in the
-  warp.
+- When the holder ends below no open slot, the token passes to the
+  lowest-numbered valid split left in the warp. This follows only a cause
+  6: a drain that is dropped (see `Exits`_), or a pass that releases a slot
+  with no thread left whose parent has closed.
 - A pass that empties ``live``, and the core reset, clear ``token_valid``.
 
 The token is read with the link in R2 for the branch decision of R3. The
@@ -1036,6 +1037,14 @@ After the freeze the RTL was changed for the following reasons.
        had closed. Cause 6 was raised a second time, the closed parent was
        marked to drain, and its slot state read valid 0 and drain 1 until
        the warp ended.
+   * - A split that ends below no open slot passes the token to the
+       lowest-numbered valid split of the warp: a dropped drain, as before,
+       and now also a release with no thread left that raises no cause 6
+       (one flip-flop per scheduler).
+     - The drain of a middle slot whose parent had closed released the
+       slot with no thread left and freed the kept split, which held the
+       token, with no split linked to the slot. The assertion that a
+       holder that ends finds an heir stopped the simulation.
    * - A read of the slot state (table 4) selects the R2 lookup by a return
        in R2 or a waiting drain, both from flip-flops, instead of by the
        pass itself, and waits while a drain waits.

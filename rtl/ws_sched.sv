@@ -216,6 +216,7 @@ module ws_sched #(
   logic         r3_apply;
   logic         r3_drain;
   logic         r3_drain_dropped;
+  logic         r3_heir_any;
   logic [2:0]   r3_drain_slot;
   logic [4:0]   r3_warp;
   logic [WARPS-1:0] r3_warp_onehot;
@@ -627,6 +628,7 @@ module ws_sched #(
   logic [3:0]   dc_cause;
   logic         drain_dropped;
   logic         arrive;
+  logic         heir_any;
 
   always_comb begin
     // Drop a drain whose slot has closed or lost its mark, and free its kept split as an exit would
@@ -709,6 +711,10 @@ module ws_sched #(
     dc_x_early_mask = (!dc_clear_warp && r2_divergent) ? div_x_mask : r2_mask;
     dc_x_mask       = dc_x_split_mask ? arr_split_mask : dc_x_early_mask;
 
+    // A dropped drain, or a release that no thread is left in and that raises no cause 6, ends the
+    // split below no open slot, so a token that it holds goes to any valid split of the warp
+    heir_any = drain_dropped | (arrive & !r2_divergent & !dc_clear_warp & arr_release & ~arr_merge & ~arr_orphan);
+
     // Dropped returns
     dc_cause = 4'd0;
     if (r2_valid && !r2_drain) begin
@@ -763,6 +769,7 @@ module ws_sched #(
   always_ff @(posedge r3_clk) begin
     r3_drain              <= r2_drain;
     r3_drain_dropped      <= drain_dropped;
+    r3_heir_any           <= heir_any;
     r3_drain_slot         <= r2_link;
     r3_warp               <= r2_warp;
     r3_warp_onehot        <= r2_warp_onehot;
@@ -937,7 +944,7 @@ module ws_sched #(
     .cmd_x_link_valid (keep_for_drain | r3_x_link_valid),
     .cmd_x_link       (keep_for_drain ? r3_orphan_parent : r3_x_link),
     .cmd_end_slot     (r3_phase_slot),
-    .cmd_drain_dropped (r3_drain_dropped),
+    .cmd_heir_any     (r3_heir_any),
     .cmd_n_alloc      (r3_n_alloc),
     .cmd_n_split      (r3_n_split),
     .cmd_n_defer      (r3_n_defer),

@@ -47,7 +47,7 @@ module ws_split_table #(
   input  logic              cmd_x_link_valid,
   input  logic [2:0]        cmd_x_link,
   input  logic [2:0]        cmd_end_slot,
-  input  logic              cmd_drain_dropped,
+  input  logic              cmd_heir_any,
   input  logic              cmd_n_alloc,
   input  logic [2:0]        cmd_n_split,
   input  logic              cmd_n_defer,
@@ -585,12 +585,13 @@ module ws_split_table #(
       // so a split given the token after its R2 lookup still passes it on.
       // A pass that ends its split changes no other split's valid bit or link, so the heirs are
       // taken from the state before the update, off the path through the pass row.
-      // A dropped drain arrives nowhere, so every other valid split is an heir.
+      // A split that ends below no open slot (a dropped drain, or a release with no thread left
+      // and no cause 6) has no linked heir, so every other valid split is an heir.
       holder_ends   = in_token_valid[i] && x_here[in_token[i]] && cmd_x_end && !cmd_clear_warp;
       holder_linked = (in_link_valid[i] & x_here) != 8'h00;
       for (int s = 0; s < 8; s++) begin
         heirs[s] = holder_linked && !x_here[s] && in_valid[i][s] &&
-                   ((in_link_valid[i][s] && in_link[i][s] == cmd_end_slot) || cmd_drain_dropped);
+                   ((in_link_valid[i][s] && in_link[i][s] == cmd_end_slot) || cmd_heir_any);
       end
       heir = heirs & ~(heirs - 8'd1);
 
