@@ -39,29 +39,7 @@ global_route -start_incremental
 # split here, before the data repairs. In run swap_signoff two leaf nets
 # that the tree stage's placement estimate had passed reached 95.7 ps at TT
 # on the extracted routed design.
-# The split's cell changes go in on placement parasitics, with the nets
-# chosen on global-route ones. In run lookup_pass an insert_buffer of the
-# split on global-route parasitics stopped the stage twice with EST-0104
-# (inconsistent parasitics state), on the same net (delaynet_16_core_clk),
-# though the trial hold_trial had split such nets; the hold chains below go
-# in on placement parasitics without it. Both commands that the split uses
-# switch the estimate once, before its first change.
-set ::split_estimate global_routing
-foreach command {insert_buffer replace_cell} {
-    rename $command rsz_$command
-    proc $command {args} [format {
-        if {$::split_estimate ne "placement"} {
-            estimate_parasitics -placement
-            set ::split_estimate placement
-        }
-        rsz_%s {*}$args
-    } $command]
-}
 split_slow_clock_nets $::env(ROUTE_CLOCK_SLEW_TARGET) $::env(CLOCK_SPLIT_BUFFER) groute
-foreach command {insert_buffer replace_cell} {
-    rename $command ""
-    rename rsz_$command $command
-}
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) \
