@@ -141,14 +141,11 @@ export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 # pin). A net over it is split, each half behind one of these buffers.
 export CLOCK_SLEW_TARGET = 55
 export CLOCK_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
-# The routing stage's split target on global-route parasitics. A leaf pin
-# of the fabric clock, u_control.ahb_hrdata[10], read 44.6 ps there (run
-# hold_trial, on the tree database of chain_pass) and 61.8 ps at TT in
-# sign-off (chain_signoff), so a lower target is needed. At 40 ps the
-# split's insert_buffer on delaynet_16_core_clk stopped the stage with
-# EST-0104 three times in run lookup_pass, on global-route and on placement
-# parasitics alike, so the target stays at the tree stage's for now.
-export ROUTE_CLOCK_SLEW_TARGET = 55
+# The routing stage splits to a lower target on global-route parasitics. A
+# leaf pin of the fabric clock, u_control.ahb_hrdata[10], read 44.6 ps there
+# (run hold_trial, on the tree database of chain_pass) and 61.8 ps at TT in
+# sign-off (chain_signoff).
+export ROUTE_CLOCK_SLEW_TARGET = 40
 # Useful skew at clock gates: this buffer goes ahead of a gate's clock pin,
 # at most SKEW_MAX_BUFFERS a gate, while the gated registers keep
 # SKEW_SETUP_MARGIN (ps) of setup slack and the enable SKEW_HOLD_MARGIN of

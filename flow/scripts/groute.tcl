@@ -39,7 +39,34 @@ global_route -start_incremental
 # split here, before the data repairs. In run swap_signoff two leaf nets
 # that the tree stage's placement estimate had passed reached 95.7 ps at TT
 # on the extracted routed design.
+# The split chooses its nets on global-route parasitics and makes its
+# changes on placement ones, with a new estimate after each driver
+# replacement. After a replacement, insert_buffer stopped with EST-0104
+# (inconsistent parasitics state) on either estimate in run lookup_pass,
+# and passed once the parasitics were estimated again (run est_trial).
+set ::split_estimate global_routing
+proc split_on_placement {} {
+    if {$::split_estimate ne "placement"} {
+        estimate_parasitics -placement
+        set ::split_estimate placement
+    }
+}
+rename insert_buffer rsz_insert_buffer
+rename replace_cell rsz_replace_cell
+proc insert_buffer {args} {
+    split_on_placement
+    rsz_insert_buffer {*}$args
+}
+proc replace_cell {args} {
+    split_on_placement
+    rsz_replace_cell {*}$args
+    estimate_parasitics -placement
+}
 split_slow_clock_nets $::env(ROUTE_CLOCK_SLEW_TARGET) $::env(CLOCK_SPLIT_BUFFER) groute
+rename insert_buffer ""
+rename replace_cell ""
+rename rsz_insert_buffer insert_buffer
+rename rsz_replace_cell replace_cell
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) \
