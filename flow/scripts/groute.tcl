@@ -99,6 +99,14 @@ report_stage route_repair
 # net of an OR4x1 read 317 ps at SS here, past the repair's margin, and 379
 # ps in sign-off.
 global_route -start_incremental
+
+# Setup again, since the chains and port buffers are legalised among the
+# cells of critical paths. In run heir_pass setup at SS fell from +16.5 ps
+# after the second setup repair to -45.0 ps after the chains, their
+# legalisation and the incremental route, on endpoints without a chain
+# (u_sched1.r3_x_mask[16]), and the stage ended at -26.8 ps.
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) \
+    -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal -verbose
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 
 # Repair hold again, since the slew buffers speed up some data pins. In run
