@@ -1,7 +1,7 @@
 chain_pass
 ==========
 
-The RTL of this tree built from an empty build folder of a clean clone of
+The RTL of commit ``64dbe14`` built from an empty build folder of a clean clone of
 commit ``696b0bf`` on a replaced machine, ``make -k -j2 signoff
 FLOW_THREADS=8 SIGNOFF_RECORD=1``, with the routing stage of commit
 ``64dbe14`` (hold chains ahead of endpoints before ``repair_timing
@@ -75,16 +75,14 @@ End of the stage: **setup -5.2 ps at SS (TNS -7.4 ps), hold +9.1 ps at FF
 (-0.9 ps).
 
 Reading: the chains found 201 endpoints, not the 1,951 that the stage's
-comment of ``64dbe14`` expected, because they read hold at FF only, while
-``repair_timing -hold`` holds every endpoint to its margin at both
-corners: of its 1,863 endpoints, all but those 201 were below 15 ps at SS
-alone (hold at SS was -21.7 ps before repair and +35.6 ps after). So the
-repair still ran to its bound, about one second an iteration, and the
-stage took 87.2 minutes against 105.9 in :doc:`mend_rebuild` (87.1 in
-:doc:`mend_pass`). Hold at FF at the end is 0.6 ps better. A version that
-reads both corners was started on this run's tree database beside detailed
-routing and stopped before its chains, when the router's memory reached
-36 GB of the machine's 47; it has not run.
+comment of ``64dbe14`` expected, and ``repair_timing -hold`` then found
+1,863 below its 15 ps margin, ran to its bound at about one second an
+iteration, and the stage took 87.2 minutes against 105.9 in
+:doc:`mend_rebuild` (87.1 in :doc:`mend_pass`). The reading written at the
+time, that the chains missed endpoints below the margin at SS only, was
+wrong: :doc:`hold_trial` found that they passed their slack bound in
+seconds to ``find_timing_paths``, which reads the library's unit, so they
+took only the endpoints below zero.
 
 Detailed routing
 ----------------

@@ -2,7 +2,7 @@ chain_signoff
 =============
 
 The sign-off command on the final database and GDS of :doc:`chain_pass`
-(the RTL of this tree, commit ``64dbe14``), ``bash scripts/signoff.sh
+(the RTL of commit ``64dbe14``), ``bash scripts/signoff.sh
 frozen`` with ``SIGNOFF_RECORD=1``: the project's own checks (scan shift,
 four-state simulation, layout figures) beside ``signoff run
 signoff/lestes_ws.toml -j 12 --record``, started as soon as the GDS

@@ -318,7 +318,7 @@ route.
      - --
      - 18,516 um2
    * - :doc:`mend_pass`
-     - this tree's RTL (mends of the fabric-reset crossing, drains and assertions), clean clone of ``8f1ef74``
+     - RTL of ``8f1ef74`` (mends of the fabric-reset crossing, drains and assertions), clean clone of ``8f1ef74``
      - global routing and repair (87.1 min), stopped at the start of detailed routing
      - -5.2 ps
      - -0.01 ns
@@ -327,7 +327,7 @@ route.
      - --
      - --
    * - :doc:`mend_rebuild`
-     - this tree's RTL, clean clone of ``ecd4269`` on a replaced machine
+     - RTL of ``8f1ef74``, clean clone of ``ecd4269`` on a replaced machine
      - detailed routing, stopped in its fourth pass (14,244 violations after the third)
      - -5.2 ps (global route)
      - -0.01 ns
@@ -336,7 +336,7 @@ route.
      - --
      - 18,572 um2
    * - :doc:`chain_pass`
-     - this tree's RTL, clean clone of ``696b0bf`` brought to ``64dbe14`` before the clock tree stage, on a replaced machine
+     - RTL of ``8f1ef74``, clean clone of ``696b0bf`` brought to ``64dbe14`` before the clock tree stage, on a replaced machine
      - GDS: detailed routing (125.8 min, 0 violations), the ECO stage's 692 swaps, fill
      - -10.7 ps (flow's extraction after the swaps; -44.0 ps before them, -5.2 ps at global route)
      - -0.01 ns
@@ -345,7 +345,7 @@ route.
      - 0
      - 18,603 um2
    * - :doc:`chain_signoff`
-     - this tree's RTL, the final database of :doc:`chain_pass`, commit ``64dbe14``
+     - RTL of ``8f1ef74``, the final database of :doc:`chain_pass`, commit ``64dbe14``
      - sign-off (SIGNOFF FAIL: slack, clocks, electrical; record)
      - -10.7 ps
      - -0.01 ns
@@ -380,12 +380,48 @@ route.
      - --
      - --
      - --
+   * - :doc:`hold_trial`
+     - RTL of ``8f1ef74``, the tree database of :doc:`chain_pass`
+     - routing stage's first steps without setup repair: hold chains and ``repair_timing -hold``
+     - -184.1 ps (unrepaired)
+     - --
+     - +15.0 ps
+     - --
+     - --
+     - --
+   * - :doc:`lookup_pass`
+     - ``d5d2c64``, working clone
+     - global routing; the routing stage stopped three times with EST-0104 in the clock split
+     - -3.4 ps (tree), -235.4 ps (global route, unrepaired)
+     - -6.4 ps (tree)
+     - +2.1 ps (tree)
+     - --
+     - --
+     - 18,254 um2 (tree)
+   * - :doc:`est_trial`
+     - ``d5d2c64``, the tree database of :doc:`lookup_pass`
+     - the clock split's replacement and insert, four ways
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - :doc:`heir_pass`
+     - this tree's RTL (``6fdb10d``), working clone
+     - global routing and repair, first attempt; a second with the late setup repair was running at landing
+     - -26.8 ps (global route; +0.1 ps after the tree)
+     - -0.68 ns
+     - +8.5 ps
+     - none (47.32%)
+     - --
+     - 18,548 um2
 
 Stage times and peak memory of each stage are in :doc:`flow_pass`,
 :doc:`clean_pass`, :doc:`rebuild_pass` and :doc:`capture_pass`.
 
 ``runs/signoff.csv`` holds the figures of the sign-off run of
-:doc:`capture_signoff`, written by ``signoff run --record``.
+:doc:`chain_signoff`, written by ``signoff run --record``.
 
 Synthesis alone, ``WARPS`` = 24 at commit ``95cd507``: 120,446 cells, of
 which 14,050 are buffers, and 17,713 um2 (ORFS synthesis, its own report).

@@ -1,7 +1,7 @@
 mend_pass
 =========
 
-The RTL of this tree with its mends (fabric-reset crossing, drain on a
+The RTL of commit ``8f1ef74`` with its mends (fabric-reset crossing, drain on a
 closed slot, qualified assertions) built from an empty build folder of a
 clean clone of commit ``8f1ef74``, whose RTL and flow equal those of the
 commits that followed it up to this record (they change the bench, the
@@ -75,7 +75,7 @@ registers ``u_sched0.tbl_data[10]`` and ``[11]``, ``r3_x_pc`` and
    * -
      - :doc:`capture_pass` (RTL ``e48b627``)
      - :doc:`slew_trial` (RTL ``e48b627``)
-     - this run (this tree's RTL)
+     - this run (RTL of ``8f1ef74``)
    * - setup
      - -18.5 ps, TNS -0.04 ns
      - -8.1 ps, TNS -0.01 ns

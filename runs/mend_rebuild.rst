@@ -1,7 +1,7 @@
 mend_rebuild
 ============
 
-The RTL of this tree (the mends of the fabric-reset crossing, the drain on
+The RTL of commit ``8f1ef74`` (the mends of the fabric-reset crossing, the drain on
 a closed slot and the qualified assertions) built again from an empty build
 folder on a replaced machine, in a clean clone of commit ``ecd4269`` (RTL
 and flow those of :doc:`mend_pass`; the commits after ``8f1ef74`` change the

@@ -1,0 +1,90 @@
+heir_pass
+=========
+
+The RTL of this tree (the token mend of ``6fdb10d`` on top of the cause 6
+parent test, the holder assertion's scope and the slot-state read's lookup
+select) from an empty build folder, ``make place``, ``make cts`` and then
+``make gds`` with ``FLOW_THREADS=8``, in a working clone. The stages up to
+the tree ran with the flow of ``f3aef0d``, whose inputs to those stages
+equal this tree's; the routing stage ran with ``084dde2`` (the clock split
+at 40 ps with its changes on placement parasitics). The placement ran
+beside the tree stage and routing stage of :doc:`lookup_pass`, the trials
+:doc:`hold_trial` and :doc:`est_trial` and CI; the tree stage beside the
+routing stage of :doc:`lookup_pass`. A first routing-stage attempt with the
+split at 55 ps was stopped after global routing, when :doc:`est_trial` had
+found the cause of the split's stop.
+
+Up to the clock tree
+--------------------
+
+Global placement ran two routability rounds (final weighted congestion
+0.9684) and took 65.3 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup at SS
+     - hold at FF
+     - cells
+   * - floorplan (synthesized netlist)
+     - --
+     - --
+     - 137,277
+   * - global placement
+     - -35.5 ps (TNS -0.93 ns)
+     - -8.6 ps
+     - 139,035
+   * - placement repair
+     - +1.0 ps
+     - -5.4 ps
+     - 141,199
+   * - after the tree (register-file chains: 440 pins, 1,734 buffers)
+     - +0.1 ps (TNS 0)
+     - +4.0 ps
+     - 146,175 (18,017 um2, 54.3%)
+
+Routing stage
+-------------
+
+Port chains: 3,694 buffers (endpoints below zero at FF, sized to 25 ps).
+After global routing, setup -142.5 ps at SS (TNS -21.4 ns; -151.5 ps and
+-28.4 ns in :doc:`chain_pass`), hold -17.1 ps at FF. The clock split at
+40 ps replaced two drivers and split 13 nets (26 buffers), none left on
+the port budgets' reference path.
+
+The stage's repairs, in order, from its log (``084dde2``):
+
+- slew repair: 442 buffers; first setup repair to the 45 ps margin: worst
+  -23.2 ps (``u_sched0.tbl_data[10]``); capture skew on 6 flops, 16
+  buffers; second setup repair: worst **+16.5 ps** against the margin
+  (the repair's own reading, TNS 0);
+- endpoint hold chains (``aab8dd6``), then ``repair_timing -hold``::
+
+    endpoint hold round 1: 1905 endpoints below 15 ps (1905 at FF, 55 at SS)
+    endpoint hold: one BUFx2_ASAP7_75t_R adds 14.0 ps of hold at FF, 26.7 ps at SS, and costs 30.5 ps of setup at SS
+    endpoint hold round 1: 2211 buffers on 1904 pins, 0 endpoints short of setup room (117 s)
+    endpoint hold round 2: 87 buffers on 83 pins, 0 endpoints short of setup room (179 s)
+    endpoint hold round 3: 2 buffers on 2 pins, 0 endpoints short of setup room (252 s)
+    [INFO RSZ-0033] No hold violations found.
+
+- port buffers, legalisation (max displacement 12.2 um, average 0.1 um)
+  and the incremental route: setup **-45.0 ps** at SS (TNS -0.75 ns), hold
+  -0.1 ps at FF;
+- slew repair and late hold repair: the end of the stage.
+
+End of the stage: **setup -26.8 ps at SS (TNS -0.68 ns), hold +8.5 ps at
+FF**, 152,899 cells, 18,548 um2, 55.9% of the core, SLVT 10.2%, no
+overflow (47.32% of the resources used), 64.3 minutes and 8.0 GB. The
+three worst endpoints were ``u_sched1.r3_x_mask[16]``, ``[25]`` and
+``[11]`` (-26.8 to -24.8 ps), each driven by a NOR2 with no chain.
+
+Reading: the hold chains and ``repair_timing -hold`` together took 4.2
+minutes, against most of the stage's 87.2 in :doc:`chain_pass`, and left
+no hold miss. Setup lost 61 ps after them, on paths without a chain,
+which points to the legalisation of about 6,000 chain and port buffers
+among critical cells and to the incremental route of their nets. The stage
+has no setup repair after that point, so ``70d08a4`` adds one before the
+last slew and hold repairs. The stage was then run again from the same
+tree database with ``70d08a4``; this attempt's database was not taken to
+detailed routing.

@@ -11,17 +11,50 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 The design is **not signed off**, and release 1.0 has not been made.
 
-The RTL of this tree carries three mends made after its freeze, each with a
+The RTL of this tree carries these mends made after its freeze, each with a
 bench test that fails on the RTL before it (specification, RTL freeze): an
 AHB crossing raises its request two `fabric_clk` edges after loading its
 address and data, so that a fabric reset in the data phase of a write loses
 the write instead of writing the reset master's `hwdata`; a drain whose
 slot an older pass has already released changes no slot and frees its kept
-split, instead of releasing the slot a second time; and three RTL
-assertions that stopped the simulation on specified input are qualified.
+split, instead of releasing the slot a second time; cause 6 is raised only
+while the emptied slot's parent is still open, and a split that ends below
+no open slot passes its token to the lowest-numbered valid split of the
+warp (`drain_closed_parent`); and three RTL assertions that stopped the
+simulation on specified input are qualified. A read of the slot state
+(table 4) now selects its lookup from flip-flops, for the worst setup path
+of `chain_signoff`.
 
-Run `chain_pass` ([runs/chain_pass.rst](runs/chain_pass.rst)) laid this
-RTL out from an empty build folder of a clean clone of commit `696b0bf`,
+**Layout of this tree's RTL.** Run `heir_pass`
+([runs/heir_pass.rst](runs/heir_pass.rst)) builds it from an empty build
+folder with the flow of this tree. When this tree landed it was in its
+second routing-stage attempt. After the clock tree it read setup +0.1 ps at SS and hold
++4.0 ps at FF, 146,175 cells (54.3% of the core). Its first complete
+routing stage ended at setup **-26.8 ps** at SS (TNS -0.68 ns) and hold +8.5 ps
+at FF, with no overflow: setup had fallen from +16.5 ps after the stage's
+second setup repair to -45.0 ps once the hold chains were legalised and
+routed, on endpoints without a chain. The stage now repairs setup again
+after the chains (`70d08a4`), and the second attempt was running. Its detailed
+routing, ECO stage, GDS and sign-off have not finished, so no figure of the
+target table below is of this RTL.
+
+The routing stage of this tree differs from that of `chain_pass` in three
+ways, each from a run record. Its hold chains passed their slack bound in
+seconds where `find_timing_paths` reads the library's unit (ps), so they
+took only endpoints below zero; with the bound mended and the chains
+inserted on placement parasitics (each `insert_buffer` on global-route
+parasitics rerouted its nets, about a second a buffer), they took 2,096
+endpoints in 4.2 minutes and left `repair_timing -hold` 24 endpoints
+instead of 1,863, on the tree database of `chain_pass` (run `hold_trial`).
+The port chains are sized to 25 ps, for the three port paths that missed
+hold by 0.6 ps. Clock nets are split at 40 ps on global-route parasitics,
+for the pin that read 61.8 ps; at that target run `lookup_pass` (the RTL
+before the token mend) stopped three times with EST-0104 after a driver
+replacement, which run `est_trial` traced to the replacement itself, and
+the split now estimates the parasitics again after each one.
+
+**Last sign-off.** Run `chain_pass` ([runs/chain_pass.rst](runs/chain_pass.rst)) laid the
+RTL of commit `8f1ef74` out from an empty build folder of a clean clone of commit `696b0bf`,
 brought to commit `64dbe14` before its clock tree stage (the stages before
 it have the same inputs at both), with `make -k -j2 signoff`: 5 hours 18
 minutes from synthesis to the GDS on this machine, no global-route
@@ -51,21 +84,21 @@ pass on the same database. The three that failed:
 The rows for the new misses were written, and the empty slew row removed,
 after the run (`signoff/pending`); the run was not repeated.
 
-The worst setup path ends at the flop-table readback register
-`u_sched0.tbl_data[11]`; the same readback registers and `r3_x_pc` were
-the worst at the end of global routing (-5.2 ps), so the miss is the drift
-from global-route to extracted parasitics (38.8 ps here) that the routing
-stage's 45 ps setup margin did not fully cover, less what the swaps won
-back. Repairs that add or move cells on the routed design need a second
-detailed route from the guides (`make eco_repair eco_route`), which was
-not run on this database.
+The worst setup path ended at the flop-table readback register
+`u_sched0.tbl_data[11]`, from `r3_drain` through the drain's go signal and
+the slot lookup's pass select, the select that this tree now takes from
+flip-flops. The same readback registers and `r3_x_pc` were the worst at
+the end of global routing (-5.2 ps), and the drift from global-route to
+extracted parasitics (38.8 ps) was more than the swaps won back.
 
-The tag parity ECO's start stage ran on this run's `5_2_eco.odb`, and its
+The tag parity ECO's start stage ran on the `5_2_eco.odb` of `chain_pass`, and its
 placement stage added its cones (1,142 cells, 8 of them new flip-flops on
 clock leaves of the error registers) and removed 33 cells of the start,
-no start cell moved, but had not finished its incremental global route
-when this tree landed. The `[frozen]` except list of
-`signoff/lestes_ws_eco.toml` is therefore still empty. Its detailed route
+no start cell moved, but was stopped in its incremental global route
+after more than an hour. The `[frozen]` except list of
+`signoff/lestes_ws_eco.toml` is therefore still empty, and the ECO has not
+run on any database of this tree's RTL; its patches apply to this tree's
+RTL and bench (`patch --dry-run`), and the patched bench has not run on it. Its detailed route
 was not run: given a routed database the router needs the memory of a
 full route (47 GB at its peak in `chain_pass`, the machine's whole
 memory) and about two hours, so its fill, GDS and sign-off have not run
@@ -101,6 +134,9 @@ signal pins in red on the east and north edges (`make picture-plan`, drawn
 by `scripts/layout_svg.py`). The routed layout of the same run is
 [runs/layout_final.png](runs/layout_final.png) (`make picture-final`).
 
+The figures below come from the sign-off of `chain_pass`, the RTL of
+`8f1ef74`, unless their source names another run.
+
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-10.7 ps**, TNS -0.013 ns, 3 of 29,580 endpoints, after 692 threshold swaps | sign-off, run `chain_signoff` |
@@ -131,40 +167,35 @@ estimate of about 49,000 cells, which the design misses by a factor of 2.8
 
 Wall time and peak memory of each stage, from `build/flow/reports/times`,
 on 8 threads (detailed routing on 12). Run `chain_pass` built the RTL of
-this tree from an empty folder of a clean clone (commit `696b0bf`, brought
+`8f1ef74` from an empty folder of a clean clone (commit `696b0bf`, brought
 to `64dbe14` before its tree stage) and ran nothing heavy beside detailed
-routing. Run `capture_pass` built the previous RTL (`e48b627`) from a clean
-clone of commit `6720eab`; its detailed routing ran twice (the first
-attempt was interrupted in its third pass; the second, on the same
-global-route database, repeated its counts and ended clean). Run
-`rebuild_pass` rebuilt an earlier RTL from a clean clone of commit
-`0794af4`. Memory is GNU time's peak in KiB divided by 10^6.
+routing. Run `heir_pass` builds this tree's RTL with this tree's flow, in a
+working clone beside other runs (see its record). Memory is GNU time's
+peak in KiB divided by 10^6. Earlier runs are in [runs/](runs/index.rst).
 
-| stage | `chain_pass` | `capture_pass` | `rebuild_pass` |
-|---|---|---|---|
-| synthesis | 11.0 min, 1.0 GB (beside the ECO's synthesis) | 8.4 min, 1.0 GB | 6.6 min, 1.0 GB |
-| floorplan, macros, taps, pins, grid, scan swap | 1.5 min, 1.7 GB | 1.9 min, 1.7 GB | 1.8 min, 1.6 GB |
-| constraints of both modes | 1.9 min, 1.3 GB | 2.6 min, 1.3 GB | 2.2 min, 1.2 GB |
-| global placement | 46.4 min, 3.0 GB | 59.9 min, 3.0 GB (beside `untimed_place`) | 50.0 min, 2.9 GB |
-| placement repair, detailed placement, stitching | 3.6 min, 2.3 GB | 4.2 min, 2.3 GB | 4.2 min, 2.1 GB |
-| clock tree and repair | 22.8 min, 4.9 GB | 21.8 min, 4.7 GB | 104.0 min, 6.1 GB |
-| global routing and repair | 87.2 min, 8.3 GB (beside CI) | 82.5 min, 7.7 GB | 51.8 min, 8.6 GB |
-| detailed routing (12 threads) | 125.8 min, 47.2 GB, 0 violations | 154.1 min, 47.5 GB, 0 violations | 104.7 min, 44.9 GB, 0 violations |
-| ECO stage, threshold swaps | 12.0 min, 9.8 GB (692 swaps) | 10.6 min, 9.6 GB (938 swaps) | 22.4 min, 10.4 GB (run `rebuild_signoff`) |
-| fill, final views and GDS | 6.1 min, 6.6 GB | 5.7 min, 6.5 GB | 5.6 min, 7.2 GB (run `rebuild_signoff`) |
-| sign-off command, 12 jobs | 65 min (run `chain_signoff`, beside the ECO's start and placement stages) | 57.6 min (run `capture_signoff`) | 37 min, 8 jobs (run `rebuild_signoff`) |
+| stage | `chain_pass` | `heir_pass` |
+|---|---|---|
+| synthesis | 11.0 min, 1.0 GB (beside the ECO's synthesis) | 8.5 min, 1.0 GB |
+| floorplan, macros, taps, pins, grid, scan swap | 1.5 min, 1.7 GB | 2.3 min, 1.7 GB |
+| constraints of both modes | 1.9 min, 1.3 GB | 2.5 min, 1.3 GB |
+| global placement | 46.4 min, 3.0 GB | 65.3 min, 3.0 GB (two routability rounds) |
+| placement repair, detailed placement, stitching | 3.6 min, 2.3 GB | 4.2 min, 2.1 GB |
+| clock tree and repair | 22.8 min, 4.9 GB | 20.4 min, 4.6 GB |
+| global routing and repair | 87.2 min, 8.3 GB (beside CI) | 64.3 min, 8.0 GB (first attempt, without the late setup repair) |
+| detailed routing (12 threads) | 125.8 min, 47.2 GB, 0 violations | not run |
+| ECO stage, threshold swaps | 12.0 min, 9.8 GB (692 swaps) | not run |
+| fill, final views and GDS | 6.1 min, 6.6 GB | not run |
+| sign-off command, 12 jobs | 65 min (run `chain_signoff`, beside the ECO's start and placement stages) | not run |
 
 No run meets the 4.5 hours asked for: `chain_pass` took 5 hours 18
 minutes from synthesis to the GDS, and the sign-off command about one hour
 more. Detailed routing is the largest stage; its first three passes left
 72,614, 16,408 and 14,130 violations in 23.5, 32.2 and 28.6 minutes, and
 the router's memory grows to the machine's 47 GiB, so nothing else can run
-beside it. In the routing stage, `repair_timing -hold` works about one
-endpoint a second, and holds every endpoint to its 15 ps margin at both
-corners: in `chain_pass` it found 1,863 endpoints, most of them below the
-margin at SS only, and ran to its buffer bound (1,514 buffers), most of the
-stage's 87.2 minutes. The endpoint chains that go ahead of it read FF only
-and took 201 of them (451 buffers in 4.8 minutes).
+beside it. Most of the routing stage of `chain_pass` was `repair_timing
+-hold` at about one endpoint a second, to its buffer bound; on the same
+tree database the mended hold chains left it 24 endpoints (run
+`hold_trial`).
 
 ### Closed
 
@@ -172,10 +203,9 @@ and took 201 of them (451 buffers in 4.8 minutes).
   ([doc/](doc/)), with the forward-progress rule, its proof and its review.
 - Full-size RTL, reference model and self-checking bench: the twelve bench
   runs pass, with the workload at 2.0 issues and 2.0 returns per clock,
-  `switch8` included. Coverage (98.9% of lines, 98.6% of branches) and
+  `switch8` included. Coverage (99.0% of lines, 98.6% of branches) and
   mutants (30 of 30, 18 of 20 in control) pass on the RTL and bench of this
-  tree (the sign-off command's function checks on commit `3fedd8a`) and run
-  in CI. The `drains` test reaches the drain link of every warp as the
+  tree (CI of commit `2466083`). The `drains` test reaches the drain link of every warp as the
   first kept warp, and was seen to fail on four broken copies of the link.
 - Mends of this tree, each with bench tests that fail on the RTL before it
   and pass after: `fabric_reset_ctrl` and `fabric_reset_status` (a fabric
@@ -185,9 +215,15 @@ and took 201 of them (451 buffers in 4.8 minutes).
   `pick_to_port`), and `second_drain`, `drain_end` and `drain_arrival`
   (drains that meet a slot already released or a warp already emptied,
   swept over decode latency and return distance; the first issued every
-  instruction from the pdom twice). The reference model evaluates a drain
-  at the RTL's cycle and in its search order, which the specification
-  leaves free.
+  instruction from the pdom twice), and `drain_closed_parent` (a drain
+  that empties its slot after the parent has closed, 36 points over decode
+  latency and return distance; it stops on `slot_released_by_holder` on
+  the RTL of `f51c042`, reads slot P of table 4 as valid 0 and drain 1
+  there with the assertions off, and stopped on `token_passed` on the
+  RTL of `d5d2c64`). The reference model evaluates a drain at the RTL's
+  cycle and in its search order, which the specification leaves free, and
+  passes the token of a split freed below a closed parent as Out of slots
+  gives.
 - The documents state the reset widths, the launch and issue timing, the
   round-robin pointers after a reset, the order of return causes, what the
   issue counter counts, and the meeting of an error with a `STATUS` write.
@@ -196,14 +232,14 @@ and took 201 of them (451 buffers in 4.8 minutes).
   broken copy.
 - Scan chains stitched by placement, 13 on `core_clk` and one on
   `fabric_clk`, checked by `make check-floorplan`.
-- The RTL of this tree built from an empty build folder of a clean clone
+- The RTL of `8f1ef74` built from an empty build folder of a clean clone
   to the GDS in one run (`chain_pass`, 5 hours 18 minutes): no global-route
   overflow, no router violation and no antenna violation, with each
   stage's time and peak memory recorded.
 - The ECO stage's threshold swaps keep every wire: they are applied to a
   copy of the routed database read from its file, since the global router's
   incremental update removes the wires of every net that a swap touches.
-- Sign-off of the RTL of this tree (`chain_signoff`): every class but
+- Sign-off of the RTL of `8f1ef74` (`chain_signoff`): every class but
   slack and clocks passes on the design, data slew and capacitance, LVS,
   DRC, IR drop, equivalence, gate-level simulation, coverage and mutants
   among them; setup at SS, hold at FF on three port paths and the slew of
@@ -223,7 +259,7 @@ and took 201 of them (451 buffers in 4.8 minutes).
   list and another start.
 - The tag parity ECO's RTL patch (check registered, cause 7 first), bench
   patch and specification. The patched bench runs the frozen bench's runs
-  of `design.json`. On the patched copy of this tree (commit `3fedd8a`)
+  of `design.json`. On the patched copy of commit `3fedd8a`
   the twelve runs pass in the sign-off command's bench check of the ECO
   configuration; its parity run was not run on it. On the patched copy of
   `e48b627` every bench run and the parity run passed (seeds 1 to 6); the
@@ -232,34 +268,42 @@ and took 201 of them (451 buffers in 4.8 minutes).
   bits in use, and kills eight throw-away mutants. The ECO flow creates the
   new flip-flops, and its checks of them are each seen to fail on a damaged
   input (`make check-parity-checks`).
-- CI runs the function checks and the flow checks beside the flow: 17.8
-  minutes for a clean clone of commit `64dbe14` (the RTL, bench and flow of
-  this tree's layout) with an empty `HOME`, all seven steps passing, beside
-  the routing stage of `chain_pass`.
+- The routing stage's hold chains read their slack bound in the library's
+  unit and go in on placement parasitics: on the tree database of
+  `chain_pass` they took 2,096 endpoints in 4.2 minutes, and
+  `repair_timing -hold` then found 24 (1,863 in `chain_pass`), in 1.6
+  minutes (run `hold_trial`).
+- CI runs the function checks and the flow checks beside the flow: 27.6
+  minutes for a clean clone of commit `2466083` with an empty `HOME`, all
+  seven steps passing (coverage, bench with `drain_closed_parent`, mutants
+  with survivors 93 and 100), beside the routing stage of `lookup_pass`,
+  the placement of `heir_pass` and `hold_trial`. That commit's tree is this
+  tree's but for the routing stage's clock split, which CI does not run,
+  and the documents.
 
 ### Open
 
-- Setup at SS misses by 10.7 ps in sign-off (`chain_signoff`, TNS
-  -0.013 ns, 3 of 29,580 endpoints: `u_sched0.r3_drain` to the flop-table
-  readback register `u_sched0.tbl_data[11]`). The design read -5.2 ps at
-  the end of global routing, -44.0 ps on the flow's extraction (a drift of
-  38.8 ps against the routing stage's 45 ps margin) and -10.7 ps after the
-  ECO stage's 692 threshold swaps. Repairs that size and buffer need a
-  second detailed route from the guides, which in `rebuild_signoff` lost
-  44 ps against the repairs' estimate; not run on this database.
-- Hold at FF misses by 0.6 ps in sign-off on three paths from the input
-  ports `ret0_pdom[28]`, `[20]` and `[25]` to `u_sched0.r0_pdom`, behind
-  the R0 stage's clock gate, whose clock arrives 34 ps after the reference
-  register's (`chain_signoff`, both modes). Each has the three buffers of
-  the routing stage's port hold chain, sized to 15 ps on placement
-  parasitics; the flow's extraction read the design at +4.1 ps at FF. The
-  pending rows for both misses were written after the run, which therefore
-  read SIGNOFF FAIL.
-- Clock-pin slew at TT is 61.8 ps on one pin (`u_control.ahb_hrdata[10]`,
-  `chain_signoff`, both modes) against the specification's 60 ps. The
-  routing stage splits clock nets whose pins exceed 55 ps at SS on
-  global-route parasitics, and this net passed there; its split on the
-  routed design needs a detailed route after the ECO, not run.
+- This tree's RTL has no detailed-routed layout and no sign-off yet: run
+  `heir_pass` was in its second routing-stage attempt when this tree
+  landed, after a first that ended at setup -26.8 ps at SS. The misses
+  below are those of `chain_signoff`, on the RTL of `8f1ef74`; this tree
+  changes the RTL and the routing stage for each of them, and none is
+  measured again.
+- Setup at SS missed by 10.7 ps in `chain_signoff` (TNS -0.013 ns, 3 of
+  29,580 endpoints: `u_sched0.r3_drain` to the flop-table readback register
+  `u_sched0.tbl_data[11]`, through the slot lookup's pass select, which
+  this tree takes from flip-flops). The design read -5.2 ps at the end of
+  global routing, -44.0 ps on the flow's extraction and -10.7 ps after the
+  ECO stage's 692 threshold swaps.
+- Hold at FF missed by 0.6 ps in `chain_signoff` on three paths from the
+  input ports `ret0_pdom[28]`, `[20]` and `[25]` to `u_sched0.r0_pdom`,
+  behind the R0 stage's clock gate, whose clock arrives 34 ps after the
+  reference register's. Each had a port hold chain sized to 15 ps on
+  placement parasitics; this tree sizes them to 25 ps.
+- Clock-pin slew at TT was 61.8 ps in `chain_signoff` on one pin
+  (`u_control.ahb_hrdata[10]`) against the specification's 60 ps; it read
+  44.6 ps at SS on global-route parasitics (`hold_trial`), under the
+  routing stage's split target of 55 ps then, 40 ps now.
 - `make signoff` from a clean checkout takes more than the 4.5 hours
   asked for: 5 hours 18 minutes from synthesis to the GDS in `chain_pass`,
   and about an hour of sign-off after it, with the tag parity ECO's stages
@@ -268,20 +312,12 @@ and took 201 of them (451 buffers in 4.8 minutes).
   it. The tree stage's hold repair has no working bound: with the
   register-file chains of `d9ba68b` it met hold by pass 500 and then
   chased its margin past pass 1,750 (`tree_rerun`).
-- The routing stage's endpoint hold chains (`64dbe14`) read hold at FF
-  only, while `repair_timing -hold` holds every endpoint to its margin at
-  both corners: in `chain_pass` the chains took 201 endpoints, and the
-  repair then found 1,863, most below 15 ps at SS alone, and ran to its
-  buffer bound (1,514 buffers) at about one endpoint a second, most of the
-  stage's 87.2 minutes. A version that reads both corners was started on
-  that run's tree database and stopped before its chains, for the
-  router's memory; it has not run.
 - The `[frozen]` except list of `signoff/lestes_ws_eco.toml` is empty.
   The ECO's placement stage on the database of `chain_pass` ran beside the
-  sign-off and had not finished when this tree landed: it had added its
-  cones and removed 33 cells of the start, and its incremental global
-  route of the 2,503 changed nets on the routed database ran on one thread
-  for more than half an hour. So no list of this database was written, and
+  sign-off and was stopped after it had added its cones and removed 33
+  cells of the start, while its incremental global route of the 2,503
+  changed nets on the routed database ran on one thread for more than an
+  hour. So no list of that database was written, and
   `make signoff` stops at `parity-except-check` after that stage until
   `make parity-except` writes the list and it is committed.
 - A crossed AHB access takes two more `fabric_clk` cycles than before the
@@ -326,8 +362,9 @@ and took 201 of them (451 buffers in 4.8 minutes).
 - The flow's constraint check, given a database after the tree in shift
   mode, counts registers behind clock gates as unconstrained, because it
   does not follow clock buffers after the gates. No stage calls it there.
-- Cell count 2.8 times the estimate (137,080 synthesized for this tree,
-  152,903 after routing, run `chain_pass`, against about 49,000).
+- Cell count 2.8 times the estimate (137,277 synthesized for this tree,
+  run `heir_pass`; 152,903 after routing for the RTL of `8f1ef74`, run
+  `chain_pass`, against about 49,000).
 - The flop-table readback's own lookup repeats the R2 lookup's row
   selection (33 lines); no drawn mutant has landed in it yet, and the
   assertion that it equals the R2 lookup on every granted read was seen to
@@ -346,6 +383,23 @@ and took 201 of them (451 buffers in 4.8 minutes).
 - In shift mode the issue valid flops, which have an asynchronous clear and
   are not in a chain, can hold an unknown value; nothing in the chains
   depends on them.
+- Found while writing `drain_closed_parent` and not tested by it: a second
+  cause 6 on the RTL before the mend does not show in the error registers,
+  whose ERR bit is sticky, so the test sees it only through slot P's drain
+  mark and the model's count; whether P closed before C's drain is decided
+  from the model's timing; the model clears the held bit of a kept split
+  at any slot release while the RTL keeps it until the drain, a window the
+  specification does not settle ("held clears on every release" against
+  "kept, valid and held") and that no check reads. An ordinary exit can
+  empty a slot under a closed parent the same way (found by reasoning); the
+  token mend covers it, since it acts on any release with no thread left,
+  but no bench test reaches it.
+- The routing stage's clock split at 40 ps, with its changes on placement
+  parasitics and the commands `insert_buffer` and `replace_cell` wrapped
+  for it, had not run to its end in any run when this tree landed (see
+  `heir_pass`). The hold chains' guards (a buffer that adds no hold, a
+  setup property that differs from the path's slack) have not been seen to
+  fail on a bad input.
 - With Verilator's random initial values (`+verilator+rand+reset+1`) every
   bench run stops at 1 ns on the RTL assertion `return_reaches_r4`, before
   the reset has acted.
