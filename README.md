@@ -205,7 +205,7 @@ tree database the mended hold chains left it 24 endpoints (run
   runs pass, with the workload at 2.0 issues and 2.0 returns per clock,
   `switch8` included. Coverage (99.0% of lines, 98.6% of branches) and
   mutants (30 of 30, 18 of 20 in control) pass on the RTL and bench of this
-  tree (CI of commit `2466083`). The `drains` test reaches the drain link of every warp as the
+  tree (CI of commit `2466083`, and of `25eee6b`). The `drains` test reaches the drain link of every warp as the
   first kept warp, and was seen to fail on four broken copies of the link.
 - Mends of this tree, each with bench tests that fail on the RTL before it
   and pass after: `fabric_reset_ctrl` and `fabric_reset_status` (a fabric
@@ -273,13 +273,11 @@ tree database the mended hold chains left it 24 endpoints (run
   `chain_pass` they took 2,096 endpoints in 4.2 minutes, and
   `repair_timing -hold` then found 24 (1,863 in `chain_pass`), in 1.6
   minutes (run `hold_trial`).
-- CI runs the function checks and the flow checks beside the flow: 27.6
-  minutes for a clean clone of commit `2466083` with an empty `HOME`, all
+- CI runs the function checks and the flow checks beside the flow: 21.1
+  minutes for a clean clone of commit `25eee6b` with an empty `HOME`, all
   seven steps passing (coverage, bench with `drain_closed_parent`, mutants
-  with survivors 93 and 100), beside the routing stage of `lookup_pass`,
-  the placement of `heir_pass` and `hold_trial`. That commit's tree is this
-  tree's but for the routing stage's clock split, which CI does not run,
-  and the documents.
+  with survivors 93 and 100), beside the routing stage of `heir_pass`.
+  That commit's tree is this tree's but for documents and run records.
 
 ### Open
 
