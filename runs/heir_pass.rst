@@ -86,5 +86,55 @@ which points to the legalisation of about 6,000 chain and port buffers
 among critical cells and to the incremental route of their nets. The stage
 has no setup repair after that point, so ``70d08a4`` adds one before the
 last slew and hold repairs. The stage was then run again from the same
-tree database with ``70d08a4``; this attempt's database was not taken to
-detailed routing.
+tree database with ``70d08a4``; the first attempt's database was not taken
+to detailed routing.
+
+Second attempt (``70d08a4``)
+----------------------------
+
+Every step up to the chains repeated the first attempt's figures. The new
+setup repair after the chains, on global-route parasitics, took the worst
+endpoint from -45.0 ps to +12.6 ps by its own reading (681 resized, 39
+buffers); the slew repair added 49 buffers and the late hold repair 12, on
+15 endpoints. After the last legalisation and incremental route:
+
+.. list-table:: End of the routing stage
+   :header-rows: 1
+
+   * - 
+     - :doc:`chain_pass`
+     - first attempt
+     - second attempt
+   * - setup at SS
+     - -5.2 ps (TNS -7.4 ps)
+     - -26.8 ps (TNS -0.68 ns)
+     - **-9.2 ps (TNS -48.2 ps)**
+   * - hold at FF
+     - +9.1 ps
+     - +8.5 ps
+     - **+8.5 ps**
+   * - cells, area
+     - 152,903, 18,603 um2
+     - 152,899, 18,548 um2
+     - 152,936, 18,552 um2
+   * - time, memory
+     - 87.2 min, 8.3 GB
+     - 64.3 min, 8.0 GB
+     - 63.4 min, 7.9 GB
+
+No overflow (47.32%). The worst endpoints are ``u_sched1.r3_x_mask[2]``,
+``[16]`` and ``[1]`` (-9.2 to -7.9 ps). The legalisation and incremental
+route after the late repair still cost 21.8 ps against that repair's own
+reading. The database (``5_0_groute.odb``) was left for detailed routing,
+which was not started: at about two hours at the machine's whole memory,
+with the ECO stage and the sign-off after it, it would not have ended
+before the session did.
+
+On the tree database the worst path into the readback register
+``u_sched1.tbl_data[9]`` starts at ``count_return``, the R1 return flag
+that now selects the slot lookup (fanout 47), and runs about 1.1 ns
+through the slot multiplexers and the pdom-slot chain (+6.9 ps on
+placement parasitics, ``report_checks`` in a script of its own). The
+readback registers were the worst endpoints of the first setup repair
+here too (-23.2 ps), and none of the last.
+

@@ -409,13 +409,13 @@ route.
      - --
    * - :doc:`heir_pass`
      - this tree's RTL (``6fdb10d``), working clone
-     - global routing and repair, first attempt; a second with the late setup repair was running at landing
-     - -26.8 ps (global route; +0.1 ps after the tree)
-     - -0.68 ns
+     - global routing and repair, twice: without and with the late setup repair
+     - -9.2 ps (second attempt; -26.8 ps in the first, +0.1 ps after the tree)
+     - -0.05 ns
      - +8.5 ps
      - none (47.32%)
      - --
-     - 18,548 um2
+     - 18,552 um2
 
 Stage times and peak memory of each stage are in :doc:`flow_pass`,
 :doc:`clean_pass`, :doc:`rebuild_pass` and :doc:`capture_pass`.

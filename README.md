@@ -27,16 +27,18 @@ of `chain_signoff`.
 
 **Layout of this tree's RTL.** Run `heir_pass`
 ([runs/heir_pass.rst](runs/heir_pass.rst)) builds it from an empty build
-folder with the flow of this tree. When this tree landed it was in its
-second routing-stage attempt. After the clock tree it read setup +0.1 ps at SS and hold
+folder with the flow of this tree. It has run to the end of global routing
+and repair. After the clock tree it read setup +0.1 ps at SS and hold
 +4.0 ps at FF, 146,175 cells (54.3% of the core). Its first complete
 routing stage ended at setup **-26.8 ps** at SS (TNS -0.68 ns) and hold +8.5 ps
 at FF, with no overflow: setup had fallen from +16.5 ps after the stage's
 second setup repair to -45.0 ps once the hold chains were legalised and
 routed, on endpoints without a chain. The stage now repairs setup again
-after the chains (`70d08a4`), and the second attempt was running. Its detailed
-routing, ECO stage, GDS and sign-off have not finished, so no figure of the
-target table below is of this RTL.
+after the chains (`70d08a4`), and the second attempt ended at setup
+**-9.2 ps** (TNS -48.2 ps) and hold +8.5 ps at FF (`chain_pass`: -5.2 ps
+and +9.1 ps) in 63.4 minutes. Its detailed routing, ECO stage, GDS and
+sign-off have not run, so no figure of the target table below is of this
+RTL.
 
 The routing stage of this tree differs from that of `chain_pass` in three
 ways, each from a run record. Its hold chains passed their slack bound in
@@ -181,7 +183,7 @@ peak in KiB divided by 10^6. Earlier runs are in [runs/](runs/index.rst).
 | global placement | 46.4 min, 3.0 GB | 65.3 min, 3.0 GB (two routability rounds) |
 | placement repair, detailed placement, stitching | 3.6 min, 2.3 GB | 4.2 min, 2.1 GB |
 | clock tree and repair | 22.8 min, 4.9 GB | 20.4 min, 4.6 GB |
-| global routing and repair | 87.2 min, 8.3 GB (beside CI) | 64.3 min, 8.0 GB (first attempt, without the late setup repair) |
+| global routing and repair | 87.2 min, 8.3 GB (beside CI) | 63.4 min, 7.9 GB (second attempt, beside CI; 64.3 min for the first) |
 | detailed routing (12 threads) | 125.8 min, 47.2 GB, 0 violations | not run |
 | ECO stage, threshold swaps | 12.0 min, 9.8 GB (692 swaps) | not run |
 | fill, final views and GDS | 6.1 min, 6.6 GB | not run |
@@ -282,8 +284,8 @@ tree database the mended hold chains left it 24 endpoints (run
 ### Open
 
 - This tree's RTL has no detailed-routed layout and no sign-off yet: run
-  `heir_pass` was in its second routing-stage attempt when this tree
-  landed, after a first that ended at setup -26.8 ps at SS. The misses
+  `heir_pass` ran to the end of global routing and repair (setup -9.2 ps
+  at SS, hold +8.5 ps at FF); detailed routing was not started. The misses
   below are those of `chain_signoff`, on the RTL of `8f1ef74`; this tree
   changes the RTL and the routing stage for each of them, and none is
   measured again.
@@ -394,8 +396,8 @@ tree database the mended hold chains left it 24 endpoints (run
   but no bench test reaches it.
 - The routing stage's clock split at 40 ps, with its changes on placement
   parasitics and the commands `insert_buffer` and `replace_cell` wrapped
-  for it, had not run to its end in any run when this tree landed (see
-  `heir_pass`). The hold chains' guards (a buffer that adds no hold, a
+  for it, ran in `heir_pass` (13 nets split, 2 drivers replaced); its
+  effect on sign-off's clock-pin slew is not measured. The hold chains' guards (a buffer that adds no hold, a
   setup property that differs from the path's slack) have not been seen to
   fail on a bad input.
 - With Verilator's random initial values (`+verilator+rand+reset+1`) every
