@@ -85,15 +85,21 @@ $(P)/parity_placed.odb: $(B)/stamps/parity_eco
 
 $(P)/parity_flops.txt: $(P)/parity_placed.odb ;
 
-# detailed routing of the changed nets, then threshold swaps on extracted parasitics
+# detailed routing of every net from its global route
 $(eval $(call record,parity_route,$(P)/parity_placed.odb $(P)/parity_flops.txt $(COMMON) flow/scripts/parity_common.tcl \
 	flow/scripts/parity_route.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
 	CORNERS DONT_USE ROUTE_SEED ROUTE_THREADS))
 $(P)/parity_routed.odb: $(B)/stamps/parity_route
 	$(call parity_stage,parity_route)
 
+# threshold swaps on extracted parasitics, as in the frozen design's ECO stage
+$(eval $(call record,parity_swap,$(P)/parity_routed.odb $(COMMON) flow/scripts/parity_swap.tcl \
+	sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,CORNERS DONT_USE ROUTE_ADJUSTMENT ECO_SETUP_MARGIN ECO_REPAIR_TNS ECO_REPAIR_ITERATIONS))
+$(P)/parity_swapped.odb: $(B)/stamps/parity_swap
+	$(call parity_stage,parity_swap)
+
 # fill and final views
-$(eval $(call record,parity_final,$(P)/parity_routed.odb $(COMMON) flow/scripts/parity_final.tcl,FILL_CELLS))
+$(eval $(call record,parity_final,$(P)/parity_swapped.odb $(COMMON) flow/scripts/parity_final.tcl,FILL_CELLS))
 $(P)/6_final.odb: $(B)/stamps/parity_final
 	$(call parity_stage,parity_final)
 

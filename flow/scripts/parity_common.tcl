@@ -104,6 +104,76 @@ proc report_endpoint_slack {label names} {
     return $worst
 }
 
+# Set every endpoint below a margin false for the repairs, setup at SS and
+# hold at either corner, except the pins named (database names), so that
+# repair_timing works those alone. Returns the pins set false, as STA
+# objects, for unset_start_endpoints_false.
+proc set_start_endpoints_false {names setup_margin_ps hold_margin_ps} {
+    set own [dict create]
+    set pins [get_pins -quiet [lmap name $names {sta_name $name}]]
+    if {[llength $pins] != [llength $names]} {
+        fail "STA finds [llength $pins] of the [llength $names] changed endpoints"
+    }
+    foreach pin $pins {
+        dict set own [get_full_name $pin] 1
+    }
+    set lists {}
+    foreach {delay corners margin} [list max slow $setup_margin_ps min {fast slow} $hold_margin_ps] {
+        set others [dict create]
+        foreach corner $corners {
+            foreach end [find_timing_paths -path_delay $delay -corner $corner \
+                    -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+                set pin [$end pin]
+                set name [get_full_name $pin]
+                if {[dict exists $own $name]} continue
+                dict set others $name $pin
+            }
+        }
+        lappend lists [dict values $others]
+    }
+    lassign $lists setup hold
+    if {[llength $setup]} {
+        set_false_path -setup -to $setup
+    }
+    if {[llength $hold]} {
+        set_false_path -hold -to $hold
+    }
+    puts "parity: [llength $setup] endpoints of the start below $setup_margin_ps ps of setup and\
+        [llength $hold] below $hold_margin_ps ps of hold set false for the repairs"
+    return [list $setup $hold]
+}
+
+# Remove the exceptions of set_start_endpoints_false, and fail unless the
+# first pin of each list is timed again.
+proc unset_start_endpoints_false {setup hold} {
+    foreach {check pins delay} [list setup $setup max hold $hold min] {
+        if {![llength $pins]} continue
+        unset_path_exceptions -$check -to $pins
+        if {![llength [find_timing_paths -path_delay $delay -to [lindex $pins 0]]]} {
+            fail "[get_full_name [lindex $pins 0]] is still false for $check after the repairs"
+        }
+    }
+    puts "parity: the start's endpoints are timed again"
+}
+
+# The routing stage routes every net from its global route: the ECO stage
+# must leave no signal net with wires, and global routes to route from.
+proc check_route_start {} {
+    set wired 0
+    foreach net [$::block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            incr wired
+        }
+    }
+    if {$wired} {
+        fail "$wired signal nets have wires before the route"
+    }
+    if {![parity_has_guides]} {
+        fail "the design has no global routes to route from"
+    }
+}
+
 # Hold repair must leave no violation at the new flops' inputs, since the
 # later stages repair setup only.
 proc check_flop_hold {names} {
@@ -480,7 +550,7 @@ proc report_change {cells_before cells_after removed file rerouted} {
             [dict get $inside $sched] [dict get $inside_area $sched]]
     }
     lappend lines "outside the tag channels: $outside cells"
-    lappend lines "nets routed again: $rerouted"
+    lappend lines "nets whose pins changed: $rerouted"
     set handle [open $file w]
     foreach line $lines {
         puts "parity_eco: $line"

@@ -19,12 +19,7 @@ foreach inst [$::block getInsts] {
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# Route globally first, so that the router holds the start's nets for the
-# incremental route. On a routed start it routes no net, since every net
-# has its wires.
-global_route -congestion_iterations 50 -verbose
 remove_fillers
-global_route -start_incremental
 
 # read the changed cones
 set cones $::env(PARITY_CONES)
@@ -260,11 +255,27 @@ proc legalize {status_before} {
 }
 legalize $status_before
 
-# Parasitics are loaded only now, because the estimator loses track of
-# nets that the sweep removes (EST-0104). They are placement estimates:
-# the routed start has no global routes to estimate from (EST-0005), and
-# the new nets have no wires to extract.
-estimate_parasitics -placement
+# Every signal net is routed again from its global route by the next
+# stage: the detailed router given a routed database of this design needs
+# more memory than the machine has (run route_memory). So the start's
+# wires are removed here and the whole design is routed globally, as in
+# the frozen routing stage, before the repairs time on its parasitics. An
+# incremental global route of the changed nets on the routed start had not
+# ended after more than an hour in run chain_pass. Parasitics are loaded
+# only after the sweep, because the estimator loses track of nets that the
+# sweep removes (EST-0104).
+set unwired 0
+foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+}
+puts "parity_eco: wires of $unwired nets removed, every net is routed again"
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file [report_file parity_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_stage parity_global
+global_route -start_incremental
 
 # Repair on global-route parasitics, with the start's nets and cells held,
 # so that only new cells are sized and only new nets buffered. The
@@ -289,11 +300,18 @@ foreach net [$::block getNets] {
 }
 puts "parity_eco: [llength $held_insts] cells and [llength $held_nets] nets of the start held for repair"
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+# The timing repairs work the change's endpoints only: the start's
+# endpoints below the margins are set false while they run, since the held
+# start cannot mend them (in run chain_pass hold repair spent 1,340
+# iterations on one of them).
+lassign [set_start_endpoints_false [concat $changed_pins $flop_pins] \
+    $::env(PARITY_SETUP_MARGIN) $::env(PARITY_HOLD_MARGIN)] false_setup false_hold
 repair_timing -setup -setup_margin $::env(PARITY_SETUP_MARGIN) -repair_tns 100 \
     -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 if {[catch {repair_timing -hold -hold_margin $::env(PARITY_HOLD_MARGIN) -verbose} message]} {
     puts "hold repair stopped: $message"
 }
+unset_start_endpoints_false $false_setup $false_hold
 foreach inst $held_insts {
     $inst setDoNotTouch 0
 }
@@ -319,25 +337,19 @@ puts "parity_eco: no start cell moved or changed, [llength $gone] were removed"
 set flop_names [lmap inst $new_flops {$inst getName}]
 check_new_flops $flop_names
 
-# Route again every net whose pins changed.
-set rerouted 0
+# count the nets whose pins changed, and route what the repairs added
+set changed_nets 0
 dict for {name pins} $nets_after {
     if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
-    set net [$::block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
+    incr changed_nets
 }
-puts "parity_eco: $rerouted nets changed and will be routed again"
-global_route -end_incremental -congestion_report_file [report_file parity_congestion.rpt]
+global_route -end_incremental -congestion_report_file [report_file parity_congestion_repair.rpt]
 
-# report the change, on placement estimates as for the repair
-estimate_parasitics -placement
+# report the change, on global-route parasitics as for the repair
+estimate_parasitics -global_routing
 report_stage parity_placed
 parity_paths parity_placed $flop_names
-report_change $cells_before $cells_after $removed [report_file parity_eco.txt] $rerouted
+report_change $cells_before $cells_after $removed [report_file parity_eco.txt] $changed_nets
 check_placement -verbose
 
 # slack at the changed endpoints and the new flops' inputs

@@ -1,7 +1,7 @@
 # Lestes-WS tag parity ECO: final views
 
 source [file dirname [info script]]/common.tcl
-stage_begin parity_final $build/parity_routed.odb
+stage_begin parity_final $build/parity_swapped.odb
 
 # Fill the rows, check the routed design and write the database, DEF and
 # netlist that the GDS and sign-off read.

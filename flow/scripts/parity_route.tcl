@@ -24,14 +24,16 @@ proc nets_named_in {message} {
     return [lsort -unique $nets]
 }
 
-# detailed route on M2 to M7, on the frozen routing's thread count
+# The ECO stage removed every signal wire and routed the design globally,
+# so every net is routed here from its global route, as in the frozen
+# routing, on the frozen routing's thread count (M2 to M7).
+check_route_start
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_thread_count $::env(ROUTE_THREADS)
 
-# On a routed block the router can stop with DRT-1231 on a pin of a net
-# that the ECO did not touch. That net's wires are removed and the route
-# runs again, at most three times.
+# If the router stops with DRT-1231 on a pin, the wires of that pin's net
+# are removed and the route runs again, at most three times.
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc [report_file parity_route_drc.rpt] -or_seed $::env(ROUTE_SEED) \
             -verbose 1 -drc_report_iter_step 5} message]} break

@@ -78,6 +78,21 @@ switch $case {
     hold {
         set_min_delay 2000 -to [get_pins [list [sta_name $name/D]]]
     }
+    false_kept {
+        # an exception that the removal of the repairs' exceptions misses
+        set pin [get_pins [list [sta_name $name/D]]]
+        set_false_path -setup -through $pin
+        set_false_path -setup -to $pin
+        unset_start_endpoints_false [list $pin] {}
+    }
+    wired {
+        odb::dbWire_create [[$inst findITerm D] getNet]
+    }
+    no_guides {
+        foreach net [$block getNets] {
+            $net clearGuides
+        }
+    }
     default {
         puts "damage: unknown case $case"
         exit 3
@@ -86,5 +101,6 @@ switch $case {
 
 check_new_flops $flops
 check_flop_hold [lmap flop $flops {string cat $flop /D}]
+check_route_start
 puts "damage $case: the checks passed"
 exit 0

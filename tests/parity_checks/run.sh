@@ -84,6 +84,9 @@ database_case outside_core "lies outside the core"
 database_case off_site "is not on a row's site"
 database_case overlap "overlaps"
 database_case hold "hold at the new flops' inputs"
+database_case false_kept "is still false for setup after the repairs"
+database_case wired "signal nets have wires before the route"
+database_case no_guides "no global routes to route from"
 
 if [ $missed -ne 0 ]; then
   echo "parity checks: FAIL, $missed bad inputs not caught"
