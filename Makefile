@@ -30,12 +30,13 @@ COMMON := flow/scripts/common.tcl
 # Record a stage's inputs: the hash of each file and the value of each
 # setting. The record is rewritten only when that content changes, so a
 # stage reruns when its inputs differ, not when they are merely newer.
-# Paths inside the build folder are recorded relative to it, so that a copy
-# of the folder elsewhere keeps its records.
+# Paths inside the build folder are recorded relative to it, and paths
+# inside the project relative to the project, so that a copy of the folder
+# elsewhere, or a clone at another path, keeps its records.
 define record
 $(B)/stamps/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) | sed 's|$(B)/||'; printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))'); } > $$@.new
+	@{ sha256sum $(2) | sed 's|$(B)/||; s|$(CURDIR)/||'; printf '%s\n' $(foreach v,$(3),'$(v)=$($(v))'); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
