@@ -21,6 +21,8 @@ export PARITY_SETUP_MARGIN ?= $(ROUTE_SETUP_MARGIN)
 export PARITY_HOLD_MARGIN ?= $(CTS_HOLD_MARGIN)
 # inverter in front of a net of the start that a new cone reads inverted
 PARITY_INVERTER ?= INVx1_ASAP7_75t_R
+# buffer at the driver of a start net that takes the net's new loads
+export PARITY_TAP_BUFFER ?= BUFx2_ASAP7_75t_R
 
 PARITY_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(P) FLOW_BUILD=$(P) FLOW_VARIANT=parity \
@@ -79,7 +81,7 @@ $(P)/parity_cones.txt: $(B)/stamps/parity_cones
 $(eval $(call record,parity_eco,$(PARITY_START) $(P)/parity_cones.txt $(COMMON) flow/scripts/parity_common.tcl \
 	flow/scripts/parity_eco.tcl sdc/lestes_ws.sdc sdc/lestes_ws_scan.sdc,\
 	CORNERS DONT_USE ROUTE_ADJUSTMENT ROUTE_SLEW_MARGIN REPAIR_ITERATIONS SCAN_EXCLUDE \
-	PARITY_SETUP_MARGIN PARITY_HOLD_MARGIN))
+	PARITY_SETUP_MARGIN PARITY_HOLD_MARGIN PARITY_TAP_BUFFER))
 $(P)/parity_placed.odb: $(B)/stamps/parity_eco
 	$(call parity_stage,parity_eco) PARITY_CONES=$(abspath $(P)/parity_cones.txt)
 

@@ -381,6 +381,57 @@ proc bterm_centre {bterm} {
 # the start, that is the net's driver only, so that a register's other
 # loads do not pull the cell away. Cells that meet only new cells settle
 # over a few rounds.
+# Tap each net of the start that keeps a load of the start and has gained
+# new ones: a buffer at its driver takes the new loads (clock and scan
+# enable pins stay on the net), so that the start's paths see one input pin
+# more instead of the wire to the cones. Returns the buffers, placed at
+# their drivers.
+proc tap_start_nets {nets_before new_cells buffer} {
+    set master [[ord::get_db] findMaster $buffer]
+    if {$master eq "NULL"} {
+        fail "no master $buffer for the taps"
+    }
+    set new [dict create]
+    foreach inst $new_cells {
+        dict set new [$inst getName] 1
+    }
+    set taps {}
+    set moved 0
+    dict for {name pins} $nets_before {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        set old_loads 0
+        set new_loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {![dict exists $new [[$iterm getInst] getName]]} {
+                incr old_loads
+            } elseif {[[$iterm getMTerm] getName] ni {CLK SE}} {
+                lappend new_loads $iterm
+            }
+        }
+        if {$driver eq "" || !$old_loads || ![llength $new_loads]} continue
+        set index [llength $taps]
+        set inst [odb::dbInst_create $::block $master parity_tap_$index]
+        set out [odb::dbNet_create $::block parity_net_tap_$index]
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $out
+        foreach iterm $new_loads {
+            $iterm disconnect
+            $iterm connect $out
+            incr moved
+        }
+        lassign [inst_centre $driver] x y
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+        lappend taps $inst
+    }
+    puts "parity_eco: [llength $taps] nets of the start tapped with $buffer for $moved new loads"
+    return $taps
+}
+
 proc place_at_centroids {cells} {
     set new [dict create]
     foreach inst $cells {

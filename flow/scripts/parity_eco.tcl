@@ -232,8 +232,17 @@ foreach inst $new_flops {
 set removed [sweep_dead_cells $old_nets]
 puts "parity_eco: [llength $removed] cells removed"
 
-# place each new cell at the centroid of its connections
+# Tap the start's nets that feed new cells. In the first run on the
+# database of run heir_pass the cones loaded start nets directly (the net
+# of _149994_ went from 1 load to 3, 28.6 fF and a slew of 235 ps at SS),
+# and the start's worst endpoint read -175 ps on global-route parasitics,
+# against -27.5 ps extracted before the change.
+set taps [tap_start_nets $nets_before $new_cells $::env(PARITY_TAP_BUFFER)]
+
+# place each new cell at the centroid of its connections; the taps stand
+# at their drivers
 place_at_centroids $new_cells
+lappend new_cells {*}$taps
 
 # Legalize with every start cell locked, so that only new cells move.
 proc legalize {status_before} {
