@@ -125,10 +125,49 @@ buffers); the slew repair added 49 buffers and the late hold repair 12, on
 No overflow (47.32%). The worst endpoints are ``u_sched1.r3_x_mask[2]``,
 ``[16]`` and ``[1]`` (-9.2 to -7.9 ps). The legalisation and incremental
 route after the late repair still cost 21.8 ps against that repair's own
-reading. The database (``5_0_groute.odb``) was left for detailed routing,
-which was not started: at about two hours at the machine's whole memory,
-with the ECO stage and the sign-off after it, it would not have ended
-before the session did.
+reading.
+
+Detailed routing, ECO stage and GDS
+-----------------------------------
+
+The routing database (``5_0_groute.odb``) was kept in the build folder
+and taken on by ``make gds FLOW_THREADS=8`` in the working clone that had
+built it, brought to ``60413a3`` (whose flow equals ``70d08a4``). A
+second clone at another path, linked to the same build folder, had first
+been started: the synthesis record holds the RTL files' paths, so make
+saw changed inputs and removed the synthesis results before it was
+stopped. The synthesis was run again in the first clone; its database came
+out byte for byte the same (the hash in the floorplan stage's record), so
+no later stage ran again.
+
+- Detailed routing (12 threads): 141 minutes (8,448 s), peak resident
+  memory 46.9 GB by the ``time`` command (the router's own peak 45.8 GB).
+  Violations after each pass: 75,614, 17,487, 14,294, 579, 25, 3, 3 and
+  **0**. Wire length 1,267,861 um, 1,907,528 vias.
+- ECO stage (6.9 minutes): on the flow's extraction, before the swaps,
+  setup **-27.5 ps** at SS (TNS -0.33 ns, 47 endpoints) and hold +1.3 ps
+  at FF; the threshold swaps worked the worst 10% of the TNS (4 of 47
+  endpoints) and swapped 322 cells, which left the worst endpoint at
+  -27.5 ps and TNS at -0.26 ns on 23 endpoints. The worst endpoints are
+  all R3 mask registers of scheduler 1: ``u_sched1.r3_x_mask[4]``
+  (-27.5 ps), ``[1]`` (-27.3), ``[2]`` (-24.1), ``[3]`` (-22.1) and
+  ``[25]`` (-19.1).
+- Final stage (5.5 minutes) and GDS (22 s): the same figures on the
+  flow's extraction (setup -27.5 ps, TNS -0.26 ns, hold +1.3 ps at FF).
+
+The drift from the end of global routing to the extraction was 18 ps
+(-9.2 to -27.5 ps), against 39 ps in :doc:`chain_pass`. The threshold
+swaps do not reach the worst path. A probe in a scratch folder (not part
+of the flow) read the clock pins at TT on the flow's extraction of the
+final database with OpenSTA: the worst is 49.1 ps
+(``u_control.ahb_hrdata[19]``), against 60 allowed. The same probe on
+the final database of :doc:`chain_pass` read 61.8 ps on
+``u_control.ahb_hrdata[10]``, the figure that sign-off had read there.
+
+The stage times of this run from an empty folder (``reports/times``, the
+second synthesis counted in place of the first): 318 minutes, 5 hours 18
+minutes, of which 141 are detailed routing. The rebuild target of 4.5
+hours is not met.
 
 On the tree database the worst path into the readback register
 ``u_sched1.tbl_data[9]`` starts at ``count_return``, the R1 return flag

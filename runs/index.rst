@@ -408,20 +408,38 @@ route.
      - --
      - --
    * - :doc:`heir_pass`
-     - this tree's RTL (``6fdb10d``), working clone
-     - global routing and repair, twice: without and with the late setup repair
-     - -9.2 ps (second attempt; -26.8 ps in the first, +0.1 ps after the tree)
-     - -0.05 ns
-     - +8.5 ps
+     - RTL of ``6fdb10d``, working clone, from an empty build folder
+     - GDS: global routing and repair twice (without and with the late setup repair), detailed routing (140.8 min, 0 violations), the ECO stage's 322 swaps, fill
+     - -27.5 ps (flow's extraction after the swaps; -9.2 ps at global route, +0.1 ps after the tree)
+     - -0.26 ns
+     - +1.3 ps
      - none (47.32%)
-     - --
+     - 0
      - 18,552 um2
+   * - :doc:`heir_signoff`
+     - RTL of ``6fdb10d``, the final database of :doc:`heir_pass`, commit ``708fd0c``
+     - sign-off (SIGNOFF FAIL: slack, clocks; record)
+     - -27.5 ps
+     - -0.26 ns
+     - +1.3 ps
+     - none
+     - 0
+     - 18,552 um2
+   * - :doc:`parity_heir`
+     - ``6fdb10d`` with ``eco/rtl.patch``, on the ECO-stage database of :doc:`heir_pass`, flow of ``08f42b4``
+     - ECO cones and new flip-flops placed, whole design routed globally, repaired; twice, the second with tap buffers on the start's nets (``7c21706``)
+     - changed endpoints -438.8 ps, then -347.4 ps; the start's -175.0 ps, then -415.0 ps (global-route parasitics)
+     - -130.8 ns, then -69.95 ns
+     - -34.8 ps, then -71.4 ps
+     - none (50.52%, then 51.98%)
+     - --
+     - +1,164 cells, then +2,508; -32
 
 Stage times and peak memory of each stage are in :doc:`flow_pass`,
 :doc:`clean_pass`, :doc:`rebuild_pass` and :doc:`capture_pass`.
 
 ``runs/signoff.csv`` holds the figures of the sign-off run of
-:doc:`chain_signoff`, written by ``signoff run --record``.
+:doc:`heir_signoff`, written by ``signoff run --record``.
 
 Synthesis alone, ``WARPS`` = 24 at commit ``95cd507``: 120,446 cells, of
 which 14,050 are buffers, and 17,713 um2 (ORFS synthesis, its own report).

@@ -19,6 +19,38 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # Written by scripts/parity_except.py (make parity-except) from the cells that
 # the ECO stage removed from the start database. make checks it before sign-off.
 except = [
+  "_234850_",
+  "_234852_",
+  "_234853_",
+  "_234856_",
+  "_243813_",
+  "_243825_",
+  "_243860_",
+  "_243874_",
+  "_245690_",
+  "_245691_",
+  "_245806_",
+  "_245807_",
+  "end_hold_buf30990",
+  "end_hold_buf30991",
+  "hold25552",
+  "hold25659",
+  "u_sched0.u_reconv.u_rtag_ram0.u_macro_21596",
+  "u_sched0.u_reconv.u_rtag_ram1.u_macro_21610",
+  "u_sched0.u_reconv.u_rtag_ram2.u_macro_21624",
+  "u_sched0.u_reconv.u_rtag_ram3.u_macro_21638",
+  "u_sched0.u_reconv.u_rtag_ram4.u_macro_21652",
+  "u_sched0.u_reconv.u_rtag_ram5.u_macro_21666",
+  "u_sched0.u_reconv.u_rtag_ram6.u_macro_21680",
+  "u_sched0.u_reconv.u_rtag_ram7.u_macro_21694",
+  "u_sched1.u_reconv.u_rtag_ram0.u_macro_21712",
+  "u_sched1.u_reconv.u_rtag_ram1.u_macro_21726",
+  "u_sched1.u_reconv.u_rtag_ram2.u_macro_21740",
+  "u_sched1.u_reconv.u_rtag_ram3.u_macro_21754",
+  "u_sched1.u_reconv.u_rtag_ram4.u_macro_21768",
+  "u_sched1.u_reconv.u_rtag_ram5.u_macro_21782",
+  "u_sched1.u_reconv.u_rtag_ram6.u_macro_21796",
+  "u_sched1.u_reconv.u_rtag_ram7.u_macro_21810",
 ]
 reason = "the parity change is an ECO on the frozen routed design and keeps its outline, pins, clock tree and placement. The cells under except are the ones that the ECO stage removed from this start database because its new cones left them without a load."
 

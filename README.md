@@ -25,86 +25,67 @@ simulation on specified input are qualified. A read of the slot state
 (table 4) now selects its lookup from flip-flops, for the worst setup path
 of `chain_signoff`.
 
-**Layout of this tree's RTL.** Run `heir_pass`
-([runs/heir_pass.rst](runs/heir_pass.rst)) builds it from an empty build
-folder with the flow of this tree. It has run to the end of global routing
-and repair. After the clock tree it read setup +0.1 ps at SS and hold
-+4.0 ps at FF, 146,175 cells (54.3% of the core). Its first complete
-routing stage ended at setup **-26.8 ps** at SS (TNS -0.68 ns) and hold +8.5 ps
-at FF, with no overflow: setup had fallen from +16.5 ps after the stage's
-second setup repair to -45.0 ps once the hold chains were legalised and
-routed, on endpoints without a chain. The stage now repairs setup again
-after the chains (`70d08a4`), and the second attempt ended at setup
-**-9.2 ps** (TNS -48.2 ps) and hold +8.5 ps at FF (`chain_pass`: -5.2 ps
-and +9.1 ps) in 63.4 minutes. Its detailed routing, ECO stage, GDS and
-sign-off have not run, so no figure of the target table below is of this
-RTL.
+The figures of this section come from runs of this tree's RTL (`6fdb10d`):
+the layout with the flow of commit `60413a3`, its sign-off at commit
+`708fd0c`. Later commits change the pending rows, the run records and
+documents, the stage records (project paths now relative) and the tag
+parity ECO's flow, not the frozen design's stages.
 
-The routing stage of this tree differs from that of `chain_pass` in three
-ways, each from a run record. Its hold chains passed their slack bound in
-seconds where `find_timing_paths` reads the library's unit (ps), so they
-took only endpoints below zero; with the bound mended and the chains
-inserted on placement parasitics (each `insert_buffer` on global-route
-parasitics rerouted its nets, about a second a buffer), they took 2,096
-endpoints in 4.2 minutes and left `repair_timing -hold` 24 endpoints
-instead of 1,863, on the tree database of `chain_pass` (run `hold_trial`).
-The port chains are sized to 25 ps, for the three port paths that missed
-hold by 0.6 ps. Clock nets are split at 40 ps on global-route parasitics,
-for the pin that read 61.8 ps; at that target run `lookup_pass` (the RTL
-before the token mend) stopped three times with EST-0104 after a driver
-replacement, which run `est_trial` traced to the replacement itself, and
-the split now estimates the parasitics again after each one.
+**Layout and sign-off of this tree's RTL.** Run `heir_pass`
+([runs/heir_pass.rst](runs/heir_pass.rst)) built it from an empty build
+folder with the flow of this tree to the GDS: after the clock tree setup
++0.1 ps at SS and hold +4.0 ps at FF (146,175 cells, 54.3% of the core);
+at the end of the routing stage setup -9.2 ps and hold +8.5 ps, no
+overflow; detailed routing in 141 minutes with 0 violations; on the flow's
+extraction setup -27.5 ps and hold +1.3 ps, which the ECO stage's 322
+threshold swaps left as they were (its worst path has no swap left). The
+sign-off command on its final database (run `heir_signoff`,
+[runs/heir_signoff.rst](runs/heir_signoff.rst), with `--record`, so
+`runs/signoff.csv` holds its figures) reads **SIGNOFF FAIL**: 26 classes
+pass, among them LVS, DRC, static IR drop (1.83% on VDD, 1.39% on VSS),
+data slew and capacitance, hold at every corner, clock-pin slew (49.1 ps
+at TT, which failed in the previous sign-off), equivalence, gate-level
+simulation, coverage and mutants; two fail:
 
-**Last sign-off.** Run `chain_pass` ([runs/chain_pass.rst](runs/chain_pass.rst)) laid the
-RTL of commit `8f1ef74` out from an empty build folder of a clean clone of commit `696b0bf`,
-brought to commit `64dbe14` before its clock tree stage (the stages before
-it have the same inputs at both), with `make -k -j2 signoff`: 5 hours 18
-minutes from synthesis to the GDS on this machine, no global-route
-overflow, 0 router and 0 antenna violations, and on the flow's extraction
-setup -44.0 ps at SS before the ECO stage's threshold swaps and -10.7 ps
-(TNS -13.0 ps, 3 endpoints) after its 692 swaps, hold +4.1 ps at FF. The
-sign-off command on its final database (run `chain_signoff`,
-[runs/chain_signoff.rst](runs/chain_signoff.rst), with `--record`, so
-`runs/signoff.csv` holds its figures) reads **SIGNOFF FAIL**.
+- slack: setup at SS **-27.5 ps** (TNS -0.26 ns, 19 of 29,616 endpoints),
+  from the tag RAM read of `u_sched1.u_reconv.u_rtag_ram7` to the R3 mask
+  register `u_sched1.r3_x_mask[4]`, under its pending row; the two hold
+  rows had nothing under them and were removed after the run;
+- clocks: the port skew at SS on `core_clk`, **68.4 ps** against 58.8, on
+  2 of 1,107 port registers (`u_sched1.u_reconv.r4_mask_data[52]`, behind
+  the R4 stage's clock gate), which no row covered; a row was written after
+  the run.
 
-Of its classes, every one but three passed, among them LVS, DRC, static
-IR drop (1.83% on VDD, 1.39% on VSS), data slew (which failed in the
-previous sign-off), capacitance, equivalence, gate-level simulation,
-coverage and mutants; the project's own checks (scan shift, four-state
-simulation, layout figures, the register-file clock arrival among them)
-pass on the same database. The three that failed:
+Of the project's own checks, scan shift and the four-state simulation pass;
+the layout figures fail one check, the register-file clock arrival, at
+74.2 ps after the flops' mean at SS (at most 60; 50.0 ps in the previous
+sign-off). The three misses share a cause found in the reports: the
+routing stage's clock split, at 40 ps in this tree, split trunk nets above
+the register files' clock gates, so two split buffers (33.0 and 36.9 ps)
+stand on the worst path's read clock, which arrives at 486.1 ps against the
+flops' mean of 382.6 ps. The split mended the clock-pin slew of the
+previous sign-off. A split that keeps to leaf nets, and the run after it,
+are not done.
 
-- slack: setup at SS **-10.7 ps** (TNS -0.013 ns, 3 of 29,580 endpoints)
-  under its pending row, and hold at FF **-0.6 ps** on three paths from
-  input ports (TNS -0.001 ns), in both modes, which no row covered;
-- clocks: clock-pin slew at TT **61.8 ps** against 60 on one pin of
-  14,079 (`u_control.ahb_hrdata[10]`), in both modes, which no row
-  covered;
-- electrical: no pin breaks a limit any more, and the pending row for
-  data slew, with nothing under it, failed the class.
-
-The rows for the new misses were written, and the empty slew row removed,
-after the run (`signoff/pending`); the run was not repeated.
-
-The worst setup path ended at the flop-table readback register
-`u_sched0.tbl_data[11]`, from `r3_drain` through the drain's go signal and
-the slot lookup's pass select, the select that this tree now takes from
-flip-flops. The same readback registers and `r3_x_pc` were the worst at
-the end of global routing (-5.2 ps), and the drift from global-route to
-extracted parasitics (38.8 ps) was more than the swaps won back.
-
-The tag parity ECO's start stage ran on the `5_2_eco.odb` of `chain_pass`, and its
-placement stage added its cones (1,142 cells, 8 of them new flip-flops on
-clock leaves of the error registers) and removed 33 cells of the start,
-no start cell moved, but was stopped in its incremental global route
-after more than an hour. The `[frozen]` except list of
-`signoff/lestes_ws_eco.toml` is therefore still empty, and the ECO has not
-run on any database of this tree's RTL; its patches apply to this tree's
-RTL and bench (`patch --dry-run`), and the patched bench has not run on it. Its detailed route
-was not run: given a routed database the router needs the memory of a
-full route (47 GB at its peak in `chain_pass`, the machine's whole
-memory) and about two hours, so its fill, GDS and sign-off have not run
-(a pending row).
+The tag parity ECO's start and placement stages ran on the ECO-stage
+database of `heir_pass` (run `parity_heir`,
+[runs/parity_heir.rst](runs/parity_heir.rst)). The placement stage now
+removes the start's wires and routes the whole design globally, and its
+repairs work the change's endpoints only; it ended in 24.9 minutes, where
+its incremental global route of the changed nets had run for more than an
+hour without an end. Its cones took 1,141 cells (8 new flip-flops) and
+removed 32 cells of the start, no start cell moved, and `make
+parity-except` wrote those 32 names into the `[frozen]` except list of
+`signoff/lestes_ws_eco.toml`. On global-route parasitics the change's
+endpoints miss setup by **438.8 ps** (the cones rebuild 11 levels of the
+late R3 cause logic behind the start net they reuse), and the start's
+endpoints fall to -175 ps, because the cones load the start's nets
+directly. With a tap buffer at the driver of each such net
+(`PARITY_TAP_BUFFER`, 1,310 nets) the change's endpoints read -347.4 ps
+and the start's TNS halved, but the worst start endpoint fell to
+-415.0 ps on nets with no cone load that the fresh global route of the
+whole design detours far beyond their placement. The ECO's detailed
+routing, threshold swaps, fill, GDS and sign-off have not run for this RTL.
 
 The RTL was changed after its freeze at `1b1635a`, each change with its
 reason in the specification's RTL freeze section: the return is registered
@@ -130,36 +111,39 @@ not from a signed-off ECO ([runs/handoff_swap.rst](runs/handoff_swap.rst)).
 
 ![floorplan of the placed design](runs/layout_plan.svg)
 
-The picture is the placed and stitched design of run `chain_pass`: the
+The picture is the placed and stitched design of run `heir_pass`: the
 24 register-file macros in blue, the standard-cell density in grey and the
 signal pins in red on the east and north edges (`make picture-plan`, drawn
 by `scripts/layout_svg.py`). The routed layout of the same run is
 [runs/layout_final.png](runs/layout_final.png) (`make picture-final`).
 
-The figures below come from the sign-off of `chain_pass`, the RTL of
-`8f1ef74`, unless their source names another run.
+The figures below come from the sign-off of `heir_pass` (run
+`heir_signoff`), the RTL of `6fdb10d`, this tree's RTL, unless their source
+names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-10.7 ps**, TNS -0.013 ns, 3 of 29,580 endpoints, after 692 threshold swaps | sign-off, run `chain_signoff` |
-| hold at every corner | >= 0 | **-0.6 ps at FF** on 3 input-port paths (TNS -0.001 ns); every other endpoint met | sign-off, run `chain_signoff` |
-| data slew | at most 320 ps | pass at every corner | sign-off, run `chain_signoff` |
-| capacitance, fanout | Liberty and SDC limits | capacitance passes; neither Liberty nor the SDC limits fanout | sign-off, run `chain_signoff` |
-| clock-pin slew at TT | at most 60 ps | **61.8 ps on 1 of 14,079 pins** (the AHB read-data register `u_control.ahb_hrdata[10]`) | sign-off, run `chain_signoff` |
-| static IR drop | at most 2% per rail | VDD 1.83%, VSS 1.39% (register-file power from their views, so estimates) | sign-off, run `chain_signoff` |
-| DRC, LVS, antennas | clean | pass; LVS traces metal to the cells' pins (no device extraction in this kit), DRC on 72 of 360 windows; no antenna rules in the kit | sign-off, run `chain_signoff` |
-| routing | no violation | 0 router violations, 0 antenna violations, no global-route overflow | flow, run `chain_pass` |
-| issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload`, sign-off run `chain_signoff` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-27.5 ps**, TNS -0.26 ns, 19 of 29,616 endpoints (tag RAM read to `u_sched1.r3_x_mask[4]`), after 322 threshold swaps | sign-off, run `heir_signoff` |
+| hold at every corner | >= 0 | +1.3 ps at FF | sign-off, run `heir_signoff` |
+| data slew | at most 320 ps | pass at every corner (309 ps at SS) | sign-off, run `heir_signoff` |
+| capacitance, fanout | Liberty and SDC limits | capacitance passes; neither Liberty nor the SDC limits fanout | sign-off, run `heir_signoff` |
+| clock-pin slew at TT | at most 60 ps | 49.1 ps | sign-off, run `heir_signoff` |
+| port skew | 5% of the period (58.8 ps) | **68.4 ps at SS on 2 of 1,107 port registers** (`u_sched1.u_reconv.r4_mask_data[52]`); 53.1 ps at TT, 44.4 ps at FF | sign-off, run `heir_signoff` |
+| register-file clock arrival | within 60 ps of the flops' mean | **74.2 ps after it at SS**, 43.0 ps at FF | own layout figures, run `heir_signoff` |
+| static IR drop | at most 2% per rail | VDD 1.83%, VSS 1.39% (register-file power from their views, so estimates) | sign-off, run `heir_signoff` |
+| DRC, LVS, antennas | clean | pass; LVS traces metal to the cells' pins (no device extraction in this kit), DRC on 72 of 360 windows; no antenna rules in the kit | sign-off, run `heir_signoff` |
+| routing | no violation | 0 router violations, 0 antenna violations, no global-route overflow | flow, run `heir_pass` |
+| issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload`, sign-off run `heir_signoff` |
 | return to eligible | at most 6 cycles | 5 cycles, asserted in the RTL and checked by the bench | bench, all runs |
 | pick to issue port | at most 4 cycles | 3 cycles, asserted in the RTL | bench, all runs |
 | forward progress | a legal warp completes | every program with nesting depth at most 8 on one path (specification, Out of slots); `switch8`, three 32-way switch cases and the review's cases pass; a program past the depth reports cause 5 | bench |
-| SLVT share | at most 35% | 10.9% of the cells after the swaps | own layout figures, run `chain_signoff` |
-| utilization, aspect | 56%, 1.6:1 long side east | 59.23% of the frozen outline for this netlist at the floorplan; 1.594 | run `chain_pass` |
+| SLVT share | at most 35% | 11.3% of the cells after the swaps | own layout figures, run `heir_signoff` |
+| utilization, aspect | 56%, 1.6:1 long side east | 67.59% of the frozen outline with fill counted after routing; 1.594 | run `heir_signoff` |
 | outline | from the first synthesis at 56% | core 144.288 x 230.040 um, die 146.448 x 232.200 um (34,005 um2), frozen | run `first_pass` |
-| cells | about 49,000 | 137,080 synthesized (flow's count), 152,903 after routing (`WARPS` = 24) | run `chain_pass` |
-| coverage | 90% of lines and branches | pass | sign-off, run `chain_signoff` |
-| mutants | 85% of 30, 70% of 20 in control | pass; survivors 93 and 100 in control, listed below | sign-off, run `chain_signoff` |
-| tag parity ECO | same limits, outline, pins and macros kept | 1,142 cells added, 8 of them new flip-flops, 33 removed, no start cell moved (placement stage, unfinished); not routed, not signed off | run `chain_pass` |
+| cells | about 49,000 | 137,277 synthesized (flow's count), 152,936 after routing (`WARPS` = 24) | run `heir_pass` |
+| coverage | 90% of lines and branches | pass | sign-off, run `heir_signoff` |
+| mutants | 85% of 30, 70% of 20 in control | pass; survivors 93 and 100 in control, listed below | sign-off, run `heir_signoff` |
+| tag parity ECO | same limits, outline, pins and macros kept | 1,141 cells added, 8 of them new flip-flops, 32 removed, no start cell moved; the change's endpoints -438.8 ps on global-route parasitics; not routed, not signed off | run `parity_heir` |
 
 `WARPS` is 24, the value in the allowed range (24 to 32) nearest the
 estimate of about 49,000 cells, which the design misses by a factor of 2.8
@@ -171,30 +155,30 @@ Wall time and peak memory of each stage, from `build/flow/reports/times`,
 on 8 threads (detailed routing on 12). Run `chain_pass` built the RTL of
 `8f1ef74` from an empty folder of a clean clone (commit `696b0bf`, brought
 to `64dbe14` before its tree stage) and ran nothing heavy beside detailed
-routing. Run `heir_pass` builds this tree's RTL with this tree's flow, in a
+routing. Run `heir_pass` built this tree's RTL with this tree's flow, in a
 working clone beside other runs (see its record). Memory is GNU time's
 peak in KiB divided by 10^6. Earlier runs are in [runs/](runs/index.rst).
 
 | stage | `chain_pass` | `heir_pass` |
 |---|---|---|
-| synthesis | 11.0 min, 1.0 GB (beside the ECO's synthesis) | 8.5 min, 1.0 GB |
+| synthesis | 11.0 min, 1.0 GB (beside the ECO's synthesis) | 8.5 min, 1.0 GB (6.8 min when run again, same database) |
 | floorplan, macros, taps, pins, grid, scan swap | 1.5 min, 1.7 GB | 2.3 min, 1.7 GB |
 | constraints of both modes | 1.9 min, 1.3 GB | 2.5 min, 1.3 GB |
 | global placement | 46.4 min, 3.0 GB | 65.3 min, 3.0 GB (two routability rounds) |
 | placement repair, detailed placement, stitching | 3.6 min, 2.3 GB | 4.2 min, 2.1 GB |
 | clock tree and repair | 22.8 min, 4.9 GB | 20.4 min, 4.6 GB |
 | global routing and repair | 87.2 min, 8.3 GB (beside CI) | 63.4 min, 7.9 GB (second attempt, beside CI; 64.3 min for the first) |
-| detailed routing (12 threads) | 125.8 min, 47.2 GB, 0 violations | not run |
-| ECO stage, threshold swaps | 12.0 min, 9.8 GB (692 swaps) | not run |
-| fill, final views and GDS | 6.1 min, 6.6 GB | not run |
-| sign-off command, 12 jobs | 65 min (run `chain_signoff`, beside the ECO's start and placement stages) | not run |
+| detailed routing (12 threads) | 125.8 min, 47.2 GB, 0 violations | 140.8 min, 46.9 GB, 0 violations |
+| ECO stage, threshold swaps | 12.0 min, 9.8 GB (692 swaps) | 6.9 min, 9.4 GB (322 swaps) |
+| fill, final views and GDS | 6.1 min, 6.6 GB | 5.9 min, 6.3 GB |
+| sign-off command, 12 jobs | 65 min (run `chain_signoff`, beside the ECO's start and placement stages) | 54 min (run `heir_signoff`, beside the ECO's start and placement stages) |
 
 No run meets the 4.5 hours asked for: `chain_pass` took 5 hours 18
-minutes from synthesis to the GDS, and the sign-off command about one hour
-more. Detailed routing is the largest stage; its first three passes left
-72,614, 16,408 and 14,130 violations in 23.5, 32.2 and 28.6 minutes, and
-the router's memory grows to the machine's 47 GiB, so nothing else can run
-beside it. Most of the routing stage of `chain_pass` was `repair_timing
+minutes from synthesis to the GDS and `heir_pass` 5 hours 20 minutes of
+stage time (with its first synthesis), and the sign-off command about one
+hour more. Detailed routing is the largest stage; its first three passes
+left 75,614, 17,487 and 14,294 violations in `heir_pass`, and the router's
+memory grows to the machine's 47 GiB, so nothing else can run beside it. Most of the routing stage of `chain_pass` was `repair_timing
 -hold` at about one endpoint a second, to its buffer bound; on the same
 tree database the mended hold chains left it 24 endpoints (run
 `hold_trial`).
@@ -234,20 +218,20 @@ tree database the mended hold chains left it 24 endpoints (run
   broken copy.
 - Scan chains stitched by placement, 13 on `core_clk` and one on
   `fabric_clk`, checked by `make check-floorplan`.
-- The RTL of `8f1ef74` built from an empty build folder of a clean clone
-  to the GDS in one run (`chain_pass`, 5 hours 18 minutes): no global-route
-  overflow, no router violation and no antenna violation, with each
-  stage's time and peak memory recorded.
+- This tree's RTL built from an empty build folder to the GDS (`heir_pass`,
+  5 hours 20 minutes of stage time): no global-route overflow, no router
+  violation and no antenna violation, with each stage's time and peak
+  memory recorded.
 - The ECO stage's threshold swaps keep every wire: they are applied to a
   copy of the routed database read from its file, since the global router's
   incremental update removes the wires of every net that a swap touches.
-- Sign-off of the RTL of `8f1ef74` (`chain_signoff`): every class but
-  slack and clocks passes on the design, data slew and capacitance, LVS,
-  DRC, IR drop, equivalence, gate-level simulation, coverage and mutants
-  among them; setup at SS, hold at FF on three port paths and the slew of
-  one clock pin are open (below).
-  The project's own checks pass on the same database, the register-file
-  clock arrival among them (50.0 ps at SS of the 60 allowed).
+- Sign-off of this tree's RTL (`heir_signoff`): every class but slack and
+  clocks passes, hold at every corner, clock-pin slew, data slew and
+  capacitance, LVS, DRC, IR drop, equivalence, gate-level simulation,
+  coverage and mutants among them; setup at SS and the port skew of two
+  registers at SS are open (below). The project's scan shift and four-state
+  simulation pass on the same database; its layout figures fail on the
+  register-file clock arrival (below).
 - Constraints for `func` and `shift`; `signoff run --early` passes on the
   placed database; every flow check is shown to stop on a damaged input.
 - The project's own checks: scan shift simulation, four-state simulation
@@ -258,7 +242,17 @@ tree database the mended hold chains left it 24 endpoints (run
   signoff` and `make signoff-parity` stop while the two differ (`make
   parity-except-check`), `make parity-except` writes the stage's list into
   the configuration, and the flow checks show the check failing on another
-  list and another start.
+  list and another start. The list in the configuration is that of the ECO
+  stage on the ECO-stage database of `heir_pass` (32 cells, run
+  `parity_heir`).
+- The tag parity ECO's placement stage ends: it removes the start's wires
+  and routes the whole design globally (no overflow, 50.52%), and its
+  repairs work the change's endpoints only, 24.9 minutes in all on the
+  database of `heir_pass`. Its routing stage stops unless every signal net
+  is unwired and global routes exist, and the exceptions of the repairs
+  must be gone after them; `make check-parity-checks` shows each of the
+  three failing on a damaged database (cases `wired`, `no_guides` and
+  `false_kept`), beside the checks of the new flip-flops.
 - The tag parity ECO's RTL patch (check registered, cause 7 first), bench
   patch and specification. The patched bench runs the frozen bench's runs
   of `design.json`. On the patched copy of commit `3fedd8a`
@@ -275,51 +269,55 @@ tree database the mended hold chains left it 24 endpoints (run
   `chain_pass` they took 2,096 endpoints in 4.2 minutes, and
   `repair_timing -hold` then found 24 (1,863 in `chain_pass`), in 1.6
   minutes (run `hold_trial`).
-- CI runs the function checks and the flow checks beside the flow: 21.1
-  minutes for a clean clone of commit `25eee6b` with an empty `HOME`, all
-  seven steps passing (coverage, bench with `drain_closed_parent`, mutants
-  with survivors 93 and 100), beside the routing stage of `heir_pass`.
-  That commit's tree is this tree's but for documents and run records.
+- CI runs the function checks and the flow checks beside the flow: 19.7
+  minutes for a clean clone of commit `7c21706` with an empty `HOME`, all
+  seven steps passing (coverage, bench with `drain_closed_parent`, mutants),
+  beside the tag parity ECO's placement stage. That commit's tree is this
+  tree's but for documents, run records, pending rows and the ECO's
+  `[frozen]` except list.
 
 ### Open
 
-- This tree's RTL has no detailed-routed layout and no sign-off yet: run
-  `heir_pass` ran to the end of global routing and repair (setup -9.2 ps
-  at SS, hold +8.5 ps at FF); detailed routing was not started. The misses
-  below are those of `chain_signoff`, on the RTL of `8f1ef74`; this tree
-  changes the RTL and the routing stage for each of them, and none is
-  measured again.
-- Setup at SS missed by 10.7 ps in `chain_signoff` (TNS -0.013 ns, 3 of
-  29,580 endpoints: `u_sched0.r3_drain` to the flop-table readback register
-  `u_sched0.tbl_data[11]`, through the slot lookup's pass select, which
-  this tree takes from flip-flops). The design read -5.2 ps at the end of
-  global routing, -44.0 ps on the flow's extraction and -10.7 ps after the
-  ECO stage's 692 threshold swaps.
-- Hold at FF missed by 0.6 ps in `chain_signoff` on three paths from the
-  input ports `ret0_pdom[28]`, `[20]` and `[25]` to `u_sched0.r0_pdom`,
-  behind the R0 stage's clock gate, whose clock arrives 34 ps after the
-  reference register's. Each had a port hold chain sized to 15 ps on
-  placement parasitics; this tree sizes them to 25 ps.
-- Clock-pin slew at TT was 61.8 ps in `chain_signoff` on one pin
-  (`u_control.ahb_hrdata[10]`) against the specification's 60 ps; it read
-  44.6 ps at SS on global-route parasitics (`hold_trial`), under the
-  routing stage's split target of 55 ps then, 40 ps now.
+- Setup at SS misses by **27.5 ps** in `heir_signoff` (TNS -0.26 ns, 19
+  of 29,616 endpoints), from the tag RAM read of
+  `u_sched1.u_reconv.u_rtag_ram7`, whose read clock arrives at 486.1 ps,
+  to the R3 mask register `u_sched1.r3_x_mask[4]`. The design read -9.2 ps
+  at the end of the routing stage and -27.5 ps on the flow's extraction;
+  the ECO stage's threshold swaps did not reach the worst path.
+- The port skew at SS on `core_clk` is 68.4 ps against 58.8 in
+  `heir_signoff`, on 2 of 1,107 port registers
+  (`u_sched1.u_reconv.r4_mask_data[52]`, behind the R4 stage's clock gate).
+- The register-file clock pins arrive up to 74.2 ps after the flops' mean at
+  SS (the project's layout figures, at most 60; 50.0 ps in
+  `chain_signoff`).
+- The cause of these three, read from the reports and the routing stage's
+  log: the clock split at 40 ps split trunk nets above the register files'
+  clock gates (`clknet_3_1_0_core_clk`, `delaynet_21_core_clk` and others,
+  13 nets), so each sink below them arrives a buffer level later; two split
+  buffers (33.0 and 36.9 ps) stand on the worst path's read clock. A split
+  that keeps to leaf nets, and the run from the routing stage on, are not
+  done.
 - `make signoff` from a clean checkout takes more than the 4.5 hours
-  asked for: 5 hours 18 minutes from synthesis to the GDS in `chain_pass`,
-  and about an hour of sign-off after it, with the tag parity ECO's stages
-  between them. Detailed routing is the largest stage (125.8 minutes) and
+  asked for: 5 hours 20 minutes of stages from synthesis to the GDS in
+  `heir_pass`, and about an hour of sign-off after it, with the tag parity
+  ECO's stages between them. Detailed routing is the largest stage (140.8
+  minutes) and
   its memory reaches the machine's 47 GiB, so nothing else can run beside
   it. The tree stage's hold repair has no working bound: with the
   register-file chains of `d9ba68b` it met hold by pass 500 and then
   chased its margin past pass 1,750 (`tree_rerun`).
-- The `[frozen]` except list of `signoff/lestes_ws_eco.toml` is empty.
-  The ECO's placement stage on the database of `chain_pass` ran beside the
-  sign-off and was stopped after it had added its cones and removed 33
-  cells of the start, while its incremental global route of the 2,503
-  changed nets on the routed database ran on one thread for more than an
-  hour. So no list of that database was written, and
-  `make signoff` stops at `parity-except-check` after that stage until
-  `make parity-except` writes the list and it is committed.
+- The tag parity ECO has no routed database, GDS or sign-off for this
+  RTL (pending row `lestes_ws_eco:frozen`). On the database of `heir_pass`
+  (run `parity_heir`, global-route parasitics) its changed endpoints miss
+  setup by 438.8 ps, 347.4 ps with the tap buffers: the cones rebuild 11
+  levels of the late R3 cause logic behind the start net that the cone
+  extraction matched (`u_sched0.error_split[2]`, behind `_152605_` at
+  1,620.6 ps). The start's endpoints read down to -175.0 ps with the cones
+  loading the start's nets, and down to -415.0 ps with the taps, on nets
+  that the fresh global route of the whole design detours (a NOR2 driving
+  43.3 fF to cells within 12 um). The ECO's route is a full detailed route
+  of about 140 minutes at the machine's whole memory; keeping the frozen
+  routing's global routes for the start's nets is not done.
 - A crossed AHB access takes two more `fabric_clk` cycles than before the
   fabric-reset mend. No document gives the access latency as a number, and
   none of the bench's checks depends on it.
@@ -341,18 +339,10 @@ tree database the mended hold chains left it 24 endpoints (run
 - Buffering moves of setup repair fail on the routed database
   (`RSZ-0075`, `makeBufferedNet failed`), so the ECO repairs only size,
   swap pins and clone.
-- The tag parity ECO is not routed (its route is a full detailed route at
-  the machine's whole memory), so its fill, GDS and sign-off have not run
-  for this RTL (pending row `lestes_ws_eco:frozen`). On the database of
-  `chain_pass` its cones took 1,142 cells, among them 8 new flip-flops on
-  clock leaves of the error registers and on no scan chain, and 33 cells of
-  the start were removed with no start cell moved; its timing there was
-  not read. On an earlier RTL's database its changed endpoints missed setup
-  by 17.3 ps and hold by 10.4 ps on placement estimates
-  (`parity_precedence`). Whether sign-off's `[frozen]` check accepts eight
-  new flip-flops on existing clock leaves has not been run. The new
-  flip-flops leave the check's logic untested by scan, an exception of the
-  scan rule (review row 27).
+- The new flip-flops of the tag parity ECO sit on clock leaves of the error
+  registers and on no scan chain, which leaves the check's logic untested by
+  scan, an exception of the scan rule (review row 27). Whether sign-off's
+  `[frozen]` check accepts them has not been run.
 - The two forwarding terms of the parity check are redundant (argued in the
   parity test), so mutants that drop them survive. A cause 7 and a launch
   error in one cycle are not exercised.
@@ -362,9 +352,8 @@ tree database the mended hold chains left it 24 endpoints (run
 - The flow's constraint check, given a database after the tree in shift
   mode, counts registers behind clock gates as unconstrained, because it
   does not follow clock buffers after the gates. No stage calls it there.
-- Cell count 2.8 times the estimate (137,277 synthesized for this tree,
-  run `heir_pass`; 152,903 after routing for the RTL of `8f1ef74`, run
-  `chain_pass`, against about 49,000).
+- Cell count 2.8 times the estimate (137,277 synthesized and 152,936
+  after routing for this tree, run `heir_pass`, against about 49,000).
 - The flop-table readback's own lookup repeats the R2 lookup's row
   selection (33 lines); no drawn mutant has landed in it yet, and the
   assertion that it equals the R2 lookup on every granted read was seen to
@@ -396,8 +385,10 @@ tree database the mended hold chains left it 24 endpoints (run
   but no bench test reaches it.
 - The routing stage's clock split at 40 ps, with its changes on placement
   parasitics and the commands `insert_buffer` and `replace_cell` wrapped
-  for it, ran in `heir_pass` (13 nets split, 2 drivers replaced); its
-  effect on sign-off's clock-pin slew is not measured. The hold chains' guards (a buffer that adds no hold, a
+  for it, ran in `heir_pass` (13 nets split, 2 drivers replaced): the
+  clock-pin slew passes in sign-off (49.1 ps at TT), and the split is the
+  cause named above of the late register-file clocks. The wrappers have no
+  test of their own. The hold chains' guards (a buffer that adds no hold, a
   setup property that differs from the path's slack) have not been seen to
   fail on a bad input.
 - With Verilator's random initial values (`+verilator+rand+reset+1`) every
@@ -424,7 +415,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | `make picture-plan` | the floorplan picture of the placed database (`runs/layout_plan.svg`) |
 | `make picture-final` | the layout picture of the final database (`runs/layout_final.png`) |
 | `make signoff` | the frozen design and the parity ECO to GDS, the project's own checks and the sign-off run of each, then the hand-off views (`SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
-| `make parity-src`, `parity-synth`, `parity-place`, `parity-eco`, `parity-gds` | the tag parity ECO: the patched copy in `build/parity/src`, its synthesis, the changed cones copied into the frozen routed database and placed, detailed routing, fill and GDS |
+| `make parity-src`, `parity-synth`, `parity-place`, `parity-eco`, `parity-gds` | the tag parity ECO: the patched copy in `build/parity/src`, its synthesis, the changed cones copied into the frozen routed database and placed, the whole design routed globally and repaired at the change, detailed routing of every net, threshold swaps, fill and GDS |
 | `make signoff-frozen` | the frozen design's part of `make signoff` alone: its own checks and its sign-off run, as soon as its GDS exists |
 | `make signoff-parity` | the sign-off run of the ECO (`signoff/lestes_ws_eco.toml`) |
 | `make parity-except-check`, `make parity-except` | compare the `[frozen]` except list of the ECO's configuration with the ECO stage's list of removed cells (before every sign-off of the ECO), or write the stage's list into it |
