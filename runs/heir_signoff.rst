@@ -117,5 +117,13 @@ that splits only leaf nets, or balances the sinks under a split, and
 everything after it (about three and a half hours) was not run in this
 session.
 
+A probe in a scratch folder (not part of the flow) read the final database
+with the flow's extraction, swapped the 26 split buffers of the routing
+stage to their SLVT twins (same footprint, so no wire changes) and timed
+it again: setup at SS -27.5 to **-16.6 ps** (TNS -0.26 to -0.10 ns), hold
+at FF +1.3 to +2.8 ps; the tag RAM's read clock came 10.9 ps earlier and
+the clock of ``u_sched1.u_reconv.r4_mask_data[52]`` 5.0 ps earlier. So the
+swap alone would leave all three misses open, and it was not made.
+
 Not run: the sign-off of the tag parity ECO (its route did not run,
 :doc:`parity_heir`) and the hand-off views of a signed-off ECO.
