@@ -117,6 +117,14 @@ that splits only leaf nets, or balances the sinks under a split, and
 everything after it (about three and a half hours) was not run in this
 session.
 
+The project's layout figures on the tree database and on the routing
+database of :doc:`heir_pass` (``make layout-figures FIGURES_ODB=...``,
+placement estimates on both, since neither is detail-routed) put the
+change in the routing stage: the register files' latest clock pin went
+from 41.2 to 64.9 ps after the flops' mean at SS, and the flops' latest
+arrival from 478.1 to 514.7 ps (skew 86.9 to 123.5 ps), while the
+earliest stayed at 391.2 ps.
+
 A probe in a scratch folder (not part of the flow) read the final database
 with the flow's extraction, swapped the 26 split buffers of the routing
 stage to their SLVT twins (same footprint, so no wire changes) and timed
