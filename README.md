@@ -269,12 +269,11 @@ tree database the mended hold chains left it 24 endpoints (run
   `chain_pass` they took 2,096 endpoints in 4.2 minutes, and
   `repair_timing -hold` then found 24 (1,863 in `chain_pass`), in 1.6
   minutes (run `hold_trial`).
-- CI runs the function checks and the flow checks beside the flow: 19.7
-  minutes for a clean clone of commit `7c21706` with an empty `HOME`, all
+- CI runs the function checks and the flow checks beside the flow: 21.8
+  minutes for a clean clone of commit `fbc7f7a` with an empty `HOME`, all
   seven steps passing (coverage, bench with `drain_closed_parent`, mutants),
-  beside the tag parity ECO's placement stage. That commit's tree is this
-  tree's but for documents, run records, pending rows and the ECO's
-  `[frozen]` except list.
+  beside a tree and routing stage of the flow (19.7 minutes for `7c21706`).
+  That commit's tree is this tree's but for documents and run records.
 
 ### Open
 
@@ -294,9 +293,12 @@ tree database the mended hold chains left it 24 endpoints (run
   log: the clock split at 40 ps split trunk nets above the register files'
   clock gates (`clknet_3_1_0_core_clk`, `delaynet_21_core_clk` and others,
   13 nets), so each sink below them arrives a buffer level later; two split
-  buffers (33.0 and 36.9 ps) stand on the worst path's read clock. A split
-  that keeps to leaf nets, and the run from the routing stage on, are not
-  done.
+  buffers (33.0 and 36.9 ps) stand on the worst path's read clock. On the
+  layout figures' placement estimates the register files' latest clock
+  pin went from 41.2 ps after the flops' mean on the tree database to
+  64.9 ps on the routing database. The split now chooses its nets by the
+  clock pins of registers only (`fbc7f7a`), in the tree stage too; no
+  layout of this tree's flow has been routed or signed off with it.
 - `make signoff` from a clean checkout takes more than the 4.5 hours
   asked for: 5 hours 20 minutes of stages from synthesis to the GDS in
   `heir_pass`, and about an hour of sign-off after it, with the tag parity
