@@ -28,8 +28,9 @@ of `chain_signoff`.
 The figures of this section come from runs of this tree's RTL (`6fdb10d`):
 the layout with the flow of commit `60413a3`, its sign-off at commit
 `708fd0c`. Later commits change the pending rows, the run records and
-documents, the stage records (project paths now relative) and the tag
-parity ECO's flow, not the frozen design's stages.
+documents, the stage records (project paths now relative), the tag parity
+ECO's flow and the clock split of the tree and routing stages (`fbc7f7a`),
+with which no layout has been routed or signed off.
 
 **Layout and sign-off of this tree's RTL.** Run `heir_pass`
 ([runs/heir_pass.rst](runs/heir_pass.rst)) built it from an empty build
