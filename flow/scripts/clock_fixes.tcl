@@ -11,18 +11,21 @@ proc slack_ui {margin_ps} {
 # Clock pins over the slew target at the slow corner. An offending net's
 # driver becomes the largest clock buffer; where it already is one, the
 # loads are split in two along the net's longer side, and each half gets a
-# clock buffer at its centre. Only the clock pins of registers count:
-# sign-off limits the slew at those (14,097 pins in run heir_signoff), and
-# a split above a clock gate delays its whole branch by a buffer. In run
-# heir_pass the routing stage split trunk nets for the slew at gates' clock
-# pins, and the register files' clocks then arrived 74.2 ps after the
-# flops' mean at SS.
-proc split_slow_clock_nets {target buffer prefix} {
+# clock buffer at its centre. With registers_only set, only the clock pins
+# of registers count, not those of clock gates: sign-off limits the slew at
+# register clock pins (14,097 pins in run heir_signoff), and a split above
+# a clock gate delays its whole branch by a buffer. In run heir_pass the
+# routing stage split trunk nets for the slew at gates' clock pins, and the
+# register files' latest clock pin went from 41.2 to 64.9 ps after the
+# flops' mean at SS (placement estimates). The tree stage counts the gates'
+# pins: without its splits of gate nets (slews up to 104 ps at a gate's
+# clock pin) that pin stood at 66.0 ps after the tree (run split_trial).
+proc split_slow_clock_nets {target buffer prefix {registers_only 0}} {
     set biggest [lindex $::env(CTS_BUFFERS) end]
     set clock_nets [dict create]
     set clock_net_objects [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
-        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        if {$registers_only && [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         set slew [get_property $pin slew_max]
         if {$slew > $target} {
             set net [get_nets -of_objects $pin]

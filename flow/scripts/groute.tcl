@@ -35,8 +35,9 @@ report_stage route_global
 # Setup is repaired to a margin for the drift from global-route parasitics
 # to the extracted ones, and slew and capacitance to a margin of their own.
 global_route -start_incremental
-# Clock nets whose pins miss the slew target on global-route parasitics are
-# split here, before the data repairs. In run swap_signoff two leaf nets
+# Clock nets whose register clock pins miss the slew target on global-route
+# parasitics are split here, before the data repairs; the pins of clock
+# gates do not count, since a split above a gate delays its whole branch. In run swap_signoff two leaf nets
 # that the tree stage's placement estimate had passed reached 95.7 ps at TT
 # on the extracted routed design.
 # The split chooses its nets on global-route parasitics and makes its
@@ -62,7 +63,7 @@ proc replace_cell {args} {
     rsz_replace_cell {*}$args
     estimate_parasitics -placement
 }
-split_slow_clock_nets $::env(ROUTE_CLOCK_SLEW_TARGET) $::env(CLOCK_SPLIT_BUFFER) groute
+split_slow_clock_nets $::env(ROUTE_CLOCK_SLEW_TARGET) $::env(CLOCK_SPLIT_BUFFER) groute 1
 rename insert_buffer ""
 rename replace_cell ""
 rename rsz_insert_buffer insert_buffer
