@@ -434,6 +434,15 @@ route.
      - none (50.52%, then 51.98%)
      - --
      - +1,164 cells, then +2,508; -32
+   * - :doc:`split_trial`
+     - RTL of ``6fdb10d``, a copy of the build folder of :doc:`heir_pass`, flow of ``fbc7f7a``
+     - clock tree again; routing stage stopped in its second setup repair
+     - +0.1 ps (tree), -175.1 ps (global route, unrepaired)
+     - 0 (tree)
+     - +4.1 ps (tree)
+     - --
+     - --
+     - --
 
 Stage times and peak memory of each stage are in :doc:`flow_pass`,
 :doc:`clean_pass`, :doc:`rebuild_pass` and :doc:`capture_pass`.

@@ -29,8 +29,8 @@ The figures of this section come from runs of this tree's RTL (`6fdb10d`):
 the layout with the flow of commit `60413a3`, its sign-off at commit
 `708fd0c`. Later commits change the pending rows, the run records and
 documents, the stage records (project paths now relative), the tag parity
-ECO's flow and the clock split of the tree and routing stages (`fbc7f7a`),
-with which no layout has been routed or signed off.
+ECO's flow and the routing stage's clock split (`0eed264`), with which no
+layout has been routed or signed off.
 
 **Layout and sign-off of this tree's RTL.** Run `heir_pass`
 ([runs/heir_pass.rst](runs/heir_pass.rst)) built it from an empty build
@@ -297,9 +297,11 @@ tree database the mended hold chains left it 24 endpoints (run
   buffers (33.0 and 36.9 ps) stand on the worst path's read clock. On the
   layout figures' placement estimates the register files' latest clock
   pin went from 41.2 ps after the flops' mean on the tree database to
-  64.9 ps on the routing database. The split now chooses its nets by the
-  clock pins of registers only (`fbc7f7a`), in the tree stage too; no
-  layout of this tree's flow has been routed or signed off with it.
+  64.9 ps on the routing database. The routing stage's split now chooses
+  its nets by the clock pins of registers only (`0eed264`). The tree
+  stage keeps its splits of gate nets: without them the same pin stood at
+  66.0 ps after the tree (run `split_trial`). No layout with this split
+  has been routed or signed off.
 - `make signoff` from a clean checkout takes more than the 4.5 hours
   asked for: 5 hours 20 minutes of stages from synthesis to the GDS in
   `heir_pass`, and about an hour of sign-off after it, with the tag parity
