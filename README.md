@@ -34,7 +34,7 @@ layout has been routed or signed off.
 
 **Layout and sign-off of this tree's RTL.** Run `heir_pass`
 ([runs/heir_pass.rst](runs/heir_pass.rst)) built it from an empty build
-folder with the flow of this tree to the GDS: after the clock tree setup
+folder with the flow of `60413a3` to the GDS: after the clock tree setup
 +0.1 ps at SS and hold +4.0 ps at FF (146,175 cells, 54.3% of the core);
 at the end of the routing stage setup -9.2 ps and hold +8.5 ps, no
 overflow; detailed routing in 141 minutes with 0 violations; on the flow's
@@ -156,7 +156,7 @@ Wall time and peak memory of each stage, from `build/flow/reports/times`,
 on 8 threads (detailed routing on 12). Run `chain_pass` built the RTL of
 `8f1ef74` from an empty folder of a clean clone (commit `696b0bf`, brought
 to `64dbe14` before its tree stage) and ran nothing heavy beside detailed
-routing. Run `heir_pass` built this tree's RTL with this tree's flow, in a
+routing. Run `heir_pass` built this tree's RTL with the flow of `60413a3`, in a
 working clone beside other runs (see its record). Memory is GNU time's
 peak in KiB divided by 10^6. Earlier runs are in [runs/](runs/index.rst).
 
