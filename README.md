@@ -270,11 +270,12 @@ tree database the mended hold chains left it 24 endpoints (run
   `chain_pass` they took 2,096 endpoints in 4.2 minutes, and
   `repair_timing -hold` then found 24 (1,863 in `chain_pass`), in 1.6
   minutes (run `hold_trial`).
-- CI runs the function checks and the flow checks beside the flow: 21.8
-  minutes for a clean clone of commit `fbc7f7a` with an empty `HOME`, all
+- CI runs the function checks and the flow checks beside the flow: 24.0
+  minutes for a clean clone of commit `0eed264` with an empty `HOME`, all
   seven steps passing (coverage, bench with `drain_closed_parent`, mutants),
-  beside a tree and routing stage of the flow (19.7 minutes for `7c21706`).
-  That commit's tree is this tree's but for documents and run records.
+  beside nothing heavy (21.8 minutes for `fbc7f7a` beside a tree and
+  routing stage). That commit's tree is this tree's but for documents and
+  run records.
 
 ### Open
 
