@@ -2,7 +2,7 @@ Tag parity ECO, RTL change
 
 --- a/rtl/ws_reconv.sv
 +++ b/rtl/ws_reconv.sv
-@@ -35,6 +35,7 @@
+@@ -36,6 +36,7 @@
    output logic              link_eq_pdom,
    output logic [31:0]       row_pending,
    output logic [31:0]       row_recon,
@@ -10,7 +10,7 @@ Tag parity ECO, RTL change
  
    // R3 arrival at the linked slot
    output logic [7:0]        arr_close,
-@@ -489,6 +490,21 @@
+@@ -515,6 +516,21 @@
    endfunction
  
    // ------------------------------------------------------------------
@@ -34,7 +34,7 @@ Tag parity ECO, RTL change
  
 --- a/rtl/ws_sched.sv
 +++ b/rtl/ws_sched.sv
-@@ -387,6 +387,7 @@
+@@ -393,6 +393,7 @@
    logic         link_eq_pdom;
    logic [31:0]  row_pending;
    logic [31:0]  row_recon;
@@ -42,7 +42,7 @@ Tag parity ECO, RTL change
    logic [7:0]   arr_close;
    logic [2:0]   arr_slot;
    logic         arr_release;
-@@ -443,6 +444,11 @@
+@@ -450,6 +451,11 @@
      end
    end
  
@@ -54,7 +54,7 @@ Tag parity ECO, RTL change
    ws_reconv #(
      .WARPS (WARPS)
    ) u_reconv (
-@@ -472,6 +478,7 @@
+@@ -480,6 +486,7 @@
      .link_eq_pdom           (link_eq_pdom),
      .row_pending            (row_pending),
      .row_recon              (row_recon),
@@ -62,7 +62,7 @@ Tag parity ECO, RTL change
      .arr_close              (arr_close),
      .arr_slot               (arr_slot),
      .arr_release            (arr_release),
-@@ -504,7 +511,7 @@
+@@ -514,7 +521,7 @@
      .cmd_drain_clear_slot   (r3_drain_slot),
      .cmd_tag_we             (r3_apply & r3_tag_we),
      .cmd_tag_slot           (r3_tag_slot),
@@ -71,17 +71,19 @@ Tag parity ECO, RTL change
      .cmd_mask_we            (r3_apply & r3_mask_we),
      .cmd_mask_slot          (r3_mask_slot),
      .cmd_mask_data          (r3_mask_data),
-@@ -799,24 +806,66 @@
+@@ -847,24 +854,71 @@
      r4_n_split <= r3_n_split;
    end
  
 -  // Errors, one a cycle
-+  // Tag parity of the applied pass in R3, lowest flagged slot
++  // Tag parity of the pass in R3, lowest flagged slot. Whether the pass
++  // applies is taken from r3_apply in R4: apply settles late in R3, and the
++  // check needs no part of it.
 +  logic       parity_error;
 +  logic [2:0] parity_slot;
 +
 +  always_comb begin
-+    parity_error = apply & (tag_parity_error != 8'h00);
++    parity_error = tag_parity_error != 8'h00;
 +    parity_slot  = 3'd0;
 +    for (int k = 7; k >= 0; k--) begin
 +      if (tag_parity_error[k]) begin
@@ -108,18 +110,21 @@ Tag parity ECO, RTL change
 +    r3_parity_slot <= parity_slot;
 +  end
 +
-+  // Errors, one a cycle. A parity error takes precedence over the other
-+  // errors of its pass, because its flag is registered and selects early.
++  // Errors, one a cycle. A parity error of an applied pass takes
++  // precedence over the other errors of its pass, because its flag is
++  // registered and selects early.
 +  logic pass_error;
++  logic applied_parity_error;
 +
-+  assign pass_error = (r3_valid && r3_cause != 4'd0) || cause5 || (r3_apply && r3_orphan);
++  assign pass_error           = (r3_valid && r3_cause != 4'd0) || cause5 || (r3_apply && r3_orphan);
++  assign applied_parity_error = r3_apply & r3_parity_error;
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        error_valid <= 1'b0;
      end else begin
 -      error_valid <= (r3_valid && r3_cause != 4'd0) || cause5 || (r3_apply && r3_orphan);
-+      error_valid <= pass_error || r3_parity_error;
++      error_valid <= pass_error || applied_parity_error;
      end
    end
  
@@ -133,7 +138,7 @@ Tag parity ECO, RTL change
 -    end else if (r3_apply && r3_orphan) begin
 -      error_cause <= 4'd6;
 +    error_warp <= r3_warp;
-+    if (r3_parity_error) begin
++    if (applied_parity_error) begin
 +      error_split <= r3_parity_slot;
 +      error_cause <= 4'd7;
 +    end else begin

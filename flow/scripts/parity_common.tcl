@@ -159,6 +159,53 @@ proc unset_start_endpoints_false {setup hold} {
 
 # The routing stage routes every net from its global route: the ECO stage
 # must leave no signal net with wires, and global routes to route from.
+# Global routes of the start's signal nets, as the frozen routing left them
+# in the database: a dictionary from net name to the net's guides.
+proc start_guides {} {
+    set guides [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set list {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend list [list [$guide getLayer] [$guide getViaLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+        }
+        if {[llength $list]} {
+            dict set guides [$net getName] $list
+        }
+    }
+    return $guides
+}
+
+# Give each net whose pins are those of the start its global routes from
+# the start again, in place of the ones the ECO's global route made, so
+# that the detailed router routes it along the frozen routing's guides.
+# Returns the number of nets given their start guides.
+proc keep_start_guides {guides nets_before nets_after} {
+    set kept 0
+    dict for {name pins} $nets_after {
+        if {![dict exists $guides $name] || ![dict exists $nets_before $name]} continue
+        if {[dict get $nets_before $name] ne $pins} continue
+        set net [$::block findNet $name]
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        # the database lists a net's guides newest first
+        foreach item [lreverse [dict get $guides $name]] {
+            lassign $item layer via_layer x0 y0 x1 y1 congested to_term jumper
+            set rect [odb::new_Rect $x0 $y0 $x1 $y1]
+            set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+            odb::delete_Rect $rect
+            $guide setIsConnectedToTerm $to_term
+            $guide setIsJumper $jumper
+        }
+        incr kept
+    }
+    return $kept
+}
+
 proc check_route_start {} {
     set wired 0
     foreach net [$::block getNets] {

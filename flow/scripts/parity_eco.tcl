@@ -16,6 +16,8 @@ set status_before [dict create]
 foreach inst [$::block getInsts] {
     dict set status_before [$inst getName] [$inst getPlacementStatus]
 }
+set guides_before [start_guides]
+puts "parity_eco: global routes of [dict size $guides_before] start nets read"
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -353,6 +355,16 @@ dict for {name pins} $nets_after {
     incr changed_nets
 }
 global_route -end_incremental -congestion_report_file [report_file parity_congestion_repair.rpt]
+
+# The fresh global route of the whole design detours some start nets far
+# beyond their cells (in run parity_heir a NOR2 drove 43.3 fF to cells
+# within 12 um, and the start's worst endpoint fell to -415 ps), and the
+# held start cannot mend them. The detailed router therefore routes every
+# net whose pins are those of the start along the frozen routing's global
+# routes, and only the changed and new nets along this stage's. The timing
+# below is still read on this stage's global routes.
+set kept_guides [keep_start_guides $guides_before $nets_before $nets_after]
+puts "parity_eco: $kept_guides nets keep the frozen routing's global routes, $changed_nets changed nets and the new nets take this stage's"
 
 # report the change, on global-route parasitics as for the repair
 estimate_parasitics -global_routing
