@@ -443,6 +443,15 @@ route.
      - --
      - --
      - --
+   * - :doc:`parity_apply`
+     - ``6fdb10d`` with ``eco/rtl.patch`` of ``06c519b``, on a copy of the ECO-stage database of :doc:`heir_pass`
+     - ECO cones (check flag without ``apply``) placed, whole design routed globally, repaired; start nets keep the frozen guides
+     - changed endpoints -3.3 ps; the start's -136.4 ps (global-route parasitics)
+     - -15.58 ns
+     - -11.1 ps
+     - none (49.33%)
+     - --
+     - +1,342 cells; -30
 
 Stage times and peak memory of each stage are in :doc:`flow_pass`,
 :doc:`clean_pass`, :doc:`rebuild_pass` and :doc:`capture_pass`.
