@@ -452,6 +452,15 @@ route.
      - none (49.33%)
      - --
      - +1,342 cells; -30
+   * - :doc:`leaf_pass`
+     - RTL of ``6fdb10d``, a copy of the stages of :doc:`heir_pass` up to stitching, flow of ``588b921`` (clock split of ``0eed264``)
+     - GDS: tree again, routing stage (split on registers' clock pins only), detailed routing (163.5 min, 0 violations), the ECO stage's 207 swaps, fill
+     - +5.9 ps (flow's extraction after the swaps; -18.7 ps before them, +33.5 ps at global route)
+     - 0
+     - +5.7 ps
+     - none (47.32%)
+     - 0
+     - 18,502 um2
 
 Stage times and peak memory of each stage are in :doc:`flow_pass`,
 :doc:`clean_pass`, :doc:`rebuild_pass` and :doc:`capture_pass`.
