@@ -461,12 +461,21 @@ route.
      - none (47.32%)
      - 0
      - 18,502 um2
+   * - :doc:`leaf_signoff`
+     - RTL of ``6fdb10d``, the final database of :doc:`leaf_pass`, commit ``e0c6583``
+     - sign-off (SIGNOFF FAIL: clocks, port skew 65.3 ps at SS; record)
+     - +5.9 ps
+     - 0
+     - +5.7 ps
+     - none
+     - 0
+     - 18,502 um2
 
 Stage times and peak memory of each stage are in :doc:`flow_pass`,
 :doc:`clean_pass`, :doc:`rebuild_pass` and :doc:`capture_pass`.
 
 ``runs/signoff.csv`` holds the figures of the sign-off run of
-:doc:`heir_signoff`, written by ``signoff run --record``.
+:doc:`leaf_signoff`, written by ``signoff run --record``.
 
 Synthesis alone, ``WARPS`` = 24 at commit ``95cd507``: 120,446 cells, of
 which 14,050 are buffers, and 17,713 um2 (ORFS synthesis, its own report).

@@ -19,22 +19,19 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # Written by scripts/parity_except.py (make parity-except) from the cells that
 # the ECO stage removed from the start database. make checks it before sign-off.
 except = [
-  "_234850_",
   "_234852_",
-  "_234853_",
-  "_234856_",
+  "_243812_",
   "_243813_",
+  "_243824_",
   "_243825_",
+  "_243858_",
   "_243860_",
   "_243874_",
   "_245690_",
   "_245691_",
-  "_245806_",
   "_245807_",
-  "end_hold_buf30990",
-  "end_hold_buf30991",
+  "end_hold_buf30957",
   "hold25552",
-  "hold25659",
   "u_sched0.u_reconv.u_rtag_ram0.u_macro_21596",
   "u_sched0.u_reconv.u_rtag_ram1.u_macro_21610",
   "u_sched0.u_reconv.u_rtag_ram2.u_macro_21624",

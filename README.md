@@ -9,7 +9,7 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made.
+The design is **not signed off**: the frozen design fails one sign-off check (port skew at SS, 65.3 ps against 58.8) and the tag parity ECO has no routed database, and release 1.0 has not been made.
 
 The RTL of this tree carries these mends made after its freeze, each with a
 bench test that fails on the RTL before it (specification, RTL freeze): an
@@ -26,67 +26,57 @@ simulation on specified input are qualified. A read of the slot state
 of `chain_signoff`.
 
 The figures of this section come from runs of this tree's RTL (`6fdb10d`):
-the layout with the flow of commit `60413a3`, its sign-off at commit
-`708fd0c`. Later commits change the pending rows, the run records and
-documents, the stage records (project paths now relative), the tag parity
-ECO's flow and the routing stage's clock split (`0eed264`), with which no
-layout has been routed or signed off.
+the layout of run `leaf_pass` with the flow of commit `588b921` and its
+sign-off at commit `e0c6583` (run `leaf_signoff`). Later commits change
+the run records and documents.
 
-**Layout and sign-off of this tree's RTL.** Run `heir_pass`
-([runs/heir_pass.rst](runs/heir_pass.rst)) built it from an empty build
-folder with the flow of `60413a3` to the GDS: after the clock tree setup
-+0.1 ps at SS and hold +4.0 ps at FF (146,175 cells, 54.3% of the core);
-at the end of the routing stage setup -9.2 ps and hold +8.5 ps, no
-overflow; detailed routing in 141 minutes with 0 violations; on the flow's
-extraction setup -27.5 ps and hold +1.3 ps, which the ECO stage's 322
-threshold swaps left as they were (its worst path has no swap left). The
-sign-off command on its final database (run `heir_signoff`,
-[runs/heir_signoff.rst](runs/heir_signoff.rst), with `--record`, so
-`runs/signoff.csv` holds its figures) reads **SIGNOFF FAIL**: 26 classes
-pass, among them LVS, DRC, static IR drop (1.83% on VDD, 1.39% on VSS),
-data slew and capacitance, hold at every corner, clock-pin slew (49.1 ps
-at TT, which failed in the previous sign-off), equivalence, gate-level
-simulation, coverage and mutants; two fail:
+**Layout and sign-off of this tree's RTL.** Run `leaf_pass`
+([runs/leaf_pass.rst](runs/leaf_pass.rst)) took the stages of `heir_pass`
+up to stitching (built from an empty build folder with the flow of
+`60413a3`, [runs/heir_pass.rst](runs/heir_pass.rst)) and ran the clock
+tree and every stage after it to the GDS with the routing stage's clock
+split choosing its nets by the clock pins of registers only (`0eed264`):
+after the clock tree setup +0.1 ps at SS and hold +4.0 ps at FF; at the
+end of the routing stage setup +33.5 ps and hold +8.9 ps, no overflow;
+detailed routing in 163.5 minutes with 0 violations; on the flow's
+extraction setup -18.7 ps, which the ECO stage's 207 threshold swaps
+brought to **+5.9 ps**, hold +5.7 ps at FF. The sign-off command on its
+final database (run `leaf_signoff`,
+[runs/leaf_signoff.rst](runs/leaf_signoff.rst), with `--record`, so
+`runs/signoff.csv` holds its figures) reads **SIGNOFF FAIL** on one
+class of 28: 27 pass, among them slack (setup +5.9 ps at SS, hold +5.7 ps
+at FF, every corner met), LVS, DRC, static IR drop (1.83% on VDD),
+electrical, equivalence, gate-level simulation, coverage and mutants;
+clocks fails on the port skew at SS on `core_clk`, **65.3 ps** against
+58.8, on 1 of 1,107 port registers (`u_sched1.event_stall_split[2]`,
+443.6 ps against the mean of 378.3 ps). The routing stage's split put one
+more buffer on that register's clock when it split its leaf net
+(`clknet_8_22__leaf_core_clk_regs`, 41.5 ps on global-route parasitics);
+no pending row covered it, and one was written after the run. The
+project's own checks pass: scan shift, four-state simulation, and the
+layout figures, with the register-file clock pins within 46.8 ps of the
+flops' mean at SS (74.2 ps in `heir_signoff`). The ECO stage on the
+database of `leaf_pass` was followed by the tag parity ECO's placement
+stage (changed endpoints +1.3 ps on global-route parasitics, 29 start
+cells removed, which `make parity-except` wrote into the `[frozen]`
+except list); its route did not run.
 
-- slack: setup at SS **-27.5 ps** (TNS -0.26 ns, 19 of 29,616 endpoints),
-  from the tag RAM read of `u_sched1.u_reconv.u_rtag_ram7` to the R3 mask
-  register `u_sched1.r3_x_mask[4]`, under its pending row; the two hold
-  rows had nothing under them and were removed after the run;
-- clocks: the port skew at SS on `core_clk`, **68.4 ps** against 58.8, on
-  2 of 1,107 port registers (`u_sched1.u_reconv.r4_mask_data[52]`, behind
-  the R4 stage's clock gate), which no row covered; a row was written after
-  the run.
-
-Of the project's own checks, scan shift and the four-state simulation pass;
-the layout figures fail one check, the register-file clock arrival, at
-74.2 ps after the flops' mean at SS (at most 60; 50.0 ps in the previous
-sign-off). The three misses share a cause found in the reports: the
-routing stage's clock split, at 40 ps in this tree, split trunk nets above
-the register files' clock gates, so two split buffers (33.0 and 36.9 ps)
-stand on the worst path's read clock, which arrives at 486.1 ps against the
-flops' mean of 382.6 ps. The split mended the clock-pin slew of the
-previous sign-off. A split that keeps to leaf nets, and the run after it,
-are not done.
-
-The tag parity ECO's start and placement stages ran on the ECO-stage
-database of `heir_pass` (run `parity_heir`,
-[runs/parity_heir.rst](runs/parity_heir.rst)). The placement stage now
-removes the start's wires and routes the whole design globally, and its
-repairs work the change's endpoints only; it ended in 24.9 minutes, where
-its incremental global route of the changed nets had run for more than an
-hour without an end. Its cones took 1,141 cells (8 new flip-flops) and
-removed 32 cells of the start, no start cell moved, and `make
-parity-except` wrote those 32 names into the `[frozen]` except list of
-`signoff/lestes_ws_eco.toml`. On global-route parasitics the change's
-endpoints miss setup by **438.8 ps** (the cones rebuild 11 levels of the
-late R3 cause logic behind the start net they reuse), and the start's
-endpoints fall to -175 ps, because the cones load the start's nets
-directly. With a tap buffer at the driver of each such net
-(`PARITY_TAP_BUFFER`, 1,310 nets) the change's endpoints read -347.4 ps
-and the start's TNS halved, but the worst start endpoint fell to
--415.0 ps on nets with no cone load that the fresh global route of the
-whole design detours far beyond their placement. The ECO's detailed
-routing, threshold swaps, fill, GDS and sign-off have not run for this RTL.
+The tag parity ECO's placement stage ran on a copy of the ECO-stage
+database of `heir_pass` with this tree's ECO flow (run `parity_apply`,
+[runs/parity_apply.rst](runs/parity_apply.rst)): the check's flag is now
+registered without the pass's late `apply` term and qualified by
+`r3_apply` in R4, so its cones no longer rebuild the R3 cause logic (682
+cells and 8 new flip-flops added, 30 start cells removed, no start cell
+moved), and the changed endpoints read **-3.3 ps** on global-route
+parasitics (-347.4 ps with the earlier patch, run `parity_heir`). The
+stage routes the whole design globally for its repairs and then gives
+every net whose pins are those of the start the frozen routing's global
+routes again (147,580 nets), so that the detailed router follows the
+frozen routing for them; the fresh global route had detoured start nets
+(worst start endpoint -415 ps on its parasitics in `parity_heir`, -136.4
+ps here, where those nets keep their frozen guides for the route). The
+ECO's detailed routing, threshold swaps, fill, GDS and sign-off have not
+run for this RTL, on that database or on the database of `leaf_pass`.
 
 The RTL was changed after its freeze at `1b1635a`, each change with its
 reason in the specification's RTL freeze section: the return is registered
@@ -104,8 +94,8 @@ The late change, tag parity, is written as an ECO: the RTL and bench
 patches in `eco/`, the specification's Tag parity ECO section, the flow in
 `flow/parity.mk` and the configuration `signoff/lestes_ws_eco.toml`. The
 check in R3 missed by about 450 ps, so its result is registered in four
-new flip-flops per scheduler and reported with the pass's other errors,
-ahead of them. The change was asked for with no new register, so this
+new flip-flops per scheduler, qualified by the registered `apply` of the
+pass, and reported with the pass's other errors, ahead of them. The change was asked for with no new register, so this
 departure stays open. The hand-off views (`make handoff`) were built and
 checked from the frozen swapped database of an earlier RTL (`swap_signoff`),
 not from a signed-off ECO ([runs/handoff_swap.rst](runs/handoff_swap.rst)).
@@ -119,32 +109,32 @@ by `scripts/layout_svg.py`). The routed layout of the same run is
 [runs/layout_final.png](runs/layout_final.png) (`make picture-final`).
 
 The figures below come from the sign-off of `heir_pass` (run
-`heir_signoff`), the RTL of `6fdb10d`, this tree's RTL, unless their source
+`leaf_signoff`) of run `leaf_pass`, the RTL of `6fdb10d`, this tree's RTL, unless their source
 names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | **-27.5 ps**, TNS -0.26 ns, 19 of 29,616 endpoints (tag RAM read to `u_sched1.r3_x_mask[4]`), after 322 threshold swaps | sign-off, run `heir_signoff` |
-| hold at every corner | >= 0 | +1.3 ps at FF | sign-off, run `heir_signoff` |
-| data slew | at most 320 ps | pass at every corner (309 ps at SS) | sign-off, run `heir_signoff` |
-| capacitance, fanout | Liberty and SDC limits | capacitance passes; neither Liberty nor the SDC limits fanout | sign-off, run `heir_signoff` |
-| clock-pin slew at TT | at most 60 ps | 49.1 ps | sign-off, run `heir_signoff` |
-| port skew | 5% of the period (58.8 ps) | **68.4 ps at SS on 2 of 1,107 port registers** (`u_sched1.u_reconv.r4_mask_data[52]`); 53.1 ps at TT, 44.4 ps at FF | sign-off, run `heir_signoff` |
-| register-file clock arrival | within 60 ps of the flops' mean | **74.2 ps after it at SS**, 43.0 ps at FF | own layout figures, run `heir_signoff` |
-| static IR drop | at most 2% per rail | VDD 1.83%, VSS 1.39% (register-file power from their views, so estimates) | sign-off, run `heir_signoff` |
-| DRC, LVS, antennas | clean | pass; LVS traces metal to the cells' pins (no device extraction in this kit), DRC on 72 of 360 windows; no antenna rules in the kit | sign-off, run `heir_signoff` |
-| routing | no violation | 0 router violations, 0 antenna violations, no global-route overflow | flow, run `heir_pass` |
-| issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload`, sign-off run `heir_signoff` |
+| core clock, SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | +5.9 ps (`u_sched0.u_split_table.pre_link[2]`), after 207 threshold swaps | sign-off, run `leaf_signoff` |
+| hold at every corner | >= 0 | +5.7 ps at FF, +18.9 ps at TT, +28.5 ps at SS | sign-off, run `leaf_signoff` |
+| data slew | at most 320 ps | pass at every corner | sign-off, run `leaf_signoff` |
+| capacitance, fanout | Liberty and SDC limits | capacitance passes; neither Liberty nor the SDC limits fanout | sign-off, run `leaf_signoff` |
+| clock-pin slew at TT | at most 60 ps | pass (49.1 ps in `heir_signoff`; this run's figure not read out) | sign-off, run `leaf_signoff` |
+| port skew | 5% of the period (58.8 ps) | **65.3 ps at SS on 1 of 1,107 port registers** (`u_sched1.event_stall_split[2]`); TT and FF pass | sign-off, run `leaf_signoff` |
+| register-file clock arrival | within 60 ps of the flops' mean | 46.8 ps at SS, 25.0 ps at FF | own layout figures, run `leaf_signoff` |
+| static IR drop | at most 2% per rail | VDD 1.83%, VSS passes (register-file power from their views, so estimates) | sign-off, run `leaf_signoff` |
+| DRC, LVS, antennas | clean | pass; LVS traces metal to the cells' pins (no device extraction in this kit), DRC on 72 of 360 windows; no antenna rules in the kit | sign-off, run `leaf_signoff` |
+| routing | no violation | 0 router violations, 0 antenna violations, no global-route overflow | flow, run `leaf_pass` |
+| issue and return rate | 2.0 and 2.0 per core clock | 2.00 and 2.00 | bench `+test=workload`, sign-off run `leaf_signoff` |
 | return to eligible | at most 6 cycles | 5 cycles, asserted in the RTL and checked by the bench | bench, all runs |
 | pick to issue port | at most 4 cycles | 3 cycles, asserted in the RTL | bench, all runs |
 | forward progress | a legal warp completes | every program with nesting depth at most 8 on one path (specification, Out of slots); `switch8`, three 32-way switch cases and the review's cases pass; a program past the depth reports cause 5 | bench |
-| SLVT share | at most 35% | 11.3% of the cells after the swaps | own layout figures, run `heir_signoff` |
-| utilization, aspect | 56%, 1.6:1 long side east | 67.59% of the frozen outline with fill counted after routing; 1.594 | run `heir_signoff` |
+| SLVT share | at most 35% | 11.1% of the cells after the swaps | own layout figures, run `leaf_signoff` |
+| utilization, aspect | 56%, 1.6:1 long side east | 67.44% of the frozen outline with fill counted after routing; 1.594 | run `leaf_signoff` |
 | outline | from the first synthesis at 56% | core 144.288 x 230.040 um, die 146.448 x 232.200 um (34,005 um2), frozen | run `first_pass` |
-| cells | about 49,000 | 137,277 synthesized (flow's count), 152,936 after routing (`WARPS` = 24) | run `heir_pass` |
-| coverage | 90% of lines and branches | pass | sign-off, run `heir_signoff` |
-| mutants | 85% of 30, 70% of 20 in control | pass; survivors 93 and 100 in control, listed below | sign-off, run `heir_signoff` |
-| tag parity ECO | same limits, outline, pins and macros kept | 1,141 cells added, 8 of them new flip-flops, 32 removed, no start cell moved; the change's endpoints -438.8 ps on global-route parasitics; not routed, not signed off | run `parity_heir` |
+| cells | about 49,000 | 137,277 synthesized (flow's count), 152,270 after routing (`WARPS` = 24) | run `leaf_pass` |
+| coverage | 90% of lines and branches | pass | sign-off, run `leaf_signoff` |
+| mutants | 85% of 30, 70% of 20 in control | pass; survivors 93 and 100 in control, listed below | sign-off, run `leaf_signoff` |
+| tag parity ECO | same limits, outline, pins and macros kept | on the database of `leaf_pass`: 1,358 cells added, 8 of them new flip-flops, 29 removed, no start cell moved; the change's endpoints +1.3 ps on global-route parasitics; not routed, not signed off | placement stage after run `leaf_pass` |
 
 `WARPS` is 24, the value in the allowed range (24 to 32) nearest the
 estimate of about 49,000 cells, which the design misses by a factor of 2.8
@@ -153,36 +143,35 @@ estimate of about 49,000 cells, which the design misses by a factor of 2.8
 ### Stage times
 
 Wall time and peak memory of each stage, from `build/flow/reports/times`,
-on 8 threads (detailed routing on 12). Run `chain_pass` built the RTL of
-`8f1ef74` from an empty folder of a clean clone (commit `696b0bf`, brought
-to `64dbe14` before its tree stage) and ran nothing heavy beside detailed
-routing. Run `heir_pass` built this tree's RTL with the flow of `60413a3`, in a
-working clone beside other runs (see its record). Memory is GNU time's
-peak in KiB divided by 10^6. Earlier runs are in [runs/](runs/index.rst).
+on 8 threads (detailed routing on 12). Run `heir_pass` built this tree's
+RTL with the flow of `60413a3` from an empty build folder, in a working
+clone beside other runs (see its record). Run `leaf_pass` took a copy of
+its stages up to stitching and ran the tree stage and everything after it
+with the flow of `588b921`; it ran nothing heavy beside detailed routing.
+Memory is GNU time's peak in KiB divided by 10^6. Earlier runs are in
+[runs/](runs/index.rst).
 
-| stage | `chain_pass` | `heir_pass` |
+| stage | `heir_pass` | `leaf_pass` |
 |---|---|---|
-| synthesis | 11.0 min, 1.0 GB (beside the ECO's synthesis) | 8.5 min, 1.0 GB (6.8 min when run again, same database) |
-| floorplan, macros, taps, pins, grid, scan swap | 1.5 min, 1.7 GB | 2.3 min, 1.7 GB |
-| constraints of both modes | 1.9 min, 1.3 GB | 2.5 min, 1.3 GB |
-| global placement | 46.4 min, 3.0 GB | 65.3 min, 3.0 GB (two routability rounds) |
-| placement repair, detailed placement, stitching | 3.6 min, 2.3 GB | 4.2 min, 2.1 GB |
-| clock tree and repair | 22.8 min, 4.9 GB | 20.4 min, 4.6 GB |
-| global routing and repair | 87.2 min, 8.3 GB (beside CI) | 63.4 min, 7.9 GB (second attempt, beside CI; 64.3 min for the first) |
-| detailed routing (12 threads) | 125.8 min, 47.2 GB, 0 violations | 140.8 min, 46.9 GB, 0 violations |
-| ECO stage, threshold swaps | 12.0 min, 9.8 GB (692 swaps) | 6.9 min, 9.4 GB (322 swaps) |
-| fill, final views and GDS | 6.1 min, 6.6 GB | 5.9 min, 6.3 GB |
-| sign-off command, 12 jobs | 65 min (run `chain_signoff`, beside the ECO's start and placement stages) | 54 min (run `heir_signoff`, beside the ECO's start and placement stages) |
+| synthesis | 8.5 min, 1.0 GB (6.8 min when run again, same database) | 8.5 min, 1.0 GB (run again, same database) |
+| floorplan, macros, taps, pins, grid, scan swap | 2.3 min, 1.7 GB | copied from `heir_pass` |
+| constraints of both modes | 2.5 min, 1.3 GB | copied |
+| global placement | 65.3 min, 3.0 GB (two routability rounds) | copied |
+| placement repair, detailed placement, stitching | 4.2 min, 2.1 GB | copied |
+| clock tree and repair | 20.4 min, 4.6 GB | 20.7 min, 4.6 GB (the same figures) |
+| global routing and repair | 63.4 min, 7.9 GB (second attempt, beside CI; 64.3 min for the first) | 83.5 min, 7.9 GB (beside the ECO's placement stage and CI) |
+| detailed routing (12 threads) | 140.8 min, 46.9 GB, 0 violations | 163.5 min, 47.0 GB, 0 violations |
+| ECO stage, threshold swaps | 6.9 min, 9.4 GB (322 swaps) | 8.1 min, 9.4 GB (207 swaps) |
+| fill, final views and GDS | 5.9 min, 6.3 GB | 6.7 min, 6.3 GB |
+| sign-off command, 12 jobs | 54 min (run `heir_signoff`, beside the ECO's start and placement stages) | 69 min (run `leaf_signoff`, beside the ECO's synthesis, start and placement stages) |
 
-No run meets the 4.5 hours asked for: `chain_pass` took 5 hours 18
-minutes from synthesis to the GDS and `heir_pass` 5 hours 20 minutes of
-stage time (with its first synthesis), and the sign-off command about one
-hour more. Detailed routing is the largest stage; its first three passes
-left 75,614, 17,487 and 14,294 violations in `heir_pass`, and the router's
-memory grows to the machine's 47 GiB, so nothing else can run beside it. Most of the routing stage of `chain_pass` was `repair_timing
--hold` at about one endpoint a second, to its buffer bound; on the same
-tree database the mended hold chains left it 24 endpoints (run
-`hold_trial`).
+No run meets the 4.5 hours asked for: `heir_pass` took 5 hours 20
+minutes of stage time from synthesis to the GDS, and `leaf_pass`, counted
+with the copied stages, about 6 hours 5 minutes; the sign-off command
+takes about one hour more. Detailed routing is the largest stage; its
+first three passes left 61,352, 16,825 and 14,594 violations in
+`leaf_pass`, and the router's memory grows to the machine's 47 GiB, so
+nothing else can run beside it.
 
 ### Closed
 
@@ -226,13 +215,12 @@ tree database the mended hold chains left it 24 endpoints (run
 - The ECO stage's threshold swaps keep every wire: they are applied to a
   copy of the routed database read from its file, since the global router's
   incremental update removes the wires of every net that a swap touches.
-- Sign-off of this tree's RTL (`heir_signoff`): every class but slack and
-  clocks passes, hold at every corner, clock-pin slew, data slew and
-  capacitance, LVS, DRC, IR drop, equivalence, gate-level simulation,
-  coverage and mutants among them; setup at SS and the port skew of two
-  registers at SS are open (below). The project's scan shift and four-state
-  simulation pass on the same database; its layout figures fail on the
-  register-file clock arrival (below).
+- Sign-off of this tree's RTL (`leaf_signoff`): every class but clocks
+  passes, setup and hold at every corner among them (+5.9 ps at SS, +5.7
+  ps at FF), with LVS, DRC, IR drop, electrical, equivalence, gate-level
+  simulation, coverage and mutants; the port skew of one register at SS is
+  open (below). The project's scan shift, four-state simulation and layout
+  figures pass on the same database.
 - Constraints for `func` and `shift`; `signoff run --early` passes on the
   placed database; every flow check is shown to stop on a damaged input.
 - The project's own checks: scan shift simulation, four-state simulation
@@ -244,8 +232,8 @@ tree database the mended hold chains left it 24 endpoints (run
   parity-except-check`), `make parity-except` writes the stage's list into
   the configuration, and the flow checks show the check failing on another
   list and another start. The list in the configuration is that of the ECO
-  stage on the ECO-stage database of `heir_pass` (32 cells, run
-  `parity_heir`).
+  stage on the ECO-stage database of `leaf_pass` (29 cells), written by
+  `make parity-except` after its placement stage.
 - The tag parity ECO's placement stage ends: it removes the start's wires
   and routes the whole design globally (no overflow, 50.52%), and its
   repairs work the change's endpoints only, 24.9 minutes in all on the
@@ -270,60 +258,42 @@ tree database the mended hold chains left it 24 endpoints (run
   `chain_pass` they took 2,096 endpoints in 4.2 minutes, and
   `repair_timing -hold` then found 24 (1,863 in `chain_pass`), in 1.6
   minutes (run `hold_trial`).
-- CI runs the function checks and the flow checks beside the flow: 24.0
-  minutes for a clean clone of commit `0eed264` with an empty `HOME`, all
-  seven steps passing (coverage, bench with `drain_closed_parent`, mutants),
-  beside nothing heavy (21.8 minutes for `fbc7f7a` beside a tree and
-  routing stage). That commit's tree is this tree's but for documents and
-  run records.
+- CI runs the function checks and the flow checks beside the flow: 22.3
+  minutes for a clean clone of commit `330bdc4` with an empty `HOME`, all
+  seven steps passing (coverage, bench with `drain_closed_parent`,
+  mutants). Later commits change the pending rows, the ECO's except list,
+  the run records and the README.
 
 ### Open
 
-- Setup at SS misses by **27.5 ps** in `heir_signoff` (TNS -0.26 ns, 19
-  of 29,616 endpoints), from the tag RAM read of
-  `u_sched1.u_reconv.u_rtag_ram7`, whose read clock arrives at 486.1 ps,
-  to the R3 mask register `u_sched1.r3_x_mask[4]`. The design read -9.2 ps
-  at the end of the routing stage and -27.5 ps on the flow's extraction;
-  the ECO stage's threshold swaps did not reach the worst path.
-- The port skew at SS on `core_clk` is 68.4 ps against 58.8 in
-  `heir_signoff`, on 2 of 1,107 port registers
-  (`u_sched1.u_reconv.r4_mask_data[52]`, behind the R4 stage's clock gate).
-- The register-file clock pins arrive up to 74.2 ps after the flops' mean at
-  SS (the project's layout figures, at most 60; 50.0 ps in
-  `chain_signoff`).
-- The cause of these three, read from the reports and the routing stage's
-  log: the clock split at 40 ps split trunk nets above the register files'
-  clock gates (`clknet_3_1_0_core_clk`, `delaynet_21_core_clk` and others,
-  13 nets), so each sink below them arrives a buffer level later; two split
-  buffers (33.0 and 36.9 ps) stand on the worst path's read clock. On the
-  layout figures' placement estimates the register files' latest clock
-  pin went from 41.2 ps after the flops' mean on the tree database to
-  64.9 ps on the routing database. The routing stage's split now chooses
-  its nets by the clock pins of registers only (`0eed264`). The tree
-  stage keeps its splits of gate nets: without them the same pin stood at
-  66.0 ps after the tree (run `split_trial`). No layout with this split
-  has been routed or signed off.
+- The port skew at SS on `core_clk` is **65.3 ps** against 58.8 in
+  `leaf_signoff`, on 1 of 1,107 port registers
+  (`u_sched1.event_stall_split[2]`, 443.6 ps against the flops' mean of
+  378.3 ps; pending row). Cause, from the routing stage's log: its clock
+  split (registers' clock pins only, `0eed264`) split that register's
+  leaf net `clknet_8_22__leaf_core_clk_regs` (41.5 ps on global-route
+  parasitics) with two buffers, which puts one more buffer on its clock.
+  The split keeps no budget for port registers' arrival. In `heir_signoff`
+  (split on gate nets too) the skew was 68.4 ps. A split that holds port
+  registers' arrival, and the routing stage and detailed route after it,
+  are not run.
 - `make signoff` from a clean checkout takes more than the 4.5 hours
   asked for: 5 hours 20 minutes of stages from synthesis to the GDS in
-  `heir_pass`, and about an hour of sign-off after it, with the tag parity
-  ECO's stages between them. Detailed routing is the largest stage (140.8
-  minutes) and
-  its memory reaches the machine's 47 GiB, so nothing else can run beside
+  `heir_pass`, about 6 hours 5 minutes counted for `leaf_pass`, and about
+  an hour of sign-off after it, with the tag parity ECO's stages between
+  them. Detailed routing is the largest stage (140.8 and 163.5 minutes)
+  and its memory reaches the machine's 47 GiB, so nothing else can run beside
   it. The tree stage's hold repair has no working bound: with the
   register-file chains of `d9ba68b` it met hold by pass 500 and then
   chased its margin past pass 1,750 (`tree_rerun`).
 - The tag parity ECO has no routed database, GDS or sign-off for this
-  RTL (pending row `lestes_ws_eco:frozen`). On the database of `heir_pass`
-  (run `parity_heir`, global-route parasitics) its changed endpoints miss
-  setup by 438.8 ps, 347.4 ps with the tap buffers: the cones rebuild 11
-  levels of the late R3 cause logic behind the start net that the cone
-  extraction matched (`u_sched0.error_split[2]`, behind `_152605_` at
-  1,620.6 ps). The start's endpoints read down to -175.0 ps with the cones
-  loading the start's nets, and down to -415.0 ps with the taps, on nets
-  that the fresh global route of the whole design detours (a NOR2 driving
-  43.3 fF to cells within 12 um). The ECO's route is a full detailed route
-  of about 140 minutes at the machine's whole memory; keeping the frozen
-  routing's global routes for the start's nets is not done.
+  RTL (pending row `lestes_ws_eco:frozen`). Its route is a full detailed
+  route (140 to 165 minutes at the machine's whole memory), which did not
+  fit in the session after the frozen design's layout and sign-off. The
+  frozen guides it keeps for the start's nets have not yet been routed,
+  so their effect on the start's timing is not measured; the stage's own
+  timing of the start is read on its fresh global routes (-136.4 ps in
+  `parity_apply`), which the held start cannot mend.
 - A crossed AHB access takes two more `fabric_clk` cycles than before the
   fabric-reset mend. No document gives the access latency as a number, and
   none of the bench's checks depends on it.
@@ -391,9 +361,9 @@ tree database the mended hold chains left it 24 endpoints (run
   but no bench test reaches it.
 - The routing stage's clock split at 40 ps, with its changes on placement
   parasitics and the commands `insert_buffer` and `replace_cell` wrapped
-  for it, ran in `heir_pass` (13 nets split, 2 drivers replaced): the
-  clock-pin slew passes in sign-off (49.1 ps at TT), and the split is the
-  cause named above of the late register-file clocks. The wrappers have no
+  for it, ran in `leaf_pass` on registers' clock pins only (4 leaf nets,
+  10 buffers): the clock-pin slew passes in sign-off, and the split is the
+  cause named above of the port skew. The wrappers have no
   test of their own. The hold chains' guards (a buffer that adds no hold, a
   setup property that differs from the path's slack) have not been seen to
   fail on a bad input.
